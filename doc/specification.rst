@@ -1,0 +1,566 @@
+===============================================
+Ennadai-TGW die-to-die test gateway
+===============================================
+
+1 Design
+========
+
+Ennadai-TGW is the die-to-die test gateway of a chiplet I/O die. Test
+packets arrive on four die-to-die ports. Each packet carries a destination
+die ID, a tag and a scan-shift payload. The gateway forwards a request to the
+port of its destination die or to the local test controller, and returns every
+response to the requesting port in the order in which the gateway accepted the
+requests.
+
+The block is built in two levels. The port partition ``tgw_port`` is hardened
+once and placed four times (``u_port0`` to ``u_port3``, one for each PHY). The
+top ``tgw_top`` holds the route table, the crossbar with its credit-checked
+arbiter, the reorder table with its response stitch buffer, the local
+AXI4-Stream link and the register port. The target is ASAP7 at a core clock of
+1.0625 GHz (941 ps).
+
+Every packet is one 256-bit flit, carried as two 128-bit beats, beat 0 first,
+on every 128-bit path. Requests and responses are two message classes with
+their own queues and credits at every hop, so a stalled request never blocks
+the response that would free it.
+
+The ports and registers are given in the interface description (Ennadai-TGW
+interface, sections 2 and 3). This document gives the function, the protocol
+and the derivation of the sizes and budgets.
+
+2 Flit format
+=============
+
+Bits 127:0 of a flit form beat 0 and bits 255:128 form beat 1. The fields are
+listed in the table below. Reserved bits are sent as zero and ignored on
+receipt.
+
+============== ========= =====================================================
+Field          Bits      Use
+============== ========= =====================================================
+kind           1:0       0 posted request, 1 non-posted request, 2 response,
+                         3 control
+dest_die       5:2       destination die, index of the route table
+src_die        9:6       requesting die
+tag            17:10     requester's tag
+status         21:18     0 ok, 1 unroutable, 2 link down, 3 timeout
+reserved       23:22
+payload        199:24    scan-shift data, 176 bits
+seq            207:200   sequence number of a sequenced flit
+ack_seq        215:208   cumulative acknowledge
+nak            216       negative acknowledge, control flits only
+req_credits    224:217   cumulative request credit count, modulo 256
+rsp_credits    232:225   cumulative response credit count, modulo 256
+rate_hold      233       receiver asks the far transmitter for an empty slot
+reserved       239:234
+crc            255:240   CRC-16 over bits 239:0
+============== ========= =====================================================
+
+Bits 199:0 are the flit's content and travel unchanged through the gateway,
+except for the tag of a forwarded non-posted request and of its response
+(section 6.3). Bits 255:200 are the link fields. They belong to one link, are
+written by the transmitter of that link and are zero on every path inside the
+gateway.
+
+The CRC uses the polynomial x^16 + x^12 + x^5 + 1 (0x1021) with a preset of
+0xFFFF and no final inversion. Bits 0 to 239 are shifted in, bit 0 first. For
+each bit, the feedback is the CRC's bit 15 exclusive-or the data bit, the CRC
+is shifted left by one, and 0x1021 is added (exclusive-or) when the feedback
+is 1. The result is placed in bits 255:240 with bit 15 of the CRC in bit 255.
+
+Posted requests, non-posted requests and responses are sequenced flits. A
+control flit is never sequenced, never stored for replay and carries seq 0.
+Its payload bits 1:0 give its type, as the next table shows.
+
+========= ============ ==========================================================
+Type      Payload bits Use
+========= ============ ==========================================================
+update    1:0 = 0      carries the link fields alone, and a NAK when nak is 1
+train     1:0 = 1      training handshake: bit 2 train_ack, bit 3 state_lost,
+                       bits 11:4 the sender's next expected sequence number
+========= ============ ==========================================================
+
+A control flit's kind is 3, its dest_die, src_die, tag and status are zero,
+and its other payload bits are zero.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below with their SDC names.
+
+============ ========= ======================================= =================================
+Clock        Period    Source                                  Domain
+============ ========= ======================================= =================================
+core_clk     941 ps    I/O die PLL, north edge                 everything but the items below
+rx_clk0..3   941 ps    forwarded by each PHY, south edge       one port's input registers,
+                                                               deskew and elastic-buffer write
+reg_clk      10 ns     package management controller, north    register-port front end
+scan_clk     10 ns     test pin                                every register in shift mode
+============ ========= ======================================= =================================
+
+Each rx_clkN has the frequency of core_clk within 200 ppm and an unknown,
+wandering phase. It is timed as asynchronous. reg_clk is asynchronous to all
+other clocks. The partition sees its two clocks on the ports ``core_clk`` and
+``rx_clk``.
+
+3.2 Modes
+---------
+
+The block has two modes. In ``func``, test_mode and scan_en are 0. In
+``shift``, both are 1 and every register is clocked by scan_clk. A clock mux
+(``tgw_clock_mux``) next to each clock pin at the top selects scan_clk when
+test_mode is 1, so the partitions receive their clocks already muxed. The same
+uncertainty (28 ps setup, 8 ps hold) and 5% on-chip variation apply in both
+modes. The SRAMs have a typical timing view only and are derated by 10%.
+
+3.3 Resets
+----------
+
+Each clock domain has its own active-low reset input. Each is asserted
+asynchronously and released through a two-stage reset synchronizer
+(``tgw_reset_sync``) in the domain that it resets. test_mode bypasses the
+synchronizers. All other registers use a synchronous reset, because no ASAP7
+scan flop has an asynchronous clear. No port accepts a transfer while the
+logic behind it is in reset. The effect of each reset asserted alone is given
+in the table below.
+
+============= =================================================================
+Reset         Effect when asserted alone
+============= =================================================================
+core_rst_n    Resets every core_clk register of the top and the partitions:
+              queues, link state, reorder table, counters and the register
+              file, whose route table becomes invalid. Every RDI receive
+              beat is dropped, s_axis_tready is 0 and m_axis_tvalid is 0.
+              A register access waits and is performed once the reset ends.
+              Each link then trains with state_lost set (section 4.2).
+rx_rst_nN     Resets port N's deskew and both sides of its elastic buffer.
+              Receive beats are dropped until both resets of the buffer have
+              ended. Port N's link goes down, so every reorder entry waiting
+              on port N completes with status link down (section 6.4). The
+              link then trains and keeps its link state, since the core side
+              lost none.
+reg_rst_n     Resets the register-port front end. An access in progress is
+              abandoned and csr_ack stays 0. A write that had already reached
+              the core side takes effect. A new access is accepted only after
+              the core side has seen the abandoned one end.
+============= =================================================================
+
+The elastic buffer is reset as one unit. core_rst_n and rx_rst_nN are each
+synchronized into both of its clocks, and both pointers are held until both
+resets have ended on both sides. A reset of either side therefore never lets
+one pointer run while the other is held.
+
+4 Link protocol
+===============
+
+4.1 Beats and framing
+---------------------
+
+Each RDI direction carries 128 data bits and a valid bit in each cycle, one
+beat of a flit when valid is 1. The 16 byte lanes (lane k is bits 8k+7:8k)
+may arrive skewed by up to 3 valid beats against each other. The receiver
+removes the skew with a FIFO for each lane, aligned during training
+(section 4.2). Beats are paired into flits by counting from the first flit
+after the training pattern. A beat that is lost or added therefore misframes
+every later flit until the next training. A flit's two beats need not be sent
+in consecutive cycles, and a flit slot is two beats.
+
+4.2 Training
+------------
+
+A link trains after core_rst_n, after rx_rst_nN, when it is enabled in
+LINK_ENABLE, on a write to RETRAIN, after an elastic-buffer overflow, after
+eight replays in a row without progress (section 4.3), when it sees the far
+end's training pattern while up, and when a training attempt does not finish
+within 2048 cycles. The link is down from the start of training until training
+ends. A training attempt has two phases.
+
+*Pattern.* The transmitter sends the training pattern, one valid beat in
+every cycle, for at least 64 beats and until its own receiver has aligned its
+lanes. Each byte of the pattern is 0xBC (the marker) in every eighth beat and
+0x4A in the beats between. The receiver finds the marker on each lane and
+delays each lane so that all markers leave the deskew FIFOs together. A beat
+in which every byte is 0xBC or 0x4A is a pattern beat.
+
+*Handshake.* The transmitter then sends train control flits, one in every flit
+slot. The receiver frames the first beat after the last pattern beat as beat 0
+of a flit. A train flit carries state_lost (set after core_rst_n until the
+first training completes), the sender's next expected sequence number, and
+train_ack, which is set once the sender has received a train flit with a good
+CRC. A link end is up once it has received a good train flit with train_ack
+set and has sent at least one train flit with train_ack set. An end that is up
+and receives a good train flit answers with one train flit with train_ack set
+in its next free slot, so a lost last train flit cannot hold the far end in
+training. An end that is up and receives eight pattern beats in a row starts
+training.
+
+When training ends, each end applies one rule. If either end's state_lost was
+set, both clear their link state: sequence numbers restart at 0, the retry
+buffer is emptied, the received acknowledge is reset, the far credit counts are
+taken as advertised in the last train flit, and the advertised credit count of
+each class restarts at 24 minus that class's ingress queue occupancy. The
+partition then reports ``sts_state_lost`` for one cycle. Otherwise both keep
+their link state and the transmitter replays every unacknowledged flit from
+the far end's next expected sequence number, taking all earlier flits as
+acknowledged.
+
+4.3 Sequence numbers, acknowledges and replay
+---------------------------------------------
+
+The transmitter gives each sequenced flit the next 8-bit sequence number and
+stores it, exactly as sent, in the retry buffer. At most 64 flits are
+unacknowledged. Every flit, sequenced or control, carries the receiver's
+current link fields: ack_seq is the sequence number of the last flit received
+in order, and the credit counts and rate_hold are those of section 4.4 and
+4.5. A sequenced flit is stored and sent with nak 0. A replayed flit is an
+exact copy of the stored one, so its link fields are stale.
+
+The receiver takes link fields only from flits with a good CRC. It takes an
+acknowledge if it advances the acknowledged sequence number by 1 to the number
+of unacknowledged flits, a credit count if it advances by 1 to 24 modulo 256,
+and rate_hold always. Other values are stale and ignored. A sequenced flit with
+a good CRC and the expected sequence number is accepted and written into the
+ingress queue of its class. Any other sequenced flit is dropped after its link
+fields are taken.
+
+A flit with a bad CRC, or a sequenced flit ahead of the expected number,
+makes the receiver send a NAK: an update control flit with nak 1, sent in the
+next flit slot ahead of every other flit. Only one NAK is sent until the
+expected flit arrives. A transmitter that receives a NAK with a good CRC first
+takes its acknowledge and then replays every unacknowledged flit, oldest
+first, one beat every cycle. A NAK whose ack_seq does not equal the
+acknowledged number after that step is ignored.
+
+The replay timer restarts whenever the acknowledge advances or the
+unacknowledged set becomes non-empty. If it runs 256 cycles with flits
+unacknowledged, the transmitter replays them as after a NAK. Each replay start
+counts one; the count clears when the acknowledge advances, and the eighth
+replay in a row starts training instead.
+
+The replay path is five cycles at most from a NAK decoded in core_clk to the
+first replayed beat at the RDI pins. Its timing is derived in section 8.3.
+
+4.4 Credits
+-----------
+
+Each ingress queue holds 24 flits. The receiver advertises, for each class,
+the cumulative count 24 plus the flits popped from that queue since link state
+was last cleared, modulo 256. The transmitting side may send a flit of a class
+while the flits of that class sent since link state was cleared differ from the
+far end's advertised count. In the gateway, this check is made by the top's
+arbiter, which keeps the count of flits granted to each port and class and
+compares it with the partition's ``fc_req_credit`` and ``fc_rsp_credit``.
+
+Because counts are cumulative, a lost or stale count is corrected by the next
+one. A replayed flit is at most 64 flits plus one replay timer behind, which
+bounds its stale credit counts well below the 232 that would alias into the
+acceptance window.
+
+4.5 Rate hold
+-------------
+
+The receiver sets rate_hold in every flit that it sends while its elastic
+buffer holds more than half its beats (more than 4). Each received flit with
+rate_hold set and a good CRC makes the transmitter leave its next flit slot
+empty, at most one slot in every two. At a frequency offset of 200 ppm, the
+faster far end gains one beat in 5,000 cycles, and one empty slot returns two
+beats, so the buffer never fills.
+
+4.6 Transmit order
+------------------
+
+In each flit slot the transmitter sends the first of these that applies:
+training pattern or train flit while training, an owed empty slot, a pending
+NAK, a train flit owed to a far end in training, the next replayed flit, a new
+sequenced flit from the egress FIFO if fewer than 64 flits are unacknowledged,
+and an update control flit if ack_seq, a credit count or rate_hold differs from
+the value last sent. Otherwise the slot is idle.
+
+5 Port partition
+================
+
+5.1 Units
+---------
+
+The receive path runs from the south edge to the north edge and the transmit
+path back down. The units are listed in the table below.
+
+=================== ========== ================================================
+Unit                Clock      Function
+=================== ========== ================================================
+tgw_rx_deskew       rx_clk     input registers, one 4-beat FIFO for each lane
+tgw_elastic_buffer  both       8-beat asynchronous FIFO with Gray pointers
+tgw_link_rx         core_clk   framing, CRC check, sequence check, link fields
+tgw_ingress_queue   core_clk   request and response queues, 24 flits each
+tgw_egress_fifo     core_clk   4 flits from the crossbar
+tgw_link_tx         core_clk   link fields, CRC, replay, transmit order
+tgw_retry_buffer    core_clk   two 128x64 SRAMs, last 64 sent flits
+tgw_link_train      core_clk   training, state exchange, retrain
+=================== ========== ================================================
+
+5.2 Ingress queues
+------------------
+
+A flit accepted by tgw_link_rx is written into the request queue (kinds 0 and
+1) or the response queue (kind 2). The route of a request is looked up when it
+is written, in the partition's copy of the route table (``cfg_route``), so the
+head information presented to the top is registered. The request head gives
+the output port, the posted bit and an unroutable flag. The response head
+gives the tag. On a registered grant, the queue sends the head flit as two
+beats on ``ing_data`` and presents its next head one cycle after the grant
+arrives. Each pop adds one to the class's advertised credit count.
+
+5.3 Egress and retry buffer
+---------------------------
+
+The top sends flits through the crossbar as two beats into the 4-flit egress
+FIFO and gets one egress credit back for each flit that leaves the FIFO. While
+the link is down the FIFO discards every flit it holds or receives. The retry
+buffer stores each sent beat of a sequenced flit at address
+{seq[5:0], beat}. SRAM 0 holds bits 63:0 of each beat and SRAM 1 bits 127:64.
+
+6 Top
+=====
+
+6.1 Grant loop
+--------------
+
+Each partition presents its request head and its response head. A source
+offers its response head if it has one, and its request head otherwise. The
+arbiter then checks, for each output, the far die's credit for the flit's
+class, the egress credit of the target partition (or the local skid buffer),
+and for a non-posted request a free reorder entry. It grants one source for
+each output by round robin and decrements the counts, all in one cycle. A
+grant reserves its source and its output for both beats, so neither can be
+granted again in the next cycle. At most one non-posted request is granted in
+a cycle, chosen by round robin among the sources whose head is non-posted. The
+stitch write port is arbitrated in the same way among the four response heads
+and s_axis.
+
+The grant is registered in the top above the source partition. The partition
+pops on the registered grant and presents its next head one cycle later, two
+cycles after the grant decision, so a source can be granted once every flit
+time.
+
+A request whose route is invalid, or whose output port's link is down, needs
+no output. If posted, it is granted at once, dropped and counted. If
+non-posted, it is granted with a reorder entry that completes at once with
+status unroutable or link down.
+
+6.2 Crossbar
+------------
+
+The crossbar has five 128-bit sources (four request queues and the retire path)
+and five outputs (four ports and the local link), with a registered stage next
+to each destination. Flits reach an output in the order of their grants.
+
+6.3 Reorder table
+-----------------
+
+The reorder table has REORDER_ENTRIES entries (16, 32 or 64) in a ring. Each
+entry holds the requesting port, the original tag, the source and destination
+die, the output port, a status, an age and a generation count. A granted
+non-posted request takes the entry at the tail. Its tag is replaced by
+{generation, index}, with the index in the low log2(REORDER_ENTRIES) bits, and
+the entry's generation advances at each allocation.
+
+A response from a port or from s_axis is accepted only if its index names an
+entry waiting for a response, its generation equals that entry's, and it
+arrives on that entry's output port. It is then written into the stitch buffer
+at the entry and marks the entry done. Any other response is dropped and
+counted in STALE_RESPONSES.
+
+The retire path takes the head entry once it is done. It restores the original
+tag, sets dest_die to the request's src_die and src_die to the request's
+dest_die, and sends the response through crossbar source 4 to the requesting
+port under that port's response credit. The payload is the stored response's,
+or zero for an error status. Responses therefore leave in the order in which
+the gateway granted their requests, which keeps each port's own request order.
+
+6.4 Timeouts, link down and late responses
+------------------------------------------
+
+A timer tick occurs every 256 cycles. An entry's age counts ticks while it
+waits. When the age exceeds TIMEOUT (a register field, 0 turns the timer off),
+the entry completes with status timeout. While an output port's link is down,
+every entry waiting on that port completes with status link down.
+
+An entry completed by a timeout or by link down is quarantined. Its index is
+skipped at allocation until the late response arrives (and is dropped and
+counted), until the destination port trains with link state cleared, or until
+core_rst_n. A generation count alone would wrap after a few hundred cycles at
+full rate, so a late response could complete a newer request with the same
+index and generation. The quarantine rules this out. A quarantined index still
+occupies its place in the ring when the tail passes it, so quarantined entries
+reduce the number of outstanding requests.
+
+While a requesting port's link is down, the retire path discards the responses
+for that port and counts them in LINK_DOWN_DROPS. While an output port's link
+is down, the top ignores its credits and sends it nothing, so one dead link
+stalls neither the table nor the other ports.
+
+6.5 Stitch buffer
+-----------------
+
+The stitch buffer has two 128x64 SRAMs, one response flit for each entry at
+address {entry, beat}. It writes one beat a cycle, so responses flow at one
+flit every two cycles summed over all sources.
+
+6.6 Local link
+--------------
+
+``m_axis`` carries requests to the local test controller through a skid buffer
+of two flits, one flit as two beats with tlast on beat 1. ``s_axis`` carries its
+responses, with the tag as the request carried it, into an input stage of one
+flit. Every flit on s_axis is taken as a response. The local controller may
+answer in any order.
+
+6.7 Register port
+-----------------
+
+The register port is a four-phase handshake on reg_clk, synchronized into
+core_clk by level signals in both directions. csr_req rises with csr_write,
+csr_addr and csr_wdata stable. The core side performs the access, and csr_ack
+rises with csr_rdata valid. csr_req then falls, and csr_ack falls after it. The
+register map is in the interface description, section 3.
+
+7 Integration rules
+===================
+
+The far side of every port must be an end die, whose test controller answers
+requests without sending requests of its own through the gateway in order to
+answer. A route through a neighbouring gateway would let each gateway's reorder
+entries wait on the other's.
+
+The route table is reset to invalid by core_rst_n and must be written before
+traffic starts.
+
+8 Derivations
+=============
+
+8.1 Credit loop and queue depth
+-------------------------------
+
+The credit loop runs from a pop of an ingress queue here to the next flit of
+that class written into the same queue, and sets the queue depth. At one flit
+every two cycles, 24 flits cover a loop of 48 cycles. The stages are counted in
+the table below for a far die built like this one, with three beats of lane
+skew and one retiming register in each PHY.
+
+========================================================= ========
+Stage                                                      Cycles
+========================================================= ========
+pop to the count register in tgw_link_tx                   1
+wait for the next flit slot                                2
+link fields, CRC and RDI output register                   2
+PHY retiming, both dies                                    2
+far die: receive, deskew, buffer, CRC, credit to arbiter   10
+far die: grant, queue pop, crossbar, egress, transmit      10
+PHY retiming, both dies                                    2
+RDI input register, lane skew and deskew register          5
+elastic buffer write, pointer synchronizer, read           4
+framing, CRC check and queue write                         3
+**total**                                                  **41**
+========================================================= ========
+
+The far die's share, from the last beat of a flit at its receive pins to the
+first beat at its transmit pins of a flit that the flit's credits allowed, is
+20 cycles. The testbench's far-die models use that figure and 2 cycles of
+channel in each direction. The 7 cycles left over 48 absorb the grant jitter
+at a shared output.
+
+8.2 Response and non-posted bounds
+----------------------------------
+
+The stitch buffer writes one beat a cycle, which bounds responses to 0.5 flit
+a cycle summed over all ports and s_axis. Non-posted requests are also bounded
+by REORDER_ENTRIES outstanding over their round trip. For a far die the round
+trip is about 100 cycles (grant to the RDI pins 8, channel 4, far die 60 with
+its controller, receive path 12, stitch write and retire 16), so 32 entries
+allow about 0.32 flit a cycle, which is the tighter bound below about 50
+entries.
+
+The sustained workload therefore sends from each far die N a stream of posted
+requests to die N+1 (modulo 4) and one non-posted request to the local
+controller in every eight flits. Each port then receives 0.5 flit a cycle, 7 in
+8 of them posted, and sends 0.4375 flit a cycle of forwarded posted requests
+plus 0.0625 of responses. Non-posted traffic is 0.25 flit a cycle in all, under
+both bounds.
+
+8.3 Replay path
+---------------
+
+The replay path is set by the neighbour dies' replay timers at five cycles at
+most from a NAK decoded in core_clk to the first replayed beat at the RDI pins.
+The plan uses four of them, as the table below shows. The fifth is kept for
+beat 1 of a flit already in the transmit pipeline, so no register can be added
+between the SRAM and the pins.
+
+===== =========================================================================
+Cycle Action
+===== =========================================================================
+0     NAK decoded and registered in tgw_link_rx
+1     beat 1 of a flit in progress is sent, replay pointer and SRAM read
+      address registered at the SRAM
+2     SRAM read, replay mux, RDI output register
+3     first replayed beat at the pins
+===== =========================================================================
+
+The read path from the SRAM to the output register has no register. The SRAM
+clock pins are scheduled early to give that path its margin, while the output
+registers keep balanced clocks because they are port registers.
+
+8.4 Clock insertion shares
+--------------------------
+
+The insertion limits are split between the levels as the table below shows.
+
+========== ======================= ============================ ======= ======
+Clock      Top share               Partition share              Limit   Skew
+========== ======================= ============================ ======= ======
+core_clk   pin to partition, 250   partition pin to flops, 300  595 ps  100 ps
+rx_clkN    pin and mux, 80         250                          350 ps  80 ps
+========== ======================= ============================ ======= ======
+
+The top's own core_clk registers are balanced to the partitions' mean register
+arrival. Scheduled offsets stay within 150 ps of balanced arrival and are used
+only on the retry and stitch SRAM clock pins and the arbiter's loop registers.
+
+8.5 Partition port budgets
+--------------------------
+
+Every partition output comes straight from a register, and every input reaches
+one register through at most the pop or credit logic. The grant crosses one
+wire of the strip in its own cycle (section 6.1), so each boundary path is a
+register in one level, a wire and at most a few gates in the other. The
+partition's budgets are set from that split and are checked on the placed
+hierarchy by the flat timing script.
+
+8.6 Outlines
+------------
+
+The partition's outline is set from its synthesized cell area at 54%
+utilization, with a width about 1.3 times its height so that the top keeps a
+strip tall enough for its SRAMs and buses. The top is about 3:1, with the four
+partitions in a row on its south edge in PHY order, port 0 at the west, and
+channels of 10 um. The figures of the first synthesis and floorplan are kept in
+section 9.
+
+9 Size and floorplan
+====================
+
+The planned size is 24,000 cells for each partition and 17,000 for the top,
+about 113,000 placed instances with the four partitions. Most of a partition's
+flops are in the ingress queues (48 flits of 200 bits).
+
+10 Test
+=======
+
+Each partition has four scan chains, three on core_clk and one on rx_clk, and
+the top four, 20 in all at the top's pins. Each chain stays within one clock
+domain. Flops are swapped for SDFH scan flops and chains are stitched by
+location. No chain begins or ends on a synchronizer's first stage. Clock gates
+use ICGx1 cells behind ``tgw_clock_gate``, with the test enable on scan_en.
