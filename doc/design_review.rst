@@ -1,0 +1,173 @@
+==========================================
+Ennadai-TGW design review
+==========================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below gives the failing case, its
+severity, the fix taken into the specification (Ennadai-TGW die-to-die test
+gateway) and the test or run that covers it. Bench runs are named as
+``tgw_tb +test=NAME``, model properties as ``model/FILE: property`` and layout
+runs by their make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Output 1 grants port 0 in cycle t. In t+1 port 2's head passes every
+       check and is granted too, so two flits' beats meet in output 1's
+       register and one beat is lost. The stitch write port had the same gap.
+     - high
+     - A grant reserves its source and its output, or the stitch port, for
+       both beats (section 6.1).
+     - ``tgw_tb +test=two_to_one``, ``model/reorder.m: beats of two flits
+       never interleave``
+   * - R2
+     - A route through a neighbouring gateway lets each gateway's reorder
+       entries wait on the other's. After the timers expire, stale responses
+       complete newer requests.
+     - high
+     - Every port's far side is an end die (section 7). The quarantine of
+       section 6.4 rejects stale responses.
+     - ``tgw_tb +test=late_response``, ``model/reorder.m: a late response
+       never completes a newer request``
+   * - R3
+     - Non-posted pairwise traffic needs 1.0 response flit a cycle against the
+       stitch buffer's 0.5.
+     - high
+     - None to the architecture. REORDER_ENTRIES over the round trip bounds
+       non-posted traffic near 0.3 flit a cycle. Both bounds and the
+       workload's mix are in section 8.2.
+     - ``tgw_tb +test=workload``, ``tgw_tb +test=np_bound``
+   * - R4
+     - 16 credits against a 38-cycle loop give about 2.4 cycles a flit.
+     - high
+     - 24 flits per class, the loop derived stage by stage (section 8.1), and
+       far-die models with that latency.
+     - ``tgw_tb +test=posted_only``
+   * - R5
+     - At -100 ppm a port delivers 2.0002 cycles a flit.
+     - medium
+     - rx_clkN taken as mesochronous, the figure measured at the core
+       frequency, and rate_hold for offsets (section 4.5).
+     - ``tgw_tb +test=ppm``
+   * - R6
+     - Request A times out on entry 5. Thirty-two grants later request B takes
+       entry 5, and A's late response completes B with A's data.
+     - high
+     - A generation count, a match on index, generation and arrival port,
+       and quarantine of the index (section 6.3 and 6.4).
+     - ``tgw_tb +test=late_response``, ``model/reorder.m: a late response
+       never completes a newer request``
+   * - R7
+     - A corrupted flit carrying credit count 10 is replayed after 48 pops,
+       when the count is 6 modulo 64, and is taken as 4 new credits.
+     - high
+     - 8-bit counts, advances accepted within 24 for credits and within the
+       unacknowledged count for acknowledges (section 4.3 and 4.4).
+     - ``model/link.m: stale credits and acknowledges are never taken``,
+       ``tgw_tb +test=lost_nak``
+   * - R8
+     - rx_rst_n0 alone sets the write pointer to 0 while the read side still
+       sees 3 entries and delivers them again. core_rst_n alone lets the write
+       side keep accepting beats.
+     - high
+     - The elastic buffer is reset as one unit, with both resets synchronized
+       into both clocks, beats dropped until both sides are out of reset,
+       and a training after (section 3.3).
+     - ``tgw_tb +test=resets``, the crossing check of sign-off
+   * - R9
+     - One lost beat misframes every later flit while go-back-N replays in the
+       same rhythm.
+     - high
+     - An overflow, and eight replays in a row without progress, start
+       training. rate_hold keeps the buffer from overflowing (section 4.2).
+     - ``tgw_tb +test=beat_errors``
+   * - R10
+     - The RDI and AXI output budgets looked short by the clock insertion.
+     - no fault
+     - Port budgets count from the mean clock arrival at the port registers,
+       so insertion cancels (interface section 1).
+     - placed timing of each level, flat timing script
+   * - R11
+     - A 43 um strip with a 33.6 um SRAM column left about 675 horizontal
+       tracks against about 1,080 nets.
+     - high
+     - Flatter partitions, a strip of about 80 um, stitch SRAMs flush with the
+       north edge (section 9).
+     - ``make top-place`` global route, with the overflow map at the SRAM
+       columns
+   * - R12
+     - Port 0's head register to output 3's grant logic at the east end and
+       back is about 740 um of wire, about 1,010 ps against 941.
+     - high
+     - The arbiter at the centre, the grant registered above each source
+       partition (section 6.1).
+     - flat timing script at SS on the placed hierarchy, head register to pop
+       register
+   * - R13
+     - A 105 x 105 um partition could not hold its logic at 54%.
+     - medium
+     - The outline is derived from the first synthesis (section 8.6).
+     - first synthesis area report and the placement density map
+   * - S1
+     - Port 0's link drops and stays down with non-posted requests from port
+       0 done in the table. The retire path fills port 0's egress FIFO, the
+       next entry blocks the head, the table fills and every port stops.
+       A request for the dead port blocks its queue for lack of credit.
+     - high
+     - While a link is down the top ignores its credits and sends it nothing,
+       the egress FIFO discards, responses for its requesters are discarded
+       and counted, requests to it complete with status link down
+       (section 6.4).
+     - ``tgw_tb +test=unroutable_linkdown``, ``model/reorder.m: no
+       deadlock``
+   * - S2
+     - With 32 entries only 3 generation bits exist. Entry 5 times out to
+       port 2 and is reused eight times, the eighth again to port 2 with
+       generation 0, and the old response completes it.
+     - high
+     - A timed-out or link-down entry is quarantined until its late response
+       arrives, its port trains with state cleared, or core reset
+       (section 6.4).
+     - ``tgw_tb +test=late_response``, ``model/reorder.m: a late response
+       never completes a newer request``
+   * - S3
+     - Flits a5 and b5 are corrupted at once in opposite directions. Each end
+       stores its NAK in a sequenced flit, each replay repeats the other's old
+       NAK, and both replay until eight replays force a training.
+     - high
+     - NAKs travel only in unsequenced control flits, which are never stored.
+       Every sequenced flit is stored and sent with nak 0 (section 4.3).
+     - ``tgw_tb +test=lost_nak``, ``model/link.m: delivery in order, exactly
+       once``
+   * - S4
+     - A training that follows core_rst_n must clear link state, while one that
+       follows an elastic-buffer overflow must keep it. With one rule for both,
+       either the far die drops flit 0 as a duplicate forever or six accepted
+       posted requests are sent twice.
+     - high
+     - Train flits carry state_lost and the next expected sequence number.
+       Both ends clear if either lost state, and otherwise keep state and
+       replay from that number (section 4.2).
+     - ``tgw_tb +test=registers``, ``tgw_tb +test=resets``, ``model/link.m:
+       delivery across a retrain``
+   * - S5
+     - A chain stitched by location runs from an rx_clk flop to a core_clk
+       flop. In shift mode both run on scan_clk through different muxes and
+       trees, about 220 ps apart, which neither level's own timing sees.
+     - high
+     - Each chain stays within one clock domain: three core_clk chains and
+       one rx_clk chain per partition (section 10). A crossing that cannot
+       be avoided gets a lock-up latch, and the flat timing script includes
+       shift mode.
+     - scan stitching and the scan-shift simulation, flat timing script in
+       shift mode (not built yet)
