@@ -191,11 +191,19 @@ of a flit. A train flit carries state_lost (set after core_rst_n until the
 first training completes), the sender's next expected sequence number, and
 train_ack, which is set once the sender has received a train flit with a good
 CRC. A link end is up once it has received a good train flit with train_ack
-set and has sent at least one train flit with train_ack set. An end that is up
-and receives a good train flit answers with one train flit with train_ack set
-in its next free slot, so a lost last train flit cannot hold the far end in
-training. An end that is up and receives eight pattern beats in a row starts
-training.
+set and has sent at least one train flit with train_ack set. Until it receives
+a good flit of another kind, an end that is up answers each good train flit
+with one train flit with train_ack set in its next free slot, so a lost last
+train flit cannot hold the far end in training. An end that is up and
+receives eight pattern beats in a row starts training. Pattern beats restart
+framing only while the link is not up, so a data beat that happens to look
+like the pattern cannot misframe a running link.
+
+Train flits carry the sender's link fields like any flit, with credit counts
+of 24 minus the occupancy of each ingress queue. Their acknowledge and credit
+fields are never taken through the acceptance windows. The credit counts are
+used only when training clears link state. A far end's state_lost is
+remembered from any good train flit of the current attempt.
 
 When training ends, each end applies one rule. If either end's state_lost was
 set, both clear their link state: sequence numbers restart at 0, the retry
@@ -205,7 +213,9 @@ each class restarts at 24 minus that class's ingress queue occupancy. The
 partition then reports ``sts_state_lost`` for one cycle. Otherwise both keep
 their link state and the transmitter replays every unacknowledged flit from
 the far end's next expected sequence number, taking all earlier flits as
-acknowledged.
+acknowledged. If that number lies outside the acknowledged number plus one to
+the next sequence number, the end sets its own state_lost and training
+restarts, so the next attempt clears both ends.
 
 4.3 Sequence numbers, acknowledges and replay
 ---------------------------------------------
@@ -226,22 +236,28 @@ a good CRC and the expected sequence number is accepted and written into the
 ingress queue of its class. Any other sequenced flit is dropped after its link
 fields are taken.
 
-A flit with a bad CRC, or a sequenced flit ahead of the expected number,
-makes the receiver send a NAK: an update control flit with nak 1, sent in the
+A flit with a bad CRC, or a sequenced flit ahead of the expected number
+(its sequence number minus the expected one is 1 to 127 modulo 256), makes
+the receiver send a NAK: an update control flit with nak 1, sent in the
 next flit slot ahead of every other flit. Only one NAK is sent until the
 expected flit arrives. A transmitter that receives a NAK with a good CRC first
 takes its acknowledge and then replays every unacknowledged flit, oldest
-first, one beat every cycle. A NAK whose ack_seq does not equal the
-acknowledged number after that step is ignored.
+first, one beat every cycle. A NAK whose ack_seq lies outside the
+acknowledged number to the unacknowledged count ahead of it is ignored, and a
+NAK with nothing left to replay starts no replay. CRC errors are counted
+during the handshake and while the link is up.
 
-The replay timer restarts whenever the acknowledge advances or the
-unacknowledged set becomes non-empty. If it runs 256 cycles with flits
-unacknowledged, the transmitter replays them as after a NAK. Each replay start
-counts one; the count clears when the acknowledge advances, and the eighth
-replay in a row starts training instead.
+The replay timer restarts whenever the acknowledge advances, the
+unacknowledged set becomes non-empty or a replay starts. If it runs 256 cycles with flits
+unacknowledged, the transmitter replays them as after a NAK. Each replay start, by
+NAK, by timer or by a keeping exchange, counts one and is reported on
+``sts_replay``. The count clears when the acknowledge advances or the link
+goes down, and the eighth replay in a row starts training instead.
 
 The replay path is five cycles at most from a NAK decoded in core_clk to the
 first replayed beat at the RDI pins. Its timing is derived in section 8.3.
+The first replayed flit therefore goes ahead of a pending NAK, an owed empty
+slot and an owed train flit (section 4.6).
 
 4.4 Credits
 -----------
@@ -267,17 +283,22 @@ buffer holds more than half its beats (more than 4). Each received flit with
 rate_hold set and a good CRC makes the transmitter leave its next flit slot
 empty, at most one slot in every two. At a frequency offset of 200 ppm, the
 faster far end gains one beat in 5,000 cycles, and one empty slot returns two
-beats, so the buffer never fills.
+beats, so the buffer never fills. After an owed empty slot, at least one flit
+is sent before the next empty slot.
 
 4.6 Transmit order
 ------------------
 
 In each flit slot the transmitter sends the first of these that applies:
-training pattern or train flit while training, an owed empty slot, a pending
-NAK, a train flit owed to a far end in training, the next replayed flit, a new
+training pattern or train flit while training, the first flit of a replay
+that has just started, a pending NAK, an owed empty slot, a train flit owed to
+a far end in training, the next replayed flit, a new
 sequenced flit from the egress FIFO if fewer than 64 flits are unacknowledged,
 and an update control flit if ack_seq, a credit count or rate_hold differs from
-the value last sent. Otherwise the slot is idle.
+the value last sent. Otherwise the slot is idle, except that the two slots
+after any flit other than such a padding flit carry update control flits.
+Lane skew is counted in valid beats, so without this padding the last beats
+of a burst would wait in the far end's deskew FIFOs for the next burst.
 
 5 Port partition
 ================
