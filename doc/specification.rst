@@ -279,7 +279,10 @@ acceptance window.
 -------------
 
 The receiver sets rate_hold in every flit that it sends while its elastic
-buffer holds more than half its beats (more than 4). Each received flit with
+buffer holds more than half its beats (more than 4), counting the two beats
+that the write-pointer synchronizer still hides from the read side. Counted
+from the read side alone, the flag would rise only two cycles before an
+overflow. Each received flit with
 rate_hold set and a good CRC makes the transmitter leave its next flit slot
 empty, at most one slot in every two. At a frequency offset of 200 ppm, the
 faster far end gains one beat in 5,000 cycles, and one empty slot returns two
