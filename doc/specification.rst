@@ -384,7 +384,8 @@ to each destination. Flits reach an output in the order of their grants.
 6.3 Reorder table
 -----------------
 
-The reorder table has REORDER_ENTRIES entries (16, 32 or 64) in a ring. Each
+The reorder table has REORDER_ENTRIES entries (16, 32 or 64; 16 in this
+design, section 9) in a ring. Each
 entry holds the requesting port, the original tag, the source and destination
 die, the output port, a status, an age and a generation count. A granted
 non-posted request takes the entry at the tail. Its tag is replaced by
@@ -395,20 +396,22 @@ A response from a port or from s_axis is accepted only if its index names an
 entry waiting for a response, its generation equals that entry's, and it
 arrives on that entry's output port. It is then written into the stitch buffer
 at the entry and marks the entry done. Any other response is dropped and
-counted in STALE_RESPONSES.
+counted in STALE_RESPONSES. The match is checked two cycles after the stitch
+grant, so a timeout that falls inside those two cycles wins.
 
 The retire path takes the head entry once it is done. It restores the original
 tag, sets dest_die to the request's src_die and src_die to the request's
 dest_die, and sends the response through crossbar source 4 to the requesting
 port under that port's response credit. The payload is the stored response's,
-or zero for an error status. Responses therefore leave in the order in which
+or zero for an error status. A completed response keeps the status that the
+responder gave it. Responses therefore leave in the order in which
 the gateway granted their requests, which keeps each port's own request order.
 
 6.4 Timeouts, link down and late responses
 ------------------------------------------
 
-A timer tick occurs every 256 cycles. An entry's age counts ticks while it
-waits. When the age exceeds TIMEOUT (a register field, 0 turns the timer off),
+Each entry gets a timer tick every 256 cycles, at a phase of its own because
+one entry is visited each cycle. An entry's age counts ticks while it waits. When the age exceeds TIMEOUT (a register field, 0 turns the timer off),
 the entry completes with status timeout. While an output port's link is down,
 every entry waiting on that port completes with status link down.
 
@@ -439,8 +442,9 @@ flit every two cycles summed over all sources.
 ``m_axis`` carries requests to the local test controller through a skid buffer
 of two flits, one flit as two beats with tlast on beat 1. ``s_axis`` carries its
 responses, with the tag as the request carried it, into an input stage of one
-flit. Every flit on s_axis is taken as a response. The local controller may
-answer in any order.
+flit, which accepts one flit every four cycles (0.25 flit a cycle). Every
+flit on s_axis is taken as a response. The local controller may answer in any
+order.
 
 6.7 Register port
 -----------------
@@ -503,16 +507,18 @@ The stitch buffer writes one beat a cycle, which bounds responses to 0.5 flit
 a cycle summed over all ports and s_axis. Non-posted requests are also bounded
 by REORDER_ENTRIES outstanding over their round trip. For a far die the round
 trip is about 100 cycles (grant to the RDI pins 8, channel 4, far die 60 with
-its controller, receive path 12, stitch write and retire 16), so 32 entries
-allow about 0.32 flit a cycle, which is the tighter bound below about 50
-entries.
+its controller, receive path 12, stitch write and retire 16), so the 16
+entries of this design allow about 0.16 flit a cycle, and 32 entries would
+allow 0.32. For the local controller the round trip is about 16 cycles plus
+the controller's latency, about 40 cycles at a latency of 24, so 16 entries
+allow 0.4 flit a cycle, and the s_axis stage's 0.25 is the tighter bound.
 
 The sustained workload therefore sends from each far die N a stream of posted
 requests to die N+1 (modulo 4) and one non-posted request to the local
-controller in every eight flits. Each port then receives 0.5 flit a cycle, 7 in
-8 of them posted, and sends 0.4375 flit a cycle of forwarded posted requests
-plus 0.0625 of responses. Non-posted traffic is 0.25 flit a cycle in all, under
-both bounds.
+controller in every sixteen flits. Each port then receives 0.5 flit a cycle,
+15 in 16 of them posted, and sends 0.46875 flit a cycle of forwarded posted
+requests plus 0.03125 of responses. Non-posted traffic is 0.125 flit a cycle
+in all, under every bound.
 
 8.3 Replay path
 ---------------
@@ -576,9 +582,27 @@ section 9.
 9 Size and floorplan
 ====================
 
-The planned size is 24,000 cells for each partition and 17,000 for the top,
-about 113,000 placed instances with the four partitions. Most of a partition's
-flops are in the ingress queues (48 flits of 200 bits).
+The plan estimated 24,000 cells for each partition and 17,000 for the top. The
+first synthesis (ASAP7, LVT first, SS corner) gave the figures in the table
+below.
+
+============================== ============ ========= ========================
+Level                          Cells        Flops     Planned
+============================== ============ ========= ========================
+tgw_port                       39,930       13,746    24,000
+tgw_top, 16 reorder entries    15,848       3,504     17,000
+tgw_top, 32 reorder entries    19,385       4,056
+tgw_top, 64 reorder entries    26,402       5,120
+============================== ============ ========= ========================
+
+REORDER_ENTRIES is set to 16, the size nearest the top's planned 17,000. The
+partition's planned size is corrected to 40,000 cells, about 173,000 placed
+instances with the four partitions. The estimate counted the queue storage
+but not its read path. The two ingress queues hold 48 flits of 200 bits in
+9,600 flops and read them through a 24-way AND-OR multiplexer on 400 bits
+(about 22,000 cells with the queue control). The elastic buffer (1,200 flops)
+and the deskew FIFOs (720 flops) are written on every valid beat of rx_clk
+and have no clock gate, so each stored bit has its own enable multiplexer.
 
 10 Test
 =======
