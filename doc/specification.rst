@@ -596,7 +596,7 @@ tgw_top, 64 reorder entries    26,402       5,120
 ============================== ============ ========= ========================
 
 REORDER_ENTRIES is set to 16, the size nearest the top's planned 17,000. The
-partition's planned size is corrected to 40,000 cells, about 173,000 placed
+partition's planned size is corrected to 40,000 cells, about 176,000 placed
 instances with the four partitions. The estimate counted the queue storage
 but not its read path. The two ingress queues hold 48 flits of 200 bits in
 9,600 flops and read them through a 24-way AND-OR multiplexer on 400 bits
