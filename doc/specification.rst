@@ -319,7 +319,7 @@ tgw_rx_deskew       rx_clk     input registers, one 4-beat FIFO for each lane
 tgw_elastic_buffer  both       8-beat asynchronous FIFO with Gray pointers
 tgw_link_rx         core_clk   framing, CRC check, sequence check, link fields
 tgw_ingress_queue   core_clk   request and response queues, 24 flits each
-tgw_egress_fifo     core_clk   4 flits from the crossbar
+tgw_egress_fifo     core_clk   6 flits from the crossbar
 tgw_link_tx         core_clk   link fields, CRC, replay, transmit order
 tgw_retry_buffer    core_clk   two 128x64 SRAMs, last 64 sent flits
 tgw_link_train      core_clk   training, state exchange, retrain
@@ -340,8 +340,9 @@ arrives. Each pop adds one to the class's advertised credit count.
 5.3 Egress and retry buffer
 ---------------------------
 
-The top sends flits through the crossbar as two beats into the 4-flit egress
-FIFO and gets one egress credit back for each flit that leaves the FIFO. While
+The top sends flits through the crossbar as two beats into the 6-flit egress
+FIFO and gets one egress credit back for each flit that leaves the FIFO. The
+depth covers the egress credit loop of section 8.1. While
 the link is down the FIFO discards every flit it holds or receives. The retry
 buffer stores each sent beat of a sequenced flit at address
 {seq[5:0], beat}. SRAM 0 holds bits 63:0 of each beat and SRAM 1 bits 127:64.
@@ -500,6 +501,15 @@ first beat at its transmit pins of a flit that the flit's credits allowed, is
 channel in each direction. The 7 cycles left over 48 absorb the grant jitter
 at a shared output.
 
+The egress credit loop runs from a grant to the next grant that the returned
+credit allows. It takes 10 cycles: the grant register above the partition,
+the partition's beat 0 register, the top's capture and output registers, the
+egress pin register and beat 1, the FIFO write, the transmit slot decision,
+the egress credit register, and the arbiter, which counts the credit in the
+cycle that it arrives. Five flits cover it at one flit every two cycles, and
+the sixth absorbs the transmitter's slot alignment. With the plan's 4 flits the
+first bench run measured 2.5 cycles a flit on every port.
+
 8.2 Response and non-posted bounds
 ----------------------------------
 
@@ -513,12 +523,19 @@ allow 0.32. For the local controller the round trip is about 16 cycles plus
 the controller's latency, about 40 cycles at a latency of 24, so 16 entries
 allow 0.4 flit a cycle, and the s_axis stage's 0.25 is the tighter bound.
 
-The sustained workload therefore sends from each far die N a stream of posted
-requests to die N+1 (modulo 4) and one non-posted request to the local
-controller in every sixteen flits. Each port then receives 0.5 flit a cycle,
-15 in 16 of them posted, and sends 0.46875 flit a cycle of forwarded posted
-requests plus 0.03125 of responses. Non-posted traffic is 0.125 flit a cycle
-in all, under every bound.
+Every path into a partition, from the beat bus of a source to the RDI, runs
+at exactly one flit every two cycles, so the gateway has no speed-up. A source
+that splits its stream between two destinations leaves an empty slot at each,
+which another source must fill in that very slot, and a slot lost at a
+backlogged output is never made up. Full rate on all eight port directions is
+therefore reached with ring traffic in which each source feeds one output.
+The sustained workload sends from each far die N posted requests to die N+1
+(modulo 4) at full rate. Non-posted traffic is measured in two runs of its
+own: one non-posted request to the local controller in every sixteen flits of
+the same ring costs about one slot at the requester's output for each request,
+so every direction runs near 2 (1 + 1/16) = 2.125 cycles a flit (the bench
+measured 2.124), and a run of non-posted requests alone reports the rate
+against the table bound.
 
 8.3 Replay path
 ---------------

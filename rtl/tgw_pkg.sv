@@ -8,7 +8,7 @@ package tgw_pkg;
   localparam int BEAT_BITS     = 128;
   localparam int CONTENT_BITS  = 200;     // flit bits 199:0, everything but the link fields
   localparam int QUEUE_DEPTH   = 24;      // ingress flits per class
-  localparam int EGRESS_DEPTH  = 4;       // egress FIFO flits
+  localparam int EGRESS_DEPTH  = 6;       // egress FIFO flits
   localparam int RETRY_FLITS   = 64;      // unacknowledged flits held for replay
   localparam int PORTS         = 4;
   localparam int LOCAL_PORT    = 4;       // route table code of the local test controller

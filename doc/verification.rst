@@ -1,0 +1,266 @@
+==========================================
+Ennadai-TGW verification
+==========================================
+
+1 Testbench
+===========
+
+The top-level testbench ``tgw_tb`` holds one ``tgw_top`` with its default
+parameters as ``dut``, written from the specification (Ennadai-TGW die-to-die
+test gateway) and the interface description alone. Every port of the gateway
+faces a model: a far die on each RDI port, a local test controller on
+``m_axis`` and ``s_axis``, and a four-phase requester on the register port.
+A transaction-level reference model checks every flit that leaves the
+gateway. The bench reaches no signal inside ``dut``.
+
+The files are listed below.
+
+======================= =======================================================
+File                    Contents
+======================= =======================================================
+tb/tgw_ref_pkg.sv       reference model: flit fields, CRC, route table, expected
+                        forwarding, response order, status and counters
+tb/tgw_tb_pkg.sv        controls and statistics shared by the models
+tb/tgw_far_die.sv       far-die link model for one RDI port
+tb/tgw_local_ctrl.sv    local test controller, m_axis sink and s_axis responder
+tb/tgw_tb.sv            clocks, resets, register requester and the twelve runs
+======================= =======================================================
+
+The bench is built with ``verilator --binary --timing`` and runs once for each
+run name, given as ``+test=NAME``, with the core period given as
+``+period_ns``. A run ends with ``BENCH PASS`` only if no check failed.
+Bench processes act on the falling edge of their clock, so that outputs of
+the gateway are read when stable and inputs are taken at the next rising
+edge.
+
+2 Far-die model
+===============
+
+2.1 Link protocol
+-----------------
+
+Each far die implements the link protocol of specification section 4 from the
+far side: the training pattern and the train-flit handshake with state_lost and
+the next expected sequence number, CRC-16, sequence numbers, the cumulative
+acknowledge with its window of 64, NAKs in update flits, go-back-N replay from
+its retry copy, the replay timer of 256 cycles, the eight-replay retrain, the
+training timeout of 2048 cycles, cumulative credits with their window of 24,
+a receive queue of 24 flits for each class, rate_hold and the transmit order
+of section 4.6. Its clock is the forwarded ``rx_clkN``. It samples the
+gateway's transmit pins on ``core_clk`` into an elastic buffer of 8 beats and
+sets rate_hold while the buffer holds more than 4.
+
+A responder in each far die answers every forwarded non-posted request with
+the tag that the request carried. Each far die also runs its own traffic
+generator.
+
+2.2 Latency
+-----------
+
+The far die's latency follows the credit loop of specification section 8.1.
+Its stages are given in the table below.
+
+=============================================== ======
+Stage                                           Cycles
+=============================================== ======
+channel, gateway to far die                     2
+elastic-buffer read                             1
+receive stages to the decoded flit              9
+transmit stages to the far die's pins           9
+slot alignment                                  0 to 1
+channel, far die to gateway                     2
+answer of a non-posted request, after its pop   40
+=============================================== ======
+
+From the last beat of a flit at the far die's receive pins to the first beat
+of a flit that its credits allowed, the far die takes 20 cycles. With the
+answer time, a far die turns a request into a response in about 60 cycles.
+
+2.3 Channel
+-----------
+
+The 16 byte lanes from the far die to the gateway are skewed by 0 to 3 valid
+beats each, chosen at random for each run. The direction from the gateway to
+the far die carries no skew. A far die sends two update flits after the last
+flit of a burst, so that the last bytes of a skewed flit reach the gateway
+while the link is otherwise quiet (section 5).
+
+2.4 Error injection
+-------------------
+
+The events that a run can inject are listed below.
+
+================================= ============================================
+Event                             Effect
+================================= ============================================
+corrupted outgoing flit           one bit of a new sequenced flit inverted
+corrupted incoming flit           one bit of a received sequenced flit inverted
+dropped NAK, either direction     both beats of the NAK removed
+dropped or added valid beat       one beat removed or one random beat added,
+                                  toward the gateway or from it
+lost link state                   far die retrains reporting state_lost
+receive clock at twice the rate   far die trains at twice the core frequency
+================================= ============================================
+
+3 Checks
+========
+
+3.1 Reference model
+-------------------
+
+The reference model registers each request when a far die first puts it on
+its link. Payload bits 31:0 carry a serial number and bits 34:32 the sending
+port, so a request is recognised wherever it arrives. The checks are given in
+the table below.
+
+=========================== ====================================================
+Check                       Rule
+=========================== ====================================================
+forwarded content           bits 199:0 unchanged, except the tag of a
+                            non-posted request
+output                      the route of dest_die at the time the request was
+                            sent
+order                       a request leaves only after every earlier request
+                            of its source for the same output
+exactly once                a request arrives at most once and, unless it may
+                            be lost, at least once
+response order              responses reach each port in the order of its
+                            non-posted requests
+response content            original tag, dest_die the request's src_die,
+                            src_die the request's dest_die (die_id for an error
+                            status), the responder's payload for status ok and
+                            zero otherwise
+status                      ok, or the error status that the run caused
+local link                  link-field bits 255:200 zero, tlast on beat 1,
+                            tvalid and tdata held until the transfer
+link protocol               CRC, reserved bits, control-flit fields, NAK only
+                            in update flits, no credit overrun, state_lost as
+                            expected, sequence 0 first after a cleared state,
+                            train-flit credits of a kept state not behind the
+                            counts already taken
+counters                    read at the end of each run and compared
+=========================== ====================================================
+
+A request may be lost only after an event that the specification allows to
+lose it: its output or its requester's link went down, its sender cleared link
+state, or core_rst_n. Requests waiting on a port whose link went down may then
+complete with status link down. The gateway sees its end of a link go down
+some cycles before the far die does, so a link-down status is accepted if the
+output's link went down within 200 ns before or after the response arrived.
+
+3.2 Resets
+----------
+
+From the fourth cycle of core_rst_n on, every rdiN_tx_valid, m_axis_tvalid and
+s_axis_tready must be 0. From the third reg_clk cycle of reg_rst_n on, csr_ack
+must be 0. Outside reset, no valid or ready output may be unknown. Nothing is
+judged before the first reset has acted.
+
+4 Runs
+======
+
+The twelve runs are listed below. The tags in the last column name the
+findings of the design review (Ennadai-TGW design review, section 1).
+
+=================== ================================ ================================ ========
+Run                 Drives                           Checks                           Covers
+=================== ================================ ================================ ========
+workload            each far die N sends posted      every flit, mean spacing of      R4
+                    requests to die N+1 at full      sequenced flits in the eight
+                    rate, for 9,500 cycles           port directions over 8,000
+                                                     cycles, printed as FIGURE
+                                                     port_cycles_per_flit (at most
+                                                     2.0), quiet counters
+mixed               the same ring with one           every flit and response,         R3
+                    non-posted request to the local  spacing printed as
+                    controller in every sixteen      mixed_cycles_per_flit, at most
+                                                     0.01 above 2 (1 + 1/16)
+np_bound            only non-posted requests, each   non-posted rate over 5,000       R3
+                    far die N to die N+1             cycles against the smaller of
+                                                     0.5 and 16 entries over the
+                                                     round trip, at least 80% of it
+two_to_one          ports 0 and 2 stream posted      every flit whole and in order,   R1
+                    requests to port 1, port 0 with  each source 40% to 60% of
+                    gaps between beats, while the    output 1
+                    stitch port takes s_axis and
+                    port 0 responses
+late_response       a far die holds an answer past   status timeout, quarantine in    R2, R6,
+                    a timeout of 2 ticks, then 32    REORDER_STATUS, late responses   S2
+                    requests to that die, then a     dropped and counted
+                    second held answer across 320    (STALE_RESPONSES, TIMEOUTS),
+                    requests, so that every          no newer request completed
+                    generation wraps                 with old data
+lost_nak            a lost flit and its lost NAK in  replay by timer, nothing lost    R7, S3
+                    each direction, then NAKs both   or duplicated, no training,
+                    ways at once on port 3           CRC_ERRORS, REPLAYS
+resets              rx_rst_nN on each port, a write  keep-state training and replay,  R8, S4
+                    abandoned by reg_rst_n, then     link-down completions, an
+                    core_rst_n with a register       access in the first cycle after
+                    write waiting through it, all    each reset, state_lost training
+                    in mid-traffic                   after core_rst_n, outputs idle
+                                                     in reset
+beat_errors         a dropped and an added beat in   a training after each, every     R9
+                    each direction, and an           flit delivered, RETRAINS,
+                    elastic-buffer overflow          EB_OVERFLOWS
+ppm                 the workload for 30,000 cycles   no flit lost, no training, no    R5
+                    with rx_clk0 and rx_clk1 at      overflow
+                    +200 ppm, the others at -200 ppm
+crc_replay          4 corrupted flits in 1,000 in    every flit once, CRC_ERRORS      S3
+                    both directions for 8,000 cycles exact, replay latency at the
+                                                     pins (section 4.1)
+unroutable_linkdown unroutable requests, then port   status unroutable and link down, S1
+                    0 disabled with requests queued  UNROUTABLE, LINK_DOWN_DROPS,
+                    for it and requests of its own   other ports running,
+                    outstanding                      LINK_STATUS
+registers           every register, counters, a      reset values, read and write,    S4
+                    route write with requests        clear by write, unmapped
+                    queued, RETRAIN, a far die       addresses, old and new route
+                    losing its state                 taken, link state cleared
+=================== ================================ ================================ ========
+
+4.1 Replay latency
+------------------
+
+The replay path is measured at the pins from the last beat of a NAK at
+rdiN_rx_data to the first beat of the replayed flit at rdiN_tx_data. Its bound
+is the receive path plus five cycles. The receive path cannot be seen alone at
+the pins, so it is bounded by the least delay, over all flits of the run, from
+a flit's last beat at rdiN_rx_data to beat 1 of the first flit at
+rdiN_tx_data that acknowledges it, less one cycle for the RDI output register.
+
+5 Readings of the specification
+===============================
+
+Where the specification leaves a choice open, the bench takes the reading
+listed below. Each is held in one named constant or one place of a model.
+
+=================================== ===========================================
+Case                                Reading of the bench
+=================================== ===========================================
+answer to a train flit while up     an end answers only until any other flit
+                                    has come from the far end, because two
+                                    ends that are both up would otherwise
+                                    answer each other without end
+credits in train flits              while link state is about to be cleared, a
+                                    train flit carries 24 less the queue
+                                    occupancy, the count that the far end
+                                    takes at the end of training. Otherwise it
+                                    carries the cumulative count, which a kept
+                                    state never moves back
+src_die of an error response        CONTROL.die_id (``ERROR_SRC_IS_DIE_ID``)
+link fields on m_axis               zero (``LOCAL_LINK_FIELDS_0``)
+lane skew with idle cycles          skew counts valid beats, so a far die
+                                    follows a burst with two update flits
+full retry window                   at most 48 flits, the credits of both
+                                    classes, can be unacknowledged, so the
+                                    lost-NAK run fills the window as far as
+                                    credits allow
+=================================== ===========================================
+
+6 Limits
+========
+
+The bench does not check counter saturation at 0xFFFF, a counter event during
+its clearing write, a retrain request during training, or the scan chains.
+The far die itself is checked against a second far die, back to back, and not
+against an independent model.

@@ -1,0 +1,867 @@
+// ============================================================================
+// tgw_far_die.sv : far-die link model for one RDI port
+// ============================================================================
+`timescale 1ns/1ps
+module tgw_far_die
+  import tgw_pkg::*;
+  import tgw_ref_pkg::*;
+  import tgw_tb_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic         clk,          // far-die clock, forwarded as rx_clkN
+  input  logic         sample_clk,   // clock of the gateway's transmit pins
+  output logic [127:0] tx_data,
+  output logic         tx_valid,
+  input  logic [127:0] rx_data,
+  input  logic         rx_valid
+);
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+  // Receive and transmit stages give the far die its 20-cycle share of the
+  // credit loop: buffer read 1, receive 9, transmit 9 and slot alignment 1.
+  localparam int RX_STAGES     = 9;
+  localparam int TX_STAGES     = 9;
+  localparam int CHANNEL       = 2;
+  localparam int BUFFER_BEATS  = 8;
+  localparam int HOLD_LEVEL    = 4;
+  localparam int PATTERN_BEATS = 64;
+  localparam int TRAIN_LIMIT   = 2048;
+  localparam int REPLAY_TIMER  = 256;
+  localparam int REPLAY_LIMIT  = 8;
+
+  // The gateway's end of a link can come up a little after this one, so
+  // flits that other ports send in the first cycles after training may still
+  // be dropped. Everything still headed here then is marked once more.
+  localparam int MARK_DELAY    = 64;
+
+  // A flit's last bytes on a skewed lane only leave the channel with later
+  // valid beats. Two update flits follow the last flit of a burst so that no
+  // flit is held in the channel while the link is quiet.
+  localparam int FLUSH_FLITS   = 2;
+
+  typedef struct packed {
+    logic         valid;
+    logic [127:0] data;
+    logic         first_sequenced;   // beat 0 of a sequenced flit
+    logic         timed_last;        // beat 1 of a flit whose arrival is timed
+    logic         last_nak;          // beat 1 of a NAK
+    logic [7:0]   seq;
+  } beat_t;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  longint       cycle = 0;
+
+  // receive
+  logic [127:0] channel_data  [CHANNEL];
+  logic         channel_valid [CHANNEL];
+  real          channel_time  [CHANNEL];
+  logic [127:0] buffer_data [$];
+  real          buffer_time [$];
+  logic [127:0] rx_stage_data  [RX_STAGES];
+  logic         rx_stage_valid [RX_STAGES];
+  real          rx_stage_time  [RX_STAGES];
+  int           pattern_run = 0;
+  bit           framed = 1'b0;
+  bit           beat_phase = 1'b0;
+  logic [127:0] first_beat;
+  real          first_beat_time;
+  logic [7:0]   rx_expected = 8'd0;
+  logic [7:0]   last_seq_seen = 8'd255;
+  bit           nak_sent = 1'b0;
+  bit           nak_pending = 1'b0;
+  logic [7:0]   nak_expected;
+  bit           replay_awaited = 1'b0;
+  real          nak_pin_time = -1.0;
+  flit_t        request_queue [$];
+  flit_t        response_queue [$];
+  logic [7:0]   advertised_req = 8'd24;
+  logic [7:0]   advertised_rsp = 8'd24;
+
+  // transmit
+  logic [7:0]   next_seq = 8'd0;
+  logic [7:0]   ack_num = 8'd255;
+  flit_t        retry [64];
+  real          completion_time [256];
+  bit           completion_valid [256];
+  bit           replaying = 1'b0;
+  logic [7:0]   replay_ptr;
+  int           replay_timer = 0;
+  int           replay_count = 0;
+  logic [7:0]   sent_req = 8'd0;
+  logic [7:0]   sent_rsp = 8'd0;
+  logic [7:0]   far_req = 8'd24;
+  logic [7:0]   far_rsp = 8'd24;
+  bit           owe_empty = 1'b0;
+  bit           last_slot_empty = 1'b0;
+  bit           owe_train = 1'b0;
+  logic [7:0]   last_ack_sent = 8'd0;
+  logic [7:0]   last_req_sent = 8'd0;
+  logic [7:0]   last_rsp_sent = 8'd0;
+  bit           last_hold_sent = 1'b0;
+  int           flush_left = 0;
+  flit_t        send_requests [$];
+  logic [7:0]   credited_seq [$];
+  flit_t        send_responses [$];
+  flit_t        answer_flit [$];
+  longint       answer_due [$];
+  beat_t        tx_pending [$];
+  beat_t        tx_stage [TX_STAGES];
+  beat_t        pin_stage [CHANNEL];
+  logic [127:0] skew_history [3];
+  longint       skew_index = 0;
+  beat_t        completion_at [longint];
+  int           max_skew = 0;
+  int           generated = 0;
+
+  // training
+  bit           training = 1'b0;
+  bit           link_is_up = 1'b0;
+  bit           pattern_phase = 1'b0;
+  int           pattern_sent = 0;
+  bit           aligned = 1'b0;
+  bit           got_train = 1'b0;
+  bit           got_train_ack = 1'b0;
+  bit           sent_train_ack = 1'b0;
+  bit           own_state_lost = 1'b1;
+  bit           far_state_lost = 1'b0;
+  logic [7:0]   far_expected = 8'd0;
+  logic [7:0]   train_req_credit = 8'd24;
+  logic [7:0]   train_rsp_credit = 8'd24;
+  int           train_timer = 0;
+  bit           far_end_up = 1'b0;
+  bit           expect_seq_zero = 1'b0;
+  longint       mark_again_at = -1;
+
+  // ==========================================================================
+  // Small helpers
+  // ==========================================================================
+  function automatic int unacked();
+    return int'(8'(next_seq - ack_num - 8'd1));
+  endfunction
+
+  function automatic bit rate_hold_now();
+    return buffer_data.size() > HOLD_LEVEL;
+  endfunction
+
+  function automatic flit_t with_fields(flit_t flit);
+    flit[ACK_LSB +: 8]      = rx_expected - 8'd1;
+    flit[REQ_CRED_LSB +: 8] = advertised_req;
+    flit[RSP_CRED_LSB +: 8] = advertised_rsp;
+    flit[RATE_HOLD_BIT]     = rate_hold_now();
+    last_ack_sent  = flit[ACK_LSB +: 8];
+    last_req_sent  = advertised_req;
+    last_rsp_sent  = advertised_rsp;
+    last_hold_sent = flit[RATE_HOLD_BIT];
+    if (flit[RATE_HOLD_BIT]) rate_holds_sent[PORT]++;
+    return flit;
+  endfunction
+
+  function automatic bit fields_changed();
+    return last_ack_sent != rx_expected - 8'd1 || last_req_sent != advertised_req
+        || last_rsp_sent != advertised_rsp || last_hold_sent != rate_hold_now();
+  endfunction
+
+  function automatic flit_t flipped(flit_t flit);
+    int position;
+    position = $urandom_range(255, 0);
+    flit[position] = ~flit[position];
+    return flit;
+  endfunction
+
+  // ==========================================================================
+  // Transmit slot contents
+  // ==========================================================================
+  // A timed flit records when its last byte reaches the gateway, for the
+  // acknowledge latency. Replayed and corrupted copies are not timed.
+  function automatic void push_flit(flit_t flit, bit sequenced, bit timed, bit nak, logic [7:0] seq);
+    beat_t beat;
+    beat                 = '0;
+    beat.valid           = 1'b1;
+    beat.data            = flit[127:0];
+    beat.first_sequenced = sequenced;
+    beat.seq             = seq;
+    tx_pending.push_back(beat);
+    if (beat_gap_rate[PORT] > 0 && $urandom_range(99, 0) < beat_gap_rate[PORT]) begin
+      tx_pending.push_back(beat_t'('0));
+    end
+    beat                 = '0;
+    beat.valid           = 1'b1;
+    beat.data            = flit[255:128];
+    beat.timed_last  = timed;
+    beat.last_nak        = nak;
+    beat.seq             = seq;
+    tx_pending.push_back(beat);
+  endfunction
+
+  function automatic void push_idle_slot();
+    tx_pending.push_back(beat_t'('0));
+    tx_pending.push_back(beat_t'('0));
+  endfunction
+
+  function automatic flit_t train_flit(bit train_ack);
+    flit_t flit;
+    flit = make_control(CTL_TRAIN, train_ack, own_state_lost, rx_expected);
+    flit = with_fields(flit);
+    // When link state is about to be cleared, the far end takes these counts
+    // as the new far credits, so they already count from the cleared state.
+    if (training && (own_state_lost || far_state_lost)) begin
+      flit[REQ_CRED_LSB +: 8] = 8'(24 - request_queue.size());
+      flit[RSP_CRED_LSB +: 8] = 8'(24 - response_queue.size());
+    end
+    return sealed(flit);
+  endfunction
+
+  function automatic void send_new(flit_t content, bit response);
+    flit_t      flit;
+    logic [7:0] seq;
+    bit         corrupted;
+    seq  = next_seq;
+    flit = content;
+    flit[SEQ_LSB +: 8] = next_seq;
+    flit[NAK_BIT]      = 1'b0;
+    flit = sealed(with_fields(flit));
+    if (unacked() == 0) replay_timer = 0;
+    retry[next_seq[5:0]]       = flit;
+    completion_valid[next_seq] = 1'b0;
+    next_seq++;
+    if (response) begin
+      sent_rsp++;
+    end else begin
+      sent_req++;
+      credited_seq.push_back(next_seq - 8'd1);
+      register_request(PORT, content);
+    end
+    flits_sent[PORT]++;
+    corrupted = corrupt_tx[PORT] > 0
+                || (corrupt_tx_rate[PORT] > 0 && $urandom_range(999, 0) < corrupt_tx_rate[PORT]);
+    if (corrupted) begin
+      if (corrupt_tx[PORT] > 0) corrupt_tx[PORT]--;
+      corrupted_sent[PORT]++;
+      flit = flipped(flit);
+    end
+    push_flit(flit, 1'b1, !corrupted, 1'b0, seq);
+  endfunction
+
+  function automatic bit next_request_ready();
+    if (send_requests.size() > 0) return 1'b1;
+    if (injected[PORT].size() > 0) begin
+      send_requests.push_back(injected[PORT].pop_front());
+      return 1'b1;
+    end
+    if (generate_left[PORT] != 0) begin
+      bit nonposted;
+      nonposted = nonposted_every[PORT] > 0
+                  && (generated % nonposted_every[PORT]) == nonposted_every[PORT] - 1;
+      if (nonposted) begin
+        send_requests.push_back(new_request(PORT, KIND_NONPOSTED, nonposted_die[PORT]));
+      end else begin
+        send_requests.push_back(new_request(PORT, KIND_POSTED, posted_die[PORT]));
+      end
+      generated++;
+      if (generate_left[PORT] > 0) generate_left[PORT]--;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Transmit order of the link protocol, one choice for each flit slot.
+  function automatic void choose_slot();
+    if (training) begin
+      if (pattern_phase) begin
+        beat_t beat;
+        beat       = '0;
+        beat.valid = 1'b1;
+        beat.data  = pattern_beat(pattern_sent % 8 == 0);
+        tx_pending.push_back(beat);
+        pattern_sent++;
+        if (pattern_sent >= PATTERN_BEATS && aligned && pattern_sent % 8 == 0) pattern_phase = 1'b0;
+      end else begin
+        push_flit(train_flit(got_train), 1'b0, 1'b0, 1'b0, 8'd0);
+        if (got_train) sent_train_ack = 1'b1;
+        flush_left = FLUSH_FLITS;
+        try_finish();
+      end
+      return;
+    end
+    if (!link_is_up) begin
+      push_idle_slot();
+      return;
+    end
+
+    if (owe_empty && !last_slot_empty) begin
+      owe_empty       = 1'b0;
+      last_slot_empty = 1'b1;
+      push_idle_slot();
+      return;
+    end
+    last_slot_empty = 1'b0;
+
+    if (nak_pending) begin
+      nak_pending = 1'b0;
+      if (drop_own_nak[PORT] > 0) begin
+        drop_own_nak[PORT]--;
+        push_idle_slot();
+      end else begin
+        flit_t flit;
+        flit = make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0);
+        flit[NAK_BIT] = 1'b1;
+        push_flit(sealed(with_fields(flit)), 1'b0, 1'b0, 1'b1, 8'd0);
+        naks_sent[PORT]++;
+        replay_awaited = 1'b1;
+        nak_pin_time   = -1.0;
+      end
+      flush_left = FLUSH_FLITS;
+      return;
+    end
+
+    if (owe_train) begin
+      owe_train = 1'b0;
+      push_flit(train_flit(1'b1), 1'b0, 1'b0, 1'b0, 8'd0);
+      flush_left = FLUSH_FLITS;
+      return;
+    end
+
+    if (replaying) begin
+      flit_t flit;
+      flit = retry[replay_ptr[5:0]];
+      completion_valid[replay_ptr] = 1'b0;
+      replay_ptr++;
+      if (replay_ptr == next_seq) replaying = 1'b0;
+      push_flit(flit, 1'b1, 1'b0, 1'b0, seq_of(flit));
+      flush_left = FLUSH_FLITS;
+      return;
+    end
+
+    if (unacked() < ACK_WINDOW) begin
+      if (send_responses.size() > 0 && sent_rsp != far_rsp) begin
+        send_new(send_responses.pop_front(), 1'b1);
+        answers_sent[PORT]++;
+        flush_left = FLUSH_FLITS;
+        return;
+      end
+      if (sent_req != far_req && next_request_ready()) begin
+        send_new(send_requests.pop_front(), 1'b0);
+        flush_left = FLUSH_FLITS;
+        return;
+      end
+      if (sent_req == far_req && next_request_ready()) credit_stalls[PORT]++;
+    end
+
+    if (fields_changed() || (flush_left > 0 && max_skew > 0)) begin
+      if (fields_changed()) begin
+        flush_left = FLUSH_FLITS;
+      end else begin
+        flush_left--;
+      end
+      push_flit(sealed(with_fields(make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0))), 1'b0, 1'b0, 1'b0, 8'd0);
+      return;
+    end
+    push_idle_slot();
+  endfunction
+
+  // ==========================================================================
+  // Training
+  // ==========================================================================
+  function automatic void start_training(bit by_pattern);
+    trainings[PORT]++;
+    training        = 1'b1;
+    link_is_up      = 1'b0;
+    link_up[PORT]   = 1'b0;
+    pattern_phase   = 1'b1;
+    pattern_sent    = 0;
+    aligned         = by_pattern;
+    got_train       = 1'b0;
+    got_train_ack   = 1'b0;
+    sent_train_ack  = 1'b0;
+    far_state_lost  = 1'b0;
+    far_end_up      = 1'b0;
+    train_timer     = 0;
+    nak_pending     = 1'b0;
+    nak_sent        = 1'b0;
+    replay_awaited  = 1'b0;
+    owe_train       = 1'b0;
+    owe_empty       = 1'b0;
+    replaying       = 1'b0;
+    replay_count    = 0;
+    replay_timer    = 0;
+    tx_pending.delete();
+    output_up[PORT] = 1'b0;
+    output_down(PORT);
+  endfunction
+
+  function automatic void try_finish();
+    if (!training || pattern_phase || !got_train_ack || !sent_train_ack) return;
+    training        = 1'b0;
+    link_is_up      = 1'b1;
+    link_up[PORT]   = 1'b1;
+    output_up[PORT] = 1'b1;
+    mark_again_at   = cycle + MARK_DELAY;
+    if (far_state_lost != expect_state_lost[PORT]) begin
+      fail($sformatf("port %0d: gateway trained with state_lost %0d, expected %0d",
+                     PORT, far_state_lost, expect_state_lost[PORT]));
+    end
+    expect_state_lost[PORT] = 1'b0;
+
+    if (own_state_lost || far_state_lost) begin
+      for (int i = 1; i <= unacked(); i++) begin
+        request_maybe_lost(PORT, retry[6'(ack_num + 8'(i))]);
+      end
+      next_seq       = 8'd0;
+      ack_num        = 8'd255;
+      rx_expected    = 8'd0;
+      last_seq_seen  = 8'd255;
+      sent_req       = 8'd0;
+      sent_rsp       = 8'd0;
+      far_req        = train_req_credit;
+      far_rsp        = train_rsp_credit;
+      advertised_req = 8'(24 - request_queue.size());
+      advertised_rsp = 8'(24 - response_queue.size());
+      credited_seq.delete();
+      own_state_lost = 1'b0;
+      expect_seq_zero = 1'b1;
+      state_clears[PORT]++;
+    end else begin
+      if (int'(8'(far_expected - ack_num - 8'd1)) > unacked()) begin
+        fail($sformatf("port %0d: gateway expects sequence %0d, outside %0d..%0d",
+                       PORT, far_expected, ack_num + 8'd1, next_seq));
+      end else begin
+        ack_num = far_expected - 8'd1;
+      end
+      // A train flit's credit fields count only when training clears link state.
+      if (unacked() > 0) begin
+        replaying  = 1'b1;
+        replay_ptr = ack_num + 8'd1;
+      end
+      replay_timer = 0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Receive
+  // ==========================================================================
+  function automatic void take_credit(logic [7:0] count, ref logic [7:0] far_count);
+    int advance;
+    advance = int'(8'(count - far_count));
+    if (advance >= 1 && advance <= CREDIT_WINDOW) far_count = count;
+  endfunction
+
+  function automatic void take_fields(flit_t flit, real beat1_time);
+    int advance;
+    advance = int'(8'(ack_of(flit) - ack_num));
+    if (advance >= 1 && advance <= unacked()) begin
+      if (completion_valid[ack_of(flit)]) begin
+        real latency;
+        latency = (beat1_time - completion_time[ack_of(flit)]) / period_ns;
+        if (latency < ack_latency_min[PORT]) ack_latency_min[PORT] = latency;
+      end
+      ack_num      = ack_of(flit);
+      replay_timer = 0;
+      replay_count = 0;
+      if (replaying && int'(8'(replay_ptr - ack_num - 8'd1)) > unacked()) replay_ptr = ack_num + 8'd1;
+      if (replaying && replay_ptr == next_seq) replaying = 1'b0;
+    end
+    advance = int'(8'(flit[REQ_CRED_LSB +: 8] - far_req));
+    if (advance >= 1 && advance <= CREDIT_WINDOW) begin
+      for (int i = 0; i < advance && credited_seq.size() > 0; i++) begin
+        logic [7:0] seq;
+        seq = credited_seq.pop_front();
+        if (completion_valid[seq]) begin
+          credit_return_sum[PORT] += (beat1_time - completion_time[seq]) / period_ns;
+          credit_returns[PORT]++;
+        end
+      end
+    end
+    take_credit(flit[REQ_CRED_LSB +: 8], far_req);
+    take_credit(flit[RSP_CRED_LSB +: 8], far_rsp);
+    if (flit[RATE_HOLD_BIT]) begin
+      owe_empty = 1'b1;
+      rate_holds_seen[PORT]++;
+    end
+  endfunction
+
+  function automatic void start_replay(bit by_timer);
+    if (unacked() == 0) return;
+    replay_count++;
+    replays_started[PORT]++;
+    if (by_timer) timer_replays[PORT]++;
+    if (replay_count >= REPLAY_LIMIT) begin
+      start_training(1'b0);
+      return;
+    end
+    replaying    = 1'b1;
+    replay_ptr   = ack_num + 8'd1;
+    replay_timer = 0;
+  endfunction
+
+  function automatic void check_format(flit_t flit);
+    if (flit[239:234] != '0 || flit[23:22] != '0) begin
+      fail($sformatf("port %0d: reserved bits set in %h", PORT, flit));
+    end
+    if (kind_of(flit) == KIND_CONTROL) begin
+      if (flit[21:2] != '0 || seq_of(flit) != '0) begin
+        fail($sformatf("port %0d: control flit with header or seq set: %h", PORT, flit));
+      end
+      if (flit[CTL_TYPE_LSB +: 2] == CTL_TRAIN) begin
+        if (flit[199:36] != '0 || flit[NAK_BIT]) begin
+          fail($sformatf("port %0d: train flit with stray bits: %h", PORT, flit));
+        end
+      end else if (flit[CTL_TYPE_LSB +: 2] == CTL_UPDATE) begin
+        if (flit[199:26] != '0) begin
+          fail($sformatf("port %0d: update flit with stray bits: %h", PORT, flit));
+        end
+      end else begin
+        fail($sformatf("port %0d: control flit of unknown type %0d", PORT, flit[CTL_TYPE_LSB +: 2]));
+      end
+    end else if (flit[NAK_BIT]) begin
+      fail($sformatf("port %0d: NAK bit in a sequenced flit (seq %0d)", PORT, seq_of(flit)));
+    end
+  endfunction
+
+  function automatic void accept(flit_t flit, real beat0_time);
+    rx_expected++;
+    nak_sent = 1'b0;
+    flits_received[PORT]++;
+    if (measuring) begin
+      if (rx_count[PORT] == 0) rx_first[PORT] = beat0_time;
+      rx_last[PORT] = beat0_time;
+      rx_count[PORT]++;
+    end
+    if (kind_of(flit) == KIND_RESPONSE) begin
+      if (response_queue.size() >= QUEUE_DEPTH) begin
+        fail($sformatf("port %0d: response credit overrun at seq %0d", PORT, seq_of(flit)));
+      end
+      response_queue.push_back(flit);
+      check_answer(PORT, flit);
+    end else begin
+      if (request_queue.size() >= QUEUE_DEPTH) begin
+        fail($sformatf("port %0d: request credit overrun at seq %0d", PORT, seq_of(flit)));
+      end
+      request_queue.push_back(flit);
+      check_forward(PORT, flit);
+    end
+  endfunction
+
+  function automatic void handle_flit(flit_t flit, real beat0_time, real beat1_time);
+    logic [7:0] seq;
+    if (link_is_up && is_sequenced(flit)
+        && (corrupt_rx[PORT] > 0
+            || (corrupt_rx_rate[PORT] > 0 && $urandom_range(999, 0) < corrupt_rx_rate[PORT]))) begin
+      if (corrupt_rx[PORT] > 0) corrupt_rx[PORT]--;
+      flit = flipped(flit);
+    end
+    if (!crc_good(flit)) begin
+      crc_errors_seen[PORT]++;
+      replay_awaited = 1'b0;
+      if (link_is_up && !nak_sent) begin
+        nak_pending  = 1'b1;
+        nak_sent     = 1'b1;
+        nak_expected = rx_expected;
+      end
+      return;
+    end
+    check_format(flit);
+
+    if (kind_of(flit) == KIND_CONTROL) begin
+      if (flit[CTL_TYPE_LSB +: 2] == CTL_TRAIN) begin
+        if (training) begin
+          got_train        = 1'b1;
+          got_train_ack    = got_train_ack | flit[CTL_TRAIN_ACK_BIT];
+          far_state_lost   = flit[CTL_STATE_LOST_BIT];
+          far_expected     = flit[CTL_EXPECT_LSB +: 8];
+          train_req_credit = flit[REQ_CRED_LSB +: 8];
+          train_rsp_credit = flit[RSP_CRED_LSB +: 8];
+          try_finish();
+        end else if (link_is_up) begin
+          // Answering every train flit would make two ends that are both up
+          // answer each other without end. Once any other flit has come from
+          // the far end it is known to be up, and its train flits are answers.
+          if (!far_end_up) owe_train = 1'b1;
+          take_fields(flit, beat1_time);
+        end
+      end else if (link_is_up) begin
+        far_end_up = 1'b1;
+        if (flit[NAK_BIT] && drop_gateway_nak[PORT] > 0) begin
+          drop_gateway_nak[PORT]--;
+          return;
+        end
+        take_fields(flit, beat1_time);
+        if (flit[NAK_BIT]) begin
+          naks_received[PORT]++;
+          if (ack_of(flit) == ack_num) start_replay(1'b0);
+        end
+      end
+      return;
+    end
+
+    if (!link_is_up) return;
+    far_end_up = 1'b1;
+    take_fields(flit, beat1_time);
+    seq = seq_of(flit);
+    if (expect_seq_zero && seq != 8'd0) begin
+      fail($sformatf("port %0d: first flit after a cleared link state has seq %0d", PORT, seq));
+    end
+    expect_seq_zero = 1'b0;
+    if (int'(8'(seq - last_seq_seen)) != 1) gateway_replays[PORT]++;
+    last_seq_seen = seq;
+    if (seq == rx_expected) begin
+      if (replay_awaited && seq == nak_expected && nak_pin_time >= 0.0) begin
+        real latency;
+        latency = (beat0_time - nak_pin_time) / period_ns;
+        if (latency > replay_latency_max[PORT]) replay_latency_max[PORT] = latency;
+        replay_samples[PORT]++;
+      end
+      replay_awaited = 1'b0;
+      accept(flit, beat0_time);
+    end else if (int'(8'(seq - rx_expected)) < 128) begin
+      if (int'(8'(seq - rx_expected)) + 1 > window_max[PORT]) window_max[PORT] = int'(8'(seq - rx_expected)) + 1;
+      if (!nak_sent) begin
+        nak_pending  = 1'b1;
+        nak_sent     = 1'b1;
+        nak_expected = rx_expected;
+      end
+    end
+  endfunction
+
+  function automatic void handle_beat(logic [127:0] beat, real when);
+    if (is_pattern_beat(beat)) begin
+      pattern_run++;
+      framed     = 1'b1;
+      beat_phase = 1'b0;
+      if (training && is_marker_beat(beat)) aligned = 1'b1;
+      if (link_is_up && pattern_run >= 8) start_training(1'b1);
+      return;
+    end
+    pattern_run = 0;
+    if (!framed) return;
+    if (!beat_phase) begin
+      first_beat      = beat;
+      first_beat_time = when;
+      beat_phase      = 1'b1;
+      return;
+    end
+    beat_phase = 1'b0;
+    handle_flit({beat, first_beat}, first_beat_time, when);
+  endfunction
+
+  // ==========================================================================
+  // Queue pops and the responder
+  // ==========================================================================
+  function automatic void serve_queues();
+    if (sink_ready[PORT]) begin
+      if (request_queue.size() > 0) begin
+        flit_t request;
+        request = request_queue.pop_front();
+        advertised_req++;
+        if (kind_of(request) == KIND_NONPOSTED && answering[PORT]) begin
+          longint due;
+          due = cycle + answer_delay[PORT];
+          if (source_of(request) == hold_source[PORT] && serial_of(request) == hold_serial[PORT]) begin
+            due = cycle + hold_cycles[PORT];
+            hold_source[PORT] = -1;
+            hold_release_ns[PORT] = $realtime + real'(hold_cycles[PORT]) * period_ns;
+          end
+          answer_flit.push_back(make_answer(request));
+          answer_due.push_back(due);
+        end
+      end
+      if (response_queue.size() > 0) begin
+        void'(response_queue.pop_front());
+        advertised_rsp++;
+      end
+    end
+    for (int i = 0; i < answer_due.size(); i++) begin
+      if (answer_due[i] <= cycle) begin
+        send_responses.push_back(answer_flit[i]);
+        answer_flit.delete(i);
+        answer_due.delete(i);
+        i--;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Capture from the gateway's transmit pins
+  // ==========================================================================
+  initial begin
+    for (int i = 0; i < CHANNEL; i++) channel_valid[i] = 1'b0;
+    for (int i = 0; i < RX_STAGES; i++) rx_stage_valid[i] = 1'b0;
+    for (int i = 0; i < TX_STAGES; i++) tx_stage[i] = '0;
+    for (int i = 0; i < CHANNEL; i++) pin_stage[i] = '0;
+    for (int i = 0; i < 3; i++) skew_history[i] = '0;
+    for (int i = 0; i < 256; i++) completion_valid[i] = 1'b0;
+    tx_data  = '0;
+    tx_valid = 1'b0;
+  end
+
+  always @(negedge sample_clk) begin
+    logic [127:0] beat;
+    logic         valid;
+    real          when;
+    beat  = channel_data[CHANNEL-1];
+    valid = channel_valid[CHANNEL-1];
+    when  = channel_time[CHANNEL-1];
+    for (int i = CHANNEL - 1; i > 0; i--) begin
+      channel_data[i]  = channel_data[i-1];
+      channel_valid[i] = channel_valid[i-1];
+      channel_time[i]  = channel_time[i-1];
+    end
+    channel_data[0]  = rx_data;
+    channel_valid[0] = judging && rx_valid === 1'b1;
+    channel_time[0]  = $realtime - period_ns / 2.0;
+
+    if (valid) begin
+      if (drop_rx_beat[PORT] > 0) begin
+        drop_rx_beat[PORT]--;
+      end else begin
+        buffer_data.push_back(beat);
+        buffer_time.push_back(when);
+      end
+      if (extra_rx_beat[PORT] > 0) begin
+        extra_rx_beat[PORT]--;
+        buffer_data.push_back({$urandom, $urandom, $urandom, $urandom});
+        buffer_time.push_back(when);
+      end
+      if (buffer_data.size() > buffer_max[PORT]) buffer_max[PORT] = buffer_data.size();
+      if (buffer_data.size() > BUFFER_BEATS) begin
+        fail($sformatf("port %0d: far-die elastic buffer overflow, rate_hold not honoured", PORT));
+        buffer_data.delete();
+        buffer_time.delete();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Far-die cycle
+  // ==========================================================================
+  always @(negedge clk) begin
+    beat_t        beat;
+    logic [127:0] skewed;
+    cycle++;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (int'(lane_skew[PORT][lane]) > max_skew) max_skew = int'(lane_skew[PORT][lane]);
+    end
+
+    // training control
+    if (cycle == 1) start_training(1'b0);
+    if (lose_state[PORT]) begin
+      lose_state[PORT] = 1'b0;
+      own_state_lost   = 1'b1;
+      start_training(1'b0);
+    end
+    if (retrain[PORT]) begin
+      retrain[PORT] = 1'b0;
+      start_training(1'b0);
+    end
+    if (abandon[PORT]) begin
+      abandon[PORT] = 1'b0;
+      for (int i = 1; i <= unacked(); i++) begin
+        request_maybe_lost(PORT, retry[6'(ack_num + 8'(i))]);
+      end
+      generate_left[PORT] = 0;
+      injected[PORT].delete();
+      send_requests.delete();
+      send_responses.delete();
+      answer_flit.delete();
+      answer_due.delete();
+      ack_num = next_seq - 8'd1;
+    end
+    if (training) begin
+      train_timer++;
+      if (train_timer >= TRAIN_LIMIT) start_training(1'b0);
+    end
+    if (mark_again_at == cycle) output_down(PORT);
+
+    // receive stages
+    if (rx_stage_valid[RX_STAGES-1]) handle_beat(rx_stage_data[RX_STAGES-1], rx_stage_time[RX_STAGES-1]);
+    for (int i = RX_STAGES - 1; i > 0; i--) begin
+      rx_stage_data[i]  = rx_stage_data[i-1];
+      rx_stage_valid[i] = rx_stage_valid[i-1];
+      rx_stage_time[i]  = rx_stage_time[i-1];
+    end
+    rx_stage_valid[0] = buffer_data.size() > 0;
+    if (rx_stage_valid[0]) begin
+      rx_stage_data[0] = buffer_data.pop_front();
+      rx_stage_time[0] = buffer_time.pop_front();
+    end
+
+    serve_queues();
+
+    // replay timer
+    if (link_is_up && unacked() > 0) begin
+      replay_timer++;
+      if (replay_timer >= REPLAY_TIMER) start_replay(1'b1);
+    end
+
+    // transmit
+    if (tx_pending.size() == 0) choose_slot();
+    if (extra_tx_beat[PORT] > 0 && tx_pending[0].valid) begin
+      extra_tx_beat[PORT]--;
+      beat       = '0;
+      beat.valid = 1'b1;
+      beat.data  = {$urandom, $urandom, $urandom, $urandom};
+    end else begin
+      beat = tx_pending.pop_front();
+      if (drop_tx_beat[PORT] > 0 && beat.valid) begin
+        drop_tx_beat[PORT]--;
+        beat = '0;
+      end
+    end
+
+    // transmit stages, lane skew and channel
+    for (int i = TX_STAGES - 1; i > 0; i--) tx_stage[i] = tx_stage[i-1];
+    tx_stage[0] = beat;
+    beat = tx_stage[TX_STAGES-1];
+    if (beat.valid) begin
+      skewed = beat.data;
+      for (int lane = 0; lane < 16; lane++) begin
+        if (lane_skew[PORT][lane] != 2'd0) skewed[8*lane +: 8] = skew_history[lane_skew[PORT][lane] - 1][8*lane +: 8];
+      end
+      skew_history[2] = skew_history[1];
+      skew_history[1] = skew_history[0];
+      skew_history[0] = beat.data;
+      if (beat.timed_last || beat.last_nak) begin
+        completion_at[skew_index + max_skew] = beat;
+      end
+      beat.data = skewed;
+      beat.timed_last = 1'b0;
+      beat.last_nak       = 1'b0;
+      if (completion_at.exists(skew_index)) begin
+        beat.timed_last = completion_at[skew_index].timed_last;
+        beat.last_nak       = completion_at[skew_index].last_nak;
+        beat.seq            = completion_at[skew_index].seq;
+        completion_at.delete(skew_index);
+      end
+      skew_index++;
+    end
+    for (int i = CHANNEL - 1; i > 0; i--) pin_stage[i] = pin_stage[i-1];
+    pin_stage[0] = beat;
+
+    beat     = pin_stage[CHANNEL-1];
+    tx_data  = beat.valid ? beat.data : '0;
+    tx_valid = beat.valid;
+    if (beat.valid) begin
+      real pin_time;
+      pin_time = $realtime + period_ns / 2.0;
+      if (beat.first_sequenced && measuring) begin
+        if (tx_count[PORT] == 0) tx_first[PORT] = pin_time;
+        tx_last[PORT] = pin_time;
+        tx_count[PORT]++;
+      end
+      if (beat.timed_last) begin
+        completion_time[beat.seq]  = pin_time;
+        completion_valid[beat.seq] = 1'b1;
+      end
+      if (beat.last_nak) nak_pin_time = pin_time;
+    end
+
+    unacked_count[PORT] = unacked();
+    tx_backlog[PORT]    = send_requests.size() + send_responses.size() + answer_due.size()
+                          + injected[PORT].size() + (generate_left[PORT] != 0 ? 1 : 0) + unacked();
+  end
+
+endmodule

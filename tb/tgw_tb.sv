@@ -1,0 +1,1121 @@
+// ============================================================================
+// tgw_tb.sv : self-checking top-level testbench of tgw_top
+// ============================================================================
+`timescale 1ns/1ps
+module tgw_tb;
+  import tgw_pkg::*;
+  import tgw_ref_pkg::*;
+  import tgw_tb_pkg::*;
+
+  // ==========================================================================
+  // Bench limits
+  // ==========================================================================
+  localparam real FIGURE_LIMIT       = 2.0;     // cycles per flit, every port direction
+  localparam real SPACING_TOLERANCE  = 1.0e-6;  // rounding of times in ns against the period
+  localparam int  MIXED_EVERY        = 16;      // one non-posted request in this many flits
+  localparam real MIXED_MARGIN       = 0.01;    // cycles per flit over the expected spacing
+  localparam int  GRANT_TO_PINS      = 8;       // round-trip share ahead of the pins
+  localparam real NP_BOUND_SHARE     = 0.8;     // least share of the non-posted bound reached
+  localparam int  REPLAY_ALLOWANCE   = 5;       // NAK decode to first replayed beat
+  localparam int  CSR_LIMIT          = 400;     // reg_clk cycles for one access
+  localparam int  LINK_LIMIT         = 9000;    // core cycles for a training
+  localparam int  DRAIN_LIMIT        = 12000;
+  localparam real WATCHDOG_NS        = 60000.0;
+
+  localparam logic [11:0] ID_ADDR             = 12'h000;
+  localparam logic [11:0] CONTROL_ADDR        = 12'h004;
+  localparam logic [11:0] LINK_ENABLE_ADDR    = 12'h008;
+  localparam logic [11:0] RETRAIN_ADDR        = 12'h00C;
+  localparam logic [11:0] LINK_STATUS_ADDR    = 12'h010;
+  localparam logic [11:0] REORDER_STATUS_ADDR = 12'h014;
+  localparam logic [11:0] ROUTE_ADDR          = 12'h040;
+  localparam logic [11:0] UNROUTABLE_ADDR     = 12'h080;
+  localparam logic [11:0] STALE_ADDR          = 12'h084;
+  localparam logic [11:0] TIMEOUTS_ADDR       = 12'h088;
+  localparam logic [11:0] LINK_DOWN_ADDR      = 12'h08C;
+  localparam logic [11:0] CRC_ERRORS_ADDR     = 12'h100;
+  localparam logic [11:0] REPLAYS_ADDR        = 12'h104;
+  localparam logic [11:0] RETRAINS_ADDR       = 12'h108;
+  localparam logic [11:0] EB_OVERFLOWS_ADDR   = 12'h10C;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rx_clk [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  real  rx_period [4];
+  real  rx_phase [4];
+  bit   clocks_on = 1'b0;
+
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic rx_rst_n [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  // Edges are placed at absolute times so that rounding to the time
+  // precision never accumulates and a 200 ppm offset stays exact.
+  initial begin
+    real edge_time;
+    wait (clocks_on);
+    edge_time = period_ns / 2.0;
+    forever begin
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+      edge_time += period_ns / 2.0;
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_rx_clock
+    initial begin
+      real edge_time;
+      wait (clocks_on);
+      edge_time = rx_phase[port];
+      forever begin
+        #(edge_time - $realtime);
+        rx_clk[port] = ~rx_clk[port];
+        edge_time += rx_period[port] / 2.0;
+      end
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  logic [127:0] far_data [4];
+  logic         far_valid [4];
+  logic [127:0] rdi_data [4];
+  logic         rdi_valid [4];
+  logic [127:0] m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tlast;
+  logic         m_axis_tready;
+  logic [127:0] s_axis_tdata;
+  logic         s_axis_tvalid;
+  logic         s_axis_tlast;
+  logic         s_axis_tready;
+  logic         csr_req = 1'b0;
+  logic         csr_write = 1'b0;
+  logic [11:0]  csr_addr = '0;
+  logic [31:0]  csr_wdata = '0;
+  logic [31:0]  csr_rdata;
+  logic         csr_ack;
+  logic [19:0]  scan_out;
+
+  tgw_top dut (
+    .core_clk      (core_clk),
+    .reg_clk       (reg_clk),
+    .scan_clk      (1'b0),
+    .rx_clk0       (rx_clk[0]),
+    .rx_clk1       (rx_clk[1]),
+    .rx_clk2       (rx_clk[2]),
+    .rx_clk3       (rx_clk[3]),
+    .core_rst_n    (core_rst_n),
+    .reg_rst_n     (reg_rst_n),
+    .rx_rst_n0     (rx_rst_n[0]),
+    .rx_rst_n1     (rx_rst_n[1]),
+    .rx_rst_n2     (rx_rst_n[2]),
+    .rx_rst_n3     (rx_rst_n[3]),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (20'd0),
+    .scan_out      (scan_out),
+    .rdi0_rx_data  (far_data[0]),
+    .rdi0_rx_valid (far_valid[0]),
+    .rdi0_tx_data  (rdi_data[0]),
+    .rdi0_tx_valid (rdi_valid[0]),
+    .rdi1_rx_data  (far_data[1]),
+    .rdi1_rx_valid (far_valid[1]),
+    .rdi1_tx_data  (rdi_data[1]),
+    .rdi1_tx_valid (rdi_valid[1]),
+    .rdi2_rx_data  (far_data[2]),
+    .rdi2_rx_valid (far_valid[2]),
+    .rdi2_tx_data  (rdi_data[2]),
+    .rdi2_tx_valid (rdi_valid[2]),
+    .rdi3_rx_data  (far_data[3]),
+    .rdi3_rx_valid (far_valid[3]),
+    .rdi3_tx_data  (rdi_data[3]),
+    .rdi3_tx_valid (rdi_valid[3]),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .csr_req       (csr_req),
+    .csr_write     (csr_write),
+    .csr_addr      (csr_addr),
+    .csr_wdata     (csr_wdata),
+    .csr_rdata     (csr_rdata),
+    .csr_ack       (csr_ack)
+  );
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+  for (genvar port = 0; port < 4; port++) begin : g_far
+    tgw_far_die #(.PORT(port)) u_far (
+      .clk        (rx_clk[port]),
+      .sample_clk (core_clk),
+      .tx_data    (far_data[port]),
+      .tx_valid   (far_valid[port]),
+      .rx_data    (rdi_data[port]),
+      .rx_valid   (rdi_valid[port])
+    );
+  end
+
+  tgw_local_ctrl u_local (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .m_tdata  (m_axis_tdata),
+    .m_tvalid (m_axis_tvalid),
+    .m_tlast  (m_axis_tlast),
+    .m_tready (m_axis_tready),
+    .s_tdata  (s_axis_tdata),
+    .s_tvalid (s_axis_tvalid),
+    .s_tlast  (s_axis_tlast),
+    .s_tready (s_axis_tready)
+  );
+
+  // ==========================================================================
+  // Port checks during reset
+  // ==========================================================================
+  // The synchronizers need two edges, so outputs are judged from the fourth
+  // cycle of a reset on.
+  int core_reset_cycles = 0;
+  int reg_reset_cycles = 0;
+
+  always @(negedge core_clk) begin
+    core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+    if (judging && core_reset_cycles >= 4) begin
+      for (int port = 0; port < 4; port++) begin
+        if (rdi_valid[port] !== 1'b0) fail($sformatf("rdi%0d_tx_valid is %b during core_rst_n", port, rdi_valid[port]));
+      end
+      if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b during core_rst_n", m_axis_tvalid));
+      if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b during core_rst_n", s_axis_tready));
+    end
+    if (judging && core_rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        if ($isunknown(rdi_valid[port])) fail($sformatf("rdi%0d_tx_valid is unknown", port));
+      end
+      if ($isunknown(m_axis_tvalid) || $isunknown(s_axis_tready)) fail("m_axis_tvalid or s_axis_tready is unknown");
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    reg_reset_cycles = reg_rst_n ? 0 : reg_reset_cycles + 1;
+    if (judging && reg_reset_cycles >= 3 && csr_ack !== 1'b0) fail($sformatf("csr_ack is %b during reg_rst_n", csr_ack));
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+  task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] value, input bit now = 1'b0);
+    int waited;
+    if (!now) @(negedge reg_clk);
+    csr_write = write;
+    csr_addr  = address;
+    csr_wdata = data;
+    csr_req   = 1'b1;
+    waited    = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < CSR_LIMIT);
+    value = csr_rdata;
+    if (csr_ack !== 1'b1) fail($sformatf("register access to 0x%03h got no csr_ack", address));
+    if (write && csr_ack === 1'b1 && csr_rdata !== 32'd0) fail($sformatf("csr_rdata %h on a write", csr_rdata));
+    csr_req = 1'b0;
+    waited  = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (csr_ack !== 1'b0 && waited < CSR_LIMIT);
+    if (csr_ack !== 1'b0) fail($sformatf("csr_ack stays high after access to 0x%03h", address));
+  endtask
+
+  task automatic csr_write_value(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    csr_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic csr_read_value(logic [11:0] address, output logic [31:0] value);
+    csr_access(1'b0, address, 32'd0, value);
+  endtask
+
+  task automatic csr_expect(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    csr_read_value(address, value);
+    if (value !== expected) fail($sformatf("%s (0x%03h) reads %h, expected %h", name, address, value, expected));
+  endtask
+
+  task automatic counter_expect(logic [11:0] address, int low, int high, string name);
+    logic [31:0] value;
+    csr_read_value(address, value);
+    if (int'(value) < low || int'(value) > high) begin
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
+    end
+  endtask
+
+  function automatic logic [11:0] port_register(logic [11:0] base, int port);
+    return base + 12'(32 * port);
+  endfunction
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+  string    test;
+  int       retrains_before [4];
+  int       trainings_before [4];
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_links(string what);
+    int waited;
+    waited = 0;
+    while (!(link_up[0] && link_up[1] && link_up[2] && link_up[3]) && waited < LINK_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= LINK_LIMIT) begin
+      fail($sformatf("%s: links up %b%b%b%b after %0d cycles", what, link_up[3], link_up[2], link_up[1], link_up[0], waited));
+    end
+  endtask
+
+  task automatic wait_training(int port, string what);
+    int waited;
+    waited = 0;
+    while ((trainings[port] == trainings_before[port] || !link_up[port]) && waited < LINK_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= LINK_LIMIT) fail($sformatf("%s: port %0d did not retrain", what, port));
+    trainings_before[port] = trainings[port];
+  endtask
+
+  // Either route is allowed while a route write is in flight. Under traffic
+  // the window opens 40 cycles early, because a request reaches the route
+  // lookup about 25 cycles after the far die decides to send it.
+  task automatic write_route(int die, logic [3:0] entry, bit busy = 1'b0);
+    route_alternative = route;
+    route_alternative[die] = entry;
+    route_changing = 1'b1;
+    if (busy) cycles(40);
+    csr_write_value(ROUTE_ADDR + 12'(4 * die), {28'd0, entry});
+    route[die] = entry;
+    route_changing = 1'b0;
+  endtask
+
+  task automatic configure(logic [3:0] timeout_ticks);
+    csr_write_value(CONTROL_ADDR, {24'd0, timeout_ticks, LOCAL_DIE});
+    die_id = LOCAL_DIE;
+    for (int die = 0; die < 16; die++) begin
+      if (standard_route(die) != route[die]) write_route(die, standard_route(die));
+    end
+  endtask
+
+  task automatic start_up();
+    for (int port = 0; port < 4; port++) begin
+      for (int lane = 0; lane < 16; lane++) lane_skew[port][lane] = 2'($urandom_range(3, 0));
+      trainings_before[port] = 0;
+    end
+    for (int die = 0; die < 16; die++) route[die] = 4'd0;
+    clocks_on = 1'b1;
+
+    cycles(12);
+    judging = 1'b1;
+    cycles(30);
+    repeat (4) @(negedge reg_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+    for (int port = 0; port < 4; port++) rx_rst_n[port] = 1'b1;
+
+    wait_links("start-up");
+    for (int port = 0; port < 4; port++) begin
+      logic [31:0] value;
+      trainings_before[port] = trainings[port];
+      csr_read_value(port_register(RETRAINS_ADDR, port), value);
+      retrains_before[port] = int'(value);
+    end
+  endtask
+
+  task automatic ring_traffic(int every, logic [3:0] nonposted_target [4]);
+    for (int port = 0; port < 4; port++) begin
+      configure_traffic(port, -1, every, PORT_DIE[(port + 1) % 4], nonposted_target[port]);
+    end
+  endtask
+
+  function automatic void stop_traffic();
+    for (int port = 0; port < 4; port++) generate_left[port] = 0;
+  endfunction
+
+  task automatic drain(bit [3:0] ports = 4'hF);
+    int waited;
+    int backlog;
+    waited = 0;
+    stop_traffic();
+    do begin
+      cycles(1);
+      waited++;
+      backlog = u_local.backlog() + pending_count();
+      for (int port = 0; port < 4; port++) begin
+        if (ports[port]) backlog += tx_backlog[port];
+      end
+    end while (backlog > 0 && waited < DRAIN_LIMIT);
+    if (backlog > 0) begin
+      fail($sformatf("traffic did not drain: %0d expected flits, far backlog %0d %0d %0d %0d, local %0d",
+                     pending_count(), tx_backlog[0], tx_backlog[1], tx_backlog[2], tx_backlog[3], u_local.backlog()));
+    end
+    cycles(100);
+  endtask
+
+  function automatic real largest_spacing(string label);
+    real largest;
+    largest = 0.0;
+    for (int port = 0; port < 4; port++) begin
+      real inward;
+      real outward;
+      inward  = spacing(tx_first[port], tx_last[port], tx_count[port]);
+      outward = spacing(rx_first[port], rx_last[port], rx_count[port]);
+      $display("%s port %0d: %0d flits in at %.4f cycles each, %0d flits out at %.4f cycles each",
+               label, port, tx_count[port], inward, rx_count[port], outward);
+      if (inward > largest)  largest = inward;
+      if (outward > largest) largest = outward;
+    end
+    return largest;
+  endfunction
+
+  task automatic measure(int warm, int window);
+    cycles(warm);
+    reset_spacing();
+    measuring = 1'b1;
+    cycles(window);
+    measuring = 1'b0;
+  endtask
+
+  task automatic check_quiet_counters(bit [3:0] crc_free = 4'hF);
+    counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
+    counter_expect(STALE_ADDR, 0, 0, "STALE_RESPONSES");
+    counter_expect(TIMEOUTS_ADDR, 0, 0, "TIMEOUTS");
+    counter_expect(LINK_DOWN_ADDR, 0, 0, "LINK_DOWN_DROPS");
+    for (int port = 0; port < 4; port++) begin
+      if (crc_free[port]) begin
+        counter_expect(port_register(CRC_ERRORS_ADDR, port), 0, 0, $sformatf("CRC_ERRORS[%0d]", port));
+        counter_expect(port_register(REPLAYS_ADDR, port), 0, 0, $sformatf("REPLAYS[%0d]", port));
+      end
+      counter_expect(port_register(RETRAINS_ADDR, port), retrains_before[port], retrains_before[port],
+                     $sformatf("RETRAINS[%0d]", port));
+      counter_expect(port_register(EB_OVERFLOWS_ADDR, port), 0, 0, $sformatf("EB_OVERFLOWS[%0d]", port));
+      if (trainings[port] != trainings_before[port]) fail($sformatf("port %0d retrained", port));
+    end
+  endtask
+
+  function automatic void print_summary();
+    for (int port = 0; port < 4; port++) begin
+      $display("port %0d: sent %0d received %0d, trainings %0d, NAKs sent %0d received %0d, replays %0d (timer %0d), gateway replays %0d, CRC errors seen %0d, rate_hold sent %0d seen %0d, buffer peak %0d, credit stalls %0d, acknowledge after %.1f cycles, request credit back after %.1f cycles",
+               port, flits_sent[port], flits_received[port], trainings[port], naks_sent[port], naks_received[port],
+               replays_started[port], timer_replays[port], gateway_replays[port], crc_errors_seen[port],
+               rate_holds_sent[port], rate_holds_seen[port], buffer_max[port], credit_stalls[port], ack_latency_min[port],
+               credit_return_sum[port] / real'(credit_returns[port] > 0 ? credit_returns[port] : 1));
+    end
+    $display("local: %0d requests, %0d answers; delivered %0d %0d %0d %0d %0d; statuses ok %0d unroutable %0d link down %0d timeout %0d; optional flits dropped %0d",
+             local_requests, local_answers, delivered_count[0], delivered_count[1], delivered_count[2],
+             delivered_count[3], delivered_count[4], status_count[0], status_count[1], status_count[2],
+             status_count[3], dropped_count);
+  endfunction
+
+  task automatic finish_run();
+    final_check();
+    print_summary();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Helpers of the tests
+  // ==========================================================================
+  function automatic int inject(int port, logic [1:0] kind, logic [3:0] die);
+    flit_t flit;
+    flit = new_request(port, kind, die);
+    injected[port].push_back(flit);
+    return serial_of(flit);
+  endfunction
+
+  task automatic wait_registered(int port, int serial);
+    int waited;
+    waited = 0;
+    while (!requests[port].exists(serial) && waited < DRAIN_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= DRAIN_LIMIT) fail($sformatf("request %0d.%0d was never sent", port, serial));
+  endtask
+
+  task automatic wait_answers(int limit, string what);
+    int waited;
+    int open;
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      open = 0;
+      for (int port = 0; port < 4; port++) begin
+        open += answer_pending[port].size() + injected[port].size();
+      end
+    end while (open > 0 && waited < limit);
+    if (open > 0) fail($sformatf("%s: %0d requests still without a response", what, open));
+  endtask
+
+  // A non-posted request from one far die to another, whose answer is held.
+  task automatic send_held(int port, int target, int hold, output int serial);
+    hold_source[target] = port;
+    hold_cycles[target] = hold;
+    serial = inject(port, KIND_NONPOSTED, PORT_DIE[target]);
+    hold_serial[target] = serial;
+    wait_registered(port, serial);
+    allow_status(port, serial, STATUS_TIMEOUT_BIT, 1'b1);
+  endtask
+
+  task automatic wait_hold_released(int target);
+    int waited;
+    waited = 0;
+    while (hold_source[target] >= 0 && waited < DRAIN_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    while ($realtime < hold_release_ns[target]) cycles(1);
+    cycles(300);
+  endtask
+
+  function automatic int total_answers();
+    return answered_count[0] + answered_count[1] + answered_count[2] + answered_count[3];
+  endfunction
+
+  // ==========================================================================
+  // workload and mixed: sustained rate of every port direction
+  // ==========================================================================
+  task automatic test_workload();
+    logic [3:0] unused_targets [4] = '{4'd0, 4'd0, 4'd0, 4'd0};
+    real        figure;
+    configure(4'hF);
+    ring_traffic(0, unused_targets);
+    measure(1500, 8000);
+    figure = largest_spacing("workload");
+    $display("FIGURE port_cycles_per_flit %.4f", figure);
+    if (figure > FIGURE_LIMIT + SPACING_TOLERANCE) fail($sformatf("workload: %.4f cycles per flit, above %.1f", figure, FIGURE_LIMIT));
+    drain();
+    check_quiet_counters();
+  endtask
+
+  // Each non-posted request takes its response's slot from the requester's
+  // backlogged ring stream, so the spacing is expected near 2 (1 + 1/every).
+  task automatic test_mixed();
+    logic [3:0] local_targets [4] = '{LOCAL_DIE, LOCAL_DIE, LOCAL_DIE, LOCAL_DIE};
+    real        largest;
+    real        expected;
+    int         every;
+    configure(4'hF);
+    if (!$value$plusargs("np_every=%d", every)) every = MIXED_EVERY;
+    ring_traffic(every, local_targets);
+    measure(1500, 6000);
+    largest  = largest_spacing("mixed");
+    expected = 2.0 * (1.0 + 1.0 / real'(every));
+    $display("mixed_cycles_per_flit %.4f, one non-posted request in %0d flits", largest, every);
+    if (largest > expected + MIXED_MARGIN) fail($sformatf("mixed: %.4f cycles per flit, above %.4f", largest, expected + MIXED_MARGIN));
+    drain();
+    check_quiet_counters();
+  endtask
+
+  // ==========================================================================
+  // np_bound: non-posted rate against its bound
+  // ==========================================================================
+  task automatic test_np_bound();
+    int          answers_before;
+    int          occupancy = 0;
+    int          samples = 0;
+    logic [31:0] status;
+    real         window_end;
+    real         achieved;
+    real         trip;
+    real         bound;
+    configure(4'hF);
+    for (int port = 0; port < 4; port++) begin
+      configure_traffic(port, -1, 1, PORT_DIE[(port + 1) % 4], PORT_DIE[(port + 1) % 4]);
+    end
+    cycles(1500);
+    answers_before   = total_answers();
+    round_trip_sum   = 0.0;
+    round_trip_count = 0;
+    window_end       = $realtime + 5000.0 * period_ns;
+    while ($realtime < window_end) begin
+      csr_read_value(REORDER_STATUS_ADDR, status);
+      occupancy += int'(status[7:0]);
+      samples++;
+    end
+    achieved = real'(total_answers() - answers_before) / 5000.0;
+    trip     = round_trip_count > 0 ? round_trip_sum / real'(round_trip_count) / period_ns + real'(GRANT_TO_PINS) : 1.0e9;
+    bound    = real'(REORDER_ENTRIES) / trip;
+    if (bound > 0.5) bound = 0.5;
+    $display("np_bound: %.3f non-posted flits a cycle against a bound of %.3f (stitch 0.500, %0d entries over %.1f cycles)",
+             achieved, bound, REORDER_ENTRIES, trip);
+    $display("np_bound: REORDER_STATUS shows %.1f entries waiting or done on average", real'(occupancy) / real'(samples));
+    if (achieved > 0.51) fail($sformatf("np_bound: %.3f flits a cycle exceeds the stitch buffer's 0.5", achieved));
+    if (achieved < NP_BOUND_SHARE * bound) begin
+      fail($sformatf("np_bound: %.3f flits a cycle is under %.0f%% of the bound %.3f", achieved, 100.0 * NP_BOUND_SHARE, bound));
+    end
+    drain();
+    check_quiet_counters();
+  endtask
+
+  // ==========================================================================
+  // two_to_one: two sources streaming to one output
+  // ==========================================================================
+  task automatic test_two_to_one();
+    int  from0;
+    int  from2;
+    real share;
+    configure(4'hF);
+    beat_gap_rate[0] = 25;
+    configure_traffic(0, 1600, 0, PORT_DIE[1], 4'd0);
+    configure_traffic(2, 1600, 0, PORT_DIE[1], 4'd0);
+    configure_traffic(1, 300, 1, 4'd0, LOCAL_DIE);
+    configure_traffic(3, 300, 1, 4'd0, PORT_DIE[0]);
+    local_delay_min = 2;
+    local_delay_max = 12;
+    answer_delay[0] = 10;
+    cycles(600);
+    from0 = delivered_from[1][0];
+    from2 = delivered_from[1][2];
+    cycles(2000);
+    from0 = delivered_from[1][0] - from0;
+    from2 = delivered_from[1][2] - from2;
+    share = real'(from0) / real'(from0 + from2 > 0 ? from0 + from2 : 1);
+    $display("two_to_one: output 1 took %0d flits from port 0 and %0d from port 2 in 2000 cycles", from0, from2);
+    if (share < 0.4 || share > 0.6) fail($sformatf("two_to_one: port 0 got %.2f of output 1", share));
+    drain();
+    check_quiet_counters();
+  endtask
+
+  // ==========================================================================
+  // late_response: a response after its timeout, and after a generation wrap
+  // ==========================================================================
+  task automatic test_late_response();
+    int serial;
+    configure(4'd2);
+    configure_traffic(2, -1, 0, PORT_DIE[3], 4'd0);
+    configure_traffic(3, -1, 0, PORT_DIE[0], 4'd0);
+
+    send_held(0, 1, 1500, serial);
+    wait_answers(2000, "held request");
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0100, "REORDER_STATUS after the timeout");
+    for (int i = 0; i < 32; i++) void'(inject(0, KIND_NONPOSTED, PORT_DIE[1]));
+    wait_answers(3000, "32 requests behind the timed-out one");
+    wait_hold_released(1);
+    counter_expect(STALE_ADDR, 1, 1, "STALE_RESPONSES");
+    counter_expect(TIMEOUTS_ADDR, 1, 1, "TIMEOUTS");
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS after the late response");
+
+    // Every index is used more than eight times before the old response comes.
+    send_held(0, 1, 4000, serial);
+    wait_answers(2000, "second held request");
+    for (int i = 0; i < 320; i++) begin
+      void'(inject(i % 4, KIND_NONPOSTED, (i % 3 == 0) ? LOCAL_DIE : PORT_DIE[(i + 1) % 4]));
+    end
+    wait_answers(6000, "generation wrap");
+    wait_hold_released(1);
+    counter_expect(STALE_ADDR, 2, 2, "STALE_RESPONSES");
+    counter_expect(TIMEOUTS_ADDR, 2, 2, "TIMEOUTS");
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS after the second late response");
+    for (int i = 0; i < 40; i++) void'(inject(0, KIND_NONPOSTED, PORT_DIE[1]));
+    wait_answers(3000, "requests after the generation wrap");
+
+    drain();
+    counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
+    counter_expect(LINK_DOWN_ADDR, 0, 0, "LINK_DOWN_DROPS");
+  endtask
+
+  // ==========================================================================
+  // lost_nak: replay by timer, and NAKs both ways at once
+  // ==========================================================================
+  task automatic test_lost_nak();
+    logic [3:0] targets [4] = '{LOCAL_DIE, LOCAL_DIE, LOCAL_DIE, LOCAL_DIE};
+    int         replays_before;
+    configure(4'hF);
+    ring_traffic(8, targets);
+    nonposted_every[2] = 2;
+    cycles(1000);
+
+    // gateway to far die 2: one flit lost, its NAK lost too
+    replays_before  = gateway_replays[2];
+    corrupt_rx[2]   = 1;
+    drop_own_nak[2] = 1;
+    cycles(1000);
+    $display("lost_nak: gateway window reached %0d flits before its replay timer", window_max[2]);
+    if (gateway_replays[2] == replays_before) fail("lost_nak: the gateway never replayed toward port 2");
+    if (window_max[2] < QUEUE_DEPTH) fail($sformatf("lost_nak: window of %0d flits is under one class's credits", window_max[2]));
+
+    // far die 0 to gateway: one flit lost, the gateway's NAK lost
+    replays_before      = timer_replays[0];
+    corrupt_tx[0]       = 1;
+    drop_gateway_nak[0] = 1;
+    cycles(1000);
+    if (timer_replays[0] == replays_before) fail("lost_nak: far die 0 did not replay by its timer");
+
+    // both directions of port 3 at once
+    corrupt_tx[3] = 1;
+    corrupt_rx[3] = 1;
+    cycles(800);
+    if (naks_sent[3] == 0 || naks_received[3] == 0) fail("lost_nak: port 3 did not exchange NAKs both ways");
+
+    drain();
+    counter_expect(port_register(CRC_ERRORS_ADDR, 0), 1, 1, "CRC_ERRORS[0]");
+    counter_expect(port_register(CRC_ERRORS_ADDR, 1), 0, 0, "CRC_ERRORS[1]");
+    counter_expect(port_register(CRC_ERRORS_ADDR, 2), 0, 0, "CRC_ERRORS[2]");
+    counter_expect(port_register(CRC_ERRORS_ADDR, 3), 1, 1, "CRC_ERRORS[3]");
+    counter_expect(port_register(REPLAYS_ADDR, 2), 1, 2, "REPLAYS[2]");
+    counter_expect(port_register(REPLAYS_ADDR, 3), 1, 2, "REPLAYS[3]");
+    for (int port = 0; port < 4; port++) begin
+      counter_expect(port_register(RETRAINS_ADDR, port), retrains_before[port], retrains_before[port],
+                     $sformatf("RETRAINS[%0d]", port));
+      if (trainings[port] != trainings_before[port]) fail($sformatf("lost_nak: port %0d retrained", port));
+    end
+  endtask
+
+  // ==========================================================================
+  // resets: each reset alone in mid-traffic
+  // ==========================================================================
+  task automatic reg_reset_during_write();
+    logic [31:0] first;
+    logic [31:0] second;
+    @(negedge reg_clk);
+    csr_write = 1'b1;
+    csr_addr  = ROUTE_ADDR + 12'd60;
+    csr_wdata = 32'h0000_000B;
+    csr_req   = 1'b1;
+    repeat ($urandom_range(4, 1)) @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    csr_req   = 1'b0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    csr_access(1'b0, ROUTE_ADDR + 12'd60, 32'd0, first, 1'b1);
+    csr_read_value(ROUTE_ADDR + 12'd60, second);
+    $display("resets: ROUTE15 reads %h after the abandoned write", first);
+    if (first != second || (first != 32'h0 && first != 32'hB)) begin
+      fail($sformatf("reg_rst_n: ROUTE15 reads %h then %h, expected 0 or B twice", first, second));
+    end
+    route[15] = first[3:0];
+  endtask
+
+  task automatic test_resets();
+    logic [3:0] targets [4] = '{PORT_DIE[2], PORT_DIE[3], PORT_DIE[0], PORT_DIE[1]};
+    int         link_down_statuses;
+    configure(4'hF);
+    ring_traffic(4, targets);
+    cycles(800);
+
+    for (int port = 0; port < 4; port++) begin
+      cycles($urandom_range(40, 0));
+      @(negedge rx_clk[port]);
+      rx_rst_n[port] = 1'b0;
+      repeat (6) @(negedge rx_clk[port]);
+      rx_rst_n[port] = 1'b1;
+      wait_training(port, "rx_rst_n");
+      cycles(400);
+    end
+    link_down_statuses = status_count[STATUS_LINK_DOWN];
+    $display("resets: %0d requests completed with link down after the rx_rst_n pulses", link_down_statuses);
+    if (link_down_statuses == 0) fail("resets: no waiting request completed with link down");
+    for (int port = 0; port < 4; port++) begin
+      counter_expect(port_register(RETRAINS_ADDR, port), retrains_before[port] + 1, retrains_before[port] + 3,
+                     $sformatf("RETRAINS[%0d]", port));
+    end
+
+    reg_reset_during_write();
+
+    // core_rst_n: a register write waits through it, then the tables are rebuilt
+    stop_traffic();
+    cycles(40);
+    gateway_reset();
+    expected_unroutable = 0;
+    for (int die = 0; die < 16; die++) route[die] = 4'd0;
+    for (int port = 0; port < 4; port++) expect_state_lost[port] = 1'b1;
+    local_injected.push_back(make_answer(make_request(KIND_NONPOSTED, 0, LOCAL_DIE, 8'h55, 0)));
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    fork
+      begin
+        cycles(24);
+        core_rst_n = 1'b1;
+      end
+    join_none
+    cycles(8);
+    csr_write_value(CONTROL_ADDR, {24'd0, 4'hF, LOCAL_DIE});
+    configure(4'hF);
+    csr_expect(CONTROL_ADDR, {24'd0, 4'hF, LOCAL_DIE}, "CONTROL written during core_rst_n");
+    wait_links("core_rst_n");
+    csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS");
+    for (int port = 0; port < 4; port++) begin
+      logic [31:0] value;
+      trainings_before[port] = trainings[port];
+      csr_read_value(port_register(RETRAINS_ADDR, port), value);
+      retrains_before[port] = int'(value);
+    end
+    ring_traffic(4, targets);
+    cycles(800);
+
+    drain();
+    counter_expect(STALE_ADDR, 1, 1000, "STALE_RESPONSES");
+    counter_expect(TIMEOUTS_ADDR, 0, 0, "TIMEOUTS");
+    for (int port = 0; port < 4; port++) begin
+      counter_expect(port_register(EB_OVERFLOWS_ADDR, port), 0, 0, $sformatf("EB_OVERFLOWS[%0d]", port));
+    end
+  endtask
+
+  // ==========================================================================
+  // beat_errors: lost and added valid beats, and an elastic-buffer overflow
+  // ==========================================================================
+  task automatic test_beat_errors();
+    logic [3:0] targets [4] = '{LOCAL_DIE, LOCAL_DIE, LOCAL_DIE, LOCAL_DIE};
+    configure(4'hF);
+    ring_traffic(8, targets);
+    cycles(600);
+
+    drop_tx_beat[1] = 1;
+    drop_rx_beat[3] = 1;
+    wait_training(1, "beat dropped toward the gateway");
+    wait_training(3, "beat dropped from the gateway");
+    cycles(400);
+
+    extra_tx_beat[2] = 1;
+    extra_rx_beat[0] = 1;
+    wait_training(2, "beat added toward the gateway");
+    wait_training(0, "beat added from the gateway");
+    cycles(400);
+
+    // Far die 1 trains at twice the core frequency, so its pattern overflows
+    // the gateway's elastic buffer.
+    rx_period[1] = period_ns / 2.0;
+    retrain[1]   = 1'b1;
+    cycles(200);
+    rx_period[1] = period_ns;
+    wait_training(1, "elastic-buffer overflow");
+    cycles(400);
+
+    drain();
+    for (int port = 0; port < 4; port++) begin
+      counter_expect(port_register(RETRAINS_ADDR, port), retrains_before[port] + 1,
+                     retrains_before[port] + (port == 1 ? 1000 : 12), $sformatf("RETRAINS[%0d]", port));
+    end
+    counter_expect(port_register(REPLAYS_ADDR, 0), 1, 1000, "REPLAYS[0]");
+    counter_expect(port_register(REPLAYS_ADDR, 3), 1, 1000, "REPLAYS[3]");
+    counter_expect(port_register(EB_OVERFLOWS_ADDR, 1), 1, 1000, "EB_OVERFLOWS[1]");
+    counter_expect(port_register(EB_OVERFLOWS_ADDR, 0), 0, 0, "EB_OVERFLOWS[0]");
+    counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
+    counter_expect(TIMEOUTS_ADDR, 0, 0, "TIMEOUTS");
+  endtask
+
+  // ==========================================================================
+  // ppm: receive clocks 200 ppm off
+  // ==========================================================================
+  task automatic test_ppm();
+    logic [3:0] targets [4] = '{LOCAL_DIE, LOCAL_DIE, LOCAL_DIE, LOCAL_DIE};
+    configure(4'hF);
+    ring_traffic(8, targets);
+    cycles(30000);
+    drain();
+    check_quiet_counters();
+  endtask
+
+  // ==========================================================================
+  // crc_replay: corrupted flits both ways and the replay latency
+  // ==========================================================================
+  task automatic test_crc_replay();
+    logic [3:0] targets [4] = '{LOCAL_DIE, LOCAL_DIE, LOCAL_DIE, LOCAL_DIE};
+    configure(4'hF);
+    ring_traffic(8, targets);
+    cycles(500);
+    for (int port = 0; port < 4; port++) begin
+      corrupt_tx_rate[port] = 4;
+      corrupt_rx_rate[port] = 4;
+    end
+    cycles(8000);
+    for (int port = 0; port < 4; port++) begin
+      corrupt_tx_rate[port] = 0;
+      corrupt_rx_rate[port] = 0;
+    end
+    drain();
+
+    // The acknowledge of a flit leaves through at least the RDI output
+    // register, so its least latency less one cycle bounds the receive path.
+    for (int port = 0; port < 4; port++) begin
+      real limit;
+      limit = ack_latency_min[port] - 1.0 + real'(REPLAY_ALLOWANCE);
+      $display("crc_replay port %0d: %0d NAKs, replay latency up to %.2f cycles, acknowledge at least %.2f, limit %.2f",
+               port, naks_sent[port], replay_latency_max[port], ack_latency_min[port], limit);
+      if (replay_samples[port] == 0) fail($sformatf("crc_replay: no replay was timed on port %0d", port));
+      if (replay_latency_max[port] > limit + 0.01) begin
+        fail($sformatf("crc_replay: port %0d replay took %.2f cycles, limit %.2f", port, replay_latency_max[port], limit));
+      end
+      counter_expect(port_register(CRC_ERRORS_ADDR, port), corrupted_sent[port], corrupted_sent[port],
+                     $sformatf("CRC_ERRORS[%0d]", port));
+      counter_expect(port_register(REPLAYS_ADDR, port), naks_sent[port], naks_sent[port] + 1000,
+                     $sformatf("REPLAYS[%0d]", port));
+      counter_expect(port_register(RETRAINS_ADDR, port), retrains_before[port], retrains_before[port],
+                     $sformatf("RETRAINS[%0d]", port));
+      if (trainings[port] != trainings_before[port]) fail($sformatf("crc_replay: port %0d retrained", port));
+    end
+  endtask
+
+  // ==========================================================================
+  // unroutable_linkdown: invalid routes, and port 0's link taken down for good
+  // ==========================================================================
+  task automatic test_unroutable_linkdown();
+    real down_time;
+    int  low;
+    int  high;
+    configure(4'hF);
+
+    void'(inject(0, KIND_POSTED, INVALID_DIE));
+    void'(inject(0, KIND_POSTED, BAD_CODE_DIE));
+    void'(inject(0, KIND_POSTED, 4'd0));
+    void'(inject(1, KIND_NONPOSTED, INVALID_DIE));
+    void'(inject(1, KIND_NONPOSTED, BAD_CODE_DIE));
+    void'(inject(2, KIND_NONPOSTED, 4'd15));
+    wait_answers(2000, "unroutable requests");
+    cycles(100);
+    counter_expect(UNROUTABLE_ADDR, expected_unroutable, expected_unroutable, "UNROUTABLE");
+
+    // traffic among ports 1 to 3, and requests queued for port 0
+    configure_traffic(1, -1, 8, PORT_DIE[2], LOCAL_DIE);
+    configure_traffic(2, -1, 8, PORT_DIE[3], LOCAL_DIE);
+    configure_traffic(3, -1, 8, PORT_DIE[1], LOCAL_DIE);
+    sink_ready[0]   = 1'b0;
+    answer_delay[1] = 500;
+    for (int i = 0; i < 6; i++) void'(inject(0, KIND_NONPOSTED, PORT_DIE[1]));
+    for (int port = 1; port < 4; port++) begin
+      for (int i = 0; i < 12; i++) void'(inject(port, (i % 3 == 2) ? KIND_NONPOSTED : KIND_POSTED, PORT_DIE[0]));
+    end
+    cycles(300);
+
+    csr_write_value(LINK_ENABLE_ADDR, 32'hE);
+    down_time       = $realtime;
+    output_up[0]    = 1'b0;
+    output_dead[0]  = 1'b1;
+    output_down(0);
+    abandon[0]      = 1'b1;
+    answer_delay[1] = 40;
+    for (int port = 1; port < 4; port++) begin
+      for (int i = 0; i < 6; i++) void'(inject(port, (i % 2 == 1) ? KIND_NONPOSTED : KIND_POSTED, PORT_DIE[0]));
+    end
+    cycles(1500);
+    csr_expect(LINK_STATUS_ADDR, 32'hE, "LINK_STATUS with port 0 disabled");
+    drain(4'hE);
+
+    $display("unroutable_linkdown: %0d requests completed with link down, %0d responses for port 0 dropped",
+             status_count[STATUS_LINK_DOWN], unanswered_delivered(0));
+    if (status_count[STATUS_LINK_DOWN] < 9) fail("unroutable_linkdown: too few link-down responses");
+    low  = undelivered_to(0, KIND_POSTED, down_time + 200.0 * period_ns) + unanswered_delivered(0);
+    high = undelivered_to(0, KIND_POSTED, 0.0) + unanswered_delivered(0);
+    counter_expect(LINK_DOWN_ADDR, low, high, "LINK_DOWN_DROPS");
+    counter_expect(UNROUTABLE_ADDR, expected_unroutable, expected_unroutable, "UNROUTABLE");
+    counter_expect(STALE_ADDR, 0, 0, "STALE_RESPONSES");
+    for (int port = 1; port < 4; port++) begin
+      counter_expect(port_register(CRC_ERRORS_ADDR, port), 0, 0, $sformatf("CRC_ERRORS[%0d]", port));
+      counter_expect(port_register(RETRAINS_ADDR, port), retrains_before[port], retrains_before[port],
+                     $sformatf("RETRAINS[%0d]", port));
+    end
+  endtask
+
+  // ==========================================================================
+  // registers: reset values, access rules, counters, route change, retrains
+  // ==========================================================================
+  task automatic test_registers();
+    logic [3:0] local_targets [4] = '{LOCAL_DIE, LOCAL_DIE, LOCAL_DIE, LOCAL_DIE};
+    logic [3:0] far_targets [4]   = '{PORT_DIE[2], PORT_DIE[3], PORT_DIE[0], PORT_DIE[1]};
+    logic [31:0] value;
+    int          serial;
+    int          to_local;
+    int          to_port2;
+
+    // reset values
+    csr_expect(ID_ADDR, 32'h5447_5701, "ID");
+    csr_expect(CONTROL_ADDR, 32'h0000_00F0, "CONTROL");
+    csr_expect(LINK_ENABLE_ADDR, 32'h0000_000F, "LINK_ENABLE");
+    csr_expect(RETRAIN_ADDR, 32'h0, "RETRAIN");
+    csr_expect(LINK_STATUS_ADDR, 32'h0000_000F, "LINK_STATUS");
+    csr_expect(REORDER_STATUS_ADDR, 32'h0, "REORDER_STATUS");
+    for (int die = 0; die < 16; die++) csr_expect(ROUTE_ADDR + 12'(4 * die), 32'h0, $sformatf("ROUTE%0d", die));
+    for (int i = 0; i < 4; i++) csr_expect(UNROUTABLE_ADDR + 12'(4 * i), 32'h0, "global counter");
+    for (int port = 0; port < 4; port++) begin
+      csr_expect(port_register(CRC_ERRORS_ADDR, port), 32'h0, $sformatf("CRC_ERRORS[%0d]", port));
+      csr_expect(port_register(REPLAYS_ADDR, port), 32'h0, $sformatf("REPLAYS[%0d]", port));
+      csr_expect(port_register(EB_OVERFLOWS_ADDR, port), 32'h0, $sformatf("EB_OVERFLOWS[%0d]", port));
+      if (retrains_before[port] < 1) fail($sformatf("RETRAINS[%0d] is 0 after the first training", port));
+    end
+    csr_expect(12'h018, 32'h0, "unmapped 0x018");
+    csr_expect(12'h0C0, 32'h0, "unmapped 0x0C0");
+    csr_expect(12'h180, 32'h0, "unmapped 0x180");
+    csr_expect(12'hFFC, 32'h0, "unmapped 0xFFC");
+
+    // access rules
+    csr_write_value(CONTROL_ADDR, 32'hFFFF_FF3C);
+    csr_expect(CONTROL_ADDR, 32'h0000_003C, "CONTROL");
+    csr_write_value(LINK_ENABLE_ADDR, 32'hFFFF_FFFF);
+    csr_expect(LINK_ENABLE_ADDR, 32'h0000_000F, "LINK_ENABLE");
+    for (int die = 0; die < 16; die++) begin
+      write_route(die, 4'(die * 7 + 3));
+    end
+    for (int die = 0; die < 16; die++) csr_expect(ROUTE_ADDR + 12'(4 * die), {28'd0, 4'(die * 7 + 3)}, $sformatf("ROUTE%0d", die));
+    csr_expect(ROUTE_ADDR + 12'd1, 32'd3, "ROUTE0 at an address with bit 0 set");
+    csr_write_value(ROUTE_ADDR + 12'd6, 32'hFFFF_FFF0);
+    route[1] = 4'd0;
+    csr_expect(ROUTE_ADDR + 12'd4, 32'h0, "ROUTE1 written at an address with bit 1 set");
+    csr_write_value(ID_ADDR, 32'h0);
+    csr_write_value(LINK_STATUS_ADDR, 32'h0);
+    csr_write_value(REORDER_STATUS_ADDR, 32'hFFFF);
+    csr_write_value(12'h018, 32'hFFFF_FFFF);
+    csr_expect(ID_ADDR, 32'h5447_5701, "ID after a write");
+    csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS after a write");
+    csr_expect(REORDER_STATUS_ADDR, 32'h0, "REORDER_STATUS after a write");
+    csr_expect(12'h018, 32'h0, "unmapped 0x018 after a write");
+    csr_expect(CONTROL_ADDR, 32'h0000_003C, "CONTROL after an unmapped write");
+    configure(4'd1);
+
+    // counters, the trainings with no traffic so that nothing is dropped
+    ring_traffic(16, local_targets);
+    corrupt_tx[1] = 1;
+    cycles(200);
+    corrupt_rx[1] = 1;
+    void'(inject(2, KIND_POSTED, INVALID_DIE));
+    void'(inject(2, KIND_POSTED, INVALID_DIE));
+    send_held(0, 1, 1200, serial);
+    drain();
+    wait_hold_released(1);
+    local_injected.push_back(make_answer(make_request(KIND_NONPOSTED, 0, LOCAL_DIE, 8'h3F, 0)));
+    csr_write_value(RETRAIN_ADDR, 32'h4);
+    csr_expect(RETRAIN_ADDR, 32'h0, "RETRAIN");
+    wait_training(2, "RETRAIN");
+    csr_write_value(LINK_ENABLE_ADDR, 32'h7);
+    output_up[3] = 1'b0;
+    output_down(3);
+    cycles(100);
+    void'(inject(1, KIND_POSTED, PORT_DIE[3]));
+    void'(inject(1, KIND_POSTED, PORT_DIE[3]));
+    cycles(300);
+    csr_write_value(LINK_ENABLE_ADDR, 32'hF);
+    wait_training(3, "LINK_ENABLE");
+    drain();
+
+    counter_expect(UNROUTABLE_ADDR, 2, 2, "UNROUTABLE");
+    counter_expect(STALE_ADDR, 2, 2, "STALE_RESPONSES");
+    counter_expect(TIMEOUTS_ADDR, 1, 1, "TIMEOUTS");
+    counter_expect(LINK_DOWN_ADDR, 2, 2, "LINK_DOWN_DROPS");
+    counter_expect(port_register(CRC_ERRORS_ADDR, 1), 1, 1, "CRC_ERRORS[1]");
+    counter_expect(port_register(REPLAYS_ADDR, 1), 1, 2, "REPLAYS[1]");
+    counter_expect(port_register(RETRAINS_ADDR, 2), retrains_before[2] + 1, retrains_before[2] + 1, "RETRAINS[2]");
+    counter_expect(port_register(RETRAINS_ADDR, 3), retrains_before[3] + 1, retrains_before[3] + 1, "RETRAINS[3]");
+    counter_expect(port_register(RETRAINS_ADDR, 0), retrains_before[0], retrains_before[0], "RETRAINS[0]");
+    csr_write_value(UNROUTABLE_ADDR, 32'h1234);
+    csr_write_value(STALE_ADDR, 32'h0);
+    csr_write_value(TIMEOUTS_ADDR, 32'hFFFF_FFFF);
+    csr_write_value(LINK_DOWN_ADDR, 32'h1);
+    csr_write_value(port_register(CRC_ERRORS_ADDR, 1), 32'h0);
+    csr_write_value(port_register(REPLAYS_ADDR, 1), 32'h0);
+    csr_write_value(port_register(RETRAINS_ADDR, 2), 32'h0);
+    csr_expect(UNROUTABLE_ADDR, 32'h0, "UNROUTABLE after clearing");
+    csr_expect(STALE_ADDR, 32'h0, "STALE_RESPONSES after clearing");
+    csr_expect(TIMEOUTS_ADDR, 32'h0, "TIMEOUTS after clearing");
+    csr_expect(LINK_DOWN_ADDR, 32'h0, "LINK_DOWN_DROPS after clearing");
+    csr_expect(port_register(CRC_ERRORS_ADDR, 1), 32'h0, "CRC_ERRORS[1] after clearing");
+    csr_expect(port_register(REPLAYS_ADDR, 1), 32'h0, "REPLAYS[1] after clearing");
+    csr_expect(port_register(RETRAINS_ADDR, 2), 32'h0, "RETRAINS[2] after clearing");
+
+    // route change with requests queued for the local link
+    local_ready_rate = 0;
+    for (int i = 0; i < 48; i++) void'(inject(0, KIND_POSTED, ALIAS_LOCAL_DIE));
+    cycles(400);
+    if (injected[0].size() == 0) fail("registers: port 0 is not held by credits before the route change");
+    to_local = delivered_from[4][0];
+    to_port2 = delivered_from[2][0];
+    write_route(int'(ALIAS_LOCAL_DIE), {1'b1, 3'd2}, 1'b1);
+    local_ready_rate = 100;
+    drain();
+    to_local = delivered_from[4][0] - to_local;
+    to_port2 = delivered_from[2][0] - to_port2;
+    $display("registers: after the route change %0d queued requests went to the local link and %0d to port 2",
+             to_local, to_port2);
+    if (to_local < QUEUE_DEPTH || to_port2 == 0) fail("registers: route change did not split old and new requests");
+
+    // RETRAIN and a training that clears link state, in mid-traffic
+    ring_traffic(4, far_targets);
+    cycles(500);
+    csr_write_value(RETRAIN_ADDR, 32'h2);
+    wait_training(1, "RETRAIN");
+    cycles(500);
+    value = state_clears[3];
+    lose_state[3] = 1'b1;
+    wait_training(3, "state_lost");
+    if (state_clears[3] != value + 1) fail("registers: port 3 did not clear its link state");
+    cycles(500);
+    drain();
+    csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS at the end");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    for (int port = 0; port < 4; port++) begin
+      rx_period[port] = period_ns;
+      rx_phase[port]  = period_ns * (0.05 + 0.9 * real'($urandom_range(999, 0)) / 1000.0);
+    end
+    if (test == "ppm") begin
+      rx_period[0] = period_ns * (1.0 - 200.0e-6);
+      rx_period[1] = period_ns * (1.0 - 200.0e-6);
+      rx_period[2] = period_ns * (1.0 + 200.0e-6);
+      rx_period[3] = period_ns * (1.0 + 200.0e-6);
+    end
+    $display("test %s, core period %.3f ns", test, period_ns);
+
+    start_up();
+    case (test)
+      "workload":            test_workload();
+      "mixed":               test_mixed();
+      "np_bound":            test_np_bound();
+      "two_to_one":          test_two_to_one();
+      "late_response":       test_late_response();
+      "lost_nak":            test_lost_nak();
+      "resets":              test_resets();
+      "beat_errors":         test_beat_errors();
+      "ppm":                 test_ppm();
+      "crc_replay":          test_crc_replay();
+      "unroutable_linkdown": test_unroutable_linkdown();
+      "registers":           test_registers();
+      default:               fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: test %s still running at %.0f ns", test, $realtime));
+    finish_run();
+  end
+
+endmodule
