@@ -171,3 +171,26 @@ runs by their make target.
        shift mode.
      - scan stitching and the scan-shift simulation, flat timing script in
        shift mode (not built yet)
+   * - B1
+     - Found by the first bench runs. The egress credit loop, from a grant
+       to the next grant that its returned credit allows, is 10 cycles, and
+       the plan's 4-flit egress FIFO covers 8, so every port ran at 2.5
+       cycles a flit.
+     - high
+     - The egress FIFO holds 6 flits, and the loop is derived in section
+       8.1.
+     - ``tgw_tb +test=workload``
+   * - B2
+     - Found by the bench. R3's fix assumes that full rate on every port
+       direction is reached with non-posted traffic inside the bounds. No
+       path into a partition has speed-up, so a response takes a slot from
+       a backlogged request stream that is never made up. One non-posted
+       request in sixteen gives 2.124 cycles a flit. Giving the retire path
+       the lowest priority at the outputs made it 3.34, because the table
+       then filled.
+     - medium
+     - None to the architecture. The full rate is measured on ring traffic
+       in which each source feeds one output, and mixed traffic is measured
+       against the derived figure of section 8.2. A separate response path
+       into each partition would give the needed speed-up and remains open.
+     - ``tgw_tb +test=workload``, ``tgw_tb +test=mixed``

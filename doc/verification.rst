@@ -241,12 +241,11 @@ answer to a train flit while up     an end answers only until any other flit
                                     has come from the far end, because two
                                     ends that are both up would otherwise
                                     answer each other without end
-credits in train flits              while link state is about to be cleared, a
-                                    train flit carries 24 less the queue
-                                    occupancy, the count that the far end
-                                    takes at the end of training. Otherwise it
-                                    carries the cumulative count, which a kept
-                                    state never moves back
+credits in train flits              a train flit carries 24 less the queue
+                                    occupancy, which the far end takes only
+                                    when training clears link state (now
+                                    written in the specification, section
+                                    4.2)
 src_die of an error response        CONTROL.die_id (``ERROR_SRC_IS_DIE_ID``)
 link fields on m_axis               zero (``LOCAL_LINK_FIELDS_0``)
 lane skew with idle cycles          skew counts valid beats, so a far die
@@ -264,3 +263,25 @@ The bench does not check counter saturation at 0xFFFF, a counter event during
 its clearing write, a retrain request during training, or the scan chains.
 The far die itself is checked against a second far die, back to back, and not
 against an independent model.
+
+7 Checks outside the bench
+==========================
+
+The checks below belong to later stages of the flow and are planned, not yet
+built. The scan chains are stitched by the flow, so they are tested on the
+netlists.
+
+=============================== ===============================================
+Check                           Planned form
+=============================== ===============================================
+scan shift, every chain         a shift simulation of the final netlist of each
+                                level that flushes a pattern through every
+                                chain and checks its length and contents
+chains within one clock domain  the same simulation, with the rx_clk chain and
+                                the core_clk chains shifted on clocks that
+                                arrive through their own muxes (S5)
+shift-mode flat timing          the flat timing script in mode shift on the
+                                placed hierarchy (S5)
+four-state reset                a short Icarus run of the netlist in which no
+                                control output is unknown after reset
+=============================== ===============================================
