@@ -362,7 +362,6 @@ module tgw_top
   logic             retire_valid;
   logic [1:0]       retire_port;
   logic             retire_grant;
-  logic             non_posted_grant;
   logic             alloc_valid;
   logic [1:0]       alloc_source;
   logic [2:0]       alloc_port;
@@ -393,7 +392,6 @@ module tgw_top
     .retire_valid     (retire_valid),
     .retire_port      (retire_port),
     .retire_grant     (retire_grant),
-    .non_posted_grant (non_posted_grant),
     .alloc_valid_q    (alloc_valid),
     .alloc_source_q   (alloc_source),
     .alloc_port_q     (alloc_port),
@@ -469,13 +467,15 @@ module tgw_top
     end
   end
 
+  // The arbiter never grants non-posted requests in two cycles running, so
+  // the free flag need not look past the tail and its look-ahead is tied off.
   tgw_reorder_table #(
     .ENTRIES (REORDER_ENTRIES)
   ) u_reorder (
     .clk                 (core_clk_muxed),
     .rst_n               (core_rst_sync_n),
     .scan_en             (scan_en),
-    .non_posted_grant    (non_posted_grant),
+    .non_posted_grant    (1'b0),
     .entry_free_q        (entry_free),
     .alloc_valid_q       (alloc_valid),
     .alloc_source_q      (alloc_source),
