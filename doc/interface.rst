@@ -72,7 +72,8 @@ m_axis and s_axis follow AXI4-Stream. A transfer takes place in a cycle in
 which tvalid and tready are both 1. A flit is two transfers, tlast 1 on the
 second. m_axis carries posted and non-posted requests whose route names the
 local controller (port code 4), with the tag of a non-posted request replaced
-by the gateway's {generation, index}. s_axis carries the local controller's
+by the gateway's {generation, index}. Bits 255:200 of a flit on m_axis are
+zero. s_axis carries the local controller's
 responses, which must return that tag unchanged and may come in any order.
 s_axis_tready is 0 while core_rst_n is asserted and while the input stage holds
 a flit that the stitch buffer has not yet taken. m_axis_tvalid is 0 while
@@ -99,9 +100,9 @@ about six reg_clk cycles from csr_req to csr_ack.
 The registers are listed below. Counters are 16 bits wide, stop at 0xFFFF,
 and are cleared by a write of any value. RO registers ignore writes.
 
-======= ================= ==== ========= =========================================
-Offset  Name              Type Reset     Fields
-======= ================= ==== ========= =========================================
+======= ================= ==== ========== =========================================
+Offset  Name              Type Reset      Fields
+======= ================= ==== ========== =========================================
 0x000   ID                RO   0x54475701 identification
 0x004   CONTROL           RW   0x000000F0 [3:0] die_id, [7:4] timeout in ticks of
                                           256 cycles (0 turns the timer off)
@@ -123,7 +124,7 @@ Offset  Name              Type Reset     Fields
 0x104   REPLAYS[N]        RC   0          replays started by port N
 0x108   RETRAINS[N]       RC   0          trainings started by port N
 0x10C   EB_OVERFLOWS[N]   RC   0          elastic-buffer overflows of port N
-======= ================= ==== ========= =========================================
+======= ================= ==== ========== =========================================
 
 die_id is the src_die of responses that the gateway makes itself (unroutable,
 link down and timeout). A route code of 5 to 7 is treated as invalid.

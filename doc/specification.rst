@@ -402,7 +402,8 @@ grant, so a timeout that falls inside those two cycles wins.
 
 The retire path takes the head entry once it is done. It restores the original
 tag, sets dest_die to the request's src_die and src_die to the request's
-dest_die, and sends the response through crossbar source 4 to the requesting
+dest_die (or to CONTROL.die_id for a completion that the gateway makes
+itself), and sends the response through crossbar source 4 to the requesting
 port under that port's response credit. The payload is the stored response's,
 or zero for an error status. A completed response keeps the status that the
 responder gave it. Responses therefore leave in the order in which
@@ -584,17 +585,50 @@ one register through at most the pop or credit logic. The grant crosses one
 wire of the strip in its own cycle (section 6.1), so each boundary path is a
 register in one level, a wire and at most a few gates in the other. The
 partition's budgets are set from that split and are checked on the placed
-hierarchy by the flat timing script.
+hierarchy by the flat timing script. The budgets are listed below as the delay
+outside the partition, counted from the mean clock arrival at its port
+registers.
+
+=================================== ========= ==================================
+Ports                               Budget    Reason
+=================================== ========= ==================================
+rdi_rx_data, rdi_rx_valid in        612 ps    the top's RDI budget, since the
+                                              strip between pin and partition
+                                              adds about 40 ps of buffers
+rdi_tx_data, rdi_tx_valid out       612 ps    as above
+ing_*, egr_credit, fc_*, sts_* out  565 ps    40% of the cycle inside the
+                                              partition for a register and its
+                                              port driver
+ing_*_grant, egr_*, cfg_*,          450 ps    the grant register sits above the
+core_rst_n in                                 partition, and the pop logic needs
+                                              the rest
+scan_in in, scan_out out            470 ps    half the shift cycle is far more
+                                              than a chain needs at 100 MHz
+=================================== ========= ==================================
+
+On the placed hierarchy, the flat timing script found +49.5 ps from a head
+register to the grant register above the partition and +90.7 ps from the
+grant register to the pop register (section 9).
 
 8.6 Outlines
 ------------
 
-The partition's outline is set from its synthesized cell area at 54%
-utilization, with a width about 1.3 times its height so that the top keeps a
-strip tall enough for its SRAMs and buses. The top is about 3:1, with the four
-partitions in a row on its south edge in PHY order, port 0 at the west, and
-channels of 10 um. The figures of the first synthesis and floorplan are kept in
-section 9.
+The partition's outline is set from its synthesized cell area, the area that
+the scan flops add (1,032 um2) and the SRAMs, at 54% utilization, with a width
+1.3 times its height so that the top keeps a strip tall enough for its SRAMs
+and buses. The top is about 3:1, with the four partitions in a row on its
+south edge in PHY order, port 0 at the west, and channels of about 10 um. The
+resulting outlines are listed below.
+
+============ ===================== ===================== ====================
+Level        Die (um)              Core (um)             Placed utilization
+============ ===================== ===================== ====================
+tgw_port     146.448 x 114.480     142.128 x 110.160     54.9%
+tgw_top      629.856 x 211.680     ratio 2.98            partitions 8.64 um
+                                                         above the south
+                                                         edge, channels
+                                                         10.368 um
+============ ===================== ===================== ====================
 
 9 Size and floorplan
 ====================
