@@ -137,8 +137,7 @@
   "flow": {
     "config": "flow/tgw_top.tcl",
     "sdc": [
-      "constraints/tgw_top.func.sdc",
-      "constraints/tgw_top.shift.sdc"
+      "constraints/tgw_top.func.sdc"
     ]
   },
   "goal": {

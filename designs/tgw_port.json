@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/tgw_port.tcl",
     "sdc": [
-      "constraints/tgw_port.func.sdc",
-      "constraints/tgw_port.shift.sdc"
+      "constraints/tgw_port.func.sdc"
     ]
   },
   "goal": {

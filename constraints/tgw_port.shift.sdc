@@ -1,0 +1,64 @@
+# ============================================================================
+# tgw_port.shift.sdc : partition constraints, scan shift mode
+# ============================================================================
+# Units are ps and fF.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+# The top's clock muxes hand scan_clk to both clock ports in this mode.
+set period 10000
+
+create_clock -name scan_clk -period $period [get_ports {core_clk rx_clk}]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Shift mode holds test_mode and scan_en high.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM has only a typical view, so it is derated twice as much.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# scan_clk interfaces
+# ============================================================================
+# The tester drives and samples every data port on scan_clk.
+set scan_outside [at_mean_arrival scan_clk]
+set data_in  [get_ports {core_rst_n scan_in[*] rdi_rx_data[*] rdi_rx_valid ing_req_grant ing_rsp_grant egr_data[*] egr_valid egr_last cfg_*}]
+set data_out [all_outputs]
+
+set_input_delay  {*}$scan_outside -max 4000 $data_in
+set_input_delay  {*}$scan_outside -min 0    $data_in
+set_output_delay {*}$scan_outside -max 4000 $data_out
+set_output_delay {*}$scan_outside -min 0    $data_out
+
+# ============================================================================
+# Resets
+# ============================================================================
+# test_mode bypasses the reset synchronizers, so rx_rst_n reaches its flops
+# directly. It stays asynchronous and is bounded to one period.
+set_max_delay $period -ignore_clock_latency -from [get_ports rx_rst_n]
+# No flop samples the reset as data, so these paths have no hold requirement.
+set_false_path -hold -from [get_ports rx_rst_n]

@@ -1,0 +1,73 @@
+# ============================================================================
+# tgw_top.tcl : top flow settings
+# ============================================================================
+
+set design            tgw_top
+set sdc_func          constraints/tgw_top.func.sdc
+set sdc_shift         constraints/tgw_top.shift.sdc
+
+# ---------------------------------------------------------------- partition views
+set port_dir          [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/tgw_port
+array set hard_blocks [list tgw_port [dict create \
+  lef      $port_dir/tgw_port.lef \
+  lib_slow $port_dir/tgw_port_slow.lib \
+  lib_fast $port_dir/tgw_port_fast.lib]]
+
+# ---------------------------------------------------------------- synthesis
+set clock_period      941
+set synth_blackboxes  {tgw_port}
+
+# ---------------------------------------------------------------- floorplan
+# The partitions sit in a row on the south edge, port 0 west, above a strip
+# for the RDI port buffers and the receive clock muxes.
+set aspect_ratio      3.0
+set core_margin       2.16
+set row_margin        4.32
+set south_strip       6.48
+set channel           10.368
+set partition_row     {u_port0 u_port1 u_port2 u_port3}
+set min_route_layer   M2
+set max_route_layer   M7
+set pin_layer_h       M4
+set pin_layer_v       M5
+
+# The stitch SRAMs stand back to back at the centre of the north edge.
+set sram_count        2
+set sram_orient       {R0 MY}
+set sram_gap          8.64
+set macro_halo        2.16
+set pin_halo          4.32
+
+# Edge, span as fractions of the edge (or of the named partition), patterns.
+set pin_groups {
+  {south 0.02 0.48 {rx_clk0 rx_rst_n0 rdi0_rx_*} u_port0}
+  {south 0.52 0.90 {rdi0_tx_*} u_port0}
+  {south 0.02 0.48 {rx_clk1 rx_rst_n1 rdi1_rx_*} u_port1}
+  {south 0.52 0.90 {rdi1_tx_*} u_port1}
+  {south 0.02 0.48 {rx_clk2 rx_rst_n2 rdi2_rx_*} u_port2}
+  {south 0.52 0.90 {rdi2_tx_*} u_port2}
+  {south 0.02 0.48 {rx_clk3 rx_rst_n3 rdi3_rx_*} u_port3}
+  {south 0.52 0.90 {rdi3_tx_*} u_port3}
+  {west  0.20 0.80 {test_mode scan_en scan_in*}}
+  {east  0.20 0.80 {scan_out*}}
+  {north 0.36 0.46 {m_axis_*}}
+  {north 0.54 0.64 {s_axis_*}}
+  {north 0.26 0.34 {csr_* reg_clk reg_rst_n}}
+  {north 0.66 0.72 {core_clk core_rst_n scan_clk}}
+}
+
+# ---------------------------------------------------------------- power grid
+set pdn_pin_layer     M7
+set rail_width        0.018
+set m5_width          0.120
+set m5_pitch          5.40
+set m6_width          0.288
+set m6_pitch          5.40
+set sram_m5_pitch     2.16
+set m7_width          0.544
+set m7_pitch          10.80
+set m7_offset         2.00
+
+# ---------------------------------------------------------------- placement
+set place_density     0.60
+set flow_threads      4

@@ -1,0 +1,88 @@
+# ============================================================================
+# tgw_top.toml : sign-off configuration of the top
+# ============================================================================
+include = "signoff/tgw_top.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/tgw_top/1_synth.v"
+odb   = "build/tgw_top/final.odb"
+gds   = "build/tgw_top/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/tgw_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tgw_top.shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# The partition is read through its abstract and timing models, and is
+# simulated as its RTL.
+[[macro]]
+name = "tgw_port"
+lef  = "build/tgw_port/tgw_port.lef"
+gds  = "build/tgw_port/final.gds"
+lib  = { slow = "build/tgw_port/tgw_port_slow.lib", typical = "build/tgw_port/tgw_port_typical.lib", fast = "build/tgw_port/tgw_port_fast.lib" }
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# In functional mode the scan ports carry nothing that is sampled.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# In shift mode the tester drives and samples every data port on scan_clk.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops after the power grid and chains are stitched after placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_bridge.request_q", "u_csr_bridge.ack_q"]
+reason = "four-phase handshake of the register port between reg_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_bridge.access_write", "u_csr_bridge.access_word", "u_csr_bridge.access_wdata", "u_csr_bridge.rdata_q"]
+reason = "address, write data and read data, held stable while the handshake is in flight"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+modes  = ["func"]
+reason = "each reset is released through a reset synchronizer in every clock that it reaches"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "reg_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the resets stay static while scan shifts"
