@@ -1,0 +1,22 @@
+==========================
+Ennadai-TGW run table
+==========================
+
+Every run that reached a stage worth recording is listed below, newest last.
+Slacks are in ps at SS with 5% OCV and 28 ps setup uncertainty (hold at FF),
+with placement parasitics and ideal clocks where no tree is built. Overflow
+and DRC count stay empty until global and detailed routing run. The record
+of each run that decided something is named in the last column.
+
+========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
+Commit     Level        Stage      WNS      TNS    Hold    Overflow  DRC   Cell area  Record
+========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
+a951be3    tgw_top      bench      n/a      n/a    n/a     n/a       n/a   n/a        bench_egress_credit_loop.rst
+8d835f0    tgw_top      bench      n/a      n/a    n/a     n/a       n/a   n/a        bench_egress_credit_loop.rst
+a951be3    tgw_port     6_place    +2.3     0      n/a     n/a       n/a   7,744 um2  placement_and_flat_timing.rst
+a951be3    tgw_top      6_place    +3.2     0      n/a     n/a       n/a   2,654 um2  placement_and_flat_timing.rst
+a951be3    flat         6_place    -259.1   n/a    n/a     n/a       n/a   n/a        placement_and_flat_timing.rst
+6577c86    tgw_port     6_place    +2.3     0      n/a     n/a       n/a   7,985 um2  placement_and_flat_timing.rst
+6577c86    tgw_top      6_place    +0.6     0      n/a     n/a       n/a   2,737 um2  placement_and_flat_timing.rst
+6577c86    flat         6_place    -9.4     n/a    -12.7   n/a       n/a   n/a        placement_and_flat_timing.rst
+========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
