@@ -33,6 +33,11 @@ Bench processes act on the falling edge of their clock, so that outputs of
 the gateway are read when stable and inputs are taken at the next rising
 edge.
 
+The end of the resets run puts the gateway in test mode. test_mode is raised
+with scan_en held at 0, scan_clk runs at its 10 ns period and every model
+follows it, while the functional clock pins keep running. The gateway then
+works only if every clock mux selects scan_clk.
+
 2 Far-die model
 ===============
 
@@ -46,7 +51,9 @@ acknowledge with its window of 64, NAKs in update flits, go-back-N replay from
 its retry copy, the replay timer of 256 cycles, the eight-replay retrain, the
 training timeout of 2048 cycles, cumulative credits with their window of 24,
 a receive queue of 24 flits for each class, rate_hold and the transmit order
-of section 4.6. Its clock is the forwarded ``rx_clkN``. It samples the
+of section 4.6. Its train flits carry 24 less the occupancy of each queue,
+and it takes neither the acknowledge nor the credit counts of a train flit
+that it receives. Its clock is the forwarded ``rx_clkN``. It samples the
 gateway's transmit pins on ``core_clk`` into an elastic buffer of 8 beats and
 sets rate_hold while the buffer holds more than 4.
 
@@ -94,12 +101,46 @@ The events that a run can inject are listed below.
 Event                             Effect
 ================================= ============================================
 corrupted outgoing flit           one bit of a new sequenced flit inverted
-corrupted incoming flit           one bit of a received sequenced flit inverted
+corrupted incoming flit           one bit of a received sequenced flit
+                                  inverted, or every received flit that
+                                  arrives in order while no replay is awaited
 dropped NAK, either direction     both beats of the NAK removed
 dropped or added valid beat       one beat removed or one random beat added,
                                   toward the gateway or from it
+pattern burst                     seven pattern beats and one random beat sent
+                                  at a flit boundary of a running link
+bad update flits                  a run of update flits with an inverted CRC
+                                  bit, sent while nothing is unacknowledged
 lost link state                   far die retrains reporting state_lost
+far-die retrain                   far die retrains on its own and keeps its
+                                  link state
 receive clock at twice the rate   far die trains at twice the core frequency
+long pattern                      192 or 256 pattern beats in place of 64
+spoiled train flits               every other train flit sent with state_lost
+                                  inverted, so with a bad CRC
+lost train_ack                    the gateway's train flits with train_ack
+                                  dropped until a gateway flit of another kind
+                                  has arrived
+silent handshake                  nothing sent after the pattern, and the
+                                  training timer stopped, until the gateway's
+                                  next pattern
+lost flits after training         the first four flits after the next training
+                                  sent with a bad CRC
+deeper queues                     48 more entries in each receive queue,
+                                  advertised in train flits
+slow sink                         receive queues popped in a set share of
+                                  cycles, or not at all
+duplicated answer                 an answer sent twice, the copy with 32
+                                  payload bits inverted, by a far die or on
+                                  s_axis
+stale responses                   responses with random tags while no request
+                                  is outstanding, by a far die or on s_axis
+s_axis gaps                       one to three idle cycles after 30% of the
+                                  s_axis transfers
+marker bytes                      30% of the request payload bytes set to 0xBC
+lone marker byte                  a beat with 0xBC on one lane only, between
+                                  eight beats of zeros, ahead of the pattern
+                                  of a training that the gateway starts
 ================================= ============================================
 
 3 Checks
@@ -135,9 +176,12 @@ local link                  link-field bits 255:200 zero, tlast on beat 1,
                             tvalid and tdata held until the transfer
 link protocol               CRC, reserved bits, control-flit fields, NAK only
                             in update flits, no credit overrun, state_lost as
-                            expected, sequence 0 first after a cleared state,
-                            train-flit credits of a kept state not behind the
-                            counts already taken
+                            expected
+first flit after training   the far die's next expected sequence number (0
+                            after a cleared state), even when the far die
+                            drops it in its own handshake
+transmit window             no new gateway flit more than 64 ahead of the
+                            far die's last acknowledge sent
 counters                    read at the end of each run and compared
 =========================== ====================================================
 
@@ -156,6 +200,12 @@ s_axis_tready must be 0. From the third reg_clk cycle of reg_rst_n on, csr_ack
 must be 0. Outside reset, no valid or ready output may be unknown. Nothing is
 judged before the first reset has acted.
 
+In test mode the reset pins act without their synchronizers. After core_rst_n
+ends, s_axis_tready must therefore rise exactly two cycles earlier than in
+functional mode, where the bench measures the same delay at the core_rst_n of
+the resets run. All four links must then train on scan_clk and carry the ring
+traffic.
+
 4 Runs
 ======
 
@@ -171,8 +221,8 @@ workload            each far die N sends posted      every flit, mean spacing of
                                                      cycles, printed as FIGURE
                                                      port_cycles_per_flit (at most
                                                      2.0), quiet counters
-mixed               the same ring with one           every flit and response,         R3
-                    non-posted request to the local  spacing printed as
+mixed               the same ring with one           every flit and response, spacing R3
+                    non-posted request to the local  printed as
                     controller in every sixteen      mixed_cycles_per_flit, at most
                                                      0.01 above 2 (1 + 1/16)
 np_bound            only non-posted requests, each   non-posted rate over 5,000       R3
@@ -180,42 +230,77 @@ np_bound            only non-posted requests, each   non-posted rate over 5,000 
                                                      0.5 and 16 entries over the
                                                      round trip, at least 80% of it
 two_to_one          ports 0 and 2 stream posted      every flit whole and in order,   R1
-                    requests to port 1, port 0 with  each source 40% to 60% of
-                    gaps between beats, while the    output 1
-                    stitch port takes s_axis and
-                    port 0 responses
-late_response       a far die holds an answer past   status timeout, quarantine in    R2, R6,
-                    a timeout of 2 ticks, then 32    REORDER_STATUS, late responses   S2
+                    requests to port 1, port 0 with  each source 40% to 60% of output
+                    gaps between beats, while the    1, s_axis at 4 cycles a flit or
+                    stitch port takes s_axis and     better (plus 8), each port 20%
+                    port 0 responses, s_axis with    to 30% of the ports' stale
+                    gaps; then 100 stale responses   responses over 1,200 cycles, no
+                    on s_axis alone; then 300 stale  s_axis wait over 12 cycles,
+                    responses from every port and    STALE_RESPONSES exact (1,420)
+                    120 on s_axis at once
+late_response       a far die holds an answer past a status timeout, quarantine in    R2, R6,
+                    timeout of 2 ticks, then 32      REORDER_STATUS, late responses   S2
                     requests to that die, then a     dropped and counted
-                    second held answer across 320    (STALE_RESPONSES, TIMEOUTS),
-                    requests, so that every          no newer request completed
-                    generation wraps                 with old data
-lost_nak            a lost flit and its lost NAK in  replay by timer, nothing lost    R7, S3
-                    each direction, then NAKs both   or duplicated, no training,
-                    ways at once on port 3           CRC_ERRORS, REPLAYS
-resets              rx_rst_nN on each port, a write  keep-state training and replay,  R8, S4
-                    abandoned by reg_rst_n, then     link-down completions, an
-                    core_rst_n with a register       access in the first cycle after
-                    write waiting through it, all    each reset, state_lost training
-                    in mid-traffic                   after core_rst_n, outputs idle
-                                                     in reset
-beat_errors         a dropped and an added beat in   a training after each, every     R9
-                    each direction, and an           flit delivered, RETRAINS,
-                    elastic-buffer overflow          EB_OVERFLOWS
-ppm                 the workload for 30,000 cycles   no flit lost, no training, no    R5
-                    with rx_clk0 and rx_clk1 at      overflow
-                    +200 ppm, the others at -200 ppm
+                    second held answer across 320    (STALE_RESPONSES, TIMEOUTS), no
+                    requests, so that every          newer request completed with old
+                    generation wraps; then far die 0 data, no copy of an answer
+                    stops taking flits, so the       delivered, REORDER_STATUS
+                    retire path stalls while a       0x0104, 0x0004 and 0 in the
+                    timeout, its late response and   stall, and 0 after the RETRAIN
+                    duplicated answers meet done
+                    entries; then RETRAIN of ports 1
+                    and 2 with nothing waiting
+lost_nak            far dies with deeper queues, a   the gateway stops at exactly 64  R7, S3
+                    lost flit and its lost NAK       unacknowledged flits, replay by
+                    toward every far die, then from  timer, nothing lost or
+                    far die 0, then NAKs both ways   duplicated, no training,
+                    at once on port 3                CRC_ERRORS, REPLAYS
+resets              rx_rst_nN on each port with      keep-state training and replay,  R8, S4
+                    spoiled far-die train flits, a   link-down completions, an access
+                    write abandoned by reg_rst_n,    in the first cycle after each
+                    then core_rst_n with a register  reset, state_lost training after
+                    write waiting through it, all in core_rst_n, outputs idle in
+                    mid-traffic; then test mode      reset, test mode (section 3.2)
+beat_errors         a pattern burst on every port,   CRC_ERRORS exact and no training R9
+                    every far die retraining on its  after the bursts, one attempt
+                    own, then a dropped and an added for each far-die retrain, a
+                    beat in each direction, and an   training after each beat error,
+                    elastic-buffer overflow          every flit delivered, RETRAINS,
+                                                     EB_OVERFLOWS
+ppm                 the ring with one non-posted     no flit lost, no training, no    R5
+                    request in eight for 30,000      overflow, every far die sees
+                    cycles with rx_clk0 and rx_clk1  rate_hold while it is the faster
+                    at +200 ppm, the others at -200
+                    ppm; then the plain ring, first
+                    with far dies 0 and 1 and then
+                    with 2 and 3 the faster, each
+                    phase ending once both have seen
+                    rate_hold (at most 40,000
+                    cycles)
 crc_replay          4 corrupted flits in 1,000 in    every flit once, CRC_ERRORS      S3
-                    both directions for 8,000 cycles exact, replay latency at the
-                                                     pins (section 4.1)
-unroutable_linkdown unroutable requests, then port   status unroutable and link down, S1
-                    0 disabled with requests queued  UNROUTABLE, LINK_DOWN_DROPS,
-                    for it and requests of its own   other ports running,
-                    outstanding                      LINK_STATUS
+                    both directions for 8,000        exact (over 1,024), REPLAYS[0]
+                    cycles; then 1,100 bad update    and REPLAYS[2] over 1,024, no
+                    flits on each idle link; then    training, replay latency at the
+                    far dies 0 and 2 corrupt every   pins (section 4.1)
+                    new flit until each has sent
+                    1,100 NAKs
+unroutable_linkdown 1,106 unroutable requests, then  status unroutable and link down, S1
+                    port 0 disabled with requests    UNROUTABLE and LINK_DOWN_DROPS
+                    queued for it, 1,098 more posted (both over 1,024), other ports
+                    requests for it and requests of  running, LINK_STATUS
+                    its own outstanding
 registers           every register, counters, a      reset values, read and write,    S4
                     route write with requests        clear by write, unmapped
-                    queued, RETRAIN, a far die       addresses, old and new route
-                    losing its state                 taken, link state cleared
+                    queued, RETRAIN, a lone marker   addresses, old and new route
+                    byte on each lane in turn,       taken, one attempt for each
+                    RETRAIN of every port written    training, a timed-out attempt of
+                    again during training with       2,048 cycles (within 4), no
+                    marker bytes in the data, lost   gateway train flit 200 cycles
+                    train_ack, lost flits after      after the far die's last, link
+                    training, a silent handshake, a  state cleared, the deeper queue
+                    far die losing its state twice,  filled to its 72 entries
+                    the second time with a deeper
+                    queue that it drains slowly
 =================== ================================ ================================ ========
 
 4.1 Replay latency
@@ -238,29 +323,50 @@ listed below. Each is held in one named constant or one place of a model.
 Case                                Reading of the bench
 =================================== ===========================================
 answer to a train flit while up     an end answers only until any other flit
-                                    has come from the far end, because two
-                                    ends that are both up would otherwise
-                                    answer each other without end
+                                    has come from the far end, because two ends
+                                    that are both up would otherwise answer
+                                    each other without end
 credits in train flits              a train flit carries 24 less the queue
-                                    occupancy, which the far end takes only
-                                    when training clears link state (now
-                                    written in the specification, section
-                                    4.2)
+                                    occupancy in every training, and the far
+                                    end takes it only when training clears link
+                                    state (now written in the specification,
+                                    section 4.2)
+far-die queue depth                 free, since the gateway takes the counts of
+                                    the last train flit, so a far die may
+                                    advertise deeper queues
 src_die of an error response        CONTROL.die_id (``ERROR_SRC_IS_DIE_ID``)
 link fields on m_axis               zero (``LOCAL_LINK_FIELDS_0``)
 lane skew with idle cycles          skew counts valid beats, so a far die
                                     follows a burst with two update flits
-full retry window                   at most 48 flits, the credits of both
-                                    classes, can be unacknowledged, so the
-                                    lost-NAK run fills the window as far as
-                                    credits allow
+full retry window                   with 24 entries of each class only 48 flits
+                                    can be unacknowledged, so the lost-NAK run
+                                    gives the far dies 48 more entries to reach
+                                    the window of 64
+test mode in the RTL                test_mode at 1 with scan_en at 0, because
+                                    the RTL has no scan chains and a netlist's
+                                    chains would shift in place of capture
+s_axis stage rate                   one flit every four cycles is the stage's
+                                    rate with s_axis offering back to back and
+                                    no other response
 =================================== ===========================================
 
 6 Limits
 ========
 
 The bench does not check counter saturation at 0xFFFF, a counter event during
-its clearing write, a retrain request during training, or the scan chains.
+its clearing write, or the scan chains. RETRAINS, EB_OVERFLOWS and TIMEOUTS
+stay below 1,024, and REPLAYS passes 1,024 on ports 0 and 2 only, because
+every replay costs a NAK round trip.
+
+Some behaviour cannot be told apart at the pins. The cycle in which the
+elastic buffer's write side leaves reset is not visible, since receive beats
+are dropped until both of its resets end and the link then trains, so the
+depth of that synchronizer is not checked. The link fields of a flit checked
+in the cycle in which a link comes up are the far end's current fields, so
+taking them one cycle early changes nothing. The gateway's answers to train
+flits are bounded only in time (200 cycles after the far die's last train
+flit), because a far die in its handshake sends a train flit in every slot.
+
 The far die itself is checked against a second far die, back to back, and not
 against an independent model.
 

@@ -27,10 +27,13 @@ module tgw_far_die
   localparam int CHANNEL       = 2;
   localparam int BUFFER_BEATS  = 8;
   localparam int HOLD_LEVEL    = 4;
-  localparam int PATTERN_BEATS = 64;
   localparam int TRAIN_LIMIT   = 2048;
   localparam int REPLAY_TIMER  = 256;
   localparam int REPLAY_LIMIT  = 8;
+
+  // A train flit from an up gateway answers one of ours, so it arrives
+  // within a round trip of our last one. The limit is a few round trips.
+  localparam int ANSWER_LIMIT  = 200;
 
   // The gateway's end of a link can come up a little after this one, so
   // flits that other ports send in the first cycles after training may still
@@ -134,14 +137,30 @@ module tgw_far_die
   logic [7:0]   train_rsp_credit = 8'd24;
   int           train_timer = 0;
   bit           far_end_up = 1'b0;
-  bit           expect_seq_zero = 1'b0;
+  bit           first_seq_open = 1'b0;   // the gateway has retrained, its first sequenced flit is judged
+  bit           first_seq_seen = 1'b0;
+  logic [7:0]   first_seq;
+  bit           state_cleared = 1'b0;
+  int           train_flits_sent = 0;
+  longint       last_train_cycle = 0;
+  int           spoil_left = 0;
+  bit           answers_judged = 1'b0;
   longint       mark_again_at = -1;
+  longint       training_start = 0;
+  bit           gateway_seen_up = 1'b0;
+  bit           silent = 1'b0;
+  real          pattern_edge_ns = 0.0;
+  real          silent_from_ns = 0.0;
 
   // ==========================================================================
   // Small helpers
   // ==========================================================================
   function automatic int unacked();
     return int'(8'(next_seq - ack_num - 8'd1));
+  endfunction
+
+  function automatic int depth();
+    return QUEUE_DEPTH + extra_credits[PORT];
   endfunction
 
   function automatic bit rate_hold_now();
@@ -180,6 +199,11 @@ module tgw_far_die
   // acknowledge latency. Replayed and corrupted copies are not timed.
   function automatic void push_flit(flit_t flit, bit sequenced, bit timed, bit nak, logic [7:0] seq);
     beat_t beat;
+    if (link_is_up && spoil_left > 0) begin
+      spoil_left--;
+      flit[CRC_LSB] = ~flit[CRC_LSB];
+      timed = 1'b0;
+    end
     beat                 = '0;
     beat.valid           = 1'b1;
     beat.data            = flit[127:0];
@@ -198,6 +222,16 @@ module tgw_far_die
     tx_pending.push_back(beat);
   endfunction
 
+  // A marker byte on one lane, with no other marker within the skew on
+  // either side, is no marker group, so the receiver must not align on it.
+  function automatic void push_lone_marker(int lane);
+    beat_t beat;
+    beat       = '0;
+    beat.valid = 1'b1;
+    for (int i = 0; i < 17; i++) tx_pending.push_back(beat);
+    tx_pending[8].data[8*lane +: 8] = TRAIN_MARKER;
+  endfunction
+
   function automatic void push_idle_slot();
     tx_pending.push_back(beat_t'('0));
     tx_pending.push_back(beat_t'('0));
@@ -207,12 +241,10 @@ module tgw_far_die
     flit_t flit;
     flit = make_control(CTL_TRAIN, train_ack, own_state_lost, rx_expected);
     flit = with_fields(flit);
-    // When link state is about to be cleared, the far end takes these counts
-    // as the new far credits, so they already count from the cleared state.
-    if (training && (own_state_lost || far_state_lost)) begin
-      flit[REQ_CRED_LSB +: 8] = 8'(24 - request_queue.size());
-      flit[RSP_CRED_LSB +: 8] = 8'(24 - response_queue.size());
-    end
+    // Train flits always carry the free queue entries, not the cumulative
+    // counts. The far end takes them only when training clears link state.
+    flit[REQ_CRED_LSB +: 8] = 8'(depth() - request_queue.size());
+    flit[RSP_CRED_LSB +: 8] = 8'(depth() - response_queue.size());
     return sealed(flit);
   endfunction
 
@@ -279,10 +311,25 @@ module tgw_far_die
         beat.data  = pattern_beat(pattern_sent % 8 == 0);
         tx_pending.push_back(beat);
         pattern_sent++;
-        if (pattern_sent >= PATTERN_BEATS && aligned && pattern_sent % 8 == 0) pattern_phase = 1'b0;
+        if (pattern_sent >= pattern_length[PORT] && aligned && pattern_sent % 8 == 0) begin
+          pattern_phase = 1'b0;
+          if (silent_handshake[PORT]) begin
+            silent         = 1'b1;
+            silent_from_ns = pattern_edge_ns;
+          end
+        end
+      end else if (silent) begin
+        push_idle_slot();
       end else begin
-        push_flit(train_flit(got_train), 1'b0, 1'b0, 1'b0, 8'd0);
-        if (got_train) sent_train_ack = 1'b1;
+        flit_t flit;
+        flit = train_flit(got_train);
+        train_flits_sent++;
+        if (spoil_train_flits[PORT] && train_flits_sent % 2 == 0) begin
+          flit[CTL_STATE_LOST_BIT] = ~flit[CTL_STATE_LOST_BIT];
+        end
+        push_flit(flit, 1'b0, 1'b0, 1'b0, 8'd0);
+        last_train_cycle = cycle;
+        if (got_train && !(spoil_train_flits[PORT] && train_flits_sent % 2 == 0)) sent_train_ack = 1'b1;
         flush_left = FLUSH_FLITS;
         try_finish();
       end
@@ -290,6 +337,39 @@ module tgw_far_die
     end
     if (!link_is_up) begin
       push_idle_slot();
+      return;
+    end
+
+    // Pattern beats inside a running link, starting at a flit boundary. An
+    // odd count is made even with a random beat so that framing is kept.
+    if (pattern_burst[PORT] > 0) begin
+      logic [127:0] beats [$];
+      for (int i = 0; i < pattern_burst[PORT]; i++) beats.push_back(pattern_beat(i % 8 == 0));
+      if (beats.size() % 2 == 1) beats.push_back({$urandom, $urandom, $urandom, $urandom});
+      for (int i = 0; i < beats.size(); i += 2) begin
+        if (!crc_good({beats[i+1], beats[i]})) burst_bad_flits[PORT]++;
+      end
+      foreach (beats[i]) begin
+        beat_t beat;
+        beat       = '0;
+        beat.valid = 1'b1;
+        beat.data  = beats[i];
+        tx_pending.push_back(beat);
+      end
+      pattern_burst[PORT] = 0;
+      flush_left = FLUSH_FLITS;
+      return;
+    end
+
+    // Nothing is left unacknowledged, so the gateway's NAK starts no replay.
+    if (bad_flits[PORT] > 0 && unacked() == 0) begin
+      flit_t flit;
+      flit = sealed(with_fields(make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0)));
+      flit[CRC_LSB] = ~flit[CRC_LSB];
+      bad_flits[PORT]--;
+      corrupted_sent[PORT]++;
+      push_flit(flit, 1'b0, 1'b0, 1'b0, 8'd0);
+      flush_left = FLUSH_FLITS;
       return;
     end
 
@@ -322,6 +402,7 @@ module tgw_far_die
     if (owe_train) begin
       owe_train = 1'b0;
       push_flit(train_flit(1'b1), 1'b0, 1'b0, 1'b0, 8'd0);
+      last_train_cycle = cycle;
       flush_left = FLUSH_FLITS;
       return;
     end
@@ -380,6 +461,10 @@ module tgw_far_die
     sent_train_ack  = 1'b0;
     far_state_lost  = 1'b0;
     far_end_up      = 1'b0;
+    gateway_seen_up = 1'b0;
+    answers_judged  = 1'b0;
+    silent          = 1'b0;
+    training_start  = cycle;
     train_timer     = 0;
     nak_pending     = 1'b0;
     nak_sent        = 1'b0;
@@ -390,6 +475,7 @@ module tgw_far_die
     replay_count    = 0;
     replay_timer    = 0;
     tx_pending.delete();
+    if (by_pattern && lone_marker_lane[PORT] >= 0) push_lone_marker(lone_marker_lane[PORT]);
     output_up[PORT] = 1'b0;
     output_down(PORT);
   endfunction
@@ -399,6 +485,13 @@ module tgw_far_die
     training        = 1'b0;
     link_is_up      = 1'b1;
     link_up[PORT]   = 1'b1;
+    last_training[PORT]  = int'(cycle - training_start);
+    drop_train_acks[PORT] = 1'b0;
+    if (spoil_after_up[PORT] > 0) begin
+      spoil_left           = spoil_after_up[PORT];
+      spoil_after_up[PORT] = 0;
+      answers_judged       = 1'b1;
+    end
     output_up[PORT] = 1'b1;
     mark_again_at   = cycle + MARK_DELAY;
     if (far_state_lost != expect_state_lost[PORT]) begin
@@ -419,11 +512,12 @@ module tgw_far_die
       sent_rsp       = 8'd0;
       far_req        = train_req_credit;
       far_rsp        = train_rsp_credit;
-      advertised_req = 8'(24 - request_queue.size());
-      advertised_rsp = 8'(24 - response_queue.size());
+      advertised_req = 8'(depth() - request_queue.size());
+      advertised_rsp = 8'(depth() - response_queue.size());
+      last_ack_sent  = 8'd255;
       credited_seq.delete();
       own_state_lost = 1'b0;
-      expect_seq_zero = 1'b1;
+      state_cleared  = 1'b1;
       state_clears[PORT]++;
     end else begin
       if (int'(8'(far_expected - ack_num - 8'd1)) > unacked()) begin
@@ -432,12 +526,25 @@ module tgw_far_die
       end else begin
         ack_num = far_expected - 8'd1;
       end
+      state_cleared = 1'b0;
       // A train flit's credit fields count only when training clears link state.
       if (unacked() > 0) begin
         replaying  = 1'b1;
         replay_ptr = ack_num + 8'd1;
       end
       replay_timer = 0;
+    end
+    if (first_seq_open && first_seq_seen) judge_first_seq();
+  endfunction
+
+  // After a training the gateway sends rx_expected first: 0 after a cleared
+  // state, else the start of its replay. Flits that arrive while this end is
+  // still in its handshake are dropped but still judged.
+  function automatic void judge_first_seq();
+    first_seq_open = 1'b0;
+    if (first_seq != rx_expected) begin
+      fail($sformatf("port %0d: first flit after a %s link state has seq %0d, expected %0d",
+                     PORT, state_cleared ? "cleared" : "kept", first_seq, rx_expected));
     end
   endfunction
 
@@ -478,6 +585,11 @@ module tgw_far_die
     end
     take_credit(flit[REQ_CRED_LSB +: 8], far_req);
     take_credit(flit[RSP_CRED_LSB +: 8], far_rsp);
+    take_rate_hold(flit);
+  endfunction
+
+  // The acknowledge and credits of a train flit never pass the windows.
+  function automatic void take_rate_hold(flit_t flit);
     if (flit[RATE_HOLD_BIT]) begin
       owe_empty = 1'b1;
       rate_holds_seen[PORT]++;
@@ -532,16 +644,17 @@ module tgw_far_die
       rx_count[PORT]++;
     end
     if (kind_of(flit) == KIND_RESPONSE) begin
-      if (response_queue.size() >= QUEUE_DEPTH) begin
+      if (response_queue.size() >= depth()) begin
         fail($sformatf("port %0d: response credit overrun at seq %0d", PORT, seq_of(flit)));
       end
       response_queue.push_back(flit);
       check_answer(PORT, flit);
     end else begin
-      if (request_queue.size() >= QUEUE_DEPTH) begin
+      if (request_queue.size() >= depth()) begin
         fail($sformatf("port %0d: request credit overrun at seq %0d", PORT, seq_of(flit)));
       end
       request_queue.push_back(flit);
+      if (request_queue.size() > request_depth_peak[PORT]) request_depth_peak[PORT] = request_queue.size();
       check_forward(PORT, flit);
     end
   endfunction
@@ -550,12 +663,14 @@ module tgw_far_die
     logic [7:0] seq;
     if (link_is_up && is_sequenced(flit)
         && (corrupt_rx[PORT] > 0
-            || (corrupt_rx_rate[PORT] > 0 && $urandom_range(999, 0) < corrupt_rx_rate[PORT]))) begin
+            || (corrupt_rx_rate[PORT] > 0 && $urandom_range(999, 0) < corrupt_rx_rate[PORT])
+            || (corrupt_rx_each[PORT] && !nak_sent && !replay_awaited && seq_of(flit) == rx_expected))) begin
       if (corrupt_rx[PORT] > 0) corrupt_rx[PORT]--;
       flit = flipped(flit);
     end
     if (!crc_good(flit)) begin
       crc_errors_seen[PORT]++;
+      if (!first_seq_seen) first_seq_open = 1'b0;
       replay_awaited = 1'b0;
       if (link_is_up && !nak_sent) begin
         nak_pending  = 1'b1;
@@ -568,6 +683,8 @@ module tgw_far_die
 
     if (kind_of(flit) == KIND_CONTROL) begin
       if (flit[CTL_TYPE_LSB +: 2] == CTL_TRAIN) begin
+        if (training && silent) return;
+        if (training && drop_train_acks[PORT] && flit[CTL_TRAIN_ACK_BIT] && !gateway_seen_up) return;
         if (training) begin
           got_train        = 1'b1;
           got_train_ack    = got_train_ack | flit[CTL_TRAIN_ACK_BIT];
@@ -581,8 +698,15 @@ module tgw_far_die
           // answer each other without end. Once any other flit has come from
           // the far end it is known to be up, and its train flits are answers.
           if (!far_end_up) owe_train = 1'b1;
-          take_fields(flit, beat1_time);
+          if (answers_judged && cycle - last_train_cycle > ANSWER_LIMIT) begin
+            fail($sformatf("port %0d: gateway sent a train flit %0d cycles after the last one it could answer",
+                           PORT, cycle - last_train_cycle));
+            answers_judged = 1'b0;
+          end
+          take_rate_hold(flit);
         end
+      end else if (training) begin
+        gateway_seen_up = 1'b1;
       end else if (link_is_up) begin
         far_end_up = 1'b1;
         if (flit[NAK_BIT] && drop_gateway_nak[PORT] > 0) begin
@@ -598,14 +722,22 @@ module tgw_far_die
       return;
     end
 
+    if (training) gateway_seen_up = 1'b1;
+    if (first_seq_open && !first_seq_seen) begin
+      first_seq_seen = 1'b1;
+      first_seq      = seq_of(flit);
+      if (!training) judge_first_seq();
+    end
     if (!link_is_up) return;
     far_end_up = 1'b1;
-    take_fields(flit, beat1_time);
     seq = seq_of(flit);
-    if (expect_seq_zero && seq != 8'd0) begin
-      fail($sformatf("port %0d: first flit after a cleared link state has seq %0d", PORT, seq));
+    if (int'(8'(seq - last_ack_sent)) < 128 && int'(8'(seq - last_ack_sent)) > unacked_peak[PORT]) begin
+      unacked_peak[PORT] = int'(8'(seq - last_ack_sent));
+      if (unacked_peak[PORT] > ACK_WINDOW) begin
+        fail($sformatf("port %0d: gateway sent seq %0d with %0d flits unacknowledged", PORT, seq, unacked_peak[PORT]));
+      end
     end
-    expect_seq_zero = 1'b0;
+    take_fields(flit, beat1_time);
     if (int'(8'(seq - last_seq_seen)) != 1) gateway_replays[PORT]++;
     last_seq_seen = seq;
     if (seq == rx_expected) begin
@@ -629,6 +761,16 @@ module tgw_far_die
 
   function automatic void handle_beat(logic [127:0] beat, real when);
     if (is_pattern_beat(beat)) begin
+      if (pattern_run == 0) begin
+        if (silent) begin
+          gateway_attempt[PORT] = (when - silent_from_ns) / period_ns;
+          silent_handshake[PORT] = 1'b0;
+          start_training(1'b1);
+        end
+        pattern_edge_ns = when;
+        first_seq_open  = 1'b1;
+        first_seq_seen  = 1'b0;
+      end
       pattern_run++;
       framed     = 1'b1;
       beat_phase = 1'b0;
@@ -652,7 +794,7 @@ module tgw_far_die
   // Queue pops and the responder
   // ==========================================================================
   function automatic void serve_queues();
-    if (sink_ready[PORT]) begin
+    if (sink_ready[PORT] && (cycle * sink_rate[PORT]) / 100 != ((cycle - 1) * sink_rate[PORT]) / 100) begin
       if (request_queue.size() > 0) begin
         flit_t request;
         request = request_queue.pop_front();
@@ -674,9 +816,14 @@ module tgw_far_die
         advertised_rsp++;
       end
     end
+    while (stale_responses[PORT].size() > 0) send_responses.push_back(stale_responses[PORT].pop_front());
     for (int i = 0; i < answer_due.size(); i++) begin
       if (answer_due[i] <= cycle) begin
         send_responses.push_back(answer_flit[i]);
+        if (duplicate_answers[PORT] > 0) begin
+          duplicate_answers[PORT]--;
+          send_responses.push_back(altered_answer(answer_flit[i]));
+        end
         answer_flit.delete(i);
         answer_due.delete(i);
         i--;
@@ -770,7 +917,7 @@ module tgw_far_die
       answer_due.delete();
       ack_num = next_seq - 8'd1;
     end
-    if (training) begin
+    if (training && !silent) begin
       train_timer++;
       if (train_timer >= TRAIN_LIMIT) start_training(1'b0);
     end

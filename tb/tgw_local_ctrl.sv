@@ -32,6 +32,8 @@ module tgw_local_ctrl
   bit           offering = 1'b0;
   bit           offer_half = 1'b0;
   bit           taken = 1'b0;
+  int           gap_left = 0;
+  int           waiting = 0;
   longint       cycle = 0;
 
   initial begin
@@ -95,10 +97,12 @@ module tgw_local_ctrl
     if (!rst_n) begin
       offer_half = 1'b0;
       taken      = 1'b0;
+      gap_left   = 0;
     end
 
     if (taken) begin
       taken = 1'b0;
+      if (local_gap_rate > 0 && $urandom_range(99, 0) < local_gap_rate) gap_left = $urandom_range(3, 1);
       if (offer_half) begin
         offering   = 1'b0;
         offer_half = 1'b0;
@@ -121,16 +125,32 @@ module tgw_local_ctrl
         if (pick >= 0) begin
           offered  = answer_flit[pick];
           offering = 1'b1;
+          if (local_duplicates > 0) begin
+            local_duplicates--;
+            local_injected.push_back(altered_answer(answer_flit[pick]));
+          end
           answer_flit.delete(pick);
           answer_due.delete(pick);
         end
       end
     end
 
-    s_tvalid = offering;
-    s_tlast  = offering && offer_half;
-    s_tdata  = !offering ? '0 : (offer_half ? offered[255:128] : offered[127:0]);
-    taken    = offering && rst_n && s_tready === 1'b1;
+    // A gap only ever follows a transfer, so tvalid never falls before one.
+    if (gap_left > 0) begin
+      gap_left--;
+      s_tvalid = 1'b0;
+      s_tlast  = 1'b0;
+      s_tdata  = '0;
+      taken    = 1'b0;
+    end else begin
+      s_tvalid = offering;
+      s_tlast  = offering && offer_half;
+      s_tdata  = !offering ? '0 : (offer_half ? offered[255:128] : offered[127:0]);
+      taken    = offering && rst_n && s_tready === 1'b1;
+    end
+
+    waiting = (judging && rst_n && s_tvalid && s_tready !== 1'b1) ? waiting + 1 : 0;
+    if (waiting > local_wait_max) local_wait_max = waiting;
   end
 
   function automatic int backlog();

@@ -20,7 +20,21 @@ module tgw_tb;
   localparam int  CSR_LIMIT          = 400;     // reg_clk cycles for one access
   localparam int  LINK_LIMIT         = 9000;    // core cycles for a training
   localparam int  DRAIN_LIMIT        = 12000;
-  localparam real WATCHDOG_NS        = 60000.0;
+  localparam real WATCHDOG_NS        = 120000.0;
+  localparam real SCAN_PERIOD_NS     = 10.0;
+  localparam int  SYNC_STAGES        = 2;       // reset synchronizer, bypassed by test_mode
+  localparam int  TRAIN_TIMEOUT      = 2048;    // cycles of one training attempt
+  localparam int  TIMEOUT_SLACK      = 4;       // restart decision and pattern start, either side
+  localparam int  BURST_BEATS        = 7;       // pattern beats in a running link, one short of a retrain
+  localparam int  DEEP_CREDITS       = 48;      // extra far-die queue entries, so the window binds first
+  localparam int  COUNTER_TARGET     = 1100;    // past bit 10 of a counter
+  localparam real STITCH_SHARE_LOW   = 0.2;     // each of four ports streaming stale responses
+  localparam real STITCH_SHARE_HIGH  = 0.3;
+  localparam int  STALE_PER_PORT     = 300;
+  localparam int  STALE_LOCAL        = 120;
+  localparam int  PPM_LIMIT          = 40000;   // cycles for a pair of faster far dies
+  localparam int  S_AXIS_FLITS       = 100;
+  localparam int  S_AXIS_WAIT_LIMIT  = 12;      // four flits ahead of s_axis, and the stage's own four cycles
 
   localparam logic [11:0] ID_ADDR             = 12'h000;
   localparam logic [11:0] CONTROL_ADDR        = 12'h004;
@@ -41,12 +55,25 @@ module tgw_tb;
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
-  logic core_clk = 1'b0;
-  logic reg_clk = 1'b0;
-  logic rx_clk [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic core_source = 1'b0;
+  logic reg_source = 1'b0;
+  logic rx_source [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic scan_source = 1'b0;
   real  rx_period [4];
   real  rx_phase [4];
   bit   clocks_on = 1'b0;
+
+  // In shift mode every model follows scan_clk, which must then clock the
+  // whole gateway. The functional clock pins keep running, and the clock
+  // muxes must ignore them.
+  bit   shift_mode = 1'b0;
+  logic test_mode = 1'b0;
+  logic core_clk;
+  logic reg_clk;
+  logic rx_clk [4];
+
+  assign core_clk = shift_mode ? scan_source : core_source;
+  assign reg_clk  = shift_mode ? scan_source : reg_source;
 
   logic core_rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
@@ -60,19 +87,21 @@ module tgw_tb;
     edge_time = period_ns / 2.0;
     forever begin
       #(edge_time - $realtime);
-      core_clk = ~core_clk;
+      core_source = ~core_source;
       edge_time += period_ns / 2.0;
     end
   end
 
   for (genvar port = 0; port < 4; port++) begin : g_rx_clock
+    assign rx_clk[port] = shift_mode ? scan_source : rx_source[port];
+
     initial begin
       real edge_time;
       wait (clocks_on);
       edge_time = rx_phase[port];
       forever begin
         #(edge_time - $realtime);
-        rx_clk[port] = ~rx_clk[port];
+        rx_source[port] = ~rx_source[port];
         edge_time += rx_period[port] / 2.0;
       end
     end
@@ -80,7 +109,12 @@ module tgw_tb;
 
   initial begin
     wait (clocks_on);
-    forever #5.0 reg_clk = ~reg_clk;
+    forever #5.0 reg_source = ~reg_source;
+  end
+
+  initial begin
+    wait (shift_mode);
+    forever #(SCAN_PERIOD_NS / 2.0) scan_source = ~scan_source;
   end
 
   // ==========================================================================
@@ -107,20 +141,20 @@ module tgw_tb;
   logic [19:0]  scan_out;
 
   tgw_top dut (
-    .core_clk      (core_clk),
-    .reg_clk       (reg_clk),
-    .scan_clk      (1'b0),
-    .rx_clk0       (rx_clk[0]),
-    .rx_clk1       (rx_clk[1]),
-    .rx_clk2       (rx_clk[2]),
-    .rx_clk3       (rx_clk[3]),
+    .core_clk      (core_source),
+    .reg_clk       (reg_source),
+    .scan_clk      (scan_source),
+    .rx_clk0       (rx_source[0]),
+    .rx_clk1       (rx_source[1]),
+    .rx_clk2       (rx_source[2]),
+    .rx_clk3       (rx_source[3]),
     .core_rst_n    (core_rst_n),
     .reg_rst_n     (reg_rst_n),
     .rx_rst_n0     (rx_rst_n[0]),
     .rx_rst_n1     (rx_rst_n[1]),
     .rx_rst_n2     (rx_rst_n[2]),
     .rx_rst_n3     (rx_rst_n[3]),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (20'd0),
     .scan_out      (scan_out),
@@ -300,6 +334,18 @@ module tgw_tb;
     end
     if (waited >= LINK_LIMIT) fail($sformatf("%s: port %0d did not retrain", what, port));
     trainings_before[port] = trainings[port];
+  endtask
+
+  // A training that needs a second attempt has waited out the timeout, so
+  // one attempt shorter than the timeout shows that nothing was stuck.
+  task automatic wait_one_training(int port, string what);
+    int earlier;
+    earlier = trainings_before[port];
+    wait_training(port, what);
+    if (trainings[port] != earlier + 1 || last_training[port] >= TRAIN_TIMEOUT) begin
+      fail($sformatf("%s: port %0d took %0d trainings, the last one %0d cycles",
+                     what, port, trainings[port] - earlier, last_training[port]));
+    end
   endtask
 
   // Either route is allowed while a route write is in flight. Under traffic
@@ -588,8 +634,13 @@ module tgw_tb;
     int  from0;
     int  from2;
     real share;
+    int  sent_before [4];
+    int  total;
+    int  answers_before;
+    int  waited;
     configure(4'hF);
     beat_gap_rate[0] = 25;
+    local_gap_rate   = 30;
     configure_traffic(0, 1600, 0, PORT_DIE[1], 4'd0);
     configure_traffic(2, 1600, 0, PORT_DIE[1], 4'd0);
     configure_traffic(1, 300, 1, 4'd0, LOCAL_DIE);
@@ -608,13 +659,56 @@ module tgw_tb;
     if (share < 0.4 || share > 0.6) fail($sformatf("two_to_one: port 0 got %.2f of output 1", share));
     drain();
     check_quiet_counters();
+
+    // s_axis alone at one flit every four cycles
+    local_gap_rate = 0;
+    answers_before = local_answers;
+    for (int i = 0; i < S_AXIS_FLITS; i++) local_injected.push_back(stale_response(4));
+    waited = 0;
+    while (local_answers < answers_before + S_AXIS_FLITS && waited < 10 * S_AXIS_FLITS) begin
+      cycles(1);
+      waited++;
+    end
+    $display("two_to_one: s_axis took %0d flits in %0d cycles", local_answers - answers_before, waited);
+    if (waited > 4 * S_AXIS_FLITS + 8) fail($sformatf("two_to_one: s_axis took %0d cycles for %0d flits", waited, S_AXIS_FLITS));
+    local_gap_rate = 30;
+
+    // Every port and s_axis stream responses that no entry waits for. Each
+    // is granted the stitch port and then dropped, so every port's response
+    // queue drains at its round-robin share.
+    for (int port = 0; port < 4; port++) begin
+      for (int i = 0; i < STALE_PER_PORT; i++) stale_responses[port].push_back(stale_response(port));
+    end
+    for (int i = 0; i < STALE_LOCAL; i++) local_injected.push_back(stale_response(4));
+    local_wait_max = 0;
+    cycles(200);
+    for (int port = 0; port < 4; port++) sent_before[port] = answers_sent[port];
+    cycles(1200);
+    total = 0;
+    for (int port = 0; port < 4; port++) total += answers_sent[port] - sent_before[port];
+    for (int port = 0; port < 4; port++) begin
+      share = real'(answers_sent[port] - sent_before[port]) / real'(total > 0 ? total : 1);
+      $display("two_to_one: port %0d sent %0d stale responses in 1200 cycles, %.3f of the ports' share",
+               port, answers_sent[port] - sent_before[port], share);
+      if (share < STITCH_SHARE_LOW || share > STITCH_SHARE_HIGH) begin
+        fail($sformatf("two_to_one: port %0d got %.3f of the stitch port", port, share));
+      end
+    end
+    $display("two_to_one: s_axis waited up to %0d cycles for tready", local_wait_max);
+    if (local_wait_max > S_AXIS_WAIT_LIMIT) fail($sformatf("two_to_one: s_axis waited %0d cycles for the stitch port", local_wait_max));
+    drain();
+    cycles(400);
+    counter_expect(STALE_ADDR, 4 * STALE_PER_PORT + STALE_LOCAL + S_AXIS_FLITS, 4 * STALE_PER_PORT + STALE_LOCAL + S_AXIS_FLITS,
+                   "STALE_RESPONSES");
   endtask
 
   // ==========================================================================
   // late_response: a response after its timeout, and after a generation wrap
   // ==========================================================================
   task automatic test_late_response();
-    int serial;
+    int          serial;
+    int          waited;
+    logic [31:0] status;
     configure(4'd2);
     configure_traffic(2, -1, 0, PORT_DIE[3], 4'd0);
     configure_traffic(3, -1, 0, PORT_DIE[0], 4'd0);
@@ -643,6 +737,38 @@ module tgw_tb;
     for (int i = 0; i < 40; i++) void'(inject(0, KIND_NONPOSTED, PORT_DIE[1]));
     wait_answers(3000, "requests after the generation wrap");
 
+    // Far die 0 stops taking flits once 24 responses fill its queue, so
+    // the retire path stalls with the entries behind them done. A late
+    // response and second copies of answers then meet done entries.
+    sink_ready[0]        = 1'b0;
+    duplicate_answers[2] = 2;
+    for (int i = 0; i < QUEUE_DEPTH; i++) void'(inject(0, KIND_NONPOSTED, PORT_DIE[2]));
+    wait_answers(3000, "responses that fill far die 0's queue");
+    send_held(0, 1, 1500, serial);
+    local_duplicates = 1;
+    for (int i = 0; i < 3; i++) void'(inject(0, KIND_NONPOSTED, LOCAL_DIE));
+    waited = 0;
+    do begin
+      csr_read_value(REORDER_STATUS_ADDR, status);
+      waited++;
+    end while (status[15:8] == 8'd0 && waited < 40);
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0104, "REORDER_STATUS with the timed-out entry not retired");
+    wait_hold_released(1);
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0004, "REORDER_STATUS after the late response");
+    sink_ready[0] = 1'b1;
+    wait_answers(2000, "responses behind the stalled retire");
+    counter_expect(STALE_ADDR, 6, 6, "STALE_RESPONSES");
+    counter_expect(TIMEOUTS_ADDR, 3, 3, "TIMEOUTS");
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS at the end");
+
+    // A link that goes down with no entry waiting on it quarantines nothing.
+    csr_write_value(RETRAIN_ADDR, 32'h6);
+    wait_training(1, "RETRAIN with no entry waiting");
+    wait_training(2, "RETRAIN with no entry waiting");
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS after RETRAIN");
+    for (int i = 0; i < 2 * REORDER_ENTRIES; i++) void'(inject(i % 4, KIND_NONPOSTED, PORT_DIE[1 + i % 2]));
+    wait_answers(3000, "requests after RETRAIN");
+
     drain();
     counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
     counter_expect(LINK_DOWN_ADDR, 0, 0, "LINK_DOWN_DROPS");
@@ -651,29 +777,36 @@ module tgw_tb;
   // ==========================================================================
   // lost_nak: replay by timer, and NAKs both ways at once
   // ==========================================================================
+  // The far dies advertise deeper queues in this run, so the gateway's
+  // 64-flit window, not the credits, stops it while the lost flit waits.
   task automatic test_lost_nak();
     logic [3:0] targets [4] = '{LOCAL_DIE, LOCAL_DIE, LOCAL_DIE, LOCAL_DIE};
-    int         replays_before;
+    int         replays_before [4];
     configure(4'hF);
     ring_traffic(8, targets);
-    nonposted_every[2] = 2;
     cycles(1000);
 
-    // gateway to far die 2: one flit lost, its NAK lost too
-    replays_before  = gateway_replays[2];
-    corrupt_rx[2]   = 1;
-    drop_own_nak[2] = 1;
+    // gateway to every far die: one flit lost, its NAK lost too
+    for (int port = 0; port < 4; port++) begin
+      replays_before[port] = gateway_replays[port];
+      corrupt_rx[port]     = 1;
+      drop_own_nak[port]   = 1;
+    end
     cycles(1000);
-    $display("lost_nak: gateway window reached %0d flits before its replay timer", window_max[2]);
-    if (gateway_replays[2] == replays_before) fail("lost_nak: the gateway never replayed toward port 2");
-    if (window_max[2] < QUEUE_DEPTH) fail($sformatf("lost_nak: window of %0d flits is under one class's credits", window_max[2]));
+    for (int port = 0; port < 4; port++) begin
+      $display("lost_nak: gateway to port %0d reached %0d flits ahead of the lost one, %0d unacknowledged",
+               port, window_max[port], unacked_peak[port]);
+      if (gateway_replays[port] == replays_before[port]) fail($sformatf("lost_nak: the gateway never replayed toward port %0d", port));
+      if (window_max[port] < QUEUE_DEPTH) fail($sformatf("lost_nak: window of %0d flits toward port %0d is under one class's credits", window_max[port], port));
+      if (unacked_peak[port] != ACK_WINDOW) fail($sformatf("lost_nak: gateway to port %0d stopped at %0d unacknowledged flits", port, unacked_peak[port]));
+    end
 
     // far die 0 to gateway: one flit lost, the gateway's NAK lost
-    replays_before      = timer_replays[0];
+    replays_before[0]   = timer_replays[0];
     corrupt_tx[0]       = 1;
     drop_gateway_nak[0] = 1;
     cycles(1000);
-    if (timer_replays[0] == replays_before) fail("lost_nak: far die 0 did not replay by its timer");
+    if (timer_replays[0] == replays_before[0]) fail("lost_nak: far die 0 did not replay by its timer");
 
     // both directions of port 3 at once
     corrupt_tx[3] = 1;
@@ -686,8 +819,10 @@ module tgw_tb;
     counter_expect(port_register(CRC_ERRORS_ADDR, 1), 0, 0, "CRC_ERRORS[1]");
     counter_expect(port_register(CRC_ERRORS_ADDR, 2), 0, 0, "CRC_ERRORS[2]");
     counter_expect(port_register(CRC_ERRORS_ADDR, 3), 1, 1, "CRC_ERRORS[3]");
+    counter_expect(port_register(REPLAYS_ADDR, 0), 1, 2, "REPLAYS[0]");
+    counter_expect(port_register(REPLAYS_ADDR, 1), 1, 2, "REPLAYS[1]");
     counter_expect(port_register(REPLAYS_ADDR, 2), 1, 2, "REPLAYS[2]");
-    counter_expect(port_register(REPLAYS_ADDR, 3), 1, 2, "REPLAYS[3]");
+    counter_expect(port_register(REPLAYS_ADDR, 3), 2, 3, "REPLAYS[3]");
     for (int port = 0; port < 4; port++) begin
       counter_expect(port_register(RETRAINS_ADDR, port), retrains_before[port], retrains_before[port],
                      $sformatf("RETRAINS[%0d]", port));
@@ -720,6 +855,8 @@ module tgw_tb;
     route[15] = first[3:0];
   endtask
 
+  int release_cycles = 0;
+
   task automatic test_resets();
     logic [3:0] targets [4] = '{PORT_DIE[2], PORT_DIE[3], PORT_DIE[0], PORT_DIE[1]};
     int         link_down_statuses;
@@ -727,6 +864,9 @@ module tgw_tb;
     ring_traffic(4, targets);
     cycles(800);
 
+    // Every other train flit of the far dies arrives with state_lost
+    // inverted and a bad CRC, which the gateway must ignore.
+    for (int port = 0; port < 4; port++) spoil_train_flits[port] = 1'b1;
     for (int port = 0; port < 4; port++) begin
       cycles($urandom_range(40, 0));
       @(negedge rx_clk[port]);
@@ -736,6 +876,7 @@ module tgw_tb;
       wait_training(port, "rx_rst_n");
       cycles(400);
     end
+    for (int port = 0; port < 4; port++) spoil_train_flits[port] = 1'b0;
     link_down_statuses = status_count[STATUS_LINK_DOWN];
     $display("resets: %0d requests completed with link down after the rx_rst_n pulses", link_down_statuses);
     if (link_down_statuses == 0) fail("resets: no waiting request completed with link down");
@@ -760,6 +901,11 @@ module tgw_tb;
       begin
         cycles(24);
         core_rst_n = 1'b1;
+        release_cycles = 0;
+        while (s_axis_tready !== 1'b1 && release_cycles < 20) begin
+          cycles(1);
+          release_cycles++;
+        end
       end
     join_none
     cycles(8);
@@ -783,6 +929,48 @@ module tgw_tb;
     for (int port = 0; port < 4; port++) begin
       counter_expect(port_register(EB_OVERFLOWS_ADDR, port), 0, 0, $sformatf("EB_OVERFLOWS[%0d]", port));
     end
+
+    shift_mode_check(targets);
+  endtask
+
+  // In test mode scan_clk must clock every domain, and core_rst_n must act
+  // without its synchronizer. scan_en stays 0, because the netlists' scan
+  // chains would shift in place of capture.
+  task automatic shift_mode_check(logic [3:0] targets [4]);
+    int direct_cycles;
+    gateway_reset();
+    expected_unroutable = 0;
+    for (int die = 0; die < 16; die++) route[die] = 4'd0;
+    for (int port = 0; port < 4; port++) expect_state_lost[port] = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+    for (int port = 0; port < 4; port++) rx_rst_n[port] = 1'b0;
+    cycles(8);
+    test_mode  = 1'b1;
+    shift_mode = 1'b1;
+    cycles(8);
+
+    core_rst_n = 1'b1;
+    direct_cycles = 0;
+    while (s_axis_tready !== 1'b1 && direct_cycles < 20) begin
+      cycles(1);
+      direct_cycles++;
+    end
+    $display("resets: s_axis_tready rose %0d cycles after core_rst_n, %0d in shift mode", release_cycles, direct_cycles);
+    if (direct_cycles != release_cycles - SYNC_STAGES) begin
+      fail($sformatf("shift mode: s_axis_tready rose %0d scan_clk cycles after core_rst_n, expected %0d",
+                     direct_cycles, release_cycles - SYNC_STAGES));
+    end
+
+    reg_rst_n = 1'b1;
+    for (int port = 0; port < 4; port++) rx_rst_n[port] = 1'b1;
+    configure(4'hF);
+    wait_links("shift mode");
+    csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS in shift mode");
+    ring_traffic(4, targets);
+    cycles(400);
+    drain();
   endtask
 
   // ==========================================================================
@@ -793,6 +981,21 @@ module tgw_tb;
     configure(4'hF);
     ring_traffic(8, targets);
     cycles(600);
+
+    // Pattern beats inside a running link, one short of a retrain, only make
+    // flits with a bad CRC. Framing holds because the burst is made even.
+    for (int port = 0; port < 4; port++) pattern_burst[port] = BURST_BEATS;
+    cycles(400);
+    for (int port = 0; port < 4; port++) begin
+      counter_expect(port_register(CRC_ERRORS_ADDR, port), burst_bad_flits[port], burst_bad_flits[port],
+                     $sformatf("CRC_ERRORS[%0d] after a pattern burst", port));
+      if (trainings[port] != trainings_before[port]) fail($sformatf("beat_errors: port %0d retrained on %0d pattern beats", port, BURST_BEATS));
+    end
+
+    // each far die retrains on its own while the gateway is up
+    for (int port = 0; port < 4; port++) retrain[port] = 1'b1;
+    for (int port = 0; port < 4; port++) wait_one_training(port, "far die retraining");
+    cycles(400);
 
     drop_tx_beat[1] = 1;
     drop_rx_beat[3] = 1;
@@ -817,7 +1020,7 @@ module tgw_tb;
 
     drain();
     for (int port = 0; port < 4; port++) begin
-      counter_expect(port_register(RETRAINS_ADDR, port), retrains_before[port] + 1,
+      counter_expect(port_register(RETRAINS_ADDR, port), retrains_before[port] + 2,
                      retrains_before[port] + (port == 1 ? 1000 : 12), $sformatf("RETRAINS[%0d]", port));
     end
     counter_expect(port_register(REPLAYS_ADDR, 0), 1, 1000, "REPLAYS[0]");
@@ -831,11 +1034,41 @@ module tgw_tb;
   // ==========================================================================
   // ppm: receive clocks 200 ppm off
   // ==========================================================================
+  // A faster far die fills the gateway's elastic buffer, so it must see
+  // rate_hold. After the mixed traffic, each pair of far dies in turn is
+  // the faster one under the plain ring, whose traffic has no idle slot,
+  // until both have seen rate_hold.
   task automatic test_ppm();
     logic [3:0] targets [4] = '{LOCAL_DIE, LOCAL_DIE, LOCAL_DIE, LOCAL_DIE};
+    logic [3:0] unused_targets [4] = '{4'd0, 4'd0, 4'd0, 4'd0};
+    int         seen_before [4];
+    int         waited;
     configure(4'hF);
     ring_traffic(8, targets);
     cycles(30000);
+    for (int port = 0; port < 4; port++) begin
+      $display("ppm: far die %0d saw rate_hold %0d times and sent it %0d times in the mixed traffic",
+               port, rate_holds_seen[port], rate_holds_sent[port]);
+    end
+
+    ring_traffic(0, unused_targets);
+    for (int pair = 0; pair < 4; pair += 2) begin
+      for (int port = 0; port < 4; port++) begin
+        seen_before[port] = rate_holds_seen[port];
+        rx_period[port]   = period_ns * ((port / 2 == pair / 2) ? 1.0 - 200.0e-6 : 1.0 + 200.0e-6);
+      end
+      waited = 0;
+      while ((rate_holds_seen[pair] == seen_before[pair] || rate_holds_seen[pair + 1] == seen_before[pair + 1])
+             && waited < PPM_LIMIT) begin
+        cycles(1);
+        waited++;
+      end
+      $display("ppm: far dies %0d and %0d faster, rate_hold seen %0d and %0d times within %0d cycles", pair, pair + 1,
+               rate_holds_seen[pair] - seen_before[pair], rate_holds_seen[pair + 1] - seen_before[pair + 1], waited);
+      for (int port = pair; port < pair + 2; port++) begin
+        if (rate_holds_seen[port] == seen_before[port]) fail($sformatf("ppm: far die %0d is 200 ppm fast and never saw rate_hold", port));
+      end
+    end
     drain();
     check_quiet_counters();
   endtask
@@ -857,6 +1090,34 @@ module tgw_tb;
       corrupt_tx_rate[port] = 0;
       corrupt_rx_rate[port] = 0;
     end
+
+    // CRC_ERRORS past bit 10 from bad update flits on idle links
+    drain();
+    for (int port = 0; port < 4; port++) bad_flits[port] = COUNTER_TARGET;
+    cycles(2 * COUNTER_TARGET + 200);
+    for (int port = 0; port < 4; port++) begin
+      counter_expect(port_register(CRC_ERRORS_ADDR, port), corrupted_sent[port], corrupted_sent[port],
+                     $sformatf("CRC_ERRORS[%0d] after the bad update flits", port));
+    end
+
+    // REPLAYS past bit 10. Far dies 0 and 2 corrupt every new flit that no
+    // replay is fixing. A gateway transmitter that replays without end
+    // sends only stale link fields, so those two far dies send no traffic
+    // of their own. Ports 1 and 3 feed them.
+    configure_traffic(1, -1, 0, PORT_DIE[2], 4'd0);
+    configure_traffic(3, -1, 0, PORT_DIE[0], 4'd0);
+    corrupt_rx_each[0] = 1'b1;
+    corrupt_rx_each[2] = 1'b1;
+    for (int port = 0; port < 4; port += 2) begin
+      int waited;
+      waited = 0;
+      while (naks_sent[port] < COUNTER_TARGET && waited < 100 * COUNTER_TARGET) begin
+        cycles(1);
+        waited++;
+      end
+      corrupt_rx_each[port] = 1'b0;
+    end
+    $display("crc_replay: %0d and %0d NAKs from far dies 0 and 2 by %.0f ns", naks_sent[0], naks_sent[2], $realtime);
     drain();
 
     // The acknowledge of a flit leaves through at least the RDI output
@@ -895,7 +1156,10 @@ module tgw_tb;
     void'(inject(1, KIND_NONPOSTED, INVALID_DIE));
     void'(inject(1, KIND_NONPOSTED, BAD_CODE_DIE));
     void'(inject(2, KIND_NONPOSTED, 4'd15));
-    wait_answers(2000, "unroutable requests");
+    for (int port = 0; port < 4; port++) begin
+      for (int i = 0; i < COUNTER_TARGET / 4; i++) void'(inject(port, KIND_POSTED, INVALID_DIE));
+    end
+    wait_answers(3000, "unroutable requests");
     cycles(100);
     counter_expect(UNROUTABLE_ADDR, expected_unroutable, expected_unroutable, "UNROUTABLE");
 
@@ -920,6 +1184,7 @@ module tgw_tb;
     answer_delay[1] = 40;
     for (int port = 1; port < 4; port++) begin
       for (int i = 0; i < 6; i++) void'(inject(port, (i % 2 == 1) ? KIND_NONPOSTED : KIND_POSTED, PORT_DIE[0]));
+      for (int i = 0; i < COUNTER_TARGET / 3; i++) void'(inject(port, KIND_POSTED, PORT_DIE[0]));
     end
     cycles(1500);
     csr_expect(LINK_STATUS_ADDR, 32'hE, "LINK_STATUS with port 0 disabled");
@@ -1060,17 +1325,117 @@ module tgw_tb;
              to_local, to_port2);
     if (to_local < QUEUE_DEPTH || to_port2 == 0) fail("registers: route change did not split old and new requests");
 
-    // RETRAIN and a training that clears link state, in mid-traffic
+    // RETRAIN in mid-traffic
     ring_traffic(4, far_targets);
     cycles(500);
     csr_write_value(RETRAIN_ADDR, 32'h2);
     wait_training(1, "RETRAIN");
     cycles(500);
+
+    // Flits that a far die drops in its handshake wait for a replay timer
+    // in the trainings below, so the timeout is raised again.
+    configure(4'hF);
+
+    // A lone marker byte reaches the gateway's deskew while it hunts, on
+    // each lane in turn, with eight clean beats on either side.
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int port = 0; port < 4; port++) lone_marker_lane[port] = lane;
+      csr_write_value(RETRAIN_ADDR, 32'hF);
+      for (int port = 0; port < 4; port++) wait_one_training(port, $sformatf("lone marker on lane %0d", lane));
+    end
+    for (int port = 0; port < 4; port++) lone_marker_lane[port] = -1;
+    cycles(300);
+
+    // RETRAIN of every port with marker bytes in the data, written again
+    // while the links train. The long far-die pattern keeps every link in
+    // training until the second write has arrived.
+    marker_rate = 30;
+    for (int port = 0; port < 4; port++) pattern_length[port] = 256;
+    cycles(200);
+    csr_write_value(RETRAIN_ADDR, 32'hF);
+    csr_write_value(RETRAIN_ADDR, 32'hF);
+    for (int port = 0; port < 4; port++) wait_one_training(port, "RETRAIN during training");
+    cycles(300);
+
+    // The gateway's train flits with train_ack are all lost, so only its
+    // answer to a train flit while it is up can end the far die's training.
+    // The far die's long pattern makes the gateway send train flits without
+    // train_ack first.
+    for (int port = 0; port < 4; port++) begin
+      pattern_length[port]  = 192;
+      drop_train_acks[port] = 1'b1;
+    end
+    csr_write_value(RETRAIN_ADDR, 32'hF);
+    for (int port = 0; port < 4; port++) wait_one_training(port, "train_ack lost");
+    for (int port = 0; port < 4; port++) pattern_length[port] = 64;
+    marker_rate = 0;
+    cycles(300);
+
+    // With no traffic, the far dies' first flits after training are lost,
+    // so the gateway never hears from them. It must still send no train
+    // flit beyond its answers.
+    drain();
+    for (int port = 0; port < 4; port++) spoil_after_up[port] = 4;
+    csr_write_value(RETRAIN_ADDR, 32'hF);
+    for (int port = 0; port < 4; port++) wait_training(port, "flits after training lost");
+    cycles(600);
+    ring_traffic(4, far_targets);
+    cycles(300);
+
+    // a far die silent in its handshake, so the gateway's attempt times out
+    for (int port = 0; port < 4; port++) begin
+      silent_handshake[port] = 1'b1;
+      retrain[port]          = 1'b1;
+    end
+    for (int port = 0; port < 4; port++) begin
+      int waited;
+      waited = 0;
+      while (silent_handshake[port] && waited < LINK_LIMIT) begin
+        cycles(1);
+        waited++;
+      end
+      $display("registers: gateway %0d restarted training after %.1f cycles", port, gateway_attempt[port]);
+      if (silent_handshake[port] || gateway_attempt[port] < real'(TRAIN_TIMEOUT - TIMEOUT_SLACK)
+          || gateway_attempt[port] > real'(TRAIN_TIMEOUT + TIMEOUT_SLACK)) begin
+        fail($sformatf("registers: port %0d training attempt lasted %.1f cycles, expected %0d",
+                       port, gateway_attempt[port], TRAIN_TIMEOUT));
+      end
+    end
+    for (int port = 0; port < 4; port++) wait_training(port, "training after the timeout");
+    cycles(500);
+
+    // a training that clears link state, in mid-traffic
     value = state_clears[3];
     lose_state[3] = 1'b1;
     wait_training(3, "state_lost");
     if (state_clears[3] != value + 1) fail("registers: port 3 did not clear its link state");
     cycles(500);
+    drain();
+
+    // State lost again while far die 3 slowly drains a full queue, so that
+    // its train flits advertise a growing count. The gateway must take the
+    // last, and a deeper queue shows it. Only posted requests go to port 3,
+    // because non-posted ones would hold reorder entries while it waits.
+    configure_traffic(2, -1, 0, PORT_DIE[3], 4'd0);
+    sink_ready[3] = 1'b0;
+    cycles(300);
+    extra_credits[3] = DEEP_CREDITS;
+    sink_rate[3]     = 12;
+    sink_ready[3]    = 1'b1;
+    value = state_clears[3];
+    lose_state[3] = 1'b1;
+    wait_training(3, "state_lost with a deeper queue");
+    if (state_clears[3] != value + 1) fail("registers: port 3 did not clear its link state");
+    sink_ready[3] = 1'b0;
+    request_depth_peak[3] = 0;
+    cycles(600);
+    $display("registers: far die 3's request queue filled to %0d", request_depth_peak[3]);
+    if (request_depth_peak[3] != QUEUE_DEPTH + DEEP_CREDITS) begin
+      fail($sformatf("registers: far die 3's request queue filled to %0d of %0d after state_lost",
+                     request_depth_peak[3], QUEUE_DEPTH + DEEP_CREDITS));
+    end
+    sink_rate[3]  = 100;
+    sink_ready[3] = 1'b1;
     drain();
     csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS at the end");
   endtask
@@ -1084,6 +1449,9 @@ module tgw_tb;
     for (int port = 0; port < 4; port++) begin
       rx_period[port] = period_ns;
       rx_phase[port]  = period_ns * (0.05 + 0.9 * real'($urandom_range(999, 0)) / 1000.0);
+    end
+    if (test == "lost_nak") begin
+      for (int port = 0; port < 4; port++) extra_credits[port] = DEEP_CREDITS;
     end
     if (test == "ppm") begin
       rx_period[0] = period_ns * (1.0 - 200.0e-6);

@@ -52,6 +52,20 @@ package tgw_tb_pkg;
   int         beat_gap_rate      [4] = '{0, 0, 0, 0};   // per 100 flits sent with a gap between beats
   logic [1:0] lane_skew          [4][16];
   bit         expect_state_lost  [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  int         pattern_burst      [4] = '{0, 0, 0, 0};   // pattern beats sent once while up
+  int         pattern_length     [4] = '{64, 64, 64, 64};   // least pattern beats of a training
+  bit         drop_train_acks    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // lose train flits with train_ack until the gateway is up
+  bit         silent_handshake   [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // no train flits until the gateway retrains
+  int         extra_credits      [4] = '{0, 0, 0, 0};   // receive queues deeper than QUEUE_DEPTH
+  int         sink_rate          [4] = '{100, 100, 100, 100};   // percent of cycles with a queue pop
+  bit         corrupt_rx_each    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every new flit while no replay is awaited
+  int         duplicate_answers  [4] = '{0, 0, 0, 0};   // answers sent twice, the copy with another payload
+  int         bad_flits          [4] = '{0, 0, 0, 0};   // update flits sent with a bad CRC
+  bit         spoil_train_flits  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every other train flit with state_lost inverted and a bad CRC
+  int         spoil_after_up     [4] = '{0, 0, 0, 0};   // flits sent with a bad CRC once the next training ends
+  int         lone_marker_lane   [4] = '{-1, -1, -1, -1};   // one marker byte ahead of the pattern of a training the gateway starts
+  flit_t      stale_responses    [4][$];                // responses sent ahead of answers
+  int         marker_rate        = 0;                   // percent of request payload bytes set to the marker
 
   // ==========================================================================
   // Far-die statistics
@@ -80,6 +94,11 @@ package tgw_tb_pkg;
   int         credit_returns     [4] = '{0, 0, 0, 0};
   int         flits_received     [4] = '{0, 0, 0, 0};
   int         flits_sent         [4] = '{0, 0, 0, 0};
+  int         last_training      [4] = '{0, 0, 0, 0};   // cycles of the last completed training
+  int         unacked_peak       [4] = '{0, 0, 0, 0};   // new gateway flits ahead of the last acknowledge sent
+  real        gateway_attempt    [4] = '{0.0, 0.0, 0.0, 0.0};   // cycles between gateway patterns around a silent handshake
+  int         burst_bad_flits    [4] = '{0, 0, 0, 0};   // flits of a pattern burst with a bad CRC
+  int         request_depth_peak [4] = '{0, 0, 0, 0};
 
   // flit spacing, times in ns of the first beat at the pins
   real        tx_first [4], tx_last [4], rx_first [4], rx_last [4];
@@ -97,6 +116,9 @@ package tgw_tb_pkg;
   int         local_answers      = 0;
   flit_t      local_injected [$];         // flits sent on s_axis ahead of answers
   int         local_first_cycle_offer = 0;
+  int         local_gap_rate     = 0;     // percent of s_axis transfers followed by idle cycles
+  int         local_duplicates   = 0;     // answers sent twice, the copy with another payload
+  int         local_wait_max     = 0;     // longest run of cycles with s_axis_tvalid and no tready
 
   // ==========================================================================
   // Helpers
@@ -108,13 +130,36 @@ package tgw_tb_pkg;
 
   function automatic flit_t new_request(int port, logic [1:0] kind, logic [3:0] die);
     logic [7:0] tag;
+    flit_t flit;
     if (kind == KIND_NONPOSTED) begin
       tag = next_tag[port];
       next_tag[port]++;
     end else begin
       tag = 8'($urandom);
     end
-    return make_request(kind, port, die, tag, take_serial(port));
+    flit = make_request(kind, port, die, tag, take_serial(port));
+    // payload bytes above the serial number and port
+    if (marker_rate > 0) begin
+      for (int i = 8; i < 25; i++) begin
+        if ($urandom_range(99, 0) < marker_rate) flit[8*i +: 8] = TRAIN_MARKER;
+      end
+    end
+    return flit;
+  endfunction
+
+  // A response that no entry waits for, so the gateway drops it. The tag is
+  // free because no non-posted request is outstanding when these are sent.
+  function automatic flit_t stale_response(int port);
+    flit_t flit;
+    flit = make_request(KIND_RESPONSE, port, 4'(port), 8'($urandom), take_serial(port));
+    flit[STATUS_LSB +: 4] = STATUS_OK;
+    return flit;
+  endfunction
+
+  // The copy of an answer that the gateway must drop
+  function automatic flit_t altered_answer(flit_t answer);
+    answer[PAYLOAD_LSB + 40 +: 32] = ~answer[PAYLOAD_LSB + 40 +: 32];
+    return answer;
   endfunction
 
   function automatic void configure_traffic(int port, int count, int every,
