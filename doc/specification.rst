@@ -663,3 +663,40 @@ the top four, 20 in all at the top's pins. Each chain stays within one clock
 domain. Flops are swapped for SDFH scan flops and chains are stitched by
 location. No chain begins or ends on a synchronizer's first stage. Clock gates
 use ICGx1 cells behind ``tgw_clock_gate``, with the test enable on scan_en.
+
+11 Findings of the protocol models
+==================================
+
+The Murphi models of the link protocol and of the grant, reorder and retire
+pipeline (``model/link.m``, ``model/reorder.m``, run by ``make model``) pass
+with the rules below, which they needed beyond sections 4 and 6. Each
+counterexample is kept in ``tests/cases/``. The RTL and the bench have not yet
+been brought to these rules, so each is an open item.
+
+================================== ============================================
+Counterexample                     Rule needed
+================================== ============================================
+link_lost_credit_update            A link end with nothing to send must still
+                                   send an update control flit from time to
+                                   time. Otherwise a lost update that carried
+                                   the last credits leaves the far end waiting
+                                   for ever, since a NAK with nothing to replay
+                                   sends nothing back.
+reorder_cleared_late_response      A training that clears link state must also
+                                   drop the responses held for that port,
+                                   because the same training ends the
+                                   quarantine of its entries, and a late
+                                   response still queued could then complete a
+                                   newer request.
+reorder_down_port_quarantine       A non-posted request completed at its grant
+                                   because its port is down was never sent, so
+                                   it must not be quarantined, or the table
+                                   never drains while that port keeps its state.
+reorder_egress_discard             A request discarded by the egress FIFO at a
+                                   link down was never sent either. Its entry
+                                   must not wait for a late response that will
+                                   never come.
+link_stale_ack, link_stale_credit  The acceptance windows of section 4.3 and
+                                   4.4 are needed. Without them a replayed flit
+                                   gives a stale acknowledge or credit count.
+================================== ============================================
