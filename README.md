@@ -31,6 +31,8 @@ Closed:
 - complete RTL of both levels, one module per file (`rtl/`)
 - self-checking top-level testbench with a reference model, twelve runs,
   all passing (`tb/`, `doc/verification.rst`)
+- Murphi models of the link protocol and of the grant, reorder and retire
+  pipeline, each under five minutes (`model/`, `make model`)
 - constraints by mode for both levels, the flow through detailed placement,
   the partition's abstract and timing models, the floorplan check and the
   flat timing script
@@ -40,8 +42,10 @@ Closed:
   and 17 of 20 in control logic (85%, bar 70%)
 
 Open (the project's own misses are also in `signoff/pending`):
-- the Murphi models of the link protocol and of the grant pipeline are not
-  committed yet, so `make model` has nothing to run
+- the Murphi models pass, but four rules that they needed (a keep-alive
+  update flit, dropping a cleared port's queued responses, and no
+  quarantine for requests that were never sent) are not yet in the RTL and
+  the bench (specification, section 11)
 - mixed traffic runs at 2.124 cycles a flit, since no path into a partition
   has speed-up (design review B2)
 - the core reset fan-out from the top's reset synchronizer into the
