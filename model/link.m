@@ -2,10 +2,10 @@
 -- link.m : link protocol model, two ends over lossy channels
 -- ============================================================================
 
--- End A sends requests into the ingress queue of end B under B's credits.
--- End B sends sequenced flits of its own, one at a time, so that A receives
--- replays with stale link fields. B's flits need no credit, and A's flits
--- always carry A's current acknowledge.
+-- End A sends flits into the ingress queue of end B under B's credits. End B
+-- sends sequenced flits of its own, one at a time, so that A receives replays
+-- with stale link fields. B's flits need no credit, and A's flits always
+-- carry A's current acknowledge.
 
 -- Counts are kept relative to the transmitter that owns them. Sequence
 -- numbers count from its acknowledged number and credit counts from its sent
@@ -52,8 +52,8 @@ type
     flit : array[0..CHANNEL-1] of flit_t;
   end;
 
-  -- stored_ack and stored_credit belong to B's single retry entry, credit is
-  -- A's copy of B's advertised count, queued and advertised are B's queue
+  -- stored_ack and stored_credit are B's single retry entry. credit is A's
+  -- copy of B's advertised count, and queued and advertised belong to B.
   end_state_t : record
     unacked       : window_t;
     replay        : slot_t;
@@ -510,7 +510,7 @@ begin
 end;
 
 -- Faults and new flits from B stop here for good, so that the liveness
--- check cannot lean on them
+-- check cannot lean on them.
 rule "quiesce"
   active
 ==>
