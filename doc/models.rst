@@ -23,12 +23,13 @@ The results of the last run are listed below.
 ========== ========== ============== ======== ======================================
 Model      States     Rules fired    Time     Properties
 ========== ========== ============== ======== ======================================
-link.m     5,171,420  42,288,430     196 s    6 assertions, 2 invariants, liveness
-reorder.m  7,801,342  36,959,279     180 s    6 assertions, 1 invariant
+link.m     5,171,420  42,288,430     173 s    5 assertions, 2 invariants, liveness
+reorder.m  7,801,342  36,959,279     184 s    6 assertions, 1 invariant
 ========== ========== ============== ======== ======================================
 
-Times are wall-clock on a shared machine and vary by about a third. The state
-counts do not vary, because the search is exhaustive.
+Times are wall-clock on a shared machine and have varied from 150 s to 200 s
+for each model. The state counts do not vary, because the search is
+exhaustive. A full ``make`` takes 6 to 7 minutes.
 
 Both models carry rules that the specification (Ennadai-TGW die-to-die test
 gateway, sections 4 and 6) does not contain, because the specification as
@@ -87,7 +88,7 @@ WINDOW          3        64      larger than the queue, as in the design, so
                                  resends several flits
 REVERSE_WINDOW  1        64      one stored flit at B is enough to carry stale
                                  fields back to A
-CHANNEL         2        about 4 a flit can travel behind another, so a lost
+CHANNEL         2        a few   a flit can travel behind another, so a lost
                                  flit makes the next one arrive ahead
 =============== ======== ======= ===============================================
 
@@ -113,15 +114,17 @@ receiver within the unacknowledged flits    the receiver's expected number lies
                                             next number
 ingress queue overrun                       a flit is never accepted into a
                                             full queue
-credits cover the far queue                 the flits sent, queued and in
-                                            flight never exceed DEPTH
+credits cover the far queue                 A's credit, the flits in flight
+                                            and B's queue together never
+                                            exceed DEPTH
 stale acknowledge taken                     an acknowledge is taken only up to
                                             the receiver's true count
 stale credit taken                          a credit count is taken only up to
                                             the queue's true count
 far end expects a flit never sent           the expected number in a train
                                             flit lies within the retry buffer
-deadlock                                    some rule is always enabled
+deadlock                                    some rule always leads to a new
+                                            state
 link settles (liveness)                     from every state, both ends can
                                             reach a state with every flit
                                             acknowledged and the full credit
@@ -151,7 +154,8 @@ The items below are not modeled.
 * The retrain after eight replays in a row is covered only by the free
   retrain rule, so the replay count is not kept.
 * The replay timer has no value. It can expire whenever flits are
-  unacknowledged and the end's own channel has drained.
+  unacknowledged, the end's own channel has drained and no replay is in
+  progress.
 * rate_hold, the elastic buffer and misframing are left out.
 * There is one credit class. B's flits need no credit, and A's flits carry
   A's current acknowledge rather than a stored one, so the stale acknowledge
@@ -197,8 +201,9 @@ specification (sections 6.1 to 6.4):
 * the reorder table of ENTRIES entries in a ring, with tail allocation,
   in-order retire and a 1-bit generation,
 * the index, generation and arrival-port check of a response,
-* timeouts at any time, link down and link up (with state kept or cleared)
-  of either port, and quarantine with the tail passing quarantined indices,
+* timeouts of waiting entries at any time, link down and link up (with state
+  kept or cleared) of either port, and quarantine with the tail passing
+  quarantined indices,
 * the retire path as a crossbar source, and its discard while the
   requester's link is down.
 
@@ -226,7 +231,7 @@ generation      1 bit    2 to 4 bits    repeats at the second allocation of an
                                         index, so its wrap is reachable
 HOLD_DEPTH      1        4              flits held at a down output, the most
                                         that the model's lanes can deliver
-DRAIN_LIMIT     8        none           cycles in a row without progress
+DRAIN_LIMIT     4        none           cycles in a row without progress
                                         allowed while the table drains
 =============== ======== ============== =========================================
 
@@ -264,11 +269,13 @@ drain adds work, table does not drain         see below
 
 Rule ``quiesce`` stops new requests, timeouts and link faults. From then on
 the far dies answer their pending requests, down links come up with link state
-kept, and the arbiters take their first choice. The table must then drain
+kept, and each arbiter takes a fixed choice. The table must then drain
 (no entry in the ring, no quarantine and no response owed) without
 DRAIN_LIMIT cycles in a row in which the outstanding work fails to shrink, and
 no cycle may add work. A leaked or permanently quarantined index fails this
-check. Every state can quiesce, so every state must be able to drain.
+check. Every state can quiesce, so every state must be able to drain. The
+longest stretch without progress in the clean model is 2 cycles, the crossbar
+pipeline, so the model passes with a limit of 2 and fails with a limit of 1.
 
 3.4 Left out
 ------------

@@ -696,7 +696,9 @@ reorder_egress_discard             A request discarded by the egress FIFO at a
                                    link down was never sent either. Its entry
                                    must not wait for a late response that will
                                    never come.
-link_stale_ack, link_stale_credit  The acceptance windows of section 4.3 and
-                                   4.4 are needed. Without them a replayed flit
-                                   gives a stale acknowledge or credit count.
+link_stale_ack, link_stale_credit  The bound of section 4.4 does not hold,
+                                   since one lost flit can wait three replay
+                                   timers. A transmitter must keep each count
+                                   it sends within 231 credits and 191
+                                   acknowledges of the oldest stored copy.
 ================================== ============================================

@@ -16,7 +16,7 @@ const
   ENTRIES        : 4;
   AGES           : 4;
   HOLD_DEPTH     : 1;
-  DRAIN_LIMIT    : 8;
+  DRAIN_LIMIT    : 4;
 
 type
   port_t   : 0..PORTS-1;
