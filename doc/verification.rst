@@ -138,9 +138,11 @@ stale responses                   responses with random tags while no request
 s_axis gaps                       one to three idle cycles after 30% of the
                                   s_axis transfers
 marker bytes                      30% of the request payload bytes set to 0xBC
-lone marker byte                  a beat with 0xBC on one lane only, between
+lone marker                       0x4A then 0xBC on one lane only, between
                                   eight beats of zeros, ahead of the pattern
-                                  of a training that the gateway starts
+                                  of a training that the gateway starts, with
+                                  that lane skewed by 1 beat and the next lane
+                                  by 3 until the next training
 ================================= ============================================
 
 3 Checks
@@ -292,15 +294,15 @@ unroutable_linkdown 1,106 unroutable requests, then  status unroutable and link 
 registers           every register, counters, a      reset values, read and write,    S4
                     route write with requests        clear by write, unmapped
                     queued, RETRAIN, a lone marker   addresses, old and new route
-                    byte on each lane in turn,       taken, one attempt for each
-                    RETRAIN of every port written    training, a timed-out attempt of
-                    again during training with       2,048 cycles (within 4), no
-                    marker bytes in the data, lost   gateway train flit 200 cycles
-                    train_ack, lost flits after      after the far die's last, link
-                    training, a silent handshake, a  state cleared, the deeper queue
-                    far die losing its state twice,  filled to its 72 entries
-                    the second time with a deeper
-                    queue that it drains slowly
+                    on each lane in turn, RETRAIN of taken, one attempt for each
+                    every port written again during  training, a timed-out attempt of
+                    training with marker bytes in    2,048 cycles (within 4), no
+                    the data, lost train_ack, lost   gateway train flit 200 cycles
+                    flits after training, a silent   after the far die's last, link
+                    handshake, a far die losing its  state cleared, the deeper queue
+                    state twice, the second time     filled to its 72 entries
+                    with a deeper queue that it
+                    drains slowly
 =================== ================================ ================================ ========
 
 4.1 Replay latency

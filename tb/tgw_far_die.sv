@@ -145,6 +145,8 @@ module tgw_far_die
   longint       last_train_cycle = 0;
   int           spoil_left = 0;
   bit           answers_judged = 1'b0;
+  logic [1:0]   base_skew [16];
+  bit           skew_changed = 1'b0;
   longint       mark_again_at = -1;
   longint       training_start = 0;
   bit           gateway_seen_up = 1'b0;
@@ -222,14 +224,16 @@ module tgw_far_die
     tx_pending.push_back(beat);
   endfunction
 
-  // A marker byte on one lane, with no other marker within the skew on
-  // either side, is no marker group, so the receiver must not align on it.
+  // A fill byte then a marker byte on one lane, with no other marker within
+  // the skew on either side, is no marker group, so the receiver must not
+  // align on it.
   function automatic void push_lone_marker(int lane);
     beat_t beat;
     beat       = '0;
     beat.valid = 1'b1;
-    for (int i = 0; i < 17; i++) tx_pending.push_back(beat);
-    tx_pending[8].data[8*lane +: 8] = TRAIN_MARKER;
+    for (int i = 0; i < 18; i++) tx_pending.push_back(beat);
+    tx_pending[8].data[8*lane +: 8] = TRAIN_FILL;
+    tx_pending[9].data[8*lane +: 8] = TRAIN_MARKER;
   endfunction
 
   function automatic void push_idle_slot();
@@ -475,7 +479,20 @@ module tgw_far_die
     replay_count    = 0;
     replay_timer    = 0;
     tx_pending.delete();
-    if (by_pattern && lone_marker_lane[PORT] >= 0) push_lone_marker(lone_marker_lane[PORT]);
+    if (skew_changed) begin
+      for (int lane = 0; lane < 16; lane++) lane_skew[PORT][lane] = base_skew[lane];
+      skew_changed = 1'b0;
+    end
+    // The lane of a lone marker gets 1 beat of skew and the next lane 3, so
+    // that its pattern markers arrive neither first nor last and a delay
+    // kept from the stale marker cannot happen to be right.
+    if (by_pattern && lone_marker_lane[PORT] >= 0) begin
+      for (int lane = 0; lane < 16; lane++) base_skew[lane] = lane_skew[PORT][lane];
+      skew_changed = 1'b1;
+      lane_skew[PORT][lone_marker_lane[PORT]]            = 2'd1;
+      lane_skew[PORT][(lone_marker_lane[PORT] + 1) % 16] = 2'd3;
+      push_lone_marker(lone_marker_lane[PORT]);
+    end
     output_up[PORT] = 1'b0;
     output_down(PORT);
   endfunction

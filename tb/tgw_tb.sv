@@ -1336,8 +1336,8 @@ module tgw_tb;
     // in the trainings below, so the timeout is raised again.
     configure(4'hF);
 
-    // A lone marker byte reaches the gateway's deskew while it hunts, on
-    // each lane in turn, with eight clean beats on either side.
+    // A lone fill and marker byte pair reaches the gateway's deskew while it
+    // hunts, on each lane in turn, with eight clean beats on either side.
     for (int lane = 0; lane < 16; lane++) begin
       for (int port = 0; port < 4; port++) lone_marker_lane[port] = lane;
       csr_write_value(RETRAIN_ADDR, 32'hF);

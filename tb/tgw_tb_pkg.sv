@@ -63,7 +63,7 @@ package tgw_tb_pkg;
   int         bad_flits          [4] = '{0, 0, 0, 0};   // update flits sent with a bad CRC
   bit         spoil_train_flits  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every other train flit with state_lost inverted and a bad CRC
   int         spoil_after_up     [4] = '{0, 0, 0, 0};   // flits sent with a bad CRC once the next training ends
-  int         lone_marker_lane   [4] = '{-1, -1, -1, -1};   // one marker byte ahead of the pattern of a training the gateway starts
+  int         lone_marker_lane   [4] = '{-1, -1, -1, -1};   // a fill and a marker byte ahead of the pattern of a training the gateway starts
   flit_t      stale_responses    [4][$];                // responses sent ahead of answers
   int         marker_rate        = 0;                   // percent of request payload bytes set to the marker
 
