@@ -89,7 +89,7 @@ $$($(1)_DIR)/4_scan.odb: $$($(1)_DIR)/4_scan.key
 	$$(call run_openroad,flow/scan.tcl)
 
 # ---------------------------------------------------------------- global placement
-$$($(1)_DIR)/5_global_place.key: flow/global_place.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_DIR)/4_scan.odb FORCE
+$$($(1)_DIR)/5_global_place.key: flow/global_place.tcl flow/regions.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_DIR)/4_scan.odb FORCE
 	$$(write_key)
 
 $$($(1)_DIR)/5_global_place.odb: DESIGN := $(2)
@@ -213,6 +213,50 @@ floorplan-check-bad: $(BUILD)/tgw_port/6_place.odb
 	    echo "floorplan-check-bad: the check did not catch the wrong layer"; exit 1; \
 	  fi
 
+# The placed partition's density map against the planned regions of its
+# units (receive front end south-west, ingress queues west and middle,
+# transmit path east). The check must fail on a copy of the regions that puts
+# the ingress queues in the east half.
+.PHONY: density-map density-map-bad
+density-map: $(BUILD)/tgw_port/6_place.odb
+	@DB=$< REGIONS=scripts/tgw_port.regions.tcl REPORT=$(BUILD)/tgw_port/density_map.rpt \
+	  $(OPENROAD) scripts/density_map.tcl > $(BUILD)/tgw_port/density_map.log 2>&1; \
+	  cat $(BUILD)/tgw_port/density_map.rpt 2>/dev/null || tail -20 $(BUILD)/tgw_port/density_map.log
+	@grep -q "^density map: PASS" $(BUILD)/tgw_port/density_map.rpt
+
+density-map-bad: $(BUILD)/tgw_port/6_place.odb
+	@mkdir -p $(BUILD)/tgw_port/density_map_bad
+	@sed 's/^  {u_ingress .*/  {u_ingress    0.50 0.00 1.00 1.00 0.75}/' scripts/tgw_port.regions.tcl \
+	  > $(BUILD)/tgw_port/density_map_bad/regions.tcl
+	@DB=$< REGIONS=$(BUILD)/tgw_port/density_map_bad/regions.tcl REPORT=$(BUILD)/tgw_port/density_map_bad/density_map.rpt \
+	  $(OPENROAD) scripts/density_map.tcl > $(BUILD)/tgw_port/density_map_bad/density_map.log 2>&1; \
+	  if grep -q "^density map: FAIL.*u_ingress" $(BUILD)/tgw_port/density_map_bad/density_map.rpt; then \
+	    echo "density-map-bad: the check failed on the moved region, as it must"; \
+	  else \
+	    tail -20 $(BUILD)/tgw_port/density_map_bad/density_map.log; \
+	    echo "density-map-bad: the check did not catch the moved region"; exit 1; \
+	  fi
+
+# The threshold-voltage and hold-buffer items must fail on a copy of the
+# placed partition with half its LVT cells swapped to SLVT and a third of them
+# named as hold buffers.
+.PHONY: physical-check-bad
+physical-check-bad: $(BUILD)/tgw_port/6_place.odb
+	@mkdir -p $(BUILD)/tgw_port/physical_check_bad
+	@DB=$< OUT=$(BUILD)/tgw_port/physical_check_bad/spoiled.odb \
+	  $(OPENROAD) scripts/spoil_database.tcl > $(BUILD)/tgw_port/physical_check_bad/spoil.log 2>&1 \
+	  || { tail -20 $(BUILD)/tgw_port/physical_check_bad/spoil.log; exit 1; }
+	@DESIGN=tgw_port SETTINGS=flow/tgw_port.tcl DB=$(BUILD)/tgw_port/physical_check_bad/spoiled.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tgw_port/physical_check_bad/check.log 2>&1; \
+	  if grep -q "^floorplan check: FAIL" $(BUILD)/tgw_port/physical_check_bad/check.log \
+	     && grep -q "FAIL  threshold voltage" $(BUILD)/tgw_port/physical_check_bad/check.log \
+	     && grep -q "FAIL  hold buffers" $(BUILD)/tgw_port/physical_check_bad/check.log; then \
+	    echo "physical-check-bad: the check failed on SLVT share and hold buffers, as it must"; \
+	  else \
+	    cat $(BUILD)/tgw_port/physical_check_bad/check.log; \
+	    echo "physical-check-bad: the check did not catch the spoiled copy"; exit 1; \
+	  fi
+
 # ============================================================================
 # Sign-off groups and the project's own checks
 # ============================================================================
@@ -257,7 +301,7 @@ model:
 # ============================================================================
 # Each step runs even when an earlier one failed, and the closing line counts
 # them.
-CI_STEPS := bench mutants ci-flow early-port early-top floorplan-check floorplan-check-bad
+CI_STEPS := bench mutants ci-flow early-port early-top floorplan-check floorplan-check-bad physical-check-bad density-map density-map-bad
 
 .PHONY: ci
 ci:

@@ -117,7 +117,8 @@ runs by their make target.
      - A 105 x 105 um partition could not hold its logic at 54%.
      - medium
      - The outline is derived from the first synthesis (section 8.6).
-     - first synthesis area report and the placement density map
+     - first synthesis area report and ``make density-map`` on the placed
+       partition (runs: partition density map and unit regions)
    * - S1
      - Port 0's link drops and stays down with non-posted requests from port
        0 done in the table. The retire path fills port 0's egress FIFO, the

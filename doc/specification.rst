@@ -655,6 +655,16 @@ but not its read path. The two ingress queues hold 48 flits of 200 bits in
 and the deskew FIFOs (720 flops) are written on every valid beat of rx_clk
 and have no clock gate, so each stored bit has its own enable multiplexer.
 
+Inside the partition, the receive front end (deskew FIFOs, elastic buffer
+and their synchronizers) is placed in the south-west corner under the RDI
+receive pins, the ingress queues fill the west and middle up to the ``ing_*``
+pins, and the transmit path runs down the east half to the retry SRAMs and
+the RDI transmit pins. The pins of each group are spread evenly over their
+span of the edge, and the top's RDI pins use the same order and span, so the
+RDI wires run straight across the strip. An inclusive region of 0.40 by 0.32
+of the core holds the front end during global placement. The placed density
+map is held to these regions, with a limit of 90% in any 12 by 14 um bin.
+
 10 Test
 =======
 

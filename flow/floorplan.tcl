@@ -215,7 +215,25 @@ repair_tie_fanout -separation 5 [lindex [get_lib_pins */[lindex $tie_high 0]/[li
 # Each group names an edge, a span along it as fractions, and port patterns.
 # A group with an instance measures its span along that instance instead of
 # the die. A port joins the first group that matches it.
+#
+# The pins of a group are spread evenly over its span, in dictionary order,
+# on the pin layer's tracks. place_pins would crowd them where the logic
+# pulls, and the partition's units would follow them away from their planned
+# regions. The partition and the top use the same order and fractions, so
+# the top's RDI pins line up with the partition's.
 set edge_names {north top south bottom east right west left}
+set pin_depth  0.084
+
+proc track_grid {layer_name} {
+  global block
+  foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] eq $layer_name} {
+      return $grid
+    }
+  }
+  error "floorplan: no tracks on $layer_name"
+}
+
 set assigned {}
 foreach group $pin_groups {
   lassign $group edge from to patterns instance
@@ -236,6 +254,8 @@ foreach group $pin_groups {
   if {![llength $names]} {
     error "floorplan: pin group $patterns matches no port"
   }
+  set names [lsort -dictionary $names]
+
   if {$instance ne ""} {
     set box   [[$block findInst $instance] getBBox]
     set start [expr {double([$box xMin]) / $dbu}]
@@ -247,9 +267,48 @@ foreach group $pin_groups {
     set start 0.0
     set span  $die_height
   }
-  set low  [format %.3f [expr {$start + $from * $span}]]
-  set high [format %.3f [expr {$start + $to * $span}]]
-  set_io_pin_constraint -pin_names [lsort -dictionary $names] -region [dict get $edge_names $edge]:$low-$high
+  set low  [expr {$start + $from * $span}]
+  set high [expr {$start + $to * $span}]
+
+  # Tracks of the pin layer inside the span
+  if {$edge in {north south}} {
+    set layer $pin_layer_v
+    set grid  [track_grid $layer]
+    lassign [lrange [$grid getGridPatternX 0] 0 2] first count pitch
+  } else {
+    set layer $pin_layer_h
+    set grid  [track_grid $layer]
+    lassign [lrange [$grid getGridPatternY 0] 0 2] first count pitch
+  }
+  set first [expr {double($first) / $dbu}]
+  set pitch [expr {double($pitch) / $dbu}]
+  set low_track  [expr {int(ceil(($low - $first) / $pitch))}]
+  set high_track [expr {int(floor(($high - $first) / $pitch))}]
+  set tracks [expr {$high_track - $low_track + 1}]
+  set count [llength $names]
+  if {$tracks < 2 * $count} {
+    error "floorplan: $count pins of $patterns need [expr {2 * $count}] tracks, the span has $tracks"
+  }
+
+  set layer_width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+  set index 0
+  foreach name $names {
+    set track [expr {$low_track + int(($index + 0.5) * $tracks / $count)}]
+    set along [expr {$first + $track * $pitch}]
+    switch $edge {
+      north { set location [list $along $die_height] }
+      south { set location [list $along 0.0] }
+      east  { set location [list $die_width $along] }
+      west  { set location [list 0.0 $along] }
+    }
+    if {$edge in {north south}} {
+      set size [list $layer_width $pin_depth]
+    } else {
+      set size [list $pin_depth $layer_width]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+    incr index
+  }
 }
 
 set unplaced {}
@@ -261,8 +320,6 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "floorplan: no pin group for [join $unplaced {, }]"
 }
-
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 
 # ============================================================================
 # Routing layers

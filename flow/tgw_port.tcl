@@ -50,4 +50,11 @@ set m7_offset         0
 
 # ---------------------------------------------------------------- placement
 set place_density     0.62
+
+# The receive front end stays in the south-west corner, under the RDI
+# receive pins. Global placement keeps other cells out of a region, so the
+# region is sized to hold the front end at about the placement density.
+set unit_regions {
+  {receive_front_end 0.0 0.0 0.40 0.32 {u_deskew.* u_eb.* u_hunt_sync.* u_locked_sync.*}}
+}
 set flow_threads      4

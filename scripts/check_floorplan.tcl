@@ -52,9 +52,13 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
+# Fill cells are left out, so that a finished layout reads as placed.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set measured [expr {$cell_area / $core_area}]
@@ -295,6 +299,43 @@ foreach inst [$block getInsts] {
   }
 }
 judge [expr {$intruders == 0}] "keep-outs: $intruders cells inside halos and channel blockages"
+
+# ============================================================================
+# Threshold voltage and hold buffers
+# ============================================================================
+# Shares of the standard-cell area, fill and taps left out. Hold buffers are
+# the cells that the flow's hold repair names hold*.
+set max_slvt_share 0.35
+set max_hold_share 0.08
+set logic_area 0.0
+set slvt_area  0.0
+set hold_area  0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER WELLTAP} || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set logic_area [expr {$logic_area + $area}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    set slvt_area [expr {$slvt_area + $area}]
+  }
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+  }
+}
+if {$logic_area <= 0} {
+  judge 0 "threshold voltage: no standard cells"
+} else {
+  set slvt_share [expr {$slvt_area / $logic_area}]
+  set hold_share [expr {$hold_area / $logic_area}]
+  judge [expr {$slvt_share <= $max_slvt_share}] \
+    [format "threshold voltage: SLVT %.1f%% of %.1f um2, at most %.0f%%" [expr {100 * $slvt_share}] $logic_area [expr {100 * $max_slvt_share}]]
+  judge [expr {$hold_share < $max_hold_share}] \
+    [format "hold buffers: %d cells, %.1f um2, %.2f%% of the cell area, under %.0f%%" $hold_cells $hold_area [expr {100 * $hold_share}] [expr {100 * $max_hold_share}]]
+}
 
 # ============================================================================
 # Scan
