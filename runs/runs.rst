@@ -19,5 +19,5 @@ a951be3    flat         6_place    -259.1   n/a    n/a     n/a       n/a   n/a  
 6577c86    tgw_port     6_place    +2.3     0      n/a     n/a       n/a   7,985 um2  placement_and_flat_timing.rst
 6577c86    tgw_top      6_place    +0.6     0      n/a     n/a       n/a   2,737 um2  placement_and_flat_timing.rst
 6577c86    flat         6_place    -9.4     n/a    -12.7   n/a       n/a   n/a        placement_and_flat_timing.rst
-53d6546+   tgw_port     6_place    +4.0     0      n/a     n/a       n/a   7,996 um2  partition_density_map.rst
+0aa8e82    tgw_port     6_place    +4.0     0      n/a     n/a       n/a   7,996 um2  partition_density_map.rst
 ========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
