@@ -153,6 +153,17 @@ synchronized into both of its clocks, and both pointers are held until both
 resets have ended on both sides. A reset of either side therefore never lets
 one pointer run while the other is held.
 
+core_rst_n enters each partition through one register, so the top's reset
+synchronizer drives four flops and each partition spreads its reset in a
+cycle of its own. A partition therefore enters and leaves reset one core_clk
+cycle after the top. In its first cycle out of reset the top grants that
+partition nothing, because its heads, credits and link status still show
+their reset values. A register write reaches cfg_link_enable or cfg_retrain
+no earlier than the third cycle after the top's reset ends, since the
+request synchronizer of the register port is held in reset with the top. In
+the last cycle before the partition's reset the top is already in reset and
+takes nothing from it.
+
 4 Link protocol
 ===============
 

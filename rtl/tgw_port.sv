@@ -53,6 +53,15 @@ module tgw_port
   output logic         sts_eb_overflow
 );
 
+  // ---------------------------------------------------------------- reset register
+  // core_rst_n drives this flop alone, so the fan-out to the partition's own
+  // registers gets a cycle of its own instead of the top's reset path.
+  logic port_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    port_rst_n <= core_rst_n;
+  end
+
   // ---------------------------------------------------------------- receive front end, rx_clk
   logic         rx_domain_rst_n;
   logic         hunt;
@@ -82,7 +91,7 @@ module tgw_port
 
   tgw_sync u_locked_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (port_rst_n),
     .async_in (locked_rx),
     .sync_out (locked)
   );
@@ -98,7 +107,7 @@ module tgw_port
     .rx_clk     (rx_clk),
     .rx_rst_n   (rx_rst_n),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (port_rst_n),
     .test_mode  (test_mode),
     .wr_data    (aligned_data),
     .wr_valid   (aligned_valid),
@@ -137,7 +146,7 @@ module tgw_port
 
   tgw_link_rx u_link_rx (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .beat_data        (eb_data),
     .beat_valid       (eb_valid),
@@ -174,7 +183,7 @@ module tgw_port
 
   tgw_ingress_queue u_ingress (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .push_valid    (push_valid),
     .push_flit     (push_flit),
@@ -200,7 +209,7 @@ module tgw_port
 
   tgw_egress_fifo u_egress (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .egr_data   (egr_data),
     .egr_valid  (egr_valid),
@@ -229,7 +238,7 @@ module tgw_port
 
   tgw_link_tx u_link_tx (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (port_rst_n),
     .link_pattern   (link_pattern),
     .link_handshake (link_handshake),
     .link_up        (link_up),
@@ -282,7 +291,7 @@ module tgw_port
 
   tgw_link_train u_link_train (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (port_rst_n),
     .cfg_link_enable     (cfg_link_enable),
     .cfg_retrain         (cfg_retrain),
     .eb_in_reset         (eb_in_reset),
@@ -315,7 +324,7 @@ module tgw_port
   assign sts_link_up = link_up;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!port_rst_n) begin
       sts_state_lost  <= 1'b0;
       sts_crc_error   <= 1'b0;
       sts_replay      <= 1'b0;
