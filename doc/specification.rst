@@ -348,6 +348,15 @@ gives the tag. On a registered grant, the queue sends the head flit as two
 beats on ``ing_data`` and presents its next head one cycle after the grant
 arrives. Each pop adds one to the class's advertised credit count.
 
+A training that clears link state drops the responses that the response
+queue holds at that moment. The head is hidden from the top from the next
+cycle, a grant already on its way still takes its flit, and the others leave
+one a cycle, each adding one to the advertised credit count like a pop. They
+are not counted in STALE_RESPONSES. Responses written after the training are
+kept. The same training ends the quarantine of the entries that these
+responses answer (section 6.4), so a response kept past it could complete a
+newer request with the same index and generation.
+
 5.3 Egress and retry buffer
 ---------------------------
 
@@ -431,8 +440,9 @@ every entry waiting on that port completes with status link down.
 An entry completed by a timeout or by link down is quarantined. Its index is
 skipped at allocation until the late response arrives (and is dropped and
 counted), until the destination port trains with link state cleared, or until
-core_rst_n. A generation count alone would wrap after a few hundred cycles at
-full rate, so a late response could complete a newer request with the same
+core_rst_n. That training also drops the responses still queued in the port's
+partition (section 5.2). A generation count alone would wrap after a few
+hundred cycles at full rate, so a late response could complete a newer request with the same
 index and generation. The quarantine rules this out. A quarantined index still
 occupies its place in the ring when the tail passes it, so quarantined entries
 reduce the number of outstanding requests.

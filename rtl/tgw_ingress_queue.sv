@@ -17,8 +17,10 @@ module tgw_ingress_queue
   output logic         ing_last,
   input  logic         ing_req_grant,
   input  logic         ing_rsp_grant,
+  input  logic         purge,
   output logic         pop_req,
   output logic         pop_rsp,
+  output logic         drop_rsp,
   output logic [4:0]   req_count,
   output logic [4:0]   rsp_count
 );
@@ -49,6 +51,8 @@ module tgw_ingress_queue
 
   // ---------------------------------------------------------------- push and pop
   logic             request_full;
+  logic             response_pop;
+  logic             purge_drop;
   logic             response_full;
   logic             push_request;
   logic             push_response;
@@ -80,11 +84,39 @@ module tgw_ingress_queue
       if (push_response) begin
         response_write <= rotate(response_write);
       end
-      if (ing_rsp_grant) begin
+      if (response_pop) begin
         response_read <= rotate(response_read);
       end
       req_count <= req_count + 5'(push_request) - 5'(ing_req_grant);
-      rsp_count <= rsp_count + 5'(push_response) - 5'(ing_rsp_grant);
+      rsp_count <= rsp_count + 5'(push_response) - 5'(response_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------- response purge
+  // A training that clears link state also ends the quarantine of the
+  // entries that the queued responses answer, so those responses are dropped
+  // here. The head is hidden from the next cycle, a grant already on its way
+  // still takes its flit, and every drop returns a credit like a pop.
+  // Responses pushed after the purge are kept.
+  logic [4:0] purge_left;
+  logic [4:0] purge_left_next;
+  logic       purging;
+  logic       purging_next;
+
+  assign purge_drop      = purging && !ing_rsp_grant;
+  assign response_pop    = ing_rsp_grant || purge_drop;
+  assign purge_left_next = purge ? rsp_count + 5'(push_response) - 5'(ing_rsp_grant) : purge_left - 5'(purging);
+  assign purging_next    = purge_left_next != '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      purge_left <= '0;
+      purging    <= 1'b0;
+      drop_rsp   <= 1'b0;
+    end else begin
+      purge_left <= purge_left_next;
+      purging    <= purging_next;
+      drop_rsp   <= purge_drop;
     end
   end
 
@@ -177,17 +209,36 @@ module tgw_ingress_queue
     end
   end
 
+  // The response head keeps its own valid bit, so that a purge can hide the
+  // head from the top without losing it.
+  logic response_valid;
+  logic response_valid_next;
+
+  always_comb begin
+    if (response_pop) begin
+      response_valid_next = rsp_count > 5'd1 || push_response;
+    end else begin
+      response_valid_next = response_valid || push_response;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      ing_rsp_head <= '0;
-    end else if (ing_rsp_grant) begin
-      if (rsp_count > 5'd1) begin
-        ing_rsp_head <= {1'b1, response_next};
-      end else begin
-        ing_rsp_head <= {push_response, push_flit[TAG_LSB +: 8]};
-      end
-    end else if (!ing_rsp_head[8] && push_response) begin
-      ing_rsp_head <= {1'b1, push_flit[TAG_LSB +: 8]};
+      response_valid  <= 1'b0;
+      ing_rsp_head[8] <= 1'b0;
+    end else begin
+      response_valid  <= response_valid_next;
+      ing_rsp_head[8] <= response_valid_next && !purging_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ing_rsp_head[7:0] <= '0;
+    end else if (response_pop) begin
+      ing_rsp_head[7:0] <= rsp_count > 5'd1 ? response_next : push_flit[TAG_LSB +: 8];
+    end else if (!response_valid && push_response) begin
+      ing_rsp_head[7:0] <= push_flit[TAG_LSB +: 8];
     end
   end
 
@@ -216,13 +267,15 @@ module tgw_ingress_queue
 
   // ---------------------------------------------------------------- checks
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !ing_req_grant || ing_req_head[5]);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !ing_rsp_grant || ing_rsp_head[8]);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !ing_rsp_grant || response_valid);
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !(ing_req_grant && ing_rsp_grant));
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !(pop_req || pop_rsp) || !(ing_req_grant || ing_rsp_grant));
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !push_valid || push_kind != KIND_CONTROL);
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !push_valid || push_kind[1] || !request_full);
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !push_valid || push_kind != KIND_RESPONSE || !response_full);
   assert property (@(posedge core_clk) disable iff (!core_rst_n) ing_req_head[5] == (req_count != '0));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) ing_rsp_head[8] == (rsp_count != '0));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) response_valid == (rsp_count != '0));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) ing_rsp_head[8] == (response_valid && !purging));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) purge_drop |-> rsp_count != '0);
 
 endmodule

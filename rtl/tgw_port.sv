@@ -178,6 +178,8 @@ module tgw_port
   // ---------------------------------------------------------------- ingress queues
   logic       pop_req;
   logic       pop_rsp;
+  logic       drop_rsp;
+  logic       credit_rsp;
   logic [4:0] req_count;
   logic [4:0] rsp_count;
 
@@ -195,11 +197,15 @@ module tgw_port
     .ing_last      (ing_last),
     .ing_req_grant (ing_req_grant),
     .ing_rsp_grant (ing_rsp_grant),
+    .purge         (exchange_clear),
     .pop_req       (pop_req),
     .pop_rsp       (pop_rsp),
+    .drop_rsp      (drop_rsp),
     .req_count     (req_count),
     .rsp_count     (rsp_count)
   );
+
+  assign credit_rsp = pop_rsp || drop_rsp;
 
   // ---------------------------------------------------------------- egress FIFO
   // Flits are discarded while the link is down.
@@ -260,7 +266,7 @@ module tgw_port
     .rate_hold      (eb_above_half),
     .next_seq       (next_seq),
     .pop_req        (pop_req),
-    .pop_rsp        (pop_rsp),
+    .pop_rsp        (credit_rsp),
     .req_count      (req_count),
     .rsp_count      (rsp_count),
     .flit_valid     (flit_valid),
