@@ -362,9 +362,14 @@ newer request with the same index and generation.
 
 The top sends flits through the crossbar as two beats into the 6-flit egress
 FIFO and gets one egress credit back for each flit that leaves the FIFO. The
-depth covers the egress credit loop of section 8.1. While
-the link is down the FIFO discards every flit it holds or receives. The retry
-buffer stores each sent beat of a sequenced flit at address
+depth covers the egress credit loop of section 8.1. While the link is down
+the FIFO keeps its flits. They are sent after a training that keeps link
+state, and dropped after one that clears it, one a cycle, each returning its
+egress credit. A request that had not left when its link went down therefore
+still reaches the far die, and its response ends the quarantine of its entry
+(section 6.4).
+
+The retry buffer stores each sent beat of a sequenced flit at address
 {seq[5:0], beat}. SRAM 0 holds bits 63:0 of each beat and SRAM 1 bits 127:64.
 
 6 Top

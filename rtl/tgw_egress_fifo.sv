@@ -1,5 +1,5 @@
 // ============================================================================
-// tgw_egress_fifo.sv : four-flit egress FIFO from the crossbar
+// tgw_egress_fifo.sv : six-flit egress FIFO from the crossbar
 // ============================================================================
 module tgw_egress_fifo
   import tgw_pkg::*;
@@ -11,7 +11,7 @@ module tgw_egress_fifo
   input  logic         egr_valid,
   input  logic         egr_last,
   output logic         egr_credit,
-  input  logic         discard,
+  input  logic         flush,
   output logic         flit_valid,
   output logic [199:0] flit_data,
   input  logic         flit_pop
@@ -43,22 +43,27 @@ module tgw_egress_fifo
   end
 
   // ---------------------------------------------------------------- pointers
-  // A slot is filled once its beat 1 is written. While discard is set the
-  // head leaves one flit a cycle as if it were sent, so that every flit still
-  // returns its own credit pulse.
+  // A slot is filled once its beat 1 is written. Flits wait here while the
+  // link is down. flush marks every stored flit, and a marked head leaves one
+  // a cycle without being offered, so that each flit still returns its own
+  // credit pulse. Flits written after the flush are kept.
   logic             write_low;
   logic             write_high;
   logic             leave;
+  logic             head_marked;
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
   logic [DEPTH-1:0] filled;
   logic [DEPTH-1:0] filled_next;
+  logic [DEPTH-1:0] marked;
+  logic [DEPTH-1:0] marked_next;
   logic [DEPTH-1:0] read_next;
 
   assign write_low   = beat_valid && !beat_last;
   assign write_high  = beat_valid && beat_last;
-  assign leave       = flit_valid && (flit_pop || discard);
+  assign leave       = (flit_valid && flit_pop) || head_marked;
   assign filled_next = (filled | (write_select & {DEPTH{write_high}})) & ~(read_select & {DEPTH{leave}});
+  assign marked_next = flush ? filled_next : marked & filled_next;
   assign read_next   = leave ? rotate(read_select) : read_select;
 
   always_ff @(posedge core_clk) begin
@@ -66,7 +71,9 @@ module tgw_egress_fifo
       write_select <= DEPTH'(1);
       read_select  <= DEPTH'(1);
       filled       <= '0;
+      marked       <= '0;
       flit_valid   <= 1'b0;
+      head_marked  <= 1'b0;
       egr_credit   <= 1'b0;
     end else begin
       if (write_high) begin
@@ -74,7 +81,9 @@ module tgw_egress_fifo
       end
       read_select <= read_next;
       filled      <= filled_next;
-      flit_valid  <= |(filled_next & read_next);
+      marked      <= marked_next;
+      flit_valid  <= |(filled_next & read_next & ~marked_next);
+      head_marked <= |(filled_next & read_next & marked_next);
       egr_credit  <= leave;
     end
   end
@@ -123,5 +132,6 @@ module tgw_egress_fifo
 
   // ---------------------------------------------------------------- checks
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !write_low || (filled & write_select) == '0);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(flit_pop && head_marked));
 
 endmodule

@@ -208,7 +208,9 @@ module tgw_port
   assign credit_rsp = pop_rsp || drop_rsp;
 
   // ---------------------------------------------------------------- egress FIFO
-  // Flits are discarded while the link is down.
+  // Flits wait while the link is down and go out after a training that keeps
+  // link state. A training that clears it drops them, since the far die lost
+  // every request that could have led to them.
   logic         flit_valid;
   logic [199:0] flit_data;
   logic         flit_pop;
@@ -221,7 +223,7 @@ module tgw_port
     .egr_valid  (egr_valid),
     .egr_last   (egr_last),
     .egr_credit (egr_credit),
-    .discard    (!link_up),
+    .flush      (exchange_clear),
     .flit_valid (flit_valid),
     .flit_data  (flit_data),
     .flit_pop   (flit_pop)
