@@ -398,7 +398,8 @@ time.
 A request whose route is invalid, or whose output port's link is down, needs
 no output. If posted, it is granted at once, dropped and counted. If
 non-posted, it is granted with a reorder entry that completes at once with
-status unroutable or link down.
+status unroutable or link down. Such an entry is not quarantined, because its
+request never left the gateway.
 
 6.2 Crossbar
 ------------
@@ -442,9 +443,9 @@ one entry is visited each cycle. An entry's age counts ticks while it waits. Whe
 the entry completes with status timeout. While an output port's link is down,
 every entry waiting on that port completes with status link down.
 
-An entry completed by a timeout or by link down is quarantined. Its index is
-skipped at allocation until the late response arrives (and is dropped and
-counted), until the destination port trains with link state cleared, or until
+An entry that was waiting for its response and completes by a timeout or by
+link down is quarantined. Its index is skipped at allocation until the late
+response arrives (and is dropped and counted), until the destination port trains with link state cleared, or until
 core_rst_n. That training also drops the responses still queued in the port's
 partition (section 5.2). A generation count alone would wrap after a few
 hundred cycles at full rate, so a late response could complete a newer request with the same
