@@ -309,10 +309,15 @@ that has just started, a pending NAK, an owed empty slot, a train flit owed to
 a far end in training, the next replayed flit, a new
 sequenced flit from the egress FIFO if fewer than 64 flits are unacknowledged,
 and an update control flit if ack_seq, a credit count or rate_hold differs from
-the value last sent. Otherwise the slot is idle, except that the two slots
-after any flit other than such a padding flit carry update control flits.
-Lane skew is counted in valid beats, so without this padding the last beats
-of a burst would wait in the far end's deskew FIFOs for the next burst.
+the value last sent, or if the end has sent no flit for 256 cycles. Otherwise
+the slot is idle, except that the two slots after any flit other than such a
+padding flit carry update control flits. Lane skew is counted in valid beats,
+so without this padding the last beats of a burst would wait in the far end's
+deskew FIFOs for the next burst.
+
+The update flit after 256 quiet cycles repeats a lost one. Without it, a far
+end whose last credits were carried by a lost update would wait for good,
+because a NAK with nothing to replay brings nothing back.
 
 5 Port partition
 ================

@@ -120,10 +120,13 @@ module tgw_link_tx
   logic        replay_first;
   logic [1:0]  pad_count;
   logic        pad_due;
+  logic [7:0]  quiet_cycles;
+  logic        keepalive_due;
 
-  assign empty_due    = empty_owed && !empty_last;
-  assign replay_first = replay_start || replay_fresh;
-  assign pad_due      = pad_count != 2'd0;
+  assign empty_due     = empty_owed && !empty_last;
+  assign replay_first  = replay_start || replay_fresh;
+  assign pad_due       = pad_count != 2'd0;
+  assign keepalive_due = quiet_cycles == 8'hFF;
   assign update_due   = ack_seq != last_ack || adv_req != last_req || adv_rsp != last_rsp || rate_hold_sample != last_rate_hold;
 
   always_comb begin
@@ -145,7 +148,7 @@ module tgw_link_tx
       next_slot = SLOT_REPLAY;
     end else if (flit_valid && !window_full) begin
       next_slot = SLOT_NEW;
-    end else if (update_due || pad_due) begin
+    end else if (update_due || pad_due || keepalive_due) begin
       next_slot = SLOT_UPDATE;
     end else begin
       next_slot = SLOT_NONE;
@@ -198,7 +201,7 @@ module tgw_link_tx
       replay_fresh  <= link_up && ((replay_start && !take_replay) || (replay_fresh && !take_replay));
       if (!link_up) begin
         pad_count <= 2'd0;
-      end else if (take_flit && next_slot == SLOT_UPDATE && !update_due) begin
+      end else if (take_flit && next_slot == SLOT_UPDATE && !update_due && pad_due) begin
         pad_count <= pad_count - 2'd1;
       end else if (take_flit) begin
         pad_count <= 2'd2;
@@ -208,6 +211,18 @@ module tgw_link_tx
       end else if (take_flit) begin
         empty_last <= 1'b0;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- keepalive
+  // An up end that has sent nothing for 256 cycles sends an update flit, with
+  // its two padding flits, because a lost update that carried the last
+  // credits would otherwise never be repeated.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !link_up || take_flit) begin
+      quiet_cycles <= 8'd0;
+    end else if (!keepalive_due) begin
+      quiet_cycles <= quiet_cycles + 8'd1;
     end
   end
 
