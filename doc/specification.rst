@@ -282,9 +282,22 @@ arbiter, which keeps the count of flits granted to each port and class and
 compares it with the partition's ``fc_req_credit`` and ``fc_rsp_credit``.
 
 Because counts are cumulative, a lost or stale count is corrected by the next
-one. A replayed flit is at most 64 flits plus one replay timer behind, which
-bounds its stale credit counts well below the 232 that would alias into the
-acceptance window.
+one. A replayed flit carries the link fields from its first send, and a flit
+that is lost again and again waits through several replay timers and
+trainings, so a replay alone puts no bound on how stale its fields are. The
+transmitter bounds them instead. Every credit count that it sends stays within
+231 (256 - 24 - 1) of the count in its oldest unacknowledged flit, and every
+acknowledge within 191 (256 - 64 - 1) of that flit's acknowledge, so that no
+replay can alias into an acceptance window. A count held back goes out once
+that flit is acknowledged. The expected number in a train flit is the
+acknowledge sent plus one, so it is held back in the same way.
+
+tgw_link_tx takes the reference from eight 24-bit checkpoints, one for each
+group of 16 sequence numbers. A checkpoint holds the link fields of the
+group's first flit, or of the first flit sent after the window was empty.
+That flit is never later than the oldest unacknowledged flit and at most 15
+flits earlier, so the bound holds, and counts are at worst held back a little
+sooner than the rule requires.
 
 4.5 Rate hold
 -------------

@@ -21,7 +21,6 @@ module tgw_link_tx
   output logic         replay_event,
 
   // ---------------------------------------------------------------- receiver
-  input  logic [7:0]   expected_seq,
   input  logic [7:0]   ack_seq,
   input  logic [7:0]   acked_seq,
   input  logic         ack_advance,
@@ -122,12 +121,15 @@ module tgw_link_tx
   logic        pad_due;
   logic [7:0]  quiet_cycles;
   logic        keepalive_due;
+  logic [7:0]  held_ack;
+  logic [7:0]  held_req;
+  logic [7:0]  held_rsp;
 
   assign empty_due     = empty_owed && !empty_last;
   assign replay_first  = replay_start || replay_fresh;
   assign pad_due       = pad_count != 2'd0;
   assign keepalive_due = quiet_cycles == 8'hFF;
-  assign update_due   = ack_seq != last_ack || adv_req != last_req || adv_rsp != last_rsp || rate_hold_sample != last_rate_hold;
+  assign update_due    = held_ack != last_ack || held_req != last_req || held_rsp != last_rsp || rate_hold_sample != last_rate_hold;
 
   always_comb begin
     if (link_pattern) begin
@@ -240,7 +242,7 @@ module tgw_link_tx
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || exchange_clear) begin
       unacked_zero <= 1'b1;
       window_full  <= 1'b0;
     end else begin
@@ -295,6 +297,53 @@ module tgw_link_tx
     end
   end
 
+  // ---------------------------------------------------------------- link field bounds
+  // A replay can carry the fields of the oldest unacknowledged flit long
+  // after they were sent. Every acknowledge sent therefore stays within 191
+  // and every credit count within 231 of that copy, so that the far end can
+  // never take the replayed copy for an advance.
+  //
+  // The copy is not kept for every flit. Each group of 16 sequence numbers
+  // keeps the fields of its first flit, or of the first flit sent after the
+  // window was empty, which is never later than the oldest copy in the group.
+  // Eight groups cover the window and the 15 flits ahead of it. The
+  // reference and the unacknowledged flag are a cycle late, which can only
+  // pick an older reference.
+  localparam logic [7:0] ACK_LEAD    = 8'(256 - RETRY_FLITS - 1);
+  localparam logic [7:0] CREDIT_LEAD = 8'(256 - QUEUE_DEPTH - 1);
+
+  logic [23:0] checkpoint [8];
+  logic [2:0]  oldest_group;
+  logic [7:0]  reference_ack;
+  logic [7:0]  reference_req;
+  logic [7:0]  reference_rsp;
+
+  assign oldest_group = 3'((acked_seq + 8'd1) >> 4);
+
+  always_ff @(posedge core_clk) begin
+    if (take_new && (next_seq[3:0] == 4'd0 || unacked_zero)) begin
+      checkpoint[next_seq[6:4]] <= {held_ack, held_req, held_rsp};
+    end
+    {reference_ack, reference_req, reference_rsp} <= checkpoint[oldest_group];
+  end
+
+  always_comb begin
+    held_ack = ack_seq;
+    held_req = adv_req;
+    held_rsp = adv_rsp;
+    if (!unacked_zero) begin
+      if (ack_seq - reference_ack > ACK_LEAD) begin
+        held_ack = reference_ack + ACK_LEAD;
+      end
+      if (adv_req - reference_req > CREDIT_LEAD) begin
+        held_req = reference_req + CREDIT_LEAD;
+      end
+      if (adv_rsp - reference_rsp > CREDIT_LEAD) begin
+        held_rsp = reference_rsp + CREDIT_LEAD;
+      end
+    end
+  end
+
   // The link fields are fixed when the slot is chosen. Train flits advertise
   // the free ingress entries, which a training that clears link state takes.
   always_ff @(posedge core_clk) begin
@@ -307,9 +356,9 @@ module tgw_link_tx
     end else begin
       rate_hold_sample <= rate_hold;
       if (take_flit && next_slot != SLOT_REPLAY) begin
-        last_ack       <= ack_seq;
-        last_req       <= next_slot == SLOT_TRAIN ? 8'(QUEUE_DEPTH) - 8'(req_count) : adv_req;
-        last_rsp       <= next_slot == SLOT_TRAIN ? 8'(QUEUE_DEPTH) - 8'(rsp_count) : adv_rsp;
+        last_ack       <= held_ack;
+        last_req       <= next_slot == SLOT_TRAIN ? 8'(QUEUE_DEPTH) - 8'(req_count) : held_req;
+        last_rsp       <= next_slot == SLOT_TRAIN ? 8'(QUEUE_DEPTH) - 8'(rsp_count) : held_rsp;
         last_rate_hold <= rate_hold_sample;
       end
     end
@@ -331,7 +380,7 @@ module tgw_link_tx
       control_beat0[CTL_TYPE_LSB +: 2]   = CTL_TRAIN;
       control_beat0[CTL_TRAIN_ACK_BIT]   = train_ack;
       control_beat0[CTL_STATE_LOST_BIT]  = state_lost;
-      control_beat0[CTL_EXPECT_LSB +: 8] = expected_seq;
+      control_beat0[CTL_EXPECT_LSB +: 8] = last_ack + 8'd1;
     end
   end
 

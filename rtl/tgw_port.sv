@@ -258,7 +258,6 @@ module tgw_port
     .train_sent     (train_sent),
     .replay_stall   (replay_stall),
     .replay_event   (replay_event),
-    .expected_seq   (expected_seq),
     .ack_seq        (ack_seq),
     .acked_seq      (acked_seq),
     .ack_advance    (ack_advance),
