@@ -63,7 +63,10 @@ transmitter must respect the credits of the link protocol (specification,
 section 4.4). While core_rst_n or rx_rst_nN is asserted, and until both resets
 of the port's elastic buffer have ended, receive beats are dropped. The
 transmit side sends idle cycles (valid 0) while the link is down and not
-training, and after core_rst_n until training starts.
+training, and after core_rst_n until training starts. An up link that has
+sent no flit for 256 cycles sends an update control flit and the two padding
+flits that follow it (specification, section 4.6), so an idle link carries
+six valid beats about every 262 cycles.
 
 2.3 Local link
 --------------
@@ -153,7 +156,16 @@ Response racing its timer        If the response is granted to the stitch
                                  exactly one response leaves the gateway.
 Response after a link down       The entry has completed with status link down
                                  and is quarantined. The response is dropped,
-                                 counted and ends the quarantine.
+                                 counted and ends the quarantine. If the port
+                                 first trains with link state cleared, a
+                                 response still queued in its partition is
+                                 dropped there and not counted.
+Request on its way to a port     The entry completes with status link down and
+whose link goes down             is quarantined. The request waits in the
+                                 egress FIFO and is sent after a training that
+                                 keeps link state, and its response then ends
+                                 the quarantine. A training that clears link
+                                 state drops the request.
 Route-table write with requests  Requests already in an ingress queue keep the
 queued                           route that they were written with. A request
                                  whose first beat reaches the RDI pins after
@@ -211,7 +223,8 @@ sts_replay          out  1     north      one cycle: replay started
 sts_retrain         out  1     north      one cycle: training started
 sts_eb_overflow     out  1     north      one cycle: elastic-buffer overflow
 core_clk            in   1     north      core clock, already muxed
-core_rst_n          in   1     north      core reset, synchronized at the top
+core_rst_n          in   1     north      core reset, synchronized at the top,
+                                          registered once in the partition
 test_mode           in   1     north
 scan_en             in   1     north
 scan_in             in   4     north
@@ -221,4 +234,6 @@ scan_out            out  4     north
 A grant arrives registered, one cycle after the top's decision. The partition
 drives beat 0 on ing_data in the cycle after the grant arrives and beat 1 in the
 next, and presents its next head in the cycle after the grant arrives. The flit
-class on the egress side is given by its kind field.
+class on the egress side is given by its kind field. After a training that
+clears link state, ing_rsp_head shows no head while the responses queued at
+that moment are dropped, one a cycle, which takes at most 25 cycles.

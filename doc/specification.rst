@@ -714,36 +714,38 @@ use ICGx1 cells behind ``tgw_clock_gate``, with the test enable on scan_en.
 
 The Murphi models of the link protocol and of the grant, reorder and retire
 pipeline (``model/link.m``, ``model/reorder.m``, run by ``make model``) pass
-with the rules below, which they needed beyond sections 4 and 6. Each
-counterexample is kept in ``tests/cases/``. The RTL and the bench have not yet
-been brought to these rules, so each is an open item.
+with the rules below, which they needed beyond sections 4 and 6 as first
+written. Each counterexample is kept in ``tests/cases/``. Every rule is now
+part of the section named in the table and of the RTL unit that carries it.
 
-================================== ============================================
-Counterexample                     Rule needed
-================================== ============================================
-link_lost_credit_update            A link end with nothing to send must still
-                                   send an update control flit from time to
-                                   time. Otherwise a lost update that carried
-                                   the last credits leaves the far end waiting
-                                   for ever, since a NAK with nothing to replay
-                                   sends nothing back.
-reorder_cleared_late_response      A training that clears link state must also
-                                   drop the responses held for that port,
-                                   because the same training ends the
-                                   quarantine of its entries, and a late
-                                   response still queued could then complete a
-                                   newer request.
-reorder_down_port_quarantine       A non-posted request completed at its grant
-                                   because its port is down was never sent, so
-                                   it must not be quarantined, or the table
-                                   never drains while that port keeps its state.
-reorder_egress_discard             A request discarded by the egress FIFO at a
-                                   link down was never sent either. Its entry
-                                   must not wait for a late response that will
-                                   never come.
-link_stale_ack, link_stale_credit  The bound of section 4.4 does not hold,
-                                   since one lost flit can wait three replay
-                                   timers. A transmitter must keep each count
-                                   it sends within 231 credits and 191
-                                   acknowledges of the oldest stored copy.
-================================== ============================================
+================================== ===================================== ======= ==================
+Counterexample                     Rule                                  Section RTL unit
+================================== ===================================== ======= ==================
+link_lost_credit_update            An up end that has sent no flit for   4.6     tgw_link_tx
+                                   256 cycles sends an update control
+                                   flit.
+reorder_cleared_late_response      A training that clears link state     5.2     tgw_ingress_queue
+                                   drops the responses queued in that
+                                   port's response queue.
+reorder_down_port_quarantine       An entry completed at its grant is    6.1     tgw_reorder_table
+                                   not quarantined. The RTL already
+                                   did this.
+reorder_egress_discard             The egress FIFO keeps its flits       5.3     tgw_egress_fifo
+                                   while the link is down, sends them
+                                   after a training that keeps link
+                                   state and drops them after one that
+                                   clears it.
+link_stale_ack, link_stale_credit  Every credit count sent stays within  4.4     tgw_link_tx
+                                   231, and every acknowledge within
+                                   191, of the oldest unacknowledged
+                                   flit's copy.
+================================== ===================================== ======= ==================
+
+The RTL departs from the link model in one detail. Its reference for the
+count bounds is a checkpoint that can be up to 15 flits older than the oldest
+unacknowledged flit (section 4.4), so it holds counts back earlier than the
+model does, never later.
+
+The RTL with these rules passes the twelve runs of the bench, but no run yet
+repeats a counterexample. Until the bench has such runs, the rules are
+checked in the RTL only as far as the existing runs happen to reach them.
