@@ -6,6 +6,7 @@ module tgw_link_tx
 (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // ---------------------------------------------------------------- link state
   input  logic         link_pattern,
@@ -312,18 +313,32 @@ module tgw_link_tx
   localparam logic [7:0] ACK_LEAD    = 8'(256 - RETRY_FLITS - 1);
   localparam logic [7:0] CREDIT_LEAD = 8'(256 - QUEUE_DEPTH - 1);
 
-  logic [23:0] checkpoint [8];
-  logic [2:0]  oldest_group;
-  logic [7:0]  reference_ack;
-  logic [7:0]  reference_req;
-  logic [7:0]  reference_rsp;
+  logic [7:0][23:0] checkpoint;
+  logic             checkpoint_write;
+  logic [2:0]       oldest_group;
+  logic [7:0]       reference_ack;
+  logic [7:0]       reference_req;
+  logic [7:0]       reference_rsp;
 
-  assign oldest_group = 3'((acked_seq + 8'd1) >> 4);
+  assign checkpoint_write = take_new && (next_seq[3:0] == 4'd0 || unacked_zero);
+  assign oldest_group     = 3'((acked_seq + 8'd1) >> 4);
+
+  for (genvar g = 0; g < 8; g++) begin : g_checkpoint
+    logic checkpoint_clk;
+
+    tgw_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (checkpoint_write && next_seq[6:4] == 3'(g)),
+      .scan_en   (scan_en),
+      .gated_clk (checkpoint_clk)
+    );
+
+    always_ff @(posedge checkpoint_clk) begin
+      checkpoint[g] <= {held_ack, held_req, held_rsp};
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    if (take_new && (next_seq[3:0] == 4'd0 || unacked_zero)) begin
-      checkpoint[next_seq[6:4]] <= {held_ack, held_req, held_rsp};
-    end
     {reference_ack, reference_req, reference_rsp} <= checkpoint[oldest_group];
   end
 

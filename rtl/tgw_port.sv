@@ -209,8 +209,8 @@ module tgw_port
 
   // ---------------------------------------------------------------- egress FIFO
   // Flits wait while the link is down and go out after a training that keeps
-  // link state. A training that clears it drops them, since the far die lost
-  // every request that could have led to them.
+  // link state. A training that clears it drops them, because the far die
+  // they were meant for has been reset.
   logic         flit_valid;
   logic [199:0] flit_data;
   logic         flit_pop;
@@ -247,6 +247,7 @@ module tgw_port
   tgw_link_tx u_link_tx (
     .core_clk       (core_clk),
     .core_rst_n     (port_rst_n),
+    .scan_en        (scan_en),
     .link_pattern   (link_pattern),
     .link_handshake (link_handshake),
     .link_up        (link_up),
