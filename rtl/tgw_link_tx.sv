@@ -307,7 +307,7 @@ module tgw_link_tx
   // The copy is not kept for every flit. Each group of 16 sequence numbers
   // keeps the fields of its first flit, or of the first flit sent after the
   // window was empty, which is never later than the oldest copy in the group.
-  // Eight groups cover the window and the 15 flits ahead of it. The
+  // Eight groups cover the window and the 15 flits before it. The
   // reference and the unacknowledged flag are a cycle late, which can only
   // pick an older reference.
   localparam logic [7:0] ACK_LEAD    = 8'(256 - RETRY_FLITS - 1);
