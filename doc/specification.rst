@@ -153,6 +153,17 @@ synchronized into both of its clocks, and both pointers are held until both
 resets have ended on both sides. A reset of either side therefore never lets
 one pointer run while the other is held.
 
+core_rst_n enters each partition through one register, so the top's reset
+synchronizer drives four flops and each partition spreads its reset in a
+cycle of its own. A partition therefore enters and leaves reset one core_clk
+cycle after the top. In its first cycle out of reset the top grants that
+partition nothing, because its heads, credits and link status still show
+their reset values. A register write reaches cfg_link_enable or cfg_retrain
+no earlier than the third cycle after the top's reset ends, since the
+request synchronizer of the register port is held in reset with the top. In
+the last cycle before the partition's reset the top is already in reset and
+takes nothing from it.
+
 4 Link protocol
 ===============
 
@@ -271,9 +282,22 @@ arbiter, which keeps the count of flits granted to each port and class and
 compares it with the partition's ``fc_req_credit`` and ``fc_rsp_credit``.
 
 Because counts are cumulative, a lost or stale count is corrected by the next
-one. A replayed flit is at most 64 flits plus one replay timer behind, which
-bounds its stale credit counts well below the 232 that would alias into the
-acceptance window.
+one. A replayed flit carries the link fields from its first send, and a flit
+that is lost again and again waits through several replay timers and
+trainings, so a replay alone puts no bound on how stale its fields are. The
+transmitter bounds them instead. Every credit count that it sends stays within
+231 (256 - 24 - 1) of the count in its oldest unacknowledged flit, and every
+acknowledge within 191 (256 - 64 - 1) of that flit's acknowledge, so that no
+replay can alias into an acceptance window. A count held back goes out once
+that flit is acknowledged. The expected number in a train flit is the
+acknowledge sent plus one, so it is held back in the same way.
+
+tgw_link_tx takes the reference from eight 24-bit checkpoints, one for each
+group of 16 sequence numbers. A checkpoint holds the link fields of the
+group's first flit, or of the first flit sent after the window was empty.
+That flit is never later than the oldest unacknowledged flit and at most 15
+flits earlier, so the bound holds, and counts are at worst held back a little
+sooner than the rule requires.
 
 4.5 Rate hold
 -------------
@@ -298,10 +322,15 @@ that has just started, a pending NAK, an owed empty slot, a train flit owed to
 a far end in training, the next replayed flit, a new
 sequenced flit from the egress FIFO if fewer than 64 flits are unacknowledged,
 and an update control flit if ack_seq, a credit count or rate_hold differs from
-the value last sent. Otherwise the slot is idle, except that the two slots
-after any flit other than such a padding flit carry update control flits.
-Lane skew is counted in valid beats, so without this padding the last beats
-of a burst would wait in the far end's deskew FIFOs for the next burst.
+the value last sent, or if the end has sent no flit for 256 cycles. Otherwise
+the slot is idle, except that the two slots after any flit other than such a
+padding flit carry update control flits. Lane skew is counted in valid beats,
+so without this padding the last beats of a burst would wait in the far end's
+deskew FIFOs for the next burst.
+
+The update flit after 256 quiet cycles repeats a lost one. Without it, a far
+end whose last credits were carried by a lost update would wait for good,
+because a NAK with nothing to replay brings nothing back.
 
 5 Port partition
 ================
@@ -337,14 +366,28 @@ gives the tag. On a registered grant, the queue sends the head flit as two
 beats on ``ing_data`` and presents its next head one cycle after the grant
 arrives. Each pop adds one to the class's advertised credit count.
 
+A training that clears link state drops the responses that the response
+queue holds at that moment. The head is hidden from the top from the next
+cycle, a grant already on its way still takes its flit, and the others leave
+one a cycle, each adding one to the advertised credit count like a pop. They
+are not counted in STALE_RESPONSES. Responses written after the training are
+kept. The same training ends the quarantine of the entries that these
+responses answer (section 6.4), so a response kept past it could complete a
+newer request with the same index and generation.
+
 5.3 Egress and retry buffer
 ---------------------------
 
 The top sends flits through the crossbar as two beats into the 6-flit egress
 FIFO and gets one egress credit back for each flit that leaves the FIFO. The
-depth covers the egress credit loop of section 8.1. While
-the link is down the FIFO discards every flit it holds or receives. The retry
-buffer stores each sent beat of a sequenced flit at address
+depth covers the egress credit loop of section 8.1. While the link is down
+the FIFO keeps its flits. They are sent after a training that keeps link
+state, and dropped after one that clears it, one a cycle, each returning its
+egress credit. A request that had not left when its link went down therefore
+still reaches the far die, and its response ends the quarantine of its entry
+(section 6.4).
+
+The retry buffer stores each sent beat of a sequenced flit at address
 {seq[5:0], beat}. SRAM 0 holds bits 63:0 of each beat and SRAM 1 bits 127:64.
 
 6 Top
@@ -373,7 +416,8 @@ time.
 A request whose route is invalid, or whose output port's link is down, needs
 no output. If posted, it is granted at once, dropped and counted. If
 non-posted, it is granted with a reorder entry that completes at once with
-status unroutable or link down.
+status unroutable or link down. Such an entry is not quarantined, because its
+request never left the gateway.
 
 6.2 Crossbar
 ------------
@@ -417,11 +461,12 @@ one entry is visited each cycle. An entry's age counts ticks while it waits. Whe
 the entry completes with status timeout. While an output port's link is down,
 every entry waiting on that port completes with status link down.
 
-An entry completed by a timeout or by link down is quarantined. Its index is
-skipped at allocation until the late response arrives (and is dropped and
-counted), until the destination port trains with link state cleared, or until
-core_rst_n. A generation count alone would wrap after a few hundred cycles at
-full rate, so a late response could complete a newer request with the same
+An entry that was waiting for its response and completes by a timeout or by
+link down is quarantined. Its index is skipped at allocation until the late
+response arrives (and is dropped and counted), until the destination port trains with link state cleared, or until
+core_rst_n. That training also drops the responses still queued in the port's
+partition (section 5.2). A generation count alone would wrap after a few
+hundred cycles at full rate, so a late response could complete a newer request with the same
 index and generation. The quarantine rules this out. A quarantined index still
 occupies its place in the ring when the tail passes it, so quarantined entries
 reduce the number of outstanding requests.
@@ -679,36 +724,38 @@ use ICGx1 cells behind ``tgw_clock_gate``, with the test enable on scan_en.
 
 The Murphi models of the link protocol and of the grant, reorder and retire
 pipeline (``model/link.m``, ``model/reorder.m``, run by ``make model``) pass
-with the rules below, which they needed beyond sections 4 and 6. Each
-counterexample is kept in ``tests/cases/``. The RTL and the bench have not yet
-been brought to these rules, so each is an open item.
+with the rules below, which they needed beyond sections 4 and 6 as first
+written. Each counterexample is kept in ``tests/cases/``. Every rule is now
+part of the section named in the table and of the RTL unit that carries it.
 
-================================== ============================================
-Counterexample                     Rule needed
-================================== ============================================
-link_lost_credit_update            A link end with nothing to send must still
-                                   send an update control flit from time to
-                                   time. Otherwise a lost update that carried
-                                   the last credits leaves the far end waiting
-                                   for ever, since a NAK with nothing to replay
-                                   sends nothing back.
-reorder_cleared_late_response      A training that clears link state must also
-                                   drop the responses held for that port,
-                                   because the same training ends the
-                                   quarantine of its entries, and a late
-                                   response still queued could then complete a
-                                   newer request.
-reorder_down_port_quarantine       A non-posted request completed at its grant
-                                   because its port is down was never sent, so
-                                   it must not be quarantined, or the table
-                                   never drains while that port keeps its state.
-reorder_egress_discard             A request discarded by the egress FIFO at a
-                                   link down was never sent either. Its entry
-                                   must not wait for a late response that will
-                                   never come.
-link_stale_ack, link_stale_credit  The bound of section 4.4 does not hold,
-                                   since one lost flit can wait three replay
-                                   timers. A transmitter must keep each count
-                                   it sends within 231 credits and 191
-                                   acknowledges of the oldest stored copy.
-================================== ============================================
+================================== ===================================== ======= ==================
+Counterexample                     Rule                                  Section RTL unit
+================================== ===================================== ======= ==================
+link_lost_credit_update            An up end that has sent no flit for   4.6     tgw_link_tx
+                                   256 cycles sends an update control
+                                   flit.
+reorder_cleared_late_response      A training that clears link state     5.2     tgw_ingress_queue
+                                   drops the responses queued in that
+                                   port's response queue.
+reorder_down_port_quarantine       An entry completed at its grant is    6.1     tgw_reorder_table
+                                   not quarantined. The RTL already
+                                   did this.
+reorder_egress_discard             The egress FIFO keeps its flits       5.3     tgw_egress_fifo
+                                   while the link is down, sends them
+                                   after a training that keeps link
+                                   state and drops them after one that
+                                   clears it.
+link_stale_ack, link_stale_credit  Every credit count sent stays within  4.4     tgw_link_tx
+                                   231, and every acknowledge within
+                                   191, of the oldest unacknowledged
+                                   flit's copy.
+================================== ===================================== ======= ==================
+
+The RTL departs from the link model in one detail. Its reference for the
+count bounds is a checkpoint that can be up to 15 flits older than the oldest
+unacknowledged flit (section 4.4), so it holds counts back earlier than the
+model does, never later.
+
+The RTL with these rules passes the twelve runs of the bench, but no run yet
+repeats a counterexample. Until the bench has such runs, the rules are
+checked in the RTL only as far as the existing runs happen to reach them.

@@ -53,6 +53,15 @@ module tgw_port
   output logic         sts_eb_overflow
 );
 
+  // ---------------------------------------------------------------- reset register
+  // core_rst_n drives this flop alone, so the fan-out to the partition's own
+  // registers gets a cycle of its own instead of the top's reset path.
+  logic port_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    port_rst_n <= core_rst_n;
+  end
+
   // ---------------------------------------------------------------- receive front end, rx_clk
   logic         rx_domain_rst_n;
   logic         hunt;
@@ -82,7 +91,7 @@ module tgw_port
 
   tgw_sync u_locked_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (port_rst_n),
     .async_in (locked_rx),
     .sync_out (locked)
   );
@@ -98,7 +107,7 @@ module tgw_port
     .rx_clk     (rx_clk),
     .rx_rst_n   (rx_rst_n),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (port_rst_n),
     .test_mode  (test_mode),
     .wr_data    (aligned_data),
     .wr_valid   (aligned_valid),
@@ -137,7 +146,7 @@ module tgw_port
 
   tgw_link_rx u_link_rx (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .beat_data        (eb_data),
     .beat_valid       (eb_valid),
@@ -169,12 +178,14 @@ module tgw_port
   // ---------------------------------------------------------------- ingress queues
   logic       pop_req;
   logic       pop_rsp;
+  logic       drop_rsp;
+  logic       credit_rsp;
   logic [4:0] req_count;
   logic [4:0] rsp_count;
 
   tgw_ingress_queue u_ingress (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .push_valid    (push_valid),
     .push_flit     (push_flit),
@@ -186,27 +197,33 @@ module tgw_port
     .ing_last      (ing_last),
     .ing_req_grant (ing_req_grant),
     .ing_rsp_grant (ing_rsp_grant),
+    .purge         (exchange_clear),
     .pop_req       (pop_req),
     .pop_rsp       (pop_rsp),
+    .drop_rsp      (drop_rsp),
     .req_count     (req_count),
     .rsp_count     (rsp_count)
   );
 
+  assign credit_rsp = pop_rsp || drop_rsp;
+
   // ---------------------------------------------------------------- egress FIFO
-  // Flits are discarded while the link is down.
+  // Flits wait while the link is down and go out after a training that keeps
+  // link state. A training that clears it drops them, because the far die
+  // they were meant for has been reset.
   logic         flit_valid;
   logic [199:0] flit_data;
   logic         flit_pop;
 
   tgw_egress_fifo u_egress (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .egr_data   (egr_data),
     .egr_valid  (egr_valid),
     .egr_last   (egr_last),
     .egr_credit (egr_credit),
-    .discard    (!link_up),
+    .flush      (exchange_clear),
     .flit_valid (flit_valid),
     .flit_data  (flit_data),
     .flit_pop   (flit_pop)
@@ -229,7 +246,8 @@ module tgw_port
 
   tgw_link_tx u_link_tx (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (port_rst_n),
+    .scan_en        (scan_en),
     .link_pattern   (link_pattern),
     .link_handshake (link_handshake),
     .link_up        (link_up),
@@ -241,7 +259,6 @@ module tgw_port
     .train_sent     (train_sent),
     .replay_stall   (replay_stall),
     .replay_event   (replay_event),
-    .expected_seq   (expected_seq),
     .ack_seq        (ack_seq),
     .acked_seq      (acked_seq),
     .ack_advance    (ack_advance),
@@ -251,7 +268,7 @@ module tgw_port
     .rate_hold      (eb_above_half),
     .next_seq       (next_seq),
     .pop_req        (pop_req),
-    .pop_rsp        (pop_rsp),
+    .pop_rsp        (credit_rsp),
     .req_count      (req_count),
     .rsp_count      (rsp_count),
     .flit_valid     (flit_valid),
@@ -282,7 +299,7 @@ module tgw_port
 
   tgw_link_train u_link_train (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (port_rst_n),
     .cfg_link_enable     (cfg_link_enable),
     .cfg_retrain         (cfg_retrain),
     .eb_in_reset         (eb_in_reset),
@@ -315,7 +332,7 @@ module tgw_port
   assign sts_link_up = link_up;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!port_rst_n) begin
       sts_state_lost  <= 1'b0;
       sts_crc_error   <= 1'b0;
       sts_replay      <= 1'b0;
