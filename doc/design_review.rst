@@ -126,9 +126,10 @@ runs by their make target.
        A request for the dead port blocks its queue for lack of credit.
      - high
      - While a link is down the top ignores its credits and sends it nothing,
-       the egress FIFO discards, responses for its requesters are discarded
-       and counted, requests to it complete with status link down
-       (section 6.4).
+       responses for its requesters are discarded and counted, and requests
+       to it complete with status link down (section 6.4). The egress FIFO
+       keeps its flits and sends them after a training that keeps link
+       state, or drops them after one that clears it (section 5.3).
      - ``tgw_tb +test=unroutable_linkdown``, ``model/reorder.m: no
        deadlock``
    * - S2

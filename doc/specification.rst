@@ -686,12 +686,15 @@ below.
 Level                          Cells        Flops     Planned
 ============================== ============ ========= ========================
 tgw_port                       39,930       13,746    24,000
+tgw_port, with section 11      41,382       14,401
 tgw_top, 16 reorder entries    15,848       3,504     17,000
 tgw_top, 32 reorder entries    19,385       4,056
 tgw_top, 64 reorder entries    26,402       5,120
 ============================== ============ ========= ========================
 
-REORDER_ENTRIES is set to 16, the size nearest the top's planned 17,000. The
+The second partition row adds the rules of section 11 and the reset register
+of section 3.3. REORDER_ENTRIES is set to 16, the size nearest the top's
+planned 17,000. The
 partition's planned size is corrected to 40,000 cells, about 176,000 placed
 instances with the four partitions. The estimate counted the queue storage
 but not its read path. The two ingress queues hold 48 flits of 200 bits in
