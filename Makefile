@@ -269,3 +269,36 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Counterexample cases
+# ============================================================================
+# Each model trace in tests/cases has a bench run of its own. The bench is
+# built once at -O1, which halves the compile time of the full bench.
+CASES := link_lost_credit_update reorder_cleared_late_response reorder_down_port_quarantine \
+         reorder_egress_discard link_stale_ack link_stale_credit
+
+CASES_DIR   := $(BUILD)/cases
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(CASES_DIR)/obj/Vtgw_tb: $(call rtl_of,design.json) rtl/models/fakeregfile_128x64.sv tests/models/kit_cells.sv $(BENCH_FILES)
+	@mkdir -p $(CASES_DIR)
+	@echo "cases: building the bench"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
+	  -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module tgw_tb --Mdir $(CASES_DIR)/obj $^ \
+	  > $(CASES_DIR)/build.log 2>&1 || { tail -20 $(CASES_DIR)/build.log; exit 1; }
+
+.PHONY: cases
+cases: $(CASES_DIR)/obj/Vtgw_tb
+	@passed=0; failed=0; \
+	for name in $(CASES); do \
+	  log=$(CASES_DIR)/$$name.log; \
+	  timeout 120 $< +test=case_$$name +period_ns=0.941 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "case $$name: PASS"; \
+	  else \
+	    failed=$$((failed + 1)); echo "case $$name: FAIL ($$log)"; grep -m 3 'ERROR' $$log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -23,7 +23,8 @@ tb/tgw_ref_pkg.sv       reference model: flit fields, CRC, route table, expected
 tb/tgw_tb_pkg.sv        controls and statistics shared by the models
 tb/tgw_far_die.sv       far-die link model for one RDI port
 tb/tgw_local_ctrl.sv    local test controller, m_axis sink and s_axis responder
-tb/tgw_tb.sv            clocks, resets, register requester and the twelve runs
+tb/tgw_tb.sv            clocks, resets, register requester, the twelve runs and
+                        the six counterexample cases
 ======================= =======================================================
 
 The bench is built with ``verilator --binary --timing`` and runs once for each
@@ -143,6 +144,13 @@ lone marker                       0x4A then 0xBC on one lane only, between
                                   of a training that the gateway starts, with
                                   that lane skewed by 1 beat and the next lane
                                   by 3 until the next training
+lost gateway flit                 the next gateway flit received in order
+                                  corrupted on its first arrival and on a set
+                                  number of replays
+lost update flits                 every update flit from the gateway
+                                  corrupted
+held answers                      answers kept back until the run releases
+                                  them together
 ================================= ============================================
 
 3 Checks
@@ -184,6 +192,11 @@ first flit after training   the far die's next expected sequence number (0
                             drops it in its own handshake
 transmit window             no new gateway flit more than 64 ahead of the
                             far die's last acknowledge sent
+credit cover                no credit count taken that runs more than 24
+                            ahead of the far die's flits sent in its class
+count lead                  while a gateway flit is lost, no count that the
+                            gateway sends leads the lost flit's own by more
+                            than 231 credits or 191 acknowledges
 counters                    read at the end of each run and compared
 =========================== ====================================================
 
@@ -248,10 +261,13 @@ late_response       a far die holds an answer past a status timeout, quarantine 
                     generation wraps; then far die 0 data, no copy of an answer
                     stops taking flits, so the       delivered, REORDER_STATUS
                     retire path stalls while a       0x0104, 0x0004 and 0 in the
-                    timeout, its late response and   stall, and 0 after the RETRAIN
-                    duplicated answers meet done
-                    entries; then RETRAIN of ports 1
-                    and 2 with nothing waiting
+                    timeout, its late response and   stall, and 0 after the RETRAIN,
+                    duplicated answers meet done     each request sent during a
+                    entries; then RETRAIN of ports 1 training completed with link
+                    and 2 with nothing waiting; then down and never quarantined
+                    sixteen RETRAINs of port 1, each
+                    with a non-posted request sent
+                    while the port trains
 lost_nak            far dies with deeper queues, a   the gateway stops at exactly 64  R7, S3
                     lost flit and its lost NAK       unacknowledged flits, replay by
                     toward every far die, then from  timer, nothing lost or
@@ -315,6 +331,75 @@ the pins, so it is bounded by the least delay, over all flits of the run, from
 a flit's last beat at rdiN_rx_data to beat 1 of the first flit at
 rdiN_tx_data that acknowledges it, less one cycle for the RDI output register.
 
+4.2 Counterexample cases
+------------------------
+
+Each counterexample of the protocol models (Ennadai-TGW protocol models,
+section 4) is repeated at the design's sizes by a bench run of its own,
+selected with the plusarg in the table below. In every case the gateway takes
+the role in which the specification's rule binds it, so a far die is the end
+that suffers when the gateway breaks the rule. ``make cases`` builds the bench
+once, runs the six cases and prints the number passed and failed. The
+scenario of reorder_down_port_quarantine also runs at the end of
+late_response, so that the mutant and coverage runs see it. The other cases
+fail on the RTL that they were written against, and join a run once the RTL
+carries their rule.
+
+============================================ ====================================== ============================================
+Plusarg                                      Scenario                               Check
+============================================ ====================================== ============================================
+``+test=case_link_lost_credit_update``       far die 1 fills port 1's request queue the gateway sends a flit within 264 cycles
+                                             behind a stalled m_axis and runs out   of its last one, and far die 1's remaining
+                                             of credit, then every update flit that requests are delivered
+                                             returns the credit is corrupted until
+                                             the gateway has been idle for 64
+                                             cycles
+``+test=case_reorder_cleared_late_response`` 16 non-posted requests wait on port 1, the gateway's first count after the cleared
+                                             and while ports 0, 2 and 3 and s_axis  training advertises all 24 response entries,
+                                             load the stitch port with stale        fewer than 24 of the queued responses reach
+                                             responses, far die 1 sends their 16    the stitch port, then 320 non-posted
+                                             answers and 8 stale responses and then requests complete with their own answers and
+                                             loses its link state                   REORDER_STATUS reads 0
+``+test=case_reorder_down_port_quarantine``  16 times, RETRAIN of port 1 with a     every request completes with link down, no
+                                             256-beat far-die pattern and one       entry is quarantined after any training, and
+                                             non-posted request for port 1 sent     32 later requests for port 1 complete
+                                             while it trains
+``+test=case_reorder_egress_discard``        six rounds in which a RETRAIN takes    in at least one round only part of the burst
+                                             port 1 down while a burst of six       reaches far die 1 before the link goes down,
+                                             non-posted requests for it leaves the  and REORDER_STATUS reads 0 after every round
+                                             gateway, 1 to 11 cycles after the      once the answers have returned
+                                             first flit of the burst has reached
+                                             the pins, both delays measured first
+``+test=case_link_stale_credit``             a posted request from port 1 to far    while the flit is lost, no count that the
+                                             die 2 is corrupted on its first        gateway sends leads the flit's own by more
+                                             arrival and its first two replays, so  than 231 credits or 191 acknowledges, and
+                                             it waits for a NAK and two replay      the flit arrives after three losses
+                                             timers, while far die 2 offers 260
+                                             posted requests
+``+test=case_link_stale_ack``                as link_stale_credit, with 130 posted  as link_stale_credit
+                                             requests and 130 responses, so that
+                                             only the acknowledge can pass its
+                                             limit
+============================================ ====================================== ============================================
+
+The results of ``make cases`` against the RTL of commit 53d6546 are given below.
+
+============================= ====== ================================================================
+Case                          Result Reading
+============================= ====== ================================================================
+link_lost_credit_update       fail   37 update flits lost, then the gateway idle for 2,064 cycles
+                                     until the run ended, with 13 requests stuck at far die 1
+reorder_cleared_late_response fail   train flits showed 12 and then 13 free response entries, the
+                                     first count after the training 16, and all 24 queued responses
+                                     reached the stitch port
+reorder_down_port_quarantine  pass   16 of 16 requests completed with link down, none quarantined
+reorder_egress_discard        fail   1 to 3 of the 6 requests reached far die 1 in each round, and
+                                     the rest stayed quarantined, 15 entries after six rounds
+link_stale_credit             fail   acknowledge 192 and request count 232 ahead of the lost flit's
+link_stale_ack                fail   acknowledge 192 ahead of the lost flit's, response and request
+                                     counts at most 130 and 123
+============================= ====== ================================================================
+
 5 Readings of the specification
 ===============================
 
@@ -350,6 +435,11 @@ test mode in the RTL                test_mode at 1 with scan_en at 0, because
 s_axis stage rate                   one flit every four cycles is the stage's
                                     rate with s_axis offering back to back and
                                     no other response
+keep-alive flit                     an update flit after 256 idle cycles, which
+                                    the bench sees at the far die's pins within
+                                    264 cycles of the last beat
+responses dropped by a cleared      not counted in STALE_RESPONSES, since they
+training                            never reach the stitch port's match
 =================================== ===========================================
 
 6 Limits

@@ -45,6 +45,12 @@ module tgw_far_die
   // flit is held in the channel while the link is quiet.
   localparam int FLUSH_FLITS   = 2;
 
+  // A stale count aliases into the acceptance window once it is 232 credits
+  // or 192 acknowledges behind, so a sender keeps every count it sends
+  // within these leads of its oldest unacknowledged flit.
+  localparam int CREDIT_LEAD_LIMIT = 256 - QUEUE_DEPTH - 1;
+  localparam int ACK_LEAD_LIMIT    = 256 - ACK_WINDOW - 1;
+
   typedef struct packed {
     logic         valid;
     logic [127:0] data;
@@ -153,6 +159,13 @@ module tgw_far_die
   bit           silent = 1'b0;
   real          pattern_edge_ns = 0.0;
   real          silent_from_ns = 0.0;
+
+  // lost gateway flit and the credit check
+  flit_t        copy_flit;
+  logic [7:0]   copy_seq;
+  bit           ack_lead_failed = 1'b0;
+  bit           credit_lead_failed = 1'b0;
+  bit           cover_failed = 1'b0;
 
   // ==========================================================================
   // Small helpers
@@ -478,6 +491,7 @@ module tgw_far_die
     replaying       = 1'b0;
     replay_count    = 0;
     replay_timer    = 0;
+    copy_held[PORT] = 1'b0;
     tx_pending.delete();
     if (skew_changed) begin
       for (int lane = 0; lane < 16; lane++) lane_skew[PORT][lane] = base_skew[lane];
@@ -511,6 +525,7 @@ module tgw_far_die
     end
     output_up[PORT] = 1'b1;
     mark_again_at   = cycle + MARK_DELAY;
+    first_rsp_count[PORT] = -1;
     if (far_state_lost != expect_state_lost[PORT]) begin
       fail($sformatf("port %0d: gateway trained with state_lost %0d, expected %0d",
                      PORT, far_state_lost, expect_state_lost[PORT]));
@@ -603,6 +618,36 @@ module tgw_far_die
     take_credit(flit[REQ_CRED_LSB +: 8], far_req);
     take_credit(flit[RSP_CRED_LSB +: 8], far_rsp);
     take_rate_hold(flit);
+
+    // The gateway's queues hold 24 flits of each class, so its counts can
+    // never run more than 24 ahead of what was sent into them.
+    if (!cover_failed && (int'(8'(far_req - sent_req)) > QUEUE_DEPTH || int'(8'(far_rsp - sent_rsp)) > QUEUE_DEPTH)) begin
+      fail($sformatf("port %0d: credit taken beyond the gateway's queues, request %0d and response %0d ahead of the flits sent",
+                     PORT, int'(8'(far_req - sent_req)), int'(8'(far_rsp - sent_rsp))));
+      cover_failed = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_leads(flit_t flit);
+    int ack_lead;
+    int req_lead;
+    int rsp_lead;
+    ack_lead = int'(8'(ack_of(flit) - ack_of(copy_flit)));
+    req_lead = int'(8'(flit[REQ_CRED_LSB +: 8] - copy_flit[REQ_CRED_LSB +: 8]));
+    rsp_lead = int'(8'(flit[RSP_CRED_LSB +: 8] - copy_flit[RSP_CRED_LSB +: 8]));
+    if (ack_lead > ack_lead_max[PORT]) ack_lead_max[PORT] = ack_lead;
+    if (req_lead > req_lead_max[PORT]) req_lead_max[PORT] = req_lead;
+    if (rsp_lead > rsp_lead_max[PORT]) rsp_lead_max[PORT] = rsp_lead;
+    if (!ack_lead_failed && ack_lead > ACK_LEAD_LIMIT) begin
+      fail($sformatf("port %0d: while seq %0d is lost the gateway sent an acknowledge %0d ahead of the copy's",
+                     PORT, copy_seq, ack_lead));
+      ack_lead_failed = 1'b1;
+    end
+    if (!credit_lead_failed && (req_lead > CREDIT_LEAD_LIMIT || rsp_lead > CREDIT_LEAD_LIMIT)) begin
+      fail($sformatf("port %0d: while seq %0d is lost the gateway sent request and response counts %0d and %0d ahead of the copy's",
+                     PORT, copy_seq, req_lead, rsp_lead));
+      credit_lead_failed = 1'b1;
+    end
   endfunction
 
   // The acknowledge and credits of a train flit never pass the windows.
@@ -655,6 +700,8 @@ module tgw_far_die
     rx_expected++;
     nak_sent = 1'b0;
     flits_received[PORT]++;
+    last_accept_ns[PORT] = beat0_time;
+    if (copy_held[PORT] && seq_of(flit) == copy_seq) copy_held[PORT] = 1'b0;
     if (measuring) begin
       if (rx_count[PORT] == 0) rx_first[PORT] = beat0_time;
       rx_last[PORT] = beat0_time;
@@ -678,6 +725,24 @@ module tgw_far_die
 
   function automatic void handle_flit(flit_t flit, real beat0_time, real beat1_time);
     logic [7:0] seq;
+    if (link_is_up && crc_good(flit)) begin
+      if (is_sequenced(flit) && seq_of(flit) == rx_expected && lose_copies[PORT] > 0
+          && (!copy_held[PORT] || seq_of(flit) == copy_seq)) begin
+        if (!copy_held[PORT]) begin
+          copy_held[PORT] = 1'b1;
+          copy_flit       = flit;
+          copy_seq        = seq_of(flit);
+          ack_lead_failed    = 1'b0;
+          credit_lead_failed = 1'b0;
+        end
+        lose_copies[PORT]--;
+        copies_lost[PORT]++;
+        flit = flipped(flit);
+      end else if (corrupt_updates[PORT] && kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_UPDATE) begin
+        updates_lost[PORT]++;
+        flit = flipped(flit);
+      end
+    end
     if (link_is_up && is_sequenced(flit)
         && (corrupt_rx[PORT] > 0
             || (corrupt_rx_rate[PORT] > 0 && $urandom_range(999, 0) < corrupt_rx_rate[PORT])
@@ -698,11 +763,20 @@ module tgw_far_die
     end
     check_format(flit);
 
+    // Train flits carry free entries, and older flits older counts.
+    if (copy_held[PORT] && link_is_up
+        && !(kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_TRAIN)
+        && !(is_sequenced(flit) && int'(8'(seq_of(flit) - copy_seq)) >= 128)) begin
+      check_leads(flit);
+    end
+
     if (kind_of(flit) == KIND_CONTROL) begin
       if (flit[CTL_TYPE_LSB +: 2] == CTL_TRAIN) begin
         if (training && silent) return;
         if (training && drop_train_acks[PORT] && flit[CTL_TRAIN_ACK_BIT] && !gateway_seen_up) return;
         if (training) begin
+          if (!got_train) train_rsp_first[PORT] = int'(flit[RSP_CRED_LSB +: 8]);
+          train_rsp_last[PORT] = int'(flit[RSP_CRED_LSB +: 8]);
           got_train        = 1'b1;
           got_train_ack    = got_train_ack | flit[CTL_TRAIN_ACK_BIT];
           far_state_lost   = flit[CTL_STATE_LOST_BIT];
@@ -726,6 +800,7 @@ module tgw_far_die
         gateway_seen_up = 1'b1;
       end else if (link_is_up) begin
         far_end_up = 1'b1;
+        if (first_rsp_count[PORT] < 0) first_rsp_count[PORT] = int'(flit[RSP_CRED_LSB +: 8]);
         if (flit[NAK_BIT] && drop_gateway_nak[PORT] > 0) begin
           drop_gateway_nak[PORT]--;
           return;
@@ -747,6 +822,7 @@ module tgw_far_die
     end
     if (!link_is_up) return;
     far_end_up = 1'b1;
+    if (first_rsp_count[PORT] < 0) first_rsp_count[PORT] = int'(flit[RSP_CRED_LSB +: 8]);
     seq = seq_of(flit);
     if (int'(8'(seq - last_ack_sent)) < 128 && int'(8'(seq - last_ack_sent)) > unacked_peak[PORT]) begin
       unacked_peak[PORT] = int'(8'(seq - last_ack_sent));
@@ -785,6 +861,7 @@ module tgw_far_die
           start_training(1'b1);
         end
         pattern_edge_ns = when;
+        pattern_seen_ns[PORT] = when;
         first_seq_open  = 1'b1;
         first_seq_seen  = 1'b0;
       end
@@ -835,7 +912,7 @@ module tgw_far_die
     end
     while (stale_responses[PORT].size() > 0) send_responses.push_back(stale_responses[PORT].pop_front());
     for (int i = 0; i < answer_due.size(); i++) begin
-      if (answer_due[i] <= cycle) begin
+      if (answer_due[i] <= cycle && !hold_answers[PORT]) begin
         send_responses.push_back(answer_flit[i]);
         if (duplicate_answers[PORT] > 0) begin
           duplicate_answers[PORT]--;
@@ -877,6 +954,15 @@ module tgw_far_die
     channel_data[0]  = rx_data;
     channel_valid[0] = judging && rx_valid === 1'b1;
     channel_time[0]  = $realtime - period_ns / 2.0;
+
+    if (!link_is_up || !far_end_up) begin
+      rx_quiet[PORT] = 0;
+    end else if (valid) begin
+      if (rx_quiet[PORT] > idle_gap_max[PORT]) idle_gap_max[PORT] = rx_quiet[PORT];
+      rx_quiet[PORT] = 0;
+    end else begin
+      rx_quiet[PORT]++;
+    end
 
     if (valid) begin
       if (drop_rx_beat[PORT] > 0) begin
@@ -1023,7 +1109,10 @@ module tgw_far_die
       if (beat.last_nak) nak_pin_time = pin_time;
     end
 
-    unacked_count[PORT] = unacked();
+    unacked_count[PORT]   = unacked();
+    credit_left_req[PORT] = int'(8'(far_req - sent_req));
+    credit_left_rsp[PORT] = int'(8'(far_rsp - sent_rsp));
+    answers_waiting[PORT] = answer_due.size();
     tx_backlog[PORT]    = send_requests.size() + send_responses.size() + answer_due.size()
                           + injected[PORT].size() + (generate_left[PORT] != 0 ? 1 : 0) + unacked();
   end

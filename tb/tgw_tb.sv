@@ -35,6 +35,10 @@ module tgw_tb;
   localparam int  PPM_LIMIT          = 40000;   // cycles for a pair of faster far dies
   localparam int  S_AXIS_FLITS       = 100;
   localparam int  S_AXIS_WAIT_LIMIT  = 12;      // four flits ahead of s_axis, and the stage's own four cycles
+  localparam int  KEEPALIVE_LIMIT    = 264;     // 256 idle cycles, slot alignment and output registers
+  localparam int  STALE_OFFER        = 260;     // flits offered while one gateway flit is lost
+  localparam int  STITCH_LOAD        = 150;     // stale responses from each other source
+  localparam int  DISCARD_ROUNDS     = 6;
 
   localparam logic [11:0] ID_ADDR             = 12'h000;
   localparam logic [11:0] CONTROL_ADDR        = 12'h004;
@@ -766,8 +770,12 @@ module tgw_tb;
     wait_training(1, "RETRAIN with no entry waiting");
     wait_training(2, "RETRAIN with no entry waiting");
     csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS after RETRAIN");
+
+    // requests completed at their grant while port 1 trains
+    retrain_with_requests("late_response");
     for (int i = 0; i < 2 * REORDER_ENTRIES; i++) void'(inject(i % 4, KIND_NONPOSTED, PORT_DIE[1 + i % 2]));
     wait_answers(3000, "requests after RETRAIN");
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS after the trainings");
 
     drain();
     counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
@@ -1440,9 +1448,298 @@ module tgw_tb;
     csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS at the end");
   endtask
 
+
+  // ==========================================================================
+  // Counterexample cases of the protocol models
+  // ==========================================================================
+  // Far die 1 runs out of request credit, and every update flit that returns
+  // it is lost. The idle gateway must repeat its counts.
+  task automatic test_case_link_lost_credit_update();
+    int waited;
+    configure(4'hF);
+    cycles(200);
+
+    local_ready_rate = 0;
+    for (int i = 0; i < 40; i++) void'(inject(1, KIND_POSTED, LOCAL_DIE));
+    cycles(600);
+    if (credit_left_req[1] != 0 || injected[1].size() == 0) begin
+      fail($sformatf("case_link_lost_credit_update: far die 1 has %0d request credits and %0d requests left, expected none and some",
+                     credit_left_req[1], injected[1].size()));
+    end
+
+    corrupt_updates[1] = 1'b1;
+    local_ready_rate   = 100;
+    waited = 0;
+    while ((updates_lost[1] == 0 || rx_quiet[1] < 64) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    corrupt_updates[1] = 1'b0;
+    $display("case_link_lost_credit_update: %0d update flits lost, far die 1 left with %0d request credits",
+             updates_lost[1], credit_left_req[1]);
+    if (updates_lost[1] == 0 || credit_left_req[1] != 0) fail("case_link_lost_credit_update: the returned credits were not all lost");
+
+    idle_gap_max[1] = 0;
+    waited = 0;
+    while (injected[1].size() > 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    $display("case_link_lost_credit_update: gateway idle for %0d cycles before its next flit, %0d requests still waiting",
+             idle_gap_max[1] > 0 ? idle_gap_max[1] : rx_quiet[1], injected[1].size());
+    if (injected[1].size() > 0) fail("case_link_lost_credit_update: far die 1 never got its credits back");
+    if (idle_gap_max[1] > KEEPALIVE_LIMIT) begin
+      fail($sformatf("case_link_lost_credit_update: gateway sent nothing for %0d cycles", idle_gap_max[1]));
+    end
+    drain();
+    check_quiet_counters();
+  endtask
+
+  // Port 1's response queue is full of answers when its far die loses its
+  // state. The training that follows must drop them.
+  task automatic test_case_reorder_cleared_late_response();
+    int          sources [3] = '{0, 2, 3};
+    int          waited;
+    int          sent_before;
+    int          ok_before;
+    int          processed;
+    logic [31:0] stale;
+
+    configure(4'hF);
+    hold_answers[1] = 1'b1;
+    for (int i = 0; i < REORDER_ENTRIES; i++) void'(inject(sources[i % 3], KIND_NONPOSTED, PORT_DIE[1]));
+    waited = 0;
+    while (answers_waiting[1] < REORDER_ENTRIES && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (answers_waiting[1] < REORDER_ENTRIES) fail("case_reorder_cleared_late_response: far die 1 did not receive the requests");
+
+    // stitch port loaded from every other source
+    foreach (sources[i]) begin
+      for (int n = 0; n < STITCH_LOAD; n++) stale_responses[sources[i]].push_back(stale_response(sources[i]));
+    end
+    for (int n = 0; n < STITCH_LOAD; n++) local_injected.push_back(stale_response(4));
+    cycles(100);
+
+    ok_before   = status_count[STATUS_OK];
+    sent_before = answers_sent[1];
+    for (int n = 0; n < QUEUE_DEPTH - REORDER_ENTRIES; n++) stale_responses[1].push_back(stale_response(1));
+    hold_answers[1] = 1'b0;
+    waited = 0;
+    while (answers_sent[1] < sent_before + QUEUE_DEPTH && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(2);
+
+    lose_state[1] = 1'b1;
+    wait_training(1, "far die 1 losing its state");
+    cycles(60);
+    $display("case_reorder_cleared_late_response: gateway train flits showed %0d then %0d free response entries, first count after training %0d",
+             train_rsp_first[1], train_rsp_last[1], first_rsp_count[1]);
+    if (train_rsp_first[1] >= QUEUE_DEPTH) fail("case_reorder_cleared_late_response: port 1's response queue was empty during the training");
+    if (first_rsp_count[1] != QUEUE_DEPTH) begin
+      fail($sformatf("case_reorder_cleared_late_response: gateway advertised %0d response credits after the cleared training, expected %0d",
+                     first_rsp_count[1], QUEUE_DEPTH));
+    end
+
+    drain();
+    csr_read_value(STALE_ADDR, stale);
+    processed = int'(stale) - 4 * STITCH_LOAD + status_count[STATUS_OK] - ok_before;
+    $display("case_reorder_cleared_late_response: %0d of port 1's %0d queued responses reached the stitch port",
+             processed, QUEUE_DEPTH);
+    if (QUEUE_DEPTH - train_rsp_last[1] >= 5 && processed >= QUEUE_DEPTH) begin
+      fail("case_reorder_cleared_late_response: every queued response reached the stitch port after the cleared training");
+    end
+
+    // non-posted traffic through the table at full rate
+    for (int i = 0; i < 20 * REORDER_ENTRIES; i++) void'(inject(i % 4, KIND_NONPOSTED, PORT_DIE[(i + 1) % 4]));
+    wait_answers(6000, "non-posted traffic after the cleared training");
+    drain();
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS at the end");
+  endtask
+
+  // Non-posted requests granted while port 1 trains complete at once and
+  // never leave, so they must not be quarantined. Far die 1's long pattern
+  // keeps the link down until each request has been granted.
+  task automatic retrain_with_requests(string what);
+    int          sources [3] = '{0, 2, 3};
+    int          down_before;
+    logic [31:0] status;
+    bit          reported;
+    pattern_length[1] = 256;
+    down_before = status_count[STATUS_LINK_DOWN];
+    reported    = 1'b0;
+    for (int round = 0; round < REORDER_ENTRIES; round++) begin
+      output_up[1] = 1'b0;
+      output_down(1);
+      csr_write_value(RETRAIN_ADDR, 32'h2);
+      void'(inject(sources[round % 3], KIND_NONPOSTED, PORT_DIE[1]));
+      wait_training(1, $sformatf("%s: RETRAIN %0d", what, round));
+      wait_answers(2000, $sformatf("%s: request granted while port 1 trained, round %0d", what, round));
+      csr_read_value(REORDER_STATUS_ADDR, status);
+      if (status[15:8] != 8'd0 && !reported) begin
+        fail($sformatf("%s: REORDER_STATUS %h after round %0d", what, status, round));
+        reported = 1'b1;
+      end
+    end
+    pattern_length[1] = 64;
+    $display("%s: %0d of %0d requests completed with link down", what,
+             status_count[STATUS_LINK_DOWN] - down_before, REORDER_ENTRIES);
+    if (status_count[STATUS_LINK_DOWN] - down_before != REORDER_ENTRIES) begin
+      fail($sformatf("%s: not every request was granted while port 1 was down", what));
+    end
+  endtask
+
+  task automatic test_case_reorder_down_port_quarantine();
+    int sources [3] = '{0, 2, 3};
+    configure(4'hF);
+    retrain_with_requests("case_reorder_down_port_quarantine");
+    for (int i = 0; i < 2 * REORDER_ENTRIES; i++) void'(inject(sources[i % 3], KIND_NONPOSTED, PORT_DIE[1]));
+    wait_answers(3000, "requests after the trainings");
+    drain();
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS at the end");
+  endtask
+
+  // Port 1 goes down while a burst of six non-posted requests, one egress
+  // FIFO's worth, leaves at one flit every two cycles. Each round moves the
+  // RETRAIN two cycles later into the burst.
+  task automatic test_case_reorder_egress_discard();
+    int          sources [3] = '{0, 2, 3};
+    int          round_serial [6];
+    int          round_source [6];
+    int          delivered;
+    int          hits;
+    int          reg_edges;
+    real         start;
+    real         to_pins;
+    real         to_pattern;
+    real         inject_at;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit          reported;
+    configure(4'hF);
+    cycles(200);
+
+    // request to port 1's pins, and RETRAIN to its pattern
+    start = $realtime;
+    round_serial[0] = inject(0, KIND_NONPOSTED, PORT_DIE[1]);
+    while (last_accept_ns[1] < start) cycles(1);
+    to_pins = last_accept_ns[1] - start;
+    wait_answers(2000, "calibration request");
+    @(negedge reg_clk);
+    start = $realtime;
+    csr_access(1'b1, RETRAIN_ADDR, 32'h2, unused, 1'b1);
+    wait_training(1, "calibration RETRAIN");
+    to_pattern = pattern_seen_ns[1] - start;
+    $display("case_reorder_egress_discard: request at port 1's pins after %.1f cycles, pattern after RETRAIN %.1f cycles",
+             to_pins / period_ns, to_pattern / period_ns);
+    cycles(200);
+
+    hits     = 0;
+    reported = 1'b0;
+    for (int round = 0; round < DISCARD_ROUNDS; round++) begin
+      int trained;
+      @(negedge reg_clk);
+      start     = $realtime;
+      inject_at = to_pattern - to_pins - real'(1 + 2 * round) * period_ns;
+      reg_edges = inject_at < 0.0 ? int'($ceil(-inject_at / 10.0)) : 0;
+      inject_at = start + 10.0 * real'(reg_edges) + inject_at;
+      trained   = trainings[1];
+      fork
+        begin
+          repeat (reg_edges) @(negedge reg_clk);
+          csr_access(1'b1, RETRAIN_ADDR, 32'h2, unused, 1'b1);
+        end
+        begin
+          while ($realtime < inject_at) cycles(1);
+          for (int i = 0; i < 6; i++) begin
+            round_source[i] = sources[i % 3];
+            round_serial[i] = inject(round_source[i], KIND_NONPOSTED, PORT_DIE[1]);
+          end
+          while (trainings[1] == trained) cycles(1);
+          delivered = 0;
+          for (int i = 0; i < 6; i++) begin
+            if (!requests[round_source[i]].exists(round_serial[i]) || requests[round_source[i]][round_serial[i]].delivered) delivered++;
+          end
+        end
+      join
+      if (delivered > 0 && delivered < 6) hits++;
+      wait_training(1, $sformatf("RETRAIN %0d", round));
+      wait_answers(3000, $sformatf("burst of round %0d", round));
+      cycles(300);
+      csr_read_value(REORDER_STATUS_ADDR, status);
+      $display("case_reorder_egress_discard: round %0d, %0d of 6 requests reached far die 1 before its link went down, REORDER_STATUS %h",
+               round, delivered, status);
+      if (status != 32'd0 && !reported) begin
+        fail($sformatf("case_reorder_egress_discard: REORDER_STATUS %h after round %0d", status, round));
+        reported = 1'b1;
+      end
+    end
+    if (hits == 0) fail("case_reorder_egress_discard: no round took port 1 down with part of the burst in its egress");
+
+    for (int i = 0; i < 2 * REORDER_ENTRIES; i++) void'(inject(sources[i % 3], KIND_NONPOSTED, PORT_DIE[1]));
+    wait_answers(3000, "requests after the trainings");
+    drain();
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS at the end");
+  endtask
+
+  // A gateway flit to far die 2 is lost three times, so it waits for a NAK
+  // and two replay timers, while far die 2 streams flits into the gateway.
+  // The acknowledge case splits them between the classes so that only the
+  // acknowledge passes its limit.
+  task automatic test_case_link_stale(bit acknowledge);
+    int          waited;
+    logic [31:0] stale;
+    configure(4'hF);
+    cycles(300);
+
+    lose_copies[2] = 3;
+    void'(inject(1, KIND_POSTED, PORT_DIE[2]));
+    waited = 0;
+    while (copies_lost[2] == 0 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (copies_lost[2] == 0) fail("case_link_stale: the gateway's flit never reached far die 2");
+    for (int i = 0; i < STALE_OFFER; i++) begin
+      if (acknowledge && i % 2 == 1) begin
+        stale_responses[2].push_back(stale_response(2));
+      end else begin
+        void'(inject(2, KIND_POSTED, PORT_DIE[3]));
+      end
+    end
+
+    waited = 0;
+    while (copy_held[2] && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    $display("case_link_stale: copy lost %0d times, delivered after %0d cycles; gateway counts led it by %0d acknowledges, %0d request and %0d response credits",
+             copies_lost[2], waited, ack_lead_max[2], req_lead_max[2], rsp_lead_max[2]);
+    if (copy_held[2]) fail("case_link_stale: the lost flit was never delivered");
+    if (copies_lost[2] != 3) fail($sformatf("case_link_stale: the flit was lost %0d times, expected 3", copies_lost[2]));
+    drain();
+    csr_read_value(STALE_ADDR, stale);
+    if (int'(stale) != (acknowledge ? STALE_OFFER / 2 : 0)) begin
+      fail($sformatf("case_link_stale: STALE_RESPONSES reads %0d", stale));
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
+  localparam string RUN_NAMES [18] = '{
+    "workload", "mixed", "np_bound", "two_to_one", "late_response", "lost_nak", "resets",
+    "beat_errors", "ppm", "crc_replay", "unroutable_linkdown", "registers",
+    "case_link_lost_credit_update", "case_reorder_cleared_late_response",
+    "case_reorder_down_port_quarantine", "case_reorder_egress_discard",
+    "case_link_stale_ack", "case_link_stale_credit"
+  };
+
+  bit started = 1'b0;
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
@@ -1462,23 +1759,35 @@ module tgw_tb;
     $display("test %s, core period %.3f ns", test, period_ns);
 
     start_up();
-    case (test)
-      "workload":            test_workload();
-      "mixed":               test_mixed();
-      "np_bound":            test_np_bound();
-      "two_to_one":          test_two_to_one();
-      "late_response":       test_late_response();
-      "lost_nak":            test_lost_nak();
-      "resets":              test_resets();
-      "beat_errors":         test_beat_errors();
-      "ppm":                 test_ppm();
-      "crc_replay":          test_crc_replay();
-      "unroutable_linkdown": test_unroutable_linkdown();
-      "registers":           test_registers();
-      default:               fail($sformatf("unknown test %s", test));
-    endcase
-    finish_run();
+    if (!(test inside {RUN_NAMES})) begin
+      fail($sformatf("unknown test %s", test));
+      finish_run();
+    end
+    started = 1'b1;
   end
+
+  // Each run is a process of its own. In one process Verilator inlines every
+  // test into a single coroutine, whose compile time grows much faster than
+  // its size.
+  initial begin wait (started); if (test == "workload")            begin test_workload();            finish_run(); end end
+  initial begin wait (started); if (test == "mixed")               begin test_mixed();               finish_run(); end end
+  initial begin wait (started); if (test == "np_bound")            begin test_np_bound();            finish_run(); end end
+  initial begin wait (started); if (test == "two_to_one")          begin test_two_to_one();          finish_run(); end end
+  initial begin wait (started); if (test == "late_response")       begin test_late_response();       finish_run(); end end
+  initial begin wait (started); if (test == "lost_nak")            begin test_lost_nak();            finish_run(); end end
+  initial begin wait (started); if (test == "resets")              begin test_resets();              finish_run(); end end
+  initial begin wait (started); if (test == "beat_errors")         begin test_beat_errors();         finish_run(); end end
+  initial begin wait (started); if (test == "ppm")                 begin test_ppm();                 finish_run(); end end
+  initial begin wait (started); if (test == "crc_replay")          begin test_crc_replay();          finish_run(); end end
+  initial begin wait (started); if (test == "unroutable_linkdown") begin test_unroutable_linkdown(); finish_run(); end end
+  initial begin wait (started); if (test == "registers")           begin test_registers();           finish_run(); end end
+
+  initial begin wait (started); if (test == "case_link_lost_credit_update")       begin test_case_link_lost_credit_update();       finish_run(); end end
+  initial begin wait (started); if (test == "case_reorder_cleared_late_response") begin test_case_reorder_cleared_late_response(); finish_run(); end end
+  initial begin wait (started); if (test == "case_reorder_down_port_quarantine")  begin test_case_reorder_down_port_quarantine();  finish_run(); end end
+  initial begin wait (started); if (test == "case_reorder_egress_discard")        begin test_case_reorder_egress_discard();        finish_run(); end end
+  initial begin wait (started); if (test == "case_link_stale_ack")                begin test_case_link_stale(1'b1);                finish_run(); end end
+  initial begin wait (started); if (test == "case_link_stale_credit")             begin test_case_link_stale(1'b0);                finish_run(); end end
 
   initial begin
     #(WATCHDOG_NS);

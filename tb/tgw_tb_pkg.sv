@@ -66,6 +66,9 @@ package tgw_tb_pkg;
   int         lone_marker_lane   [4] = '{-1, -1, -1, -1};   // a fill and a marker byte ahead of the pattern of a training the gateway starts
   flit_t      stale_responses    [4][$];                // responses sent ahead of answers
   int         marker_rate        = 0;                   // percent of request payload bytes set to the marker
+  int         lose_copies        [4] = '{0, 0, 0, 0};   // arrivals of the next gateway flit to corrupt
+  bit         corrupt_updates    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every gateway update flit with a bad CRC
+  bit         hold_answers       [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // answers wait until released
 
   // ==========================================================================
   // Far-die statistics
@@ -99,6 +102,22 @@ package tgw_tb_pkg;
   real        gateway_attempt    [4] = '{0.0, 0.0, 0.0, 0.0};   // cycles between gateway patterns around a silent handshake
   int         burst_bad_flits    [4] = '{0, 0, 0, 0};   // flits of a pattern burst with a bad CRC
   int         request_depth_peak [4] = '{0, 0, 0, 0};
+  int         credit_left_req    [4] = '{0, 0, 0, 0};   // far credit minus flits sent, per class
+  int         credit_left_rsp    [4] = '{0, 0, 0, 0};
+  int         answers_waiting    [4] = '{0, 0, 0, 0};
+  int         rx_quiet           [4] = '{0, 0, 0, 0};   // cycles since the last valid beat from an up gateway
+  int         idle_gap_max       [4] = '{0, 0, 0, 0};
+  int         updates_lost       [4] = '{0, 0, 0, 0};
+  int         copies_lost        [4] = '{0, 0, 0, 0};
+  bit         copy_held          [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // a lost gateway flit is still expected
+  int         ack_lead_max       [4] = '{0, 0, 0, 0};   // lead of sent counts over the lost flit's own
+  int         req_lead_max       [4] = '{0, 0, 0, 0};
+  int         rsp_lead_max       [4] = '{0, 0, 0, 0};
+  real        last_accept_ns     [4] = '{0.0, 0.0, 0.0, 0.0};
+  real        pattern_seen_ns    [4] = '{0.0, 0.0, 0.0, 0.0};   // first beat of the gateway's last pattern
+  int         train_rsp_first    [4] = '{0, 0, 0, 0};   // response count of the gateway's first and last train flit
+  int         train_rsp_last     [4] = '{0, 0, 0, 0};
+  int         first_rsp_count    [4] = '{-1, -1, -1, -1};   // response count of its first other flit after training
 
   // flit spacing, times in ns of the first beat at the pins
   real        tx_first [4], tx_last [4], rx_first [4], rx_last [4];
