@@ -97,7 +97,7 @@ $$($(1)_DIR)/5_global_place.odb: $$($(1)_DIR)/5_global_place.key
 	$$(call run_openroad,flow/global_place.tcl)
 
 # ---------------------------------------------------------------- detailed placement
-$$($(1)_DIR)/6_place.key: flow/detail_place.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_DIR)/5_global_place.odb FORCE
+$$($(1)_DIR)/6_place.key: flow/detail_place.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_DIR)/5_stitch.odb FORCE
 	$$(write_key)
 
 $$($(1)_DIR)/6_place.odb: DESIGN := $(2)
@@ -176,6 +176,28 @@ $(BUILD)/tgw_port/tgw_port_%.lib: $(BUILD)/tgw_port/abstract.key
 
 .PHONY: port-abstract
 port-abstract: $(PORT_VIEWS)
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# The stitch stage sits between global and detailed placement, and 6_place
+# reads its database.
+define scan_level
+
+$$($(1)_DIR)/5_stitch.key: flow/stitch.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_DIR)/5_global_place.odb FORCE
+	$$(write_key)
+
+$$($(1)_DIR)/5_stitch.odb: DESIGN := $(2)
+$$($(1)_DIR)/5_stitch.odb: $$($(1)_DIR)/5_stitch.key
+	$$(call run_openroad,flow/stitch.tcl)
+
+.PHONY: $(1)-stitch
+$(1)-stitch: $$($(1)_DIR)/5_stitch.odb
+
+endef
+
+$(eval $(call scan_level,port,tgw_port))
+$(eval $(call scan_level,top,tgw_top))
 
 # ============================================================================
 # Checks

@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 
-load_stage $out_dir/5_global_place.odb
+load_stage $out_dir/5_stitch.odb
 read_checked_sdc $sdc_func
 
 # scan_en is left free here, so that repair buffers its tree like any other

@@ -51,3 +51,10 @@ set m7_offset         0
 # ---------------------------------------------------------------- placement
 set place_density     0.62
 set flow_threads      4
+
+# ---------------------------------------------------------------- scan chains
+# Chains of each functional clock, by scan_in and scan_out index. The scan
+# pins sit on the north edge, so each chain turns back to it.
+set scan_chains       {core_clk {0 1 2} rx_clk {3}}
+set scan_order        u_turn
+set scan_lane_pitch   2.16

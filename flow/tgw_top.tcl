@@ -71,3 +71,10 @@ set m7_offset         2.00
 # ---------------------------------------------------------------- placement
 set place_density     0.60
 set flow_threads      4
+
+# ---------------------------------------------------------------- scan chains
+# The top's own chains, by scan_in and scan_out index. Inputs are on the west
+# edge and outputs on the east, so each chain runs across the die.
+set scan_chains       {core_clk {16 17 18} reg_clk {19}}
+set scan_order        across
+set scan_lane_pitch   2.16
