@@ -199,6 +199,50 @@ endef
 $(eval $(call scan_level,port,tgw_port))
 $(eval $(call scan_level,top,tgw_top))
 
+# ---------------------------------------------------------------- chain check
+# A passing check leaves scan_chains.rpt, which the shift test reads. The top
+# takes the partition's chain lengths from the partition's report.
+define check_chains
+	@DESIGN=$(1) DB=$(2) REPORT=$(BUILD)/$(1)/scan_chains.rpt PARTITION_REPORT=$(BUILD)/tgw_port/scan_chains.rpt \
+	  $(OPENROAD) scripts/check_scan.tcl > $(BUILD)/$(1)/scan_check.log 2>&1; \
+	  grep -E "^  (pass|FAIL)|^scan check" $(BUILD)/$(1)/scan_check.log; \
+	  grep -q "^scan check: PASS" $(BUILD)/$(1)/scan_check.log || { tail -5 $(BUILD)/$(1)/scan_check.log; exit 1; }
+endef
+
+.PHONY: scan-check scan-check-top scan-check-bad
+scan-check: $(BUILD)/tgw_port/6_place.odb
+	$(call check_chains,tgw_port,$<)
+
+scan-check-top: scan-check $(BUILD)/tgw_top/6_place.odb
+	$(call check_chains,tgw_top,$(BUILD)/tgw_top/6_place.odb)
+
+# The check must fail on three planted faults in copies of the stitched
+# partition: a chain through two clocks with no lock-up latch, a chain ending
+# on a synchronizer first stage, and a flop left out.
+SCAN_BAD := $(BUILD)/tgw_port/scan_check_bad
+scan-check-bad: $(BUILD)/tgw_port/5_stitch.odb
+	@mkdir -p $(SCAN_BAD)
+	@missed=0; \
+	for fault in mixed sync_end unstitched; do \
+	  case $$fault in \
+	    mixed)      expect="without a lock-up latch" ;; \
+	    sync_end)   expect="no synchronizer first stage" ;; \
+	    unstitched) expect="in no chain" ;; \
+	  esac; \
+	  DB=$< FAULT=$$fault OUT_DB=$(SCAN_BAD)/$$fault.odb \
+	    $(OPENROAD) scripts/break_scan.tcl > $(SCAN_BAD)/$$fault.break.log 2>&1 \
+	    || { tail -5 $(SCAN_BAD)/$$fault.break.log; exit 1; }; \
+	  DESIGN=tgw_port DB=$(SCAN_BAD)/$$fault.odb REPORT=$(SCAN_BAD)/$$fault.rpt \
+	    $(OPENROAD) scripts/check_scan.tcl > $(SCAN_BAD)/$$fault.log 2>&1; \
+	  if grep -q "^scan check: FAIL" $(SCAN_BAD)/$$fault.log \
+	     && grep "^  FAIL" $(SCAN_BAD)/$$fault.log | grep -q "$$expect"; then \
+	    echo "scan-check-bad: $$fault caught"; grep "^  FAIL" $(SCAN_BAD)/$$fault.log; \
+	  else \
+	    tail -20 $(SCAN_BAD)/$$fault.log; echo "scan-check-bad: $$fault not caught"; missed=1; \
+	  fi; \
+	done; \
+	test $$missed -eq 0
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -279,7 +323,7 @@ model:
 # ============================================================================
 # Each step runs even when an earlier one failed, and the closing line counts
 # them.
-CI_STEPS := bench mutants ci-flow early-port early-top floorplan-check floorplan-check-bad
+CI_STEPS := bench mutants ci-flow early-port early-top floorplan-check floorplan-check-bad scan-check scan-check-bad
 
 .PHONY: ci
 ci:
