@@ -243,6 +243,73 @@ scan-check-bad: $(BUILD)/tgw_port/5_stitch.odb
 	done; \
 	test $$missed -eq 0
 
+# ---------------------------------------------------------------- shift test
+# Kit cells are modelled from their Liberty functions. tests/models/kit_cells.sv
+# holds the ones whose Liberty has no function (the clock gate) and takes
+# precedence.
+KIT_NLDM   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_SLOW   := $(foreach flavour,LVT RVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,$(wildcard $(KIT_NLDM)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
+HAND_CELLS  = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tests/models/kit_cells.sv)
+SHIFT_DIR  := $(BUILD)/scan_shift
+SHIFT_SIM  := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+              -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --top-module tgw_scan_shift_tb
+SHIFT_MODELS = $(SHIFT_DIR)/kit_liberty.v tests/models/kit_cells.sv rtl/models/fakeregfile_128x64.sv
+
+$(SHIFT_DIR)/kit_liberty.v: tests/models/kit_cells.sv
+	@mkdir -p $(@D)
+	@test -n "$(KIT_SLOW)" || { echo "no ASAP7 Liberty under $(KIT_NLDM)"; exit 1; }
+	@$(YOSYS) -p "read_liberty -ignore_miss_func $(KIT_SLOW); delete $(HAND_CELLS); write_verilog -noattr $@.tmp" \
+	  > $(@D)/kit_liberty.log 2>&1 || { tail -20 $(@D)/kit_liberty.log; exit 1; }
+	@mv $@.tmp $@
+
+$(BUILD)/%/6_place.v: $(BUILD)/%/6_place.odb scripts/write_netlist.tcl
+	@DB=$< NETLIST=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@mv $@.tmp $@
+
+# $(1) run name, $(2) chain report, $(3) netlists, $(4) Verilator options.
+# Passes when every chain gives back its pattern after its length.
+define shift_test
+	@rm -rf $(SHIFT_DIR)/$(1) && mkdir -p $(SHIFT_DIR)/$(1)
+	@awk '/^ *[0-9]+ /{print $$1, $$3, $$4}' $(2) > $(SHIFT_DIR)/$(1)/chains.txt
+	@start=$$(date +%s); \
+	$(SHIFT_SIM) $(4) --Mdir $(SHIFT_DIR)/$(1)/obj $(SHIFT_MODELS) $(3) tb/tgw_scan_shift_tb.sv \
+	  > $(SHIFT_DIR)/$(1)/build.log 2>&1 || { tail -20 $(SHIFT_DIR)/$(1)/build.log; exit 1; }; \
+	built=$$(date +%s); \
+	$(SHIFT_DIR)/$(1)/obj/Vtgw_scan_shift_tb +chains=$(SHIFT_DIR)/$(1)/chains.txt > $(SHIFT_DIR)/$(1)/shift.log 2>&1; \
+	status=$$?; \
+	grep -E "^chain|^SCAN SHIFT" $(SHIFT_DIR)/$(1)/shift.log | head -40; \
+	echo "scan shift $(1): build $$((built - start)) s, run $$(($$(date +%s) - built)) s"; \
+	test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(SHIFT_DIR)/$(1)/shift.log
+endef
+
+.PHONY: scan-shift scan-shift-top scan-shift-bad
+scan-shift: scan-check $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/6_place.v
+	$(call shift_test,port,$(BUILD)/tgw_port/scan_chains.rpt,$(BUILD)/tgw_port/6_place.v,)
+
+# The partitions run as their own placed netlist, so chains 0 to 15 are
+# shifted through real partition flops behind the top's clock muxes.
+scan-shift-top: scan-check-top $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/6_place.v $(BUILD)/tgw_top/6_place.v
+	$(call shift_test,top,$(BUILD)/tgw_top/scan_chains.rpt,$(BUILD)/tgw_top/6_place.v $(BUILD)/tgw_port/6_place.v,-DTOP)
+
+# The same test must fail on a copy of the partition netlist with the SI pin
+# of its 1000th scan flop tied low.
+scan-shift-bad: scan-check $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/6_place.v
+	@mkdir -p $(SHIFT_DIR)
+	@line=$$(grep -n '\.SI(' $(BUILD)/tgw_port/6_place.v | sed -n 1000p | cut -d: -f1); \
+	  test -n "$$line" && sed "$$line s/\.SI([^)]*)/.SI(1'b0)/" $(BUILD)/tgw_port/6_place.v > $(SHIFT_DIR)/cut_link.v; \
+	  ! cmp -s $(BUILD)/tgw_port/6_place.v $(SHIFT_DIR)/cut_link.v
+	@if $(MAKE) --no-print-directory shift-cut-link; then \
+	  echo "scan-shift-bad: the cut link was not caught"; exit 1; \
+	elif grep -q "^SCAN SHIFT FAIL: 1 of 4 chains" $(SHIFT_DIR)/cut_link/shift.log; then \
+	  echo "scan-shift-bad: the cut link failed the shift test, as it must"; \
+	else \
+	  echo "scan-shift-bad: the test did not run to its verdict"; exit 1; \
+	fi
+
+.PHONY: shift-cut-link
+shift-cut-link:
+	$(call shift_test,cut_link,$(BUILD)/tgw_port/scan_chains.rpt,$(SHIFT_DIR)/cut_link.v,)
+
 # ============================================================================
 # Checks
 # ============================================================================
