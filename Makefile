@@ -310,6 +310,46 @@ scan-shift-bad: scan-check $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/6_place.
 shift-cut-link:
 	$(call shift_test,cut_link,$(BUILD)/tgw_port/scan_chains.rpt,$(SHIFT_DIR)/cut_link.v,)
 
+# ---------------------------------------------------------------- four-state reset check
+# The RTL goes through Yosys's front end unoptimized, since Icarus cannot read
+# it directly. Conditions then act as muxes, which is more pessimistic about
+# an unknown select than the RTL's if statements.
+XCHECK_DIR := $(BUILD)/xcheck
+TOP_RTL    := $(call rtl_of,design.json)
+
+$(XCHECK_DIR)/tgw_top_rtl.v: $(TOP_RTL) tests/models/kit_cells.sv rtl/models/fakeregfile_128x64.sv
+	@mkdir -p $(@D)
+	@$(YOSYS) -p "read_slang --compat=vcs --ignore-assertions --top tgw_top $(filter-out $(TOP_RTL),$^) $(TOP_RTL); \
+	  proc; bwmuxmap; opt_clean; write_verilog -noattr $@.tmp" > $(@D)/tgw_top_rtl.log 2>&1 \
+	  || { tail -20 $(@D)/tgw_top_rtl.log; exit 1; }
+	@mv $@.tmp $@
+
+# $(1) run name, $(2) iverilog options
+define xcheck_run
+	@iverilog -g2012 $(2) -s tgw_xcheck_tb -o $(XCHECK_DIR)/$(1).vvp tb/tgw_xcheck_tb.sv $(XCHECK_DIR)/tgw_top_rtl.v \
+	  > $(XCHECK_DIR)/$(1).build.log 2>&1 || { cat $(XCHECK_DIR)/$(1).build.log; exit 1; }
+	@vvp -n $(XCHECK_DIR)/$(1).vvp > $(XCHECK_DIR)/$(1).log 2>&1; \
+	  status=$$?; tail -4 $(XCHECK_DIR)/$(1).log; \
+	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(XCHECK_DIR)/$(1).log
+endef
+
+.PHONY: xcheck xcheck-bad
+xcheck: $(XCHECK_DIR)/tgw_top_rtl.v
+	$(call xcheck_run,xcheck,)
+
+xcheck-bad: $(XCHECK_DIR)/tgw_top_rtl.v
+	@if $(MAKE) --no-print-directory xcheck-drop-reset; then \
+	  echo "xcheck-bad: the missing reset was not caught"; exit 1; \
+	elif grep -q "^XCHECK FAIL" $(XCHECK_DIR)/drop_reset.log && grep -q "m_axis_tvalid is unknown" $(XCHECK_DIR)/drop_reset.log; then \
+	  echo "xcheck-bad: the missing reset failed the check, as it must"; \
+	else \
+	  echo "xcheck-bad: the check did not run to its verdict"; exit 1; \
+	fi
+
+.PHONY: xcheck-drop-reset
+xcheck-drop-reset:
+	$(call xcheck_run,drop_reset,-DDROP_RESET)
+
 # ============================================================================
 # Checks
 # ============================================================================
