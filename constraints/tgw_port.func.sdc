@@ -49,6 +49,16 @@ set rx_outside [at_mean_arrival rx_clk]
 set_input_delay {*}$rx_outside -max 612 $rdi_in
 set_input_delay {*}$rx_outside -min 0   $rdi_in
 
+# ---------------------------------------------------------------- rx_clk scan chain
+# Chain 3 holds the rx_clk flops, so its ends are timed to rx_clk. Like the
+# core_clk chains it carries nothing sampled in this mode.
+set rx_scan_in  [get_ports {scan_in[3]}]
+set rx_scan_out [get_ports {scan_out[3]}]
+set_input_delay  {*}$rx_outside -max 470 $rx_scan_in
+set_input_delay  {*}$rx_outside -min 0   $rx_scan_in
+set_output_delay {*}$rx_outside -max 470 $rx_scan_out
+set_output_delay {*}$rx_outside -min 0   $rx_scan_out
+
 # ============================================================================
 # core_clk interfaces
 # ============================================================================
@@ -73,10 +83,12 @@ set_output_delay {*}$core_outside -min 0   $top_out
 # ---------------------------------------------------------------- scan ports
 # scan_en holds the chains off in this mode, so scan_in and scan_out carry
 # nothing that is sampled. They get half the period, which any chain end meets.
-set_input_delay  {*}$core_outside -max 470 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay  {*}$core_outside -max 470 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+set_output_delay {*}$core_outside -max 470 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
 
 # ============================================================================
 # Crossings
