@@ -97,7 +97,7 @@ $$($(1)_DIR)/5_global_place.odb: $$($(1)_DIR)/5_global_place.key
 	$$(call run_openroad,flow/global_place.tcl)
 
 # ---------------------------------------------------------------- detailed placement
-$$($(1)_DIR)/6_place.key: flow/detail_place.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_DIR)/5_global_place.odb FORCE
+$$($(1)_DIR)/6_place.key: flow/detail_place.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_DIR)/5_stitch.odb FORCE
 	$$(write_key)
 
 $$($(1)_DIR)/6_place.odb: DESIGN := $(2)
@@ -176,6 +176,179 @@ $(BUILD)/tgw_port/tgw_port_%.lib: $(BUILD)/tgw_port/abstract.key
 
 .PHONY: port-abstract
 port-abstract: $(PORT_VIEWS)
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# The stitch stage sits between global and detailed placement, and 6_place
+# reads its database.
+define scan_level
+
+$$($(1)_DIR)/5_stitch.key: flow/stitch.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_DIR)/5_global_place.odb FORCE
+	$$(write_key)
+
+$$($(1)_DIR)/5_stitch.odb: DESIGN := $(2)
+$$($(1)_DIR)/5_stitch.odb: $$($(1)_DIR)/5_stitch.key
+	$$(call run_openroad,flow/stitch.tcl)
+
+.PHONY: $(1)-stitch
+$(1)-stitch: $$($(1)_DIR)/5_stitch.odb
+
+endef
+
+$(eval $(call scan_level,port,tgw_port))
+$(eval $(call scan_level,top,tgw_top))
+
+# ---------------------------------------------------------------- chain check
+# A passing check leaves scan_chains.rpt, which the shift test reads. The top
+# takes the partition's chain lengths from the partition's report.
+define check_chains
+	@DESIGN=$(1) DB=$(2) REPORT=$(BUILD)/$(1)/scan_chains.rpt PARTITION_REPORT=$(BUILD)/tgw_port/scan_chains.rpt \
+	  $(OPENROAD) scripts/check_scan.tcl > $(BUILD)/$(1)/scan_check.log 2>&1; \
+	  grep -E "^  (pass|FAIL)|^scan check" $(BUILD)/$(1)/scan_check.log; \
+	  grep -q "^scan check: PASS" $(BUILD)/$(1)/scan_check.log || { tail -5 $(BUILD)/$(1)/scan_check.log; exit 1; }
+endef
+
+.PHONY: scan-check scan-check-top scan-check-bad
+scan-check: $(BUILD)/tgw_port/6_place.odb
+	$(call check_chains,tgw_port,$<)
+
+scan-check-top: scan-check $(BUILD)/tgw_top/6_place.odb
+	$(call check_chains,tgw_top,$(BUILD)/tgw_top/6_place.odb)
+
+# The check must fail on three planted faults in copies of the stitched
+# partition: a chain through two clocks with no lock-up latch, a chain ending
+# on a synchronizer first stage, and a flop left out.
+SCAN_BAD := $(BUILD)/tgw_port/scan_check_bad
+scan-check-bad: $(BUILD)/tgw_port/5_stitch.odb
+	@mkdir -p $(SCAN_BAD)
+	@missed=0; \
+	for fault in mixed sync_end unstitched; do \
+	  case $$fault in \
+	    mixed)      expect="without a lock-up latch" ;; \
+	    sync_end)   expect="no synchronizer first stage" ;; \
+	    unstitched) expect="in no chain" ;; \
+	  esac; \
+	  DB=$< FAULT=$$fault OUT_DB=$(SCAN_BAD)/$$fault.odb \
+	    $(OPENROAD) scripts/break_scan.tcl > $(SCAN_BAD)/$$fault.break.log 2>&1 \
+	    || { tail -5 $(SCAN_BAD)/$$fault.break.log; exit 1; }; \
+	  DESIGN=tgw_port DB=$(SCAN_BAD)/$$fault.odb REPORT=$(SCAN_BAD)/$$fault.rpt \
+	    $(OPENROAD) scripts/check_scan.tcl > $(SCAN_BAD)/$$fault.log 2>&1; \
+	  if grep -q "^scan check: FAIL" $(SCAN_BAD)/$$fault.log \
+	     && grep "^  FAIL" $(SCAN_BAD)/$$fault.log | grep -q "$$expect"; then \
+	    echo "scan-check-bad: $$fault caught"; grep "^  FAIL" $(SCAN_BAD)/$$fault.log; \
+	  else \
+	    tail -20 $(SCAN_BAD)/$$fault.log; echo "scan-check-bad: $$fault not caught"; missed=1; \
+	  fi; \
+	done; \
+	test $$missed -eq 0
+
+# ---------------------------------------------------------------- shift test
+# Kit cells are modelled from their Liberty functions. tests/models/kit_cells.sv
+# holds the ones whose Liberty has no function (the clock gate) and takes
+# precedence.
+KIT_NLDM   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_SLOW   := $(foreach flavour,LVT RVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,$(wildcard $(KIT_NLDM)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
+HAND_CELLS  = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tests/models/kit_cells.sv)
+SHIFT_DIR  := $(BUILD)/scan_shift
+SHIFT_SIM  := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+              -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --top-module tgw_scan_shift_tb
+SHIFT_MODELS = $(SHIFT_DIR)/kit_liberty.v tests/models/kit_cells.sv rtl/models/fakeregfile_128x64.sv
+
+$(SHIFT_DIR)/kit_liberty.v: tests/models/kit_cells.sv
+	@mkdir -p $(@D)
+	@test -n "$(KIT_SLOW)" || { echo "no ASAP7 Liberty under $(KIT_NLDM)"; exit 1; }
+	@$(YOSYS) -p "read_liberty -ignore_miss_func $(KIT_SLOW); delete $(HAND_CELLS); write_verilog -noattr $@.tmp" \
+	  > $(@D)/kit_liberty.log 2>&1 || { tail -20 $(@D)/kit_liberty.log; exit 1; }
+	@mv $@.tmp $@
+
+$(BUILD)/%/6_place.v: $(BUILD)/%/6_place.odb scripts/write_netlist.tcl
+	@DB=$< NETLIST=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@mv $@.tmp $@
+
+# $(1) run name, $(2) chain report, $(3) netlists, $(4) Verilator options.
+# Passes when every chain gives back its pattern after its length.
+define shift_test
+	@rm -rf $(SHIFT_DIR)/$(1) && mkdir -p $(SHIFT_DIR)/$(1)
+	@awk '/^ *[0-9]+ /{print $$1, $$3, $$4}' $(2) > $(SHIFT_DIR)/$(1)/chains.txt
+	@start=$$(date +%s); \
+	$(SHIFT_SIM) $(4) --Mdir $(SHIFT_DIR)/$(1)/obj $(SHIFT_MODELS) $(3) tb/tgw_scan_shift_tb.sv \
+	  > $(SHIFT_DIR)/$(1)/build.log 2>&1 || { tail -20 $(SHIFT_DIR)/$(1)/build.log; exit 1; }; \
+	built=$$(date +%s); \
+	$(SHIFT_DIR)/$(1)/obj/Vtgw_scan_shift_tb +chains=$(SHIFT_DIR)/$(1)/chains.txt > $(SHIFT_DIR)/$(1)/shift.log 2>&1; \
+	status=$$?; \
+	grep -E "^chain|^SCAN SHIFT" $(SHIFT_DIR)/$(1)/shift.log | head -40; \
+	echo "scan shift $(1): build $$((built - start)) s, run $$(($$(date +%s) - built)) s"; \
+	test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(SHIFT_DIR)/$(1)/shift.log
+endef
+
+.PHONY: scan-shift scan-shift-top scan-shift-bad
+scan-shift: scan-check $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/6_place.v
+	$(call shift_test,port,$(BUILD)/tgw_port/scan_chains.rpt,$(BUILD)/tgw_port/6_place.v,)
+
+# The partitions run as their own placed netlist, so chains 0 to 15 are
+# shifted through real partition flops behind the top's clock muxes.
+scan-shift-top: scan-check-top $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/6_place.v $(BUILD)/tgw_top/6_place.v
+	$(call shift_test,top,$(BUILD)/tgw_top/scan_chains.rpt,$(BUILD)/tgw_top/6_place.v $(BUILD)/tgw_port/6_place.v,-DTOP)
+
+# The same test must fail on a copy of the partition netlist with the SI pin
+# of its 1000th scan flop tied low.
+scan-shift-bad: scan-check $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/6_place.v
+	@mkdir -p $(SHIFT_DIR)
+	@line=$$(grep -n '\.SI(' $(BUILD)/tgw_port/6_place.v | sed -n 1000p | cut -d: -f1); \
+	  test -n "$$line" && sed "$$line s/\.SI([^)]*)/.SI(1'b0)/" $(BUILD)/tgw_port/6_place.v > $(SHIFT_DIR)/cut_link.v; \
+	  ! cmp -s $(BUILD)/tgw_port/6_place.v $(SHIFT_DIR)/cut_link.v
+	@if $(MAKE) --no-print-directory shift-cut-link; then \
+	  echo "scan-shift-bad: the cut link was not caught"; exit 1; \
+	elif grep -q "^SCAN SHIFT FAIL: 1 of 4 chains" $(SHIFT_DIR)/cut_link/shift.log; then \
+	  echo "scan-shift-bad: the cut link failed the shift test, as it must"; \
+	else \
+	  echo "scan-shift-bad: the test did not run to its verdict"; exit 1; \
+	fi
+
+.PHONY: shift-cut-link
+shift-cut-link:
+	$(call shift_test,cut_link,$(BUILD)/tgw_port/scan_chains.rpt,$(SHIFT_DIR)/cut_link.v,)
+
+# ---------------------------------------------------------------- four-state reset check
+# The RTL goes through Yosys's front end unoptimized, since Icarus cannot read
+# it directly. Conditions then act as muxes, which is more pessimistic about
+# an unknown select than the RTL's if statements.
+XCHECK_DIR := $(BUILD)/xcheck
+TOP_RTL    := $(call rtl_of,design.json)
+
+$(XCHECK_DIR)/tgw_top_rtl.v: $(TOP_RTL) tests/models/kit_cells.sv rtl/models/fakeregfile_128x64.sv
+	@mkdir -p $(@D)
+	@$(YOSYS) -p "read_slang --compat=vcs --ignore-assertions --top tgw_top $(filter-out $(TOP_RTL),$^) $(TOP_RTL); \
+	  proc; bwmuxmap; opt_clean; write_verilog -noattr $@.tmp" > $(@D)/tgw_top_rtl.log 2>&1 \
+	  || { tail -20 $(@D)/tgw_top_rtl.log; exit 1; }
+	@mv $@.tmp $@
+
+# $(1) run name, $(2) iverilog options
+define xcheck_run
+	@iverilog -g2012 $(2) -s tgw_xcheck_tb -o $(XCHECK_DIR)/$(1).vvp tb/tgw_xcheck_tb.sv $(XCHECK_DIR)/tgw_top_rtl.v \
+	  > $(XCHECK_DIR)/$(1).build.log 2>&1 || { cat $(XCHECK_DIR)/$(1).build.log; exit 1; }
+	@vvp -n $(XCHECK_DIR)/$(1).vvp > $(XCHECK_DIR)/$(1).log 2>&1; \
+	  status=$$?; tail -4 $(XCHECK_DIR)/$(1).log; \
+	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(XCHECK_DIR)/$(1).log
+endef
+
+.PHONY: xcheck xcheck-bad
+xcheck: $(XCHECK_DIR)/tgw_top_rtl.v
+	$(call xcheck_run,xcheck,)
+
+xcheck-bad: $(XCHECK_DIR)/tgw_top_rtl.v
+	@if $(MAKE) --no-print-directory xcheck-drop-reset; then \
+	  echo "xcheck-bad: the missing reset was not caught"; exit 1; \
+	elif grep -q "^XCHECK FAIL" $(XCHECK_DIR)/drop_reset.log && grep -q "m_axis_tvalid is unknown" $(XCHECK_DIR)/drop_reset.log; then \
+	  echo "xcheck-bad: the missing reset failed the check, as it must"; \
+	else \
+	  echo "xcheck-bad: the check did not run to its verdict"; exit 1; \
+	fi
+
+.PHONY: xcheck-drop-reset
+xcheck-drop-reset:
+	$(call xcheck_run,drop_reset,-DDROP_RESET)
 
 # ============================================================================
 # Checks
@@ -301,7 +474,8 @@ model:
 # ============================================================================
 # Each step runs even when an earlier one failed, and the closing line counts
 # them.
-CI_STEPS := bench mutants ci-flow early-port early-top floorplan-check floorplan-check-bad physical-check-bad density-map density-map-bad
+CI_STEPS := bench mutants cases ci-flow early-port early-top floorplan-check floorplan-check-bad \
+            physical-check-bad density-map density-map-bad scan-check scan-check-bad
 
 .PHONY: ci
 ci:

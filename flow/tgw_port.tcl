@@ -58,3 +58,10 @@ set unit_regions {
   {receive_front_end 0.0 0.0 0.40 0.32 {u_deskew.* u_eb.* u_hunt_sync.* u_locked_sync.*}}
 }
 set flow_threads      4
+
+# ---------------------------------------------------------------- scan chains
+# Chains of each functional clock, by scan_in and scan_out index. The scan
+# pins sit on the north edge, so each chain turns back to it.
+set scan_chains       {core_clk {0 1 2} rx_clk {3}}
+set scan_order        u_turn
+set scan_lane_pitch   2.16
