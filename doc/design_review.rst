@@ -169,8 +169,9 @@ runs by their make target.
        one rx_clk chain per partition (section 10). A crossing that cannot
        be avoided gets a lock-up latch, and the flat timing script includes
        shift mode.
-     - scan stitching and the scan-shift simulation, flat timing script in
-       shift mode (not built yet)
+     - ``make scan-check-top``, ``make scan-shift-top``, and ``make
+       flat-timing`` in shift mode (+5,329.5 ps setup at SS and +1.2 ps hold
+       at FF at commit 6dda338, ideal clocks)
    * - B1
      - Found by the first bench runs. The egress credit loop, from a grant
        to the next grant that its returned credit allows, is 10 cycles, and

@@ -658,11 +658,71 @@ and have no clock gate, so each stored bit has its own enable multiplexer.
 10 Test
 =======
 
+10.1 Chains
+-----------
+
 Each partition has four scan chains, three on core_clk and one on rx_clk, and
-the top four, 20 in all at the top's pins. Each chain stays within one clock
-domain. Flops are swapped for SDFH scan flops and chains are stitched by
-location. No chain begins or ends on a synchronizer's first stage. Clock gates
-use ICGx1 cells behind ``tgw_clock_gate``, with the test enable on scan_en.
+the top has four of its own, three on core_clk and one on reg_clk. The top's
+pins therefore carry 20 chains, partition N's chain j on scan_in and scan_out
+bit 4N + j and the top's own on bits 16 to 19. Flops are swapped for SDFH scan
+flops after the power grid, and the chains are stitched by location after
+global placement (flow stage ``5_stitch``). Clock gates use ICGx1 cells behind
+``tgw_clock_gate``, with the test enable on scan_en. The chains as placed at
+commit 6dda338 are listed in the table below.
+
+========= ========== ========== ======= ========================================
+Level     Chains     Clock      Flops   Note
+========= ========== ========== ======= ========================================
+tgw_port  0, 1, 2    core_clk   4,129   each
+tgw_port  3          rx_clk     1,768
+tgw_top   0 to 15    (ports)            partition N's chains 0 to 3 as above
+tgw_top   16, 17     core_clk   1,169   each
+tgw_top   18         core_clk   1,168
+tgw_top   19         reg_clk    40
+========= ========== ========== ======= ========================================
+
+The longest chain holds 4,129 flops, so one load takes 41.3 us at the 10 ns
+scan_clk. The reset synchronizers' flops keep their asynchronous clear, have
+no scan twin and stay outside the chains (six in the partition, four at the
+top).
+
+10.2 Order and ends
+-------------------
+
+Each flop is assigned to the clock port that it has in functional mode,
+traced through buffers, clock gates and, at the top, the functional input of
+its clock mux. The flops of one clock are split into equal groups, so the
+chains of a clock differ by at most one flop. The partition's scan pins are
+on its north edge, so each partition chain takes a vertical strip, runs south
+through the west half of the strip and returns north through the east half.
+At the top, scan_in is on the west edge and scan_out on the east, so each
+chain takes a horizontal band and runs from west to east. Within a half strip
+or a band, flops are taken in lanes 2.16 um wide, in alternate directions.
+
+A synchronizer's first stage (``stage1`` of ``tgw_sync``) is never the first
+or last flop of a chain. Where the order puts one there, it is exchanged with
+the nearest flop further in. scan_out is driven by the port buffer that
+synthesis placed behind the RTL's tie, and the tie cell is removed. The RTL
+keeps scan_out tied low, which is why the sign-off configurations list the
+scan ports as inserted.
+
+SDFH has only QN, so every flop inverts. The bit on scan_in at a rising edge
+of scan_clk appears on scan_out after the edge L - 1 cycles later in a chain
+of L flops, inverted when L plus the number of inverters on the chain's wires
+is odd. The chain report (``build/<level>/scan_chains.rpt``) gives both.
+
+10.3 Shift mode and lock-up latches
+-----------------------------------
+
+In shift mode every clock mux selects scan_clk, so a partition's core_clk and
+rx_clk pins both carry scan_clk, but through different muxes and trees (design
+review S5). No chain changes clock, so no shift path crosses between those
+trees, and no lock-up latch is placed. Registers behind a clock gate belong to
+their clock's tree, which balances them with the free registers, and their
+hold in shift mode is left to the flow's hold repair with scan_en free. A
+chain that had to change clock would need a DLLx1 lock-up latch clocked by the
+launching flop's clock, and the chain check fails any clock change without
+one.
 
 11 Findings of the protocol models
 ==================================

@@ -375,21 +375,143 @@ against an independent model.
 7 Checks outside the bench
 ==========================
 
-The checks below belong to later stages of the flow and are planned, not yet
-built. The scan chains are stitched by the flow, so they are tested on the
-netlists.
+The scan chains and the reset values of the control outputs are checked
+outside the bench, on the placed databases and netlists and on the RTL. The
+figures below come from the runs at commit 6dda338, with both levels placed
+through ``6_place``.
 
-=============================== ===============================================
-Check                           Planned form
-=============================== ===============================================
-scan shift, every chain         a shift simulation of the final netlist of each
-                                level that flushes a pattern through every
-                                chain and checks its length and contents
-chains within one clock domain  the same simulation, with the rx_clk chain and
-                                the core_clk chains shifted on clocks that
-                                arrive through their own muxes (S5)
-shift-mode flat timing          the flat timing script in mode shift on the
-                                placed hierarchy (S5)
-four-state reset                a short Icarus run of the netlist in which no
-                                control output is unknown after reset
-=============================== ===============================================
+7.1 Chain check
+---------------
+
+``scripts/check_scan.tcl`` walks every chain of a placed database back from
+scan_out to scan_in, through buffers and inverters, and writes the chain report
+``build/<level>/scan_chains.rpt``. It holds the chain plan of the
+specification (section 10) apart from the flow settings that built the
+chains. The check fails on any of the conditions below.
+
+============= ================================================================
+Item          Fails on
+============= ================================================================
+path          a chain that does not run from scan_in[k] to scan_out[k] through
+              buffers, inverters, scan flops and lock-up latches alone, such
+              as a cut link
+clock         a flop off the chain's planned clock, such as a core_clk flop in
+              the rx_clk chain
+lock-up       a change of clock without a DLLx1 lock-up latch clocked by the
+              launching flop's clock
+ends          a synchronizer first stage as the first or last flop of a chain
+coverage      a scan flop in no chain or in two
+balance       chains of one clock that differ by more than one flop
+partition     a top chain that does not run through its planned partition
+              chain (partition N's chain j on bit 4N + j)
+============= ================================================================
+
+``make scan-check`` and ``make scan-check-top`` run it on each level, the top
+taking the partition's chain lengths from the partition's report. Both pass.
+``make scan-check-bad`` plants three faults in copies of the stitched partition
+(``scripts/break_scan.tcl``) and requires each to fail. The run at 6dda338
+gave the results in the table below.
+
+=================== ========================================================
+Fault               Result
+=================== ========================================================
+mixed               a core_clk flop exchanged with an rx_clk flop: chains 0
+                    and 3 each fail with one flop off their clock and two
+                    clock changes without a lock-up latch
+sync_end            ``u_eb.u_write_open_sync.stage1_reg`` moved to the end
+                    of chain 2: fails on that chain's ends
+unstitched          one flop of chain 1 taken out: fails with 1 of 14,155
+                    scan flops in no chain
+=================== ========================================================
+
+7.2 Shift test
+--------------
+
+``tb/tgw_scan_shift_tb.sv`` shifts a pattern through every chain of a placed
+netlist (``build/<level>/6_place.v``, written by ``scripts/write_netlist.tcl``)
+in Verilator. Kit cells are modelled from the functions in their slow-corner
+Liberty, converted by Yosys at build time. ``tests/models/kit_cells.sv``
+holds the cells whose Liberty gives no function (the ICG) and the two cells
+of the clock mux, and ``rtl/models/fakeregfile_128x64.sv`` the SRAM. The
+cell models have no delays.
+
+test_mode and scan_en are held at 1 and scan_clk runs at 10 ns. The partition
+runs alone with both clock ports on scan_clk, as its shift-mode SDC has them.
+The top runs with its four partitions as the partition's own placed netlist,
+so chains 0 to 15 shift through real partition flops behind the top's clock
+muxes. Its functional clocks keep running at 941 ps, so a chain shifts only
+if its mux has selected scan_clk.
+
+Every chain takes 64 bits of 0011 repeated, then random bits, for its length
+plus 256 cycles. scan_in changes on the falling edge of scan_clk, and scan_out
+is read on the next falling edge. For a chain of L flops, the output after
+rising edge n must equal the input taken at edge n - L + 1, inverted when the
+chain report gives an odd number of inverting stages. Each chain is checked
+over at least 256 cycles, so a chain one flop longer or shorter than its
+report also fails. The results at 6dda338 are listed below, with the time to
+build the simulator (three compile threads, code unoptimized) and to run it.
+
+=============== ======= ============= ======= ======= ======= =====================
+Run             Chains  Longest chain Cycles  Build   Run     Result
+=============== ======= ============= ======= ======= ======= =====================
+scan-shift      4       4,129         4,385   103 s   0.4 s   pass
+scan-shift-top  20      4,129         4,385   349 s   1.0 s   pass
+scan-shift-bad  4       4,129         4,385   105 s   <1 s    fails, as it must
+=============== ======= ============= ======= ======= ======= =====================
+
+``make scan-shift-bad`` ties low the SI pin of the 1,000th scan flop in a copy
+of the partition netlist. That flop lies in chain 3, which failed with 1,330
+mismatches in 2,618 checked cycles while the other three chains passed.
+
+7.3 Four-state reset check
+--------------------------
+
+``tb/tgw_xcheck_tb.sv`` runs the top's RTL in Icarus Verilog, which cannot
+read the RTL directly. Yosys elaborates it (``read_slang``, then ``proc``
+without optimization) and writes it out as Verilog. An if or case statement
+then acts as a multiplexer, which is more pessimistic about an unknown
+select than the RTL's statements, so the check can only err on the side of
+failing.
+
+Every register starts unknown. All resets are asserted for 100 ns, with every
+clock running and every input at a known idle value (receive valid 0,
+m_axis_tready 1, s_axis_tvalid 0). The run then lasts 3,000 core cycles, with
+one register read of address 0x000 in its middle. The outputs in the table
+below must be known on every falling edge of their clock, from the fourth
+core_clk cycle of reset (the third reg_clk cycle for csr_ack) to the end.
+
+=================== ==========================================================
+Judged              Outputs
+=================== ==========================================================
+always              rdiN_tx_valid, m_axis_tvalid, s_axis_tready, csr_ack, and
+                    each partition's ing_valid, egr_credit, fc_req_credit,
+                    fc_rsp_credit and sts_* at its pins inside the top
+with valid          m_axis_tlast while m_axis_tvalid is 1
+with acknowledge    csr_rdata while csr_ack is 1
+=================== ==========================================================
+
+``make xcheck`` passed at 6dda338 over 3,152 core cycles, in 56 s with the
+Icarus build.
+``make xcheck-bad`` builds the harness with ``DROP_RESET``, which holds the
+m_axis_tvalid register unknown until its synchronized reset has ended, as if
+it had no reset. That run fails with all 3,152 samples of m_axis_tvalid
+unknown, since the register's next value depends on itself.
+
+7.4 Shift-mode flat timing
+--------------------------
+
+``make flat-timing`` times both placed levels together in shift mode, with
+ideal clocks and placement parasitics. At 6dda338 the worst setup path at SS
+held with 5,329.5 ps and the worst hold at FF with 1.2 ps, the chain links
+included, so the separate trees behind the partitions' clock muxes (design
+review S5) give no miss before the clock trees exist.
+
+7.5 Not checked
+---------------
+
+The shift test proves the order, length, inversion and clocking of every
+chain, but not its timing, which rests on the shift SDC and on flat timing
+with ideal clocks until the trees are built. Capture, fault coverage and test
+patterns are not generated. The four-state check runs on the RTL only, not on
+a netlist, and judges outputs at idle inputs and with one register access,
+not under traffic.

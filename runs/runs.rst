@@ -19,4 +19,7 @@ a951be3    flat         6_place    -259.1   n/a    n/a     n/a       n/a   n/a  
 6577c86    tgw_port     6_place    +2.3     0      n/a     n/a       n/a   7,985 um2  placement_and_flat_timing.rst
 6577c86    tgw_top      6_place    +0.6     0      n/a     n/a       n/a   2,737 um2  placement_and_flat_timing.rst
 6577c86    flat         6_place    -9.4     n/a    -12.7   n/a       n/a   n/a        placement_and_flat_timing.rst
+6dda338    tgw_port     6_place    +5.3     0      n/a     n/a       n/a   7,986 um2  scan_chains.rst
+6dda338    tgw_top      6_place    -212.0   -935.2 n/a     n/a       n/a   2,750 um2  scan_chains.rst
+6dda338    flat         6_place    -150.4   n/a    -8.5    n/a       n/a   n/a        scan_chains.rst
 ========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
