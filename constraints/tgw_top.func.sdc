@@ -52,6 +52,12 @@ source /opt/signoff/sdc.tcl
 # ============================================================================
 # rx_clkN interfaces: RDI receive
 # ============================================================================
+# scan_en holds the chains off in this mode, so scan_in and scan_out carry
+# nothing that is sampled. They get 100 ps outside the top, which leaves the
+# inside for the partitions' chain ends, up to about 500 um of wire from the
+# scan pins on the west and east edges.
+set scan_budget 100
+
 foreach port {0 1 2 3} {
   set rdi_in [get_ports "rdi${port}_rx_data\[*\] rdi${port}_rx_valid"]
   set rx_outside [at_mean_arrival rx_clk$port]
@@ -59,13 +65,13 @@ foreach port {0 1 2 3} {
   set_input_delay {*}$rx_outside -min 0   $rdi_in
 
   # Each partition's chain 3 holds its rx_clk flops, so those scan ends are
-  # timed to the port's rx_clk, with the budget of the other scan ports.
+  # timed to the port's rx_clk.
   set rx_chain [expr {4 * $port + 3}]
   set rx_scan_in  [get_ports "scan_in\[$rx_chain\]"]
   set rx_scan_out [get_ports "scan_out\[$rx_chain\]"]
-  set_input_delay  {*}$rx_outside -max 470 $rx_scan_in
+  set_input_delay  {*}$rx_outside -max $scan_budget $rx_scan_in
   set_input_delay  {*}$rx_outside -min 0   $rx_scan_in
-  set_output_delay {*}$rx_outside -max 470 $rx_scan_out
+  set_output_delay {*}$rx_outside -max $scan_budget $rx_scan_out
   set_output_delay {*}$rx_outside -min 0   $rx_scan_out
 }
 
@@ -88,15 +94,13 @@ set_output_delay {*}$core_outside -max 425 $axis_out
 set_output_delay {*}$core_outside -min 0   $axis_out
 
 # ---------------------------------------------------------------- scan ports
-# scan_en holds the chains off in this mode, so scan_in and scan_out carry
-# nothing that is sampled. They get half the period, which any chain end meets.
 # The core_clk chains are the partitions' chains 0 to 2 and the top's 16 to 18.
 set core_chains {0 1 2 4 5 6 8 9 10 12 13 14 16 17 18}
 set core_scan_in  [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
 set core_scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
-set_input_delay  {*}$core_outside -max 470 $core_scan_in
+set_input_delay  {*}$core_outside -max $scan_budget $core_scan_in
 set_input_delay  {*}$core_outside -min 0   $core_scan_in
-set_output_delay {*}$core_outside -max 470 $core_scan_out
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0   $core_scan_out
 
 # ============================================================================
@@ -111,11 +115,10 @@ set_output_delay {*}$reg_outside -max 4000 $csr_out
 set_output_delay {*}$reg_outside -min 0    $csr_out
 
 # ---------------------------------------------------------------- reg_clk scan chain
-# Chain 19 holds the top's reg_clk flops, with the budget of the other scan
-# ports.
-set_input_delay  {*}$reg_outside -max 470 [get_ports {scan_in[19]}]
+# Chain 19 holds the top's reg_clk flops.
+set_input_delay  {*}$reg_outside -max $scan_budget [get_ports {scan_in[19]}]
 set_input_delay  {*}$reg_outside -min 0   [get_ports {scan_in[19]}]
-set_output_delay {*}$reg_outside -max 470 [get_ports {scan_out[19]}]
+set_output_delay {*}$reg_outside -max $scan_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$reg_outside -min 0   [get_ports {scan_out[19]}]
 
 # ============================================================================

@@ -39,12 +39,13 @@ lib  = { slow = "build/tgw_port/tgw_port_slow.lib", typical = "build/tgw_port/tg
 # ============================================================================
 # Port budgets
 # ============================================================================
-# In functional mode the scan ports carry nothing that is sampled.
+# In functional mode the scan ports carry nothing that is sampled, and the
+# partitions' chain ends cross the die to the west and east pins.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 # In shift mode the tester drives and samples every data port on scan_clk.
 [[timing.port]]
