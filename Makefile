@@ -466,6 +466,45 @@ flat-timing: $(BUILD)/tgw_port/6_place.odb $(BUILD)/tgw_top/6_place.odb
 	  cat $(FLAT)/flat_timing.$$mode.$$corner.rpt; \
 	done; done
 
+# Flat timing of the routed hierarchy with propagated clocks, which also
+# judges clock insertion, skew and the scheduled offsets across both levels.
+# It fails on any group below zero or any clock item out of its limit.
+FLAT_FINAL := $(BUILD)/flat/final
+.PHONY: flat-timing-final flat-clock-bad
+flat-timing-final: $(BUILD)/tgw_port/final.odb $(BUILD)/tgw_top/final.odb
+	@mkdir -p $(FLAT_FINAL)
+	@failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  STEP=flat STAGE=final BUILD=$(BUILD) MODE=$$mode CORNER=$$corner \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_FINAL)/flat_$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(FLAT_FINAL)/flat_$$mode.$$corner.log; failed=1; continue; }; \
+	  cat $(FLAT_FINAL)/flat_timing.$$mode.$$corner.rpt; \
+	  grep -q "^groups below zero: 0" $(FLAT_FINAL)/flat_timing.$$mode.$$corner.rpt || failed=1; \
+	  if grep -q "^clock items failed:" $(FLAT_FINAL)/flat_timing.$$mode.$$corner.rpt; then \
+	    grep -q "^clock items failed: 0" $(FLAT_FINAL)/flat_timing.$$mode.$$corner.rpt || failed=1; \
+	  fi; \
+	done; done; \
+	test $$failed -eq 0
+
+# The clock items must fail on the placed hierarchy, which has no trees.
+flat-clock-bad: $(BUILD)/tgw_port/6_place.odb $(BUILD)/tgw_top/6_place.odb
+	@mkdir -p $(FLAT)
+	@for design in tgw_port tgw_top; do \
+	  STEP=extract STAGE=6_place BUILD=$(BUILD) DESIGN=$$design OUT=$(BUILD)/$$design \
+	    $(OPENROAD) scripts/flat_timing.tcl > $(FLAT)/extract_$$design.log 2>&1 \
+	    || { tail -20 $(FLAT)/extract_$$design.log; exit 1; }; \
+	done
+	@mkdir -p $(BUILD)/flat/clock_bad
+	@STEP=flat STAGE=6_place BUILD=$(BUILD) MODE=func CORNER=slow CLOCK_CHECK=1 \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/flat/clock_bad/flat.log 2>&1 \
+	  || { tail -20 $(BUILD)/flat/clock_bad/flat.log; exit 1; }
+	@if grep -q "^clock items failed: [1-9]" $(FLAT)/flat_timing.func.slow.rpt; then \
+	  grep -E "FAIL|clock items" $(FLAT)/flat_timing.func.slow.rpt | head -8; \
+	  echo "flat-clock-bad: the clock items failed on the placed hierarchy, as they must"; \
+	else \
+	  cat $(FLAT)/flat_timing.func.slow.rpt; echo "flat-clock-bad: the clock items did not fail"; exit 1; \
+	fi
+
 model:
 	$(MAKE) -C model
 

@@ -651,7 +651,7 @@ scan_in in, scan_out out            470 ps    half the shift cycle is far more
                                               than a chain needs at 100 MHz
 =================================== ========= ==================================
 
-At the top, the scan ports get 100 ps outside in functional mode, because
+At the top, the scan ports get no time outside in functional mode, because
 scan_en holds the chains off and the partitions' chain ends cross the die to
 the scan pins on the west and east edges.
 

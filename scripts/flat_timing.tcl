@@ -15,6 +15,8 @@ file mkdir $flat
 # ============================================================================
 # Extract one level
 # ============================================================================
+# A routed level brings its own netlist and extracted parasitics, which the
+# final stage writes, so only placed stages are extracted here.
 if {$step eq "extract"} {
   source flow/load.tcl
   load_stage $out_dir/$stage.odb
@@ -33,20 +35,37 @@ foreach lib [corner_libs $corner] {
 }
 read_liberty $sram_lib
 
-read_verilog $flat/tgw_port.v
-read_verilog $flat/tgw_top.v
-link_design tgw_top
-
-read_spef $flat/tgw_top_$corner.spef
-foreach port {0 1 2 3} {
-  read_spef -path u_port$port $flat/tgw_port_$corner.spef
+set routed [expr {$stage eq "final"}]
+if {$routed} {
+  read_verilog $::env(BUILD)/tgw_port/final.v
+  read_verilog $::env(BUILD)/tgw_top/final.v
+  link_design tgw_top
+  read_spef $::env(BUILD)/tgw_top/final.spef
+  foreach port {0 1 2 3} {
+    read_spef -path u_port$port $::env(BUILD)/tgw_port/final.spef
+  }
+} else {
+  read_verilog $flat/tgw_port.v
+  read_verilog $flat/tgw_top.v
+  link_design tgw_top
+  read_spef $flat/tgw_top_$corner.spef
+  foreach port {0 1 2 3} {
+    read_spef -path u_port$port $flat/tgw_port_$corner.spef
+  }
 }
 
 # The top's constraints time the whole hierarchy. Only core_clk paths are
 # reported, so the partitions' own crossing exceptions are not needed.
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set main_clock [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/tgw_top.$mode.sdc
+set clock_check [expr {$routed || [info exists ::env(CLOCK_CHECK)]}]
+if {$clock_check} {
+  set_propagated_clock [all_clocks]
+}
 
 set report [open $flat/flat_timing.$mode.$corner.rpt w]
 set check  [expr {$corner eq "fast" ? "min" : "max"}]
@@ -62,7 +81,7 @@ proc worst {args} {
 }
 
 puts $report "stage   $stage"
-puts $report "mode    $mode\ncorner  $corner, check $check, placement parasitics, ideal clocks"
+puts $report "mode    $mode\ncorner  $corner, check $check, [expr {$routed ? "extracted parasitics" : "placement parasitics"}], [expr {$clock_check ? "propagated clocks" : "ideal clocks"}]"
 puts $report [format "%-22s %9s  %-46s %s" group "slack ps" start end]
 
 # ============================================================================
@@ -95,4 +114,109 @@ if {$slack < 0} {
   incr failed
 }
 puts $report "groups below zero: $failed"
+
+# ============================================================================
+# Clock insertion, skew and scheduled offsets
+# ============================================================================
+# Arrivals at every register clock pin across both levels, clock gates and
+# SRAMs left out. The scheduled pins are judged against the clock's mean
+# register arrival instead of counting into its skew.
+if {$clock_check && $mode eq "func"} {
+  set scheduled_pins {}
+  foreach port {0 1 2 3} {
+    foreach sram {0 1} {
+      lappend scheduled_pins u_port$port/u_retry.u_sram$sram.u_macro/rclk
+    }
+  }
+  foreach sram {0 1} {
+    lappend scheduled_pins u_stitch.u_sram$sram.u_macro/rclk
+  }
+  # The top's flow settings may name arbiter loop registers with an offset.
+  set scheduled_registers {}
+  if {[file exists flow/tgw_top_backend.tcl]} {
+    source flow/tgw_top_backend.tcl
+    if {[info exists offset_register_patterns]} {
+      set scheduled_registers $offset_register_patterns
+    }
+  }
+
+  # Clock, insertion limit and skew limit in ps
+  set clock_limits {
+    core_clk 595 100
+    rx_clk0  350 80
+    rx_clk1  350 80
+    rx_clk2  350 80
+    rx_clk3  350 80
+  }
+  set side [expr {$corner eq "fast" ? "min" : "max"}]
+  set clock_failed 0
+  set core_mean 0.0
+  puts $report [format "\n%-10s %9s %9s %9s %9s %9s  %s" clock registers "min ps" "mean ps" "max ps" "skew ps" verdict]
+  foreach {clock insertion_limit skew_limit} $clock_limits {
+    set low 1e9
+    set high -1e9
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set name [get_full_name $pin]
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $master] || [string match fakeregfile* $master]} {
+        continue
+      }
+      set offset_register 0
+      foreach pattern $scheduled_registers {
+        if {[string match $pattern $name]} {
+          set offset_register 1
+        }
+      }
+      if {$offset_register} {
+        continue
+      }
+      set arrival [get_property $pin arrival_${side}_rise]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "clock check: no arrival at $name"
+      }
+      set low  [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+    if {$count == 0} {
+      error "clock check: no registers on $clock"
+    }
+    set mean [expr {$total / $count}]
+    if {$clock eq "core_clk"} {
+      set core_mean $mean
+    }
+    set ok [expr {$high <= $insertion_limit && $high - $low <= $skew_limit}]
+    if {!$ok} {
+      incr clock_failed
+    }
+    puts $report [format "%-10s %9d %9.1f %9.1f %9.1f %9.1f  %s (limits %d and %d)" $clock $count $low $mean $high \
+      [expr {$high - $low}] [expr {$ok ? "ok" : "FAIL"}] $insertion_limit $skew_limit]
+  }
+
+  puts $report [format "\n%-52s %9s %9s  %s" "scheduled pin" "arrival" "offset" verdict]
+  set offset_pins {}
+  foreach name $scheduled_pins {
+    lappend offset_pins [get_pins $name]
+  }
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    foreach pattern $scheduled_registers {
+      if {[string match $pattern [get_full_name $pin]]} {
+        lappend offset_pins $pin
+      }
+    }
+  }
+  foreach pin $offset_pins {
+    set arrival [get_property $pin arrival_${side}_rise]
+    set offset  [expr {$arrival - $core_mean}]
+    set ok [expr {abs($offset) <= 150}]
+    if {!$ok} {
+      incr clock_failed
+    }
+    puts $report [format "%-52s %9.1f %+9.1f  %s" [get_full_name $pin] $arrival $offset [expr {$ok ? "ok" : "FAIL"}]]
+  }
+  puts $report "clock items failed: $clock_failed"
+}
 close $report

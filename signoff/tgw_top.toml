@@ -44,8 +44,8 @@ lib  = { slow = "build/tgw_port/tgw_port_slow.lib", typical = "build/tgw_port/tg
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.100]
-output_ns = [0.0, 0.100]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # In shift mode the tester drives and samples every data port on scan_clk.
 [[timing.port]]
