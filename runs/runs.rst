@@ -23,4 +23,7 @@ a951be3    flat         6_place    -259.1   n/a    n/a     n/a       n/a   n/a  
 6dda338    tgw_port     6_place    +5.3     0      n/a     n/a       n/a   7,986 um2  scan_chains.rst
 6dda338    tgw_top      6_place    -212.0   -935.2 n/a     n/a       n/a   2,750 um2  scan_chains.rst
 6dda338    flat         6_place    -150.4   n/a    -8.5    n/a       n/a   n/a        scan_chains.rst
+786df5f    tgw_port     6_place    +3.4     0      n/a     n/a       n/a   8,133 um2  partition_density_map.rst
+786df5f    tgw_top      6_place    +3.3     0      n/a     n/a       n/a   2,748 um2  scan_chains.rst
+786df5f    flat         6_place    +33.5    n/a    +3.5    n/a       n/a   n/a        scan_chains.rst
 ========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================

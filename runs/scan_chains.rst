@@ -121,3 +121,23 @@ exercised. The shift test uses cell models without delays, so it proves the
 chains' connectivity and clocking but not their timing. Shift-mode timing was
 read with ideal clocks only, so hold on the chain links must be judged again
 once the clock trees are built.
+
+Follow-up
+=========
+
+At commit 786df5f the top's scan ports get no time outside in functional
+mode, since nothing samples them while scan_en holds the chains off. At
+100 ps outside, ``scan_out[3]`` (port 0's rx_clk chain end, about 600 um from
+the east pins) still missed by 83.5 ps. With the model rules and the
+partition's reset register in the RTL, both levels and the flat hierarchy
+then place with every path positive.
+
+=================================== ============ ============
+Placed, SS (hold at FF)             6dda338      786df5f
+=================================== ============ ============
+tgw_top worst setup                 -212.0 ps    +3.3 ps
+flat core_clk worst setup           -150.4 ps    +33.5 ps
+flat core_clk worst hold            -8.5 ps      +3.5 ps
+flat grant loop, head to grant      +56.3 ps     +70.9 ps
+flat grant loop, grant to pop       +91.2 ps     +99.8 ps
+=================================== ============ ============
