@@ -8,6 +8,8 @@ THREADS ?= 4
 
 YOSYS    := yosys
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+PYTHON_EXE ?= python3
+PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # RTL in dependency order, as each level's design file lists it
 rtl_of = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
@@ -47,12 +49,14 @@ COMMON := flow/platform.tcl flow/load.tcl
 # ============================================================================
 # One level
 # ============================================================================
-# $(1) short name, $(2) design, $(3) design file, $(4) views from elsewhere
+# $(1) short name, $(2) design, $(3) design file, $(4) views from elsewhere,
+# $(5) layouts from elsewhere, $(6) their abstracts
 define level
 
 $(1)_RTL      ?= $$(call rtl_of,$(3))
 $(1)_DIR      := $(BUILD)/$(2)
 $(1)_SETTINGS := flow/$(2).tcl
+$(1)_BACKEND  := flow/$(2)_backend.tcl
 $(1)_SDC      := constraints/$(2).func.sdc constraints/$(2).shift.sdc
 
 # ---------------------------------------------------------------- synthesis
@@ -104,6 +108,59 @@ $$($(1)_DIR)/6_place.odb: DESIGN := $(2)
 $$($(1)_DIR)/6_place.odb: $$($(1)_DIR)/6_place.key
 	$$(call run_openroad,flow/detail_place.tcl)
 
+# ---------------------------------------------------------------- clock trees
+$$($(1)_DIR)/7_cts.key: flow/cts.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/6_place.odb FORCE
+	$$(write_key)
+
+$$($(1)_DIR)/7_cts.odb: DESIGN := $(2)
+$$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/7_cts.key
+	$$(call run_openroad,flow/cts.tcl)
+
+# ---------------------------------------------------------------- global route
+$$($(1)_DIR)/8_global_route.key: flow/global_route.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/7_cts.odb FORCE
+	$$(write_key)
+
+$$($(1)_DIR)/8_global_route.odb: DESIGN := $(2)
+$$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/8_global_route.key
+	$$(call run_openroad,flow/global_route.tcl)
+
+# Detailed routing starts only once the global route has no overflow.
+$$($(1)_DIR)/8_global_route.overflow.rpt: flow/overflow.py $$($(1)_DIR)/8_global_route.odb
+	@python3 flow/overflow.py $$($(1)_DIR)/8_global_route.log $$@
+
+$$($(1)_DIR)/8_global_route.congestion.png: DESIGN := $(2)
+$$($(1)_DIR)/8_global_route.congestion.png: flow/congestion.tcl $$($(1)_DIR)/8_global_route.odb
+	@echo "$(2): congestion map"
+	@DESIGN=$(2) OUT=$$(@D) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads $$(THREADS) flow/congestion.tcl \
+	  > $$(@D)/8_global_route.congestion.log 2>&1 || { tail -20 $$(@D)/8_global_route.congestion.log; exit 1; }
+	@test -s $$@
+
+# ---------------------------------------------------------------- detailed route
+$$($(1)_DIR)/9_detail_route.key: flow/detail_route.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_DIR)/8_global_route.odb FORCE
+	$$(write_key)
+
+$$($(1)_DIR)/9_detail_route.odb: DESIGN := $(2)
+$$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/9_detail_route.key $$($(1)_DIR)/8_global_route.overflow.rpt
+	$$(call run_openroad,flow/detail_route.tcl)
+
+# ---------------------------------------------------------------- fill and final views
+$$($(1)_DIR)/10_final.key: flow/final.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/9_detail_route.odb FORCE
+	$$(write_key)
+
+$$($(1)_DIR)/final.odb: DESIGN := $(2)
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/10_final.key
+	$$(call run_openroad,flow/final.tcl)
+
+$$($(1)_DIR)/final.gds: flow/stream.py $$($(1)_DIR)/final.odb $(5)
+	@echo "$(2): GDS"
+	@$$(PYTHON_EXE) flow/stream.py --tech $$(PLATFORM)/KLayout/asap7.lyt --def $$($(1)_DIR)/final.def --top $(2) \
+	  --lef $$(PLATFORM)/lef/asap7_tech_1x_201209.lef $$(foreach f,L R SL,$$(PLATFORM)/lef/asap7sc7p5t_28_$$(f)_1x_220121a.lef) \
+	    $$(PLATFORM)/lef/fakeregfile_128x64.lef $(6) \
+	  --gds $$(foreach f,L R SL,$$(PLATFORM)/gds/asap7sc7p5t_28_$$(f)_220121a.gds) $(5) \
+	  --empty fakeregfile_128x64 --out $$@.tmp > $$(@D)/final.gds.log 2>&1 \
+	  || { tail -20 $$(@D)/final.gds.log; rm -f $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+
 # ---------------------------------------------------------------- reports
 $$($(1)_DIR)/%.timing.key: flow/timing.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_DIR)/%.odb FORCE
 	$$(write_key)
@@ -137,6 +194,7 @@ $$($(1)_DIR)/%.png: flow/picture.tcl $$($(1)_DIR)/%.odb
 
 # ---------------------------------------------------------------- short names
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-place $(1)-timing $(1)-picture
+.PHONY: $(1)-cts $(1)-route $(1)-final
 $(1)-synth:        $$($(1)_DIR)/1_synth.v
 $(1)-floorplan:    $$($(1)_DIR)/2_floorplan.odb
 $(1)-pdn:          $$($(1)_DIR)/3_pdn.odb
@@ -145,6 +203,9 @@ $(1)-global-place: $$($(1)_DIR)/5_global_place.odb
 $(1)-place:        $$($(1)_DIR)/6_place.odb $$($(1)_DIR)/6_place.timing.rpt $$($(1)_DIR)/6_place.checks.rpt
 $(1)-timing:       $$($(1)_DIR)/6_place.timing.rpt
 $(1)-picture:      $$($(1)_DIR)/6_place.png
+$(1)-cts:          $$($(1)_DIR)/7_cts.odb
+$(1)-route:        $$($(1)_DIR)/8_global_route.overflow.rpt $$($(1)_DIR)/8_global_route.congestion.png $$($(1)_DIR)/9_detail_route.odb
+$(1)-final:        $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.png
 
 endef
 
@@ -156,12 +217,12 @@ PORT_VIEWS := $(BUILD)/tgw_port/tgw_port.lef \
               $(BUILD)/tgw_port/tgw_port_typical.lib \
               $(BUILD)/tgw_port/tgw_port_fast.lib
 
-$(eval $(call level,port,tgw_port,designs/tgw_port.json,))
-$(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS)))
+$(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
+$(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS),$(BUILD)/tgw_port/final.gds,$(BUILD)/tgw_port/tgw_port.lef))
 
-# The abstract and each timing model come from the placed partition, each
+# The abstract and each timing model come from the routed partition, each
 # model in a session with one corner loaded.
-$(BUILD)/tgw_port/abstract.key: flow/abstract.tcl $(COMMON) flow/tgw_port.tcl constraints/tgw_port.func.sdc $(BUILD)/tgw_port/6_place.odb FORCE
+$(BUILD)/tgw_port/abstract.key: flow/abstract.tcl $(COMMON) flow/tgw_port.tcl flow/tgw_port_backend.tcl constraints/tgw_port.func.sdc $(BUILD)/tgw_port/final.odb FORCE
 	$(write_key)
 
 $(BUILD)/tgw_port/tgw_port.lef: DESIGN := tgw_port
@@ -174,8 +235,9 @@ $(BUILD)/tgw_port/tgw_port_%.lib: STAGE = $*
 $(BUILD)/tgw_port/tgw_port_%.lib: $(BUILD)/tgw_port/abstract.key
 	$(call run_openroad,flow/abstract.tcl)
 
-.PHONY: port-abstract
+.PHONY: port-abstract port-views
 port-abstract: $(PORT_VIEWS)
+port-views:    $(PORT_VIEWS)
 
 # ============================================================================
 # Checks

@@ -4,6 +4,9 @@
 
 source flow/platform.tcl
 source flow/$::env(DESIGN).tcl
+if {[file exists flow/$::env(DESIGN)_backend.tcl]} {
+  source flow/$::env(DESIGN)_backend.tcl
+}
 set out_dir $::env(OUT)
 set_thread_count $flow_threads
 

@@ -51,6 +51,9 @@ foreach inst [$block getInsts] {
   }
   set master [$inst getMaster]
   set name [$master getName]
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    continue
+  }
   if {[$master isBlock]} {
     set kind [expr {$name eq $sram_master ? "macro" : "partition"}]
   } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $name]} {

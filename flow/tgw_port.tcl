@@ -50,4 +50,5 @@ set m7_offset         0
 
 # ---------------------------------------------------------------- placement
 set place_density     0.62
-set flow_threads      4
+set flow_threads      8
+

@@ -1,0 +1,73 @@
+# ============================================================================
+# cts.tcl : clock trees, macro clock pins and timing repair
+# ============================================================================
+
+source flow/load.tcl
+source flow/clock.tcl
+
+load_stage $out_dir/6_place.odb
+read_checked_sdc $sdc_func
+
+# scan_en stays free, so that shift paths into SI get hold repair too.
+unset_case_analysis [get_ports scan_en]
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+estimate_parasitics -placement
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+set detached [detach_macro_clocks $sram_master {wclk rclk}]
+
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_enable \
+  -apply_ndr none \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# ---------------------------------------------------------------- SRAM clock pins
+# The SRAMs go on the register tree at a chosen advance (scheduled offset).
+set_propagated_clock [all_clocks]
+set sram_nets [attach_macro_clocks $detached $sram_clock $sram_clock_root $sram_clock_advance $sram_clock_buffer]
+
+# ============================================================================
+# Propagated clocks
+# ============================================================================
+# Port budgets now count from the tree's mean register arrival, so the SDC is
+# read again once the tree is built.
+detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_checked_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+puts "\ntree as built:"
+report_clock_arrivals $tree_clocks
+report_offsets $sram_clock $sram_clock_pins
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+puts "\nafter repair:"
+report_clock_arrivals $tree_clocks
+report_offsets $sram_clock $sram_clock_pins
+report_scene_slacks
+
+write_stage 7_cts
