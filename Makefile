@@ -116,8 +116,15 @@ $$($(1)_DIR)/7_cts.odb: DESIGN := $(2)
 $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/7_cts.key
 	$$(call run_openroad,flow/cts.tcl)
 
+$$($(1)_DIR)/7_scan_hold.key: flow/scan_hold.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/7_cts.odb FORCE
+	$$(write_key)
+
+$$($(1)_DIR)/7_scan_hold.odb: DESIGN := $(2)
+$$($(1)_DIR)/7_scan_hold.odb: $$($(1)_DIR)/7_scan_hold.key
+	$$(call run_openroad,flow/scan_hold.tcl)
+
 # ---------------------------------------------------------------- global route
-$$($(1)_DIR)/8_global_route.key: flow/global_route.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/7_cts.odb FORCE
+$$($(1)_DIR)/8_global_route.key: flow/global_route.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/7_scan_hold.odb FORCE
 	$$(write_key)
 
 $$($(1)_DIR)/8_global_route.odb: DESIGN := $(2)
@@ -129,11 +136,12 @@ $$($(1)_DIR)/8_global_route.overflow.rpt: flow/overflow.py $$($(1)_DIR)/8_global
 	@python3 flow/overflow.py $$($(1)_DIR)/8_global_route.log $$@
 
 $$($(1)_DIR)/8_global_route.congestion.png: DESIGN := $(2)
-$$($(1)_DIR)/8_global_route.congestion.png: flow/congestion.tcl $$($(1)_DIR)/8_global_route.odb
+$$($(1)_DIR)/8_global_route.congestion.png: flow/congestion.tcl flow/congestion.py $$($(1)_DIR)/8_global_route.odb
 	@echo "$(2): congestion map"
 	@DESIGN=$(2) OUT=$$(@D) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads $$(THREADS) flow/congestion.tcl \
 	  > $$(@D)/8_global_route.congestion.log 2>&1 || { tail -20 $$(@D)/8_global_route.congestion.log; exit 1; }
-	@test -s $$@
+	@python3 flow/congestion.py $$(@D)/8_global_route.congestion.csv $$(@D)/8_global_route.macros.txt \
+	  fakeregfile_128x64 $$@ | tee $$(@D)/8_global_route.congestion.rpt
 
 # ---------------------------------------------------------------- detailed route
 $$($(1)_DIR)/9_detail_route.key: flow/detail_route.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_DIR)/8_global_route.odb FORCE
@@ -203,7 +211,7 @@ $(1)-global-place: $$($(1)_DIR)/5_global_place.odb
 $(1)-place:        $$($(1)_DIR)/6_place.odb $$($(1)_DIR)/6_place.timing.rpt $$($(1)_DIR)/6_place.checks.rpt
 $(1)-timing:       $$($(1)_DIR)/6_place.timing.rpt
 $(1)-picture:      $$($(1)_DIR)/6_place.png
-$(1)-cts:          $$($(1)_DIR)/7_cts.odb
+$(1)-cts:          $$($(1)_DIR)/7_cts.odb $$($(1)_DIR)/7_scan_hold.odb
 $(1)-route:        $$($(1)_DIR)/8_global_route.overflow.rpt $$($(1)_DIR)/8_global_route.congestion.png $$($(1)_DIR)/9_detail_route.odb
 $(1)-final:        $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.png
 

@@ -1,22 +1,31 @@
 # ============================================================================
-# congestion.tcl : global route congestion map as a PNG
+# congestion.tcl : global route congestion grid and macro outlines
 # ============================================================================
 
 source flow/load.tcl
 
 read_db $out_dir/8_global_route.odb
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/StdCells/*" visible false
-gui::set_display_controls "Instances/Macro" visible true
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_heatmap Routing ShowLegend 1
+# The heat map is only reachable through the GUI, which is run offscreen.
+# It needs no picture from the GUI, since congestion.py paints the grid.
+gui::dump_heatmap Routing $out_dir/8_global_route.congestion.csv
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set resolution [expr {double([$die dx]) / $dbu / 900}]
-gui::fit
-save_image -resolution $resolution $out_dir/8_global_route.congestion.png
+set file [open $out_dir/8_global_route.macros.txt w]
+set die [$block getDieArea]
+puts $file [format "die die %.3f %.3f %.3f %.3f" \
+  [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $file [format "%s %s %.3f %.3f %.3f %.3f" [$inst getName] [$master getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+close $file
 exit

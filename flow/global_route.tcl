@@ -5,7 +5,7 @@
 source flow/load.tcl
 source flow/clock.tcl
 
-load_stage $out_dir/7_cts.odb
+load_stage $out_dir/7_scan_hold.odb
 set ::clock_tree_built 1
 read_checked_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
