@@ -283,6 +283,25 @@ floorplan-check-bad: $(BUILD)/tgw_port/6_place.odb
 	    echo "floorplan-check-bad: the check did not catch the wrong layer"; exit 1; \
 	  fi
 
+# The overflow check must fail on a copy of the global route log whose last
+# congestion report has overflow.
+.PHONY: overflow-check-bad
+overflow-check-bad: $(BUILD)/tgw_port/8_global_route.overflow.rpt
+	@mkdir -p $(BUILD)/tgw_port/overflow_check_bad
+	@awk '/Final congestion report/ {n = NR} {line[NR] = $$0} END {for (i = 1; i <= NR; i++) { \
+	  if (i > n && line[i] ~ /^(M3|Total) /) sub(/0 \/ +0 \/ +0$$/, "0 / 7 / 7", line[i]); print line[i] }}' \
+	  $(BUILD)/tgw_port/8_global_route.log > $(BUILD)/tgw_port/overflow_check_bad/8_global_route.log
+	@if python3 flow/overflow.py $(BUILD)/tgw_port/overflow_check_bad/8_global_route.log \
+	     $(BUILD)/tgw_port/overflow_check_bad/overflow.rpt > $(BUILD)/tgw_port/overflow_check_bad/check.log 2>&1; then \
+	  cat $(BUILD)/tgw_port/overflow_check_bad/check.log; \
+	  echo "overflow-check-bad: the check passed a route with overflow"; exit 1; \
+	elif grep -q "overflow: 7 (FAIL)" $(BUILD)/tgw_port/overflow_check_bad/check.log; then \
+	  echo "overflow-check-bad: the check failed on the overflow, as it must"; \
+	else \
+	  cat $(BUILD)/tgw_port/overflow_check_bad/check.log; \
+	  echo "overflow-check-bad: the check failed for another reason"; exit 1; \
+	fi
+
 # ============================================================================
 # Sign-off groups and the project's own checks
 # ============================================================================

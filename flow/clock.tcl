@@ -260,3 +260,104 @@ proc report_scene_slacks {} {
       [expr {[sta::worst_slack_scene $handle max] * 1e12}] [expr {[sta::worst_slack_scene $handle min] * 1e12}]]
   }
 }
+
+# ---------------------------------------------------------------- register offsets
+# Moves the pins (timer pin objects) onto root_net and returns their centre
+# in um.
+proc gather_pins {pins root_net} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set root [$block findNet $root_net]
+  set px 0.0
+  set py 0.0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $root
+    set box [$iterm getBBox]
+    set px [expr {$px + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+    set py [expr {$py + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+  }
+  return [list $px $py]
+}
+
+proc try_buffer_inputs {buffer_name probe target candidates px py} {
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net_name arrival x y
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend ranked [list [expr {abs($arrival + 25.0 - $target) + 0.5 * (abs($x - $px) + abs($y - $py))}] $net_name]
+  }
+  set block [ord::get_db_block]
+  set current [[[[$block findInst $buffer_name] findITerm A] getNet] getName]
+  set best $current
+  set best_error 1e9
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
+    set net_name [lindex $entry 1]
+    disconnect_pin $current $buffer_name/A
+    connect_pin $net_name $buffer_name/A
+    set current $net_name
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$probe vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    set arrival [expr {[$path arrival] * 1e12}]
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net_name
+    }
+  }
+  disconnect_pin $current $buffer_name/A
+  connect_pin $best $buffer_name/A
+  return $best
+}
+
+# Inserts a buffer between root_net and the pins, placed at their centre
+# (moved off a macro by side um), and returns the buffer's name and place.
+proc buffer_pins {pins root_net buffer_cell name side} {
+  lassign [gather_pins $pins $root_net] px py
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $buffer_cell -net $root_net -load_pins $pins \
+    -location [list [expr {$px + $side}] $py] -buffer_name $name -net_name ${name}_net
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer_name [[$iterm getInst] getName]
+    }
+  }
+  return [list $buffer_name $px $py]
+}
+
+# Each group of registers (an instance name pattern and an offset in ps,
+# positive for later) is clocked through a buffer of its own, hung on the
+# tree net that brings it nearest the register mean plus the offset.
+proc offset_registers {clock root_net groups buffer_cell} {
+  estimate_parasitics -placement
+  set mean [mean_register_arrival $clock]
+  set candidates [tree_nets $root_net]
+  set index 0
+  foreach group $groups {
+    lassign $group pattern offset
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells $pattern]] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      error "offset_registers: $pattern matches no register"
+    }
+    lassign [buffer_pins $pins $root_net $buffer_cell offset_clock_buffer_$index 0.0] buffer_name px py
+    incr index
+    set target [expr {$mean + $offset}]
+    set net [try_buffer_inputs $buffer_name [lindex $pins 0] $target $candidates $px $py]
+    puts [format "clock %s: %d registers %s, target %+.1f ps, buffered from %s" $clock [llength $pins] $pattern $offset $net]
+  }
+}
