@@ -57,7 +57,7 @@ set place_density     0.62
 set unit_regions {
   {receive_front_end 0.0 0.0 0.40 0.32 {u_deskew.* u_eb.* u_hunt_sync.* u_locked_sync.*}}
 }
-set flow_threads      4
+set flow_threads      8
 
 # ---------------------------------------------------------------- scan chains
 # Chains of each functional clock, by scan_in and scan_out index. The scan
