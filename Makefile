@@ -109,7 +109,7 @@ $$($(1)_DIR)/6_place.odb: $$($(1)_DIR)/6_place.key
 	$$(call run_openroad,flow/detail_place.tcl)
 
 # ---------------------------------------------------------------- clock trees
-$$($(1)_DIR)/7_cts.key: flow/cts.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/6_place.odb FORCE
+$$($(1)_DIR)/7_cts.key: flow/cts.tcl flow/clock.tcl flow/restitch.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/6_place.odb FORCE
 	$$(write_key)
 
 $$($(1)_DIR)/7_cts.odb: DESIGN := $(2)

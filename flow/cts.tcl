@@ -35,6 +35,9 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 set sram_nets [attach_macro_clocks $detached $sram_clock $sram_clock_root $sram_clock_advance $sram_clock_buffer]
 
+# ---------------------------------------------------------------- scan order
+source flow/restitch.tcl
+
 # ---------------------------------------------------------------- register offsets
 if {[info exists clock_offsets]} {
   offset_registers $sram_clock $sram_clock_root $clock_offsets $sram_clock_buffer
