@@ -151,6 +151,18 @@ lost update flits                 every update flit from the gateway
                                   corrupted
 held answers                      answers kept back until the run releases
                                   them together
+spoiled train_ack flits           the far die's train flits with train_ack
+                                  sent with a bad CRC, so that the gateway
+                                  comes up only on the far die's answer
+stale NAKs                        two NAKs after each answer to a train flit,
+                                  with the acknowledge that the gateway held
+                                  before the training, until a gateway flit
+                                  of another kind arrives
+retrain on accept                 a far-die retrain as soon as it has taken a
+                                  flit that it has not yet acknowledged
+lost new acknowledge              the update that first carries a new
+                                  acknowledge corrupted, and the next flit
+                                  received, so that the NAK carries it
 ================================= ============================================
 
 3 Checks
@@ -281,10 +293,12 @@ resets              rx_rst_nN on each port with      keep-state training and rep
                     mid-traffic; then test mode      reset, test mode (section 3.2)
 beat_errors         a pattern burst on every port,   CRC_ERRORS exact and no training R9
                     every far die retraining on its  after the bursts, one attempt
-                    own, then a dropped and an added for each far-die retrain, a
-                    beat in each direction, and an   training after each beat error,
-                    elastic-buffer overflow          every flit delivered, RETRAINS,
-                                                     EB_OVERFLOWS
+                    own, then each far die again     for each far-die retrain, at
+                    with stale NAKs and spoiled      most one replay started by the
+                    train_ack flits, then a dropped  training behind the stale NAKs,
+                    and an added beat in each        a training after each beat
+                    direction, and an elastic-buffer error, every flit delivered,
+                    overflow                         RETRAINS, EB_OVERFLOWS
 ppm                 the ring with one non-posted     no flit lost, no training, no    R5
                     request in eight for 30,000      overflow, every far die sees
                     cycles with rx_clk0 and rx_clk1  rate_hold while it is the faster
@@ -298,13 +312,15 @@ ppm                 the ring with one non-posted     no flit lost, no training, 
 crc_replay          4 corrupted flits in 1,000 in    every flit once, CRC_ERRORS      S3
                     both directions for 8,000        exact (over 1,024), REPLAYS[0]
                     cycles; then 1,100 bad update    and REPLAYS[2] over 1,024, no
-                    flits on each idle link; then    training, replay latency at the
-                    far dies 0 and 2 corrupt every   pins (section 4.1)
-                    new flit until each has sent
-                    1,100 NAKs
+                    flits on each idle link; then a  training, replay latency at the
+                    lost new acknowledge on each     pins (section 4.1)
+                    link; then far dies 0 and 2
+                    corrupt every new flit until
+                    each has sent 1,100 NAKs
 unroutable_linkdown 1,106 unroutable requests, then  status unroutable and link down, S1
-                    port 0 disabled with requests    UNROUTABLE and LINK_DOWN_DROPS
-                    queued for it, 1,098 more posted (both over 1,024), other ports
+                    65,600 more, then port 0         UNROUTABLE and LINK_DOWN_DROPS
+                    disabled with requests queued    (both over 1,024), UNROUTABLE
+                    for it, 1,098 more posted        held at 0xFFFF, other ports
                     requests for it and requests of  running, LINK_STATUS
                     its own outstanding
 registers           every register, counters, a      reset values, read and write,    S4
@@ -445,17 +461,16 @@ training                            never reach the stitch port's match
 6 Limits
 ========
 
-The bench does not check counter saturation at 0xFFFF, a counter event during
-its clearing write, or the scan chains. RETRAINS, EB_OVERFLOWS and TIMEOUTS
-stay below 1,024, and REPLAYS passes 1,024 on ports 0 and 2 only, because
-every replay costs a NAK round trip.
+The bench does not check a counter event during its clearing write, or the
+scan chains. Only UNROUTABLE is driven to 0xFFFF, since the other counters
+share its logic and would need 65,535 events each. RETRAINS, EB_OVERFLOWS and
+TIMEOUTS stay below 1,024, and REPLAYS passes 1,024 on ports 0 and 2 only,
+because every replay costs a NAK round trip.
 
 Some behaviour cannot be told apart at the pins. The cycle in which the
 elastic buffer's write side leaves reset is not visible, since receive beats
 are dropped until both of its resets end and the link then trains, so the
-depth of that synchronizer is not checked. The link fields of a flit checked
-in the cycle in which a link comes up are the far end's current fields, so
-taking them one cycle early changes nothing. The gateway's answers to train
+depth of that synchronizer is not checked. The gateway's answers to train
 flits are bounded only in time (200 cycles after the far die's last train
 flit), because a far die in its handshake sends a train flit in every slot.
 

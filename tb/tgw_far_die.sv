@@ -166,6 +166,8 @@ module tgw_far_die
   bit           ack_lead_failed = 1'b0;
   bit           credit_lead_failed = 1'b0;
   bit           cover_failed = 1'b0;
+  bit           hide_next_update = 1'b0;
+  int           naks_owed = 0;
 
   // ==========================================================================
   // Small helpers
@@ -344,6 +346,7 @@ module tgw_far_die
         if (spoil_train_flits[PORT] && train_flits_sent % 2 == 0) begin
           flit[CTL_STATE_LOST_BIT] = ~flit[CTL_STATE_LOST_BIT];
         end
+        if (spoil_train_acks[PORT] && got_train) flit[CRC_LSB] = ~flit[CRC_LSB];
         push_flit(flit, 1'b0, 1'b0, 1'b0, 8'd0);
         last_train_cycle = cycle;
         if (got_train && !(spoil_train_flits[PORT] && train_flits_sent % 2 == 0)) sent_train_ack = 1'b1;
@@ -416,8 +419,24 @@ module tgw_far_die
       return;
     end
 
+    // The acknowledge of these NAKs is the one that the gateway held before
+    // the training, which lies outside its window once the exchange is
+    // applied. The gateway comes up on an answer, and two NAKs follow each
+    // answer, so the flit that it checks as it comes up is a NAK.
+    if (stale_naks[PORT] && !far_end_up && naks_owed > 0) begin
+      flit_t flit;
+      flit = with_fields(make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0));
+      flit[NAK_BIT]      = 1'b1;
+      flit[ACK_LSB +: 8] = rx_expected - 8'd2;
+      push_flit(sealed(flit), 1'b0, 1'b0, 1'b0, 8'd0);
+      stale_naks_sent[PORT]++;
+      naks_owed--;
+      return;
+    end
+
     if (owe_train) begin
       owe_train = 1'b0;
+      naks_owed = 2;
       push_flit(train_flit(1'b1), 1'b0, 1'b0, 1'b0, 8'd0);
       last_train_cycle = cycle;
       flush_left = FLUSH_FLITS;
@@ -451,12 +470,19 @@ module tgw_far_die
     end
 
     if (fields_changed() || (flush_left > 0 && max_skew > 0)) begin
+      flit_t flit;
       if (fields_changed()) begin
         flush_left = FLUSH_FLITS;
       end else begin
         flush_left--;
       end
-      push_flit(sealed(with_fields(make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0))), 1'b0, 1'b0, 1'b0, 8'd0);
+      flit = sealed(with_fields(make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0)));
+      if (hide_next_update) begin
+        hide_next_update = 1'b0;
+        corrupted_sent[PORT]++;
+        flit[CRC_LSB] = ~flit[CRC_LSB];
+      end
+      push_flit(flit, 1'b0, 1'b0, 1'b0, 8'd0);
       return;
     end
     push_idle_slot();
@@ -701,6 +727,15 @@ module tgw_far_die
     nak_sent = 1'b0;
     flits_received[PORT]++;
     last_accept_ns[PORT] = beat0_time;
+    if (retrain_on_accept[PORT]) begin
+      retrain_on_accept[PORT] = 1'b0;
+      start_training(1'b0);
+    end
+    if (hide_ack_update[PORT]) begin
+      hide_ack_update[PORT] = 1'b0;
+      hide_next_update      = 1'b1;
+      corrupt_rx[PORT]      = 1;
+    end
     if (copy_held[PORT] && seq_of(flit) == copy_seq) copy_held[PORT] = 1'b0;
     if (measuring) begin
       if (rx_count[PORT] == 0) rx_first[PORT] = beat0_time;

@@ -39,6 +39,7 @@ module tgw_tb;
   localparam int  STALE_OFFER        = 260;     // flits offered while one gateway flit is lost
   localparam int  STITCH_LOAD        = 150;     // stale responses from each other source
   localparam int  DISCARD_ROUNDS     = 6;
+  localparam int  SATURATE_PER_PORT  = 16400;   // four ports' share of 65,536 events
 
   localparam logic [11:0] ID_ADDR             = 12'h000;
   localparam logic [11:0] CONTROL_ADDR        = 12'h004;
@@ -1005,6 +1006,41 @@ module tgw_tb;
     for (int port = 0; port < 4; port++) wait_one_training(port, "far die retraining");
     cycles(400);
 
+    // Each far die in turn retrains again with nothing of its own to send,
+    // as soon as it has taken a flit that it has not acknowledged. Its
+    // train flits with train_ack are spoiled, so it comes up first and the
+    // gateway only on its answer, and two NAKs one acknowledge behind follow
+    // every answer until the gateway is up. The gateway must ignore them
+    // all, so the training starts one replay at most.
+    for (int port = 0; port < 4; port++) begin
+      logic [31:0] replays_then;
+      logic [31:0] replays_now;
+      int          waited;
+      generate_left[port] = 0;
+      waited = 0;
+      while (tx_backlog[port] > 0 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      csr_read_value(port_register(REPLAYS_ADDR, port), replays_then);
+      spoil_train_acks[port] = 1'b1;
+      stale_naks[port]       = 1'b1;
+      retrain_on_accept[port] = 1'b1;
+      wait_one_training(port, "far die retraining behind stale NAKs");
+      cycles(100);
+      spoil_train_acks[port] = 1'b0;
+      stale_naks[port]       = 1'b0;
+      generate_left[port]    = -1;
+      csr_read_value(port_register(REPLAYS_ADDR, port), replays_now);
+      $display("beat_errors: port %0d came up behind %0d stale NAKs, %0d replays", port, stale_naks_sent[port],
+               int'(replays_now) - int'(replays_then));
+      if (stale_naks_sent[port] == 0) fail($sformatf("beat_errors: far die %0d sent no NAK before the gateway was up", port));
+      if (int'(replays_now) - int'(replays_then) > 1) begin
+        fail($sformatf("beat_errors: port %0d started %0d replays in one training", port, int'(replays_now) - int'(replays_then)));
+      end
+    end
+    cycles(400);
+
     drop_tx_beat[1] = 1;
     drop_rx_beat[3] = 1;
     wait_training(1, "beat dropped toward the gateway");
@@ -1108,6 +1144,18 @@ module tgw_tb;
                      $sformatf("CRC_ERRORS[%0d] after the bad update flits", port));
     end
 
+    // A NAK that carries the only copy of a new acknowledge. Each far die
+    // loses its update after the first of two flits and the second flit.
+    for (int port = 0; port < 4; port++) begin
+      int naks_then;
+      naks_then = naks_sent[port];
+      hide_ack_update[port] = 1'b1;
+      void'(inject((port + 1) % 4, KIND_POSTED, PORT_DIE[port]));
+      void'(inject((port + 1) % 4, KIND_POSTED, PORT_DIE[port]));
+      cycles(300);
+      if (naks_sent[port] != naks_then + 1) fail($sformatf("crc_replay: far die %0d sent %0d NAKs for its lost flit", port, naks_sent[port] - naks_then));
+    end
+
     // REPLAYS past bit 10. Far dies 0 and 2 corrupt every new flit that no
     // replay is fixing. A gateway transmitter that replays without end
     // sends only stale link fields, so those two far dies send no traffic
@@ -1170,6 +1218,16 @@ module tgw_tb;
     wait_answers(3000, "unroutable requests");
     cycles(100);
     counter_expect(UNROUTABLE_ADDR, expected_unroutable, expected_unroutable, "UNROUTABLE");
+
+    // UNROUTABLE stops at 0xFFFF
+    for (int port = 0; port < 4; port++) begin
+      for (int i = 0; i < SATURATE_PER_PORT; i++) void'(inject(port, KIND_POSTED, INVALID_DIE));
+    end
+    while (injected[0].size() + injected[1].size() + injected[2].size() + injected[3].size() > 0) cycles(100);
+    cycles(100);
+    csr_expect(UNROUTABLE_ADDR, 32'h0000_FFFF, "UNROUTABLE after 65,600 more");
+    csr_write_value(UNROUTABLE_ADDR, 32'd0);
+    expected_unroutable = 0;
 
     // traffic among ports 1 to 3, and requests queued for port 0
     configure_traffic(1, -1, 8, PORT_DIE[2], LOCAL_DIE);

@@ -69,6 +69,10 @@ package tgw_tb_pkg;
   int         lose_copies        [4] = '{0, 0, 0, 0};   // arrivals of the next gateway flit to corrupt
   bit         corrupt_updates    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every gateway update flit with a bad CRC
   bit         hold_answers       [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // answers wait until released
+  bit         spoil_train_acks   [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // train flits with train_ack sent with a bad CRC
+  bit         stale_naks         [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // two NAKs one acknowledge behind after each answer until the gateway is up
+  bit         retrain_on_accept  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // retrain before the next accepted flit is acknowledged
+  bit         hide_ack_update    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // next new acknowledge lost, and the flit after it
 
   // ==========================================================================
   // Far-die statistics
@@ -109,6 +113,7 @@ package tgw_tb_pkg;
   int         idle_gap_max       [4] = '{0, 0, 0, 0};
   int         updates_lost       [4] = '{0, 0, 0, 0};
   int         copies_lost        [4] = '{0, 0, 0, 0};
+  int         stale_naks_sent    [4] = '{0, 0, 0, 0};
   bit         copy_held          [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // a lost gateway flit is still expected
   int         ack_lead_max       [4] = '{0, 0, 0, 0};   // lead of sent counts over the lost flit's own
   int         req_lead_max       [4] = '{0, 0, 0, 0};
