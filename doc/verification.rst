@@ -416,6 +416,75 @@ link_stale_ack                fail   acknowledge 192 ahead of the lost flit's, r
                                      counts at most 130 and 123
 ============================= ====== ================================================================
 
+4.3 Mutant and coverage runs
+----------------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic, and every bench run must pass with none applied. Its results with the
+default draw are given below, for the bench of commit 8597a8b (the
+counterexample cases added) and of commit c6083cb (the survivor tests
+added).
+
+================================ ================ ================ ================
+Run                              Bench            All modules      Control logic
+================================ ================ ================ ================
+``--only mutants``, so_mutants   8597a8b          28 of 30, 93.3%  17 of 20, 85.0%
+``--only mutants``, so_mutants2  c6083cb          28 of 30, 93.3%  18 of 20, 90.0%
+bar                                               85%              70%
+================================ ================ ================ ================
+
+The survivors of so_mutants are listed below with the verdict on each.
+
+======================================== ============== ================================================
+Mutant                                   Verdict        Reason
+======================================== ============== ================================================
+0: pattern_count[1] inverted at the flop equivalent     the inversion maps the count onto itself with
+output (tgw_link_rx)                                    the same cycle of eight values, and a reset or
+                                                        any other beat loads the same start, so
+                                                        pattern_run still rises on the eighth pattern
+                                                        beat in a row and every eighth after it
+20: stage1 of the core reset             not observable the elastic buffer's write side leaves
+synchronizer into port 3's               at the pins    core_rst_n one rx_clk cycle early, but receive
+elastic-buffer write side stuck at 1                    beats are dropped until both of its resets have
+(tgw_reset_sync)                                        ended, and the link then trains
+95: train_take inverted as the load      equivalent     train_state_lost is read only with train_valid,
+condition of train_state_lost                           one cycle after train_take. The mutant loads it
+(tgw_link_rx)                                           in the cycle before instead, from the same flit
+                                                        register, which cannot take a new flit in
+                                                        between because flits are two beats apart
+100: lost reset of alloc_valid_q         equivalent     no head is valid and no non-posted choice is set
+(tgw_arbiter)                                           in reset, so the register loads 0 from the
+                                                        second reset edge on, and every reset through
+                                                        the synchronizer spans at least two edges
+107: check_up stuck at 1 in              caught by      the far die retrains before it has acknowledged
+fields_usable (tgw_link_rx)              beat_errors    a flit and follows each answer with two NAKs
+                                                        carrying the gateway's old acknowledge. The
+                                                        gateway checks one of them in the cycle in which
+                                                        it comes up. A scratch build with the mutant in
+                                                        every port took them and started 7 or 8 replays
+                                                        on each port in place of one
+======================================== ============== ================================================
+
+Line and branch coverage of all twelve runs together, from the sign-off
+coverage check, are given below. Both levels are measured, the partition on
+``dut.u_port0`` as its design file names it. No exclusion is needed.
+
+============================== ========= ===================== =====================
+Run                            Bench     Lines                 Branches
+============================== ========= ===================== =====================
+tgw_top, so_cov                8597a8b   1,180 of 1,180, 100%  417 of 419, 99.5%
+tgw_top, so_cov2               c6083cb   1,180 of 1,180, 100%  419 of 419, 100%
+tgw_port, so_cov_port          8597a8b   597 of 597, 100%      243 of 244, 99.6%
+tgw_port, so_cov_port2         c6083cb   597 of 597, 100%      244 of 244, 100%
+============================== ========= ===================== =====================
+
+The two branches that so_cov missed were a replay that starts in the cycle in
+which the acknowledge advances (tgw_link_tx, reached by the lost new
+acknowledge of crc_replay) and counter saturation at 0xFFFF (tgw_registers,
+reached by UNROUTABLE in unroutable_linkdown). With these additions the
+twelve runs took 31.3 s together in the sign-off bench check (so_bench at
+c6083cb).
+
 5 Readings of the specification
 ===============================
 
