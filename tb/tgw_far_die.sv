@@ -167,6 +167,11 @@ module tgw_far_die
   bit           credit_lead_failed = 1'b0;
   bit           cover_failed = 1'b0;
   bit           hide_next_update = 1'b0;
+  int           same_updates = 0;      // update flits in a row with the link fields of the flit before
+  logic [RATE_HOLD_BIT-ACK_LSB:0] last_fields;
+  real          last_flit_end = 0.0;
+  bit           padding_failed = 1'b0;
+  bit           last_was_train = 1'b0;
   int           naks_owed = 0;
 
   // ==========================================================================
@@ -364,7 +369,10 @@ module tgw_far_die
     // odd count is made even with a random beat so that framing is kept.
     if (pattern_burst[PORT] > 0) begin
       logic [127:0] beats [$];
-      for (int i = 0; i < pattern_burst[PORT]; i++) beats.push_back(pattern_beat(i % 8 == 0));
+      for (int i = 0; i < pattern_burst[PORT]; i++) begin
+        beats.push_back(pattern_beat(i % 8 == 0));
+        if (near_pattern_lane[PORT] >= 0) beats[i][8*near_pattern_lane[PORT] +: 8] = 8'h00;
+      end
       if (beats.size() % 2 == 1) beats.push_back({$urandom, $urandom, $urandom, $urandom});
       for (int i = 0; i < beats.size(); i += 2) begin
         if (!crc_good({beats[i+1], beats[i]})) burst_bad_flits[PORT]++;
@@ -798,6 +806,25 @@ module tgw_far_die
     end
     check_format(flit);
 
+    // Two padding flits follow a flit. More update flits in a row that
+    // repeat its link fields are neither padding nor a change. A train
+    // flit's counts are not cumulative, so the update after it is a change.
+    begin
+      bit is_update;
+      bit repeat_fields;
+      is_update     = kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_UPDATE;
+      repeat_fields = is_update && !last_was_train && flit[RATE_HOLD_BIT:ACK_LSB] == last_fields
+                      && beat0_time - last_flit_end < 1.5 * period_ns;
+      same_updates  = repeat_fields ? same_updates + 1 : 0;
+      if (link_is_up && far_end_up && same_updates > FLUSH_FLITS && !padding_failed) begin
+        fail($sformatf("port %0d: gateway sent %0d update flits in a row with unchanged link fields", PORT, same_updates + 1));
+        padding_failed = 1'b1;
+      end
+      last_fields    = flit[RATE_HOLD_BIT:ACK_LSB];
+      last_flit_end  = beat1_time;
+      last_was_train = kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_TRAIN;
+    end
+
     // Train flits carry free entries, and older flits older counts.
     if (copy_held[PORT] && link_is_up
         && !(kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_TRAIN)
@@ -940,7 +967,8 @@ module tgw_far_die
           answer_due.push_back(due);
         end
       end
-      if (response_queue.size() > 0) begin
+      if (response_queue.size() > 0
+          && (cycle * response_sink_rate[PORT]) / 100 != ((cycle - 1) * response_sink_rate[PORT]) / 100) begin
         void'(response_queue.pop_front());
         advertised_rsp++;
       end

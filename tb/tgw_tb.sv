@@ -117,8 +117,9 @@ module tgw_tb;
     forever #5.0 reg_source = ~reg_source;
   end
 
+  // scan_clk runs in functional mode too, where every mux must ignore it.
   initial begin
-    wait (shift_mode);
+    wait (clocks_on);
     forever #(SCAN_PERIOD_NS / 2.0) scan_source = ~scan_source;
   end
 
@@ -731,10 +732,12 @@ module tgw_tb;
     // Every index is used more than eight times before the old response comes.
     send_held(0, 1, 4000, serial);
     wait_answers(2000, "second held request");
+    local_ready_rate = 50;
     for (int i = 0; i < 320; i++) begin
       void'(inject(i % 4, KIND_NONPOSTED, (i % 3 == 0) ? LOCAL_DIE : PORT_DIE[(i + 1) % 4]));
     end
     wait_answers(6000, "generation wrap");
+    local_ready_rate = 100;
     wait_hold_released(1);
     counter_expect(STALE_ADDR, 2, 2, "STALE_RESPONSES");
     counter_expect(TIMEOUTS_ADDR, 2, 2, "TIMEOUTS");
@@ -995,6 +998,18 @@ module tgw_tb;
     // flits with a bad CRC. Framing holds because the burst is made even.
     for (int port = 0; port < 4; port++) pattern_burst[port] = BURST_BEATS;
     cycles(400);
+
+    // Eight beats that would be pattern beats but for one lane, each lane in
+    // turn, are data and must not start a training either.
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int port = 0; port < 4; port++) begin
+        near_pattern_lane[port] = lane;
+        pattern_burst[port]     = 8;
+      end
+      cycles(100);
+    end
+    for (int port = 0; port < 4; port++) near_pattern_lane[port] = -1;
+    cycles(200);
     for (int port = 0; port < 4; port++) begin
       counter_expect(port_register(CRC_ERRORS_ADDR, port), burst_bad_flits[port], burst_bad_flits[port],
                      $sformatf("CRC_ERRORS[%0d] after a pattern burst", port));
@@ -1125,14 +1140,21 @@ module tgw_tb;
     configure(4'hF);
     ring_traffic(8, targets);
     cycles(500);
+
+    // The far dies pop slowly, responses slowest, so that both credit
+    // classes bind while link fields arrive corrupted.
     for (int port = 0; port < 4; port++) begin
-      corrupt_tx_rate[port] = 4;
-      corrupt_rx_rate[port] = 4;
+      corrupt_tx_rate[port]    = 4;
+      corrupt_rx_rate[port]    = 4;
+      sink_rate[port]          = 40;
+      response_sink_rate[port] = 5;
     end
     cycles(8000);
     for (int port = 0; port < 4; port++) begin
-      corrupt_tx_rate[port] = 0;
-      corrupt_rx_rate[port] = 0;
+      corrupt_tx_rate[port]    = 0;
+      corrupt_rx_rate[port]    = 0;
+      sink_rate[port]          = 100;
+      response_sink_rate[port] = 100;
     end
 
     // CRC_ERRORS past bit 10 from bad update flits on idle links
@@ -1470,12 +1492,14 @@ module tgw_tb;
     for (int port = 0; port < 4; port++) wait_training(port, "training after the timeout");
     cycles(500);
 
-    // a training that clears link state, in mid-traffic
-    value = state_clears[3];
-    lose_state[3] = 1'b1;
-    wait_training(3, "state_lost");
-    if (state_clears[3] != value + 1) fail("registers: port 3 did not clear its link state");
-    cycles(500);
+    // a training that clears link state on each port, in mid-traffic
+    for (int port = 0; port < 4; port++) begin
+      value = state_clears[port];
+      lose_state[port] = 1'b1;
+      wait_training(port, "state_lost");
+      if (state_clears[port] != value + 1) fail($sformatf("registers: port %0d did not clear its link state", port));
+      cycles(300);
+    end
     drain();
 
     // State lost again while far die 3 slowly drains a full queue, so that

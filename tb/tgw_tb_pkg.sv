@@ -53,11 +53,13 @@ package tgw_tb_pkg;
   logic [1:0] lane_skew          [4][16];
   bit         expect_state_lost  [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
   int         pattern_burst      [4] = '{0, 0, 0, 0};   // pattern beats sent once while up
+  int         near_pattern_lane  [4] = '{-1, -1, -1, -1};   // lane of the burst that carries 0x00 instead
   int         pattern_length     [4] = '{64, 64, 64, 64};   // least pattern beats of a training
   bit         drop_train_acks    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // lose train flits with train_ack until the gateway is up
   bit         silent_handshake   [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // no train flits until the gateway retrains
   int         extra_credits      [4] = '{0, 0, 0, 0};   // receive queues deeper than QUEUE_DEPTH
   int         sink_rate          [4] = '{100, 100, 100, 100};   // percent of cycles with a queue pop
+  int         response_sink_rate [4] = '{100, 100, 100, 100};   // share of those pops that take a response
   bit         corrupt_rx_each    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every new flit while no replay is awaited
   int         duplicate_answers  [4] = '{0, 0, 0, 0};   // answers sent twice, the copy with another payload
   int         bad_flits          [4] = '{0, 0, 0, 0};   // update flits sent with a bad CRC
