@@ -34,9 +34,10 @@ Bench processes act on the falling edge of their clock, so that outputs of
 the gateway are read when stable and inputs are taken at the next rising
 edge.
 
-The end of the resets run puts the gateway in test mode. test_mode is raised
-with scan_en held at 0, scan_clk runs at its 10 ns period and every model
-follows it, while the functional clock pins keep running. The gateway then
+scan_clk runs at its 10 ns period in every run, so in functional mode every
+clock mux must ignore it. The end of the resets run puts the gateway in test
+mode. test_mode is raised with scan_en held at 0 and every model follows
+scan_clk, while the functional clock pins keep running. The gateway then
 works only if every clock mux selects scan_clk.
 
 2 Far-die model
@@ -160,6 +161,10 @@ stale NAKs                        two NAKs after each answer to a train flit,
                                   of another kind arrives
 retrain on accept                 a far-die retrain as soon as it has taken a
                                   flit that it has not yet acknowledged
+near-pattern burst                eight beats of the training pattern with one
+                                  lane set to 0x00, sent at a flit boundary
+slow response sink                responses popped in a set share of the
+                                  queue pops, so that response credits bind
 lost new acknowledge              the update that first carries a new
                                   acknowledge corrupted, and the next flit
                                   received, so that the NAK carries it
@@ -206,6 +211,8 @@ transmit window             no new gateway flit more than 64 ahead of the
                             far die's last acknowledge sent
 credit cover                no credit count taken that runs more than 24
                             ahead of the far die's flits sent in its class
+padding                     after an update flit, no more than two update
+                            flits in a row repeat its link fields
 count lead                  while a gateway flit is lost, no count that the
                             gateway sends leads the lost flit's own by more
                             than 231 credits or 191 acknowledges
@@ -270,7 +277,8 @@ late_response       a far die holds an answer past a status timeout, quarantine 
                     requests to that die, then a     dropped and counted
                     second held answer across 320    (STALE_RESPONSES, TIMEOUTS), no
                     requests, so that every          newer request completed with old
-                    generation wraps; then far die 0 data, no copy of an answer
+                    generation wraps, m_axis ready   data, no copy of an answer
+                    half the time; then far die 0
                     stops taking flits, so the       delivered, REORDER_STATUS
                     retire path stalls while a       0x0104, 0x0004 and 0 in the
                     timeout, its late response and   stall, and 0 after the RETRAIN,
@@ -292,7 +300,9 @@ resets              rx_rst_nN on each port with      keep-state training and rep
                     write waiting through it, all in core_rst_n, outputs idle in
                     mid-traffic; then test mode      reset, test mode (section 3.2)
 beat_errors         a pattern burst on every port,   CRC_ERRORS exact and no training R9
-                    every far die retraining on its  after the bursts, one attempt
+                    then near-pattern bursts with    after the bursts, one attempt
+                    each lane spoiled in turn, then
+                    every far die retraining on its
                     own, then each far die again     for each far-die retrain, at
                     with stale NAKs and spoiled      most one replay started by the
                     train_ack flits, then a dropped  training behind the stale NAKs,
@@ -311,7 +321,8 @@ ppm                 the ring with one non-posted     no flit lost, no training, 
                     cycles)
 crc_replay          4 corrupted flits in 1,000 in    every flit once, CRC_ERRORS      S3
                     both directions for 8,000        exact (over 1,024), REPLAYS[0]
-                    cycles; then 1,100 bad update    and REPLAYS[2] over 1,024, no
+                    cycles with slow far-die sinks;
+                    then 1,100 bad update            and REPLAYS[2] over 1,024, no
                     flits on each idle link; then a  training, replay latency at the
                     lost new acknowledge on each     pins (section 4.1)
                     link; then far dies 0 and 2
@@ -331,10 +342,10 @@ registers           every register, counters, a      reset values, read and writ
                     training with marker bytes in    2,048 cycles (within 4), no
                     the data, lost train_ack, lost   gateway train flit 200 cycles
                     flits after training, a silent   after the far die's last, link
-                    handshake, a far die losing its  state cleared, the deeper queue
-                    state twice, the second time     filled to its 72 entries
-                    with a deeper queue that it
-                    drains slowly
+                    handshake, every far die losing  state cleared, the deeper queue
+                    its state in turn, then far die  filled to its 72 entries
+                    3 again with a deeper queue that
+                    it drains slowly
 =================== ================================ ================================ ========
 
 4.1 Replay latency

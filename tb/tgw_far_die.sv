@@ -171,7 +171,7 @@ module tgw_far_die
   logic [RATE_HOLD_BIT-ACK_LSB:0] last_fields;
   real          last_flit_end = 0.0;
   bit           padding_failed = 1'b0;
-  bit           last_was_train = 1'b0;
+  bit           last_may_be_stale = 1'b0;
   int           naks_owed = 0;
 
   // ==========================================================================
@@ -808,12 +808,13 @@ module tgw_far_die
 
     // Two padding flits follow a flit. More update flits in a row that
     // repeat its link fields are neither padding nor a change. A train
-    // flit's counts are not cumulative, so the update after it is a change.
+    // flit's counts are not cumulative and a sequenced flit may be a stale
+    // copy, so the update after either of them may be a change.
     begin
       bit is_update;
       bit repeat_fields;
       is_update     = kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_UPDATE;
-      repeat_fields = is_update && !last_was_train && flit[RATE_HOLD_BIT:ACK_LSB] == last_fields
+      repeat_fields = is_update && !last_may_be_stale && flit[RATE_HOLD_BIT:ACK_LSB] == last_fields
                       && beat0_time - last_flit_end < 1.5 * period_ns;
       same_updates  = repeat_fields ? same_updates + 1 : 0;
       if (link_is_up && far_end_up && same_updates > FLUSH_FLITS && !padding_failed) begin
@@ -822,7 +823,7 @@ module tgw_far_die
       end
       last_fields    = flit[RATE_HOLD_BIT:ACK_LSB];
       last_flit_end  = beat1_time;
-      last_was_train = kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_TRAIN;
+      last_may_be_stale = !(kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_UPDATE);
     end
 
     // Train flits carry free entries, and older flits older counts.
