@@ -431,20 +431,26 @@ link_stale_ack                fail   acknowledge 192 ahead of the lost flit's, r
 ----------------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic, and every bench run must pass with none applied. Its results with the
-default draw are given below, for the bench of commit 8597a8b (the
-counterexample cases added) and of commit c6083cb (the survivor tests
-added).
+logic, and every bench run must pass with none applied. The runs made are
+listed below, with the default draw and with ``--seed 2``. Commit 8597a8b
+holds the counterexample cases, c6083cb the first survivor tests and a068847
+the answers to the second draw.
 
-================================ ================ ================ ================
-Run                              Bench            All modules      Control logic
-================================ ================ ================ ================
-``--only mutants``, so_mutants   8597a8b          28 of 30, 93.3%  17 of 20, 85.0%
-``--only mutants``, so_mutants2  c6083cb          28 of 30, 93.3%  18 of 20, 90.0%
-bar                                               85%              70%
-================================ ================ ================ ================
+============== ========= ======== ================ ============================
+Run            Draw      Bench    All modules      Control logic
+============== ========= ======== ================ ============================
+so_mutants     default   8597a8b  28 of 30, 93.3%  17 of 20, 85.0%
+so_mutants2    default   c6083cb  28 of 30, 93.3%  18 of 20, 90.0%
+so_mutants4    default   a068847  28 of 30, 93.3%  18 of 20, 90.0%
+so_mutants_see seed 2    c6083cb  21 of 30, 70.0%  14 of 20, 70.0% (2 proved
+d2                                                 equivalent)
+so_mutants_see seed 2    a068847  24 of 30, 80.0%  16 of 20, 80.0% (2 proved
+d2c                                                equivalent)
+bar                               85%              70%
+============== ========= ======== ================ ============================
 
-The survivors of so_mutants are listed below with the verdict on each.
+The survivors of the default draw at 8597a8b are listed below with the
+verdict on each.
 
 ======================================== ============== ================================================
 Mutant                                   Verdict        Reason
@@ -476,6 +482,55 @@ fields_usable (tgw_link_rx)              beat_errors    a flit and follows each 
                                                         on each port in place of one
 ======================================== ============== ================================================
 
+The survivors of the draw with ``--seed 2`` at c6083cb are listed below. Most
+sat in logic of one port that only one far die exercised.
+
+======================================== ============== ================================================
+Mutant                                   Verdict        Reason
+======================================== ============== ================================================
+1: padding count of an update slot       caught by      the padding check sees the endless update flits
+(tgw_link_tx, port 0)                    lost_nak       of an idle link
+23: test_mode stuck at 1 in a core_clk   caught by      scan_clk now runs in functional mode
+mux (tgw_clock_mux)                      lost_nak
+26: NAK, train and replay slots left out caught by      every far die now loses its link state
+of take_flit (tgw_link_tx, port 1)       registers
+95: far_state_lost stuck at 0            caught by      as above
+(tgw_link_train, port 2)                 registers
+96: marker compare of one lane stuck at  caught by      near-pattern bursts with each lane spoiled
+1 (tgw_link_rx, port 3)                  beat_errors
+7, 90: a bit of the arbiter's sent       open           the slow sinks of crc_replay did not expose the
+request count for port 2 inverted, a bit                wrong counts. A run whose far die holds a full
+of the sent response count for port 1                   queue of each class across a keeping training is
+stuck at 1 (tgw_arbiter)                                still missing
+106: the take condition of fc_rsp_credit open           the count of the last flit of any kind is taken.
+inverted (tgw_link_rx, port 2)                          it differs from a correct take only for bad or
+                                                        train flits, and no run yet sends enough
+                                                        responses into a full far-die queue at that
+                                                        moment
+110: far_expected_ok stuck at 1          open           no far die yet keeps its link state while
+(tgw_link_rx, port 2)                                   advertising an expected number outside the
+                                                        gateway's retry window
+92: beat1_busy_q stuck at 0              open           m_axis stalls half the time in late_response
+(tgw_local_link)                                        without exposing it
+11: reset value of the arbiter's order   open           the order after reset becomes cyclic among
+bit for sources 1 and 4 inverted                        sources 1, 2 or 3 and the retire path, which
+(tgw_grant_order)                                       stalls an output only if the three meet there
+                                                        before any of them is granted. No run arranges
+                                                        that first contest
+8: clock of one ingress slot's clock     equivalent in  the slot register loads the same value half a
+gate inverted (tgw_clock_gate)           RTL simulation cycle early, and no reader takes a slot in the
+                                                        cycle in which it is written
+10: lost core_rst_n reset of the         equivalent     the synchronized request is 0 in reset, so ack_q
+register bridge's ack_q (tgw_csr_bridge)                loads 0 from the second reset edge on
+14: stage2 of the core reset             not observable as survivor 20 of the default draw
+synchronizer into port 2's               at the pins
+elastic-buffer write side stuck at 1
+(tgw_reset_sync)
+29: reset value of adv_rsp (tgw_link_tx, equivalent     the first training after core_rst_n always
+port 2)                                                 clears link state, which loads adv_rsp before
+                                                        any flit carries it
+======================================== ============== ================================================
+
 Line and branch coverage of all twelve runs together, from the sign-off
 coverage check, are given below. Both levels are measured, the partition on
 ``dut.u_port0`` as its design file names it. No exclusion is needed.
@@ -487,14 +542,16 @@ tgw_top, so_cov                8597a8b   1,180 of 1,180, 100%  417 of 419, 99.5%
 tgw_top, so_cov2               c6083cb   1,180 of 1,180, 100%  419 of 419, 100%
 tgw_port, so_cov_port          8597a8b   597 of 597, 100%      243 of 244, 99.6%
 tgw_port, so_cov_port2         c6083cb   597 of 597, 100%      244 of 244, 100%
+tgw_top, so_cov4               a068847   1,180 of 1,180, 100%  419 of 419, 100%
+tgw_port, so_cov_port4         a068847   597 of 597, 100%      244 of 244, 100%
 ============================== ========= ===================== =====================
 
 The two branches that so_cov missed were a replay that starts in the cycle in
 which the acknowledge advances (tgw_link_tx, reached by the lost new
 acknowledge of crc_replay) and counter saturation at 0xFFFF (tgw_registers,
 reached by UNROUTABLE in unroutable_linkdown). With these additions the
-twelve runs took 31.3 s together in the sign-off bench check (so_bench at
-c6083cb).
+twelve runs took 31.3 s together in the sign-off bench check at c6083cb
+(so_bench) and 19.9 s at a068847 (so_bench3), on a shared machine.
 
 5 Readings of the specification
 ===============================
