@@ -34,9 +34,10 @@ Bench processes act on the falling edge of their clock, so that outputs of
 the gateway are read when stable and inputs are taken at the next rising
 edge.
 
-The end of the resets run puts the gateway in test mode. test_mode is raised
-with scan_en held at 0, scan_clk runs at its 10 ns period and every model
-follows it, while the functional clock pins keep running. The gateway then
+scan_clk runs at its 10 ns period in every run, so in functional mode every
+clock mux must ignore it. The end of the resets run puts the gateway in test
+mode. test_mode is raised with scan_en held at 0 and every model follows
+scan_clk, while the functional clock pins keep running. The gateway then
 works only if every clock mux selects scan_clk.
 
 2 Far-die model
@@ -151,6 +152,22 @@ lost update flits                 every update flit from the gateway
                                   corrupted
 held answers                      answers kept back until the run releases
                                   them together
+spoiled train_ack flits           the far die's train flits with train_ack
+                                  sent with a bad CRC, so that the gateway
+                                  comes up only on the far die's answer
+stale NAKs                        two NAKs after each answer to a train flit,
+                                  with the acknowledge that the gateway held
+                                  before the training, until a gateway flit
+                                  of another kind arrives
+retrain on accept                 a far-die retrain as soon as it has taken a
+                                  flit that it has not yet acknowledged
+near-pattern burst                eight beats of the training pattern with one
+                                  lane set to 0x00, sent at a flit boundary
+slow response sink                responses popped in a set share of the
+                                  queue pops, so that response credits bind
+lost new acknowledge              the update that first carries a new
+                                  acknowledge corrupted, and the next flit
+                                  received, so that the NAK carries it
 ================================= ============================================
 
 3 Checks
@@ -194,6 +211,8 @@ transmit window             no new gateway flit more than 64 ahead of the
                             far die's last acknowledge sent
 credit cover                no credit count taken that runs more than 24
                             ahead of the far die's flits sent in its class
+padding                     after an update flit, no more than two update
+                            flits in a row repeat its link fields
 count lead                  while a gateway flit is lost, no count that the
                             gateway sends leads the lost flit's own by more
                             than 231 credits or 191 acknowledges
@@ -258,7 +277,8 @@ late_response       a far die holds an answer past a status timeout, quarantine 
                     requests to that die, then a     dropped and counted
                     second held answer across 320    (STALE_RESPONSES, TIMEOUTS), no
                     requests, so that every          newer request completed with old
-                    generation wraps; then far die 0 data, no copy of an answer
+                    generation wraps, m_axis ready   data, no copy of an answer
+                    half the time; then far die 0
                     stops taking flits, so the       delivered, REORDER_STATUS
                     retire path stalls while a       0x0104, 0x0004 and 0 in the
                     timeout, its late response and   stall, and 0 after the RETRAIN,
@@ -280,11 +300,15 @@ resets              rx_rst_nN on each port with      keep-state training and rep
                     write waiting through it, all in core_rst_n, outputs idle in
                     mid-traffic; then test mode      reset, test mode (section 3.2)
 beat_errors         a pattern burst on every port,   CRC_ERRORS exact and no training R9
-                    every far die retraining on its  after the bursts, one attempt
-                    own, then a dropped and an added for each far-die retrain, a
-                    beat in each direction, and an   training after each beat error,
-                    elastic-buffer overflow          every flit delivered, RETRAINS,
-                                                     EB_OVERFLOWS
+                    then near-pattern bursts with    after the bursts, one attempt
+                    each lane spoiled in turn, then
+                    every far die retraining on its
+                    own, then each far die again     for each far-die retrain, at
+                    with stale NAKs and spoiled      most one replay started by the
+                    train_ack flits, then a dropped  training behind the stale NAKs,
+                    and an added beat in each        a training after each beat
+                    direction, and an elastic-buffer error, every flit delivered,
+                    overflow                         RETRAINS, EB_OVERFLOWS
 ppm                 the ring with one non-posted     no flit lost, no training, no    R5
                     request in eight for 30,000      overflow, every far die sees
                     cycles with rx_clk0 and rx_clk1  rate_hold while it is the faster
@@ -297,14 +321,17 @@ ppm                 the ring with one non-posted     no flit lost, no training, 
                     cycles)
 crc_replay          4 corrupted flits in 1,000 in    every flit once, CRC_ERRORS      S3
                     both directions for 8,000        exact (over 1,024), REPLAYS[0]
-                    cycles; then 1,100 bad update    and REPLAYS[2] over 1,024, no
-                    flits on each idle link; then    training, replay latency at the
-                    far dies 0 and 2 corrupt every   pins (section 4.1)
-                    new flit until each has sent
-                    1,100 NAKs
+                    cycles with slow far-die sinks;
+                    then 1,100 bad update            and REPLAYS[2] over 1,024, no
+                    flits on each idle link; then a  training, replay latency at the
+                    lost new acknowledge on each     pins (section 4.1)
+                    link; then far dies 0 and 2
+                    corrupt every new flit until
+                    each has sent 1,100 NAKs
 unroutable_linkdown 1,106 unroutable requests, then  status unroutable and link down, S1
-                    port 0 disabled with requests    UNROUTABLE and LINK_DOWN_DROPS
-                    queued for it, 1,098 more posted (both over 1,024), other ports
+                    65,600 more, then port 0         UNROUTABLE and LINK_DOWN_DROPS
+                    disabled with requests queued    (both over 1,024), UNROUTABLE
+                    for it, 1,098 more posted        held at 0xFFFF, other ports
                     requests for it and requests of  running, LINK_STATUS
                     its own outstanding
 registers           every register, counters, a      reset values, read and write,    S4
@@ -315,10 +342,10 @@ registers           every register, counters, a      reset values, read and writ
                     training with marker bytes in    2,048 cycles (within 4), no
                     the data, lost train_ack, lost   gateway train flit 200 cycles
                     flits after training, a silent   after the far die's last, link
-                    handshake, a far die losing its  state cleared, the deeper queue
-                    state twice, the second time     filled to its 72 entries
-                    with a deeper queue that it
-                    drains slowly
+                    handshake, every far die losing  state cleared, the deeper queue
+                    its state in turn, then far die  filled to its 72 entries
+                    3 again with a deeper queue that
+                    it drains slowly
 =================== ================================ ================================ ========
 
 4.1 Replay latency
@@ -400,6 +427,132 @@ link_stale_ack                fail   acknowledge 192 ahead of the lost flit's, r
                                      counts at most 130 and 123
 ============================= ====== ================================================================
 
+4.3 Mutant and coverage runs
+----------------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic, and every bench run must pass with none applied. The runs made are
+listed below, with the default draw and with ``--seed 2``. Commit 8597a8b
+holds the counterexample cases, c6083cb the first survivor tests and a068847
+the answers to the second draw.
+
+============== ========= ======== ================ ============================
+Run            Draw      Bench    All modules      Control logic
+============== ========= ======== ================ ============================
+so_mutants     default   8597a8b  28 of 30, 93.3%  17 of 20, 85.0%
+so_mutants2    default   c6083cb  28 of 30, 93.3%  18 of 20, 90.0%
+so_mutants4    default   a068847  28 of 30, 93.3%  18 of 20, 90.0%
+so_mutants_see seed 2    c6083cb  21 of 30, 70.0%  14 of 20, 70.0% (2 proved
+d2                                                 equivalent)
+so_mutants_see seed 2    a068847  24 of 30, 80.0%  16 of 20, 80.0% (2 proved
+d2c                                                equivalent)
+bar                               85%              70%
+============== ========= ======== ================ ============================
+
+The survivors of the default draw at 8597a8b are listed below with the
+verdict on each.
+
+======================================== ============== ================================================
+Mutant                                   Verdict        Reason
+======================================== ============== ================================================
+0: pattern_count[1] inverted at the flop equivalent     the inversion maps the count onto itself with
+output (tgw_link_rx)                                    the same cycle of eight values, and a reset or
+                                                        any other beat loads the same start, so
+                                                        pattern_run still rises on the eighth pattern
+                                                        beat in a row and every eighth after it
+20: stage1 of the core reset             not observable the elastic buffer's write side leaves
+synchronizer into port 3's               at the pins    core_rst_n one rx_clk cycle early, but receive
+elastic-buffer write side stuck at 1                    beats are dropped until both of its resets have
+(tgw_reset_sync)                                        ended, and the link then trains
+95: train_take inverted as the load      equivalent     train_state_lost is read only with train_valid,
+condition of train_state_lost                           one cycle after train_take. The mutant loads it
+(tgw_link_rx)                                           in the cycle before instead, from the same flit
+                                                        register, which cannot take a new flit in
+                                                        between because flits are two beats apart
+100: lost reset of alloc_valid_q         equivalent     no head is valid and no non-posted choice is set
+(tgw_arbiter)                                           in reset, so the register loads 0 from the
+                                                        second reset edge on, and every reset through
+                                                        the synchronizer spans at least two edges
+107: check_up stuck at 1 in              caught by      the far die retrains before it has acknowledged
+fields_usable (tgw_link_rx)              beat_errors    a flit and follows each answer with two NAKs
+                                                        carrying the gateway's old acknowledge. The
+                                                        gateway checks one of them in the cycle in which
+                                                        it comes up. A scratch build with the mutant in
+                                                        every port took them and started 7 or 8 replays
+                                                        on each port in place of one
+======================================== ============== ================================================
+
+The survivors of the draw with ``--seed 2`` at c6083cb are listed below. Most
+sat in logic of one port that only one far die exercised.
+
+======================================== ============== ================================================
+Mutant                                   Verdict        Reason
+======================================== ============== ================================================
+1: padding count of an update slot       caught by      the padding check sees the endless update flits
+(tgw_link_tx, port 0)                    lost_nak       of an idle link
+23: test_mode stuck at 1 in a core_clk   caught by      scan_clk now runs in functional mode
+mux (tgw_clock_mux)                      lost_nak
+26: NAK, train and replay slots left out caught by      every far die now loses its link state
+of take_flit (tgw_link_tx, port 1)       registers
+95: far_state_lost stuck at 0            caught by      as above
+(tgw_link_train, port 2)                 registers
+96: marker compare of one lane stuck at  caught by      near-pattern bursts with each lane spoiled
+1 (tgw_link_rx, port 3)                  beat_errors
+7, 90: a bit of the arbiter's sent       open           the slow sinks of crc_replay did not expose the
+request count for port 2 inverted, a bit                wrong counts. A run whose far die holds a full
+of the sent response count for port 1                   queue of each class across a keeping training is
+stuck at 1 (tgw_arbiter)                                still missing
+106: the take condition of fc_rsp_credit open           the count of the last flit of any kind is taken.
+inverted (tgw_link_rx, port 2)                          it differs from a correct take only for bad or
+                                                        train flits, and no run yet sends enough
+                                                        responses into a full far-die queue at that
+                                                        moment
+110: far_expected_ok stuck at 1          open           no far die yet keeps its link state while
+(tgw_link_rx, port 2)                                   advertising an expected number outside the
+                                                        gateway's retry window
+92: beat1_busy_q stuck at 0              open           m_axis stalls half the time in late_response
+(tgw_local_link)                                        without exposing it
+11: reset value of the arbiter's order   open           the order after reset becomes cyclic among
+bit for sources 1 and 4 inverted                        sources 1, 2 or 3 and the retire path, which
+(tgw_grant_order)                                       stalls an output only if the three meet there
+                                                        before any of them is granted. No run arranges
+                                                        that first contest
+8: clock of one ingress slot's clock     equivalent in  the slot register loads the same value half a
+gate inverted (tgw_clock_gate)           RTL simulation cycle early, and no reader takes a slot in the
+                                                        cycle in which it is written
+10: lost core_rst_n reset of the         equivalent     the synchronized request is 0 in reset, so ack_q
+register bridge's ack_q (tgw_csr_bridge)                loads 0 from the second reset edge on
+14: stage2 of the core reset             not observable as survivor 20 of the default draw
+synchronizer into port 2's               at the pins
+elastic-buffer write side stuck at 1
+(tgw_reset_sync)
+29: reset value of adv_rsp (tgw_link_tx, equivalent     the first training after core_rst_n always
+port 2)                                                 clears link state, which loads adv_rsp before
+                                                        any flit carries it
+======================================== ============== ================================================
+
+Line and branch coverage of all twelve runs together, from the sign-off
+coverage check, are given below. Both levels are measured, the partition on
+``dut.u_port0`` as its design file names it. No exclusion is needed.
+
+============================== ========= ===================== =====================
+Run                            Bench     Lines                 Branches
+============================== ========= ===================== =====================
+tgw_top, so_cov                8597a8b   1,180 of 1,180, 100%  417 of 419, 99.5%
+tgw_top, so_cov2               c6083cb   1,180 of 1,180, 100%  419 of 419, 100%
+tgw_port, so_cov_port          8597a8b   597 of 597, 100%      243 of 244, 99.6%
+tgw_port, so_cov_port2         c6083cb   597 of 597, 100%      244 of 244, 100%
+tgw_top, so_cov4               a068847   1,180 of 1,180, 100%  419 of 419, 100%
+tgw_port, so_cov_port4         a068847   597 of 597, 100%      244 of 244, 100%
+============================== ========= ===================== =====================
+
+The two branches that so_cov missed were a replay that starts in the cycle in
+which the acknowledge advances (tgw_link_tx, reached by the lost new
+acknowledge of crc_replay) and counter saturation at 0xFFFF (tgw_registers,
+reached by UNROUTABLE in unroutable_linkdown). With these additions the
+twelve runs took 31.3 s together in the sign-off bench check at c6083cb
+(so_bench) and 19.9 s at a068847 (so_bench3), on a shared machine.
+
 5 Readings of the specification
 ===============================
 
@@ -445,17 +598,16 @@ training                            never reach the stitch port's match
 6 Limits
 ========
 
-The bench does not check counter saturation at 0xFFFF, a counter event during
-its clearing write, or the scan chains. RETRAINS, EB_OVERFLOWS and TIMEOUTS
-stay below 1,024, and REPLAYS passes 1,024 on ports 0 and 2 only, because
-every replay costs a NAK round trip.
+The bench does not check a counter event during its clearing write, or the
+scan chains. Only UNROUTABLE is driven to 0xFFFF, since the other counters
+share its logic and would need 65,535 events each. RETRAINS, EB_OVERFLOWS and
+TIMEOUTS stay below 1,024, and REPLAYS passes 1,024 on ports 0 and 2 only,
+because every replay costs a NAK round trip.
 
 Some behaviour cannot be told apart at the pins. The cycle in which the
 elastic buffer's write side leaves reset is not visible, since receive beats
 are dropped until both of its resets end and the link then trains, so the
-depth of that synchronizer is not checked. The link fields of a flit checked
-in the cycle in which a link comes up are the far end's current fields, so
-taking them one cycle early changes nothing. The gateway's answers to train
+depth of that synchronizer is not checked. The gateway's answers to train
 flits are bounded only in time (200 cycles after the far die's last train
 flit), because a far die in its handshake sends a train flit in every slot.
 

@@ -166,6 +166,13 @@ module tgw_far_die
   bit           ack_lead_failed = 1'b0;
   bit           credit_lead_failed = 1'b0;
   bit           cover_failed = 1'b0;
+  bit           hide_next_update = 1'b0;
+  int           same_updates = 0;      // update flits in a row with the link fields of the flit before
+  logic [RATE_HOLD_BIT-ACK_LSB:0] last_fields;
+  real          last_flit_end = 0.0;
+  bit           padding_failed = 1'b0;
+  bit           last_may_be_stale = 1'b0;
+  int           naks_owed = 0;
 
   // ==========================================================================
   // Small helpers
@@ -344,6 +351,7 @@ module tgw_far_die
         if (spoil_train_flits[PORT] && train_flits_sent % 2 == 0) begin
           flit[CTL_STATE_LOST_BIT] = ~flit[CTL_STATE_LOST_BIT];
         end
+        if (spoil_train_acks[PORT] && got_train) flit[CRC_LSB] = ~flit[CRC_LSB];
         push_flit(flit, 1'b0, 1'b0, 1'b0, 8'd0);
         last_train_cycle = cycle;
         if (got_train && !(spoil_train_flits[PORT] && train_flits_sent % 2 == 0)) sent_train_ack = 1'b1;
@@ -361,7 +369,10 @@ module tgw_far_die
     // odd count is made even with a random beat so that framing is kept.
     if (pattern_burst[PORT] > 0) begin
       logic [127:0] beats [$];
-      for (int i = 0; i < pattern_burst[PORT]; i++) beats.push_back(pattern_beat(i % 8 == 0));
+      for (int i = 0; i < pattern_burst[PORT]; i++) begin
+        beats.push_back(pattern_beat(i % 8 == 0));
+        if (near_pattern_lane[PORT] >= 0) beats[i][8*near_pattern_lane[PORT] +: 8] = 8'h00;
+      end
       if (beats.size() % 2 == 1) beats.push_back({$urandom, $urandom, $urandom, $urandom});
       for (int i = 0; i < beats.size(); i += 2) begin
         if (!crc_good({beats[i+1], beats[i]})) burst_bad_flits[PORT]++;
@@ -416,8 +427,24 @@ module tgw_far_die
       return;
     end
 
+    // The acknowledge of these NAKs is the one that the gateway held before
+    // the training, which lies outside its window once the exchange is
+    // applied. The gateway comes up on an answer, and two NAKs follow each
+    // answer, so the flit that it checks as it comes up is a NAK.
+    if (stale_naks[PORT] && !far_end_up && naks_owed > 0) begin
+      flit_t flit;
+      flit = with_fields(make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0));
+      flit[NAK_BIT]      = 1'b1;
+      flit[ACK_LSB +: 8] = rx_expected - 8'd2;
+      push_flit(sealed(flit), 1'b0, 1'b0, 1'b0, 8'd0);
+      stale_naks_sent[PORT]++;
+      naks_owed--;
+      return;
+    end
+
     if (owe_train) begin
       owe_train = 1'b0;
+      naks_owed = 2;
       push_flit(train_flit(1'b1), 1'b0, 1'b0, 1'b0, 8'd0);
       last_train_cycle = cycle;
       flush_left = FLUSH_FLITS;
@@ -451,12 +478,19 @@ module tgw_far_die
     end
 
     if (fields_changed() || (flush_left > 0 && max_skew > 0)) begin
+      flit_t flit;
       if (fields_changed()) begin
         flush_left = FLUSH_FLITS;
       end else begin
         flush_left--;
       end
-      push_flit(sealed(with_fields(make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0))), 1'b0, 1'b0, 1'b0, 8'd0);
+      flit = sealed(with_fields(make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0)));
+      if (hide_next_update) begin
+        hide_next_update = 1'b0;
+        corrupted_sent[PORT]++;
+        flit[CRC_LSB] = ~flit[CRC_LSB];
+      end
+      push_flit(flit, 1'b0, 1'b0, 1'b0, 8'd0);
       return;
     end
     push_idle_slot();
@@ -701,6 +735,15 @@ module tgw_far_die
     nak_sent = 1'b0;
     flits_received[PORT]++;
     last_accept_ns[PORT] = beat0_time;
+    if (retrain_on_accept[PORT]) begin
+      retrain_on_accept[PORT] = 1'b0;
+      start_training(1'b0);
+    end
+    if (hide_ack_update[PORT]) begin
+      hide_ack_update[PORT] = 1'b0;
+      hide_next_update      = 1'b1;
+      corrupt_rx[PORT]      = 1;
+    end
     if (copy_held[PORT] && seq_of(flit) == copy_seq) copy_held[PORT] = 1'b0;
     if (measuring) begin
       if (rx_count[PORT] == 0) rx_first[PORT] = beat0_time;
@@ -762,6 +805,26 @@ module tgw_far_die
       return;
     end
     check_format(flit);
+
+    // Two padding flits follow a flit. More update flits in a row that
+    // repeat its link fields are neither padding nor a change. A train
+    // flit's counts are not cumulative and a sequenced flit may be a stale
+    // copy, so the update after either of them may be a change.
+    begin
+      bit is_update;
+      bit repeat_fields;
+      is_update     = kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_UPDATE;
+      repeat_fields = is_update && !last_may_be_stale && flit[RATE_HOLD_BIT:ACK_LSB] == last_fields
+                      && beat0_time - last_flit_end < 1.5 * period_ns;
+      same_updates  = repeat_fields ? same_updates + 1 : 0;
+      if (link_is_up && far_end_up && same_updates > FLUSH_FLITS && !padding_failed) begin
+        fail($sformatf("port %0d: gateway sent %0d update flits in a row with unchanged link fields", PORT, same_updates + 1));
+        padding_failed = 1'b1;
+      end
+      last_fields    = flit[RATE_HOLD_BIT:ACK_LSB];
+      last_flit_end  = beat1_time;
+      last_may_be_stale = !(kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_UPDATE);
+    end
 
     // Train flits carry free entries, and older flits older counts.
     if (copy_held[PORT] && link_is_up
@@ -905,7 +968,8 @@ module tgw_far_die
           answer_due.push_back(due);
         end
       end
-      if (response_queue.size() > 0) begin
+      if (response_queue.size() > 0
+          && (cycle * response_sink_rate[PORT]) / 100 != ((cycle - 1) * response_sink_rate[PORT]) / 100) begin
         void'(response_queue.pop_front());
         advertised_rsp++;
       end

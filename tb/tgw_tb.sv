@@ -39,6 +39,7 @@ module tgw_tb;
   localparam int  STALE_OFFER        = 260;     // flits offered while one gateway flit is lost
   localparam int  STITCH_LOAD        = 150;     // stale responses from each other source
   localparam int  DISCARD_ROUNDS     = 6;
+  localparam int  SATURATE_PER_PORT  = 16400;   // four ports' share of 65,536 events
 
   localparam logic [11:0] ID_ADDR             = 12'h000;
   localparam logic [11:0] CONTROL_ADDR        = 12'h004;
@@ -116,8 +117,9 @@ module tgw_tb;
     forever #5.0 reg_source = ~reg_source;
   end
 
+  // scan_clk runs in functional mode too, where every mux must ignore it.
   initial begin
-    wait (shift_mode);
+    wait (clocks_on);
     forever #(SCAN_PERIOD_NS / 2.0) scan_source = ~scan_source;
   end
 
@@ -730,10 +732,12 @@ module tgw_tb;
     // Every index is used more than eight times before the old response comes.
     send_held(0, 1, 4000, serial);
     wait_answers(2000, "second held request");
+    local_ready_rate = 50;
     for (int i = 0; i < 320; i++) begin
       void'(inject(i % 4, KIND_NONPOSTED, (i % 3 == 0) ? LOCAL_DIE : PORT_DIE[(i + 1) % 4]));
     end
     wait_answers(6000, "generation wrap");
+    local_ready_rate = 100;
     wait_hold_released(1);
     counter_expect(STALE_ADDR, 2, 2, "STALE_RESPONSES");
     counter_expect(TIMEOUTS_ADDR, 2, 2, "TIMEOUTS");
@@ -994,6 +998,18 @@ module tgw_tb;
     // flits with a bad CRC. Framing holds because the burst is made even.
     for (int port = 0; port < 4; port++) pattern_burst[port] = BURST_BEATS;
     cycles(400);
+
+    // Eight beats that would be pattern beats but for one lane, each lane in
+    // turn, are data and must not start a training either.
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int port = 0; port < 4; port++) begin
+        near_pattern_lane[port] = lane;
+        pattern_burst[port]     = 8;
+      end
+      cycles(100);
+    end
+    for (int port = 0; port < 4; port++) near_pattern_lane[port] = -1;
+    cycles(200);
     for (int port = 0; port < 4; port++) begin
       counter_expect(port_register(CRC_ERRORS_ADDR, port), burst_bad_flits[port], burst_bad_flits[port],
                      $sformatf("CRC_ERRORS[%0d] after a pattern burst", port));
@@ -1003,6 +1019,41 @@ module tgw_tb;
     // each far die retrains on its own while the gateway is up
     for (int port = 0; port < 4; port++) retrain[port] = 1'b1;
     for (int port = 0; port < 4; port++) wait_one_training(port, "far die retraining");
+    cycles(400);
+
+    // Each far die in turn retrains again with nothing of its own to send,
+    // as soon as it has taken a flit that it has not acknowledged. Its
+    // train flits with train_ack are spoiled, so it comes up first and the
+    // gateway only on its answer, and two NAKs one acknowledge behind follow
+    // every answer until the gateway is up. The gateway must ignore them
+    // all, so the training starts one replay at most.
+    for (int port = 0; port < 4; port++) begin
+      logic [31:0] replays_then;
+      logic [31:0] replays_now;
+      int          waited;
+      generate_left[port] = 0;
+      waited = 0;
+      while (tx_backlog[port] > 0 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      csr_read_value(port_register(REPLAYS_ADDR, port), replays_then);
+      spoil_train_acks[port] = 1'b1;
+      stale_naks[port]       = 1'b1;
+      retrain_on_accept[port] = 1'b1;
+      wait_one_training(port, "far die retraining behind stale NAKs");
+      cycles(100);
+      spoil_train_acks[port] = 1'b0;
+      stale_naks[port]       = 1'b0;
+      generate_left[port]    = -1;
+      csr_read_value(port_register(REPLAYS_ADDR, port), replays_now);
+      $display("beat_errors: port %0d came up behind %0d stale NAKs, %0d replays", port, stale_naks_sent[port],
+               int'(replays_now) - int'(replays_then));
+      if (stale_naks_sent[port] == 0) fail($sformatf("beat_errors: far die %0d sent no NAK before the gateway was up", port));
+      if (int'(replays_now) - int'(replays_then) > 1) begin
+        fail($sformatf("beat_errors: port %0d started %0d replays in one training", port, int'(replays_now) - int'(replays_then)));
+      end
+    end
     cycles(400);
 
     drop_tx_beat[1] = 1;
@@ -1089,14 +1140,21 @@ module tgw_tb;
     configure(4'hF);
     ring_traffic(8, targets);
     cycles(500);
+
+    // The far dies pop slowly, responses slowest, so that both credit
+    // classes bind while link fields arrive corrupted.
     for (int port = 0; port < 4; port++) begin
-      corrupt_tx_rate[port] = 4;
-      corrupt_rx_rate[port] = 4;
+      corrupt_tx_rate[port]    = 4;
+      corrupt_rx_rate[port]    = 4;
+      sink_rate[port]          = 40;
+      response_sink_rate[port] = 5;
     end
     cycles(8000);
     for (int port = 0; port < 4; port++) begin
-      corrupt_tx_rate[port] = 0;
-      corrupt_rx_rate[port] = 0;
+      corrupt_tx_rate[port]    = 0;
+      corrupt_rx_rate[port]    = 0;
+      sink_rate[port]          = 100;
+      response_sink_rate[port] = 100;
     end
 
     // CRC_ERRORS past bit 10 from bad update flits on idle links
@@ -1106,6 +1164,18 @@ module tgw_tb;
     for (int port = 0; port < 4; port++) begin
       counter_expect(port_register(CRC_ERRORS_ADDR, port), corrupted_sent[port], corrupted_sent[port],
                      $sformatf("CRC_ERRORS[%0d] after the bad update flits", port));
+    end
+
+    // A NAK that carries the only copy of a new acknowledge. Each far die
+    // loses its update after the first of two flits and the second flit.
+    for (int port = 0; port < 4; port++) begin
+      int naks_then;
+      naks_then = naks_sent[port];
+      hide_ack_update[port] = 1'b1;
+      void'(inject((port + 1) % 4, KIND_POSTED, PORT_DIE[port]));
+      void'(inject((port + 1) % 4, KIND_POSTED, PORT_DIE[port]));
+      cycles(300);
+      if (naks_sent[port] != naks_then + 1) fail($sformatf("crc_replay: far die %0d sent %0d NAKs for its lost flit", port, naks_sent[port] - naks_then));
     end
 
     // REPLAYS past bit 10. Far dies 0 and 2 corrupt every new flit that no
@@ -1170,6 +1240,16 @@ module tgw_tb;
     wait_answers(3000, "unroutable requests");
     cycles(100);
     counter_expect(UNROUTABLE_ADDR, expected_unroutable, expected_unroutable, "UNROUTABLE");
+
+    // UNROUTABLE stops at 0xFFFF
+    for (int port = 0; port < 4; port++) begin
+      for (int i = 0; i < SATURATE_PER_PORT; i++) void'(inject(port, KIND_POSTED, INVALID_DIE));
+    end
+    while (injected[0].size() + injected[1].size() + injected[2].size() + injected[3].size() > 0) cycles(100);
+    cycles(100);
+    csr_expect(UNROUTABLE_ADDR, 32'h0000_FFFF, "UNROUTABLE after 65,600 more");
+    csr_write_value(UNROUTABLE_ADDR, 32'd0);
+    expected_unroutable = 0;
 
     // traffic among ports 1 to 3, and requests queued for port 0
     configure_traffic(1, -1, 8, PORT_DIE[2], LOCAL_DIE);
@@ -1412,12 +1492,14 @@ module tgw_tb;
     for (int port = 0; port < 4; port++) wait_training(port, "training after the timeout");
     cycles(500);
 
-    // a training that clears link state, in mid-traffic
-    value = state_clears[3];
-    lose_state[3] = 1'b1;
-    wait_training(3, "state_lost");
-    if (state_clears[3] != value + 1) fail("registers: port 3 did not clear its link state");
-    cycles(500);
+    // a training that clears link state on each port, in mid-traffic
+    for (int port = 0; port < 4; port++) begin
+      value = state_clears[port];
+      lose_state[port] = 1'b1;
+      wait_training(port, "state_lost");
+      if (state_clears[port] != value + 1) fail($sformatf("registers: port %0d did not clear its link state", port));
+      cycles(300);
+    end
     drain();
 
     // State lost again while far die 3 slowly drains a full queue, so that

@@ -53,11 +53,13 @@ package tgw_tb_pkg;
   logic [1:0] lane_skew          [4][16];
   bit         expect_state_lost  [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
   int         pattern_burst      [4] = '{0, 0, 0, 0};   // pattern beats sent once while up
+  int         near_pattern_lane  [4] = '{-1, -1, -1, -1};   // lane of the burst that carries 0x00 instead
   int         pattern_length     [4] = '{64, 64, 64, 64};   // least pattern beats of a training
   bit         drop_train_acks    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // lose train flits with train_ack until the gateway is up
   bit         silent_handshake   [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // no train flits until the gateway retrains
   int         extra_credits      [4] = '{0, 0, 0, 0};   // receive queues deeper than QUEUE_DEPTH
   int         sink_rate          [4] = '{100, 100, 100, 100};   // percent of cycles with a queue pop
+  int         response_sink_rate [4] = '{100, 100, 100, 100};   // share of those pops that take a response
   bit         corrupt_rx_each    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every new flit while no replay is awaited
   int         duplicate_answers  [4] = '{0, 0, 0, 0};   // answers sent twice, the copy with another payload
   int         bad_flits          [4] = '{0, 0, 0, 0};   // update flits sent with a bad CRC
@@ -69,6 +71,10 @@ package tgw_tb_pkg;
   int         lose_copies        [4] = '{0, 0, 0, 0};   // arrivals of the next gateway flit to corrupt
   bit         corrupt_updates    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every gateway update flit with a bad CRC
   bit         hold_answers       [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // answers wait until released
+  bit         spoil_train_acks   [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // train flits with train_ack sent with a bad CRC
+  bit         stale_naks         [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // two NAKs one acknowledge behind after each answer until the gateway is up
+  bit         retrain_on_accept  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // retrain before the next accepted flit is acknowledged
+  bit         hide_ack_update    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // next new acknowledge lost, and the flit after it
 
   // ==========================================================================
   // Far-die statistics
@@ -109,6 +115,7 @@ package tgw_tb_pkg;
   int         idle_gap_max       [4] = '{0, 0, 0, 0};
   int         updates_lost       [4] = '{0, 0, 0, 0};
   int         copies_lost        [4] = '{0, 0, 0, 0};
+  int         stale_naks_sent    [4] = '{0, 0, 0, 0};
   bit         copy_held          [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // a lost gateway flit is still expected
   int         ack_lead_max       [4] = '{0, 0, 0, 0};   // lead of sent counts over the lost flit's own
   int         req_lead_max       [4] = '{0, 0, 0, 0};
