@@ -165,9 +165,9 @@ $$($(1)_DIR)/final.gds: flow/stream.py $$($(1)_DIR)/final.odb $(5)
 	  --lef $$(PLATFORM)/lef/asap7_tech_1x_201209.lef $$(foreach f,L R SL,$$(PLATFORM)/lef/asap7sc7p5t_28_$$(f)_1x_220121a.lef) \
 	    $$(PLATFORM)/lef/fakeregfile_128x64.lef $(6) \
 	  --gds $$(foreach f,L R SL,$$(PLATFORM)/gds/asap7sc7p5t_28_$$(f)_220121a.gds) $(5) \
-	  --empty fakeregfile_128x64 --out $$@.tmp > $$(@D)/final.gds.log 2>&1 \
-	  || { tail -20 $$(@D)/final.gds.log; rm -f $$@.tmp; exit 1; }
-	@mv $$@.tmp $$@
+	  --empty fakeregfile_128x64 --out $$(@D)/final.tmp.gds > $$(@D)/final.gds.log 2>&1 \
+	  || { tail -20 $$(@D)/final.gds.log; rm -f $$(@D)/final.tmp.gds; exit 1; }
+	@mv $$(@D)/final.tmp.gds $$@
 
 # ---------------------------------------------------------------- reports
 $$($(1)_DIR)/%.timing.key: flow/timing.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_DIR)/%.odb FORCE

@@ -24,4 +24,4 @@ set route_adjustment  0.25
 set route_layer_adjustments {}
 
 # ---------------------------------------------------------------- fill
-set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells        {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

@@ -29,12 +29,13 @@ name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 # The partition is read through its abstract and timing models, and is
-# simulated as its RTL.
+# simulated as its RTL. Its own sign-off run goes to build/so_port.
 [[macro]]
-name = "tgw_port"
-lef  = "build/tgw_port/tgw_port.lef"
-gds  = "build/tgw_port/final.gds"
-lib  = { slow = "build/tgw_port/tgw_port_slow.lib", typical = "build/tgw_port/tgw_port_typical.lib", fast = "build/tgw_port/tgw_port_fast.lib" }
+name   = "tgw_port"
+lef    = "build/tgw_port/tgw_port.lef"
+gds    = "build/tgw_port/final.gds"
+lib    = { slow = "build/tgw_port/tgw_port_slow.lib", typical = "build/tgw_port/tgw_port_typical.lib", fast = "build/tgw_port/tgw_port_fast.lib" }
+report = "build/so_port/report.json"
 
 # ============================================================================
 # Port budgets

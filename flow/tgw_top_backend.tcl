@@ -1,0 +1,40 @@
+# ============================================================================
+# tgw_top_backend.tcl : top settings from the clock tree on
+# ============================================================================
+
+# ---------------------------------------------------------------- clock tree
+set min_clock_layer   M4
+set clock_buffers     {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set tree_clocks       {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk}
+
+# The stitch SRAMs hang on the core_clk register tree at a scheduled
+# advance, as the retry SRAMs do in the partition.
+set sram_clock        core_clk
+set sram_clock_root   core_clk_muxed
+set sram_clock_advance 40
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_pins   {u_stitch.u_sram0.u_macro/rclk u_stitch.u_sram1.u_macro/rclk}
+
+# ---------------------------------------------------------------- repair
+set hold_margin       15
+
+# ---------------------------------------------------------------- global route
+set route_adjustment  0.25
+set route_layer_adjustments {}
+
+# ---------------------------------------------------------------- fill
+set fill_cells        {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+
+# ---------------------------------------------------------------- clock offsets
+# The arbiter's loop registers each get the offset that evens out the worst
+# setup slack into and out of them.
+set clock_offset_limit 100
+set clock_offsets {
+  {u_arbiter.take_request_q*   auto}
+  {u_arbiter.take_response_q*  auto}
+  {u_arbiter.sent_request_q*   auto}
+  {u_arbiter.sent_response_q*  auto}
+  {u_arbiter.egress_count_q*   auto}
+  {u_arbiter.local_count_q*    auto}
+}
