@@ -382,13 +382,21 @@ module tgw_arbiter
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (!rst_n) ((req_grant | rsp_grant) & source_busy_q) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !(retire_grant && retire_granted));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(non_posted_win));
-  assert property (@(posedge clk) disable iff (!rst_n) non_posted_grant |-> entry_free && !alloc_valid_q);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({non_posted_output_q, non_posted_source_q}));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(stitch_win));
-  assert property (@(posedge clk) disable iff (!rst_n) local_count_q <= 2'(LOCAL_FLITS));
+  // Checks wait for a first reset, since registers start at random values in
+  // random-start and gate-level simulation.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) ((req_grant | rsp_grant) & source_busy_q) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(retire_grant && retire_granted));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(non_posted_win));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) non_posted_grant |-> entry_free && !alloc_valid_q);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0({non_posted_output_q, non_posted_source_q}));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(stitch_win));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) local_count_q <= 2'(LOCAL_FLITS));
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_output_check
     logic [SOURCES-1:0] granted_here;
@@ -397,12 +405,12 @@ module tgw_arbiter
       assign granted_here[s] = win[s][o];
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(granted_here));
-    assert property (@(posedge clk) disable iff (!rst_n) output_grant[o] |=> !output_grant[o]);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(granted_here));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) output_grant[o] |=> !output_grant[o]);
   end
 
   for (genvar o = 0; o < 4; o++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (!rst_n) egress_count_q[o] <= 3'(EGRESS_DEPTH));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) egress_count_q[o] <= 3'(EGRESS_DEPTH));
   end
 
 endmodule

@@ -150,8 +150,17 @@ module tgw_crossbar
 
   end
 
+  // ---------------------------------------------------------------- checks
+  // Checks wait for a first reset, since registers start at random values in
+  // random-start and gate-level simulation.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   for (genvar o = 0; o < 5; o++) begin : g_select_check
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select[o]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(select[o]));
   end
 
 endmodule

@@ -167,8 +167,17 @@ module tgw_local_link
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) s_axis_grant_q |-> s_axis_full_q);
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && stored_q == 2'(SLOTS) && !from_slot));
-  assert property (@(posedge clk) disable iff (!rst_n) m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata));
+  // ---------------------------------------------------------------- checks
+  // Checks wait for a first reset, since registers start at random values in
+  // random-start and gate-level simulation.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) s_axis_grant_q |-> s_axis_full_q);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && stored_q == 2'(SLOTS) && !from_slot));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata));
 
 endmodule

@@ -420,9 +420,17 @@ module tgw_reorder_table
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (!rst_n) alloc_valid_q |-> state_q[tail_q] == ENTRY_FREE && !quarantine_q[tail_q]);
-  assert property (@(posedge clk) disable iff (!rst_n) retire_grant |-> retire_valid_q);
-  assert property (@(posedge clk) disable iff (!rst_n) !(retire_grant && (discard_q || hole_q)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(quarantine_q[check_index] && write_match));
+  // Checks wait for a first reset, since registers start at random values in
+  // random-start and gate-level simulation.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) alloc_valid_q |-> state_q[tail_q] == ENTRY_FREE && !quarantine_q[tail_q]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) retire_grant |-> retire_valid_q);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(retire_grant && (discard_q || hole_q)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(quarantine_q[check_index] && write_match));
 
 endmodule

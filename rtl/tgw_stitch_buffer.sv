@@ -150,7 +150,16 @@ module tgw_stitch_buffer
     .rd_data (read_data[127:64])
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) sram_write_q == (write_beat0_q || write_beat1_q));
-  assert property (@(posedge clk) disable iff (!rst_n) write_match |-> check_valid_q);
+  // ---------------------------------------------------------------- checks
+  // Checks wait for a first reset, since registers start at random values in
+  // random-start and gate-level simulation.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) sram_write_q == (write_beat0_q || write_beat1_q));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) write_match |-> check_valid_q);
 
 endmodule
