@@ -524,12 +524,15 @@ overflow-check-bad: $(BUILD)/tgw_port/8_global_route.overflow.rpt
 # ============================================================================
 SIGNOFF_CORES ?= 4
 
-.PHONY: bench mutants early-port early-top flat-timing model
+.PHONY: bench mutants coverage early-port early-top flat-timing model
 bench:
 	signoff run signoff/tgw_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
 
 mutants:
 	signoff run signoff/tgw_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_mutants
+
+coverage:
+	signoff run signoff/tgw_top.toml --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_coverage
 
 # CI places only the partition, so the top's constraints are held to their
 # limits on its synthesized netlist.
@@ -602,8 +605,9 @@ model:
 # ============================================================================
 # Each step runs even when an earlier one failed, and the closing line counts
 # them.
-CI_STEPS := bench mutants cases ci-flow early-port early-top floorplan-check floorplan-check-bad \
-            physical-check-bad density-map density-map-bad scan-check scan-check-bad
+CI_STEPS := bench mutants coverage cases ci-flow early-port early-top floorplan-check floorplan-check-bad \
+            physical-check-bad density-map density-map-bad scan-check scan-check-bad \
+            scan-shift scan-shift-bad xcheck xcheck-bad
 
 .PHONY: ci
 ci:
