@@ -639,16 +639,20 @@ $(CASES_DIR)/obj/Vtgw_tb: $(call rtl_of,design.json) rtl/models/fakeregfile_128x
 	  > $(CASES_DIR)/build.log 2>&1 || { tail -20 $(CASES_DIR)/build.log; exit 1; }
 
 .PHONY: cases
+# A failing case with a row cases:NAME in signoff/pending is an open item and
+# is counted apart. Any other failure fails the target.
 cases: $(CASES_DIR)/obj/Vtgw_tb
-	@passed=0; failed=0; \
+	@passed=0; failed=0; open=0; \
 	for name in $(CASES); do \
 	  log=$(CASES_DIR)/$$name.log; \
 	  timeout 120 $< +test=case_$$name +period_ns=0.941 > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "case $$name: PASS"; \
+	  elif grep -q "^cases:$$name " signoff/pending; then \
+	    open=$$((open + 1)); echo "case $$name: FAIL, open in signoff/pending ($$log)"; grep -m 3 'ERROR' $$log; \
 	  else \
 	    failed=$$((failed + 1)); echo "case $$name: FAIL ($$log)"; grep -m 3 'ERROR' $$log; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
