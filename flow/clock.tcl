@@ -335,10 +335,29 @@ proc buffer_pins {pins root_net buffer_cell name side} {
   return [list $buffer_name $px $py]
 }
 
+# Worst setup slack, in ps, of the paths through the given pins.
+proc worst_path_slack {direction pins} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -$direction $pins -format end -group_path_count 1 -digits 1
+  set text [sta::redirect_string_end]
+  set worst ""
+  foreach line [split $text \n] {
+    if {[regexp {\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> required actual slack]} {
+      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+    }
+  }
+  if {$worst eq ""} {
+    error "worst_path_slack: no path $direction [llength $pins] pins"
+  }
+  return $worst
+}
+
 # Each group of registers (an instance name pattern and an offset in ps,
 # positive for later) is clocked through a buffer of its own, hung on the
-# tree net that brings it nearest the register mean plus the offset.
-proc offset_registers {clock root_net groups buffer_cell} {
+# tree net that brings it nearest the register mean plus the offset. An
+# offset of "auto" splits the difference between the worst setup slack into
+# the group and out of it, within the limit.
+proc offset_registers {clock root_net groups buffer_cell limit} {
   estimate_parasitics -placement
   set mean [mean_register_arrival $clock]
   set candidates [tree_nets $root_net]
@@ -346,13 +365,23 @@ proc offset_registers {clock root_net groups buffer_cell} {
   foreach group $groups {
     lassign $group pattern offset
     set pins {}
+    set data {}
     foreach pin [get_pins -of_objects [get_cells $pattern]] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
+      set name [get_property $pin lib_pin_name]
+      if {$name eq "CLK"} {
         lappend pins $pin
+      } elseif {$name in {D SI}} {
+        lappend data $pin
       }
     }
     if {![llength $pins]} {
       error "offset_registers: $pattern matches no register"
+    }
+    if {$offset eq "auto"} {
+      set into [worst_path_slack to $data]
+      set out_of [worst_path_slack from $pins]
+      set offset [expr {max(-$limit, min($limit, ($out_of - $into) / 2.0))}]
+      puts [format "clock %s: %s slack in %.1f ps, out %.1f ps, offset %+.1f ps" $clock $pattern $into $out_of $offset]
     }
     lassign [buffer_pins $pins $root_net $buffer_cell offset_clock_buffer_$index 0.0] buffer_name px py
     incr index

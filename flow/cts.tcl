@@ -37,7 +37,7 @@ set sram_nets [attach_macro_clocks $detached $sram_clock $sram_clock_root $sram_
 
 # ---------------------------------------------------------------- register offsets
 if {[info exists clock_offsets]} {
-  offset_registers $sram_clock $sram_clock_root $clock_offsets $sram_clock_buffer
+  offset_registers $sram_clock $sram_clock_root $clock_offsets $sram_clock_buffer $clock_offset_limit
 }
 
 # ============================================================================

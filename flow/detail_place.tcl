@@ -17,6 +17,97 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 estimate_parasitics -placement
 
 # ============================================================================
+# Output stages above their partitions
+# ============================================================================
+# The registers that drive a partition's input pins (grant registers and the
+# crossbar's output stage, with their clock gates) are kept in a strip right
+# above that partition. Without it the placer pulls them to the arbiter at
+# the centre, and the wires to the outer partitions take most of a cycle.
+# The global placer diverges on regions this small (GPL-0304), and the
+# legaliser treats a region as a fence that pushes every other cell out of
+# the strip, so no region is made. The members are spread over their strip
+# in the order of their global placement instead, and legalisation moves
+# them no further than it must.
+proc driving_register {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+if {[info exists region_pins]} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row   [expr {round($row_height * $dbu)}]
+  foreach name $partition_row {
+    set partition [$block findInst $name]
+    set members {}
+    foreach iterm [$partition getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      set matched 0
+      foreach pattern $region_pins {
+        if {[string match $pattern $pin_name]} {
+          set matched 1
+        }
+      }
+      if {![$iterm isInputSignal] || !$matched} {
+        continue
+      }
+      set driver [driving_register $iterm]
+      if {$driver ne "" && ![[$driver getMaster] isBlock]} {
+        dict set members [$driver getName] $driver
+      }
+    }
+
+    # Clock gates of those registers join them.
+    foreach member [dict values $members] {
+      set clock [$member findITerm CLK]
+      if {$clock eq "NULL"} {
+        continue
+      }
+      set gate [driving_register $clock]
+      if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+        dict set members [$gate getName] $gate
+      }
+    }
+
+    set box [$partition getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    set y1 [expr {$y0 + round($region_depth * $dbu)}]
+    # Spread the members over the strip's rows, in their x order.
+    set ordered {}
+    foreach member [dict values $members] {
+      lappend ordered [list [lindex [$member getLocation] 0] $member]
+    }
+    set rows [expr {max(1, ($y1 - $y0) / $row - 1)}]
+    set per_row [expr {int(ceil(double([llength $ordered]) / $rows))}]
+    set index 0
+    foreach entry [lsort -integer -index 0 $ordered] {
+      set member [lindex $entry 1]
+      set column [expr {$index / $rows}]
+      set level [expr {$index % $rows}]
+      set x [expr {$x0 + ($x1 - $x0) * ($column + 0.5) / $per_row}]
+      set y [expr {$y0 + $row * ($level + 1)}]
+      $member setLocation [expr {int($x)}] [expr {int($y)}]
+      incr index
+    }
+    puts "detail place: [dict size $members] instances moved into the strip above $name"
+  }
+}
+
+# ============================================================================
 # Port buffers
 # ============================================================================
 # Every port that switches gets its own buffer next to the pin. Ports held by

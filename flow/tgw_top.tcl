@@ -56,6 +56,11 @@ set pin_groups {
   {north 0.66 0.72 {core_clk core_rst_n scan_clk}}
 }
 
+# The registers that drive each partition's grant and egress pins stand in
+# a strip of this depth right above it.
+set region_pins       {egr_data* egr_valid egr_last ing_req_grant ing_rsp_grant}
+set region_depth      17.28
+
 # ---------------------------------------------------------------- power grid
 set pdn_pin_layer     M7
 set rail_width        0.018

@@ -8,15 +8,20 @@ with placement parasitics and ideal clocks where no tree is built. Overflow
 and DRC count stay empty until global and detailed routing run. The record
 of each run that decided something is named in the last column.
 
-========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
-Commit     Level        Stage      WNS      TNS    Hold    Overflow  DRC   Cell area  Record
-========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
-a951be3    tgw_top      bench      n/a      n/a    n/a     n/a       n/a   n/a        bench_egress_credit_loop.rst
-8d835f0    tgw_top      bench      n/a      n/a    n/a     n/a       n/a   n/a        bench_egress_credit_loop.rst
-a951be3    tgw_port     6_place    +2.3     0      n/a     n/a       n/a   7,744 um2  placement_and_flat_timing.rst
-a951be3    tgw_top      6_place    +3.2     0      n/a     n/a       n/a   2,654 um2  placement_and_flat_timing.rst
-a951be3    flat         6_place    -259.1   n/a    n/a     n/a       n/a   n/a        placement_and_flat_timing.rst
-6577c86    tgw_port     6_place    +2.3     0      n/a     n/a       n/a   7,985 um2  placement_and_flat_timing.rst
-6577c86    tgw_top      6_place    +0.6     0      n/a     n/a       n/a   2,737 um2  placement_and_flat_timing.rst
-6577c86    flat         6_place    -9.4     n/a    -12.7   n/a       n/a   n/a        placement_and_flat_timing.rst
-========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
+========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
+Commit     Level        Stage          WNS      TNS    Hold    Overflow  DRC   Cell area  Record
+========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
+a951be3    tgw_top      bench          n/a      n/a    n/a     n/a       n/a   n/a        bench_egress_credit_loop.rst
+8d835f0    tgw_top      bench          n/a      n/a    n/a     n/a       n/a   n/a        bench_egress_credit_loop.rst
+a951be3    tgw_port     6_place        +2.3     0      n/a     n/a       n/a   7,744 um2  placement_and_flat_timing.rst
+a951be3    tgw_top      6_place        +3.2     0      n/a     n/a       n/a   2,654 um2  placement_and_flat_timing.rst
+a951be3    flat         6_place        -259.1   n/a    n/a     n/a       n/a   n/a        placement_and_flat_timing.rst
+6577c86    tgw_port     6_place        +2.3     0      n/a     n/a       n/a   7,985 um2  placement_and_flat_timing.rst
+6577c86    tgw_top      6_place        +0.6     0      n/a     n/a       n/a   2,737 um2  placement_and_flat_timing.rst
+6577c86    flat         6_place        -9.4     n/a    -12.7   n/a       n/a   n/a        placement_and_flat_timing.rst
+c6f31e0    tgw_port     7_cts          +0.3     0      +13.0   n/a       n/a   n/a        partition_clock_tree.rst
+bc4fcd0    tgw_port     7_scan_hold    +0.3     0      +13.8   n/a       n/a   n/a        partition_clock_tree.rst
+bc4fcd0    tgw_port     8_global_route +0.5     0      +15.2   0         n/a   n/a        partition_route_and_signoff.rst
+e8419a3    tgw_port     final          -15.9    n/a    +12.7   0         0     n/a        partition_route_and_signoff.rst
+e8419a3    tgw_port     signoff        -7.0     -17.3  +12.7   0         0     8,922 um2  partition_route_and_signoff.rst
+========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

@@ -1,0 +1,121 @@
+==========================================
+Ennadai-TGW layout
+==========================================
+
+1 Flow
+======
+
+Both levels are built by the same OpenROAD scripts, one script and one saved
+database for each stage, driven by make with content-hash keys. The
+partition is routed and written out first, and the top then reads its
+abstract, its three timing models and its GDS. The stages after placement
+are listed below.
+
+================== ======================= =========================================
+Database           Script                  Work
+================== ======================= =========================================
+7_cts              flow/cts.tcl            clock trees, SRAM clock pins, offsets,
+                                           repair of setup and of hold at SS and FF
+7_scan_hold        flow/scan_hold.tcl      hold repair in shift mode
+8_global_route     flow/global_route.tcl   global route, repair on routed
+                                           parasitics, antenna repair, guides
+9_detail_route     flow/detail_route.tcl   detailed route, antenna check
+final              flow/final.tcl          fill, DEF, netlist, extraction, timing
+final.gds          flow/stream.py          KLayout stream with the kit's layer map
+================== ======================= =========================================
+
+The global route is checked by flow/overflow.py, and detailed routing
+starts only when the last congestion report of the stage shows no overflow.
+flow/congestion.tcl and flow/congestion.py draw the congestion map
+(8_global_route.congestion.png) and give the worst grid cell beside each
+SRAM. The partition's views (``make port-views``) come from final.odb and
+its SPEF, each timing model in a session with one corner loaded, from the
+functional SDC without set_driving_cell and with the clocks propagated, so
+that the models carry the partition's clock insertion.
+
+2 Clock trees
+=============
+
+2.1 Targets
+-----------
+
+The tree is built with BUFx12 buffers and a BUFx24 root, and the timer takes
+clock wires at the M5 resistance (set_wire_rc -clock -layer M5). The limits
+of the specification (section 8.4) are split between the levels as the table
+below shows.
+
+========== ================= ================= =========== ======
+Clock      Top share (ps)    Partition (ps)    Limit (ps)  Skew
+========== ================= ================= =========== ======
+core_clk   250               300               595         100
+rx_clkN    80                250               350         80
+========== ================= ================= =========== ======
+
+2.2 Macro clock pins
+--------------------
+
+Every SRAM clock pin loads 25 fF. The tree builder would put the SRAMs on a
+macro tree of their own and clock them well before the registers, so their
+clock pins are disconnected before the tree is built. Each SRAM then gets a
+BUFx12 next to its clock pins, and that buffer is tried on the ten tree nets
+whose arrival lies nearest the wanted time. It is kept where the SRAM's
+arrival comes closest. The wanted time is the mean register arrival less the
+advance of the settings (80 ps for the retry SRAMs, 40 ps for the stitch
+SRAMs).
+
+2.3 Scheduled offsets
+---------------------
+
+Offsets are used only where the specification allows them (section 8.4).
+They are listed below. An offset of "auto" splits the difference between the
+worst setup slack into a group of registers and out of it, up to 100 ps, and
+the group is then clocked through a buffer of its own in the same way as an
+SRAM. No partition port register and no elastic-buffer register is offset.
+
+=============================== ========= ==================================
+Pins                            Level     Offset
+=============================== ========= ==================================
+retry SRAM 0 and 1 clock pins   tgw_port  80 ps early wanted
+stitch SRAM 0 and 1 clock pins  tgw_top   40 ps early wanted
+arbiter loop registers          tgw_top   auto, six groups
+=============================== ========= ==================================
+
+3 Hold repair
+=============
+
+Hold is repaired at SS and FF together, with a margin of 15 ps. Flat timing
+of a block in its top reads hold 4 to 6 ps worse than the block alone, and
+the fast corner read once more after extraction lost up to 6 ps, so 15 ps
+leaves a few picoseconds after both.
+
+In shift mode scan_clk reaches both clock ports of the partition, and the
+rx_clk tree is about 120 ps shorter than the core_clk tree. Every path from an
+rx_clk register into a core_clk register then has a hold check against that
+skew, which the functional mode does not have because those paths are
+crossings. The stage 7_scan_hold reads the shift SDC and repairs those paths
+with the same margin.
+
+4 Placement regions at the top
+==============================
+
+The registers that drive a partition's grant and egress pins (the two grant
+registers, the crossbar's 128-bit output stage with its valid and last bits,
+and its clock gate, 133 cells) are kept in a strip right above that
+partition. Without it the timing-driven placer pulls them to the arbiter at
+the centre, and the wires out to the outer partitions take most of a cycle.
+The global placer diverges on regions this small (GPL-0304), so the regions
+are made in the detailed placement stage. Their members are spread over the
+strip in the order of their global placement, and legalisation keeps them
+inside.
+
+The strip is 17.28 um deep (eight 2.16 um row pairs) and as wide as the
+partition (146.448 um), which gives 2,530 um2 for about 200 um2 of cells, so
+the select logic that feeds the stage can be placed in the strip as well.
+
+5 Routing
+=========
+
+Signals route on M2 to M6 in the partition and M2 to M7 at the top, with
+clocks from M4. Every layer's global-route capacity is reduced by 25%. The
+partition's pins and its supply straps stay on M6, and the top joins the
+straps on M7.
