@@ -342,6 +342,18 @@ model:
 	$(MAKE) -C model
 
 # ============================================================================
+# Sign-off of both levels
+# ============================================================================
+# Both levels are built to GDS first. Each run is made even when the other
+# fails, and the target fails if either does.
+.PHONY: signoff
+signoff: port-final port-views top-final
+	@status=0; \
+	signoff run signoff/tgw_port.toml -j 8 --out $(BUILD)/so_port || status=1; \
+	signoff run signoff/tgw_top.toml -j 8 --out $(BUILD)/so_top || status=1; \
+	exit $$status
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # Each step runs even when an earlier one failed, and the closing line counts
