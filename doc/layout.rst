@@ -119,3 +119,39 @@ Signals route on M2 to M6 in the partition and M2 to M7 at the top, with
 clocks from M4. Every layer's global-route capacity is reduced by 25%. The
 partition's pins and its supply straps stay on M6, and the top joins the
 straps on M7.
+
+6 Results
+=========
+
+The partition's figures below come from its sign-off run on the GDS of
+commit e8419a3 (runs/partition_route_and_signoff.rst). The top has been
+placed and its tree built, but it is not routed yet.
+
+================================ ======================== ========================
+Figure                           tgw_port                 tgw_top
+================================ ======================== ========================
+die (um)                         146.448 x 114.480        629.856 x 211.680
+die area (um2)                   16,765                   133,328
+utilization                      60.9%                    not measured
+placed cells                     47,604                   not measured
+cell area (um2)                  8,922                    not measured
+setup, func, SS / TT / FF (ps)   -7.0 / +113.8 / +160.9   not run
+hold, func, SS / TT / FF (ps)    +33.0 / +21.4 / +12.7    not run
+setup, shift, SS (ps)            +5,133                   not run
+hold, shift, SS / TT / FF (ps)   +33.0 / +21.4 / +12.7    not run
+core_clk mean arrival SS / FF    282.1 / 169.0 ps         714.4 ps at SS (own
+                                                          registers, as built)
+rx_clk mean arrival SS / FF      152.2 / 93.1 ps          not measured
+clock skew (sign-off)            160.6 ps                 not run
+clock slew, TT                   29.6 ps                  not run
+retry SRAM offsets               -54.9, -78.4 ps          n/a
+IR drop                          1.01%                    not run
+power, TT                        36.4 mW                  not run
+DRC, LVS, routing                pass                     not run
+================================ ======================== ========================
+
+The top's own registers are balanced to the partitions' mean register
+arrival, which puts them at 714 ps, against the 595 ps that the
+specification allows for core_clk across the hierarchy. The partition pins
+are therefore reached about 400 ps after the clock pin, well over the top's
+share of 250 ps. This is open.
