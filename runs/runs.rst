@@ -24,4 +24,5 @@ bc4fcd0    tgw_port     7_scan_hold    +0.3     0      +13.8   n/a       n/a   n
 bc4fcd0    tgw_port     8_global_route +0.5     0      +15.2   0         n/a   n/a        partition_route_and_signoff.rst
 e8419a3    tgw_port     final          -15.9    n/a    +12.7   0         0     n/a        partition_route_and_signoff.rst
 e8419a3    tgw_port     signoff        -7.0     -17.3  +12.7   0         0     8,922 um2  partition_route_and_signoff.rst
+1f449c2    tgw_top      7_cts          not read n/a    n/a     n/a       n/a   n/a        top_output_stages.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

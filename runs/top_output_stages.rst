@@ -50,6 +50,26 @@ them.
 4 Not checked
 =============
 
-The top has not been taken through clock tree synthesis, routing or GDS, so
+The top has not been taken through repair after the tree, routing or GDS, so
 the effect of the strips on the heads-to-grant and grant-to-pop paths has not
 been timed.
+
+5 Tree as built
+===============
+
+The tree stage then ran to the end of the offsets and the tree report, and
+was stopped before repair for lack of time. The top's own registers were
+balanced against the partitions' models, and the spread shows that the tree
+is not yet usable.
+
+.. code-block:: text
+
+   clock core_clk  slow  registers   3508  insertion min  567.6 mean  668.2 max  968.4  spread  400.8 ps
+   clock reg_clk   slow  registers     42  insertion min  113.1 mean  136.9 max  160.6  spread   47.5 ps
+   offset core_clk  u_stitch.u_sram0.u_macro/rclk   arrival  689.6  mean  718.8  offset  -29.2 ps
+   offset core_clk  u_stitch.u_sram1.u_macro/rclk   arrival  691.7  mean  718.8  offset  -27.2 ps
+
+The loop-register offsets chosen were -64.2 ps (take_request_q), -100.0 ps
+(take_response_q), -28.2 ps (sent_request_q), +55.0 ps (sent_response_q),
+-38.5 ps (egress_count_q) and +100.0 ps (local_count_q), all read before
+any repair.
