@@ -151,7 +151,7 @@ DRC, LVS, routing                pass                     not run
 ================================ ======================== ========================
 
 The top's own registers are balanced to the partitions' mean register
-arrival, which puts them at 714 ps, against the 595 ps that the
+arrival, which puts them at 668 ps (spread 401 ps), against the 595 ps that the
 specification allows for core_clk across the hierarchy. The partition pins
 are therefore reached about 400 ps after the clock pin, well over the top's
 share of 250 ps. This is open.
