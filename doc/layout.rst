@@ -139,7 +139,7 @@ setup, func, SS / TT / FF (ps)   -7.0 / +113.8 / +160.9   not run
 hold, func, SS / TT / FF (ps)    +33.0 / +21.4 / +12.7    not run
 setup, shift, SS (ps)            +5,133                   not run
 hold, shift, SS / TT / FF (ps)   +33.0 / +21.4 / +12.7    not run
-core_clk mean arrival SS / FF    282.1 / 169.0 ps         714.4 ps at SS (own
+core_clk mean arrival SS / FF    282.1 / 169.0 ps         668.2 / 402.9 ps (own
                                                           registers, as built)
 rx_clk mean arrival SS / FF      152.2 / 93.1 ps          not measured
 clock skew (sign-off)            160.6 ps                 not run
@@ -153,5 +153,5 @@ DRC, LVS, routing                pass                     not run
 The top's own registers are balanced to the partitions' mean register
 arrival, which puts them at 668 ps (spread 401 ps), against the 595 ps that the
 specification allows for core_clk across the hierarchy. The partition pins
-are therefore reached about 400 ps after the clock pin, well over the top's
+are therefore reached about 350 ps after the clock pin, well over the top's
 share of 250 ps. This is open.
