@@ -40,7 +40,7 @@ source flow/restitch.tcl
 
 # ---------------------------------------------------------------- register offsets
 if {[info exists clock_offsets]} {
-  offset_registers $sram_clock $sram_clock_root $clock_offsets $sram_clock_buffer
+  offset_registers $sram_clock $sram_clock_root $clock_offsets $sram_clock_buffer $clock_offset_limit
 }
 
 # ============================================================================

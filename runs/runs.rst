@@ -8,22 +8,28 @@ with placement parasitics and ideal clocks where no tree is built. Overflow
 and DRC count stay empty until global and detailed routing run. The record
 of each run that decided something is named in the last column.
 
-========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
-Commit     Level        Stage      WNS      TNS    Hold    Overflow  DRC   Cell area  Record
-========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
-a951be3    tgw_top      bench      n/a      n/a    n/a     n/a       n/a   n/a        bench_egress_credit_loop.rst
-8d835f0    tgw_top      bench      n/a      n/a    n/a     n/a       n/a   n/a        bench_egress_credit_loop.rst
-a951be3    tgw_port     6_place    +2.3     0      n/a     n/a       n/a   7,744 um2  placement_and_flat_timing.rst
-a951be3    tgw_top      6_place    +3.2     0      n/a     n/a       n/a   2,654 um2  placement_and_flat_timing.rst
-a951be3    flat         6_place    -259.1   n/a    n/a     n/a       n/a   n/a        placement_and_flat_timing.rst
-6577c86    tgw_port     6_place    +2.3     0      n/a     n/a       n/a   7,985 um2  placement_and_flat_timing.rst
-6577c86    tgw_top      6_place    +0.6     0      n/a     n/a       n/a   2,737 um2  placement_and_flat_timing.rst
-6577c86    flat         6_place    -9.4     n/a    -12.7   n/a       n/a   n/a        placement_and_flat_timing.rst
-0aa8e82    tgw_port     6_place    +4.0     0      n/a     n/a       n/a   7,996 um2  partition_density_map.rst
-6dda338    tgw_port     6_place    +5.3     0      n/a     n/a       n/a   7,986 um2  scan_chains.rst
-6dda338    tgw_top      6_place    -212.0   -935.2 n/a     n/a       n/a   2,750 um2  scan_chains.rst
-6dda338    flat         6_place    -150.4   n/a    -8.5    n/a       n/a   n/a        scan_chains.rst
-786df5f    tgw_port     6_place    +3.4     0      n/a     n/a       n/a   8,133 um2  partition_density_map.rst
-786df5f    tgw_top      6_place    +3.3     0      n/a     n/a       n/a   2,748 um2  scan_chains.rst
-786df5f    flat         6_place    +33.5    n/a    +3.5    n/a       n/a   n/a        scan_chains.rst
-========== ============ ========== ======== ====== ======= ========= ===== ========== ===============================
+========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
+Commit     Level        Stage          WNS      TNS    Hold    Overflow  DRC   Cell area  Record
+========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
+a951be3    tgw_top      bench          n/a      n/a    n/a     n/a       n/a   n/a        bench_egress_credit_loop.rst
+8d835f0    tgw_top      bench          n/a      n/a    n/a     n/a       n/a   n/a        bench_egress_credit_loop.rst
+a951be3    tgw_port     6_place        +2.3     0      n/a     n/a       n/a   7,744 um2  placement_and_flat_timing.rst
+a951be3    tgw_top      6_place        +3.2     0      n/a     n/a       n/a   2,654 um2  placement_and_flat_timing.rst
+a951be3    flat         6_place        -259.1   n/a    n/a     n/a       n/a   n/a        placement_and_flat_timing.rst
+6577c86    tgw_port     6_place        +2.3     0      n/a     n/a       n/a   7,985 um2  placement_and_flat_timing.rst
+6577c86    tgw_top      6_place        +0.6     0      n/a     n/a       n/a   2,737 um2  placement_and_flat_timing.rst
+6577c86    flat         6_place        -9.4     n/a    -12.7   n/a       n/a   n/a        placement_and_flat_timing.rst
+0aa8e82    tgw_port     6_place        +4.0     0      n/a     n/a       n/a   7,996 um2  partition_density_map.rst
+6dda338    tgw_port     6_place        +5.3     0      n/a     n/a       n/a   7,986 um2  scan_chains.rst
+6dda338    tgw_top      6_place        -212.0   -935.2 n/a     n/a       n/a   2,750 um2  scan_chains.rst
+6dda338    flat         6_place        -150.4   n/a    -8.5    n/a       n/a   n/a        scan_chains.rst
+786df5f    tgw_port     6_place        +3.4     0      n/a     n/a       n/a   8,133 um2  partition_density_map.rst
+786df5f    tgw_top      6_place        +3.3     0      n/a     n/a       n/a   2,748 um2  scan_chains.rst
+786df5f    flat         6_place        +33.5    n/a    +3.5    n/a       n/a   n/a        scan_chains.rst
+c6f31e0    tgw_port     7_cts          +0.3     0      +13.0   n/a       n/a   n/a        partition_clock_tree.rst
+bc4fcd0    tgw_port     7_scan_hold    +0.3     0      +13.8   n/a       n/a   n/a        partition_clock_tree.rst
+bc4fcd0    tgw_port     8_global_route +0.5     0      +15.2   0         n/a   n/a        partition_route_and_signoff.rst
+e8419a3    tgw_port     final          -15.9    n/a    +12.7   0         0     n/a        partition_route_and_signoff.rst
+e8419a3    tgw_port     signoff        -7.0     -17.3  +12.7   0         0     8,922 um2  partition_route_and_signoff.rst
+1f449c2    tgw_top      7_cts          not read n/a    n/a     n/a       n/a   n/a        top_output_stages.rst
+========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
