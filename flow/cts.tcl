@@ -22,6 +22,14 @@ estimate_parasitics -placement
 # ============================================================================
 set detached [detach_macro_clocks $sram_master {wclk rclk}]
 
+# The tree builder balanced the partitions' clock pins as macros and clocked
+# the top's own registers 567 to 968 ps late. The partitions' core_clk pins
+# are taken off the tree like the SRAMs', and hung on it after at the advance
+# that their own insertion needs.
+if {[info exists partition_master]} {
+  set partition_detached [detach_macro_clocks $partition_master {core_clk}]
+}
+
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
@@ -34,6 +42,11 @@ clock_tree_synthesis \
 # The SRAMs go on the register tree at a chosen advance (scheduled offset).
 set_propagated_clock [all_clocks]
 set sram_nets [attach_macro_clocks $detached $sram_clock $sram_clock_root $sram_clock_advance $sram_clock_buffer]
+
+# ---------------------------------------------------------------- partition clock pins
+if {[info exists partition_master]} {
+  attach_macro_clocks $partition_detached $sram_clock $sram_clock_root $partition_clock_advance $partition_clock_buffer
+}
 
 # ---------------------------------------------------------------- scan order
 source flow/restitch.tcl

@@ -16,6 +16,13 @@ set sram_clock_advance 40
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_clock_pins   {u_stitch.u_sram0.u_macro/rclk u_stitch.u_sram1.u_macro/rclk}
 
+# Each partition's core_clk pin is clocked ahead of the top's registers by
+# the partition's own insertion at SS (279 ps in its slow timing model), so
+# that its registers meet the top's register mean.
+set partition_master        tgw_port
+set partition_clock_advance 279
+set partition_clock_buffer  BUFx24_ASAP7_75t_L
+
 # ---------------------------------------------------------------- repair
 set hold_margin       15
 
