@@ -151,8 +151,16 @@ $$($(1)_DIR)/9_detail_route.odb: DESIGN := $(2)
 $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/9_detail_route.key $$($(1)_DIR)/8_global_route.overflow.rpt
 	$$(call run_openroad,flow/detail_route.tcl)
 
+# ---------------------------------------------------------------- sizing ECO
+$$($(1)_DIR)/9_eco.key: flow/eco.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/9_detail_route.odb FORCE
+	$$(write_key)
+
+$$($(1)_DIR)/9_eco.odb: DESIGN := $(2)
+$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.key
+	$$(call run_openroad,flow/eco.tcl)
+
 # ---------------------------------------------------------------- fill and final views
-$$($(1)_DIR)/10_final.key: flow/final.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/9_detail_route.odb FORCE
+$$($(1)_DIR)/10_final.key: flow/final.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/9_eco.odb FORCE
 	$$(write_key)
 
 $$($(1)_DIR)/final.odb: DESIGN := $(2)

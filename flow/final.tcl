@@ -5,7 +5,7 @@
 source flow/load.tcl
 source flow/clock.tcl
 
-load_stage $out_dir/9_detail_route.odb
+load_stage $out_dir/9_eco.odb
 
 # ============================================================================
 # Fill

@@ -80,44 +80,42 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after the power grid and chains are stitched after placement"
 
-# The RTL ties the scan outputs low and leaves the scan inputs unread, since
-# the chains are stitched in the layout.
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "scan outputs are tied low until the chains are stitched after placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "scan inputs are read only by the chains stitched after placement"
-
 # ============================================================================
 # Crossings
 # ============================================================================
+# Names are the netlist's. Synthesis names a register after the port-level
+# net that it drives (hunt_reg for u_link_train.hunt) and merges the read
+# pointer's top binary bit with its Gray bit.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_eb.write_gray", "u_eb.read_gray"]
+from   = ["u_eb.read_gray[*]_reg", "u_eb.read_binary[3]_reg", "u_eb.u_write_pointer_sync.async_in[*]_reg"]
 reason = "Gray pointers of the elastic buffer, one bit changing per beat"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_eb.read_running", "u_eb.write_open", "u_eb.overflow_toggle", "u_deskew.locked", "u_link_train.hunt"]
+from   = ["hunt_reg", "locked_rx_reg", "u_eb.overflow_toggle_reg"]
 reason = "single-bit status levels and toggles, each held for many cycles"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_eb.slot"]
+from   = ["u_eb.slot[*][*]_reg"]
+to     = ["eb_data[*]_reg"]
 reason = "beat words of the elastic buffer, read only after the synchronized write pointer has passed them"
 
 [[crossing]]
 scheme = "reset"
-from   = ["rx_rst_n", "core_rst_n"]
+from   = ["port_rst_n_reg", "u_eb.read_running_reg", "u_eb.u_read_running_sync.stage2_reg"]
 modes  = ["func"]
-reason = "rx_rst_n is released through a reset synchronizer in each clock, and core_rst_n through one in rx_clk"
+reason = "the partition's registered core reset and the buffer's read-running level are released into rx_clk through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+modes  = ["func"]
+reason = "rx_rst_n is released through a reset synchronizer in each clock"
 
 [[crossing]]
 scheme = "other"
-from   = ["rx_rst_n", "core_rst_n"]
+from   = ["rx_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the resets stay static while scan shifts"

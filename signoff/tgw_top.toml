@@ -64,18 +64,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after the power grid and chains are stitched after placement"
 
-# The RTL ties the scan outputs low and leaves the scan inputs unread, since
-# the chains are stitched in the layout.
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
-reason = "scan outputs are tied low until the chains are stitched after placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]"]
-reason = "scan inputs are read only by the chains stitched after placement"
-
 # ============================================================================
 # Crossings
 # ============================================================================
