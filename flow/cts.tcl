@@ -77,7 +77,10 @@ report_offsets $sram_clock $sram_clock_pins
 # ============================================================================
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 detailed_placement

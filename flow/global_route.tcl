@@ -39,7 +39,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion

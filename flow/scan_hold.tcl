@@ -19,7 +19,10 @@ estimate_parasitics -placement
 # functional mode does not have. Setup has microseconds to spare here.
 puts "\nbefore repair:"
 report_scene_slacks
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 10
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 detailed_placement
 check_placement -verbose

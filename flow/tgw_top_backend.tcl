@@ -26,6 +26,10 @@ set partition_clock_buffer  BUFx24_ASAP7_75t_L
 # ---------------------------------------------------------------- repair
 set hold_margin       15
 
+# The top's clock tree spreads over 400 ps (the clock gates' branches), and
+# hold repair ran out at 20% of the instances (RSZ-0060 after 5,044 buffers).
+set hold_buffer_percent 60
+
 # ---------------------------------------------------------------- global route
 set route_adjustment  0.25
 set route_layer_adjustments {}
