@@ -609,15 +609,47 @@ model:
 	$(MAKE) -C model
 
 # ============================================================================
+# The project's own checks of the routed levels
+# ============================================================================
+# The chains are regrouped by clock leaf in the tree stage, so the chain
+# check and the shift test are repeated on the routed partition. The floorplan
+# check judges the routed levels' utilization, SLVT share and hold buffers.
+$(BUILD)/%/final_scan.v: $(BUILD)/%/final.odb scripts/write_netlist.tcl
+	@DB=$< NETLIST=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@mv $@.tmp $@
+
+.PHONY: scan-check-final scan-shift-final physical-check-final
+scan-check-final: $(BUILD)/tgw_port/final.odb
+	@DESIGN=tgw_port DB=$< REPORT=$(BUILD)/tgw_port/scan_chains_final.rpt \
+	  $(OPENROAD) scripts/check_scan.tcl > $(BUILD)/tgw_port/scan_check_final.log 2>&1; \
+	  grep -E "^  (pass|FAIL)|^scan check" $(BUILD)/tgw_port/scan_check_final.log; \
+	  grep -q "^scan check: PASS" $(BUILD)/tgw_port/scan_check_final.log
+
+scan-shift-final: scan-check-final $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/final_scan.v
+	$(call shift_test,port_final,$(BUILD)/tgw_port/scan_chains_final.rpt,$(BUILD)/tgw_port/final_scan.v,)
+
+physical-check-final: $(BUILD)/tgw_port/final.odb $(BUILD)/tgw_top/final.odb
+	@status=0; \
+	for design in tgw_port tgw_top; do \
+	  DESIGN=$$design SETTINGS=flow/$$design.tcl DB=$(BUILD)/$$design/final.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/$$design/physical_check_final.log 2>&1 || status=1; \
+	  grep -E "FAIL|threshold|hold buffers|utilization|aspect|check:" $(BUILD)/$$design/physical_check_final.log; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Sign-off of both levels
 # ============================================================================
-# Both levels are built to GDS first. Each run is made even when the other
-# fails, and the target fails if either does.
+# Both levels are built to GDS first. Each run and each own check is made even
+# when another fails, and the target fails if any does.
 .PHONY: signoff
 signoff: port-final port-views top-final
 	@status=0; \
 	signoff run signoff/tgw_port.toml -j 8 --out $(BUILD)/so_port || status=1; \
 	signoff run signoff/tgw_top.toml -j 8 --out $(BUILD)/so_top || status=1; \
+	for check in flat-timing-final physical-check-final scan-check-final scan-shift-final; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 # ============================================================================
