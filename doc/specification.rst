@@ -823,6 +823,18 @@ count bounds is a checkpoint that can be up to 15 flits older than the oldest
 unacknowledged flit (section 4.4), so it holds counts back earlier than the
 model does, never later.
 
-The RTL with these rules passes the twelve runs of the bench, but no run yet
-repeats a counterexample. Until the bench has such runs, the rules are
-checked in the RTL only as far as the existing runs happen to reach them.
+Each counterexample is repeated at the design's sizes by a bench case of its
+own (``make cases``). Five pass. reorder_cleared_late_response fails, because
+the case expects the response credit count to restart at 24 after the
+clearing training, while section 4.2 restarts it at 24 minus the queue's
+occupancy and section 5.2 returns the dropped responses' credits one a cycle
+after. The case and the specification have not been reconciled.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit e6621cb. From then on a change to ``rtl/`` needs
+a reason from a report, a review or a failing test, named in its commit
+message. At that commit the bench reaches 99.5% of the RTL's lines and 99.1%
+of its branches, against 90% for each, and coverage runs in CI (``make
+coverage``).
