@@ -12,112 +12,123 @@ holds the route table, a five-port 128-bit crossbar with a one-cycle
 credit-checked arbiter, the reorder table with its two-SRAM response stitch
 buffer, and the register port. The target is ASAP7 at 941 ps (1.0625 GHz).
 
-![Placed top, 629.9 x 211.7 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_place.png)
+![Routed partition, 146.4 x 114.5 um](doc/images/tgw_port_route.png)
 
-The picture is the placed top (flow stage `6_place`), drawn by
-`flow/picture.tcl` and reduced in size: partitions in green, SRAMs in blue,
-flops in red. `doc/images/tgw_port_place.png` is the placed partition.
+The picture is the routed partition, drawn by `flow/picture.tcl` and reduced
+in size. `doc/images/tgw_top_place.png` and `doc/images/tgw_port_place.png`
+are the placed levels.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed at 941 ps; clock trees, routing, GDS and the sign-off runs of the
-layout groups have not been run. The placement and timing figures below
-come from the flow at commit `6dda338`, whose RTL has not changed since. The
-bench and mutant figures come from commit `9f69389`.
+The design is **not signed off**. The RTL is frozen at commit `e6621cb`
+(specification, section 12). The partition is routed to GDS; the top has its
+clock trees and is being routed, but has no GDS and no complete sign-off run
+yet. Figures name the commit of the flow or bench that made them.
 
 Closed:
-- specification, interface description and design review (`doc/`)
-- complete RTL of both levels, one module per file (`rtl/`)
+- specification, interface description, design review, verification plan,
+  layout description and protocol models (`doc/`)
+- complete RTL of both levels, one module per file, with the rules that the
+  protocol models needed (specification, section 11) and a reset register
+  at each partition's core reset input (section 3.3)
 - self-checking top-level testbench with a reference model, twelve runs,
-  all passing (`tb/`, `doc/verification.rst`)
-- Murphi models of the link protocol and of the grant, reorder and retire
-  pipeline, each under five minutes (`model/`, `make model`)
-- constraints by mode for both levels, the flow through detailed placement,
-  the partition's abstract and timing models, the floorplan check and the
-  flat timing script
-- `signoff run` groups lock, design and bench pass at the top; `--early`
-  is PARTIAL with every judged item passing at both levels
-- the sign-off mutant check passes: 27 of 30 mutants caught (90%, bar 85%)
-  and 17 of 20 in control logic (85%, bar 70%)
-- scan chains stitched by location on both levels, 20 at the top's pins,
-  each within one clock; the chain check, the shift test of both placed
-  netlists and the four-state reset check of the RTL pass (commit 6dda338,
-  `doc/verification.rst` section 7)
+  all passing (`signoff run --only lock,design,bench` at commit `562b023`)
+- six bench cases that repeat the Murphi counterexamples, five passing
+  (`make cases`)
+- sign-off mutant check at the top: 26 of 30 (86.7%, bar 85%) and 18 of 20
+  in control logic (90%, bar 70%); coverage 99.5% of lines and 99.1% of
+  branches (bar 90%), both at commit `e6621cb`
+- both levels placed at 941 ps with every path positive at SS: partition
+  +3.4 ps, top +3.3 ps, flat hierarchy +33.5 ps setup at SS and +3.5 ps hold
+  at FF (commit `786df5f`, `runs/scan_chains.rst`)
+- the partition's density map matches its planned regions, worst bin 66%
+  (`make density-map`, `runs/partition_density_map.rst`)
+- scan chains stitched by location, four a partition and four at the top,
+  20 at the top's pins, each in one clock, regrouped by clock leaf after the
+  tree; the chain check, the shift test of both placed netlists and the
+  four-state reset check pass (`doc/verification.rst`, section 7)
+- the partition's clock tree, global route (no overflow), detailed route
+  (no violation), fill and GDS (commit `d0394a1` flow); its routed and
+  extracted setup was -27.6 ps at SS, which a VT-swap ECO on the routed
+  database took to +5.7 ps (38 cells, `flow/eco.tcl`)
 
-Open (the project's own misses are also in `signoff/pending`):
-- the Murphi models pass, but four rules that they needed (a keep-alive
-  update flit, dropping a cleared port's queued responses, and no
-  quarantine for requests that were never sent) are not yet in the RTL and
-  the bench (specification, section 11)
+Open (the misses are also in `signoff/pending`):
+- the top's core_clk tree: its own registers arrive between 369 and 786 ps
+  at SS (spread 417 ps, limits 595 ps and 100 ps), and after the tree stage
+  it misses setup by 159.0 ps at SS and hold by 32.5 ps at FF with 6,637 hold
+  buffers; the clock gates' branches set the spread, and the cause is not
+  yet traced
+- the top's route, GDS and sign-off run, and the flat timing of the routed
+  hierarchy with its clock insertion, skew and offset checks
+  (`make flat-timing-final`)
+- the partition's sign-off run on the current RTL and layout; an earlier run
+  of the partition at commit `e8419a3` failed gatesim (a top assertion at
+  time 0, since fixed), rtl (284 of 14,097 register next states differ,
+  `u_deskew.age` and the registers it feeds), mutants (76.7% of the
+  partition's own draw), slack (-7.0 ps), structure and crossings (since
+  fixed in the configuration) and record
+- one bench case, reorder_cleared_late_response, expects a credit restart
+  that the specification does not state (`signoff/pending`)
 - mixed traffic runs at 2.124 cycles a flit, since no path into a partition
   has speed-up (design review B2)
-- in functional mode, the top times its scan ports at 470 ps, which the
-  partitions' chain ends cannot meet across the die (-212.0 ps at
-  scan_out[3] at the top, -150.4 ps in flat timing, `runs/scan_chains.rst`)
-- the stitch SRAM's write data misses hold at FF by 8.5 ps in flat timing,
-  before hold repair
-- clock trees, scheduled offsets, hold repair, routing, GDS, DRC, LVS,
-  power and IR drop are not built or run
+- the partition's core_clk spreads over 99 ps on its own, so the hierarchy's
+  100 ps will not hold once the top's tree is added
 
 ## Targets
 
 The table lists the targets of the specification against what has been
-measured so far.
+measured.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps | partition +5.3 ps, top +27.8 ps apart from the scan ports, which miss by up to 212.0 ps (placed, ideal clocks) | `make port-place top-place` |
-| Grant loop across the hierarchy | 941 ps | +56.3 ps head to grant, +91.2 ps grant to pop | `make flat-timing` |
-| Flat core_clk paths at SS | 941 ps | -150.4 ps on a scan port, +8.2 ps on the core reset fan-out, the worst other path | `make flat-timing`, `runs/scan_chains.rst` |
-| Flat shift mode, setup at SS and hold at FF | 10 ns | +5,329.5 ps, +1.2 ps | `make flat-timing` |
-| Scan chains | 4 a partition and 4 at the top, each in one clock | 20 at the top's pins, longest 4,129 flops, no lock-up latch needed, shift test passes | `make scan-check-top scan-shift-top` |
-| Port throughput, every direction | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
+| Core clock, setup at SS with 5% OCV | 941 ps | partition +5.7 ps routed after the ECO; top -159.0 ps after its tree | `build/tgw_port/9_eco.log`, `7_cts.log` |
+| Hold at FF | 0 | partition +1.2 ps routed; top -32.5 ps after its tree | as above |
+| Grant loop across the hierarchy | 941 ps | +70.9 ps head to grant, +99.8 ps grant to pop (placed) | `make flat-timing` at `786df5f` |
+| core_clk insertion, skew | 595 ps, 100 ps | partition 253 to 352 ps (spread 99 ps); top registers 369 to 786 ps | tree stage logs |
+| rx_clk insertion, skew | 350 ps, 80 ps | partition 148 to 187 ps (spread 39 ps); the top's share not yet measured | tree stage logs |
+| Scheduled offsets | within 150 ps | retry SRAMs -72.3 and -67.2 ps; stitch SRAMs -21.1 and -18.1 ps; arbiter loop registers up to 100 ps | tree stage logs |
+| Scan chains | 4 a partition and 4 at the top, each in one clock | 20 at the top's pins, longest 4,129 flops, no lock-up latch needed | `make scan-check-top` |
+| Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
 | Partition utilization | 54% | 54.9% placed | `make floorplan-check` |
 | Top aspect, channels | about 3:1, at most 12 um | 2.98, 10.37 um | `make floorplan-check-top` |
-| Routing layers | M1-M6 partition, M1-M7 top | settings and placed pins within them | `make floorplan-check` |
-| SLVT share | at most 35% | partition 8.1%, top 12.9% (placed) | `6_place.timing.rpt` |
-| Cells | partition 24,000 planned, top 17,000 | partition 41,010 placed (40,498 synthesized), top 18,597 placed | see `doc/specification.rst` section 9 |
-| core_clk insertion, skew | 595 ps, 100 ps | not built | |
-| rx_clk insertion, skew | 350 ps, 80 ps | not built | |
-| Scheduled offsets | within 150 ps | not built | |
-| Hold buffers | under 8% of cell area | not built | |
-| Static IR drop | 3% per rail | not run | |
-| Sign-off, both levels, both modes, both corners | SIGNOFF PASS | not run beyond lock, design, bench, mutants, early | |
+| SLVT share | at most 35% | partition 5.4% placed | `6_place.timing.rpt` |
+| Hold buffers | under 8% of cell area | partition 6,114 buffers, share not yet measured on the routed level | `make physical-check-final` |
+| Cells | partition 24,000 planned, top 17,000 | partition 41,382 synthesized (14,401 flops), top 16,289 | specification, section 9 |
+| Sign-off, both levels, both modes, both corners | SIGNOFF PASS | not yet run on the current layout | `make signoff` |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-ImageMagick's `convert` for the README pictures, and Debian's `rumur` for the
-protocol models. The ASAP7 platform is read where it is installed
-(`$FLOW_HOME/platforms/asap7`). Nothing of the kit is copied into the
-repository.
+Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout with its Python module,
+Verilator, Icarus Verilog, ImageMagick's `convert` for the README pictures,
+and Debian's `rumur` for the protocol models. The ASAP7 platform is read
+where it is installed (`$FLOW_HOME/platforms/asap7`). Nothing of the kit is
+copied into the repository.
 
 ## Use
 
 `make ci` is the test command. It runs the sign-off groups lock, design,
-bench and mutants at the top, the partition through global placement with its
-stage checks, `signoff run --early` on both levels, and the floorplan check
-and the partition's scan chain check, each with its failing case, and ends
-with a line that counts passed and failed steps.
+bench, mutants and coverage at the top, the counterexample cases, the
+partition through global placement with its stage checks, `signoff run
+--early` on both levels, the floorplan, density-map and scan chain checks
+with their failing cases, the shift test and the four-state reset check, and
+ends with a line that counts passed and failed steps.
 
 Other targets:
 - `make port-place`, `make top-place`: each level through detailed
   placement, restarting from the first stage whose inputs changed in
-  content; `make port-picture`, `make top-picture` draw them
+  content; `port-cts`, `port-route`, `port-final`, `port-views` and the
+  same for the top continue to GDS
+- `make signoff`: both levels from a clean checkout to GDS, `signoff run` on
+  each, and the project's own checks of the routed levels
+  (`flat-timing-final`, `physical-check-final`, `scan-check-final`,
+  `scan-shift-final`)
 - `make flat-timing`: both levels' placed databases timed together in both
-  modes at both corners
-- `make bench`, `make mutants`, `make early-port`, `make early-top`: single
-  sign-off groups
+  modes at both corners; `make flat-clock-bad` shows the clock items failing
+  on a hierarchy without trees
+- `make bench`, `make mutants`, `make coverage`, `make early-port`,
+  `make early-top`: single sign-off groups
 - `make model`: the Murphi models (outside CI)
-- `make scan-check`, `make scan-check-top`: the chains of each placed level
-  against the specification, with `build/<level>/scan_chains.rpt`;
-  `make scan-check-bad` is its failing case
-- `make scan-shift`, `make scan-shift-top`: the shift test of each level's
-  placed netlist; `make scan-shift-bad` is its failing case
-- `make xcheck`: the four-state reset check of the top RTL in Icarus;
-  `make xcheck-bad` is its failing case
 
 `build/` holds every result and may be a link to a cache folder. A clean
 checkout rebuilds everything from the committed files.
@@ -130,9 +141,9 @@ checkout rebuilds everything from the committed files.
 | `tb/` | testbench and reference model, the scan shift test and the four-state reset check |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
-| `scripts/` | floorplan check, scan chain check and its planted faults, netlist writer, flat timing |
+| `scripts/` | floorplan, density-map, scan chain and flat timing checks, and their bad inputs |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `model/` | Murphi models |
-| `doc/` | specification, interface, design review, verification plan, models |
+| `doc/` | specification, interface, design review, verification plan, layout, models |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | cases written by the project (`tests/cases/`) and the behavioural kit cells for the project's own simulations |
