@@ -1,0 +1,65 @@
+==========================================
+Top: clock tree on the partitions' views
+==========================================
+
+The top's tree stage was run on the partition's views from its global-route
+database (placement parasitics), so that the top could start while the
+partition was still in detailed routing. The flow at commit 2998192 and
+later was used.
+
+1 Partition clock pins off the tree
+===================================
+
+With the partitions' core_clk pins on the tree, the tree builder balanced
+them as macros and clocked the top's registers between 567.6 and 968.4 ps at
+SS (mean 668.2 ps). The pins are now taken off before the tree, like the
+SRAMs', and hung on it after at an advance of 279 ps, the partition's own
+insertion in its slow model. The top's registers then came to 372.6 to
+789.0 ps (mean 498.5 ps), and hold repair stopped at its limit of 20% of the
+instances (RSZ-0060 after 5,044 buffers). At 60% it finished with 6,637
+buffers, and the stage ended at -159.0 ps setup at SS and -32.5 ps hold at
+FF.
+
+2 Where the arrivals lie
+========================
+
+A read of the tree database (SS, placement parasitics) gives the arrivals
+below. Most registers lie within 100 ps of each other. The outliers are the
+arbiter's loop registers, whose offsets were meant to stay within 100 ps
+but came out up to 246 ps late, since the offset step picks the tree net
+nearest its target and no net was near enough.
+
+=============================== ====================
+core_clk arrival at SS (ps)     Registers
+=============================== ====================
+400 to 450                      1
+450 to 500                      27
+500 to 550                      2,226
+550 to 600                      1,199
+600 to 650                      4
+650 to 800                      51
+=============================== ====================
+
+================ ====================
+Partition pin    core_clk arrival
+================ ====================
+u_port0          369.1 ps
+u_port1          283.5 ps
+u_port2          348.1 ps
+u_port3          392.7 ps
+================ ====================
+
+The partitions' registers then lie near 580 to 740 ps, above the 595 ps of
+insertion that the hierarchy may have. The top's own tree takes about
+500 ps to its first registers, twice the 250 ps share that the
+specification gives it. Its cause was not traced in this pass. The root
+comes through the core_clk mux (an AO22x2 behind an INVx2), the die is 630
+um wide, and the tree builder inserted delay buffers to balance the clock
+gates' branches; each is a candidate.
+
+3 Not done
+==========
+
+The offsets, the partition pin arrivals and the top's share were not
+repaired, and the stage's timing was not judged against the partition's
+routed views.
