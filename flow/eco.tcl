@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : setup repair on the routed database by sizing
+# eco.tcl : setup repair on the routed database by VT swaps
 # ============================================================================
 
 source flow/load.tcl
@@ -28,54 +28,24 @@ puts "\nrouted, before the ECO:"
 report_scene_slacks
 
 # ============================================================================
-# Sizing
+# Flavour swaps
 # ============================================================================
-# Only cells are resized or swapped in flavour, so that placement moves little
-# and the router only mends the nets on changed pins.
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
+# Only the flavour of a cell is swapped (LVT to SLVT and back), and no pins
+# are swapped, so that no wire or cell moves and the routing stands as it is.
+# A first version that also resized cells and routed their nets again broke
+# the routed database (two million violations in the first pass).
+#
+# The router must be in incremental mode while cells are swapped: outside it,
+# swapMaster stopped in the router's dirty-net callback (signal 11). Its
+# reroute only renews the guides, and the detailed wires are kept.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-detailed_placement
-check_placement -verbose
-
-# Wires of every net on a changed or moved cell are rebuilt.
-set changed 0
-set dirty [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $dirty] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed cells resized or moved, [dict size $dirty] nets to route again"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -match_cell_footprint
 global_route -end_incremental -congestion_report_file $out_dir/9_eco.congestion.rpt
+
+check_placement -verbose
 global_connect
 
-# ============================================================================
-# Routing
-# ============================================================================
-detailed_route \
-  -output_drc $out_dir/9_eco.drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-check_antennas -report_file $out_dir/9_eco.antenna.rpt
+puts "\nrouted, after the ECO:"
+report_scene_slacks
 
 write_stage 9_eco
