@@ -32,4 +32,9 @@ bc4fcd0    tgw_port     8_global_route +0.5     0      +15.2   0         n/a   n
 e8419a3    tgw_port     final          -15.9    n/a    +12.7   0         0     n/a        partition_route_and_signoff.rst
 e8419a3    tgw_port     signoff        -7.0     -17.3  +12.7   0         0     8,922 um2  partition_route_and_signoff.rst
 1f449c2    tgw_top      7_cts          not read n/a    n/a     n/a       n/a   n/a        top_output_stages.rst
+d0394a1    tgw_port     7_cts          +1.5     0      +12.3   n/a       n/a   n/a        partition_scan_order.rst
+d0394a1    tgw_port     8_global_route -21.6    n/a    +15.0   0         n/a   n/a        partition_eco.rst
+d0394a1    tgw_port     9_detail_route -27.6    -163.3 +1.2    0         0     n/a        partition_eco.rst
+71e60c9    tgw_port     final          +6.2     0      +1.2    0         0     9,214 um2  partition_eco.rst
+2998192    tgw_top      7_cts          -159.0   n/a    -32.5   n/a       n/a   n/a        top_clock_tree.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
