@@ -152,12 +152,14 @@ $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/9_detail_route.key $$($(1)_DIR)/8_
 	$$(call run_openroad,flow/detail_route.tcl)
 
 # ---------------------------------------------------------------- sizing ECO
-$$($(1)_DIR)/9_eco.key: flow/eco.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/9_detail_route.odb FORCE
+$$($(1)_DIR)/9_eco.key: flow/eco.tcl flow/eco_apply.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/9_detail_route.odb FORCE
 	$$(write_key)
 
 $$($(1)_DIR)/9_eco.odb: DESIGN := $(2)
 $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.key
 	$$(call run_openroad,flow/eco.tcl)
+	@DESIGN=$(DESIGN) OUT=$$(@D) BUILD=$$(BUILD) $$(OPENROAD) flow/eco_apply.tcl > $$(@D)/9_eco_apply.log 2>&1 \
+	  || { tail -20 $$(@D)/9_eco_apply.log; exit 1; }
 
 # ---------------------------------------------------------------- fill and final views
 $$($(1)_DIR)/10_final.key: flow/final.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/9_eco.odb FORCE
@@ -614,10 +616,6 @@ model:
 # The chains are regrouped by clock leaf in the tree stage, so the chain
 # check and the shift test are repeated on the routed partition. The floorplan
 # check judges the routed levels' utilization, SLVT share and hold buffers.
-$(BUILD)/%/final_scan.v: $(BUILD)/%/final.odb scripts/write_netlist.tcl
-	@DB=$< NETLIST=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	@mv $@.tmp $@
-
 .PHONY: scan-check-final scan-shift-final physical-check-final
 scan-check-final: $(BUILD)/tgw_port/final.odb
 	@DESIGN=tgw_port DB=$< REPORT=$(BUILD)/tgw_port/scan_chains_final.rpt \
@@ -625,8 +623,9 @@ scan-check-final: $(BUILD)/tgw_port/final.odb
 	  grep -E "^  (pass|FAIL)|^scan check" $(BUILD)/tgw_port/scan_check_final.log; \
 	  grep -q "^scan check: PASS" $(BUILD)/tgw_port/scan_check_final.log
 
-scan-shift-final: scan-check-final $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/final_scan.v
-	$(call shift_test,port_final,$(BUILD)/tgw_port/scan_chains_final.rpt,$(BUILD)/tgw_port/final_scan.v,)
+# The final stage writes final.v without fill and taps.
+scan-shift-final: scan-check-final $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/final.odb
+	$(call shift_test,port_final,$(BUILD)/tgw_port/scan_chains_final.rpt,$(BUILD)/tgw_port/final.v,)
 
 physical-check-final: $(BUILD)/tgw_port/final.odb $(BUILD)/tgw_top/final.odb
 	@status=0; \

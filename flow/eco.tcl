@@ -30,22 +30,36 @@ report_scene_slacks
 # ============================================================================
 # Flavour swaps
 # ============================================================================
-# Only the flavour of a cell is swapped (LVT to SLVT and back), and no pins
-# are swapped, so that no wire or cell moves and the routing stands as it is.
-# A first version that also resized cells and routed their nets again broke
-# the routed database (two million violations in the first pass).
+# Only the flavour of a cell is swapped (LVT to SLVT and back), so that no
+# cell or wire moves. The swaps are written out and made on the routed
+# database by eco_apply.tcl in a session of its own.
 #
-# The router must be in incremental mode while cells are swapped: outside it,
-# swapMaster stopped in the router's dirty-net callback (signal 11). Its
-# reroute only renews the guides, and the detailed wires are kept.
+# A first version resized cells and routed their nets again, and its detailed
+# route reported two million violations in its first pass. swapMaster also
+# stops in the router's dirty-net callback (signal 11) unless the router is
+# in incremental mode, and ending that mode takes the wires off the nets on
+# swapped cells, so the mode is opened here and never closed.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -match_cell_footprint
-global_route -end_incremental -congestion_report_file $out_dir/9_eco.congestion.rpt
 
-check_placement -verbose
-global_connect
-
-puts "\nrouted, after the ECO:"
+puts "\nafter the swaps, before they are made on the routed database:"
 report_scene_slacks
 
-write_stage 9_eco
+set swaps [open $out_dir/9_eco.swaps.tmp w]
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    puts $swaps "$name [[$inst getMaster] getName]"
+    incr count
+  }
+}
+close $swaps
+file rename -force $out_dir/9_eco.swaps.tmp $out_dir/9_eco.swaps
+puts "eco: $count cells to swap"
