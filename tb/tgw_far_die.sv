@@ -174,6 +174,15 @@ module tgw_far_die
   bit           last_may_be_stale = 1'b0;
   int           naks_owed = 0;
 
+  // pattern, sequence and link-field order of the gateway
+  real          pattern_beat_ns = 0.0;
+  int           marker_at = -1;
+  bit           seq_tracked = 1'b0;
+  logic [7:0]   gateway_seq;
+  bit           misframed = 1'b0;
+  bit           order_failed = 1'b0;
+  bit           stray_sent = 1'b0;
+
   // ==========================================================================
   // Small helpers
   // ==========================================================================
@@ -442,6 +451,16 @@ module tgw_far_die
       return;
     end
 
+    // An unsolicited train flit from an end that is known to be up. The
+    // gateway has had this end's other flits, so it must not answer.
+    if (stray_train[PORT] > 0 && far_end_up) begin
+      stray_train[PORT]--;
+      stray_sent = 1'b1;
+      push_flit(train_flit(1'b1), 1'b0, 1'b0, 1'b0, 8'd0);
+      flush_left = FLUSH_FLITS;
+      return;
+    end
+
     if (owe_train) begin
       owe_train = 1'b0;
       naks_owed = 2;
@@ -526,6 +545,7 @@ module tgw_far_die
     replay_count    = 0;
     replay_timer    = 0;
     copy_held[PORT] = 1'b0;
+    stray_sent      = 1'b0;
     tx_pending.delete();
     if (skew_changed) begin
       for (int lane = 0; lane < 16; lane++) lane_skew[PORT][lane] = base_skew[lane];
@@ -766,11 +786,25 @@ module tgw_far_die
     end
   endfunction
 
+  // Sequence numbers only step by one or go back for a replay. This is
+  // judged on the flit as it arrives, before any loss that this model makes.
+  function automatic void check_order(flit_t flit);
+    if (misframed || !crc_good(flit) || order_failed || !is_sequenced(flit)) return;
+    if (seq_tracked && int'(8'(seq_of(flit) - gateway_seq)) >= 2 && int'(8'(seq_of(flit) - gateway_seq)) < 128) begin
+      fail($sformatf("port %0d: gateway sequence went from %0d to %0d", PORT, gateway_seq, seq_of(flit)));
+      order_failed = 1'b1;
+    end
+    seq_tracked = 1'b1;
+    gateway_seq = seq_of(flit);
+  endfunction
+
   function automatic void handle_flit(flit_t flit, real beat0_time, real beat1_time);
     logic [7:0] seq;
+    check_order(flit);
     if (link_is_up && crc_good(flit)) begin
       if (is_sequenced(flit) && seq_of(flit) == rx_expected && lose_copies[PORT] > 0
-          && (!copy_held[PORT] || seq_of(flit) == copy_seq)) begin
+          && (copy_held[PORT] ? seq_of(flit) == copy_seq
+                              : lose_group[PORT] < 0 || int'(seq_of(flit) >> 4) % 8 == lose_group[PORT])) begin
         if (!copy_held[PORT]) begin
           copy_held[PORT] = 1'b1;
           copy_flit       = flit;
@@ -852,6 +886,10 @@ module tgw_far_die
           // answer each other without end. Once any other flit has come from
           // the far end it is known to be up, and its train flits are answers.
           if (!far_end_up) owe_train = 1'b1;
+          if (stray_sent) begin
+            fail($sformatf("port %0d: gateway answered a train flit after this end's other flits had reached it", PORT));
+            stray_sent = 1'b0;
+          end
           if (answers_judged && cycle - last_train_cycle > ANSWER_LIMIT) begin
             fail($sformatf("port %0d: gateway sent a train flit %0d cycles after the last one it could answer",
                            PORT, cycle - last_train_cycle));
@@ -917,7 +955,19 @@ module tgw_far_die
 
   function automatic void handle_beat(logic [127:0] beat, real when);
     if (is_pattern_beat(beat)) begin
+      // The gateway sends its pattern one beat a cycle, so a gap starts a
+      // new run. Within a run every eighth beat is the marker.
+      if (pattern_run == 0 || when - pattern_beat_ns > 1.5 * period_ns) marker_at = -1;
+      if (is_marker_beat(beat)) begin
+        if (marker_at >= 0 && pattern_run - marker_at != 8) begin
+          fail($sformatf("port %0d: gateway pattern markers %0d beats apart", PORT, pattern_run - marker_at));
+        end
+        marker_at = pattern_run;
+      end
+      pattern_beat_ns = when;
       if (pattern_run == 0) begin
+        seq_tracked    = 1'b0;
+        misframed      = 1'b0;
         if (silent) begin
           gateway_attempt[PORT] = (when - silent_from_ns) / period_ns;
           silent_handshake[PORT] = 1'b0;
@@ -1031,12 +1081,14 @@ module tgw_far_die
     if (valid) begin
       if (drop_rx_beat[PORT] > 0) begin
         drop_rx_beat[PORT]--;
+        misframed = 1'b1;
       end else begin
         buffer_data.push_back(beat);
         buffer_time.push_back(when);
       end
       if (extra_rx_beat[PORT] > 0) begin
         extra_rx_beat[PORT]--;
+        misframed = 1'b1;
         buffer_data.push_back({$urandom, $urandom, $urandom, $urandom});
         buffer_time.push_back(when);
       end

@@ -40,6 +40,10 @@ module tgw_tb;
   localparam int  STITCH_LOAD        = 150;     // stale responses from each other source
   localparam int  DISCARD_ROUNDS     = 6;
   localparam int  SATURATE_PER_PORT  = 16400;   // four ports' share of 65,536 events
+  localparam int  REPLAY_RUN         = 8;       // losses of one flit that end in a training
+  localparam int  STOP_LIMIT         = 5;       // core cycles from rx_rst_n to the gateway's last beat
+  localparam int  HELD_CYCLES        = 200;     // rx_rst_n released with the far die's clock stopped
+  localparam int  LEAD_OFFER         = 360;     // far-die requests offered while a gateway flit is lost
 
   localparam logic [11:0] ID_ADDR             = 12'h000;
   localparam logic [11:0] CONTROL_ADDR        = 12'h004;
@@ -67,6 +71,7 @@ module tgw_tb;
   real  rx_period [4];
   real  rx_phase [4];
   bit   clocks_on = 1'b0;
+  bit   rx_clock_held [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
   // In shift mode every model follows scan_clk, which must then clock the
   // whole gateway. The functional clock pins keep running, and the clock
@@ -106,7 +111,7 @@ module tgw_tb;
       edge_time = rx_phase[port];
       forever begin
         #(edge_time - $realtime);
-        rx_source[port] = ~rx_source[port];
+        if (!rx_clock_held[port]) rx_source[port] = ~rx_source[port];
         edge_time += rx_period[port] / 2.0;
       end
     end
@@ -840,6 +845,7 @@ module tgw_tb;
                      $sformatf("RETRAINS[%0d]", port));
       if (trainings[port] != trainings_before[port]) fail($sformatf("lost_nak: port %0d retrained", port));
     end
+
   endtask
 
   // ==========================================================================
@@ -868,6 +874,20 @@ module tgw_tb;
   endtask
 
   int release_cycles = 0;
+  int fall_cycles [4] = '{-1, -1, -1, -1};
+  int stop_cycles [4] = '{0, 0, 0, 0};
+
+  // The last core_clk cycle, counted from rx_rst_n falling, in which the
+  // gateway still sends a flit beat on the port. The pattern of the next
+  // training may follow within the count.
+  always @(negedge core_clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (fall_cycles[port] >= 0 && fall_cycles[port] < 4 * STOP_LIMIT) begin
+        fall_cycles[port]++;
+        if (rdi_valid[port] === 1'b1 && !is_pattern_beat(rdi_data[port])) stop_cycles[port] = fall_cycles[port];
+      end
+    end
+  end
 
   task automatic test_resets();
     logic [3:0] targets [4] = '{PORT_DIE[2], PORT_DIE[3], PORT_DIE[0], PORT_DIE[1]};
@@ -882,11 +902,17 @@ module tgw_tb;
     for (int port = 0; port < 4; port++) begin
       cycles($urandom_range(40, 0));
       @(negedge rx_clk[port]);
-      rx_rst_n[port] = 1'b0;
+      rx_rst_n[port]    = 1'b0;
+      fall_cycles[port] = 0;
+      stop_cycles[port] = 0;
       repeat (6) @(negedge rx_clk[port]);
       rx_rst_n[port] = 1'b1;
       wait_training(port, "rx_rst_n");
       cycles(400);
+      $display("resets: port %0d sent its last beat %0d cycles after rx_rst_n fell", port, stop_cycles[port]);
+      if (stop_cycles[port] > STOP_LIMIT) begin
+        fail($sformatf("resets: port %0d still sent a beat %0d cycles after rx_rst_n fell", port, stop_cycles[port]));
+      end
     end
     for (int port = 0; port < 4; port++) spoil_train_flits[port] = 1'b0;
     link_down_statuses = status_count[STATUS_LINK_DOWN];
@@ -896,6 +922,31 @@ module tgw_tb;
       counter_expect(port_register(RETRAINS_ADDR, port), retrains_before[port] + 1, retrains_before[port] + 3,
                      $sformatf("RETRAINS[%0d]", port));
     end
+
+    // rx_rst_n released while the far die's clock is stopped. The write side
+    // of the elastic buffer cannot leave reset, so the link must stay down
+    // and the gateway silent until the clock runs again.
+    drain();
+    for (int port = 0; port < 4; port++) begin
+      int beats;
+      @(negedge rx_clk[port]);
+      rx_rst_n[port] = 1'b0;
+      repeat (6) @(negedge rx_clk[port]);
+      rx_clock_held[port] = 1'b1;
+      cycles(20);
+      rx_rst_n[port] = 1'b1;
+      beats = 0;
+      repeat (HELD_CYCLES) begin
+        cycles(1);
+        if (rdi_valid[port] === 1'b1) beats++;
+      end
+      if (beats > 0) fail($sformatf("resets: port %0d sent %0d beats with its receive clock stopped", port, beats));
+      rx_clock_held[port] = 1'b0;
+      wait_one_training(port, "receive clock started after rx_rst_n");
+      cycles(100);
+    end
+    ring_traffic(4, targets);
+    cycles(800);
 
     reg_reset_during_write();
 
@@ -1055,6 +1106,71 @@ module tgw_tb;
       end
     end
     cycles(400);
+
+    // An unsolicited train flit from each far die, long after its other
+    // flits have reached the gateway, must go unanswered.
+    for (int port = 0; port < 4; port++) stray_train[port] = 1;
+    cycles(400);
+
+    // A gateway flit lost on its first arrival and on seven replays. The
+    // eighth replay in a row is a training instead, which keeps link state
+    // and replays the flit once more.
+    begin
+      logic [31:0] replays_then [4];
+      int          lost_then [4];
+      for (int port = 0; port < 4; port++) begin
+        csr_read_value(port_register(REPLAYS_ADDR, port), replays_then[port]);
+        lost_then[port]   = copies_lost[port];
+        lose_copies[port] = REPLAY_RUN;
+      end
+      for (int port = 0; port < 4; port++) wait_one_training(port, "eight replays in a row");
+      cycles(300);
+      for (int port = 0; port < 4; port++) begin
+        logic [31:0] replays_now;
+        csr_read_value(port_register(REPLAYS_ADDR, port), replays_now);
+        $display("beat_errors: port %0d lost one flit %0d times, %0d replays", port, copies_lost[port] - lost_then[port],
+                 int'(replays_now) - int'(replays_then[port]));
+        if (copies_lost[port] - lost_then[port] != REPLAY_RUN) begin
+          fail($sformatf("beat_errors: far die %0d lost the flit %0d times", port, copies_lost[port] - lost_then[port]));
+        end
+        if (int'(replays_now) - int'(replays_then[port]) != REPLAY_RUN) begin
+          fail($sformatf("beat_errors: port %0d started %0d replays, expected %0d in a row and one after the training",
+                         port, int'(replays_now) - int'(replays_then[port]), REPLAY_RUN - 1));
+        end
+      end
+    end
+    cycles(200);
+
+    // A flit toward far die 0 lost on its first arrival and three replays
+    // while far die 0 offers more requests, once in checkpoint group 3 and
+    // once in group 6. No count sent may lead the lost flit's own beyond
+    // the bounds, and newer flits keep leaving for the window.
+    for (int round = 0; round < 2; round++) begin
+      int lost_then;
+      int waited;
+      lose_group[0]  = round == 0 ? 3 : 6;
+      lose_copies[0] = 4;
+      lost_then      = copies_lost[0];
+      waited         = 0;
+      while (copies_lost[0] == lost_then && waited < 3000) begin
+        cycles(1);
+        waited++;
+      end
+      if (copies_lost[0] == lost_then) fail($sformatf("beat_errors: no flit of group %0d reached far die 0", lose_group[0]));
+      for (int i = 0; i < LEAD_OFFER; i++) void'(inject(0, KIND_POSTED, PORT_DIE[1]));
+      waited = 0;
+      while (copy_held[0] && waited < 4000) begin
+        cycles(1);
+        waited++;
+      end
+      $display("beat_errors: group %0d flit lost %0d times, gateway counts led it by %0d acknowledges, %0d request and %0d response credits",
+               lose_group[0], copies_lost[0] - lost_then, ack_lead_max[0], req_lead_max[0], rsp_lead_max[0]);
+      if (copy_held[0] || copies_lost[0] - lost_then != 4) begin
+        fail($sformatf("beat_errors: group %0d flit lost %0d times, still lost %0d", lose_group[0], copies_lost[0] - lost_then, copy_held[0]));
+      end
+      cycles(200);
+    end
+    lose_group[0] = -1;
 
     drop_tx_beat[1] = 1;
     drop_rx_beat[3] = 1;

@@ -69,6 +69,8 @@ package tgw_tb_pkg;
   flit_t      stale_responses    [4][$];                // responses sent ahead of answers
   int         marker_rate        = 0;                   // percent of request payload bytes set to the marker
   int         lose_copies        [4] = '{0, 0, 0, 0};   // arrivals of the next gateway flit to corrupt
+  int         lose_group         [4] = '{-1, -1, -1, -1};   // that flit's sequence number / 16 modulo 8, -1 any
+  int         stray_train        [4] = '{0, 0, 0, 0};   // unsolicited train flits sent while up
   bit         corrupt_updates    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every gateway update flit with a bad CRC
   bit         hold_answers       [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // answers wait until released
   bit         spoil_train_acks   [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // train flits with train_ack sent with a bad CRC
