@@ -35,6 +35,10 @@ module tgw_far_die
   // within a round trip of our last one. The limit is a few round trips.
   localparam int ANSWER_LIMIT  = 200;
 
+  // A NAK or replay timer brings a sequenced flit well within this many
+  // cycles while a gateway flit is unacknowledged.
+  localparam int IDLE_JUDGE    = 300;
+
   // The gateway's end of a link can come up a little after this one, so
   // flits that other ports send in the first cycles after training may still
   // be dropped. Everything still headed here then is marked once more.
@@ -182,6 +186,11 @@ module tgw_far_die
   bit           misframed = 1'b0;
   bit           order_failed = 1'b0;
   bit           stray_sent = 1'b0;
+  real          sequenced_ns = 0.0;
+  bit           idle_tracked = 1'b0;
+  logic [7:0]   idle_ack;
+  logic [7:0]   idle_req;
+  logic [7:0]   idle_rsp;
 
   // ==========================================================================
   // Small helpers
@@ -404,6 +413,20 @@ module tgw_far_die
       flit = sealed(with_fields(make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0)));
       flit[CRC_LSB] = ~flit[CRC_LSB];
       bad_flits[PORT]--;
+      corrupted_sent[PORT]++;
+      push_flit(flit, 1'b0, 1'b0, 1'b0, 8'd0);
+      flush_left = FLUSH_FLITS;
+      return;
+    end
+
+    // Counts 8 ahead of the true ones under a bad CRC, which the gateway must
+    // not take.
+    if (bad_credit_flits[PORT] > 0 && unacked() == 0) begin
+      flit_t flit;
+      flit = sealed(with_fields(make_control(CTL_UPDATE, 1'b0, 1'b0, 8'd0)));
+      flit[REQ_CRED_LSB +: 8] = flit[REQ_CRED_LSB +: 8] + 8'd8;
+      flit[RSP_CRED_LSB +: 8] = flit[RSP_CRED_LSB +: 8] + 8'd8;
+      bad_credit_flits[PORT]--;
       corrupted_sent[PORT]++;
       push_flit(flit, 1'b0, 1'b0, 1'b0, 8'd0);
       flush_left = FLUSH_FLITS;
@@ -801,6 +824,10 @@ module tgw_far_die
   function automatic void handle_flit(flit_t flit, real beat0_time, real beat1_time);
     logic [7:0] seq;
     check_order(flit);
+    if (is_sequenced(flit)) begin
+      sequenced_ns = beat0_time;
+      idle_tracked = 1'b0;
+    end
     if (link_is_up && crc_good(flit)) begin
       if (is_sequenced(flit) && seq_of(flit) == rx_expected && lose_copies[PORT] > 0
           && (copy_held[PORT] ? seq_of(flit) == copy_seq
@@ -858,6 +885,20 @@ module tgw_far_die
       last_fields    = flit[RATE_HOLD_BIT:ACK_LSB];
       last_flit_end  = beat1_time;
       last_may_be_stale = !(kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_UPDATE);
+
+      // Long after the last sequenced flit nothing is unacknowledged, so no
+      // count is held back and the counts of update flits never go back.
+      if (is_update && link_is_up && beat0_time - sequenced_ns > real'(IDLE_JUDGE) * period_ns) begin
+        if (idle_tracked && (int'(8'(ack_of(flit) - idle_ack)) >= 128 || int'(8'(flit[REQ_CRED_LSB +: 8] - idle_req)) >= 128
+                             || int'(8'(flit[RSP_CRED_LSB +: 8] - idle_rsp)) >= 128)) begin
+          fail($sformatf("port %0d: idle gateway's update went back from ack %0d, counts %0d and %0d to ack %0d, counts %0d and %0d",
+                         PORT, idle_ack, idle_req, idle_rsp, ack_of(flit), flit[REQ_CRED_LSB +: 8], flit[RSP_CRED_LSB +: 8]));
+        end
+        idle_tracked = 1'b1;
+        idle_ack     = ack_of(flit);
+        idle_req     = flit[REQ_CRED_LSB +: 8];
+        idle_rsp     = flit[RSP_CRED_LSB +: 8];
+      end
     end
 
     // Train flits carry free entries, and older flits older counts.
@@ -967,6 +1008,7 @@ module tgw_far_die
       pattern_beat_ns = when;
       if (pattern_run == 0) begin
         seq_tracked    = 1'b0;
+        idle_tracked   = 1'b0;
         misframed      = 1'b0;
         if (silent) begin
           gateway_attempt[PORT] = (when - silent_from_ns) / period_ns;

@@ -1282,6 +1282,24 @@ module tgw_tb;
                      $sformatf("CRC_ERRORS[%0d] after the bad update flits", port));
     end
 
+    // Full far-die queues with posted requests waiting for them, while each
+    // far die sends update flits whose counts run 8 ahead under a bad CRC.
+    // A count taken from one of them would overrun a queue.
+    for (int port = 0; port < 4; port++) sink_ready[port] = 1'b0;
+    ring_traffic(0, targets);
+    cycles(600);
+    for (int port = 0; port < 4; port++) bad_credit_flits[port] = 4;
+    cycles(400);
+    for (int port = 0; port < 4; port++) begin
+      if (bad_credit_flits[port] > 0) fail($sformatf("crc_replay: far die %0d never sent its bad counts", port));
+      sink_ready[port] = 1'b1;
+    end
+    drain();
+    for (int port = 0; port < 4; port++) begin
+      counter_expect(port_register(CRC_ERRORS_ADDR, port), corrupted_sent[port], corrupted_sent[port],
+                     $sformatf("CRC_ERRORS[%0d] after the bad counts", port));
+    end
+
     // A NAK that carries the only copy of a new acknowledge. Each far die
     // loses its update after the first of two flits and the second flit.
     for (int port = 0; port < 4; port++) begin

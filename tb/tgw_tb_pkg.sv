@@ -63,6 +63,7 @@ package tgw_tb_pkg;
   bit         corrupt_rx_each    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every new flit while no replay is awaited
   int         duplicate_answers  [4] = '{0, 0, 0, 0};   // answers sent twice, the copy with another payload
   int         bad_flits          [4] = '{0, 0, 0, 0};   // update flits sent with a bad CRC
+  int         bad_credit_flits   [4] = '{0, 0, 0, 0};   // update flits with counts 8 ahead and a bad CRC
   bit         spoil_train_flits  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every other train flit with state_lost inverted and a bad CRC
   int         spoil_after_up     [4] = '{0, 0, 0, 0};   // flits sent with a bad CRC once the next training ends
   int         lone_marker_lane   [4] = '{-1, -1, -1, -1};   // a fill and a marker byte ahead of the pattern of a training the gateway starts
