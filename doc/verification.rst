@@ -168,6 +168,18 @@ slow response sink                responses popped in a set share of the
 lost new acknowledge              the update that first carries a new
                                   acknowledge corrupted, and the next flit
                                   received, so that the NAK carries it
+stray train flit                  one train flit with train_ack sent by a far
+                                  die that has long been up
+lost flit in a checkpoint group   the lost gateway flit above, taken only
+                                  when its sequence number lies in a chosen
+                                  group of 16 (bits 6:4)
+stopped receive clock             rx_clkN held low while rx_rst_nN is
+                                  released, so that the far die and the
+                                  buffer's write side stand still
+bad credit counts                 update flits whose request and response
+                                  counts run 8 ahead, sent with the CRC of
+                                  the true counts while nothing is
+                                  unacknowledged
 ================================= ============================================
 
 3 Checks
@@ -216,6 +228,19 @@ padding                     after an update flit, no more than two update
 count lead                  while a gateway flit is lost, no count that the
                             gateway sends leads the lost flit's own by more
                             than 231 credits or 191 acknowledges
+training pattern            in a run of pattern beats from the gateway, marker
+                            beats exactly eight beats apart
+sequence                    gateway sequence numbers step by one or go back
+                            for a replay, never forward by more than one
+                            (judged before the far die's own losses, and not
+                            after a dropped or added beat until the next
+                            pattern)
+stray train flit            no train flit from the gateway after a far die
+                            that is up has sent one unasked, until the next
+                            training
+idle counts                 once no sequenced flit has arrived for 300 cycles,
+                            so that nothing is unacknowledged and no count is
+                            held back, no count of an update flit goes back
 counters                    read at the end of each run and compared
 =========================== ====================================================
 
@@ -233,6 +258,15 @@ From the fourth cycle of core_rst_n on, every rdiN_tx_valid, m_axis_tvalid and
 s_axis_tready must be 0. From the third reg_clk cycle of reg_rst_n on, csr_ack
 must be 0. Outside reset, no valid or ready output may be unknown. Nothing is
 judged before the first reset has acted.
+
+rx_rst_nN is asserted asynchronously, so the link goes down at once. The
+gateway may finish the flit in its output register, but no flit beat may
+leave port N later than the fifth core_clk cycle after rx_rst_nN falls (a
+beat of the next training's pattern may). The bound is two edges for the
+reset to reach link state and three for the flit in flight, and an extra
+flit takes two more. When rx_rst_nN is released while rx_clkN is stopped,
+the buffer's write side cannot leave reset, so port N must send nothing for
+200 cycles and must then train once after the clock starts.
 
 In test mode the reset pins act without their synchronizers. After core_rst_n
 ends, s_axis_tready must therefore rise exactly two cycles earlier than in
@@ -294,11 +328,14 @@ lost_nak            far dies with deeper queues, a   the gateway stops at exactl
                     far die 0, then NAKs both ways   duplicated, no training,
                     at once on port 3                CRC_ERRORS, REPLAYS
 resets              rx_rst_nN on each port with      keep-state training and replay,  R8, S4
-                    spoiled far-die train flits, a   link-down completions, an access
-                    write abandoned by reg_rst_n,    in the first cycle after each
-                    then core_rst_n with a register  reset, state_lost training after
-                    write waiting through it, all in core_rst_n, outputs idle in
-                    mid-traffic; then test mode      reset, test mode (section 3.2)
+                    spoiled far-die train flits,     link-down completions, last flit
+                    then on each idle port with      beat within 5 cycles, nothing
+                    rx_clkN stopped at the release,  sent while rx_clkN stands, an
+                    a write abandoned by reg_rst_n,  access in the first cycle after
+                    then core_rst_n with a register  each reset, state_lost training
+                    write waiting through it, all in after core_rst_n, outputs idle
+                    mid-traffic; then test mode      in reset, test mode (section
+                                                     3.2)
 beat_errors         a pattern burst on every port,   CRC_ERRORS exact and no training R9
                     then near-pattern bursts with    after the bursts, one attempt
                     each lane spoiled in turn, then
@@ -308,7 +345,13 @@ beat_errors         a pattern burst on every port,   CRC_ERRORS exact and no tra
                     train_ack flits, then a dropped  training behind the stale NAKs,
                     and an added beat in each        a training after each beat
                     direction, and an elastic-buffer error, every flit delivered,
-                    overflow                         RETRAINS, EB_OVERFLOWS
+                    overflow; before the beat        RETRAINS, EB_OVERFLOWS, no
+                    errors a stray train flit from   answer to the stray train flit,
+                    every far die, a flit toward     exactly one training and eight
+                    every far die lost 8 times, and  replays for the flit lost 8
+                    a flit toward far die 0 lost 4   times, the count leads for the
+                    times in checkpoint groups 3 and flits lost in groups 3 and 6
+                    6 while it offers 360 requests
 ppm                 the ring with one non-posted     no flit lost, no training, no    R5
                     request in eight for 30,000      overflow, every far die sees
                     cycles with rx_clk0 and rx_clk1  rate_hold while it is the faster
@@ -323,8 +366,11 @@ crc_replay          4 corrupted flits in 1,000 in    every flit once, CRC_ERRORS
                     both directions for 8,000        exact (over 1,024), REPLAYS[0]
                     cycles with slow far-die sinks;
                     then 1,100 bad update            and REPLAYS[2] over 1,024, no
-                    flits on each idle link; then a  training, replay latency at the
-                    lost new acknowledge on each     pins (section 4.1)
+                    flits on each idle link; then    training, replay latency at the
+                    four bad credit counts from      pins (section 4.1), no credit
+                    every far die with its queues    overrun
+                    full and requests waiting; then
+                    a lost new acknowledge on each
                     link; then far dies 0 and 2
                     corrupt every new flit until
                     each has sent 1,100 NAKs
@@ -531,6 +577,100 @@ port 2)                                                 clears link state, which
                                                         any flit carries it
 ======================================== ============== ================================================
 
+The RTL of e6621cb adds the protocol-model rules and the partition's reset
+register, which moves every draw. The partition's own sign-off draws its
+mutants inside ``dut.u_port0``, and the top's over all modules. Both were run
+with the default draw on that RTL, with the bench before and after the
+answers below (e540351), as given in the table below.
+
+========== ===================== ======== ================ ================
+Level      Run                   Bench    All modules      Control logic
+========== ===================== ======== ================ ================
+tgw_port   so_port_mutants       e6621cb  21 of 30, 70.0%  16 of 20, 80.0%
+tgw_port   so_port_mutants2      e540351  26 of 30, 86.7%  19 of 20, 95.0%
+tgw_top    so_top_mutants_before e6621cb  26 of 30, 86.7%  18 of 20, 90.0%
+tgw_top    so_top_mutants        e540351  26 of 30, 86.7%  18 of 20, 90.0%
+bar                                       85%              70%
+========== ===================== ======== ================ ================
+
+The survivors of so_port_mutants were answered by the checks and stimulus in
+the table below. Each was caught in so_port_mutants2 by the run named.
+
+======================================== =============== ===============================================
+Mutant                                   Caught by       Answer
+======================================== =============== ===============================================
+8: stage2 of the rx_rst_n synchronizer   resets          last flit beat within 5 cycles of rx_rst_n
+into the buffer's read side stuck at 1                   (section 3.2), since the link went down two
+                                                         cycles late
+11: clock enable of checkpoint group 6   beat_errors     a flit in group 6 lost four times while far
+stuck at 1                                               die 0 offers 360 requests, under the count
+                                                         lead check
+13: constant of replay_seq + 1 inverted  lost_nak        gateway sequence never skips forward, since
+(replaying)                                              one stale flit followed every replay
+24: far_training set again by a far      beat_errors     stray train flit left unanswered
+link flit
+29: bit 2 of replay_count + 1 stuck at   beat_errors     a flit lost eight times must end in exactly
+0                                                        one training
+101: in_reset held at 0                  resets          nothing sent while rx_clkN is stopped after
+                                                         rx_rst_nN
+109: checkpoint group 3 written by every beat_errors     a flit in group 3 lost four times while newer
+group                                                    flits leave
+92: fc_req_credit taken from any flit    crc_replay      corrupted far-die flits of the slow-sink
+                                                         phase, with this bench's other draws of
+                                                         random numbers
+======================================== =============== ===============================================
+
+The survivors of so_port_mutants2 are listed below with the verdict on each.
+
+======================================== ============== ================================================
+Mutant                                   Verdict        Reason
+======================================== ============== ================================================
+7: port_rst_n left out of the status     open           the status flops load their inputs in the
+registers' reset (tgw_port)                             partition's first reset cycle instead of 0,
+                                                        and every input is 0 one cycle later. The top
+                                                        is in reset one cycle ahead of the partition,
+                                                        so the stale pulse reaches a counter only if
+                                                        core_rst_n is shorter than one cycle and lands
+                                                        while a status input is 1. No run has such a
+                                                        pulse
+17: bit 7 of group 7's checkpointed      open           the reference reads up to 128 low, so counts
+request count stuck at 0 (tgw_link_tx)                  are held back at a lead of 103 instead of 231
+                                                        while a group-7 flit is lost. The rule bounds
+                                                        the lead only from above and a held count
+                                                        goes out once the flit is acknowledged, so
+                                                        only far-die credit stalls show it
+25: bit 1 of pattern_index forced to 1   not a rule     the gateway's pattern starts at marker phase
+between patterns (tgw_link_tx)           violation      2, 3, 6 or 7 instead of where the last one
+                                                        ended. Markers stay eight beats apart, which
+                                                        is checked. The specification fixes the
+                                                        spacing, not the phase, and the far die aligns
+                                                        on the markers wherever they fall
+26: last_rsp[1] inverted at the flop     open           the flop reloads its own inverted output in
+output (tgw_link_tx)                                    every cycle without a flit, so an idle link
+                                                        carries endless update flits whose response
+                                                        count alternates by 2. Every flit differs
+                                                        from the one before, so the padding check
+                                                        passes, and the far die takes the raised count
+                                                        only when bit 1 of the true count is 0
+96: purge_drop inverted                  open           responses queued at a training that clears
+(tgw_ingress_queue)                                     link state are kept and reach the stitch port
+                                                        late as stale responses. Only the case
+                                                        reorder_cleared_late_response queues them
+                                                        there, and on port 1
+======================================== ============== ================================================
+
+The top's survivors in so_top_mutants are pattern_count[1] inverted in
+tgw_link_rx and the lost reset of the arbiter's alloc_valid_q and
+train_take as the load condition of train_state_lost, all three argued
+equivalent above, stage1 of the core reset synchronizer into port 3's
+buffer write side, not observable as before, and two new ones. The egress
+FIFO's mark of slot 2 cleared after a flush (port 1) sends a flit that a
+cleared training should drop, which the reference model allows because it
+cannot tell such a flit from one that entered after the flush. The deskew's
+fill check reading history[3] in place of history[1] (port 2) changes only
+which lone markers open a window, and the lone-marker stimulus puts zeros
+three beats ahead of its fill byte, so both readings reject it.
+
 Line and branch coverage of all twelve runs together, from the sign-off
 coverage check, are given below. Both levels are measured, the partition on
 ``dut.u_port0`` as its design file names it. No exclusion is needed.
@@ -551,7 +691,9 @@ which the acknowledge advances (tgw_link_tx, reached by the lost new
 acknowledge of crc_replay) and counter saturation at 0xFFFF (tgw_registers,
 reached by UNROUTABLE in unroutable_linkdown). With these additions the
 twelve runs took 31.3 s together in the sign-off bench check at c6083cb
-(so_bench) and 19.9 s at a068847 (so_bench3), on a shared machine.
+(so_bench) and 19.9 s at a068847 (so_bench3), on a shared machine. With the
+mutant answers of e540351 and d5a1c0b they took 29.5 s (so_bench4) and
+23.5 s (so_bench5).
 
 5 Readings of the specification
 ===============================
@@ -593,6 +735,10 @@ keep-alive flit                     an update flit after 256 idle cycles, which
                                     264 cycles of the last beat
 responses dropped by a cleared      not counted in STALE_RESPONSES, since they
 training                            never reach the stitch port's match
+train flit from an end known to be  never answered, since the gateway has had
+up                                  its other flits (section 4.2)
+rx_rst_nN released with rx_clkN     the link stays down, because the buffer is
+stopped                             not out of reset on both sides
 =================================== ===========================================
 
 6 Limits
@@ -607,7 +753,8 @@ because every replay costs a NAK round trip.
 Some behaviour cannot be told apart at the pins. The cycle in which the
 elastic buffer's write side leaves reset is not visible, since receive beats
 are dropped until both of its resets end and the link then trains, so the
-depth of that synchronizer is not checked. The gateway's answers to train
+depth of that synchronizer is not checked. Only its order is, by the stopped
+receive clock of the resets run. The gateway's answers to train
 flits are bounded only in time (200 cycles after the far die's last train
 flit), because a far die in its handshake sends a train flit in every slot.
 
