@@ -580,21 +580,26 @@ port 2)                                                 clears link state, which
 The RTL of e6621cb adds the protocol-model rules and the partition's reset
 register, which moves every draw. The partition's own sign-off draws its
 mutants inside ``dut.u_port0``, and the top's over all modules. Both were run
-with the default draw on that RTL, with the bench before and after the
-answers below (e540351), as given in the table below.
+with the default draw on that RTL, with the bench before the answers below,
+after them (e540351) and with the idle-count and bad-count checks added
+(d5a1c0b), as given in the table below.
 
 ========== ===================== ======== ================ ================
 Level      Run                   Bench    All modules      Control logic
 ========== ===================== ======== ================ ================
 tgw_port   so_port_mutants       e6621cb  21 of 30, 70.0%  16 of 20, 80.0%
 tgw_port   so_port_mutants2      e540351  26 of 30, 86.7%  19 of 20, 95.0%
+tgw_port   so_port_mutants3      d5a1c0b  26 of 30, 86.7%  19 of 20, 95.0%
 tgw_top    so_top_mutants_before e6621cb  26 of 30, 86.7%  18 of 20, 90.0%
 tgw_top    so_top_mutants        e540351  26 of 30, 86.7%  18 of 20, 90.0%
+tgw_top    so_top_mutants2       d5a1c0b  26 of 30, 86.7%  18 of 20, 90.0%
 bar                                       85%              70%
 ========== ===================== ======== ================ ================
 
 The survivors of so_port_mutants were answered by the checks and stimulus in
-the table below. Each was caught in so_port_mutants2 by the run named.
+the table below. Each was caught in so_port_mutants2 and so_port_mutants3 by
+the run named. Numbers are those of so_port_mutants (in so_port_mutants2 the
+in_reset mutant is number 100).
 
 ======================================== =============== ===============================================
 Mutant                                   Caught by       Answer
@@ -615,12 +620,14 @@ link flit
                                                          rx_rst_nN
 109: checkpoint group 3 written by every beat_errors     a flit in group 3 lost four times while newer
 group                                                    flits leave
-92: fc_req_credit taken from any flit    crc_replay      corrupted far-die flits of the slow-sink
-                                                         phase, with this bench's other draws of
-                                                         random numbers
+92: fc_req_credit taken from any flit    crc_replay      a corrupted far-die flit of the slow-sink
+                                                         phase at e540351, which rests on random
+                                                         draws. The bad counts of d5a1c0b, 8 ahead
+                                                         under full queues, make it certain
 ======================================== =============== ===============================================
 
-The survivors of so_port_mutants2 are listed below with the verdict on each.
+The survivors of so_port_mutants2 and so_port_mutants3 are the same, and are
+listed below with the verdict on each.
 
 ======================================== ============== ================================================
 Mutant                                   Verdict        Reason
@@ -645,13 +652,12 @@ between patterns (tgw_link_tx)           violation      2, 3, 6 or 7 instead of 
                                                         is checked. The specification fixes the
                                                         spacing, not the phase, and the far die aligns
                                                         on the markers wherever they fall
-26: last_rsp[1] inverted at the flop     open           the flop reloads its own inverted output in
-output (tgw_link_tx)                                    every cycle without a flit, so an idle link
-                                                        carries endless update flits whose response
-                                                        count alternates by 2. Every flit differs
-                                                        from the one before, so the padding check
-                                                        passes, and the far die takes the raised count
-                                                        only when bit 1 of the true count is 0
+26: last_rsp[1] inverted at the flop     open           the effect is not understood. Endless update
+output (tgw_link_tx)                                    flits with unchanged fields would fail the
+                                                        padding check, and a response count that
+                                                        alternates by 2 on an idle link would fail
+                                                        the idle-count check of d5a1c0b, yet neither
+                                                        fired
 96: purge_drop inverted                  open           responses queued at a training that clears
 (tgw_ingress_queue)                                     link state are kept and reach the stitch port
                                                         late as stale responses. Only the case
@@ -659,17 +665,17 @@ output (tgw_link_tx)                                    every cycle without a fl
                                                         there, and on port 1
 ======================================== ============== ================================================
 
-The top's survivors in so_top_mutants are pattern_count[1] inverted in
-tgw_link_rx and the lost reset of the arbiter's alloc_valid_q and
-train_take as the load condition of train_state_lost, all three argued
-equivalent above, stage1 of the core reset synchronizer into port 3's
-buffer write side, not observable as before, and two new ones. The egress
-FIFO's mark of slot 2 cleared after a flush (port 1) sends a flit that a
-cleared training should drop, which the reference model allows because it
+The top's six survivors are the same in all three of its runs. Three were
+argued equivalent above: pattern_count[1] inverted in tgw_link_rx, train_take
+as the load condition of train_state_lost, and the lost reset of the
+arbiter's alloc_valid_q. Stage 1 of the core reset synchronizer into port 3's
+buffer write side is not observable, as before. Two are new and open. The
+egress FIFO's mark of slot 2 cleared after a flush (port 1) sends a flit that
+a cleared training should drop, and the reference model allows it because it
 cannot tell such a flit from one that entered after the flush. The deskew's
 fill check reading history[3] in place of history[1] (port 2) changes only
-which lone markers open a window, and the lone-marker stimulus puts zeros
-three beats ahead of its fill byte, so both readings reject it.
+which lone markers open a window. The lone-marker stimulus has zeros three
+beats ahead of its fill byte, so both readings reject it.
 
 Line and branch coverage of all twelve runs together, from the sign-off
 coverage check, are given below. Both levels are measured, the partition on
