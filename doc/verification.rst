@@ -764,6 +764,12 @@ receive clock of the resets run. The gateway's answers to train
 flits are bounded only in time (200 cycles after the far die's last train
 flit), because a far die in its handshake sends a train flit in every slot.
 
+The far die does not bound the lead of its own advertised counts. With the
+48 extra entries of lost_nak, a far die that had been waiting on a lost
+gateway flit advertised a request count 72 ahead of the gateway's, which the
+gateway rightly ignored, and its port stalled. The lost flits of checkpoint
+groups 3 and 6 therefore run in beat_errors, with queues of 24.
+
 The far die itself is checked against a second far die, back to back, and not
 against an independent model.
 
