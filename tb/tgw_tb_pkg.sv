@@ -63,12 +63,15 @@ package tgw_tb_pkg;
   bit         corrupt_rx_each    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every new flit while no replay is awaited
   int         duplicate_answers  [4] = '{0, 0, 0, 0};   // answers sent twice, the copy with another payload
   int         bad_flits          [4] = '{0, 0, 0, 0};   // update flits sent with a bad CRC
+  int         bad_credit_flits   [4] = '{0, 0, 0, 0};   // update flits with counts 8 ahead and a bad CRC
   bit         spoil_train_flits  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every other train flit with state_lost inverted and a bad CRC
   int         spoil_after_up     [4] = '{0, 0, 0, 0};   // flits sent with a bad CRC once the next training ends
   int         lone_marker_lane   [4] = '{-1, -1, -1, -1};   // a fill and a marker byte ahead of the pattern of a training the gateway starts
   flit_t      stale_responses    [4][$];                // responses sent ahead of answers
   int         marker_rate        = 0;                   // percent of request payload bytes set to the marker
   int         lose_copies        [4] = '{0, 0, 0, 0};   // arrivals of the next gateway flit to corrupt
+  int         lose_group         [4] = '{-1, -1, -1, -1};   // that flit's sequence number / 16 modulo 8, -1 any
+  int         stray_train        [4] = '{0, 0, 0, 0};   // unsolicited train flits sent while up
   bit         corrupt_updates    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // every gateway update flit with a bad CRC
   bit         hold_answers       [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // answers wait until released
   bit         spoil_train_acks   [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // train flits with train_ack sent with a bad CRC
