@@ -103,8 +103,9 @@ runs by their make target.
      - high
      - Flatter partitions, a strip of about 80 um, stitch SRAMs flush with the
        north edge (section 9).
-     - ``make top-place`` global route, with the overflow map at the SRAM
-       columns
+     - the top's global route stage (``make top-route``): no overflow, and
+       no grid cell of either stitch SRAM column over 100%
+       (8_global_route.congestion.rpt, runs: top clock tree)
    * - R12
      - Port 0's head register to output 3's grant logic at the east end and
        back is about 740 um of wire, about 1,010 ps against 941.

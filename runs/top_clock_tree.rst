@@ -63,3 +63,18 @@ gates' branches; each is a candidate.
 The offsets, the partition pin arrivals and the top's share were not
 repaired, and the stage's timing was not judged against the partition's
 routed views.
+
+4 Global route
+==============
+
+The top's global route stage (on the same views) ended with no overflow on
+any layer (9.6% of the resources used), and the congestion map gives no grid
+cell over 100% in either stitch SRAM column (1,860 cells each), which closes
+design review R11. After the stage's repair the top stood at -179.7 ps setup
+at SS and +13.6 ps hold at FF.
+
+::
+
+  global route overflow: 0 (PASS)
+  congestion: column of u_stitch.u_sram0.u_macro: 1860 grid cells, worst 100.0%, 0 over 100%
+  congestion: column of u_stitch.u_sram1.u_macro: 1860 grid cells, worst 100.0%, 0 over 100%
