@@ -21,80 +21,88 @@ are the placed levels.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `e6621cb`
-(specification, section 12). The partition is routed to GDS; the top has its
-clock trees and is being routed, but has no GDS and no complete sign-off run
-yet. Figures name the commit of the flow or bench that made them.
+(specification, section 12). The partition is routed to GDS and has a
+complete sign-off run on that layout (commit `9fbc037`, both modes, three
+corners): 22 groups pass and 5 fail. The top has its clock trees and global
+route, and was still in detailed routing when these figures were written, so
+it has no GDS and no complete sign-off run. Figures name the commit of the
+flow or bench that made them.
 
 Closed:
 - specification, interface description, design review, verification plan,
   layout description and protocol models (`doc/`)
 - complete RTL of both levels, one module per file, with the rules that the
-  protocol models needed (specification, section 11) and a reset register
-  at each partition's core reset input (section 3.3)
-- self-checking top-level testbench with a reference model, twelve runs,
-  all passing (`signoff run --only lock,design,bench` at commit `562b023`)
-- six bench cases that repeat the Murphi counterexamples, five passing
-  (`make cases`)
-- sign-off mutant check at the top: 26 of 30 (86.7%, bar 85%) and 18 of 20
-  in control logic (90%, bar 70%); coverage 99.5% of lines and 99.1% of
-  branches (bar 90%), both at commit `e6621cb`
-- both levels placed at 941 ps with every path positive at SS: partition
-  +3.4 ps, top +3.3 ps, flat hierarchy +33.5 ps setup at SS and +3.5 ps hold
-  at FF (commit `786df5f`, `runs/scan_chains.rst`)
+  protocol models needed (specification, section 11) and a reset register at
+  each partition's core reset input (section 3.3)
+- self-checking top-level testbench with a reference model, twelve runs, all
+  passing; six bench cases that repeat the Murphi counterexamples, five
+  passing (`make cases`)
+- mutants: top 26 of 30 (86.7%) and 18 of 20 in control logic; the
+  partition's own draw 26 of 30 and 19 of 20 (bars 85% and 70%); coverage
+  99.7% of lines and 99.2% of branches in the partition's run (bar 90%)
+- both levels placed at 941 ps with every path positive at SS (commit
+  `786df5f`): partition +3.4 ps, top +3.3 ps, flat hierarchy +33.5 ps setup
+  and +3.5 ps hold at FF
 - the partition's density map matches its planned regions, worst bin 66%
-  (`make density-map`, `runs/partition_density_map.rst`)
+  (`runs/partition_density_map.rst`), and the top's grant and crossbar
+  output stages stand in strips above their partitions
+  (`runs/top_output_stages.rst`)
 - scan chains stitched by location, four a partition and four at the top,
   20 at the top's pins, each in one clock, regrouped by clock leaf after the
-  tree; the chain check, the shift test of both placed netlists and the
-  four-state reset check pass (`doc/verification.rst`, section 7)
-- the partition's clock tree, global route (no overflow), detailed route
-  (no violation), fill and GDS (commit `d0394a1` flow); its routed and
-  extracted setup was -27.6 ps at SS, which a VT-swap ECO on the routed
-  database took to +5.7 ps (38 cells, `flow/eco.tcl`)
+  tree; the chain check and the shift test pass on the routed partition
+  (4,209, 4,209, 4,209 and 1,768 flops), the shift test on both placed
+  netlists and the four-state reset check on the RTL
+- the partition to GDS (`runs/partition_eco.rst`): no overflow, no routing
+  violation, and sign-off's drc, lvs, routing, parasitics, ir (0.38% drop),
+  power (36.5 mW on the workload at TT), clocks, crossings, gatesim, sdc,
+  constrained and exceptions all pass
+- the top's global route has no overflow, and no grid cell of either stitch
+  SRAM column is over 100% (design review R11, `runs/top_clock_tree.rst`)
 
 Open (the misses are also in `signoff/pending`):
-- the top's core_clk tree: its own registers arrive between 369 and 786 ps
-  at SS (spread 417 ps, limits 595 ps and 100 ps), and after the tree stage
-  it misses setup by 159.0 ps at SS and hold by 32.5 ps at FF with 6,637 hold
-  buffers; the clock gates' branches set the spread, and the cause is not
-  yet traced
-- the top's route, GDS and sign-off run, and the flat timing of the routed
-  hierarchy with its clock insertion, skew and offset checks
+- the top's detailed route, GDS and sign-off run, and the flat timing of the
+  routed hierarchy with its clock insertion, skew and offset checks
   (`make flat-timing-final`)
-- the partition's sign-off run on the current RTL and layout; an earlier run
-  of the partition at commit `e8419a3` failed gatesim (a top assertion at
-  time 0, since fixed), rtl (284 of 14,097 register next states differ,
-  `u_deskew.age` and the registers it feeds), mutants (76.7% of the
-  partition's own draw), slack (-7.0 ps), structure and crossings (since
-  fixed in the configuration) and record
+- the top's core_clk tree: most of its registers arrive between 500 and
+  600 ps at SS, twice the top's share, the arbiter's loop registers up to
+  246 ps off the register mean, and the partitions' registers near 580 to
+  740 ps, above the 595 ps that the hierarchy may have; after global route
+  the top misses setup by 179.7 ps at SS (`runs/top_clock_tree.rst`)
+- the partition's rtl check: 284 of 14,337 register next states differ from
+  the RTL, starting where the RTL and the netlist name the deskew's age
+  array differently; not yet traced
+- the partition's setup at SS in sign-off's own extraction, -1.6 ps on two
+  endpoints (+5.7 ps in the flow's), and 38 pins over 0.32 ns of slew
+- the routed partition's utilization is 62.2% against the 54% that sized it
 - one bench case, reorder_cleared_late_response, expects a credit restart
-  that the specification does not state (`signoff/pending`)
+  that the specification does not state
 - mixed traffic runs at 2.124 cycles a flit, since no path into a partition
   has speed-up (design review B2)
-- the partition's core_clk spreads over 99 ps on its own, so the hierarchy's
-  100 ps will not hold once the top's tree is added
 
 ## Targets
 
 The table lists the targets of the specification against what has been
-measured.
+measured. The partition's figures come from its sign-off run at `9fbc037`
+unless another source is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps | partition +5.7 ps routed after the ECO; top -159.0 ps after its tree | `build/tgw_port/9_eco.log`, `7_cts.log` |
-| Hold at FF | 0 | partition +1.2 ps routed; top -32.5 ps after its tree | as above |
+| Core clock, setup at SS with 5% OCV | 941 ps | partition -1.6 ps on 2 endpoints (TT +117.4, FF +172.4); top -179.7 ps after global route | `build/so_port/report.json`; top `8_global_route.log` |
+| Hold at FF | 0 | partition +1.2 ps; top +13.6 ps after global route | as above |
 | Grant loop across the hierarchy | 941 ps | +70.9 ps head to grant, +99.8 ps grant to pop (placed) | `make flat-timing` at `786df5f` |
-| core_clk insertion, skew | 595 ps, 100 ps | partition 253 to 352 ps (spread 99 ps); top registers 369 to 786 ps | tree stage logs |
-| rx_clk insertion, skew | 350 ps, 80 ps | partition 148 to 187 ps (spread 39 ps); the top's share not yet measured | tree stage logs |
-| Scheduled offsets | within 150 ps | retry SRAMs -72.3 and -67.2 ps; stitch SRAMs -21.1 and -18.1 ps; arbiter loop registers up to 100 ps | tree stage logs |
-| Scan chains | 4 a partition and 4 at the top, each in one clock | 20 at the top's pins, longest 4,129 flops, no lock-up latch needed | `make scan-check-top` |
+| core_clk insertion, skew | 595 ps, 100 ps | partition 253 to 352 ps (mean 300 ps); top registers 369 to 786 ps | `final.log`, `runs/top_clock_tree.rst` |
+| rx_clk insertion, skew | 350 ps, 80 ps | partition 148 to 187 ps (spread 39 ps); the top's share not measured | `final.log` |
+| Scheduled offsets | within 150 ps | retry SRAMs -72.3 and -67.2 ps; stitch SRAMs -21.1 and -18.1 ps; arbiter loop registers up to +246 ps | tree stage logs |
+| Scan chains | 4 a partition and 4 at the top, each in one clock | 20 at the top's pins, no lock-up latch needed, shift test passes on the routed partition | `make scan-check-final scan-shift-final` |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
-| Partition utilization | 54% | 54.9% placed | `make floorplan-check` |
+| Partition utilization | 54% | 54.9% placed, 62.2% routed | `make floorplan-check`, `physical-check-final` |
 | Top aspect, channels | about 3:1, at most 12 um | 2.98, 10.37 um | `make floorplan-check-top` |
-| SLVT share | at most 35% | partition 5.4% placed | `6_place.timing.rpt` |
-| Hold buffers | under 8% of cell area | partition 6,114 buffers, share not yet measured on the routed level | `make physical-check-final` |
-| Cells | partition 24,000 planned, top 17,000 | partition 41,382 synthesized (14,401 flops), top 16,289 | specification, section 9 |
-| Sign-off, both levels, both modes, both corners | SIGNOFF PASS | not yet run on the current layout | `make signoff` |
+| SLVT share | at most 35% | partition 2.9% routed | `physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 6,272 cells, 4.96% | `physical-check-final` |
+| Static IR drop | 3% per rail | partition 0.38% | sign-off ir |
+| Die area | | partition 147.744 x 114.480 um (16,914 um2) | sign-off figures |
+| Cells | partition 24,000 planned, top 17,000 | partition 41,380 synthesized (14,401 flops), 50,581 placed; top 16,289 synthesized | specification, section 9 |
+| Sign-off, both levels, both modes, both corners | SIGNOFF PASS | partition FAIL (22 pass; rtl, slack, electrical open); top not run | `signoff run` |
 
 ## Tools
 
