@@ -23,7 +23,9 @@ are the placed levels.
 The design is **not signed off**. The RTL is frozen at commit `e6621cb`
 (specification, section 12). The partition is routed to GDS and has a
 complete sign-off run on that layout (commit `9fbc037`, both modes, three
-corners): 22 groups pass and 5 fail. The top has its clock trees and global
+corners): 22 groups pass, rtl, slack and electrical fail, and mutants and
+gatesim failed only because two rows of `signoff/pending` had nothing left
+to cover, which are now removed. The top has its clock trees and global
 route, and was still in detailed routing when these figures were written, so
 it has no GDS and no complete sign-off run. Figures name the commit of the
 flow or bench that made them.
