@@ -20,6 +20,8 @@ Database           Script                  Work
 8_global_route     flow/global_route.tcl   global route, repair on routed
                                            parasitics, antenna repair, guides
 9_detail_route     flow/detail_route.tcl   detailed route, antenna check
+9_eco              flow/eco.tcl,           flavour swaps for setup on the
+                   flow/eco_apply.tcl      extracted routed database
 final              flow/final.tcl          fill, DEF, netlist, extraction, timing
 final.gds          flow/stream.py          KLayout stream with the kit's layer map
 ================== ======================= =========================================
@@ -95,6 +97,12 @@ skew, which the functional mode does not have because those paths are
 crossings. The stage 7_scan_hold reads the shift SDC and repairs those paths
 with the same margin.
 
+The scan chains are stitched by location before the tree, and once the tree
+is built the tree stage regroups each chain by the leaf net on its flops'
+clock pins (flow/restitch.tcl), keeping its first and last flop. Without it
+the skew between neighbouring leaves broke hold on 5,587 of the partition's
+SI links, and hold repair ran out of buffers.
+
 4 Placement regions at the top
 ==============================
 
@@ -120,38 +128,52 @@ clocks from M4. Every layer's global-route capacity is reduced by 25%. The
 partition's pins and its supply straps stay on M6, and the top joins the
 straps on M7.
 
-6 Results
+6 ECO
+=====
+
+The ECO stage repairs setup on the extracted routed database by swapping
+cell flavours only, so that no cell or wire moves. eco.tcl chooses the swaps
+with repair_timing while the router is in incremental mode, and
+eco_apply.tcl makes them by odb on the routed database in a session of its
+own, since ending the router's incremental mode took the wires off the nets
+on swapped cells.
+
+7 Results
 =========
 
 The partition's figures below come from its sign-off run on the GDS of
-commit e8419a3 (runs/partition_route_and_signoff.rst). The top has been
-placed and its tree built, but it is not routed yet.
+commit 9fbc037 (runs: partition route and ECO). The top's come from its
+tree and global route stages on the partition's early views (runs: top
+clock tree), and it is not yet routed.
 
 ================================ ======================== ========================
 Figure                           tgw_port                 tgw_top
 ================================ ======================== ========================
-die (um)                         146.448 x 114.480        629.856 x 211.680
-die area (um2)                   16,765                   133,328
-utilization                      60.9%                    not measured
-placed cells                     47,604                   not measured
-cell area (um2)                  8,922                    not measured
-setup, func, SS / TT / FF (ps)   -7.0 / +113.8 / +160.9   not run
-hold, func, SS / TT / FF (ps)    +33.0 / +21.4 / +12.7    not run
-setup, shift, SS (ps)            +5,133                   not run
-hold, shift, SS / TT / FF (ps)   +33.0 / +21.4 / +12.7    not run
-core_clk mean arrival SS / FF    282.1 / 169.0 ps         668.2 / 402.9 ps (own
-                                                          registers, as built)
-rx_clk mean arrival SS / FF      152.2 / 93.1 ps          not measured
-clock skew (sign-off)            160.6 ps                 not run
-clock slew, TT                   29.6 ps                  not run
-retry SRAM offsets               -54.9, -78.4 ps          n/a
-IR drop                          1.01%                    not run
-power, TT                        36.4 mW                  not run
+die (um)                         147.744 x 114.480        629.856 x 211.680
+die area (um2)                   16,914                   133,328
+utilization                      62.2%                    not measured
+placed cells                     50,581                   not measured
+cell area (um2)                  9,214                    not measured
+setup, func, SS / TT / FF (ps)   -1.6 / +117.4 / +172.4   -179.7 at SS after
+                                                          global route
+hold, func, SS / TT / FF (ps)    +14.8 / +8.2 / +1.2      +13.6 at FF after
+                                                          global route
+setup, shift, SS (ps)            +5,526                   not run
+hold, shift, SS / TT / FF (ps)   +14.8 / +8.2 / +1.2      not run
+core_clk mean arrival SS / FF    299.6 / 178.2 ps         494.1 / 295.7 ps (own
+                                                          registers)
+rx_clk mean arrival SS / FF      166.5 / 99.5 ps          not measured
+clock skew (sign-off)            166.8 ps                 not run
+port skew (sign-off)             120.3 ps                 not run
+clock slew (sign-off)            48.4 ps                  not run
+retry SRAM offsets               -72.3, -67.2 ps          n/a
+hold buffers                     6,272, 4.96% of area     6,637 after the tree
+IR drop                          0.38%                    not run
+power, TT                        36.5 mW                  not run
 DRC, LVS, routing                pass                     not run
 ================================ ======================== ========================
 
-The top's own registers are balanced to the partitions' mean register
-arrival, which puts them at 668 ps (spread 401 ps), against the 595 ps that the
-specification allows for core_clk across the hierarchy. The partition pins
-are therefore reached about 350 ps after the clock pin, well over the top's
-share of 250 ps. This is open.
+The top's tree is open: its own registers reach 500 to 600 ps at SS, twice
+its 250 ps share, and the partitions' registers come near 580 to 740 ps,
+above the 595 ps that the specification allows for core_clk across the
+hierarchy.
