@@ -37,4 +37,6 @@ d0394a1    tgw_port     8_global_route -21.6    n/a    +15.0   0         n/a   n
 d0394a1    tgw_port     9_detail_route -27.6    -163.3 +1.2    0         0     n/a        partition_eco.rst
 71e60c9    tgw_port     final          +6.2     0      +1.2    0         0     9,214 um2  partition_eco.rst
 2998192    tgw_top      7_cts          -159.0   n/a    -32.5   n/a       n/a   n/a        top_clock_tree.rst
+2998192    tgw_top      8_global_route -179.7   n/a    +13.6   0         n/a   n/a        top_clock_tree.rst
+9fbc037    tgw_port     signoff        -1.6     -1.8   +1.2    0         0     9,214 um2  partition_eco.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
