@@ -53,10 +53,10 @@ source /opt/signoff/sdc.tcl
 # rx_clkN interfaces: RDI receive
 # ============================================================================
 # scan_en holds the chains off in this mode, so scan_in and scan_out carry
-# nothing that is sampled. They get no time outside the top, which leaves the
-# whole cycle for the partitions' chain ends, up to about 600 um of wire from
-# the scan pins on the west and east edges.
-set scan_budget 0
+# nothing that is sampled. They get 1 ps outside the top, the least that
+# sign-off takes, which leaves the cycle for the partitions' chain ends, up
+# to about 600 um of wire from the scan pins on the west and east edges.
+set scan_budget 1
 
 foreach port {0 1 2 3} {
   set rdi_in [get_ports "rdi${port}_rx_data\[*\] rdi${port}_rx_valid"]

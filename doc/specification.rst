@@ -651,9 +651,10 @@ scan_in in, scan_out out            470 ps    half the shift cycle is far more
                                               than a chain needs at 100 MHz
 =================================== ========= ==================================
 
-At the top, the scan ports get no time outside in functional mode, because
-scan_en holds the chains off and the partitions' chain ends cross the die to
-the scan pins on the west and east edges.
+At the top, the scan ports get 1 ps outside in functional mode, the least
+that sign-off takes, because scan_en holds the chains off and the
+partitions' chain ends cross the die to the scan pins on the west and east
+edges.
 
 On the placed hierarchy, the flat timing script found +49.5 ps from a head
 register to the grant register above the partition and +90.7 ps from the

@@ -45,8 +45,8 @@ report = "build/so_port/report.json"
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.001]
+output_ns = [0.0, 0.001]
 
 # In shift mode the tester drives and samples every data port on scan_clk.
 [[timing.port]]
