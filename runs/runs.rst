@@ -39,4 +39,5 @@ d0394a1    tgw_port     9_detail_route -27.6    -163.3 +1.2    0         0     n
 2998192    tgw_top      7_cts          -159.0   n/a    -32.5   n/a       n/a   n/a        top_clock_tree.rst
 2998192    tgw_top      8_global_route -179.7   n/a    +13.6   0         n/a   n/a        top_clock_tree.rst
 9fbc037    tgw_port     signoff        -1.6     -1.8   +1.2    0         0     9,214 um2  partition_eco.rst
+2998192    tgw_top      final          -227.1   n/a    -28.5   0         0     n/a        top_clock_tree.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

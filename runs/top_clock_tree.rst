@@ -78,3 +78,24 @@ at SS and +13.6 ps hold at FF.
   global route overflow: 0 (PASS)
   congestion: column of u_stitch.u_sram0.u_macro: 1860 grid cells, worst 100.0%, 0 over 100%
   congestion: column of u_stitch.u_sram1.u_macro: 1860 grid cells, worst 100.0%, 0 over 100%
+
+5 Detailed route and GDS
+========================
+
+The top's detailed route ended with no violation and no antenna violation
+(five passes, 13,079 violations after the first). The final stage was run
+without an ECO, since a flavour swap cannot reach a 227 ps miss, and the GDS
+was streamed with the routed partition's GDS (commit 9fbc037) in each of the
+four places. The routed and extracted top, on the partition's early views:
+
+::
+
+  clock core_clk  slow  registers   3508  insertion min  405.3 mean  517.9 max  876.9  spread  471.6 ps
+  clock core_clk  fast  registers   3508  insertion min  252.1 mean  321.8 max  616.4  spread  364.3 ps
+  slack slow  setup  -227.1 ps  hold   -20.8 ps
+  slack fast  setup    37.1 ps  hold   -28.5 ps
+
+Hold repair added 6,637 buffers in the tree stage, 734 in shift mode and
+154 after global route. The top's stages from the tree on were run by a
+script with the scripts of commit 2998192 and later on the partition's early
+views, not by make, so a clean ``make`` rebuilds them on the routed views.

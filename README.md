@@ -12,11 +12,13 @@ holds the route table, a five-port 128-bit crossbar with a one-cycle
 credit-checked arbiter, the reorder table with its two-SRAM response stitch
 buffer, and the register port. The target is ASAP7 at 941 ps (1.0625 GHz).
 
-![Routed partition, 146.4 x 114.5 um](doc/images/tgw_port_route.png)
+![Routed top, 629.9 x 211.7 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_route.png)
 
-The picture is the routed partition, drawn by `flow/picture.tcl` and reduced
-in size. `doc/images/tgw_top_place.png` and `doc/images/tgw_port_place.png`
-are the placed levels.
+The picture is the routed top, drawn by `flow/picture.tcl` and reduced in
+size: partitions in green, SRAMs in blue, flops in red, buffers in green
+dots. `doc/images/tgw_port_route.png` is the routed partition, and
+`doc/images/tgw_top_place.png` and `doc/images/tgw_port_place.png` the placed
+levels.
 
 ## Status
 
@@ -25,9 +27,10 @@ The design is **not signed off**. The RTL is frozen at commit `e6621cb`
 complete sign-off run on that layout (commit `9fbc037`, both modes, three
 corners): 22 groups pass, rtl, slack and electrical fail, and mutants and
 gatesim failed only because two rows of `signoff/pending` had nothing left
-to cover, which are now removed. The top has its clock trees and global
-route, and was still in detailed routing when these figures were written, so
-it has no GDS and no complete sign-off run. Figures name the commit of the
+to cover, which are now removed. The top is routed to GDS with no routing
+violation, on the partition's early views, and misses timing by 227.1 ps
+at SS; its sign-off run was started on that layout and had not finished
+when these figures were written. Figures name the commit of the
 flow or bench that made them.
 
 Closed:
@@ -62,14 +65,14 @@ Closed:
   SRAM column is over 100% (design review R11, `runs/top_clock_tree.rst`)
 
 Open (the misses are also in `signoff/pending`):
-- the top's detailed route, GDS and sign-off run, and the flat timing of the
-  routed hierarchy with its clock insertion, skew and offset checks
-  (`make flat-timing-final`)
+- the top's sign-off run, and the flat timing of the routed hierarchy with
+  its clock insertion, skew and offset checks (`make flat-timing-final`)
 - the top's core_clk tree: most of its registers arrive between 500 and
   600 ps at SS, twice the top's share, the arbiter's loop registers up to
   246 ps off the register mean, and the partitions' registers near 580 to
-  740 ps, above the 595 ps that the hierarchy may have; after global route
-  the top misses setup by 179.7 ps at SS (`runs/top_clock_tree.rst`)
+  740 ps, above the 595 ps that the hierarchy may have; routed, the top
+  misses setup by 227.1 ps at SS and hold by 28.5 ps at FF
+  (`runs/top_clock_tree.rst`)
 - the partition's rtl check: 284 of 14,337 register next states differ from
   the RTL, starting where the RTL and the netlist name the deskew's age
   array differently; not yet traced
@@ -89,10 +92,10 @@ unless another source is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps | partition -1.6 ps on 2 endpoints (TT +117.4, FF +172.4); top -179.7 ps after global route | `build/so_port/report.json`; top `8_global_route.log` |
-| Hold at FF | 0 | partition +1.2 ps; top +13.6 ps after global route | as above |
+| Core clock, setup at SS with 5% OCV | 941 ps | partition -1.6 ps on 2 endpoints (TT +117.4, FF +172.4); top -227.1 ps routed | `build/so_port/report.json`; top `final.log` |
+| Hold at FF | 0 | partition +1.2 ps; top -28.5 ps routed | as above |
 | Grant loop across the hierarchy | 941 ps | +70.9 ps head to grant, +99.8 ps grant to pop (placed) | `make flat-timing` at `786df5f` |
-| core_clk insertion, skew | 595 ps, 100 ps | partition 253 to 352 ps (mean 300 ps); top registers 369 to 786 ps | `final.log`, `runs/top_clock_tree.rst` |
+| core_clk insertion, skew | 595 ps, 100 ps | partition 253 to 352 ps (mean 300 ps); top registers 405 to 877 ps routed | `final.log`, `runs/top_clock_tree.rst` |
 | rx_clk insertion, skew | 350 ps, 80 ps | partition 148 to 187 ps (spread 39 ps); the top's share not measured | `final.log` |
 | Scheduled offsets | within 150 ps | retry SRAMs -72.3 and -67.2 ps; stitch SRAMs -21.1 and -18.1 ps; arbiter loop registers up to +246 ps | tree stage logs |
 | Scan chains | 4 a partition and 4 at the top, each in one clock | 20 at the top's pins, no lock-up latch needed, shift test passes on the routed partition | `make scan-check-final scan-shift-final` |
@@ -100,11 +103,11 @@ unless another source is named.
 | Partition utilization | 54% | 54.9% placed, 62.2% routed | `make floorplan-check`, `physical-check-final` |
 | Top aspect, channels | about 3:1, at most 12 um | 2.98, 10.37 um | `make floorplan-check-top` |
 | SLVT share | at most 35% | partition 2.9% routed | `physical-check-final` |
-| Hold buffers | under 8% of cell area | partition 6,272 cells, 4.96% | `physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 6,272 cells, 4.96%; top 7,525 cells, share not measured | `physical-check-final`, top stage logs |
 | Static IR drop | 3% per rail | partition 0.38% | sign-off ir |
 | Die area | | partition 147.744 x 114.480 um (16,914 um2) | sign-off figures |
 | Cells | partition 24,000 planned, top 17,000 | partition 41,380 synthesized (14,401 flops), 50,581 placed; top 16,289 synthesized | specification, section 9 |
-| Sign-off, both levels, both modes, both corners | SIGNOFF PASS | partition FAIL (22 pass; rtl, slack, electrical open); top not run | `signoff run` |
+| Sign-off, both levels, both modes, both corners | SIGNOFF PASS | partition FAIL (22 pass; rtl, slack, electrical open); top started, not finished | `signoff run` |
 
 ## Tools
 
