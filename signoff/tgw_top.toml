@@ -65,6 +65,22 @@ stage  = "layout"
 reason = "scan flops replace the flops after the power grid and chains are stitched after placement"
 
 # ============================================================================
+# Register port
+# ============================================================================
+# Registers narrower than 32 bits read their upper bits as zero and do not
+# store them on a write, and csr_addr[1:0] are ignored (interface, register
+# port). The netlist finds 9 such read bits and 26 such inputs.
+[[allow]]
+what   = "constant_output"
+names  = ["csr_rdata"]
+reason = "bits beyond each register's width read as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr", "csr_wdata"]
+reason = "csr_addr[1:0] are ignored, and write data bits beyond each register's width are not stored"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 [[crossing]]
