@@ -83,15 +83,23 @@ reason = "csr_addr[1:0] are ignored, and write data bits beyond each register's 
 # ============================================================================
 # Crossings
 # ============================================================================
+# Names are the netlist's. Synthesis names the bridge's held address and
+# write data after the top-level nets that they drive.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_csr_bridge.request_q", "u_csr_bridge.ack_q"]
+from   = ["u_csr_bridge.request_q_reg", "u_csr_bridge.ack_q_reg"]
 reason = "four-phase handshake of the register port between reg_clk and core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_csr_bridge.access_write", "u_csr_bridge.access_word", "u_csr_bridge.access_wdata", "u_csr_bridge.rdata_q"]
-reason = "address, write data and read data, held stable while the handshake is in flight"
+from   = ["access_word[*]_reg", "access_write_reg", "access_wdata[*]_reg"]
+reason = "address and write data, held stable while the handshake is in flight and read after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_bridge.rdata_q[*]_reg"]
+to     = ["csr_rdata[*]_reg"]
+reason = "read data, held stable until the synchronized acknowledge has been seen"
 
 [[crossing]]
 scheme = "reset"
