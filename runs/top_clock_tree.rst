@@ -99,3 +99,51 @@ Hold repair added 6,637 buffers in the tree stage, 734 in shift mode and
 154 after global route. The top's stages from the tree on were run by a
 script with the scripts of commit 2998192 and later on the partition's early
 views, not by make, so a clean ``make`` rebuilds them on the routed views.
+
+6 Flat timing of the routed hierarchy
+=====================================
+
+``scripts/flat_timing.tcl`` with STAGE final read both levels' routed
+netlists and extracted parasitics with propagated clocks (commit d5e7dfc).
+The excerpt below is the functional mode at SS. At FF the worst hold was
+-65.7 ps (u_port0/sts_state_lost_reg to u_arbiter.sent_request_q[5]_reg), and
+core_clk reached its registers between 252.1 and 533.4 ps. Shift mode was
+not run on the routed hierarchy.
+
+::
+
+  stage   final
+  mode    func
+  corner  slow, check max, extracted parasitics, propagated clocks
+  group                   slack ps  start                                          end
+  heads to grant             -38.2  u_port3/ing_req_head[1]_reg/QN                 u_reorder.head_q[0]_reg/D
+  grant to pop              -191.0  u_grant3.req_grant_q_reg/QN                    u_port3/ing_req_head[4]_reg/D
+  ingress beats               93.8  u_port3/ing_data[13]_reg/QN                    u_reorder.g_header[1].u_header.q[11]_reg/D
+  egress beats              -194.1  out_valid[3]_reg/QN                            u_port3/u_egress.beat_valid_reg/D
+  egress credit               -1.9  u_port3/egr_credit_reg/QN                      u_arbiter.take_request_q[3]_reg/D
+  far credits                195.8  u_port2/fc_rsp_credit[2]_reg/QN                u_arbiter.take_response_q[2]_reg/D
+  status                     -26.5  u_port3/sts_state_lost_reg/QN                  u_arbiter.take_request_q[3]_reg/D
+  configuration              -12.7  cfg_route[52]_reg/QN                           u_port3/u_ingress.route_table[52]_reg/D
+  core_clk overall          -226.2  out_grant[19]_reg/QN                           u_arbiter.take_response_q[3]_reg/D
+  groups below zero: 7
+  
+  clock      registers    min ps   mean ps    max ps   skew ps  verdict
+  core_clk       54024     481.2     612.0     876.1     394.9  FAIL (limits 595 and 100)
+  rx_clk0         1772     237.4     245.7     254.0      16.6  ok (limits 350 and 80)
+  rx_clk1         1772     243.7     252.0     260.3      16.5  ok (limits 350 and 80)
+  rx_clk2         1772     243.7     252.0     260.3      16.5  ok (limits 350 and 80)
+  rx_clk3         1772     244.2     252.5     260.7      16.5  ok (limits 350 and 80)
+  
+  scheduled pin                                          arrival    offset  verdict
+  u_port0/u_retry.u_sram0.u_macro/rclk                     554.3     -57.7  ok
+  u_port0/u_retry.u_sram1.u_macro/rclk                     560.5     -51.5  ok
+  u_port1/u_retry.u_sram0.u_macro/rclk                     468.7    -143.2  ok
+  u_port1/u_retry.u_sram1.u_macro/rclk                     474.9    -137.0  ok
+  u_port2/u_retry.u_sram0.u_macro/rclk                     529.4     -82.6  ok
+  u_port2/u_retry.u_sram1.u_macro/rclk                     535.6     -76.3  ok
+  u_port3/u_retry.u_sram0.u_macro/rclk                     586.3     -25.6  ok
+  u_port3/u_retry.u_sram1.u_macro/rclk                     592.6     -19.4  ok
+  u_stitch.u_sram0.u_macro/rclk                            526.9     -85.1  ok
+  u_stitch.u_sram1.u_macro/rclk                            530.1     -81.8  ok
+  clock items failed: 1
+  

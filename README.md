@@ -65,8 +65,14 @@ Closed:
   SRAM column is over 100% (design review R11, `runs/top_clock_tree.rst`)
 
 Open (the misses are also in `signoff/pending`):
-- the top's sign-off run, and the flat timing of the routed hierarchy with
-  its clock insertion, skew and offset checks (`make flat-timing-final`)
+- the top's sign-off run (started, not finished when these figures were
+  written)
+- flat timing of the routed hierarchy (`scripts/flat_timing.tcl`, STAGE
+  final, commit `d5e7dfc`): core_clk reaches its registers between 481 and
+  876 ps at SS (skew 395 ps, limits 595 and 100 ps), while every rx_clkN
+  stays within 237 to 261 ps (skew 17 ps, limits 350 and 80 ps); at SS the
+  grant register to the pop register misses by 191.0 ps and the egress beats
+  by 194.1 ps, and at FF a status path misses hold by 65.7 ps
 - the top's core_clk tree: most of its registers arrive between 500 and
   600 ps at SS, twice the top's share, the arbiter's loop registers up to
   246 ps off the register mean, and the partitions' registers near 580 to
@@ -94,9 +100,9 @@ unless another source is named.
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 941 ps | partition -1.6 ps on 2 endpoints (TT +117.4, FF +172.4); top -227.1 ps routed | `build/so_port/report.json`; top `final.log` |
 | Hold at FF | 0 | partition +1.2 ps; top -28.5 ps routed | as above |
-| Grant loop across the hierarchy | 941 ps | +70.9 ps head to grant, +99.8 ps grant to pop (placed) | `make flat-timing` at `786df5f` |
-| core_clk insertion, skew | 595 ps, 100 ps | partition 253 to 352 ps (mean 300 ps); top registers 405 to 877 ps routed | `final.log`, `runs/top_clock_tree.rst` |
-| rx_clk insertion, skew | 350 ps, 80 ps | partition 148 to 187 ps (spread 39 ps); the top's share not measured | `final.log` |
+| Grant loop across the hierarchy | 941 ps | placed, ideal clocks: +70.9 ps head to grant, +99.8 ps grant to pop; routed: -38.2 and -191.0 ps | `make flat-timing` at `786df5f`, flat timing of the routed hierarchy |
+| core_clk insertion, skew | 595 ps, 100 ps | partition 253 to 352 ps (mean 300 ps); across the routed hierarchy 481 to 876 ps, skew 395 ps | `final.log`, flat timing of the routed hierarchy |
+| rx_clk insertion, skew | 350 ps, 80 ps | partition 148 to 187 ps; across the routed hierarchy 237 to 261 ps, skew 17 ps | `final.log`, flat timing of the routed hierarchy |
 | Scheduled offsets | within 150 ps | retry SRAMs -72.3 and -67.2 ps; stitch SRAMs -21.1 and -18.1 ps; arbiter loop registers up to +246 ps | tree stage logs |
 | Scan chains | 4 a partition and 4 at the top, each in one clock | 20 at the top's pins, no lock-up latch needed, shift test passes on the routed partition | `make scan-check-final scan-shift-final` |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
