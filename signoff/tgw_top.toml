@@ -103,9 +103,15 @@ reason = "read data, held stable until the synchronized acknowledge has been see
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "reg_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "each reset is released through a reset synchronizer in every clock that it reaches"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+modes  = ["func"]
+reason = "each goes straight to its partition, whose own reset synchronizers release it and whose own sign-off judges them"
 
 [[crossing]]
 scheme = "other"
