@@ -29,8 +29,7 @@ corners): 22 groups pass, rtl, slack and electrical fail, and mutants and
 gatesim failed only because two rows of `signoff/pending` had nothing left
 to cover, which are now removed. The top is routed to GDS with no routing
 violation, on the partition's early views, and misses timing by 227.1 ps
-at SS; its sign-off run was started on that layout and had not finished
-when these figures were written. Figures name the commit of the
+at SS; its sign-off run is incomplete (see Open). Figures name the commit of the
 flow or bench that made them.
 
 Closed:
@@ -65,8 +64,12 @@ Closed:
   SRAM column is over 100% (design review R11, `runs/top_clock_tree.rst`)
 
 Open (the misses are also in `signoff/pending`):
-- the top's sign-off run (started, not finished when these figures were
-  written)
+- the top's sign-off run on its routed layout was started at commit
+  `d5e7dfc` and had not finished when these figures were written; of its
+  groups, lock, size, design, equiv, bench, rtl and coverage passed,
+  structure and crossings failed on configuration names and pass after the
+  fixes of the following commits (their own runs), and gatesim fails on a
+  partition assertion at time 0 that waits for the partition's next rebuild
 - flat timing of the routed hierarchy (`scripts/flat_timing.tcl`, STAGE
   final, commit `d5e7dfc`): core_clk reaches its registers between 481 and
   876 ps at SS (skew 395 ps, limits 595 and 100 ps), while every rx_clkN
