@@ -29,8 +29,16 @@ corners): 22 groups pass, rtl, slack and electrical fail, and mutants and
 gatesim failed only because two rows of `signoff/pending` had nothing left
 to cover, which are now removed. The top is routed to GDS with no routing
 violation, on the partition's early views, and misses timing by 227.1 ps
-at SS; its sign-off run is incomplete (see Open). Figures name the commit of the
-flow or bench that made them.
+at SS; its sign-off run is incomplete (see Open). Figures name the commit of
+the flow or bench that made them. The routed partition's last stages and the
+top's stages from the tree on were run by scripts over the committed stage
+scripts, not by make (`runs/partition_eco.rst`, `runs/top_clock_tree.rst`),
+so a clean `make signoff` rebuilds them.
+
+`make ci` in a fresh clone of commit `a7da0dc` with an empty HOME: 17 steps
+passed and early-top failed, because sign-off takes no 0 ps port budget; with
+the 1 ps budget of the next commit, early-top passed on its own in the same
+clone at commit `d5e7dfc`. The whole run took about 35 minutes.
 
 Closed:
 - specification, interface description, design review, verification plan,
@@ -106,7 +114,7 @@ unless another source is named.
 | Grant loop across the hierarchy | 941 ps | placed, ideal clocks: +70.9 ps head to grant, +99.8 ps grant to pop; routed: -38.2 and -191.0 ps | `make flat-timing` at `786df5f`, flat timing of the routed hierarchy |
 | core_clk insertion, skew | 595 ps, 100 ps | partition 253 to 352 ps (mean 300 ps); across the routed hierarchy 481 to 876 ps, skew 395 ps | `final.log`, flat timing of the routed hierarchy |
 | rx_clk insertion, skew | 350 ps, 80 ps | partition 148 to 187 ps; across the routed hierarchy 237 to 261 ps, skew 17 ps | `final.log`, flat timing of the routed hierarchy |
-| Scheduled offsets | within 150 ps | retry SRAMs -72.3 and -67.2 ps; stitch SRAMs -21.1 and -18.1 ps; arbiter loop registers up to +246 ps | tree stage logs |
+| Scheduled offsets | within 150 ps | routed hierarchy at SS: retry SRAMs -19.4 to -143.2 ps, stitch SRAMs -85.1 and -81.8 ps against the core_clk register mean; arbiter loop registers up to +246 ps at the tree stage | flat timing of the routed hierarchy, `runs/top_clock_tree.rst` |
 | Scan chains | 4 a partition and 4 at the top, each in one clock | 20 at the top's pins, no lock-up latch needed, shift test passes on the routed partition | `make scan-check-final scan-shift-final` |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
 | Partition utilization | 54% | 54.9% placed, 62.2% routed | `make floorplan-check`, `physical-check-final` |
