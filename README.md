@@ -74,8 +74,8 @@ Closed:
 Open (the misses are also in `signoff/pending`):
 - the top's sign-off run on its routed layout was started at commit
   `d5e7dfc` and had not finished when these figures were written; of its
-  groups, lock, size, design, equiv, bench, rtl, coverage, mutants, grid and
-  lvs passed,
+  groups, lock, size, design, equiv, bench, rtl, coverage, mutants, grid,
+  lvs and placement passed,
   structure and crossings failed on configuration names and pass after the
   fixes of the following commits (their own runs), and gatesim fails on a
   partition assertion at time 0 that waits for the partition's next rebuild
