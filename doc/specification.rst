@@ -153,6 +153,25 @@ synchronized into both of its clocks, and both pointers are held until both
 resets have ended on both sides. A reset of either side therefore never lets
 one pointer run while the other is held.
 
+Training waits until the elastic buffer has left reset on both sides. The
+first pattern beat after core_rst_n therefore enters the RDI output register
+no earlier than the twelfth rising edge of core_clk after core_rst_n rises,
+counted in the table below. The four rx_clkN stages span at least three
+core_clk cycles, and one more when the two clocks' edges nearly coincide.
+
+=============================================================== ======
+Stage                                                           Cycles
+=============================================================== ======
+top reset synchronizer                                          2
+partition reset register                                        1
+buffer write-side reset and read-running synchronizers, rx_clkN 3
+write-open synchronizer into core_clk                           2
+in_reset register                                               1
+training state and transmit slot                                2
+RDI output register                                             1
+**total**                                                       **12**
+=============================================================== ======
+
 core_rst_n enters each partition through one register, so the top's reset
 synchronizer drives four flops and each partition spreads its reset in a
 cycle of its own. A partition therefore enters and leaves reset one core_clk
@@ -192,9 +211,15 @@ ends. A training attempt has two phases.
 *Pattern.* The transmitter sends the training pattern, one valid beat in
 every cycle, for at least 64 beats and until its own receiver has aligned its
 lanes. Each byte of the pattern is 0xBC (the marker) in every eighth beat and
-0x4A in the beats between. The receiver finds the marker on each lane and
-delays each lane so that all markers leave the deskew FIFOs together. A beat
-in which every byte is 0xBC or 0x4A is a pattern beat.
+0x4A in the beats between. The transmitter counts its pattern beats from
+core_rst_n on and sends the marker in each beat whose count is a multiple of
+eight. The first pattern after core_rst_n therefore starts with a marker beat,
+and each later pattern continues the count where the last one stopped. The
+receiver finds the marker on each lane and delays each lane so that all
+markers leave the deskew FIFOs together. A byte 0xBC counts as its lane's
+marker only when the same lane carried 0x4A in the previous valid beat, so
+that 0xBC bytes in data seldom start an alignment. A beat in which every byte
+is 0xBC or 0x4A is a pattern beat.
 
 *Handshake.* The transmitter then sends train control flits, one in every flit
 slot. The receiver frames the first beat after the last pattern beat as beat 0
@@ -227,6 +252,15 @@ the far end's next expected sequence number, taking all earlier flits as
 acknowledged. If that number lies outside the acknowledged number plus one to
 the next sequence number, the end sets its own state_lost and training
 restarts, so the next attempt clears both ends.
+
+The advertised counts restart at the free entries and not at 24, because the
+ingress queues keep their flits through the training. The far end takes its
+credit counts from the last train flit, which also carried the free entries,
+so it can send only as many new flits as there are empty entries. Held
+requests then leave by their grants and held responses are dropped one a
+cycle (section 5.2). Each returns its credit as it leaves, so once the held
+flits have gone the count is back at 24 plus the new flits popped. A restart
+at 24 would promise entries that are still occupied.
 
 4.3 Sequence numbers, acknowledges and replay
 ---------------------------------------------
@@ -273,13 +307,15 @@ slot and an owed train flit (section 4.6).
 4.4 Credits
 -----------
 
-Each ingress queue holds 24 flits. The receiver advertises, for each class,
-the cumulative count 24 plus the flits popped from that queue since link state
-was last cleared, modulo 256. The transmitting side may send a flit of a class
-while the flits of that class sent since link state was cleared differ from the
-far end's advertised count. In the gateway, this check is made by the top's
-arbiter, which keeps the count of flits granted to each port and class and
-compares it with the partition's ``fc_req_credit`` and ``fc_rsp_credit``.
+Each ingress queue holds 24 flits. The receiver advertises, for each class, a
+cumulative count modulo 256: the free entries of that queue when link state
+was last cleared, plus the flits that have left it since. After core_rst_n the
+queues are empty, so the count starts at 24. The transmitting side may send a
+flit of a class while the flits of that class sent since link state was
+cleared differ from the far end's advertised count. In the gateway, this check
+is made by the top's arbiter, which keeps the count of flits granted to each
+port and class and compares it with the partition's ``fc_req_credit`` and
+``fc_rsp_credit``.
 
 Because counts are cumulative, a lost or stale count is corrected by the next
 one. A replayed flit carries the link fields from its first send, and a flit
@@ -366,14 +402,15 @@ gives the tag. On a registered grant, the queue sends the head flit as two
 beats on ``ing_data`` and presents its next head one cycle after the grant
 arrives. Each pop adds one to the class's advertised credit count.
 
-A training that clears link state drops the responses that the response
-queue holds at that moment. The head is hidden from the top from the next
-cycle, a grant already on its way still takes its flit, and the others leave
-one a cycle, each adding one to the advertised credit count like a pop. They
-are not counted in STALE_RESPONSES. Responses written after the training are
-kept. The same training ends the quarantine of the entries that these
-responses answer (section 6.4), so a response kept past it could complete a
-newer request with the same index and generation.
+A training that clears link state drops the responses that the response queue
+holds at that moment. The head is hidden from the top from the next cycle, a
+grant already on its way still takes its flit, and the others leave one a
+cycle, each adding one to the advertised credit count like a pop. The count,
+which restarted at the queue's free entries (section 4.2), is back at 24 once
+they have left. They are not counted in STALE_RESPONSES. Responses written
+after the training are kept. The same training ends the quarantine of the
+entries that these responses answer (section 6.4), so a response kept past it
+could complete a newer request with the same index and generation.
 
 5.3 Egress and retry buffer
 ---------------------------
@@ -672,22 +709,29 @@ grant register to the pop register (section 9).
 8.6 Outlines
 ------------
 
-The partition's outline is set from its synthesized cell area, the area that
-the scan flops add (1,032 um2) and the SRAMs, at 54% utilization, with a width
-1.3 times its height so that the top keeps a strip tall enough for its SRAMs
-and buses. The top is about 3:1, with the four partitions in a row on its
-south edge in PHY order, port 0 at the west, and channels of about 10 um. The
-resulting outlines are listed below.
+The partition's outline is set from its routed cell area at 54%
+utilization. Synthesis and scan insertion give the starting area (the scan
+flops add what SDFH costs over DFFHQN), and the clock tree, design and timing
+repair and hold buffers then add to it. The routed partition of an earlier
+outline carried 1.187 times the area of synthesis and scan, of which 2,642
+shift-mode hold buffers are no longer needed because shift mode times only
+what shift depends on (section 10.4). The flow therefore sizes the core for
+1.17 times the synthesized and scan area, plus the SRAMs, at 54%, with a
+width 1.3 times its height so that the top keeps a strip tall enough for its
+SRAMs and buses. The top is about 3:1, with the four partitions in a row on
+its south edge in PHY order, port 0 at the west, and channels of about
+10 um. The resulting outlines are listed below. The partition's routed
+utilization is that of ``make physical-check-final`` on the partition built
+by ``make THREADS=8 port-final`` at commit 17832ce, which passes its band of
+0.52 to 0.56.
 
-============ ===================== ===================== ====================
-Level        Die (um)              Core (um)             Placed utilization
-============ ===================== ===================== ====================
-tgw_port     146.448 x 114.480     142.128 x 110.160     54.9%
-tgw_top      629.856 x 211.680     ratio 2.98            partitions 8.64 um
-                                                         above the south
-                                                         edge, channels
-                                                         10.368 um
-============ ===================== ===================== ====================
+============ ===================== ================= ======================
+Level        Die (um)              Area (um2)        Routed utilization
+============ ===================== ================= ======================
+tgw_port     158.544 x 123.120     19,520            53.7%
+tgw_top      678.240 x 226.800     153,824           partitions in a row,
+                                                     ratio 2.99
+============ ===================== ================= ======================
 
 9 Size and floorplan
 ====================
@@ -855,11 +899,11 @@ unacknowledged flit (section 4.4), so it holds counts back earlier than the
 model does, never later.
 
 Each counterexample is repeated at the design's sizes by a bench case of its
-own (``make cases``). Five pass. reorder_cleared_late_response fails, because
-the case expects the response credit count to restart at 24 after the
-clearing training, while section 4.2 restarts it at 24 minus the queue's
-occupancy and section 5.2 returns the dropped responses' credits one a cycle
-after. The case and the specification have not been reconciled.
+own (``make cases``), and all six pass. The case
+reorder_cleared_late_response expected the response credit count to restart
+at 24 after the clearing training. It now follows section 4.2, in which the
+count restarts at the queue's free entries and comes back to 24 as the
+dropped responses return their credits (section 5.2).
 
 12 RTL freeze
 =============

@@ -172,7 +172,9 @@ stray train flit                  one train flit with train_ack sent by a far
                                   die that has long been up
 lost flit in a checkpoint group   the lost gateway flit above, taken only
                                   when its sequence number lies in a chosen
-                                  group of 16 (bits 6:4)
+                                  group of 16 (bits 6:4), or only when it
+                                  opens that group and its request count
+                                  lies in a chosen half (bit 7)
 stopped receive clock             rx_clkN held low while rx_rst_nN is
                                   released, so that the far die and the
                                   buffer's write side stand still
@@ -180,6 +182,16 @@ bad credit counts                 update flits whose request and response
                                   counts run 8 ahead, sent with the CRC of
                                   the true counts while nothing is
                                   unacknowledged
+split marker bytes                eight beats of zeros ahead of the pattern
+                                  of a training that the gateway starts,
+                                  with 0x4A three beats ahead of the first
+                                  pattern marker on every lane but one, and
+                                  on that lane 0x4A four beats and 0xBC one
+                                  beat ahead, all lanes unskewed until the
+                                  next training
+pattern burst with a gap          the pattern burst above with one idle
+                                  cycle ahead of it or between two of its
+                                  beats
 ================================= ============================================
 
 3 Checks
@@ -224,12 +236,22 @@ transmit window             no new gateway flit more than 64 ahead of the
 credit cover                no credit count taken that runs more than 24
                             ahead of the far die's flits sent in its class
 padding                     after an update flit, no more than two update
-                            flits in a row repeat its link fields
+                            flits in a row repeat its link fields, each
+                            within 200 cycles of the flit before (the
+                            keep-alive comes after 256)
 count lead                  while a gateway flit is lost, no count that the
                             gateway sends leads the lost flit's own by more
                             than 231 credits or 191 acknowledges
 training pattern            in a run of pattern beats from the gateway, marker
-                            beats exactly eight beats apart
+                            beats exactly eight beats apart, and the first
+                            pattern after each core_rst_n opening with a
+                            marker beat
+counts after clearing       the first counts after a training that clears
+                            link state at least those of the last train
+                            flit and at most 24 plus the far die's flits
+                            sent since
+flushed requests            while a run marks an output as flushed, no
+                            request sent before the mark arrives there
 sequence                    gateway sequence numbers step by one or go back
                             for a replay, never forward by more than one
                             (judged before the far die's own losses, and not
@@ -267,6 +289,14 @@ reset to reach link state and three for the flit in flight, and an extra
 flit takes two more. When rx_rst_nN is released while rx_clkN is stopped,
 the buffer's write side cannot leave reset, so port N must send nothing for
 200 cycles and must then train once after the clock starts.
+
+After the start-up reset, no port may send its first pattern beat before
+the twelfth core_clk cycle after core_rst_n rises (Ennadai-TGW die-to-die
+test gateway, section 3.3). The resets run also pulses core_rst_n for a
+quarter of a cycle, three times, placed 3 to 5 cycles ahead of a training
+that far die 0 makes port 0 start. Each port's RETRAINS must then read
+exactly 1, the training after the reset, because the top's first cycle out
+of reset sees the partitions' status at its reset value.
 
 In test mode the reset pins act without their synchronizers. After core_rst_n
 ends, s_axis_tready must therefore rise exactly two cycles earlier than in
@@ -394,6 +424,29 @@ registers           every register, counters, a      reset values, read and writ
                     it drains slowly
 =================== ================================ ================================ ========
 
+Four runs also carry the scenarios listed below, which answer surviving
+mutants (section 4.3).
+
+=============== ===============================================================
+Run             Added scenario and check
+=============== ===============================================================
+late_response   the scenario of reorder_cleared_late_response with 32
+                follow-up requests, then three rounds in which far die 0
+                streams posted requests to port 1 and far die 1 loses its
+                link state 150 to 152 cycles later, with output 1 marked
+                flushed until 200 cycles after the training
+resets          the short core_rst_n pulses of section 3.2
+beat_errors     a pattern burst with a gap on every port, eight times with
+                the gap moved along, and no training; then the flit that
+                opens checkpoint group 7 toward far die 0 lost four times
+                while its request count is in the upper half and far die 0
+                offers 360 requests, with the leads required to reach
+                exactly 231 credits and 191 acknowledges
+registers       split marker bytes on lane 14 or 15, which carry the CRC in
+                beat 1 and zeros in beat 0 of a train flit, one attempt per
+                port and LINK_STATUS 0xF afterwards
+=============== ===============================================================
+
 4.1 Replay latency
 ------------------
 
@@ -413,10 +466,9 @@ selected with the plusarg in the table below. In every case the gateway takes
 the role in which the specification's rule binds it, so a far die is the end
 that suffers when the gateway breaks the rule. ``make cases`` builds the bench
 once, runs the six cases and prints the number passed and failed. The
-scenario of reorder_down_port_quarantine also runs at the end of
-late_response, so that the mutant and coverage runs see it. The other cases
-fail on the RTL that they were written against, and join a run once the RTL
-carries their rule.
+scenarios of reorder_down_port_quarantine and reorder_cleared_late_response
+also run at the end of late_response, so that the mutant and coverage runs
+see them.
 
 ============================================ ====================================== ============================================
 Plusarg                                      Scenario                               Check
@@ -427,12 +479,14 @@ Plusarg                                      Scenario                           
                                              returns the credit is corrupted until
                                              the gateway has been idle for 64
                                              cycles
-``+test=case_reorder_cleared_late_response`` 16 non-posted requests wait on port 1, the gateway's first count after the cleared
-                                             and while ports 0, 2 and 3 and s_axis  training advertises all 24 response entries,
-                                             load the stitch port with stale        fewer than 24 of the queued responses reach
-                                             responses, far die 1 sends their 16    the stitch port, then 320 non-posted
-                                             answers and 8 stale responses and then requests complete with their own answers and
-                                             loses its link state                   REORDER_STATUS reads 0
+``+test=case_reorder_cleared_late_response`` 16 non-posted requests wait on port 1, the gateway's first response count after
+                                             and while ports 0, 2 and 3 and s_axis  the cleared training lies between its last
+                                             load the stitch port with stale        train flit's count and 24, far die 1 holds
+                                             responses, far die 1 sends their 16    all 24 response credits once the dropped
+                                             answers and 8 stale responses and then responses have left, fewer than 24 of the
+                                             loses its link state                   queued responses reach the stitch port, then
+                                                                                    320 non-posted requests complete with their
+                                                                                    own answers and REORDER_STATUS reads 0
 ``+test=case_reorder_down_port_quarantine``  16 times, RETRAIN of port 1 with a     every request completes with link down, no
                                              256-beat far-die pattern and one       entry is quarantined after any training, and
                                              non-posted request for port 1 sent     32 later requests for port 1 complete
@@ -472,6 +526,12 @@ link_stale_credit             fail   acknowledge 192 and request count 232 ahead
 link_stale_ack                fail   acknowledge 192 ahead of the lost flit's, response and request
                                      counts at most 130 and 123
 ============================= ====== ================================================================
+
+All six cases pass on the working tree on top of commit 17832ce, where
+reorder_cleared_late_response follows the specification's restart of the
+response count at the queue's free entries. Its train flits showed 12 and
+then 13 free response entries, the first count after the training was 16,
+and 16 of the 24 queued responses reached the stitch port.
 
 4.3 Mutant and coverage runs
 ----------------------------
@@ -666,7 +726,8 @@ output (tgw_link_tx)                                    flits with unchanged fie
 ======================================== ============== ================================================
 
 The top's six survivors are the same in all three of its runs. Three were
-argued equivalent above: pattern_count[1] inverted in tgw_link_rx, train_take
+argued equivalent above: pattern_count[1] inverted in tgw_link_rx (an
+argument later found wrong, see below), train_take
 as the load condition of train_state_lost, and the lost reset of the
 arbiter's alloc_valid_q. Stage 1 of the core reset synchronizer into port 3's
 buffer write side is not observable, as before. Two are new and open. The
@@ -676,6 +737,83 @@ cannot tell such a flit from one that entered after the flush. The deskew's
 fill check reading history[3] in place of history[1] (port 2) changes only
 which lone markers open a window. The lone-marker stimulus has zeros three
 beats ahead of its fill byte, so both readings reject it.
+
+The survivors of so_port_mutants3 and so_top_mutants2 were answered by the
+scenarios of section 4 and the checks of section 3 on the working tree on
+top of commit 17832ce. Both levels were run again there with the default
+draw, with the results in the table below. so_top_mutants2 differs from
+so_top_mutants only in the lane of the split marker bytes, which moved from
+lane 8 to lane 14 on port 2, and in the LINK_STATUS read after them.
+so_port_mutants ran before both changes, which touch only the registers
+run. On the final bench the sign-off bench check passed all twelve runs in
+22.2 s together (so_bench), and ``make cases`` passed all six cases. The draws are those of the runs
+before, since the RTL is unchanged.
+
+========== ================== ================ ================
+Level      Run                All modules      Control logic
+========== ================== ================ ================
+tgw_port   so_port_mutants    30 of 30, 100%   20 of 20, 100%
+tgw_top    so_top_mutants     29 of 30, 96.7%  18 of 20, 90.0%
+tgw_top    so_top_mutants2    29 of 30, 96.7%  18 of 20, 90.0%
+bar                           85%              70%
+========== ================== ================ ================
+
+The nine mutants that survived before are listed below with the run that
+now catches each and the check that fails. Numbers are those of the new
+runs. A mutant of the partition's draw sits in every copy of tgw_port in the
+bench, so its failure may be reported at any port.
+
+======================================== =============== ===============================================
+Mutant                                   Caught by       Failing check
+======================================== =============== ===============================================
+tgw_port 7: port_rst_n stuck at 1 in the resets          RETRAINS[0] reads 2 after a core_rst_n pulse
+reset of sts_retrain (tgw_port)                          placed 4 cycles ahead of a training, because
+                                                         the training start is loaded in the
+                                                         partition's first reset cycle and counted by
+                                                         the top, which has already left reset
+tgw_port 17: checkpoint[183] stuck at 0, beat_errors     the leads reach only 120 acknowledges and 103
+bit 7 of group 7's request count                         credits while the flit that opens group 7 is
+(tgw_link_tx)                                            lost, against 191 and 231
+tgw_port 23: pattern_index[1] forced to  lost_nak        the first gateway pattern after core_rst_n
+1 between patterns (tgw_link_tx)                         starts with a fill beat, as in every run
+tgw_port 24: last_rsp[1] inverted at the lost_nak        four update flits in a row with unchanged
+flop output (tgw_link_tx)                                fields. The hold path also reads the inverted
+                                                         bit, so the stored count toggles bit 1 in
+                                                         every cycle without a flit and is right only
+                                                         in every other cycle. An idle link then
+                                                         carries a correct update flit every three
+                                                         cycles, one cycle too far apart for the old
+                                                         padding check
+tgw_port 96: '!ing_rsp_grant' inverted   late_response   no flit other than a train flit within 60
+in purge_drop (tgw_ingress_queue)                        cycles of the cleared training, since no drop
+                                                         returns a credit, and all 24 queued responses
+                                                         reach the stitch port
+tgw_top 0: pattern_count[1] inverted at  beat_errors     CRC_ERRORS[0] reads 94 against 96 after the
+the flop output, port 0 (tgw_link_rx)                    pattern bursts, since one burst with a gap
+                                                         started a training. The hold path in cycles
+                                                         without a beat reads the inverted bit too, so
+                                                         each idle cycle toggles bit 1 of the stored
+                                                         count, and after an odd number of them seven
+                                                         pattern beats reach the compare value. The
+                                                         earlier argument of equivalence missed this
+tgw_top 11: filled_next[2] stuck at 0 in late_response   request 0.584, sent before port 1 cleared its
+the mark, port 1 (tgw_egress_fifo)                       link state, still reached far die 1, because
+                                                         slot 2 lost its mark one cycle after the flush
+tgw_top 19: stage1 of the core reset     lost_nak        port 3 sent its first pattern beat 11 cycles
+synchronizer into port 3's buffer write                  after core_rst_n, against at least 12. The
+side stuck at 1 (tgw_reset_sync)                         write side leaves reset one rx_clk3 cycle
+                                                         early, and the training starts one core_clk
+                                                         cycle early, in every run's start-up
+tgw_top 29: history[3] read in place of  survives        open. The split marker bytes make the mutant
+history[1] by port 2's marker check                      count lane 14's 0xBC one beat ahead of the
+(tgw_rx_deskew)                                          pattern, which should misalign that lane. A
+                                                         scratch build with the same change in every
+                                                         port, on lane 8 of port 2 and lane 11 of port
+                                                         3, locked port 2 on the wrong beat and failed
+                                                         port 3 with a second attempt, yet port 2 came
+                                                         up. Why the sign-off mutant on port 2 alone
+                                                         passes on lane 14 as well has not been found
+======================================== =============== ===============================================
 
 Line and branch coverage of all twelve runs together, from the sign-off
 coverage check, are given below. Both levels are measured, the partition on
@@ -718,7 +856,9 @@ credits in train flits              a train flit carries 24 less the queue
                                     occupancy in every training, and the far
                                     end takes it only when training clears link
                                     state (now written in the specification,
-                                    section 4.2)
+                                    section 4.2). The advertised counts then
+                                    restart at the free entries, as the far
+                                    die's own do
 far-die queue depth                 free, since the gateway takes the counts of
                                     the last train flit, so a far die may
                                     advertise deeper queues

@@ -49,6 +49,10 @@ module tgw_far_die
   // flit is held in the channel while the link is quiet.
   localparam int FLUSH_FLITS   = 2;
 
+  // An update flit after this many quiet cycles may be the keep-alive, which
+  // repeats the last link fields after 256 cycles without a flit.
+  localparam int QUIET_REPEAT  = 200;
+
   // A stale count aliases into the acceptance window once it is 232 credits
   // or 192 acknowledges behind, so a sender keeps every count it sends
   // within these leads of its oldest unacknowledged flit.
@@ -61,6 +65,7 @@ module tgw_far_die
     logic         first_sequenced;   // beat 0 of a sequenced flit
     logic         timed_last;        // beat 1 of a flit whose arrival is timed
     logic         last_nak;          // beat 1 of a NAK
+    logic         first_pattern;     // first beat of a pattern
     logic [7:0]   seq;
   } beat_t;
 
@@ -151,6 +156,8 @@ module tgw_far_die
   bit           first_seq_seen = 1'b0;
   logic [7:0]   first_seq;
   bit           state_cleared = 1'b0;
+  bit           counts_open = 1'b0;      // first counts after a cleared state still to judge
+  real          release_judged_ns = -1.0;   // core_rst_n release whose first gateway pattern was judged
   int           train_flits_sent = 0;
   longint       last_train_cycle = 0;
   int           spoil_left = 0;
@@ -274,6 +281,22 @@ module tgw_far_die
     tx_pending[9].data[8*lane +: 8] = TRAIN_MARKER;
   endfunction
 
+  // Fill bytes three valid beats ahead of the first pattern marker on every
+  // lane but one, and on that lane a marker byte one beat ahead of it with a
+  // fill byte four beats ahead. No byte here follows a fill byte directly,
+  // so the first marker that counts is the pattern's second.
+  function automatic void push_split_marker(int lane);
+    beat_t beat;
+    beat       = '0;
+    beat.valid = 1'b1;
+    for (int i = 0; i < 8; i++) tx_pending.push_back(beat);
+    for (int other = 0; other < 16; other++) begin
+      if (other != lane) tx_pending[5].data[8*other +: 8] = TRAIN_FILL;
+    end
+    tx_pending[4].data[8*lane +: 8] = TRAIN_FILL;
+    tx_pending[7].data[8*lane +: 8] = TRAIN_MARKER;
+  endfunction
+
   function automatic void push_idle_slot();
     tx_pending.push_back(beat_t'('0));
     tx_pending.push_back(beat_t'('0));
@@ -351,6 +374,7 @@ module tgw_far_die
         beat       = '0;
         beat.valid = 1'b1;
         beat.data  = pattern_beat(pattern_sent % 8 == 0);
+        beat.first_pattern = pattern_sent == 0;
         tx_pending.push_back(beat);
         pattern_sent++;
         if (pattern_sent >= pattern_length[PORT] && aligned && pattern_sent % 8 == 0) begin
@@ -397,12 +421,14 @@ module tgw_far_die
       end
       foreach (beats[i]) begin
         beat_t beat;
+        if (pattern_gap[PORT] == i) tx_pending.push_back(beat_t'('0));
         beat       = '0;
         beat.valid = 1'b1;
         beat.data  = beats[i];
         tx_pending.push_back(beat);
       end
       pattern_burst[PORT] = 0;
+      pattern_gap[PORT]   = -1;
       flush_left = FLUSH_FLITS;
       return;
     end
@@ -584,6 +610,15 @@ module tgw_far_die
       lane_skew[PORT][(lone_marker_lane[PORT] + 1) % 16] = 2'd3;
       push_lone_marker(lone_marker_lane[PORT]);
     end
+    if (by_pattern && split_marker_lane[PORT] >= 0) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        base_skew[lane]            = lane_skew[PORT][lane];
+        lane_skew[PORT][lane]      = 2'd0;
+      end
+      skew_changed = 1'b1;
+      push_split_marker(split_marker_lane[PORT]);
+      split_marker_lane[PORT] = -1;
+    end
     output_up[PORT] = 1'b0;
     output_down(PORT);
   endfunction
@@ -621,12 +656,13 @@ module tgw_far_die
       sent_rsp       = 8'd0;
       far_req        = train_req_credit;
       far_rsp        = train_rsp_credit;
-      advertised_req = 8'(depth() - request_queue.size());
-      advertised_rsp = 8'(depth() - response_queue.size());
+      advertised_req = 8'(restart_count(depth(), request_queue.size()));
+      advertised_rsp = 8'(restart_count(depth(), response_queue.size()));
       last_ack_sent  = 8'd255;
       credited_seq.delete();
       own_state_lost = 1'b0;
       state_cleared  = 1'b1;
+      counts_open    = 1'b1;
       state_clears[PORT]++;
     end else begin
       if (int'(8'(far_expected - ack_num - 8'd1)) > unacked()) begin
@@ -636,6 +672,7 @@ module tgw_far_die
         ack_num = far_expected - 8'd1;
       end
       state_cleared = 1'b0;
+      counts_open   = 1'b0;
       // A train flit's credit fields count only when training clears link state.
       if (unacked() > 0) begin
         replaying  = 1'b1;
@@ -660,6 +697,20 @@ module tgw_far_die
   // ==========================================================================
   // Receive
   // ==========================================================================
+  // The gateway's first counts after a cleared state start from its free
+  // queue entries, which only grow until this end's new flits are popped.
+  function automatic void judge_first_counts(flit_t flit);
+    if (!counts_open) return;
+    counts_open = 1'b0;
+    first_req_count[PORT] = int'(flit[REQ_CRED_LSB +: 8]);
+    if (!restart_count_ok(int'(flit[REQ_CRED_LSB +: 8]), int'(train_req_credit), QUEUE_DEPTH, int'(sent_req))
+        || !restart_count_ok(int'(flit[RSP_CRED_LSB +: 8]), int'(train_rsp_credit), QUEUE_DEPTH, int'(sent_rsp))) begin
+      fail($sformatf("port %0d: first counts after a cleared state %0d and %0d, last train flit %0d and %0d, flits sent %0d and %0d",
+                     PORT, flit[REQ_CRED_LSB +: 8], flit[RSP_CRED_LSB +: 8], train_req_credit, train_rsp_credit,
+                     sent_req, sent_rsp));
+    end
+  endfunction
+
   function automatic void take_credit(logic [7:0] count, ref logic [7:0] far_count);
     int advance;
     advance = int'(8'(count - far_count));
@@ -831,7 +882,9 @@ module tgw_far_die
     if (link_is_up && crc_good(flit)) begin
       if (is_sequenced(flit) && seq_of(flit) == rx_expected && lose_copies[PORT] > 0
           && (copy_held[PORT] ? seq_of(flit) == copy_seq
-                              : lose_group[PORT] < 0 || int'(seq_of(flit) >> 4) % 8 == lose_group[PORT])) begin
+                              : (lose_group[PORT] < 0 || int'(seq_of(flit) >> 4) % 8 == lose_group[PORT])
+                                && (lose_count_half[PORT] < 0
+                                    || (seq_of(flit) % 16 == 0 && int'(flit[REQ_CRED_LSB + 7]) == lose_count_half[PORT])))) begin
         if (!copy_held[PORT]) begin
           copy_held[PORT] = 1'b1;
           copy_flit       = flit;
@@ -858,6 +911,8 @@ module tgw_far_die
       crc_errors_seen[PORT]++;
       if (!first_seq_seen) first_seq_open = 1'b0;
       replay_awaited = 1'b0;
+      // The lost flit's own padding follows, so the repeat count starts again.
+      last_may_be_stale = 1'b1;
       if (link_is_up && !nak_sent) begin
         nak_pending  = 1'b1;
         nak_sent     = 1'b1;
@@ -876,7 +931,7 @@ module tgw_far_die
       bit repeat_fields;
       is_update     = kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_UPDATE;
       repeat_fields = is_update && !last_may_be_stale && flit[RATE_HOLD_BIT:ACK_LSB] == last_fields
-                      && beat0_time - last_flit_end < 1.5 * period_ns;
+                      && beat0_time - last_flit_end < real'(QUIET_REPEAT) * period_ns;
       same_updates  = repeat_fields ? same_updates + 1 : 0;
       if (link_is_up && far_end_up && same_updates > FLUSH_FLITS && !padding_failed) begin
         fail($sformatf("port %0d: gateway sent %0d update flits in a row with unchanged link fields", PORT, same_updates + 1));
@@ -943,6 +998,7 @@ module tgw_far_die
       end else if (link_is_up) begin
         far_end_up = 1'b1;
         if (first_rsp_count[PORT] < 0) first_rsp_count[PORT] = int'(flit[RSP_CRED_LSB +: 8]);
+        judge_first_counts(flit);
         if (flit[NAK_BIT] && drop_gateway_nak[PORT] > 0) begin
           drop_gateway_nak[PORT]--;
           return;
@@ -965,6 +1021,7 @@ module tgw_far_die
     if (!link_is_up) return;
     far_end_up = 1'b1;
     if (first_rsp_count[PORT] < 0) first_rsp_count[PORT] = int'(flit[RSP_CRED_LSB +: 8]);
+    judge_first_counts(flit);
     seq = seq_of(flit);
     if (int'(8'(seq - last_ack_sent)) < 128 && int'(8'(seq - last_ack_sent)) > unacked_peak[PORT]) begin
       unacked_peak[PORT] = int'(8'(seq - last_ack_sent));
@@ -998,7 +1055,17 @@ module tgw_far_die
     if (is_pattern_beat(beat)) begin
       // The gateway sends its pattern one beat a cycle, so a gap starts a
       // new run. Within a run every eighth beat is the marker.
-      if (pattern_run == 0 || when - pattern_beat_ns > 1.5 * period_ns) marker_at = -1;
+      bit run_start;
+      run_start = pattern_run == 0 || when - pattern_beat_ns > 1.5 * period_ns;
+      if (run_start) marker_at = -1;
+
+      // The gateway is silent for many cycles after core_rst_n, so its
+      // first pattern after the reset always opens a run here.
+      if (run_start && when > core_release_ns && release_judged_ns != core_release_ns) begin
+        release_judged_ns = core_release_ns;
+        if (!is_marker_beat(beat)) fail($sformatf("port %0d: first gateway pattern after core_rst_n starts with a fill beat", PORT));
+      end
+
       if (is_marker_beat(beat)) begin
         if (marker_at >= 0 && pattern_run - marker_at != 8) begin
           fail($sformatf("port %0d: gateway pattern markers %0d beats apart", PORT, pattern_run - marker_at));
@@ -1265,11 +1332,13 @@ module tgw_far_die
         completion_valid[beat.seq] = 1'b1;
       end
       if (beat.last_nak) nak_pin_time = pin_time;
+      if (beat.first_pattern) pattern_start_ns[PORT] = pin_time;
     end
 
     unacked_count[PORT]   = unacked();
     credit_left_req[PORT] = int'(8'(far_req - sent_req));
     credit_left_rsp[PORT] = int'(8'(far_rsp - sent_rsp));
+    gateway_req_count[PORT] = int'(far_req);
     answers_waiting[PORT] = answer_due.size();
     tx_backlog[PORT]    = send_requests.size() + send_responses.size() + answer_due.size()
                           + injected[PORT].size() + (generate_left[PORT] != 0 ? 1 : 0) + unacked();

@@ -275,6 +275,11 @@ package tgw_ref_pkg;
   real round_trip_sum = 0.0;
   int  round_trip_count = 0;
 
+  // A run sets this for an output while its far die clears link state and
+  // every source drains during the training. Requests sent before it were
+  // then held in the gateway, and none may arrive afterwards.
+  real flushed_before_ns [5] = '{-1.0, -1.0, -1.0, -1.0, -1.0};
+
   // A request is registered when its sender puts it on the link for the first time.
   function automatic void register_request(int port, flit_t flit);
     request_t   entry;
@@ -347,6 +352,10 @@ package tgw_ref_pkg;
     if (entry.delivered) begin
       fail($sformatf("output %0d: request %0d.%0d delivered twice", out, source, serial));
       return;
+    end
+    if (flushed_before_ns[out] >= 0.0 && real'(entry.sent_ps) < flushed_before_ns[out] * 1000.0) begin
+      fail($sformatf("output %0d: request %0d.%0d was sent before port %0d cleared its link state and still arrived",
+                     out, source, serial, out));
     end
     if (!entry.outputs[out]) begin
       fail($sformatf("output %0d: request %0d.%0d to die %0d belongs on outputs %05b",
@@ -474,6 +483,22 @@ package tgw_ref_pkg;
     requests[port][serial] = entry;
     answered_count[port]++;
     retire_if_done(port, serial);
+  endfunction
+
+  // ==========================================================================
+  // Credits after a training that clears link state
+  // ==========================================================================
+  // The queues keep their flits through the training, so each advertised
+  // count restarts at the free entries, not at the depth. The held flits
+  // then leave one a cycle and return their credits. A count sent before any
+  // new flit of its class could be popped lies between the free entries of
+  // the last train flit and the depth, and each new flit sent raises the top.
+  function automatic int restart_count(int depth, int occupancy);
+    return depth - occupancy;
+  endfunction
+
+  function automatic bit restart_count_ok(int count, int train_count, int depth, int sent);
+    return count >= train_count && count <= depth + sent;
   endfunction
 
   // ==========================================================================

@@ -44,6 +44,11 @@ module tgw_tb;
   localparam int  STOP_LIMIT         = 5;       // core cycles from rx_rst_n to the gateway's last beat
   localparam int  HELD_CYCLES        = 200;     // rx_rst_n released with the far die's clock stopped
   localparam int  LEAD_OFFER         = 360;     // far-die requests offered while a gateway flit is lost
+  localparam int  CREDIT_LEAD        = 256 - QUEUE_DEPTH - 1;
+  localparam int  ACK_LEAD           = 256 - ACK_WINDOW - 1;
+  localparam int  FLUSH_ROUNDS       = 3;
+  localparam int  HALF_COUNT         = 128;     // request count step into the other half of its range
+  localparam int  TRAIN_START        = 12;      // core_rst_n release to the first pattern beat at the pins
 
   localparam logic [11:0] ID_ADDR             = 12'h000;
   localparam logic [11:0] CONTROL_ADDR        = 12'h004;
@@ -380,6 +385,20 @@ module tgw_tb;
     end
   endtask
 
+  // First gateway beat after the start-up reset
+  task automatic time_first_pattern(int port);
+    int waited;
+    waited = 0;
+    while (rdi_valid[port] !== 1'b1 && waited < LINK_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited < TRAIN_START) begin
+      fail($sformatf("start-up: port %0d sent its first pattern beat %0d cycles after the reset, expected %0d or later",
+                     port, waited, TRAIN_START));
+    end
+  endtask
+
   task automatic start_up();
     for (int port = 0; port < 4; port++) begin
       for (int lane = 0; lane < 16; lane++) lane_skew[port][lane] = 2'($urandom_range(3, 0));
@@ -395,7 +414,14 @@ module tgw_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     reg_rst_n  = 1'b1;
+    core_release_ns = $realtime;
     for (int port = 0; port < 4; port++) rx_rst_n[port] = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      fork
+        automatic int link = port;
+        time_first_pattern(link);
+      join_none
+    end
 
     wait_links("start-up");
     for (int port = 0; port < 4; port++) begin
@@ -789,6 +815,12 @@ module tgw_tb;
     drain();
     counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
     counter_expect(LINK_DOWN_ADDR, 0, 0, "LINK_DOWN_DROPS");
+
+    // responses held in port 1's queue by a cleared training, then requests
+    // held in its egress FIFO by another
+    configure(4'hF);
+    cleared_late_responses("late_response", 2 * REORDER_ENTRIES);
+    egress_flush_rounds("late_response");
   endtask
 
   // ==========================================================================
@@ -889,6 +921,61 @@ module tgw_tb;
     end
   end
 
+  // First beat of the gateway's latest pattern at each port's pins
+  real gateway_pattern_ns [4] = '{0.0, 0.0, 0.0, 0.0};
+  bit  gateway_in_pattern [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  always @(negedge core_clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (rdi_valid[port] === 1'b1 && is_pattern_beat(rdi_data[port])) begin
+        if (!gateway_in_pattern[port]) gateway_pattern_ns[port] = $realtime;
+        gateway_in_pattern[port] = 1'b1;
+      end else if (rdi_valid[port] === 1'b1) begin
+        gateway_in_pattern[port] = 1'b0;
+      end
+    end
+  end
+
+  // A core_rst_n pulse shorter than a cycle holds the top in reset for two
+  // edges and each partition for the next two. The top's first cycle out of
+  // reset must see the partitions' reset values, so a training that a
+  // partition starts in its last cycle before reset never reaches RETRAINS.
+  // Far die 0 retrains to make port 0 start one, and the pulse is placed on
+  // the cycles around that start, as measured from a first retrain.
+  task automatic short_core_resets();
+    real lead;
+    real since;
+    real target;
+    retrain[0] = 1'b1;
+    since      = $realtime;
+    while (pattern_start_ns[0] < since || gateway_pattern_ns[0] < pattern_start_ns[0]) cycles(1);
+    lead = gateway_pattern_ns[0] - pattern_start_ns[0];
+    wait_training(0, "far die 0 retraining before the short resets");
+    cycles(200);
+
+    for (int offset = 3; offset <= 5; offset++) begin
+      gateway_reset();
+      for (int die = 0; die < 16; die++) route[die] = 4'd0;
+      for (int port = 0; port < 4; port++) expect_state_lost[port] = 1'b1;
+      retrain[0] = 1'b1;
+      since      = $realtime;
+      while (pattern_start_ns[0] < since) cycles(1);
+      target = pattern_start_ns[0] + lead - real'(offset) * period_ns;
+      while ($realtime < target - 0.25 * period_ns) cycles(1);
+      core_rst_n = 1'b0;
+      #(period_ns / 4.0);
+      core_rst_n = 1'b1;
+      core_release_ns = $realtime;
+      wait_links($sformatf("short core_rst_n %0d cycles ahead of a training", offset));
+      cycles(100);
+      for (int port = 0; port < 4; port++) begin
+        trainings_before[port] = trainings[port];
+        counter_expect(port_register(RETRAINS_ADDR, port), 1, 1,
+                       $sformatf("RETRAINS[%0d] after a short core_rst_n %0d cycles ahead of a training", port, offset));
+      end
+    end
+  endtask
+
   task automatic test_resets();
     logic [3:0] targets [4] = '{PORT_DIE[2], PORT_DIE[3], PORT_DIE[0], PORT_DIE[1]};
     int         link_down_statuses;
@@ -950,6 +1037,9 @@ module tgw_tb;
 
     reg_reset_during_write();
 
+    drain();
+    short_core_resets();
+
     // core_rst_n: a register write waits through it, then the tables are rebuilt
     stop_traffic();
     cycles(40);
@@ -964,6 +1054,7 @@ module tgw_tb;
       begin
         cycles(24);
         core_rst_n = 1'b1;
+        core_release_ns = $realtime;
         release_cycles = 0;
         while (s_axis_tready !== 1'b1 && release_cycles < 20) begin
           cycles(1);
@@ -1015,6 +1106,7 @@ module tgw_tb;
     cycles(8);
 
     core_rst_n = 1'b1;
+    core_release_ns = $realtime;
     direct_cycles = 0;
     while (s_axis_tready !== 1'b1 && direct_cycles < 20) begin
       cycles(1);
@@ -1061,6 +1153,16 @@ module tgw_tb;
     end
     for (int port = 0; port < 4; port++) near_pattern_lane[port] = -1;
     cycles(200);
+
+    // Idle cycles carry no beat, so seven pattern beats with an idle cycle
+    // ahead of them or between two of them are still one short of a retrain.
+    for (int gap = 0; gap < BURST_BEATS; gap++) begin
+      for (int port = 0; port < 4; port++) begin
+        pattern_gap[port]   = gap;
+        pattern_burst[port] = BURST_BEATS;
+      end
+      cycles(100);
+    end
     for (int port = 0; port < 4; port++) begin
       counter_expect(port_register(CRC_ERRORS_ADDR, port), burst_bad_flits[port], burst_bad_flits[port],
                      $sformatf("CRC_ERRORS[%0d] after a pattern burst", port));
@@ -1171,6 +1273,60 @@ module tgw_tb;
       cycles(200);
     end
     lose_group[0] = -1;
+
+    // The flit that opens checkpoint group 7 is lost while its request count
+    // lies in the upper half of its range. That flit is its group's
+    // reference, so the counts sent must reach their full leads.
+    begin
+      int lost_then;
+      int waited;
+      generate_left[0] = 0;
+      waited = 0;
+      while (tx_backlog[0] > 0 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(100);
+      if (gateway_req_count[0] < HALF_COUNT) begin
+        for (int i = 0; i < HALF_COUNT; i++) void'(inject(0, KIND_POSTED, PORT_DIE[1]));
+        waited = 0;
+        while (tx_backlog[0] > 0 && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        cycles(100);
+      end
+      ack_lead_max[0]    = 0;
+      req_lead_max[0]    = 0;
+      rsp_lead_max[0]    = 0;
+      lose_group[0]      = 7;
+      lose_count_half[0] = 1;
+      lose_copies[0]     = 4;
+      lost_then          = copies_lost[0];
+      waited             = 0;
+      while (copies_lost[0] == lost_then && waited < 3000) begin
+        cycles(1);
+        waited++;
+      end
+      if (copies_lost[0] == lost_then) fail("beat_errors: the flit that opens group 7 never reached far die 0");
+      for (int i = 0; i < LEAD_OFFER; i++) void'(inject(0, KIND_POSTED, PORT_DIE[1]));
+      waited = 0;
+      while (copy_held[0] && waited < 4000) begin
+        cycles(1);
+        waited++;
+      end
+      $display("beat_errors: group 7 opening flit with request count %0d lost %0d times, gateway counts led it by %0d acknowledges, %0d request credits",
+               gateway_req_count[0], copies_lost[0] - lost_then, ack_lead_max[0], req_lead_max[0]);
+      if (copy_held[0]) fail("beat_errors: the group 7 flit was never delivered");
+      if (req_lead_max[0] != CREDIT_LEAD || ack_lead_max[0] != ACK_LEAD) begin
+        fail($sformatf("beat_errors: counts held back at leads of %0d acknowledges and %0d request credits, expected %0d and %0d",
+                       ack_lead_max[0], req_lead_max[0], ACK_LEAD, CREDIT_LEAD));
+      end
+      lose_group[0]      = -1;
+      lose_count_half[0] = -1;
+      generate_left[0]   = -1;
+      cycles(200);
+    end
 
     drop_tx_beat[1] = 1;
     drop_rx_beat[3] = 1;
@@ -1568,6 +1724,19 @@ module tgw_tb;
     for (int port = 0; port < 4; port++) lone_marker_lane[port] = -1;
     cycles(300);
 
+    // Marker bytes just ahead of the pattern that do not follow a fill byte
+    // must not count, so the lanes align on the pattern's own markers. The
+    // lanes are those of the CRC, because a lane that is zero in both beats
+    // of a train flit would train even when delayed by a beat.
+    for (int port = 0; port < 4; port++) split_marker_lane[port] = 14 + port % 2;
+    csr_write_value(RETRAIN_ADDR, 32'hF);
+    for (int port = 0; port < 4; port++) wait_one_training(port, "marker bytes ahead of the pattern");
+    cycles(300);
+
+    // A far die can come up while the gateway's own end still hunts on
+    // misaligned lanes, so the gateway's status is read as well.
+    csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS after marker bytes ahead of the pattern");
+
     // RETRAIN of every port with marker bytes in the data, written again
     // while the links train. The long far-die pattern keeps every link in
     // training until the second write has arrived.
@@ -1712,16 +1881,18 @@ module tgw_tb;
   endtask
 
   // Port 1's response queue is full of answers when its far die loses its
-  // state. The training that follows must drop them.
-  task automatic test_case_reorder_cleared_late_response();
+  // state. The training that follows must drop them, restart the response
+  // count at the free entries and then return the dropped responses' credits.
+  task automatic cleared_late_responses(string what, int follow_up);
     int          sources [3] = '{0, 2, 3};
     int          waited;
     int          sent_before;
     int          ok_before;
     int          processed;
+    logic [31:0] stale_before;
     logic [31:0] stale;
 
-    configure(4'hF);
+    csr_read_value(STALE_ADDR, stale_before);
     hold_answers[1] = 1'b1;
     for (int i = 0; i < REORDER_ENTRIES; i++) void'(inject(sources[i % 3], KIND_NONPOSTED, PORT_DIE[1]));
     waited = 0;
@@ -1729,7 +1900,7 @@ module tgw_tb;
       cycles(1);
       waited++;
     end
-    if (answers_waiting[1] < REORDER_ENTRIES) fail("case_reorder_cleared_late_response: far die 1 did not receive the requests");
+    if (answers_waiting[1] < REORDER_ENTRIES) fail($sformatf("%s: far die 1 did not receive the requests", what));
 
     // stitch port loaded from every other source
     foreach (sources[i]) begin
@@ -1750,30 +1921,56 @@ module tgw_tb;
     cycles(2);
 
     lose_state[1] = 1'b1;
-    wait_training(1, "far die 1 losing its state");
+    wait_training(1, $sformatf("%s: far die 1 losing its state", what));
     cycles(60);
-    $display("case_reorder_cleared_late_response: gateway train flits showed %0d then %0d free response entries, first count after training %0d",
-             train_rsp_first[1], train_rsp_last[1], first_rsp_count[1]);
-    if (train_rsp_first[1] >= QUEUE_DEPTH) fail("case_reorder_cleared_late_response: port 1's response queue was empty during the training");
-    if (first_rsp_count[1] != QUEUE_DEPTH) begin
-      fail($sformatf("case_reorder_cleared_late_response: gateway advertised %0d response credits after the cleared training, expected %0d",
-                     first_rsp_count[1], QUEUE_DEPTH));
+    $display("%s: gateway train flits showed %0d then %0d free response entries, first count after training %0d",
+             what, train_rsp_first[1], train_rsp_last[1], first_rsp_count[1]);
+    if (train_rsp_first[1] >= QUEUE_DEPTH) fail($sformatf("%s: port 1's response queue was empty during the training", what));
+    if (!restart_count_ok(first_rsp_count[1], train_rsp_last[1], QUEUE_DEPTH, 0)) begin
+      fail($sformatf("%s: first response count %0d after the cleared training, expected %0d to %0d",
+                     what, first_rsp_count[1], train_rsp_last[1], QUEUE_DEPTH));
     end
 
     drain();
+    if (credit_left_rsp[1] != QUEUE_DEPTH) begin
+      fail($sformatf("%s: far die 1 holds %0d response credits after the dropped responses left, expected %0d",
+                     what, credit_left_rsp[1], QUEUE_DEPTH));
+    end
     csr_read_value(STALE_ADDR, stale);
-    processed = int'(stale) - 4 * STITCH_LOAD + status_count[STATUS_OK] - ok_before;
-    $display("case_reorder_cleared_late_response: %0d of port 1's %0d queued responses reached the stitch port",
-             processed, QUEUE_DEPTH);
+    processed = int'(stale) - int'(stale_before) - 4 * STITCH_LOAD + status_count[STATUS_OK] - ok_before;
+    $display("%s: %0d of port 1's %0d queued responses reached the stitch port", what, processed, QUEUE_DEPTH);
     if (QUEUE_DEPTH - train_rsp_last[1] >= 5 && processed >= QUEUE_DEPTH) begin
-      fail("case_reorder_cleared_late_response: every queued response reached the stitch port after the cleared training");
+      fail($sformatf("%s: every queued response reached the stitch port after the cleared training", what));
     end
 
     // non-posted traffic through the table at full rate
-    for (int i = 0; i < 20 * REORDER_ENTRIES; i++) void'(inject(i % 4, KIND_NONPOSTED, PORT_DIE[(i + 1) % 4]));
-    wait_answers(6000, "non-posted traffic after the cleared training");
+    for (int i = 0; i < follow_up; i++) void'(inject(i % 4, KIND_NONPOSTED, PORT_DIE[(i + 1) % 4]));
+    wait_answers(6000, $sformatf("%s: non-posted traffic after the cleared training", what));
     drain();
-    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS at the end");
+    csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, $sformatf("%s: REORDER_STATUS at the end", what));
+  endtask
+
+  task automatic test_case_reorder_cleared_late_response();
+    configure(4'hF);
+    cleared_late_responses("case_reorder_cleared_late_response", 20 * REORDER_ENTRIES);
+  endtask
+
+  // Far die 0 streams posted requests to port 1 when far die 1 loses its
+  // state, so the requests granted last wait in port 1's egress FIFO while
+  // the link trains. The cleared training must drop every one of them, and
+  // the sources have drained long before it ends.
+  task automatic egress_flush_rounds(string what);
+    for (int round = 0; round < FLUSH_ROUNDS; round++) begin
+      configure_traffic(0, -1, 0, PORT_DIE[1], 4'd0);
+      cycles(150 + round);
+      generate_left[0]     = 0;
+      flushed_before_ns[1] = $realtime;
+      lose_state[1]        = 1'b1;
+      wait_training(1, $sformatf("%s: far die 1 losing its state, round %0d", what, round));
+      cycles(200);
+      flushed_before_ns[1] = -1.0;
+    end
+    drain();
   endtask
 
   // Non-posted requests granted while port 1 trains complete at once and

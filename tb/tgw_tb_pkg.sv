@@ -13,6 +13,7 @@ package tgw_tb_pkg;
   bit  judging         = 1'b0;   // reset has acted, outputs are checked
   bit  measuring       = 1'b0;   // flit spacing window is open
   bit  stop_models     = 1'b0;
+  real core_release_ns = 0.0;    // last release of core_rst_n
 
   // ==========================================================================
   // Far-die controls, one entry for each port
@@ -78,6 +79,9 @@ package tgw_tb_pkg;
   bit         stale_naks         [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // two NAKs one acknowledge behind after each answer until the gateway is up
   bit         retrain_on_accept  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // retrain before the next accepted flit is acknowledged
   bit         hide_ack_update    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // next new acknowledge lost, and the flit after it
+  int         pattern_gap        [4] = '{-1, -1, -1, -1};   // idle cycle in the next pattern burst, after this many beats
+  int         split_marker_lane  [4] = '{-1, -1, -1, -1};   // fill bytes three and four beats ahead of a pattern, a marker on this lane
+  int         lose_count_half    [4] = '{-1, -1, -1, -1};   // lost flit only with its request count in this half (bit 7)
 
   // ==========================================================================
   // Far-die statistics
@@ -128,6 +132,9 @@ package tgw_tb_pkg;
   int         train_rsp_first    [4] = '{0, 0, 0, 0};   // response count of the gateway's first and last train flit
   int         train_rsp_last     [4] = '{0, 0, 0, 0};
   int         first_rsp_count    [4] = '{-1, -1, -1, -1};   // response count of its first other flit after training
+  int         first_req_count    [4] = '{-1, -1, -1, -1};
+  int         gateway_req_count  [4] = '{0, 0, 0, 0};      // last request count taken from the gateway
+  real        pattern_start_ns   [4] = '{0.0, 0.0, 0.0, 0.0};   // first beat of this end's last pattern at its pins
 
   // flit spacing, times in ns of the first beat at the pins
   real        tx_first [4], tx_last [4], rx_first [4], rx_last [4];
