@@ -200,3 +200,137 @@ runs by their make target.
        against the derived figure of section 8.2. A separate response path
        into each partition would give the needed speed-up and remains open.
      - ``tgw_tb +test=workload``, ``tgw_tb +test=mixed``
+
+2 Clock plan findings
+=====================
+
+The core_clk distribution of section 8.4 and the layout description's
+section 2 was reviewed against the requirements and the plan alone before it
+was built. Each finding below gives the case, the fix or the reason for none,
+and what covers it. Where the cover is a run, the run record in runs/ names
+its commit. A finding marked open has no fix in this pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The port budgets count from a clock arrival, but the plan did not say
+       which. Referenced to the pin, a partition whose registers sit 300 ps
+       behind its pin would have its budgets shifted by that much.
+     - high
+     - Budgets count from the mean clock arrival at the level's port
+       registers (section 8.5), which is also what sign-off's port check
+       measures.
+     - sign-off clocks group at each level
+   * - C2
+     - The insertion limit of 595 ps at SS leaves no room if the 5% late
+       derate is added after the shares are set. The partition alone
+       reaches 338 ps.
+     - medium
+     - Arrivals are judged with the SDC's derate applied, because the flat
+       timing script reads the top's constraints. The shares of section 8.4
+       are derated figures.
+     - ``make flat-timing-final``
+   * - C3
+     - Balancing the top's registers to the top's own mean leaves the
+       registers that exchange data with a partition out of step with it.
+     - high
+     - Each partition pin is aimed at the arrival of the top registers that
+       drive its inputs (cone of the pin, offsets, clock gates and SRAMs left
+       out), and the top's register tree is delayed to the partitions' mean.
+     - ``make flat-timing-final`` (boundary groups)
+   * - C4
+     - A root delay made of cells tracks the corners differently from the
+       trunk's wire, so a tree balanced at SS opens skew at FF.
+     - medium
+     - Open. The root delay is still a chain of BUFx12 cells against a
+       trunk of BUFx24 and M6/M7 wire, and balance at FF is judged only by
+       the flat timing script's fast corner.
+     - ``make flat-timing-final`` at FF
+   * - C5
+     - Offset registers counted in a partition pin's target drag the pin
+       toward their offset.
+     - medium
+     - Offset groups, clock gates and SRAMs are left out of every target.
+     - ``flow/clock_schedule.tcl`` (facing registers)
+   * - C6
+     - Offsets computed for all groups from one timing update interact,
+       because moving one group changes its neighbours' slack.
+     - medium
+     - Open. The groups still take their offsets from one update.
+     - none
+   * - C7
+     - The SRAM clock advance is applied after the register tree, so the
+       tree's later balancing can undo it.
+     - medium
+     - SRAM clock pins hang on the register tree after it is built, with
+       their own buffer and the advance of section 8.3.
+     - ``make flat-timing-final`` (scheduled pins)
+   * - C8
+     - The AO22 mux after the core_clk pin has 230 ps of output slew with
+       the trunk as its load, and the scan_clk pin has no buffer of its own.
+     - high
+     - The mux is an SLVT AO22x2 at the pin, driving one BUFx24 at the
+       trunk's centre. The scan_clk port's input transition is that of the
+       SDC's driving cell.
+     - sign-off electrical group
+   * - C9
+     - An asymmetric trunk, or one routed on lower metal, gives the four
+       partitions different arrivals.
+     - high
+     - An H trunk of equal arms on M4 to M7 with double width and spacing,
+       its buffers placed by the script. The equal arms are not checked by a
+       script of the project.
+     - tree stage report of the top build
+   * - C10
+     - In shift mode scan_clk reaches the partitions and the top's chains
+       through the same trunk, but its skew is not budgeted.
+     - medium
+     - Shift times only what shift depends on (section 10.4), so skew there
+       is judged as hold in shift mode.
+     - sign-off slack group in shift mode, ``make flat-timing-final``
+   * - C11
+     - The reset is released on the core_clk tree, and a release that
+       reaches one partition a cycle after the others leaves the levels out
+       of step.
+     - medium
+     - The top synchronizes core_rst_n once, and each partition takes the
+       synchronized reset into one register (port_rst_n) that drives the
+       rest. The path into that register is an ordinary timed path at both
+       levels, so all four partitions leave reset in the same cycle when it
+       meets timing.
+     - sign-off slack group, ``tgw_tb +test=resets``
+   * - C12
+     - rx_clkN trees share no buffer with core_clk, but the plan does not
+       say where their pins sit.
+     - low
+     - Each rx_clkN pin sits on the south edge below its own partition,
+       beside that port's RDI receive pins. The muxes are placed by the
+       placer.
+     - ``make flat-timing-final`` (rx_clk rows)
+   * - C13
+     - The 60 ps clock slew limit at TT is checked only at sign-off, after
+       routing.
+     - medium
+     - Open. The tree stage reports slew at SS only.
+     - sign-off clocks group
+   * - C14
+     - Clock nets set dont_touch before design repair would stop repair from
+       fixing a real slew miss on a clock net, and after it would leave
+       repair's long-wire buffers on the leaves.
+     - medium
+     - Clock nets are frozen after the tree is built and before design
+       repair, and slew misses on them are fixed by the tree settings.
+     - sign-off electrical group
+   * - C15
+     - A tree judged only after routing costs a full build for each fix.
+     - medium
+     - The flat timing script runs on the placed hierarchy, but not yet on
+       the tree stage's database.
+     - ``make flat-timing`` (placed, ideal clocks)
