@@ -737,3 +737,5 @@ cases: $(CASES_DIR)/obj/Vtgw_tb
 	done; \
 	echo "$$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
+
+include handoff.mk
