@@ -68,28 +68,34 @@ time (flow/clock_schedule.tcl). The wanted time is the mean register arrival
 less the advance of the settings (80 ps for the retry SRAMs, 40 ps for the
 stitch SRAMs).
 
-2.3 Partition clock pins
-------------------------
+2.3 Partition clock pins and the core_clk trunk
+-----------------------------------------------
 
 The partitions' core_clk pins are taken off the tree like the SRAMs'. With
 them on it, the tree builder balanced them as macros and clocked the top's
-own registers between 567.6 and 968.4 ps at SS. Their pins lie 110 to 420 um
-from the core_clk mux, and no tree net near them is early enough, so each
-partition gets a chain of its own: a BUFx24 beside its pin, BUFx24 repeaters
-every 140 um on the line to the mux, and one BUFx24 beside the mux that
-feeds the four chains. The wanted arrival at a partition pin is the top's
-register mean less the partition's own mean register arrival (320 ps at SS,
-taken from the routed partition with its extracted parasitics). Where the
-chains cannot come that early, they are padded to the latest of them, and
-the top's register tree is delayed at its root by BUFx12 delay buffers until
-its mean is that arrival plus 320 ps, so that the two levels stay balanced.
+own registers between 567.6 and 968.4 ps at SS. They are fed instead by a
+trunk that flow/clock_schedule.tcl builds after the tree:
 
-On the placed top of the tree experiments (runs: top, partition clock chains
-and root delay), the path from the core_clk pin to
-the mux's output took 136 ps at SS (input buffer 33 ps, the AO22x2 mux
-68 ps with a 230 ps output slew) and the buffer beside it 74 ps, and each
-140 um repeater stage about 84 ps, so the farthest partitions' pins came at
-about 400 ps. The tree's root then took about 230 ps of delay buffers.
+* The core_clk and scan_clk pins sit at the centre of the north edge,
+  between the stitch SRAMs, and the clock mux (an SLVT AO22x2) is placed
+  right under them.
+* One BUFx24 at the centre of a spine 4.32 um above the partitions drives
+  two BUFx24 branch buffers, each midway between a pair of partition pins,
+  so that every pin sees the same cells and wire lengths from the mux.
+* The trunk's nets have a non-default rule of double width and spacing on
+  M4 to M7.
+* The top's register tree and the SRAM buffers get their own BUFx24 beside
+  the centre buffer, so that the trunk's nets carry only partition pins.
+
+Each partition pin is aimed at the mean arrival of the top registers that
+drive its inputs (its grant, output-stage and configuration registers,
+offset groups and clock gates left out), less the partition's own mean
+register insertion of 293 ps at SS (routed partition, extracted). Where the
+trunk arrives later than that, the top's register tree is delayed at its
+root by BUFx12 delay buffers, and each pin that arrives early gets BUFx4
+delay buffers in front of it. The clock nets are then set dont_touch, so
+that design repair cannot put long-wire buffers on them after they were
+balanced.
 
 2.4 Scheduled offsets
 ---------------------

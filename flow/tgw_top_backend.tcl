@@ -18,10 +18,12 @@ set sram_clock_pins   {u_stitch.u_sram0.u_macro/rclk u_stitch.u_sram1.u_macro/rc
 
 # The partitions' core_clk pins hang on a symmetric trunk from the clock mux
 # (flow/clock_schedule.tcl). The advance is the routed partition's own mean
-# register insertion at SS from its extraction: a pin clocked that much
-# ahead of the top registers facing it balances the two levels.
+# register insertion at SS from its extraction (293.2 ps, make
+# skew-schedule-bad's measurement of the partition at commit 17832ce): a pin
+# clocked that much ahead of the top registers facing it balances the two
+# levels.
 set partition_master        tgw_port
-set partition_clock_advance 320
+set partition_clock_advance 293
 set partition_clock_buffer  BUFx24_ASAP7_75t_L
 
 set clock_schedule_script  flow/clock_schedule.tcl
@@ -42,6 +44,13 @@ set clock_nets_frozen      1
 # ---------------------------------------------------------------- repair
 set hold_margin       15
 
+# The top has no rx_clk register of its own, so its RDI receive inputs are
+# timed from the partitions' rx_clk pins, and each of those inputs needs
+# about 80 ps of hold delay at FF ahead of the partition's own insertion.
+# With those and the offset groups' scan inputs, a cap of 20% of the
+# instances stopped hold repair (RSZ-0060 after 5,505 buffers).
+set hold_buffer_percent 30
+
 # ---------------------------------------------------------------- global route
 set route_adjustment  0.25
 set route_layer_adjustments {}
@@ -56,10 +65,13 @@ set fill_cells        {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
 set clock_offset_limit     100
 set clock_offset_leaf_cell BUFx12_ASAP7_75t_L
 set clock_offset_leaf_size 8
+# sent_request_q and sent_response_q are not offset: each holds a counter
+# per port, placed above its own partition across 340 um, so one subtree
+# cannot hold them together. As offset groups their leaves came 120 to
+# 170 ps early against a target of 73 ps, which opened hold on their scan
+# inputs by up to 195 ps.
 set clock_offsets {
   {u_arbiter.take_request_q*   auto}
   {u_arbiter.take_response_q*  auto}
-  {u_arbiter.sent_request_q*   auto}
-  {u_arbiter.sent_response_q*  auto}
   {u_arbiter.egress_count_q*   auto}
 }
