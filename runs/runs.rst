@@ -51,4 +51,6 @@ aa98129    tgw_top      7_cts          -169.9   n/a    +3.7    n/a       n/a   n
 aa98129    tgw_top      8_global_route -240.9   n/a    -52.0   0         n/a   n/a        top_clock_schedule.rst
 05afb5b    tgw_top      final          -265.8   n/a    -26.3   0         0     n/a        top_clock_schedule.rst
 05afb5b    flat         final          -346.0   n/a    -26.3   0         0     n/a        top_clock_schedule.rst
+17832ce    tgw_port     final          +20.0    0      +2.4    0         0     n/a        partition_outline.rst
+17832ce    tgw_port     signoff        +2.0     0      +2.4    0         0     9,208 um2  partition_outline.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
