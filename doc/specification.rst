@@ -659,14 +659,17 @@ The top's own core_clk registers are balanced to the partitions' mean register
 arrival. Scheduled offsets stay within 150 ps of balanced arrival and are used
 only on the retry and stitch SRAM clock pins and the arbiter's loop registers.
 
-In the routed hierarchy of this pass core_clk reaches its registers between
-607.6 and 946.7 ps at SS (flat timing at commit 05afb5b). The top's share is
-not met: the path from the core_clk pin through the clock mux takes about
-136 ps and the repeater chains to the farthest partitions about 260 ps more,
-so each partition's pin is reached at 380 to 430 ps, and the top's register
-tree is delayed at its root to stay balanced with the partitions (layout
-description, section 2.3). The rx_clkN shares are met (225.0 to 256.8 ps,
-skew 25.0 ps).
+The partitions' core_clk pins are fed by a symmetric trunk from the clock
+mux at the centre of the north edge (layout description, section 2.3). The
+routed partition's own mean core_clk insertion is 293.2 ps at SS, with its
+registers between about 246 and 337 ps behind its pin at its tree stage.
+The trunk reaches the
+pins at 288 to 325 ps at SS (tree stage, placement parasitics), so the
+partitions' registers come at about 580 to 660 ps, and neither the top's
+share nor the 595 ps limit is met. The 100 ps skew limit is about as wide as
+the partition's own spread. The earlier repeater chains gave 607.6 to
+946.7 ps across the routed hierarchy. The rx_clkN shares are met (225.0 to
+256.8 ps, skew 25.0 ps, routed hierarchy of the earlier partition).
 
 8.5 Partition port budgets
 --------------------------
