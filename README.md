@@ -36,10 +36,11 @@ The design is **not signed off**.
   this pass.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
-- `make ci` last passed in a fresh clone at commit `7387dd0` (18 passed, 0
-  failed, 22 minutes 23 seconds). Commits since then add CI steps
-  `scan-shift-se-bad` and a placed-stage utilization band. They were not
-  run as a whole `make ci` by hand after that.
+- `make ci` in a fresh clone of commit `4dea1fd`, with an empty HOME and
+  only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment: 19
+  passed, 0 failed, in 34 minutes while the top's layout build ran beside
+  it (22 minutes 23 seconds alone at `7387dd0`). Later commits change
+  documents only.
 
 Closed in this pass:
 - The partition outline is sized from the routed cell area
