@@ -53,4 +53,6 @@ aa98129    tgw_top      8_global_route -240.9   n/a    -52.0   0         n/a   n
 05afb5b    flat         final          -346.0   n/a    -26.3   0         0     n/a        top_clock_schedule.rst
 17832ce    tgw_port     final          +20.0    0      +2.4    0         0     n/a        partition_outline.rst
 17832ce    tgw_port     signoff        +2.0     0      +2.4    0         0     9,208 um2  partition_outline.rst
+3e8f29e    tgw_top      7_cts          -214.1   n/a    +5.0    n/a       n/a   n/a        top_trunk.rst
+3e8f29e    tgw_top      8_global_route -293.6   n/a    -109.3  n/a       n/a   n/a        top_trunk.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

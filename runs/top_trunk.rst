@@ -63,11 +63,35 @@ crossbar's source registers (79) and the stitch SRAMs' write data (113).
 The shift-mode stage added 1,684 more, starting from csr_rdata (-207.5 ps
 before repair) and the chains' scan inputs.
 
-3 Not done
+3 Global route
+==============
+
+The global-route stage started from -316.3 ps of setup at SS and -114.6 ps
+of hold at FF (global-route parasitics). Its setup repair took about an
+hour over 3,387 iterations and ended at -293.6 ps on 87 endpoints::
+
+  0*     | ... | -331.869 |  -138865.0 |   -74949.4 |    830 | scan_out[3]
+  final  | ... | -293.587 |  -107731.0 |    -1330.7 |     87 | scan_out[3]
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0046] Found 395 endpoints with hold violations.
+  0      | ... | -109.271 | -4501.726 | u_arbiter.take_response_q[3]_reg/SI
+
+The repair names scan_out[3] as its worst endpoint in functional mode. A
+timing read of the first tree database with the same SDC, with scan_en
+held or free, gives that output +298.6 ps at SS (a path from u_port0's
+rx_clk0 chain end through seven buffers), so the flow and that read disagree
+on this endpoint, and the cause was not found. The hold repair starts on
+the scan input behind the take_response_q offset group (-100 ps). The stage
+had not ended when this record was written. Detailed routing, the final
+stage, sign-off and the flat timing of the routed hierarchy were not run on
+this top.
+
+4 Not done
 ==========
 
 The RDI receive hold delay rests on where sign-off takes rx_clk's mean
 arrival at the top. Freeing the kit's HB delay cells for the top's hold
 repair, or aiming rx_clkN at the partitions' registers, would cut the count,
-and neither was tried. The global-route stage's setup repair had not ended
-when this record was written.
+and neither was tried. The small offset groups still open hold on the scan
+inputs that follow them. Ordering the chains so that no offset register
+feeds a balanced one was not tried.
