@@ -162,6 +162,33 @@ clock pins (flow/restitch.tcl), keeping its first and last flop. Without it
 the skew between neighbouring leaves broke hold on 5,587 of the partition's
 SI links, and hold repair ran out of buffers.
 
+3.1 Hold buffers by level and stage
+-----------------------------------
+
+The hold buffers that each stage inserted are listed below from the stages'
+own reports (RSZ-0032). The partition is that of ``make THREADS=8
+port-final`` at commit 17832ce, whose routed total is 3,587 cells, 261.5
+um2, 2.84% of its cell area (``make physical-check-final``, partition part).
+The top is the build of commit 3e8f29e, which was not routed, so its share of
+cell area is not measured. Its last routed build (commit 05afb5b, earlier
+partition) had 6,953 hold buffers, 13.2% of its cell area.
+
+========== ================= ============= ===============================
+Level      Stage             Hold buffers  Where they start
+========== ================= ============= ===============================
+tgw_port   7_cts             3,349         register to register
+tgw_port   7_scan_hold       8             shift-mode scan inputs
+tgw_port   8_global_route    230           register to register
+tgw_top    7_cts             5,832         2,672 at the RDI receive inputs,
+                                           357 at s_axis_tdata, the rest
+                                           at top registers
+tgw_top    7_scan_hold       1,684         csr_rdata and scan inputs
+tgw_top    8_global_route    not ended     take_response_q scan inputs
+========== ================= ============= ===============================
+
+The sources at the top are from ``scripts/hold_sources.tcl`` on the tree
+stage's database (runs: top, core_clk trunk on the new partition).
+
 4 Placement regions at the top
 ==============================
 
