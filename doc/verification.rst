@@ -189,6 +189,13 @@ split marker bytes                eight beats of zeros ahead of the pattern
                                   on that lane 0x4A four beats and 0xBC one
                                   beat ahead, all lanes unskewed until the
                                   next training
+early marker                      eight beats of zeros ahead of the pattern
+                                  of a training that the gateway starts,
+                                  with 0x4A one beat ahead of the first
+                                  pattern marker on every lane but one, and
+                                  on that lane 0x4A four beats and 0xBC one
+                                  beat ahead, all lanes unskewed until the
+                                  next training
 pattern burst with a gap          the pattern burst above with one idle
                                   cycle ahead of it or between two of its
                                   beats
@@ -444,7 +451,8 @@ beat_errors     a pattern burst with a gap on every port, eight times with
                 exactly 231 credits and 191 acknowledges
 registers       split marker bytes on lane 14 or 15, which carry the CRC in
                 beat 1 and zeros in beat 0 of a train flit, one attempt per
-                port and LINK_STATUS 0xF afterwards
+                port and LINK_STATUS 0xF afterwards, then an early marker on
+                each lane in turn with the same checks
 =============== ===============================================================
 
 4.1 Replay latency
@@ -749,12 +757,18 @@ run. On the final bench the sign-off bench check passed all twelve runs in
 22.2 s together (so_bench), and ``make cases`` passed all six cases. The draws are those of the runs
 before, since the RTL is unchanged.
 
+so_top_mutants3 adds the early marker on each lane to the registers run, on
+top of commit 4d240b4, and changes nothing else. The sign-off bench check
+passed all twelve runs in 27.6 s together with it. Coverage, the partition's
+draw and ``make cases`` were not run again.
+
 ========== ================== ================ ================
 Level      Run                All modules      Control logic
 ========== ================== ================ ================
 tgw_port   so_port_mutants    30 of 30, 100%   20 of 20, 100%
 tgw_top    so_top_mutants     29 of 30, 96.7%  18 of 20, 90.0%
 tgw_top    so_top_mutants2    29 of 30, 96.7%  18 of 20, 90.0%
+tgw_top    so_top_mutants3    30 of 30, 100%   18 of 20, 90.0%
 bar                           85%              70%
 ========== ================== ================ ================
 
@@ -804,15 +818,17 @@ synchronizer into port 3's buffer write                  after core_rst_n, again
 side stuck at 1 (tgw_reset_sync)                         write side leaves reset one rx_clk3 cycle
                                                          early, and the training starts one core_clk
                                                          cycle early, in every run's start-up
-tgw_top 29: history[3] read in place of  survives        open. The split marker bytes make the mutant
-history[1] by port 2's marker check                      count lane 14's 0xBC one beat ahead of the
-(tgw_rx_deskew)                                          pattern, which should misalign that lane. A
-                                                         scratch build with the same change in every
-                                                         port, on lane 8 of port 2 and lane 11 of port
-                                                         3, locked port 2 on the wrong beat and failed
-                                                         port 3 with a second attempt, yet port 2 came
-                                                         up. Why the sign-off mutant on port 2 alone
-                                                         passes on lane 14 as well has not been found
+tgw_top 29: history[3] read in place of  registers       port 2 took two trainings after an early
+history[1] by port 2's marker check                      marker on lane 0 (so_top_mutants3), since the
+(tgw_rx_deskew)                                          mutant counts that lane's 0xBC, which follows
+                                                         0x4A by three beats, and the other lanes'
+                                                         first pattern marker then completes the
+                                                         window with lane 0 one beat late. Yosys reads
+                                                         the marker loop as one read of history[1] for
+                                                         each lane, and the mutant inverts the address
+                                                         of lane 0's read alone, so the split marker
+                                                         bytes on lane 14 passed through an unchanged
+                                                         read
 ======================================== =============== ===============================================
 
 Line and branch coverage of all twelve runs together, from the sign-off

@@ -297,6 +297,24 @@ module tgw_far_die
     tx_pending[7].data[8*lane +: 8] = TRAIN_MARKER;
   endfunction
 
+  // Fill bytes one valid beat ahead of the first pattern marker on every lane
+  // but one, and on that lane a marker byte in their place with a fill byte
+  // three beats ahead. The other lanes count the pattern's first marker and
+  // that lane does not, so the window runs out and every lane aligns on the
+  // pattern's second marker. A receiver that took the early marker would
+  // lock at once with that lane one beat late.
+  function automatic void push_early_marker(int lane);
+    beat_t beat;
+    beat       = '0;
+    beat.valid = 1'b1;
+    for (int i = 0; i < 8; i++) tx_pending.push_back(beat);
+    for (int other = 0; other < 16; other++) begin
+      if (other != lane) tx_pending[7].data[8*other +: 8] = TRAIN_FILL;
+    end
+    tx_pending[4].data[8*lane +: 8] = TRAIN_FILL;
+    tx_pending[7].data[8*lane +: 8] = TRAIN_MARKER;
+  endfunction
+
   function automatic void push_idle_slot();
     tx_pending.push_back(beat_t'('0));
     tx_pending.push_back(beat_t'('0));
@@ -618,6 +636,15 @@ module tgw_far_die
       skew_changed = 1'b1;
       push_split_marker(split_marker_lane[PORT]);
       split_marker_lane[PORT] = -1;
+    end
+    if (by_pattern && early_marker_lane[PORT] >= 0) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        base_skew[lane]            = lane_skew[PORT][lane];
+        lane_skew[PORT][lane]      = 2'd0;
+      end
+      skew_changed = 1'b1;
+      push_early_marker(early_marker_lane[PORT]);
+      early_marker_lane[PORT] = -1;
     end
     output_up[PORT] = 1'b0;
     output_down(PORT);

@@ -1737,6 +1737,18 @@ module tgw_tb;
     // misaligned lanes, so the gateway's status is read as well.
     csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS after marker bytes ahead of the pattern");
 
+    // A marker byte that follows a fill byte three beats back, one beat ahead
+    // of the pattern, on each lane in turn. The other lanes count the
+    // pattern's first marker, so a lane that took the early marker would
+    // complete the window with a delay of one beat.
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int port = 0; port < 4; port++) early_marker_lane[port] = lane;
+      csr_write_value(RETRAIN_ADDR, 32'hF);
+      for (int port = 0; port < 4; port++) wait_one_training(port, $sformatf("early marker on lane %0d", lane));
+    end
+    cycles(300);
+    csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS after early markers");
+
     // RETRAIN of every port with marker bytes in the data, written again
     // while the links train. The long far-die pattern keeps every link in
     // training until the second write has arrived.

@@ -81,6 +81,7 @@ package tgw_tb_pkg;
   bit         hide_ack_update    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // next new acknowledge lost, and the flit after it
   int         pattern_gap        [4] = '{-1, -1, -1, -1};   // idle cycle in the next pattern burst, after this many beats
   int         split_marker_lane  [4] = '{-1, -1, -1, -1};   // fill bytes three and four beats ahead of a pattern, a marker on this lane
+  int         early_marker_lane  [4] = '{-1, -1, -1, -1};   // fill bytes one beat ahead of a pattern, on this lane a marker after a fill three beats ahead
   int         lose_count_half    [4] = '{-1, -1, -1, -1};   // lost flit only with its request count in this half (bit 7)
 
   // ==========================================================================
