@@ -52,9 +52,10 @@ Closed in this pass:
   `make scan-shift-se-bad` shows that check failing.
 - The credit restart after a state-clearing training is settled in the
   specification and the reference model. All six counterexample cases pass.
-- Mutants: the partition's draw 30 of 30, the top's 29 of 30 (18 of 20 in
-  control). One survivor, the deskew history bit, is open in the
-  verification plan (section 4.3).
+- Mutants: the partition's draw 30 of 30 (20 of 20 in control), the top's
+  30 of 30 (18 of 20 in control, the two survivors argued equivalent in the
+  verification plan, section 4.3). Every survivor listed before this pass
+  has a test that kills it.
 - The design review has fifteen findings on the core_clk plan, with their
   cover (section 2). Four are open.
 - `make handoff`, `make skew-schedule` (with its failing case
