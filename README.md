@@ -40,7 +40,9 @@ The design is **not signed off**.
   only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment: 19
   passed, 0 failed, in 34 minutes while the top's layout build ran beside
   it (22 minutes 23 seconds alone at `7387dd0`). Later commits change
-  documents only.
+  documents, records and one testbench scenario, for which the bench,
+  the top's mutant draw and the cases were run again, not the whole of
+  `make ci`.
 
 Closed in this pass:
 - The partition outline is sized from the routed cell area
