@@ -242,6 +242,9 @@ $(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS),$(BUILD)/tgw_port/fina
 # stage only.
 $(BUILD)/tgw_top/7_cts.key: flow/clock_schedule.tcl
 
+# The top's own global-route settings are an input of that stage only.
+$(BUILD)/tgw_top/8_global_route.key: flow/tgw_top_route.tcl
+
 # The abstract and each timing model come from the routed partition, each
 # model in a session with one corner loaded.
 $(BUILD)/tgw_port/abstract.key: flow/abstract.tcl $(COMMON) flow/tgw_port.tcl flow/tgw_port_backend.tcl constraints/tgw_port.func.sdc $(BUILD)/tgw_port/final.odb FORCE

@@ -44,11 +44,21 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# A level may add repair options for this stage (global_route_setup_options,
+# global_route_hold_options) in flow/<design>_route.tcl, an input of this
+# stage only; there are none by default.
+foreach name {global_route_setup_options global_route_hold_options} {
+  set $name {}
+}
+if {[file exists flow/$::env(DESIGN)_route.tcl]} {
+  source flow/$::env(DESIGN)_route.tcl
+}
+repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$global_route_setup_options
 if {![info exists hold_buffer_percent]} {
   set hold_buffer_percent 20
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+  {*}$global_route_hold_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
