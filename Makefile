@@ -330,6 +330,48 @@ scan-check-bad: $(BUILD)/tgw_port/5_stitch.odb
 	done; \
 	test $$missed -eq 0
 
+# ---------------------------------------------------------------- shift exceptions at the top
+# The top's shift SDC leaves the partition inputs of its partition_data_pins
+# list untimed; scripts/check_d_only.tcl shows on the partition's netlist
+# that each ends only at scan flops' D pins. Any database from scan
+# insertion on serves; the release reads the routed one.
+D_ONLY_DB ?= $(BUILD)/tgw_port/final.odb
+D_ONLY_BAD := $(BUILD)/tgw_port/d_only_bad
+define check_d_only
+	@test -s $(1) || { echo "d-only check: FAIL, no $(1)"; exit 1; }
+	@DESIGN=tgw_port OUT=$(BUILD)/tgw_port BUILD=$(BUILD) DB=$(1) SDC=$(2) \
+	  $(OPENROAD) scripts/check_d_only.tcl > $(3) 2>&1; \
+	  grep -E "^  |^d-only check" $(3) || tail -20 $(3)
+endef
+
+.PHONY: d-only-check d-only-check-bad
+d-only-check:
+	@mkdir -p $(BUILD)/tgw_port
+	$(call check_d_only,$(D_ONLY_DB),constraints/tgw_top.shift.sdc,$(BUILD)/tgw_port/d_only_check.log)
+	@grep -q "^d-only check: PASS" $(BUILD)/tgw_port/d_only_check.log
+
+# The check must fail on a copy of the SDC whose list also names the
+# partitions' scan inputs and rx_rst_n, which reach SI pins and flops
+# without a scan mux.
+d-only-check-bad:
+	@mkdir -p $(D_ONLY_BAD)
+	@sed 's|{u_port\*/rdi_rx_data\[\*\]|{u_port*/scan_in[*] u_port*/rx_rst_n u_port*/rdi_rx_data[*]|' \
+	  constraints/tgw_top.shift.sdc > $(D_ONLY_BAD)/bad.sdc
+	@! cmp -s constraints/tgw_top.shift.sdc $(D_ONLY_BAD)/bad.sdc || { echo "d-only-check-bad: the SDC was not changed"; exit 1; }
+	$(call check_d_only,$(D_ONLY_DB),$(D_ONLY_BAD)/bad.sdc,$(D_ONLY_BAD)/check.log)
+	@grep -q "^d-only check: FAIL" $(D_ONLY_BAD)/check.log \
+	  && grep -q "scan_in.* not a D pin" $(D_ONLY_BAD)/check.log \
+	  && grep -q "rx_rst_n.* not a scan flop" $(D_ONLY_BAD)/check.log \
+	  && echo "d-only-check-bad: both planted pins caught" \
+	  || { echo "d-only-check-bad: a planted pin was not caught"; exit 1; }
+
+# CI reads the partition at global placement, the stage it builds.
+.PHONY: d-only-check-early d-only-check-bad-early
+d-only-check-early: $(BUILD)/tgw_port/5_global_place.odb
+	@$(MAKE) --no-print-directory d-only-check D_ONLY_DB=$<
+d-only-check-bad-early: $(BUILD)/tgw_port/5_global_place.odb
+	@$(MAKE) --no-print-directory d-only-check-bad D_ONLY_DB=$<
+
 # ---------------------------------------------------------------- shift test
 # Kit cells are modelled from their Liberty functions. tests/models/kit_cells.sv
 # holds the ones whose Liberty has no function (the clock gate) and takes
@@ -691,7 +733,7 @@ signoff: port-final port-views top-final
 # them.
 CI_STEPS := bench mutants coverage cases ci-flow early-port early-top floorplan-check floorplan-check-bad \
             physical-check-bad density-map density-map-bad scan-check scan-check-bad \
-            scan-shift scan-shift-bad scan-shift-se-bad xcheck xcheck-bad
+            d-only-check-early d-only-check-bad-early scan-shift scan-shift-bad scan-shift-se-bad xcheck xcheck-bad
 
 .PHONY: ci
 ci:

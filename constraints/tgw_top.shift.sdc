@@ -69,6 +69,23 @@ if {[llength $scan_data_pins]} {
   set_false_path -to $scan_data_pins
 }
 
+# The partitions' data inputs reach only D pins of scan flops inside the
+# partition, where the partition's own shift constraints leave them untimed
+# for the reason above. Its timing view is written in functional mode and
+# still checks them against its rx_clk and core_clk pins, which carry
+# scan_clk here, so the top leaves them untimed as well.
+# scripts/check_d_only.tcl shows on the partition's netlist that each of
+# these inputs ends only at scan flops' D pins. The resets, test_mode,
+# scan_en and scan_in stay timed.
+set partition_data_pins [get_pins -quiet {u_port*/rdi_rx_data[*] u_port*/rdi_rx_valid
+  u_port*/egr_data[*] u_port*/egr_valid u_port*/egr_last
+  u_port*/ing_req_grant u_port*/ing_rsp_grant
+  u_port*/cfg_route[*] u_port*/cfg_link_enable u_port*/cfg_retrain}]
+if {[llength $partition_data_pins]} {
+  # D is not selected while scan_en is 1 (reason above).
+  set_false_path -to $partition_data_pins
+}
+
 # ============================================================================
 # Resets
 # ============================================================================

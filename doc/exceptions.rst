@@ -122,6 +122,10 @@ S2    both      set_case_analysis 1 scan_en               every scan mux on SI, 
                                                           open
 S3    both      set_false_path -to {D of every SDFH cell} every path into a scan flop's functional
                                                           data pin, within scan_clk
+S3a   tgw_top   set_false_path -to {u_port*/rdi_rx_data,  every path into the partitions' data
+                rdi_rx_valid, egr_data, egr_valid,        inputs, within scan_clk
+                egr_last, ing_req_grant, ing_rsp_grant,
+                cfg_route, cfg_link_enable, cfg_retrain}
 S4    tgw_port  set_max_delay 10000 -ignore_clock_latency rx_rst_n straight to its flops
                 -from rx_rst_n
 S5    tgw_port  set_false_path -hold -from rx_rst_n       hold of the paths of S4
@@ -153,6 +157,19 @@ S3    scan_en is held at 1 through every shift cycle,    ``tgw_scan_enable_check
                                                          models have no delays, so the check covers
                                                          the scan_en network's logic, not a glitch
                                                          on it.
+S3a   The partitions' data inputs reach only D pins of   As S3 for the D pins. That each input
+      scan flops inside the partition, which the         ends only at scan flops' D pins is shown
+      partition's own S3 leaves untimed. Its timing view on the partition's netlist by
+      is written in functional mode and still checks     ``scripts/check_d_only.tcl`` (``make
+      them against its rx_clk and core_clk pins, which   d-only-check``; in CI on the placed
+      carry scan_clk in this mode.                       partition), which reads the list from the
+                                                         SDC and passes only if every timing check
+                                                         that an input reaches is a scan flop's D
+                                                         pin: 327 inputs, 666 D pins on the routed
+                                                         partition of commit 17832ce. It is seen
+                                                         to fail with the partitions' scan_in and
+                                                         rx_rst_n added to the list (``make
+                                                         d-only-check-bad``).
 S4,   test_mode bypasses the reset synchronizers, so     Asynchronous inputs. Open: the exception
 S5    rx_rst_n reaches its flops directly. It stays      needs the resets to stay static while scan
       asynchronous and is bounded to one period. No flop shifts, which both sign-off configurations

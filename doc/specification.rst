@@ -857,6 +857,15 @@ edges at which its SE pin is low, and the test fails on any
 (``make scan-shift``, ``make scan-shift-top-final``). It is seen to fail with
 scan_en dropped for one cycle (``make scan-shift-se-bad``).
 
+The partition's timing view is written in functional mode, so at the top it
+still checks the partition's data inputs (the RDI receive data, the egress
+beats, the grants and the route and link configuration) against its clock
+pins, which carry scan_clk in shift mode. Inside the partition each of these
+inputs ends only at scan flops' D pins, so the top's shift SDC leaves them
+untimed as well; ``make d-only-check`` shows this on the partition's netlist
+for every input in the SDC's list. Timed at the top without them, shift
+mode no longer pads the RDI receive inputs for scan_clk's insertion.
+
 Capture is not a mode of this specification. A tester is expected to capture
 one clock domain at a time, with scan_en low for a single pulse of scan_clk
 on that domain's muxes while the other domains' flops hold, and at a period
