@@ -39,6 +39,11 @@ set macro_halo        2.16
 set pin_halo          4.32
 
 # Edge, span as fractions of the edge (or of the named partition), patterns.
+# Each partition's scan outputs leave beside it on the south edge: in
+# functional mode its rx_clk chain's output counts from the ideal rx_clkN
+# (the top has no rx_clk register), and from the east edge partition 0's
+# took 620 ps of wire and buffers after the partition's own 427 ps. Its scan
+# inputs stay on the west edge, where the wire is hold delay.
 set pin_groups {
   {south 0.02 0.48 {rx_clk0 rx_rst_n0 rdi0_rx_*} u_port0}
   {south 0.52 0.90 {rdi0_tx_*} u_port0}
@@ -48,6 +53,10 @@ set pin_groups {
   {south 0.52 0.90 {rdi2_tx_*} u_port2}
   {south 0.02 0.48 {rx_clk3 rx_rst_n3 rdi3_rx_*} u_port3}
   {south 0.52 0.90 {rdi3_tx_*} u_port3}
+  {south 0.91 0.98 {scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\]} u_port0}
+  {south 0.91 0.98 {scan_out\[4\] scan_out\[5\] scan_out\[6\] scan_out\[7\]} u_port1}
+  {south 0.91 0.98 {scan_out\[8\] scan_out\[9\] scan_out\[10\] scan_out\[11\]} u_port2}
+  {south 0.91 0.98 {scan_out\[12\] scan_out\[13\] scan_out\[14\] scan_out\[15\]} u_port3}
   {west  0.20 0.80 {test_mode scan_en scan_in*}}
   {east  0.20 0.80 {scan_out*}}
   {north 0.36 0.46 {m_axis_*}}
