@@ -53,10 +53,10 @@ set pin_groups {
   {south 0.52 0.90 {rdi2_tx_*} u_port2}
   {south 0.02 0.48 {rx_clk3 rx_rst_n3 rdi3_rx_*} u_port3}
   {south 0.52 0.90 {rdi3_tx_*} u_port3}
-  {south 0.91 0.98 {scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\]} u_port0}
-  {south 0.91 0.98 {scan_out\[4\] scan_out\[5\] scan_out\[6\] scan_out\[7\]} u_port1}
-  {south 0.91 0.98 {scan_out\[8\] scan_out\[9\] scan_out\[10\] scan_out\[11\]} u_port2}
-  {south 0.91 0.98 {scan_out\[12\] scan_out\[13\] scan_out\[14\] scan_out\[15\]} u_port3}
+  {south 0.91 0.98 {scan_out?0? scan_out?1? scan_out?2? scan_out?3?} u_port0}
+  {south 0.91 0.98 {scan_out?4? scan_out?5? scan_out?6? scan_out?7?} u_port1}
+  {south 0.91 0.98 {scan_out?8? scan_out?9? scan_out?10? scan_out?11?} u_port2}
+  {south 0.91 0.98 {scan_out?12? scan_out?13? scan_out?14? scan_out?15?} u_port3}
   {west  0.20 0.80 {test_mode scan_en scan_in*}}
   {east  0.20 0.80 {scan_out*}}
   {north 0.36 0.46 {m_axis_*}}
