@@ -56,8 +56,10 @@ south  0.02 to 0.48   rx_clkN, rx_rst_nN, rdiN_rx_data,     rx_clkN
        of u_portN     rdiN_rx_valid
 south  0.52 to 0.90   rdiN_tx_data, rdiN_tx_valid           core_clk
        of u_portN
+south  0.91 to 0.98   scan_out[4N+3:4N]                     scan_clk
+       of u_portN
 west   0.20 to 0.80   test_mode, scan_en, scan_in[19:0]     static, scan_clk
-east   0.20 to 0.80   scan_out[19:0]                        scan_clk
+east   0.20 to 0.80   scan_out[19:16]                       scan_clk
 north  0.26 to 0.34   csr_*, reg_clk, reg_rst_n             reg_clk
 north  0.36 to 0.46   m_axis_*                              core_clk
 north  0.497 to 0.503 core_clk, scan_clk

@@ -814,8 +814,12 @@ its clock mux. The flops of one clock are split into equal groups, so the
 chains of a clock differ by at most one flop. The partition's scan pins are
 on its north edge, so each partition chain takes a vertical strip, runs south
 through the west half of the strip and returns north through the east half.
-At the top, scan_in is on the west edge and scan_out on the east, so each
-chain takes a horizontal band and runs from west to east. Within a half strip
+At the top, scan_in is on the west edge and the top chains' scan_out (bits
+16 to 19) on the east, so each top chain takes a horizontal band and runs
+from west to east. Each partition's scan_out bits leave on the south edge
+beside that partition (0.91 to 0.98 of its span): in functional mode the
+output of its rx_clk chain counts from the ideal rx_clkN, and from the east
+edge partition 0's needed 620 ps of wire and buffers. Within a half strip
 or a band, flops are taken in lanes 2.16 um wide, in alternate directions.
 
 A synchronizer's first stage (``stage1`` of ``tgw_sync``) is never the first
