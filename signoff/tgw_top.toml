@@ -40,8 +40,9 @@ report = "build/so_port/report.json"
 # ============================================================================
 # Port budgets
 # ============================================================================
-# In functional mode the scan ports carry nothing that is sampled, and the
-# partitions' chain ends cross the die to the west and east pins.
+# In functional mode the scan ports carry nothing that is sampled. The
+# partitions' chains start at the west pins, and end at pins beside each
+# partition on the south edge.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
