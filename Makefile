@@ -592,6 +592,20 @@ flat-timing: $(BUILD)/tgw_port/6_place.odb $(BUILD)/tgw_top/6_place.odb
 # judges clock insertion, skew and the scheduled offsets across both levels.
 # It fails on any group below zero or any clock item out of its limit.
 FLAT_FINAL := $(BUILD)/flat/final
+# The boundary table sets each group of the flat run beside the same group
+# timed with the partitions by their timing views, as sign-off reads the top.
+# It reads the reports of make flat-timing-final, which must have run.
+.PHONY: boundary-table
+boundary-table: $(BUILD)/tgw_top/final.odb
+	@for mode in func shift; do for corner in slow fast; do \
+	  test -s $(FLAT_FINAL)/flat_timing.$$mode.$$corner.rpt \
+	    || { echo "boundary-table: no $(FLAT_FINAL)/flat_timing.$$mode.$$corner.rpt (make flat-timing-final)"; exit 1; }; \
+	  STEP=flat HIER=model STAGE=final BUILD=$(BUILD) MODE=$$mode CORNER=$$corner \
+	    $(OPENROAD) scripts/flat_timing.tcl > $(FLAT_FINAL)/model_$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(FLAT_FINAL)/model_$$mode.$$corner.log; exit 1; }; \
+	done; done
+	@python3 scripts/boundary_table.py $(FLAT_FINAL) $(FLAT_FINAL)/boundary_table.rst
+
 .PHONY: flat-timing-final flat-clock-bad
 flat-timing-final: $(BUILD)/tgw_port/final.odb $(BUILD)/tgw_top/final.odb
 	@mkdir -p $(FLAT_FINAL)

@@ -132,10 +132,11 @@ core_clk   250               300               595         100
 rx_clkN    80                250               350         80
 ========== ================= ================= =========== =========
 
-The top's core_clk schedule puts each partition's clock pin ahead of the top
-registers that face it by the partition's own mean register insertion, set
-to 320 ps at SS in the top's backend settings, and delays the top's register
-tree to stay balanced with the partitions. Scheduled offsets lie within
+The top's core_clk trunk puts each partition's clock pin ahead of the top
+registers that face it by the routed partition's own mean register
+insertion, 293 ps at SS in the top's backend settings (the partition of
+commit 17832ce measures 293.2 ps), and delays the top's register tree to
+stay balanced with the partitions. Scheduled offsets lie within
 150 ps of balanced arrival and only on the retry and stitch SRAM clock pins
 and the arbiter's loop registers (``make skew-schedule`` lists and judges
 them).

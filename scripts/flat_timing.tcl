@@ -36,7 +36,24 @@ foreach lib [corner_libs $corner] {
 read_liberty $sram_lib
 
 set routed [expr {$stage eq "final"}]
-if {$routed} {
+# With HIER=model the partitions are read as sign-off reads the top, by
+# their timing views, so the same groups give the model's side of the
+# boundary table (routed stage only). This step runs in openroad on the top's
+# database, so that the mean clock arrival leaves the partitions out as
+# sign-off's does.
+set model [expr {[info exists ::env(HIER)] && $::env(HIER) eq "model"}]
+if {$model} {
+  if {!$routed} {
+    error "HIER=model reads the routed top only"
+  }
+  set view $::env(BUILD)/tgw_port/tgw_port_$corner.lib
+  if {![file exists $view]} {
+    error "no partition view $view"
+  }
+  read_liberty $view
+  read_db $::env(BUILD)/tgw_top/final.odb
+  read_spef $::env(BUILD)/tgw_top/final.spef
+} elseif {$routed} {
   read_verilog $::env(BUILD)/tgw_port/final.v
   read_verilog $::env(BUILD)/tgw_top/final.v
   link_design tgw_top
@@ -67,7 +84,7 @@ if {$clock_check} {
   set_propagated_clock [all_clocks]
 }
 
-set report [open $flat/flat_timing.$mode.$corner.rpt w]
+set report [open $flat/[expr {$model ? "model" : "flat"}]_timing.$mode.$corner.rpt w]
 set check  [expr {$corner eq "fast" ? "min" : "max"}]
 
 proc worst {args} {
@@ -80,7 +97,7 @@ proc worst {args} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
-puts $report "stage   $stage"
+puts $report "stage   $stage[expr {$model ? ", partitions by their timing views" : ""}]"
 puts $report "mode    $mode\ncorner  $corner, check $check, [expr {$routed ? "extracted parasitics" : "placement parasitics"}], [expr {$clock_check ? "propagated clocks" : "ideal clocks"}]"
 puts $report [format "%-22s %9s  %-46s %s" group "slack ps" start end]
 
@@ -121,7 +138,7 @@ puts $report "groups below zero: $failed"
 # Arrivals at every register clock pin across both levels, clock gates and
 # SRAMs left out. The scheduled pins are judged against the clock's mean
 # register arrival instead of counting into its skew.
-if {$clock_check && $mode eq "func"} {
+if {$clock_check && $mode eq "func" && !$model} {
   set scheduled_pins {}
   foreach port {0 1 2 3} {
     foreach sram {0 1} {
