@@ -334,7 +334,8 @@ scan-check-bad: $(BUILD)/tgw_port/5_stitch.odb
 # The top's shift SDC leaves the partition inputs of its partition_data_pins
 # list untimed; scripts/check_d_only.tcl shows on the partition's netlist
 # that each ends only at scan flops' D pins. Any database from scan
-# insertion on serves; the release reads the routed one.
+# stitching on serves (before it, a scan flop's SI shares its D pin's net);
+# the release reads the routed one.
 D_ONLY_DB ?= $(BUILD)/tgw_port/final.odb
 D_ONLY_BAD := $(BUILD)/tgw_port/d_only_bad
 define check_d_only
@@ -365,11 +366,11 @@ d-only-check-bad:
 	  && echo "d-only-check-bad: both planted pins caught" \
 	  || { echo "d-only-check-bad: a planted pin was not caught"; exit 1; }
 
-# CI reads the partition at global placement, the stage it builds.
+# CI reads the placed partition, which its scan chain check builds.
 .PHONY: d-only-check-early d-only-check-bad-early
-d-only-check-early: $(BUILD)/tgw_port/5_global_place.odb
+d-only-check-early: $(BUILD)/tgw_port/6_place.odb
 	@$(MAKE) --no-print-directory d-only-check D_ONLY_DB=$<
-d-only-check-bad-early: $(BUILD)/tgw_port/5_global_place.odb
+d-only-check-bad-early: $(BUILD)/tgw_port/6_place.odb
 	@$(MAKE) --no-print-directory d-only-check-bad D_ONLY_DB=$<
 
 # ---------------------------------------------------------------- shift test
