@@ -55,4 +55,8 @@ aa98129    tgw_top      8_global_route -240.9   n/a    -52.0   0         n/a   n
 17832ce    tgw_port     signoff        +2.0     0      +2.4    0         0     9,208 um2  partition_outline.rst
 3e8f29e    tgw_top      7_cts          -214.1   n/a    +5.0    n/a       n/a   n/a        top_trunk.rst
 3e8f29e    tgw_top      8_global_route -293.6   n/a    -109.3  n/a       n/a   n/a        top_trunk.rst
+ef8c209    tgw_top      8_global_route -296.7   n/a    -103.4  0         n/a   n/a        top_route.rst
+bcce6f0    tgw_top      7_scan_hold    -214.1   n/a    +15.0   n/a       n/a   n/a        top_route.rst
+bcce6f0    tgw_top      8_global_route -296.7   n/a    -102.4  0         n/a   n/a        top_route.rst
+a06035c    tgw_top      7_cts          -12.2    n/a    -67.3   n/a       n/a   n/a        top_route.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

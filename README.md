@@ -30,10 +30,14 @@ The design is **not signed off**.
   record is `runs/partition_outline.rst`.
 - **tgw_top: not signed off.** Its last complete sign-off run is on the
   earlier partition at commit `05afb5b` and ended in SIGNOFF FAIL (slack,
-  clocks, electrical, ir). On the new partition the top was built through its
-  tree stage at commit `3e8f29e` (`runs/top_trunk.rst`). That build reached
-  global routing, and its later stages and its sign-off were not run in
-  this pass.
+  clocks, electrical, ir). On the new partition, three builds of the top ran
+  in this pass (`runs/top_route.rst`): build A at `ef8c209` from the tree
+  stage of `3e8f29e` through global and detailed routing, build B at
+  `bcce6f0` (shift-mode exception S3a) and build C at `a06035c` (the
+  partitions' scan outputs beside them) each through global routing.
+  Build A's detailed route had 15 violations left on the clock trunk's M5
+  wires when this was written; its ECO and final stages and sign-off had not
+  run.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
 - `make ci` in a fresh clone of commit `4dea1fd`, with an empty HOME and
@@ -45,6 +49,24 @@ The design is **not signed off**.
   `make ci`.
 
 Closed in this pass:
+- In shift mode the top no longer times the partitions' data inputs, which
+  inside the partition reach only scan flops' D pins (exception S3a;
+  `make d-only-check` shows it on the partition's netlist for all 327
+  inputs, and `make d-only-check-bad` fails). The shift-mode stage's hold
+  buffers fell from 1,684 to 275, and port 3's RDI receive inputs, which
+  those buffers had left 183.4 ps short of setup, no longer lead the misses
+  (`bcce6f0`, build B).
+- Each partition's scan outputs leave on the south edge beside it. The
+  top's worst endpoint, scan_out[3] in functional mode (-213.8 ps at SS
+  before routing), was partition 0's rx_clk0 chain end carried 620 ps to
+  the east edge. With the pins moved, setup after the tree stage is
+  -12.2 ps against -214.1 ps (`a06035c`, build C).
+- The top's global-route setup repair keeps the tree stage's hold buffers
+  (`flow/tgw_top_route.tcl`, an input of that stage only).
+- `make boundary-table` sets each flat-timing group beside the same group
+  timed on the partitions' views; it has not yet run on a routed top.
+
+Closed in the pass before, and standing:
 - The partition outline is sized from the routed cell area
   (specification, section 8.6). The routed utilization is 53.7%, and the
   hold buffers are 2.84% of cell area (`make physical-check-final`, partition
@@ -72,12 +94,25 @@ Open (each miss of the top is also in `signoff/pending`):
   partition's own mean insertion is 293.2 ps, so its registers come at
   about 580 to 660 ps.
 - **Hold buffers at the top**: 13.2% at `05afb5b`. On the new partition the
-  tree stage alone put 5,832, and 2,672 of them start at the RDI receive
-  inputs. The top has no rx_clk register, so those inputs are timed from
-  the partitions' rx_clk pins.
-- **Top setup**: -214.1 ps at SS after the tree stage, and -316.3 ps before
-  the global-route repair. The worst endpoint is scan_out[3] in functional
-  mode, then the paths into the partitions.
+  tree stage puts 5,832, and 2,672 of them start at the RDI receive inputs,
+  whose input delay counts from the ideal rx_clkN edge (the top has no
+  rx_clk register). With the scan outputs moved (build C) the tree stage's
+  hold repair stopped after 176 buffers (RSZ-0064) with 1,336 endpoints
+  found, so no full count of the newest build exists.
+- **Hold repair stops** with RSZ-0064 at every global route of this pass,
+  last on `u_arbiter.take_request_q[3]_reg/D` (-103.4 ps at FF in build A):
+  an offset group clocked 100 ps early whose inputs have 34.5 ps of setup.
+  That this endpoint stops the whole repair was not shown. Not tried: an
+  offset limited by its inputs' setup slack, and the kit's HB delay cells
+  for the top's hold repair.
+- **Top setup**: build A -296.7 ps at SS after global-route repair (80
+  endpoints); build C -128.1 ps on 45 endpoints, worst
+  `u_port3/ing_req_grant`, then the crossbar's output stages and the local
+  link's read path.
+- The detailed route of build A stood at 15 "Rect Only" violations, all on
+  M5 wires of three clock nets (a branch and a pad net of the core_clk
+  trunk, and an offset group's clock net); the top's first routed build,
+  without the trunk, ended with none.
 - The top's electrical, IR and slack rows of `05afb5b` stand until the top
   is routed and signed off again. The flow fixes for test_mode and the
   partition grid's halo are in, but have not been routed.
@@ -125,7 +160,7 @@ copied into the repository.
 bench, mutants and coverage at the top, the counterexample cases, the
 partition through global placement with its stage checks, `signoff run
 --early` on both levels, the floorplan, density-map and scan chain checks
-with their failing cases, the shift test and the four-state reset check, and
+and the shift-exception check with their failing cases, the shift test and the four-state reset check, and
 ends with a line that counts passed and failed steps.
 
 Other targets:
@@ -143,6 +178,12 @@ Other targets:
 - `make bench`, `make mutants`, `make coverage`, `make early-port`,
   `make early-top`: single sign-off groups
 - `make model`: the Murphi models (outside CI)
+- `make boundary-table`: after `make flat-timing-final`, each flat group
+  beside the same group timed with the partitions by their timing views,
+  as sign-off reads the top
+- `make d-only-check`: the partition inputs that the top's shift SDC leaves
+  untimed end only at scan flops' D pins (exception S3a);
+  `make d-only-check-bad` shows it failing
 - `make handoff`: GDS, netlists, SPEF, the partition's LEF and Liberty
   views and the SDCs of both levels, copied or written from the final
   databases into `build/handoff/`; `make skew-schedule` lists every clock
@@ -159,7 +200,7 @@ checkout rebuilds everything from the committed files.
 | `tb/` | testbench and reference model, the scan shift test and the four-state reset check |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
-| `scripts/` | floorplan, density-map, scan chain and flat timing checks, and their bad inputs |
+| `scripts/` | floorplan, density-map, scan chain, shift-exception and flat timing checks, the boundary table, and their bad inputs |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `model/` | Murphi models |
 | `doc/` | specification, interface, design review, verification plan, layout, models |
