@@ -157,4 +157,9 @@ violations); from the sixth the count fell to 177, 53, 32 and then stayed at
 
 Each is a wire of a clock net: two of the core_clk trunk and one of an
 offset group's subtree. The top's first routed build (commit 05afb5b),
-whose clock had no trunk, ended its detailed route with no violation.
+whose clock had no trunk, ended its detailed route with no violation. The
+count was 18 at the 35th iteration (06:42), about 2 minutes an iteration,
+when this pass ended; the run, its ECO and final stages, sign-off, flat
+timing of the routed hierarchy, the boundary table, the skew schedule and
+the hand-off were not run to an end. The cause of the "Rect Only" marks on
+these wires was not looked into.

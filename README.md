@@ -35,18 +35,16 @@ The design is **not signed off**.
   stage of `3e8f29e` through global and detailed routing, build B at
   `bcce6f0` (shift-mode exception S3a) and build C at `a06035c` (the
   partitions' scan outputs beside them) each through global routing.
-  Build A's detailed route had 15 violations left on the clock trunk's M5
-  wires when this was written; its ECO and final stages and sign-off had not
-  run.
+  Build A's detailed route stood at 15 to 18 violations on clock wires on M5
+  from its tenth iteration to its 35th, where this pass ended; its ECO and
+  final stages and its sign-off were not run.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
-- `make ci` in a fresh clone of commit `4dea1fd`, with an empty HOME and
-  only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment: 19
-  passed, 0 failed, in 34 minutes while the top's layout build ran beside
-  it (22 minutes 23 seconds alone at `7387dd0`). Later commits change
-  documents, records and one testbench scenario, for which the bench,
-  the top's mutant draw and the cases were run again, not the whole of
-  `make ci`.
+- `make ci` in a fresh clone of commit `0614b80`, with an empty HOME and
+  only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment: 21
+  passed, 0 failed, in 43 minutes while two of the top's layout builds ran
+  beside it (22 minutes 23 seconds alone at `7387dd0`). Later commits
+  change records and documents only.
 
 Closed in this pass:
 - In shift mode the top no longer times the partitions' data inputs, which
@@ -125,12 +123,12 @@ Open (each miss of the top is also in `signoff/pending`):
 Partition figures come from its sign-off run at commit `17832ce`
 (`runs/partition_outline.rst`). Top figures are from its sign-off run and
 `make flat-timing-final` at commit `05afb5b` on the earlier partition
-(`runs/top_clock_schedule.rst`), except where the tree stage of `3e8f29e`
-is named.
+(`runs/top_clock_schedule.rst`), except where a stage of a later build is
+named (`runs/top_trunk.rst`, `runs/top_route.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -265.8 ps (`05afb5b`), -214.1 ps at the tree stage (`3e8f29e`) | sign-off slack; tree-stage report |
+| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -265.8 ps (`05afb5b`); on the new partition -214.1 ps at the tree stage (`3e8f29e`), -12.2 ps at the tree stage and -128.1 ps after global route (`a06035c`, build C) | sign-off slack; stage reports |
 | Hold | 0 | partition +2.4 ps at FF; top -26.3 ps at FF (`05afb5b`) | sign-off slack |
 | core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 607.6 to 946.7 ps (`05afb5b`) | sign-off figures; flat timing |
 | rx_clk insertion, skew | 350 ps, 80 ps | 225.0 to 256.8 ps, skew 25.0 ps (`05afb5b`) | flat timing |
