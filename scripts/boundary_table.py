@@ -18,7 +18,11 @@ HEADER_WORDS = ("stage", "mode", "corner", "group", "groups below zero:", "clock
 
 def groups(path):
     found = {}
-    with open(path) as report:
+    try:
+        report = open(path)
+    except OSError as error:
+        sys.exit(f"boundary table: {error}")
+    with report:
         for line in report:
             line = line.rstrip("\n")
             if not line.strip() or line.startswith(HEADER_WORDS):
