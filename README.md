@@ -44,7 +44,8 @@ The design is **not signed off**.
   only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment: 21
   passed, 0 failed, in 43 minutes while two of the top's layout builds ran
   beside it (22 minutes 23 seconds alone at `7387dd0`). Later commits
-  change records and documents only.
+  change records, documents and the boundary-table script, which `make ci`
+  does not run.
 
 Closed in this pass:
 - In shift mode the top no longer times the partitions' data inputs, which
