@@ -467,8 +467,12 @@ proc attach_trunk {clock root_net trunk_pins advance} {
   set registers_net [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]
   estimate_parasitics -placement
 
-  # Wider wires at double spacing on the trunk's nets
-  create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+  # Double spacing on the trunk's nets. The width stays the layers' own: the
+  # technology's width tables allow on M4 and M5 only 0.024, 0.12, ... um and
+  # on M6 and M7 only 0.032, 0.16, ... um, so a doubled width is no legal
+  # wire there, and with it detailed routing of the top stood at 15 to 18
+  # Rect Only violations on those nets from its 10th to its 35th iteration.
+  create_ndr -name clock_trunk -spacing {M4:M7 *2}
   set trunk_nets [list $root_net [output_net_of $centre_buffer]]
   foreach iterm [[$block findNet [output_net_of $centre_buffer]] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -478,7 +482,7 @@ proc attach_trunk {clock root_net trunk_pins advance} {
   foreach net_name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net_name
   }
-  puts "clock trunk: [llength $trunk_nets] nets at double width and spacing: $trunk_nets"
+  puts "clock trunk: [llength $trunk_nets] nets at double spacing: $trunk_nets"
 
   set register_pins [register_clock_pins $clock]
   set facing {}

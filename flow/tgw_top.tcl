@@ -92,7 +92,10 @@ set place_density     0.60
 # test_mode reaches the five clock muxes and every partition across the die,
 # and both modes hold it by case analysis.
 set static_ports      {test_mode}
-set flow_threads      4
+
+# Every stage of the top runs at 8 threads, fixed so that a run repeats
+# (detailed routing at 4 took about 2 minutes an iteration).
+set flow_threads      8
 
 # ---------------------------------------------------------------- scan chains
 # The top's own chains, by scan_in and scan_out index. Inputs are on the west

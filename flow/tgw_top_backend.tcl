@@ -45,10 +45,11 @@ set clock_nets_frozen      1
 set hold_margin       15
 
 # The top has no rx_clk register of its own, so its RDI receive inputs are
-# timed from the partitions' rx_clk pins, and each of those inputs needs
-# about 80 ps of hold delay at FF ahead of the partition's own insertion.
-# With those and the offset groups' scan inputs, a cap of 20% of the
-# instances stopped hold repair (RSZ-0060 after 5,505 buffers).
+# timed from the ideal rx_clkN edge at the top's port (the path reports of
+# commit a06035c), and each of those inputs needs about 80 ps of hold delay
+# at FF ahead of the partition's own insertion. With those and the offset
+# groups' scan inputs, a cap of 20% of the instances stopped hold repair
+# (RSZ-0060 after 5,505 buffers).
 set hold_buffer_percent 30
 
 # ---------------------------------------------------------------- global route
