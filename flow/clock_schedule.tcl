@@ -22,6 +22,20 @@
 #   clock_offset_leaf_cell, clock_offset_leaf_size  an offset group's leaves
 
 # ============================================================================
+# Tree builder setting
+# ============================================================================
+# The top's 1,200 ungated registers lie in a band across the die, about 920
+# of them within 70 um at its centre and the rest in the strips above the
+# partitions. The H-tree gives each branch at most 60% of the sinks by
+# default, so at each split a part of the dense centre went to a branch
+# across the die (a level-3 branch buffer at x = 502 um drove clusters at
+# 267 to 311 um through two long-wire buffers). With no cap the sinks follow
+# the geometry: on the placed top of commit a06035c the non-offset registers
+# came at 518.2 to 603.1 ps at SS before repair, against 522.1 to 666.5 ps
+# (runs: top register tree).
+set_cts_config -clustering_unbalance_ratio 1.0
+
+# ============================================================================
 # Queries
 # ============================================================================
 proc scheduled_arrival {probe} {
