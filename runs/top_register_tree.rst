@@ -1,0 +1,122 @@
+=====================================================================
+Top: the register tree's sink split, the trunk's wire rule, build D
+=====================================================================
+
+This record covers the top's next build (build D) on the partition of
+runs/partition_outline.rst, and the three changes made ahead of it. The
+build before, build C of runs/top_route.rst (commit a06035c), is the base of
+every comparison. Figures are the flow's own reports unless a section says
+otherwise: placement parasitics at the tree stage, global-route parasitics
+at global route, SS setup and FF hold.
+
+1 Where the top's register tree spreads
+=======================================
+
+At the tree stage of build C the top's core_clk registers came at 436.8 to
+708.5 ps at SS after repair. The three arbiter offset groups account for
+about 200 ps of that by design (+/-100 ps). Without them, a scratch run of
+the tree stage up to the built tree (the stage's script without its repair,
+on build C's ``6_place.odb``) measured the registers' arrival at SS as
+below; ``p5`` and ``p95`` are the 5th and 95th percentiles of 3,487
+registers::
+
+  build C tree     min 522.1  p5 530.3  p50 547.8  p95 610.9  max 666.5 ps
+
+Registers about 100 ps late sit in the die's dense centre (x = 200 to
+350 um, up to 666.5 ps against a mean of 548.5 to 574.9 ps there). The
+worst hold path of the stage shows why. Its capture register is clocked
+through::
+
+  clkbuf_0_core_clk_muxed_regs     at (314.6, 153.9) um
+  clkbuf_1_1_0 .. clkbuf_1_1_2     east to (434.9, 147.4)
+  clkbuf_3_7_0, clkbuf_3_7_1       east to (502.4, 133.9)
+  wire8611, wire8610               back west to (362.7, 152.0)
+  clknet of wire8610               11 leaf buffers at x = 267.5 to 311.6 um
+
+The tree builder's log gives the cause. The 1,200 ungated registers of the
+tree ``core_clk_muxed_regs`` span 563 um by 37 um (``Normalized sink region:
+[(24.6, 100.2), (441.3, 127.9)]`` at 1.35 um a unit); about 920 of them lie
+within 70 um at the centre, the rest in the strips above the partitions. The
+H-tree splits the region in halves three times and by default lets no
+branch take more than 60% of the sinks (the tree builder's
+``clustering_unbalance_ratio``). At the first split the western half holds
+nearly nine tenths of the registers, so part of the dense centre went to
+the eastern branch, and the long-wire repair then put two buffers on the
+way back.
+
+2 No cap on the split (commit ec5e88f)
+======================================
+
+``flow/clock_schedule.tcl``, the top's own tree-stage script, now sets
+``set_cts_config -clustering_unbalance_ratio 1.0`` before the tree is
+built, so that each branch takes the sinks on its side. The same scratch
+run with only that change::
+
+  cap 60% (stock)  min 522.1  p5 530.3  p50 547.8  p95 610.9  max 666.5 ps
+  no cap           min 518.2  p5 527.8  p50 567.8  p95 592.8  max 603.1 ps
+
+The late outliers are gone (spread 84.9 ps against 144.4 ps). The median is
+20 ps later, since the register mean sets the partitions' trunk targets and
+the macro advance, and those follow it. With the offset groups the tree
+still spreads over about 270 ps; those groups are the next class.
+
+3 Trunk wire rule and the global route's hold pass (commit 6b03b47)
+====================================================================
+
+Detailed routing of build A stood at 15 to 18 violations from its 10th to its
+35th iteration (about 2 minutes each at 4 threads), all ``Rect Only`` on M4
+and M5 wires of the trunk's nets and one offset group's subtree::
+
+  violation type: Rect Only
+      srcs: net:offset_clock_buffer_2_net8760
+      bbox = (275.3760, 139.0610) - (275.4000, 139.0880) on Layer M5
+  violation type: Rect Only
+      srcs: net:clock_trunk_branch_0_net8745
+      bbox = (92.0160, 131.8650) - (92.0400, 131.9130) on Layer M5
+
+The trunk's rule doubled wire width and spacing on M4 to M7, and nets made by
+``insert_buffer`` on a ruled net carry the rule too (14 nets in build A,
+the offset groups' among them). The technology's width tables allow on M4
+and M5 only 0.024, 0.12, 0.216 um and so on, and on M6 and M7 only 0.032,
+0.16, 0.288 um: a doubled width is no legal wire on any of them. The rule now
+doubles only the spacing.
+
+Hold repair on routed parasitics stopped with RSZ-0064 in every global route
+so far, after 14 (build A) and 31 (build B) buffers, and in build C it had
+not ended its first pass 1.7 hours after it found 1,044 endpoints. Commit
+6b03b47 gave that repair ``-max_passes 0`` in ``flow/tgw_top_route.tcl``.
+Build D's tree stage then ran its hold repair to the end (section 4), so
+commit 90af696 took the option out again before build D's global route
+began, and the global route repairs hold as it did before.
+
+The top's stages run at 8 threads (``flow_threads`` in ``flow/tgw_top.tcl``).
+Placement at 8 threads equalled build C's at 4 (HPWL 573,453.6 um after
+detailed placement in both).
+
+4 Build D: the tree stage
+=========================
+
+Build D is commit ec5e88f from synthesis (90af696 from global route on, which
+changes only the global route's options). At the tree stage, with the
+same partition and placement as build C::
+
+                      build C (a06035c)        build D (ec5e88f)
+  setup endpoints     330 before repair        167 before repair
+  hold repair         176 buffers, RSZ-0064    3,722 buffers, to the end
+                      1,336 endpoints found    1,246 endpoints found
+  slack slow          setup -12.2  hold -17.1  setup -32.6  hold +17.8 ps
+  slack fast          setup 144.4  hold -67.3  setup 148.1  hold +11.7 ps
+  shift-mode stage    304 hold buffers         228 hold buffers
+
+The hold repair's log in build D::
+
+  [INFO RSZ-0046] Found 1246 endpoints with hold violations.
+          0 |  0 |    0 | 0 | +0.0% | -182.502 | -60537.852 | u_arbiter.egress_count_q[7]_reg/SI
+      final |  0 | 3722 | 0 | +0.5% |   15.000 |      0.000 | u_stitch.u_sram0.wr_data[4]_reg/SI
+  [INFO RSZ-0032] Inserted 3722 hold buffers.
+
+With no register about 100 ps behind its neighbours, no hold miss is left
+whose fix would break setup, and the repair ends at its 15 ps margin. The
+worst setup endpoint after repair is ``u_grant3.req_grant_q_reg/D``
+(port 3's request grant): -33.2 ps in the last setup pass's log, and
+-32.6 ps in the stage's closing report after detailed placement.
