@@ -159,7 +159,13 @@ if {$design eq "tgw_port"} {
     set box [[$block findInst u_port$port] getBBox]
     set from [expr {double([$box xMin] - [$die xMin]) / [$die dx]}]
     set to   [expr {double([$box xMax] - [$die xMin]) / [$die dx]}]
-    lappend pin_targets [list south $from $to [list rdi${port}_* rx_clk$port rx_rst_n$port]]
+    # Each partition's four scan outputs leave beside it (specification,
+    # scan section); the top's own chains end on the east edge.
+    set patterns [list rdi${port}_* rx_clk$port rx_rst_n$port]
+    foreach chain {0 1 2 3} {
+      lappend patterns [format {scan_out\[%d\]} [expr {4 * $port + $chain}]]
+    }
+    lappend pin_targets [list south $from $to $patterns]
   }
   lappend pin_targets {west 0.0 1.0 {test_mode scan_en scan_in*}}
   lappend pin_targets {east 0.0 1.0 {scan_out*}}
