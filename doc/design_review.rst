@@ -284,8 +284,8 @@ its commit. A finding marked open has no fix in this pass.
      - An asymmetric trunk, or one routed on lower metal, gives the four
        partitions different arrivals.
      - high
-     - An H trunk of equal arms on M4 to M7 with double width and spacing,
-       its buffers placed by the script. The equal arms are not checked by a
+     - An H trunk of equal arms on M4 to M7 with double spacing, its
+       buffers placed by the script. The equal arms are not checked by a
        script of the project.
      - tree stage report of the top build
    * - C10

@@ -82,8 +82,13 @@ trunk that flow/clock_schedule.tcl builds after the tree:
 * One BUFx24 at the centre of a spine 4.32 um above the partitions drives
   two BUFx24 branch buffers, each midway between a pair of partition pins,
   so that every pin sees the same cells and wire lengths from the mux.
-* The trunk's nets have a non-default rule of double width and spacing on
-  M4 to M7.
+* The trunk's nets have a non-default rule of double spacing on M4 to M7.
+  Their width stays the layers' own, since the technology's width tables
+  allow no wire of double width on those layers (0.024 then 0.12 um on M4
+  and M5, 0.032 then 0.16 um on M6 and M7).
+* The tree builder splits the top's registers among its H-tree branches by
+  location alone (no cap on a branch's share of the sinks), so that no
+  register of the dense centre hangs on a branch across the die.
 * The top's register tree and the SRAM buffers get their own BUFx24 beside
   the centre buffer, so that the trunk's nets carry only partition pins.
 
