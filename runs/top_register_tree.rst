@@ -120,3 +120,32 @@ whose fix would break setup, and the repair ends at its 15 ps margin. The
 worst setup endpoint after repair is ``u_grant3.req_grant_q_reg/D``
 (port 3's request grant): -33.2 ps in the last setup pass's log, and
 -32.6 ps in the stage's closing report after detailed placement.
+
+5 Build E: hold buffers from the kit's delay cells (tree stage)
+===============================================================
+
+Build E is build D with one change in ``flow/tgw_top_backend.tcl`` (branch
+``hb-hold``, an experiment not merged): from the tree stage on, the top may
+use HB1xp67 to HB4xp67, which the platform's ``*xp*`` pattern bars with the
+weak gates. Every other barred cell stays barred. The kit's tables at FF
+give HB4xp67 about 34 ps at light load for 0.102 um2, against 13 ps for
+0.073 um2 for BUFx2. Both builds start from the same placed top. The hold
+buffer counts are those of the project's floorplan check
+(``scripts/check_floorplan.tcl`` with ``ROUTED=1``) on each ``7_cts.odb``,
+which counts every cell named ``hold`` and a number::
+
+                      build D (BUFx2)          build E (HB cells allowed)
+  hold repair         3,722 inserted, to the   633 inserted, RSZ-0064 at
+                      15 ps margin             +8.6 ps with none short
+  setup after hold    24 endpoints, -41.5 ps   213 endpoints, -99.4 ps
+  slack slow          setup -32.6  hold +17.8  setup -78.5  hold  +6.2 ps
+  slack fast          setup 148.1  hold +11.7  setup 143.6  hold -24.9 ps
+  hold buffers        5,759 cells, 419.8 um2   1,965 cells, 200.5 um2
+  share of cell area  11.20%                   5.92%
+  cell area           3,749.9 um2              3,384.3 um2
+
+The delay cells halve the hold buffers' area and bring the top under its 8%,
+but each of them costs more at SS against what it gives at FF than a BUFx2
+does: after the hold pass 213 endpoints missed setup against 24, and the
+setup pass that follows left -78.5 ps and opened hold again at FF
+(-24.9 ps). Both builds continue to global route, where the choice is made.
