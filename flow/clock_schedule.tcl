@@ -20,6 +20,7 @@
 #   clock_root_pad_cell    delay buffer at the register tree's root
 #   clock_root_pad_limit   most delay buffers there
 #   clock_offset_leaf_cell, clock_offset_leaf_size  an offset group's leaves
+#   clock_offset_leaf_reach  farthest register from a leaf's first, um
 
 # ============================================================================
 # Tree builder setting
@@ -539,7 +540,7 @@ proc attach_trunk {clock root_net trunk_pins advance} {
 # clock slew. The root is hung on the tree net that brings the group nearest
 # the register mean plus its offset and padded to it.
 proc offset_registers {clock root_net groups buffer_cell limit} {
-  global clock_offset_leaf_cell clock_offset_leaf_size
+  global clock_offset_leaf_cell clock_offset_leaf_size clock_offset_leaf_reach
   estimate_parasitics -placement
   set mean [mean_register_arrival $clock]
   set candidates [tree_nets $root_net]
@@ -569,12 +570,20 @@ proc offset_registers {clock root_net groups buffer_cell limit} {
     lassign [buffer_pins $pins $root_net $buffer_cell offset_clock_buffer_$index 0.0] group_buffer px py
     set group_net [output_net_of $group_buffer]
     set leaves 0
-    foreach cluster [cluster_pins $pins $clock_offset_leaf_size] {
+    set block [ord::get_db_block]
+    set group_nets [list [$block findNet $group_net]]
+    foreach cluster [cluster_pins $pins $clock_offset_leaf_size $clock_offset_leaf_reach] {
       set name offset_clock_leaf_${index}_$leaves
       lassign [pins_centre $cluster] cx cy
       insert_buffer -buffer_cell $clock_offset_leaf_cell -net $group_net -load_pins $cluster \
         -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+      lappend group_nets [[sta::sta_to_db_pin [lindex $cluster 0]] getNet]
       incr leaves
+    }
+    # A net that insert_buffer makes on a net with a wire rule takes the
+    # rule too; the trunk's rule is meant for the trunk alone.
+    foreach net $group_nets {
+      $net setNonDefaultRule NULL
     }
     incr index
     set target [expr {$mean + $offset}]
@@ -596,8 +605,12 @@ proc pins_centre {pins} {
 }
 
 # Groups of at most size pins: the westmost free pin and its nearest
-# neighbours.
-proc cluster_pins {pins size} {
+# neighbours within reach (um, Manhattan). A register placed far from the
+# rest of its group gets a leaf of its own: in one leaf with the others,
+# take_response_q[3], placed above partition 3 about 320 um east of the
+# group's three others, hung on a leaf net of 357 um that the global
+# router put on M2 and M3, 240 ps of wire at FF.
+proc cluster_pins {pins size reach} {
   set free {}
   foreach pin $pins {
     lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
@@ -616,6 +629,9 @@ proc cluster_pins {pins size} {
     set cluster {}
     set taken {}
     foreach entry [lrange $ranked 0 [expr {$size - 1}]] {
+      if {[lindex $entry 0] > $reach && [llength $cluster]} {
+        break
+      }
       lappend cluster [lindex $entry 1 2]
       lappend taken [lindex $entry 1]
     }

@@ -66,6 +66,7 @@ set fill_cells        {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
 set clock_offset_limit     100
 set clock_offset_leaf_cell BUFx12_ASAP7_75t_L
 set clock_offset_leaf_size 8
+set clock_offset_leaf_reach 40
 # sent_request_q and sent_response_q are not offset: each holds a counter
 # per port, placed above its own partition across 340 um, so one subtree
 # cannot hold them together. As offset groups their leaves came 120 to
