@@ -149,3 +149,52 @@ but each of them costs more at SS against what it gives at FF than a BUFx2
 does: after the hold pass 213 endpoints missed setup against 24, and the
 setup pass that follows left -78.5 ps and opened hold again at FF
 (-24.9 ps). Both builds continue to global route, where the choice is made.
+
+Build E was stopped during its global route's setup repair, to give its
+cores to builds F and G (section 7); its global-route figures before repair
+were -312.3 ps setup at SS and -96.7 ps hold at FF, against build D's
+-199.6 and -89.9 ps.
+
+6 Build D at global route: an offset leaf across the die
+========================================================
+
+Build D's global route, before repair, read -199.6 ps setup at SS and
+-89.9 ps hold at FF against -32.6 and +11.7 ps at the tree stage. A scratch
+run of the stage's first steps on build D's ``7_scan_hold.odb`` (global
+route, then global-route parasitics) gives the core_clk registers at 503.8
+to 786.7 ps at SS (placement estimate 440.0 to 708.8 ps) and the worst hold
+path at FF::
+
+  clkbuf_leaf_7_core_clk_muxed/Y (BUFx12)          245.7
+  offset_clock_buffer_18624/Y (BUFx12)      68.8   314.5
+  offset_clock_leaf_1_08625/Y (BUFx12)      22.4   336.9
+  u_arbiter.take_response_q[3]_reg/CLK     240.4   577.4
+  ...
+  slack (VIOLATED)                                 -89.9
+
+The leaf net of the take_response_q offset group joins four registers, one
+of them (take_response_q[3]) above partition 3 at x = 596.3 um and three at
+257.3 to 285.1 um. Its global route is 356.8 um on M2 and 37.6 um on M3: the
+global router routes clock leaf nets on the signal layers, like the tree
+builder's own leaves (``clknet_leaf_37_core_clk_muxed_regs``: 79.2 um on M2,
+20.0 um on M3), while upper tree nets take M4 and M5. The net also carried
+the trunk's wire rule, which ``insert_buffer`` copies from the net that it
+splits. The take_request_q group has the same layout; its register 3 is
+the endpoint at which hold repair stopped (RSZ-0064) in builds A and B.
+
+Commit 92f5e6d gives an offset leaf only the registers within 40 um of its
+first (``clock_offset_leaf_reach``) and takes the wire rule off the offset
+groups' nets. On build D's placed top, the scratch tree stage then builds
+two leaves for each of the two groups, no offset net carries the rule, and
+the other registers come as before (518.2 to 603.1 ps at SS without the
+offset groups).
+
+The global route's own log after repair design and setup repair::
+
+  0*     | 0 |   0 |  0 | 0 |  0 | +0.0% | -384.707 | -111815.9 | -68642.5 | 775 | u_grant3.rsp_grant_q_reg/D
+  final  | 0 | 817 | 94 | 5 | 29 | +0.0% | -204.280 | -107211.0 |   -630.9 |  37 | u_grant0.req_grant_q_reg/D
+  [INFO RSZ-0046] Found 726 endpoints with hold violations.
+  0      | 0 |   0 |  0 | +0.0% | -156.189 | -20082.186 | u_local.read_slot_q[0]_reg/D
+
+Repair design on routed parasitics took about 50 minutes, setup repair
+about 15.
