@@ -198,3 +198,30 @@ The global route's own log after repair design and setup repair::
 
 Repair design on routed parasitics took about 50 minutes, setup repair
 about 15.
+
+7 Builds F and G: routes bounded in time
+========================================
+
+Build D's global-route hold repair found 726 endpoints (-156.2 ps at FF) and
+had not ended its first pass an hour later. Two more builds were started,
+each in a build folder of its own, with the global route's hold repair left
+out (``-max_passes 0`` in ``flow/tgw_top_route.tcl``, in a commit of its
+own on a branch), so that a route ends within the pass and hold is judged after it:
+
+========== ================================ =====================================
+Build      Commit                           Contents
+========== ================================ =====================================
+F          f289fb8 (90af696 and one commit) build D's tree stage, no hold pass
+                                            at global route
+G          f2029bc (92f5e6d and one commit) the offset leaves of section 6 from
+                                            the tree stage, no hold pass at
+                                            global route
+========== ================================ =====================================
+
+Build G's tree stage, against build D's::
+
+                      build D                  build G
+  slack slow          setup -32.6  hold +17.8  setup -32.7  hold +20.9 ps
+  slack fast          setup 148.1  hold +11.7  setup 149.2  hold +12.2 ps
+  hold buffers        5,759 cells, 419.8 um2   5,712 cells, 416.4 um2
+  share of cell area  11.20%                   11.11%
