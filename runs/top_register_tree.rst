@@ -225,3 +225,36 @@ Build G's tree stage, against build D's::
   slack fast          setup 148.1  hold +11.7  setup 149.2  hold +12.2 ps
   hold buffers        5,759 cells, 419.8 um2   5,712 cells, 416.4 um2
   share of cell area  11.20%                   11.11%
+
+Build F's global route is build D's up to the hold pass (the same repair
+log, line for line), and then leaves hold as it is::
+
+  [INFO RSZ-0046] Found 726 endpoints with hold violations.
+      final |  0 |  0 |  0 | +0.0% | -156.189 | -20082.186 | u_local.read_slot_q[0]_reg/D
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  after repair:
+  clock core_clk  slow  registers 3508  insertion min 503.8 mean 635.9 max 862.3  spread 358.5 ps
+  clock core_clk  fast  registers 3508  insertion min 320.0 mean 401.7 max 605.2  spread 285.2 ps
+  slack slow  setup  -204.1 ps  hold  -109.6 ps
+  slack fast  setup    50.4 ps  hold  -156.0 ps
+  global route overflow: 0 (PASS)
+
+8 Why the tree moves at global route
+====================================
+
+The tree stage balances the tree with every clock wire estimated at M5's
+resistance (``set_wire_rc -clock -layer M5``), and the clock nets are
+limited to M4 to M7 (``set_routing_layers -clock``). The global router
+applies that limit only to clock nets that reach no register: a net that
+drives register clock pins (a leaf) is routed on the signal layers. In
+build D's scratch global route the tree builder's leaf
+``clknet_leaf_37_core_clk_muxed_regs`` has 79.2 um of route on M2 and
+20.0 um on M3, and the offset leaf of section 6 356.8 um on M2, while the
+upper net ``clknet_3_5_1_core_clk_muxed_regs`` has 86.6 um on M4 and 24.5 um
+on M5. Leaf wires are therefore slower than the tree stage assumed, the
+more the longer they are, and the register arrivals at SS move from 440.0
+to 708.8 ps (estimate) to 503.8 to 786.7 ps (global route, before repair)
+and 503.8 to 862.3 ps after repair. Not yet tried: a tree-stage estimate
+that uses the layers the leaves are routed on, leaves kept short enough
+that their layer does not matter, and a second balancing of the register
+tree's root and the trunk's pads on routed parasitics.
