@@ -239,6 +239,32 @@ log, line for line), and then leaves hold as it is::
   slack fast  setup    50.4 ps  hold  -156.0 ps
   global route overflow: 0 (PASS)
 
+Build D's hold pass ended after about two hours with 21 buffers::
+
+  [INFO RSZ-0046] Found 726 endpoints with hold violations.
+      final |  1 | 21 |  0 | +0.1% | -136.558 | -2346.891 | u_reorder.head_info_q[2]_reg/D
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  slack slow  setup  -204.3 ps  hold   -49.1 ps
+  slack fast  setup    50.4 ps  hold  -136.9 ps
+
+Build D was stopped at the start of its detailed route, since build F
+routes the same database less 21 buffers and build G is better at global
+route (below).
+
+Build G's global route, with the offset leaves of section 6::
+
+                      build F                  build G
+  setup repair        775 endpoints,           579 endpoints,
+                      -384.7 to -204.3 ps      -320.3 to -150.2 ps
+  hold endpoints      726, -156.2 ps at FF     543, -69.7 ps at FF
+  core_clk at SS      503.8 to 862.3 ps        507.8 to 804.1 ps
+  slack slow          setup -204.1  hold -109.6  setup -138.8  hold -30.0 ps
+  slack fast          setup   50.4  hold -156.0  setup   49.8  hold -69.7 ps
+  overflow            0                        0
+
+The worst setup endpoint of build G is u_grant3.req_grant_q_reg/D and its
+worst hold endpoint u_port1/cfg_retrain.
+
 8 Why the tree moves at global route
 ====================================
 
