@@ -21,7 +21,8 @@ partition of this pass (commit `17832ce`).
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**. Figures below name the commit and build
+that made them; the run records are in `runs/`.
 
 - **tgw_port: SIGNOFF PASS.** Built by `make THREADS=8 port-final
   port-views` from an empty build folder at commit `17832ce`, and signed off
@@ -29,95 +30,86 @@ The design is **not signed off**.
   modes, SS, TT and FF). Its figures are in `runs/signoff.csv`, and the run
   record is `runs/partition_outline.rst`.
 - **tgw_top: not signed off.** Its last complete sign-off run is on the
-  earlier partition at commit `05afb5b` and ended in SIGNOFF FAIL (slack,
-  clocks, electrical, ir). On the new partition, three builds of the top ran
-  in this pass (`runs/top_route.rst`): build A at `ef8c209` from the tree
-  stage of `3e8f29e` through global and detailed routing, build B at
-  `bcce6f0` (shift-mode exception S3a) and build C at `a06035c` (the
-  partitions' scan outputs beside them) each through global routing.
-  Build A's detailed route stood at 15 to 18 violations on clock wires on M5
-  from its tenth iteration to its 35th, where this pass ended; its ECO and
-  final stages and its sign-off were not run.
+  earlier partition at commit `05afb5b` (SIGNOFF FAIL: slack, clocks,
+  electrical, ir). In this pass builds D to G of the top ran on the signed
+  partition (`runs/top_register_tree.rst`). Builds F (commit `f289fb8`)
+  and G (`f2029bc`, the current flow of `main` with the global route's hold
+  pass left out) were in detailed routing when this README was written;
+  neither has an ECO, final stage or sign-off run yet.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
-- `make ci` in a fresh clone of commit `0614b80`, with an empty HOME and
-  only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment: 21
-  passed, 0 failed, in 43 minutes while two of the top's layout builds ran
-  beside it (22 minutes 23 seconds alone at `7387dd0`). Later commits
-  change records, documents and the boundary-table script, which `make ci`
-  does not run.
+- `make ci` last ran in a fresh clone of commit `0614b80`, with an empty
+  HOME: 21 passed, 0 failed, in 43 minutes while two layout builds ran
+  beside it. Later commits change the top's layout scripts, the floorplan
+  check (its top pin table), records and documents; `make ci` runs the
+  floorplan check on the partition only, and was not run again.
 
 Closed in this pass:
-- In shift mode the top no longer times the partitions' data inputs, which
-  inside the partition reach only scan flops' D pins (exception S3a;
-  `make d-only-check` shows it on the partition's netlist for all 327
-  inputs, and `make d-only-check-bad` fails). The shift-mode stage's hold
-  buffers fell from 1,684 to 275, and port 3's RDI receive inputs, which
-  those buffers had left 183.4 ps short of setup, no longer lead the misses
-  (`bcce6f0`, build B).
-- Each partition's scan outputs leave on the south edge beside it. The
-  top's worst endpoint, scan_out[3] in functional mode (-213.8 ps at SS
-  before routing), was partition 0's rx_clk0 chain end carried 620 ps to
-  the east edge. With the pins moved, setup after the tree stage is
-  -12.2 ps against -214.1 ps (`a06035c`, build C).
-- The top's global-route setup repair keeps the tree stage's hold buffers
-  (`flow/tgw_top_route.tcl`, an input of that stage only).
-- `make boundary-table` sets each flat-timing group beside the same group
-  timed on the partitions' views; it has not yet run on a routed top.
+- The top's register tree no longer sends registers of the dense centre to
+  H-tree branches across the die (the tree builder's 60% cap on a branch's
+  share of sinks is lifted in `flow/clock_schedule.tcl`). The non-offset
+  registers came at 518.2 to 603.1 ps at SS before repair against 522.1 to
+  666.5 ps, and the tree stage's hold repair now runs to its margin
+  (build D: 3,722 buffers, +11.7 ps at FF) where before it stopped with
+  RSZ-0064 at -67.3 ps.
+- An offset group's leaf takes only registers within 40 um of each other,
+  and offset nets no longer inherit the trunk's wire rule: a 357 um offset
+  leaf on M2 had put 240 ps of wire in front of `take_response_q[3]`, the
+  register at which every earlier hold repair stopped. Build G at global
+  route: setup -138.8 ps at SS, hold -69.7 ps at FF, against build F's
+  -204.1 and -156.0 ps.
+- The trunk's wire rule doubles spacing only: the doubled width is not in
+  the technology's width tables, and build A's detailed route had stood at
+  15 to 18 Rect Only violations on the trunk's nets.
+- The floorplan check's top pin table places each partition's scan outputs
+  beside it, as the specification's scan section does (it failed all 16
+  before; with them moved one partition over it fails them again).
 
-Closed in the pass before, and standing:
+Closed in earlier passes, and standing:
 - The partition outline is sized from the routed cell area
-  (specification, section 8.6). The routed utilization is 53.7%, and the
-  hold buffers are 2.84% of cell area (`make physical-check-final`, partition
-  part).
+  (specification, section 8.6): 53.7% routed utilization, hold buffers
+  2.84% of cell area.
 - Shift mode times only what shift depends on (specification, section
-  10.4). The shift test checks that scan_en is high at every shift edge, and
-  `make scan-shift-se-bad` shows that check failing.
-- The credit restart after a state-clearing training is settled in the
-  specification and the reference model. All six counterexample cases pass.
-- Mutants: the partition's draw 30 of 30 (20 of 20 in control), the top's
-  30 of 30 (18 of 20 in control, the two survivors argued equivalent in the
-  verification plan, section 4.3). Every survivor listed before this pass
-  has a test that kills it.
+  10.4); in shift mode the top leaves the partitions' data inputs untimed
+  (exception S3a, shown by `make d-only-check` and its failing case).
+- Each partition's scan outputs leave on the south edge beside it.
+- The credit restart after a state-clearing training is settled; all six
+  counterexample cases pass. Mutants: the partition's draw 30 of 30, the
+  top's 30 of 30 (18 of 20 in control, two argued equivalent in the
+  verification plan, section 4.3).
 - The design review has fifteen findings on the core_clk plan, with their
-  cover (section 2). Four are open.
-- `make handoff`, `make skew-schedule` (with its failing case
-  `skew-schedule-bad`), the exception list (`doc/exceptions.rst`) and
-  integration notes (`doc/integration.rst`) are written. The first two have
-  not yet run on a routed top.
+  cover (section 2); four are open.
+- `make handoff`, `make skew-schedule`, `make boundary-table`, the
+  exception list (`doc/exceptions.rst`) and the integration notes
+  (`doc/integration.rst`) are written; none of the first three has yet run
+  on a routed top of the signed partition.
 
 Open (each miss of the top is also in `signoff/pending`):
+- **Clock tree on routed wires.** The tree stage balances the tree on
+  wires estimated at M5's resistance, but the global router routes every
+  clock net that reaches a register on the signal layers (M2, M3). Build
+  F's registers move from 440.0 to 708.8 ps at SS (estimate) to 503.8 to
+  862.3 ps after global route. This is the largest cause of the top's
+  setup and hold misses at global route.
 - **core_clk insertion and skew** (595 and 100 ps): missed on the third
-  approach, the trunk. At the tree stage the partition pins come at 288.2 to
-  325.1 ps and the top's registers at 441.7 to 676.2 ps at SS. The
-  partition's own mean insertion is 293.2 ps, so its registers come at
-  about 580 to 660 ps.
-- **Hold buffers at the top**: 13.2% at `05afb5b`. On the new partition the
-  tree stage puts 5,832, and 2,672 of them start at the RDI receive inputs,
-  whose input delay counts from the ideal rx_clkN edge (the top has no
-  rx_clk register). With the scan outputs moved (build C) the tree stage's
-  hold repair stopped after 176 buffers (RSZ-0064) with 1,336 endpoints
-  found, so no full count of the newest build exists.
-- **Hold repair stops** with RSZ-0064 at every global route of this pass,
-  last on `u_arbiter.take_request_q[3]_reg/D` (-103.4 ps at FF in build A):
-  an offset group clocked 100 ps early whose inputs have 34.5 ps of setup.
-  That this endpoint stops the whole repair was not shown. Not tried: an
-  offset limited by its inputs' setup slack, and the kit's HB delay cells
-  for the top's hold repair.
-- **Top setup**: build A -296.7 ps at SS after global-route repair (80
-  endpoints); build C -128.1 ps on 45 endpoints, worst
-  `u_port3/ing_req_grant`, then the crossbar's output stages and the local
-  link's read path.
-- The detailed route of build A stood at 15 "Rect Only" violations, all on
-  M5 wires of three clock nets (a branch and a pad net of the core_clk
-  trunk, and an offset group's clock net); the top's first routed build,
-  without the trunk, ended with none.
+  approach, the trunk. The trunk reaches the partition pins at about
+  290 ps, and the partition's own mean insertion is 293.2 ps.
+- **Hold buffers at the top**: 11.2% of cell area at build D's tree stage
+  (5,759 cells). 2,676 of them lie on the RDI receive inputs, whose budgets
+  count from the ideal rx_clkN edge because the top has no rx_clk register.
+  With the kit's HB delay cells allowed (build E, not merged) the share was
+  5.9%, but the tree stage ended at -78.5 ps setup against -32.6 ps.
+- **Hold at global route**: the hold pass on routed parasitics stopped
+  with RSZ-0064 in build D after two hours and 21 buffers (-136.9 ps at
+  FF). Builds F and G leave it out, so their hold is judged after routing.
+- **Top setup** at global route: -138.8 ps at SS in build G, worst
+  `u_grant3.req_grant_q_reg/D`, the grant register above partition 3.
 - The top's electrical, IR and slack rows of `05afb5b` stand until the top
-  is routed and signed off again. The flow fixes for test_mode and the
-  partition grid's halo are in, but have not been routed.
+  is signed off again. The flow fixes for test_mode and the partition
+  grid's halo are in the current builds.
 - Mixed traffic runs at 2.124 cycles a flit, since no path into a
   partition has speed-up (design review B2).
-- Sign-off's drc runs its deck on a sample of windows, as the command does.
+- Release 1.0 is not made: the top does not sign off.
 
 ## Targets
 
@@ -125,12 +117,12 @@ Partition figures come from its sign-off run at commit `17832ce`
 (`runs/partition_outline.rst`). Top figures are from its sign-off run and
 `make flat-timing-final` at commit `05afb5b` on the earlier partition
 (`runs/top_clock_schedule.rst`), except where a stage of a later build is
-named (`runs/top_trunk.rst`, `runs/top_route.rst`).
+named (`runs/top_route.rst`, `runs/top_register_tree.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -265.8 ps (`05afb5b`); on the new partition -214.1 ps at the tree stage (`3e8f29e`), -12.2 ps at the tree stage and -128.1 ps after global route (`a06035c`, build C) | sign-off slack; stage reports |
-| Hold | 0 | partition +2.4 ps at FF; top -26.3 ps at FF (`05afb5b`) | sign-off slack |
+| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -265.8 ps (`05afb5b`); on the new partition -32.7 ps at the tree stage and -138.8 ps after global route (`f2029bc`, build G) | sign-off slack; stage reports |
+| Hold | 0 | partition +2.4 ps at FF; top -26.3 ps at FF (`05afb5b`); on the new partition +12.2 ps at the tree stage and -69.7 ps after global route (`f2029bc`, build G) | sign-off slack; stage reports |
 | core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 607.6 to 946.7 ps (`05afb5b`) | sign-off figures; flat timing |
 | rx_clk insertion, skew | 350 ps, 80 ps | 225.0 to 256.8 ps, skew 25.0 ps (`05afb5b`) | flat timing |
 | Port registers near the clock mean | 47.05 ps | partition passes; top up to 121.1 ps (`05afb5b`) | sign-off clocks |
@@ -139,7 +131,7 @@ named (`runs/top_trunk.rst`, `runs/top_route.rst`).
 | Partition utilization | 54% | 53.7% routed | `make physical-check-final` |
 | Die area | partition 20,500 um2, top 161,000 um2 | partition 19,520 um2 (158.544 x 123.120 um); top 153,824 um2 (678.24 x 226.80 um, floorplan) | sign-off figures; floorplan log |
 | SLVT share | at most 35% | partition 2.6% | `make physical-check-final` |
-| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 13.2% (`05afb5b`) | `make physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 13.2% (`05afb5b`); on the new partition 11.1% at the tree stage (`f2029bc`, build G, 5,712 cells) | `make physical-check-final`; the same check on the tree stage |
 | Static IR drop | 1.5% at each level | partition 0.40%; top VSS 6.21% (`05afb5b`) | sign-off ir |
 | Power on the workload at TT | | partition 36.2 mW | sign-off power |
 | Sign-off | SIGNOFF PASS | partition PASS; top FAIL (`05afb5b`) | `signoff run` |
