@@ -64,8 +64,9 @@ needed -4.2 ps more even with those buffers.
 The same report shows the functional input delay of the RDI receive inputs
 counting from the ideal rx_clk3 edge (no clock network delay at the launch),
 since the top has no rx_clk register. runs/top_trunk.rst and the comment on
-``hold_buffer_percent`` in ``flow/tgw_top_backend.tcl`` say the partitions'
-rx_clk pins; that is not what the report shows. The pin takes rx_clk3
+``hold_buffer_percent`` in ``flow/tgw_top_backend.tcl`` said the partitions'
+rx_clk pins; that is not what the report shows (both corrected at commit
+6b03b47 and after). The pin takes rx_clk3
 68 ps after the port at SS and 37 ps at FF.
 
 Inside the partition every one of those inputs ends at a scan flop's D pin,

@@ -22,10 +22,11 @@ A read of the tree before repair (scratch copy of the stage that stops
 ahead of repair) gave these causes, worst first:
 
 * The RDI receive inputs were 80 ps short of hold at FF on all 516 bits.
-  The top has no rx_clk register, so sign-off's mean clock arrival for
-  rx_clkN, from which the SDC counts their input delay, is the partition's
-  rx_clk pin, while the partition's registers take the clock about 100 ps
-  later at FF.
+  The top has no rx_clk register, so the SDC's input delay for rx_clkN
+  counts from the ideal rx_clkN edge at the top's port (corrected: this
+  record first named the partition's rx_clk pin; the path reports of
+  runs/top_route.rst, section 2, show the ideal edge), while the
+  partition's registers take the clock about 100 ps later at FF.
 * The offset groups sent_request_q and sent_response_q each hold one
   counter for each port, placed above its own partition and spread over
   340 um. Their leaves came 120 to 170 ps early against a target of 73 ps,
