@@ -284,3 +284,29 @@ and 503.8 to 862.3 ps after repair. Not yet tried: a tree-stage estimate
 that uses the layers the leaves are routed on, leaves kept short enough
 that their layer does not matter, and a second balancing of the register
 tree's root and the trunk's pads on routed parasitics.
+
+9 Builds F and G routed
+=======================
+
+Both detailed routes ended with no violation (``Completing 100% with 0
+violations``, no antenna violation): build F in 48 minutes and build G in
+44 minutes at 8 threads with the other builds beside them. The spacing-only
+trunk rule removed build A's stall. Figures from each build's ECO stage
+(the routed database extracted by the flow, before and after the
+threshold-voltage swaps) and final stage (extracted after fill)::
+
+                        build F (f289fb8)        build G (f2029bc)
+  routed, before ECO    setup -129.4 hold -165.1 setup -146.5 hold -84.2
+  after the swaps       setup  -46.8 hold -165.1 setup -124.9 hold -85.0
+  final                 setup  -86.3 hold -165.1 setup -130.5 hold -85.0
+  hold at SS (final)    -128.5                   -72.2
+  core_clk at SS        487.2 to 838.7           441.3 to 757.1
+  core_clk at FF        298.9 to 591.1           295.2 to 510.8
+  hold buffers          5,987 cells, 11.16%      5,940 cells, 11.11%
+
+Setup is SS and hold FF unless named, in ps; the hold-buffer share is the
+floorplan check's (``make physical-check-final``). Build G's offset leaves
+take 80 ps off the worst hold and 82 ps off the latest register, but its
+setup after the swaps is 78 ps worse than build F's, with the same
+placement and tree stage up to the offsets. Build G goes on to sign-off
+(section 10).
