@@ -84,6 +84,37 @@ handoff:
 	@echo "handoff: $(HANDOFF), $$(grep -vc '^#' $(HANDOFF)/MANIFEST) files"
 
 # ============================================================================
+# Hold buffers by level and stage
+# ============================================================================
+# Each level's hold buffers by the stage that inserted them, from the stage
+# databases of the build, and their share of the final cell area.
+HOLD_STAGES := 7_cts 7_scan_hold 8_global_route 9_eco final
+HOLD_TABLE  := $(BUILD)/hold_table
+
+.PHONY: hold-table hold-table-bad
+hold-table: $(BUILD)/tgw_port/final.odb $(BUILD)/tgw_top/final.odb
+	@mkdir -p $(HOLD_TABLE)
+	@for design in tgw_port tgw_top; do \
+	  LEVEL=$$design REPORT=$(HOLD_TABLE)/$$design.rpt \
+	  DBS="$(foreach stage,$(HOLD_STAGES),$(stage) $(BUILD)/$$design/$(stage).odb)" \
+	    $(OPENROAD) scripts/hold_table.tcl > $(HOLD_TABLE)/$$design.log 2>&1 \
+	    || { tail -5 $(HOLD_TABLE)/$$design.log; exit 1; }; \
+	  cat $(HOLD_TABLE)/$$design.rpt; \
+	done
+
+# The table must stop on a stage whose database is missing.
+hold-table-bad: $(BUILD)/tgw_port/final.odb
+	@mkdir -p $(HOLD_TABLE)/bad
+	@if LEVEL=tgw_port REPORT=$(HOLD_TABLE)/bad/tgw_port.rpt \
+	  DBS="7_cts $(BUILD)/tgw_port/no_such_stage.odb final $(BUILD)/tgw_port/final.odb" \
+	  $(OPENROAD) scripts/hold_table.tcl > $(HOLD_TABLE)/bad/tgw_port.log 2>&1; then \
+	  echo "hold-table-bad: the table was written without a stage's database"; exit 1; \
+	else \
+	  grep "hold_table:" $(HOLD_TABLE)/bad/tgw_port.log; \
+	  echo "hold-table-bad: the table stopped on the missing database, as it must"; \
+	fi
+
+# ============================================================================
 # Skew schedule
 # ============================================================================
 # Each level's routed database and SPEF are measured in a session of their
