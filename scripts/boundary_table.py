@@ -13,7 +13,8 @@ import sys
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 ROW = re.compile(r"^(\S.{0,21}?)\s+(-?\d+\.\d)\s+(\S+)\s+(\S+)$")
-HEADER_WORDS = ("stage", "mode", "corner", "group", "groups below zero:", "clock items failed:")
+HEADER_WORDS = ("stage", "mode", "corner", "group", "groups below zero:", "clock items failed:",
+                "functional boundary groups:")
 
 
 def groups(path):

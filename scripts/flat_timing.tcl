@@ -102,10 +102,20 @@ puts $report "mode    $mode\ncorner  $corner, check $check, [expr {$routed ? "ex
 puts $report [format "%-22s %9s  %-46s %s" group "slack ps" start end]
 
 # ============================================================================
-# Grant loop
+# Boundary groups
 # ============================================================================
-# Head register in a partition to the grant register above it, and that
-# grant register to the pop register inside the partition.
+# Functional mode: head register in a partition to the grant register above
+# it, that grant register to the pop register inside the partition, and the
+# other boundary paths. In shift mode scan_en = 1 holds every scan flop's D
+# unselected, so the shift SDC times only the scan paths (specification,
+# section 10.4): there the groups are the chain links across the boundary.
+if {$mode eq "shift"} {
+  puts $report "functional boundary groups: not timed in shift mode (scan_en = 1 deselects D)"
+  set groups {
+    "scan inputs"      {u_port*/scan_in*}
+    "scan outputs"     {u_port*/scan_out*}
+  }
+} else {
 set groups {
   "heads to grant"   {u_port*/ing_req_head* u_port*/ing_rsp_head*}
   "grant to pop"     {u_port*/ing_req_grant u_port*/ing_rsp_grant}
@@ -115,6 +125,7 @@ set groups {
   "far credits"      {u_port*/fc_req_credit* u_port*/fc_rsp_credit*}
   "status"           {u_port*/sts_*}
   "configuration"    {u_port*/cfg_*}
+}
 }
 set failed 0
 foreach {name patterns} $groups {
