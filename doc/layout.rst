@@ -115,36 +115,25 @@ register is offset.
 2.5 Skew schedule
 -----------------
 
-First version. Each offset is listed with its target and the offsets that
-the flat timing of the routed hierarchy read at SS and FF against the mean
-register arrival of core_clk across both levels (``make flat-timing-final``,
-flow at commit 05afb5b, partition of commit 228c29e; the SS mean is
-671.6 ps, the FF mean 355.8 ps). The limit is 150 ps.
+The skew schedule of the current flow is ``doc/skew_schedule.rst``, written
+by ``scripts/skew_schedule.tcl`` (``make skew-schedule``) from each level's
+routed database and extraction. The copy in ``doc/`` is that of build G
+(commit f2029bc, runs/top_register_tree.rst) on the routed partition of
+commit 17832ce. It lists the retry SRAMs' and stitch SRAMs' clock pins and
+the arbiter's three offset groups at SS and FF against each level's balanced
+arrival, with the path that each serves, and each partition's core_clk pin.
 
-=========================== ========= ========== =============== =============== ==========================================
-Pins                        Level     Target     SS (ps)         FF (ps)         Path served
-=========================== ========= ========== =============== =============== ==========================================
-retry SRAM 0 clock pins     tgw_port  80 early   -88.6 to -33.5  -32.9 to -23.8  SRAM read to the RDI transmit pins (replay)
-retry SRAM 1 clock pins     tgw_port  80 early   -97.7 to -42.7  -42.3 to -33.1  as above
-stitch SRAM 0 clock pin     tgw_top   40 early   -7.4            -6.3            stitch read to the local link and retire
-stitch SRAM 1 clock pin     tgw_top   40 early   -23.2           -12.6           as above
-take_request_q (5)          tgw_top   auto, -100 -65.7 to +42.6  -35.9 to +59.4  out of the grant loop: -325.0 ps out,
-                                                                                 +85.3 ps in at the tree stage
-take_response_q (4)         tgw_top   auto, -100 -69.9 to +13.1  -38.8 to +33.8  -221.1 ps out, +92.8 ps in
-sent_request_q (32)         tgw_top   auto, -100 -148.4 to -42.2 -65.7 to +25.0  -77.8 ps out, +121.8 ps in
-sent_response_q (32)        tgw_top   auto, -100 -115.0 to -19.0 -54.6 to +26.7  -214.4 ps out, +122.4 ps in
-egress_count_q (12)         tgw_top   auto, +21  +78.3 to +81.4  +38.6 to +41.0  +144.3 ps in, +186.6 ps out
-local_count_q (2)           tgw_top   auto, +100 +165.3          +88.9           +324.9 ps in, +526.8 ps out
-=========================== ========= ========== =============== =============== ==========================================
+Every offset lies within 150 ps of balanced arrival (the latest,
+egress_count_q, at +135.9 ps at SS). The schedule still fails: each of the
+three arbiter groups (take_request_q, take_response_q, egress_count_q)
+captures a partition output (far credits, status, egress credit), so it
+holds port registers of the partition boundary, which the specification
+does not allow an offset. This is open; the next step is a build without
+those offsets, with the arbiter's loop timed on balanced clocks.
 
-The auto offsets were measured against the top's own register mean in the
-tree stage (708.3 ps at SS with placement parasitics), while the table reads
-them against the mean of both levels, so an offset and its target differ by
-that difference as well as by the tree's error. local_count_q passes the
-150 ps limit at SS (+165.3 ps); its auto offset of +100 ps served paths with
-more than 300 ps of slack on both sides and could have been left at zero.
-The 32-register groups spread over about 100 ps, since one BUFx12 drives
-each group across the arbiter.
+The earlier schedule (flow at commit 05afb5b, earlier partition) had
+sent_request_q and sent_response_q as offset groups too, and local_count_q
+at +165.3 ps against the 150 ps limit; those groups are no longer offset.
 
 3 Hold repair
 =============
