@@ -285,6 +285,20 @@ that uses the layers the leaves are routed on, leaves kept short enough
 that their layer does not matter, and a second balancing of the register
 tree's root and the trunk's pads on routed parasitics.
 
+One of these was tried in scratch runs on build D's placed top with the
+offset leaves of section 6: the tree stage up to the built tree (no repair)
+with the clock wires estimated at M3's resistance instead of M5's, then a
+global route of the result. The registers, offset groups included, came at
+SS::
+
+                     tree stage estimate       global route
+  estimate at M5     438.4 to 708.6 ps         513.3 to 804.1 ps
+  estimate at M3     453.9 to 712.3 ps         521.5 to 799.7 ps
+
+The M3 estimate builds a tree that spreads 12 ps less at global route, and
+both move about 60 ps later there: the estimate's layer is not the main
+cause, and the next step is a balancing step on routed parasitics.
+
 9 Builds F and G routed
 =======================
 
