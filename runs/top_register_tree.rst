@@ -296,7 +296,7 @@ SS::
   estimate at M3     453.9 to 712.3 ps         521.5 to 799.7 ps
 
 The M3 estimate builds a tree that spreads 12 ps less at global route, and
-both move about 60 ps later there: the estimate's layer is not the main
+both move 67 to 96 ps later there: the estimate's layer is not the main
 cause, and the next step is a balancing step on routed parasitics.
 
 9 Builds F and G routed
