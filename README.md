@@ -32,10 +32,11 @@ that made them; the run records are in `runs/`.
 - **tgw_top: not signed off.** Its last complete sign-off run is on the
   earlier partition at commit `05afb5b` (SIGNOFF FAIL: slack, clocks,
   electrical, ir). In this pass builds D to G of the top ran on the signed
-  partition (`runs/top_register_tree.rst`). Builds F (commit `f289fb8`)
-  and G (`f2029bc`, the current flow of `main` with the global route's hold
-  pass left out) were in detailed routing when this README was written;
-  neither has an ECO, final stage or sign-off run yet.
+  partition (`runs/top_register_tree.rst`). Build G (commit `f2029bc`: the
+  flow of `main` at `92f5e6d` with the global route's hold pass left out)
+  and build F (`f289fb8`) routed with no DRC violation. Build G's final
+  stage reads -130.5 ps setup at SS and -85.0 ps hold at FF; its sign-off
+  run was still going when this README was written.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
 - `make ci` last ran in a fresh clone of commit `0614b80`, with an empty
@@ -107,6 +108,14 @@ Open (each miss of the top is also in `signoff/pending`):
 - The top's electrical, IR and slack rows of `05afb5b` stand until the top
   is signed off again. The flow fixes for test_mode and the partition
   grid's halo are in the current builds.
+- **Skew schedule** (`make skew-schedule`, `doc/skew_schedule.rst`, build
+  G): every offset is within 150 ps, but the arbiter's three offset groups
+  capture partition outputs, so they hold port registers of the partition
+  boundary, which the specification does not allow.
+- **Flat timing of the routed hierarchy** (build G): functional mode fails
+  at SS (worst grant to pop -238.5 ps) and at FF (-76.4 ps); shift mode
+  fails at FF by -37.2 ps on a reset removal inside partition 3, whose
+  core_clk and rx_clk pins take scan_clk through different top trees.
 - Mixed traffic runs at 2.124 cycles a flit, since no path into a
   partition has speed-up (design review B2).
 - Release 1.0 is not made: the top does not sign off.
