@@ -206,6 +206,53 @@ nothing that is sampled and get the least budget that sign-off accepts. The
 partition's own budgets are given in the specification (Ennadai-TGW
 die-to-die test gateway, section 8.5) and are already met inside the top.
 
+5.1 Partition timing model against flat timing
+----------------------------------------------
+
+Sign-off times the top with each partition by its Liberty model. The table
+below sets the worst path of each boundary group timed that way (Model)
+beside the same group in flat timing of the routed hierarchy, both
+partitions' extractions read into one session (Flat). It is the output of
+``make boundary-table`` (``scripts/boundary_table.py``) on build G
+(commit f2029bc) with the routed partition of commit 17832ce; slack in ps,
+setup at SS and hold at FF. Every Model figure is an estimate.
+
+====== ========== ====================== =========== =========== ===========
+Mode   Check      Group                  Model ps    Flat ps     Flat-model
+====== ========== ====================== =========== =========== ===========
+func   slow setup heads to grant         -130.5      -142.5      -12.0
+func   slow setup grant to pop           -122.1      -238.5      -116.4
+func   slow setup ingress beats          138.3       106.3       -32.0
+func   slow setup egress beats           -26.8       -116.8      -90.0
+func   slow setup egress credit          6.9         -4.2        -11.1
+func   slow setup far credits            223.2       212.6       -10.6
+func   slow setup status                 -0.6        -11.9       -11.3
+func   slow setup configuration          140.0       -18.0       -158.0
+func   slow setup core_clk overall       -130.5      -238.5      -108.0
+func   fast hold  heads to grant         28.6        22.6        -6.0
+func   fast hold  grant to pop           119.5       93.5        -26.0
+func   fast hold  ingress beats          25.4        21.0        -4.4
+func   fast hold  egress beats           66.9        41.2        -25.7
+func   fast hold  egress credit          -2.0        6.7         +8.7
+func   fast hold  far credits            60.9        53.7        -7.2
+func   fast hold  status                 46.8        57.6        +10.8
+func   fast hold  configuration          12.8        -18.6       -31.4
+func   fast hold  core_clk overall       -76.4       -76.4       +0.0
+shift  slow setup scan inputs            5073.1      4888.4      -184.7
+shift  slow setup scan outputs           5192.1      5281.4      +89.3
+shift  slow setup scan_clk overall       5073.1      9302.3      +4229.2
+shift  fast hold  scan inputs            -16.7       33.6        +50.3
+shift  fast hold  scan outputs           147.6       89.0        -58.6
+shift  fast hold  scan_clk overall       -61.2       -37.2       +24.0
+====== ========== ====================== =========== =========== ===========
+
+At SS the model reads up to 158.0 ps better than flat timing (configuration,
+grant to pop, egress beats), so a top that meets timing on the models can
+still miss across the hierarchy; flat timing is the figure to trust. At FF
+the two lie within 31.4 ps. In shift mode scan_clk overall reaches paths
+inside the partitions in flat timing only, so that row of the two columns
+compares different paths.
+
 6 Power grid
 ============
 

@@ -159,29 +159,32 @@ SI links, and hold repair ran out of buffers.
 3.1 Hold buffers by level and stage
 -----------------------------------
 
-The hold buffers that each stage inserted are listed below from the stages'
-own reports (RSZ-0032). The partition is that of ``make THREADS=8
-port-final`` at commit 17832ce, whose routed total is 3,587 cells, 261.5
-um2, 2.84% of its cell area (``make physical-check-final``, partition part).
-The top is the build of commit 3e8f29e, which was not routed, so its share of
-cell area is not measured. Its last routed build (commit 05afb5b, earlier
-partition) had 6,953 hold buffers, 13.2% of its cell area.
+``make hold-table`` (``scripts/hold_table.tcl``) gives each hold buffer of
+a level's final database to the first stage database that holds it, and
+the total's share of the standard-cell area (fill and taps left out), as
+the floorplan check counts it. The table is its output on build G of the
+top (commit f2029bc, runs/top_register_tree.rst) and the routed partition
+of commit 17832ce.
 
-========== ================= ============= ===============================
-Level      Stage             Hold buffers  Where they start
-========== ================= ============= ===============================
-tgw_port   7_cts             3,349         register to register
-tgw_port   7_scan_hold       8             shift-mode scan inputs
-tgw_port   8_global_route    230           register to register
-tgw_top    7_cts             5,832         2,672 at the RDI receive inputs,
-                                           357 at s_axis_tdata, the rest
-                                           at top registers
-tgw_top    7_scan_hold       1,684         csr_rdata and scan inputs
-tgw_top    8_global_route    not ended     take_response_q scan inputs
-========== ================= ============= ===============================
+========== ================= ============= ========= ======================================
+Level      Stage             Hold buffers  Area um2  Where they start
+========== ================= ============= ========= ======================================
+tgw_port   7_cts             3,349         244.1     register to register
+tgw_port   7_scan_hold       8             0.6       shift-mode scan inputs
+tgw_port   8_global_route    230           16.8      register to register
+tgw_port   total             3,587         261.5     2.84% of 9,208.3 um2
+tgw_top    7_cts             5,712         416.4     2,676 at the RDI receive inputs (build
+                                                     D), the rest at top registers
+tgw_top    7_scan_hold       228           16.6      shift-mode scan inputs
+tgw_top    8_global_route    0             0.0       the pass is left out in build G
+tgw_top    total             5,940         433.0     11.11% of 3,896.6 um2, against 8%
+========== ================= ============= ========= ======================================
 
-The sources at the top are from ``scripts/hold_sources.tcl`` on the tree
-stage's database (runs: top, core_clk trunk on the new partition).
+The ECO and final stages insert none. The sources at the top are from
+``scripts/hold_sources.tcl`` on build D's shift-hold stage, whose tree stage
+is build G's up to the offset leaves. The RDI receive inputs count their
+budget from the ideal rx_clkN edge (the top has no rx_clk register), so the
+partition's rx_clk insertion is paid as data delay at the top.
 
 4 Placement regions at the top
 ==============================
