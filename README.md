@@ -12,12 +12,12 @@ holds the route table, a five-port 128-bit crossbar with a one-cycle
 credit-checked arbiter, the reorder table with its two-SRAM response stitch
 buffer, and the register port. The target is ASAP7 at 941 ps (1.0625 GHz).
 
-![Routed top, 635.0 x 211.7 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_route.png)
+![Routed top, 678.2 x 226.8 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_route.png)
 
-The picture is the routed top of commit `05afb5b` on the earlier partition,
-drawn by `flow/picture.tcl`: partitions in green, SRAMs in blue, flops in
-red, buffers in green dots. `doc/images/tgw_port_route.png` is the routed
-partition of this pass (commit `17832ce`).
+The picture is the routed top of build G (commit `f2029bc`) on the signed
+partition, drawn by `flow/picture.tcl` at the final stage: partitions in
+green, SRAMs in blue, flops in red, buffers in green dots.
+`doc/images/tgw_port_route.png` is the routed partition (commit `17832ce`).
 
 ## Status
 
@@ -35,8 +35,17 @@ that made them; the run records are in `runs/`.
   partition (`runs/top_register_tree.rst`). Build G (commit `f2029bc`: the
   flow of `main` at `92f5e6d` with the global route's hold pass left out)
   and build F (`f289fb8`) routed with no DRC violation. Build G's final
-  stage reads -130.5 ps setup at SS and -85.0 ps hold at FF; its sign-off
-  run was still going when this README was written.
+  stage reads -130.5 ps setup at SS and -85.0 ps hold at FF. Its sign-off
+  run (`signoff run signoff/tgw_top.toml -j 8` in build G's worktree)
+  ended SIGNOFF FAIL: 22 groups pass (drc, lvs, grid, routing, sdc,
+  exceptions, constrained, gatesim, bench, mutants among them); slack and
+  clocks are open, electrical fails on 26 slew pins and the record on
+  figures of `05afb5b`; power, ir and levels could not run there, since
+  that build folder lacked the partition's sign-off report, and were
+  started again.
+- `make handoff` on build G wrote its 18 views (GDS, netlists, SPEF at
+  three corners, the partition's LEF and three Liberty models, both levels'
+  SDCs) into `build/handoff/`.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
 - `make ci` last ran in a fresh clone of commit `0614b80`, with an empty
