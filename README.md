@@ -71,6 +71,17 @@ Closed in this pass:
 - The trunk's wire rule doubles spacing only: the doubled width is not in
   the technology's width tables, and build A's detailed route had stood at
   15 to 18 Rect Only violations on the trunk's nets.
+- On build G's routed top: `make handoff` wrote every view;
+  `make skew-schedule` wrote `doc/skew_schedule.rst`; `make boundary-table`
+  gave the partition model against flat timing (integration notes, section
+  5.1; the model reads up to 158 ps better at SS); `make hold-table` (new,
+  with its failing case) gave the hold buffers by stage (layout
+  description, section 3.1); the chain check and shift test on the routed
+  netlists passed through all 20 chains (`make scan-shift-top-final`, 4,465
+  cycles).
+- Flat timing in shift mode times the scan links across the boundary; it
+  had stopped on its first functional group, which the shift SDC leaves
+  untimed.
 - The floorplan check's top pin table places each partition's scan outputs
   beside it, as the specification's scan section does (it failed all 16
   before; with them moved one partition over it fails them again).
@@ -89,10 +100,8 @@ Closed in earlier passes, and standing:
   verification plan, section 4.3).
 - The design review has fifteen findings on the core_clk plan, with their
   cover (section 2); four are open.
-- `make handoff`, `make skew-schedule`, `make boundary-table`, the
-  exception list (`doc/exceptions.rst`) and the integration notes
-  (`doc/integration.rst`) are written; none of the first three has yet run
-  on a routed top of the signed partition.
+- The exception list (`doc/exceptions.rst`) and the integration notes
+  (`doc/integration.rst`) are written.
 
 Open (each miss of the top is also in `signoff/pending`):
 - **Clock tree on routed wires.** The tree stage balances the tree on
