@@ -59,4 +59,11 @@ ef8c209    tgw_top      8_global_route -296.7   n/a    -103.4  0         n/a   n
 bcce6f0    tgw_top      7_scan_hold    -214.1   n/a    +15.0   n/a       n/a   n/a        top_route.rst
 bcce6f0    tgw_top      8_global_route -296.7   n/a    -102.4  0         n/a   n/a        top_route.rst
 a06035c    tgw_top      7_cts          -12.2    n/a    -67.3   n/a       n/a   n/a        top_route.rst
+ec5e88f    tgw_top      7_cts          -32.6    n/a    +11.7   n/a       n/a   n/a        top_register_tree.rst
+90af696    tgw_top      8_global_route -204.3   n/a    -136.9  0         n/a   n/a        top_register_tree.rst
+f2029bc    tgw_top      7_cts          -32.7    n/a    +12.2   n/a       n/a   n/a        top_register_tree.rst
+f2029bc    tgw_top      8_global_route -138.8   n/a    -69.7   0         n/a   n/a        top_register_tree.rst
+f2029bc    tgw_top      final          -130.5   n/a    -85.0   0         0     n/a        top_register_tree.rst
+f2029bc    tgw_top      signoff        -130.5   -422.8 -76.4   0         0     3,897 um2  top_register_tree.rst
+f2029bc    flat         final          -238.5   n/a    -76.4   0         0     n/a        top_register_tree.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
