@@ -324,3 +324,47 @@ take 80 ps off the worst hold and 82 ps off the latest register, but its
 setup after the swaps is 78 ps worse than build F's, with the same
 placement and tree stage up to the offsets. Build G goes on to sign-off
 (section 10).
+
+10 Build G: sign-off run, own checks and hand-off
+=================================================
+
+``signoff run signoff/tgw_top.toml -j 8 --out build/so_top`` on build G
+(in its own worktree and build folder, with build G's GDS and netlist)::
+
+  SIGNOFF FAIL tgw_top (not signed off): 22 passed; failed: power, ir,
+  electrical, levels, record; open: slack, clocks
+
+* slack: setup -130.5 ps at SS (10 of 8,612 endpoints, u_port3/ing_req_head[4]
+  to u_grant3.req_grant_q_reg/D); hold -76.4 ps at FF (240 endpoints),
+  -55.2 ps at TT, -41.4 ps at SS; shift hold -70.0 ps at FF and output hold
+  -40.1 ps at csr_ack.
+* clocks: port registers up to 84.2 ps from the core_clk mean at SS (115 of
+  405 over 47.05 ps); clock-pin slew up to 78.2 ps at TT on 20 pins.
+* electrical: 26 pins over 0.32 ns at SS, worst the test_mode branch to
+  the receive clock mux under partition 1 (0.540 ns, 128 um from its last
+  buffer at the partition's north edge). Capacitance passes, so its pending
+  row was removed.
+* power, ir and levels did not run: they read the partition's sign-off
+  report from ``build/so_port``, which this build folder lacked. They were
+  started again with it (``--only power,ir,levels``).
+* record: the recorded top figures are those of commit 05afb5b.
+
+The project's own checks on the same routed databases:
+
+================================ ======== =========================================
+Check                            Result   Figure
+================================ ======== =========================================
+make physical-check-final        FAIL     hold buffers 11.11% of cell area
+make flat-timing-final           FAIL     see signoff/pending, row flat_timing
+make skew-schedule               FAIL     offset groups at partition-port registers
+make boundary-table              written  model up to 158.0 ps better at SS
+make hold-table                  written  5,940 hold buffers, 433.0 um2
+make scan-shift-top-final        PASS     20 chains, 4,465 cycles
+make handoff                     PASS     18 views in build/handoff
+================================ ======== =========================================
+
+The first flat-timing run stopped in shift mode on its first functional
+group, which the shift SDC leaves untimed. Commit 643ab86 gives shift mode
+the boundary scan links instead; the shift reports quoted are from that
+script on the same databases, run by hand (``STEP=flat STAGE=final
+MODE=shift``) and then read by ``make boundary-table``.
