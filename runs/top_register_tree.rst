@@ -368,3 +368,23 @@ group, which the shift SDC leaves untimed. Commit 643ab86 gives shift mode
 the boundary scan links instead; the shift reports quoted are from that
 script on the same databases, run by hand (``STEP=flat STAGE=final
 MODE=shift``) and then read by ``make boundary-table``.
+
+11 Build H: no arbiter offsets (tree stage and global route)
+============================================================
+
+Build H is build G with ``clock_offsets`` empty in
+``flow/tgw_top_backend.tcl`` (commit 5c879e1 on branch ``no-offsets``, an
+experiment not merged), so that no offset group holds a partition-port
+register. Only the SRAM clock pins keep their scheduled advance::
+
+                      build G (offsets)        build H (no offsets)
+  tree stage          setup -32.7  hold +12.2  setup -32.9  hold -16.5 ps
+  tree-stage hold     to its margin            RSZ-0064 at -15.6 ps
+  core_clk at SS      437.2 to 705.7           482.0 to 643.7 ps, tree stage
+  global route        setup -138.8 hold -69.7  setup -159.9 hold -86.4 ps
+  setup repair log    -150.2 ps, 36 endpoints  -123.3 ps, 24 endpoints
+  core_clk at SS      507.8 to 804.1           523.5 to 773.5 ps, global route
+
+Without the offsets the tree spreads about 45 ps less and setup at the tree
+stage is the same; at global route setup and hold are 21 and 17 ps worse in
+the stage's closing report. Build H goes on to detailed routing.
