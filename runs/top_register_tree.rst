@@ -385,6 +385,6 @@ register. Only the SRAM clock pins keep their scheduled advance::
   setup repair log    -150.2 ps, 36 endpoints  -123.3 ps, 24 endpoints
   core_clk at SS      507.8 to 804.1           523.5 to 773.5 ps, global route
 
-Without the offsets the tree spreads about 45 ps less and setup at the tree
-stage is the same; at global route setup and hold are 21 and 17 ps worse in
+Without the offsets the registers spread 107 ps less at the tree stage and
+46 ps less at global route, and setup at the tree stage is the same; at global route setup and hold are 21 and 17 ps worse in
 the stage's closing report. Build H goes on to detailed routing.
