@@ -40,9 +40,11 @@ that made them; the run records are in `runs/`.
   ended SIGNOFF FAIL: 22 groups pass (drc, lvs, grid, routing, sdc,
   exceptions, constrained, gatesim, bench, mutants among them); slack and
   clocks are open, electrical fails on 26 slew pins and the record on
-  figures of `05afb5b`; power, ir and levels could not run there, since
-  that build folder lacked the partition's sign-off report, and were
-  started again.
+  figures of `05afb5b`. Power, ir and levels could not run there, since
+  that build folder lacked the partition's sign-off report; run again with
+  it (`--only power,ir,levels`), power (184.2 mW at TT) and levels pass,
+  and the static drop is 1.24% on VDD and VSS, under 1.5%: the VSS strip
+  south of the partitions is closed, and its pending row was removed.
 - `make handoff` on build G wrote its 18 views (GDS, netlists, SPEF at
   three corners, the partition's LEF and three Liberty models, both levels'
   SDCs) into `build/handoff/`.
@@ -123,9 +125,9 @@ Open (each miss of the top is also in `signoff/pending`):
   FF). Builds F and G leave it out, so their hold is judged after routing.
 - **Top setup** at global route: -138.8 ps at SS in build G, worst
   `u_grant3.req_grant_q_reg/D`, the grant register above partition 3.
-- The top's electrical, IR and slack rows of `05afb5b` stand until the top
-  is signed off again. The flow fixes for test_mode and the partition
-  grid's halo are in the current builds.
+- Electrical at the top (build G): 26 pins over 0.32 ns at SS, on the
+  test_mode branch to the receive clock mux under partition 1, 128 um from
+  its last buffer across the partition. Capacitance now passes.
 - **Skew schedule** (`make skew-schedule`, `doc/skew_schedule.rst`, build
   G): every offset is within 150 ps, but the arbiter's three offset groups
   capture partition outputs, so they hold port registers of the partition
@@ -159,8 +161,8 @@ named (`runs/top_route.rst`, `runs/top_register_tree.rst`).
 | Die area | partition 20,500 um2, top 161,000 um2 | partition 19,520 um2 (158.544 x 123.120 um); top 153,824 um2 (678.24 x 226.80 um, floorplan) | sign-off figures; floorplan log |
 | SLVT share | at most 35% | partition 2.6% | `make physical-check-final` |
 | Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 13.2% (`05afb5b`); on the new partition 11.1% at the tree stage (`f2029bc`, build G, 5,712 cells) | `make physical-check-final`; the same check on the tree stage |
-| Static IR drop | 1.5% at each level | partition 0.40%; top VSS 6.21% (`05afb5b`) | sign-off ir |
-| Power on the workload at TT | | partition 36.2 mW | sign-off power |
+| Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% VDD and VSS (`f2029bc`, build G) | sign-off ir |
+| Power on the workload at TT | | partition 36.2 mW; top 184.2 mW with the four partitions (`f2029bc`, build G) | sign-off power |
 | Sign-off | SIGNOFF PASS | partition PASS; top FAIL (`05afb5b`) | `signoff run` |
 
 ## Tools
