@@ -143,27 +143,26 @@ Open (each miss of the top is also in `signoff/pending`):
 ## Targets
 
 Partition figures come from its sign-off run at commit `17832ce`
-(`runs/partition_outline.rst`). Top figures are from its sign-off run and
-`make flat-timing-final` at commit `05afb5b` on the earlier partition
-(`runs/top_clock_schedule.rst`), except where a stage of a later build is
-named (`runs/top_route.rst`, `runs/top_register_tree.rst`).
+(`runs/partition_outline.rst`). Top figures come from the sign-off run and
+the project's checks on build G (commit `f2029bc`, `runs/top_register_tree.rst`,
+section 10), on the signed partition.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -265.8 ps (`05afb5b`); on the new partition -32.7 ps at the tree stage and -138.8 ps after global route (`f2029bc`, build G) | sign-off slack; stage reports |
-| Hold | 0 | partition +2.4 ps at FF; top -26.3 ps at FF (`05afb5b`); on the new partition +12.2 ps at the tree stage and -69.7 ps after global route (`f2029bc`, build G) | sign-off slack; stage reports |
-| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 607.6 to 946.7 ps (`05afb5b`) | sign-off figures; flat timing |
-| rx_clk insertion, skew | 350 ps, 80 ps | 225.0 to 256.8 ps, skew 25.0 ps (`05afb5b`) | flat timing |
-| Port registers near the clock mean | 47.05 ps | partition passes; top up to 121.1 ps (`05afb5b`) | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top up to 559 ps (`05afb5b`) | sign-off clocks |
+| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -130.5 ps (`f2029bc`, build G; -265.8 ps at `05afb5b`); flat hierarchy -238.5 ps (build G) | sign-off slack; `make flat-timing-final` |
+| Hold | 0 | partition +2.4 ps at FF; top -76.4 ps at FF, -41.4 ps at SS (`f2029bc`, build G) | sign-off slack |
+| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 547.5 to 736.4 ps, skew 188.9 ps (`f2029bc`, build G) | sign-off figures; `make flat-timing-final` |
+| rx_clk insertion, skew | 350 ps, 80 ps | 226.1 to 243.2 ps, skew 16.2 ps (`f2029bc`, build G) | `make flat-timing-final` |
+| Port registers near the clock mean | 47.05 ps | partition passes; top up to 84.2 ps at SS (`f2029bc`, build G) | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top up to 78.2 ps on 20 pins (`f2029bc`, build G) | sign-off clocks |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
 | Partition utilization | 54% | 53.7% routed | `make physical-check-final` |
 | Die area | partition 20,500 um2, top 161,000 um2 | partition 19,520 um2 (158.544 x 123.120 um); top 153,824 um2 (678.24 x 226.80 um, floorplan) | sign-off figures; floorplan log |
-| SLVT share | at most 35% | partition 2.6% | `make physical-check-final` |
-| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 13.2% (`05afb5b`); on the new partition 11.1% at the tree stage (`f2029bc`, build G, 5,712 cells) | `make physical-check-final`; the same check on the tree stage |
+| SLVT share | at most 35% | partition 2.6%; top 8.9% (`f2029bc`, build G) | `make physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 5,940 cells, 11.11% (`f2029bc`, build G) | `make physical-check-final`, `make hold-table` |
 | Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% VDD and VSS (`f2029bc`, build G) | sign-off ir |
 | Power on the workload at TT | | partition 36.2 mW; top 184.2 mW with the four partitions (`f2029bc`, build G) | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (`05afb5b`) | `signoff run` |
+| Sign-off | SIGNOFF PASS | partition PASS (`17832ce`); top FAIL (`f2029bc`, build G: slack and clocks open, electrical and record fail) | `signoff run` |
 
 ## Tools
 
