@@ -388,3 +388,15 @@ register. Only the SRAM clock pins keep their scheduled advance::
 Without the offsets the registers spread 107 ps less at the tree stage and
 46 ps less at global route, and setup at the tree stage is the same; at global route setup and hold are 21 and 17 ps worse in
 the stage's closing report. Build H goes on to detailed routing.
+
+Build H routed with no violation (36.9 minutes of detailed routing). Its
+ECO and final stages against build G's (flow's extraction, ps)::
+
+                      build G (offsets)        build H (no offsets)
+  final, SS           setup -130.5 hold -72.2  setup  -96.9 hold -59.1
+  final, FF           setup  109.5 hold -85.0  setup  118.0 hold -91.4
+  core_clk at SS      441.3 to 757.1           478.4 to 748.9
+
+Without the arbiter's offsets the routed top misses setup by 33.6 ps less
+and hold at FF by 6.4 ps more, and no offset group holds a partition-port
+register. Build H has had no sign-off run.
