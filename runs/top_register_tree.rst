@@ -400,3 +400,16 @@ ECO and final stages against build G's (flow's extraction, ps)::
 Without the arbiter's offsets the routed top misses setup by 33.6 ps less
 and hold at FF by 6.4 ps more, and no offset group holds a partition-port
 register. Build H has had no sign-off run.
+
+Flat timing of build H's routed hierarchy in functional mode (``make
+flat-timing-final`` in its worktree; the shift-mode runs had not ended when
+this record was written)::
+
+                      build G                  build H
+  SS, core_clk overall -238.5 (7 groups < 0)   -161.3 (5 groups < 0)
+  FF, core_clk overall  -76.4 (2 groups < 0)    -91.4 (2 groups < 0)
+  core_clk at SS       547.5 to 736.4, 188.9   553.2 to 748.9, 195.7 skew
+
+Build H's worst setup path runs from u_grant3.rsp_grant_q_reg to
+u_port3/ing_data[10]; its worst hold path from
+u_local.g_slot[0].u_slot.q[73]_reg to u_local.read_slot_q.
