@@ -131,7 +131,11 @@ Open (each miss of the top is also in `signoff/pending`):
 - **Skew schedule** (`make skew-schedule`, `doc/skew_schedule.rst`, build
   G): every offset is within 150 ps, but the arbiter's three offset groups
   capture partition outputs, so they hold port registers of the partition
-  boundary, which the specification does not allow.
+  boundary, which the specification does not allow. Build H (commit
+  `5c879e1`, not merged) has no arbiter offsets; routed, its final stage
+  reads -96.9 ps setup at SS and -91.4 ps hold at FF against build G's
+  -130.5 and -85.0 ps, and its flat timing -161.3 ps at SS against
+  -238.5 ps. It has had no sign-off run.
 - **Flat timing of the routed hierarchy** (build G): functional mode fails
   at SS (worst grant to pop -238.5 ps) and at FF (-76.4 ps); shift mode
   fails at FF by -37.2 ps on a reset removal inside partition 3, whose
