@@ -8,3 +8,7 @@
 # found 395 endpoints short (-109.3 ps at FF) and had not finished after an
 # hour.
 set global_route_setup_options {-skip_buffer_removal}
+
+# Hold repair on routed parasitics is left out in this build (no pass): the
+# tree stage's repair stands, and hold is judged after routing.
+set global_route_hold_options {-max_passes 0}
