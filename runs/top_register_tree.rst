@@ -149,3 +149,178 @@ but each of them costs more at SS against what it gives at FF than a BUFx2
 does: after the hold pass 213 endpoints missed setup against 24, and the
 setup pass that follows left -78.5 ps and opened hold again at FF
 (-24.9 ps). Both builds continue to global route, where the choice is made.
+
+Build E was stopped during its global route's setup repair, to give its
+cores to builds F and G (section 7); its global-route figures before repair
+were -312.3 ps setup at SS and -96.7 ps hold at FF, against build D's
+-199.6 and -89.9 ps.
+
+6 Build D at global route: an offset leaf across the die
+========================================================
+
+Build D's global route, before repair, read -199.6 ps setup at SS and
+-89.9 ps hold at FF against -32.6 and +11.7 ps at the tree stage. A scratch
+run of the stage's first steps on build D's ``7_scan_hold.odb`` (global
+route, then global-route parasitics) gives the core_clk registers at 503.8
+to 786.7 ps at SS (placement estimate 440.0 to 708.8 ps) and the worst hold
+path at FF::
+
+  clkbuf_leaf_7_core_clk_muxed/Y (BUFx12)          245.7
+  offset_clock_buffer_18624/Y (BUFx12)      68.8   314.5
+  offset_clock_leaf_1_08625/Y (BUFx12)      22.4   336.9
+  u_arbiter.take_response_q[3]_reg/CLK     240.4   577.4
+  ...
+  slack (VIOLATED)                                 -89.9
+
+The leaf net of the take_response_q offset group joins four registers, one
+of them (take_response_q[3]) above partition 3 at x = 596.3 um and three at
+257.3 to 285.1 um. Its global route is 356.8 um on M2 and 37.6 um on M3: the
+global router routes clock leaf nets on the signal layers, like the tree
+builder's own leaves (``clknet_leaf_37_core_clk_muxed_regs``: 79.2 um on M2,
+20.0 um on M3), while upper tree nets take M4 and M5. The net also carried
+the trunk's wire rule, which ``insert_buffer`` copies from the net that it
+splits. The take_request_q group has the same layout; its register 3 is
+the endpoint at which hold repair stopped (RSZ-0064) in builds A and B.
+
+Commit 92f5e6d gives an offset leaf only the registers within 40 um of its
+first (``clock_offset_leaf_reach``) and takes the wire rule off the offset
+groups' nets. On build D's placed top, the scratch tree stage then builds
+two leaves for each of the two groups, no offset net carries the rule, and
+the other registers come as before (518.2 to 603.1 ps at SS without the
+offset groups).
+
+The global route's own log after repair design and setup repair::
+
+  0*     | 0 |   0 |  0 | 0 |  0 | +0.0% | -384.707 | -111815.9 | -68642.5 | 775 | u_grant3.rsp_grant_q_reg/D
+  final  | 0 | 817 | 94 | 5 | 29 | +0.0% | -204.280 | -107211.0 |   -630.9 |  37 | u_grant0.req_grant_q_reg/D
+  [INFO RSZ-0046] Found 726 endpoints with hold violations.
+  0      | 0 |   0 |  0 | +0.0% | -156.189 | -20082.186 | u_local.read_slot_q[0]_reg/D
+
+Repair design on routed parasitics took about 50 minutes, setup repair
+about 15.
+
+7 Builds F and G: routes bounded in time
+========================================
+
+Build D's global-route hold repair found 726 endpoints (-156.2 ps at FF) and
+had not ended its first pass an hour later. Two more builds were started,
+each in a build folder of its own, with the global route's hold repair left
+out (``-max_passes 0`` in ``flow/tgw_top_route.tcl``, in a commit of its
+own on a branch), so that a route ends within the pass and hold is judged after it:
+
+========== ================================ =====================================
+Build      Commit                           Contents
+========== ================================ =====================================
+F          f289fb8 (90af696 and one commit) build D's tree stage, no hold pass
+                                            at global route
+G          f2029bc (92f5e6d and one commit) the offset leaves of section 6 from
+                                            the tree stage, no hold pass at
+                                            global route
+========== ================================ =====================================
+
+Build G's tree stage, against build D's::
+
+                      build D                  build G
+  slack slow          setup -32.6  hold +17.8  setup -32.7  hold +20.9 ps
+  slack fast          setup 148.1  hold +11.7  setup 149.2  hold +12.2 ps
+  hold buffers        5,759 cells, 419.8 um2   5,712 cells, 416.4 um2
+  share of cell area  11.20%                   11.11%
+
+Build F's global route is build D's up to the hold pass (the same repair
+log, line for line), and then leaves hold as it is::
+
+  [INFO RSZ-0046] Found 726 endpoints with hold violations.
+      final |  0 |  0 |  0 | +0.0% | -156.189 | -20082.186 | u_local.read_slot_q[0]_reg/D
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  after repair:
+  clock core_clk  slow  registers 3508  insertion min 503.8 mean 635.9 max 862.3  spread 358.5 ps
+  clock core_clk  fast  registers 3508  insertion min 320.0 mean 401.7 max 605.2  spread 285.2 ps
+  slack slow  setup  -204.1 ps  hold  -109.6 ps
+  slack fast  setup    50.4 ps  hold  -156.0 ps
+  global route overflow: 0 (PASS)
+
+Build D's hold pass ended after about two hours with 21 buffers::
+
+  [INFO RSZ-0046] Found 726 endpoints with hold violations.
+      final |  1 | 21 |  0 | +0.1% | -136.558 | -2346.891 | u_reorder.head_info_q[2]_reg/D
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  slack slow  setup  -204.3 ps  hold   -49.1 ps
+  slack fast  setup    50.4 ps  hold  -136.9 ps
+
+Build D was stopped at the start of its detailed route, since build F
+routes the same database less 21 buffers and build G is better at global
+route (below).
+
+Build G's global route, with the offset leaves of section 6::
+
+                      build F                  build G
+  setup repair        775 endpoints,           579 endpoints,
+                      -384.7 to -204.3 ps      -320.3 to -150.2 ps
+  hold endpoints      726, -156.2 ps at FF     543, -69.7 ps at FF
+  core_clk at SS      503.8 to 862.3 ps        507.8 to 804.1 ps
+  slack slow          setup -204.1  hold -109.6  setup -138.8  hold -30.0 ps
+  slack fast          setup   50.4  hold -156.0  setup   49.8  hold -69.7 ps
+  overflow            0                        0
+
+The worst setup endpoint of build G is u_grant3.req_grant_q_reg/D and its
+worst hold endpoint u_port1/cfg_retrain.
+
+8 Why the tree moves at global route
+====================================
+
+The tree stage balances the tree with every clock wire estimated at M5's
+resistance (``set_wire_rc -clock -layer M5``), and the clock nets are
+limited to M4 to M7 (``set_routing_layers -clock``). The global router
+applies that limit only to clock nets that reach no register: a net that
+drives register clock pins (a leaf) is routed on the signal layers. In
+build D's scratch global route the tree builder's leaf
+``clknet_leaf_37_core_clk_muxed_regs`` has 79.2 um of route on M2 and
+20.0 um on M3, and the offset leaf of section 6 356.8 um on M2, while the
+upper net ``clknet_3_5_1_core_clk_muxed_regs`` has 86.6 um on M4 and 24.5 um
+on M5. Leaf wires are therefore slower than the tree stage assumed, the
+more the longer they are, and the register arrivals at SS move from 440.0
+to 708.8 ps (estimate) to 503.8 to 786.7 ps (global route, before repair)
+and 503.8 to 862.3 ps after repair. Not yet tried: a tree-stage estimate
+that uses the layers the leaves are routed on, leaves kept short enough
+that their layer does not matter, and a second balancing of the register
+tree's root and the trunk's pads on routed parasitics.
+
+One of these was tried in scratch runs on build D's placed top with the
+offset leaves of section 6: the tree stage up to the built tree (no repair)
+with the clock wires estimated at M3's resistance instead of M5's, then a
+global route of the result. The registers, offset groups included, came at
+SS::
+
+                     tree stage estimate       global route
+  estimate at M5     438.4 to 708.6 ps         513.3 to 804.1 ps
+  estimate at M3     453.9 to 712.3 ps         521.5 to 799.7 ps
+
+The M3 estimate builds a tree that spreads 12 ps less at global route, and
+both move 67 to 96 ps later there: the estimate's layer is not the main
+cause, and the next step is a balancing step on routed parasitics.
+
+9 Builds F and G routed
+=======================
+
+Both detailed routes ended with no violation (``Completing 100% with 0
+violations``, no antenna violation): build F in 48 minutes and build G in
+44 minutes at 8 threads with the other builds beside them. The spacing-only
+trunk rule removed build A's stall. Figures from each build's ECO stage
+(the routed database extracted by the flow, before and after the
+threshold-voltage swaps) and final stage (extracted after fill)::
+
+                        build F (f289fb8)        build G (f2029bc)
+  routed, before ECO    setup -129.4 hold -165.1 setup -146.5 hold -84.2
+  after the swaps       setup  -46.8 hold -165.1 setup -124.9 hold -85.0
+  final                 setup  -86.3 hold -165.1 setup -130.5 hold -85.0
+  hold at SS (final)    -128.5                   -72.2
+  core_clk at SS        487.2 to 838.7           441.3 to 757.1
+  core_clk at FF        298.9 to 591.1           295.2 to 510.8
+  hold buffers          5,987 cells, 11.16%      5,940 cells, 11.11%
+
+Setup is SS and hold FF unless named, in ps; the hold-buffer share is the
+floorplan check's (``make physical-check-final``). Build G's offset leaves
+take 80 ps off the worst hold and 82 ps off the latest register, but its
+setup after the swaps is 78 ps worse than build F's, with the same
+placement and tree stage up to the offsets. Build G goes on to sign-off
+(section 10).
