@@ -72,8 +72,6 @@ set clock_offset_leaf_reach 40
 # cannot hold them together. As offset groups their leaves came 120 to
 # 170 ps early against a target of 73 ps, which opened hold on their scan
 # inputs by up to 195 ps.
-set clock_offsets {
-  {u_arbiter.take_request_q*   auto}
-  {u_arbiter.take_response_q*  auto}
-  {u_arbiter.egress_count_q*   auto}
-}
+# Experiment: no arbiter offset groups. Each of the three captures a
+# partition output, so the specification allows it no offset.
+set clock_offsets {}
