@@ -152,14 +152,31 @@ $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/9_detail_route.key $$($(1)_DIR)/8_
 	$$(call run_openroad,flow/detail_route.tcl)
 
 # ---------------------------------------------------------------- sizing ECO
-$$($(1)_DIR)/9_eco.key: flow/eco.tcl flow/eco_apply.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/9_detail_route.odb FORCE
+# A level that lists $(1)_ECO_FILES also gets rounds of flow/eco_hold.tcl and
+# flow/eco_route.tcl on the routed database after the flavour swaps: one in
+# functional mode and those that $(1)_ECO_SHIFT lists (mode:input:output),
+# each with its own detailed route.
+$$($(1)_DIR)/9_eco.key: flow/eco.tcl flow/eco_apply.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $$($(1)_ECO_FILES) $(4) $$($(1)_DIR)/9_detail_route.odb FORCE
 	$$(write_key)
 
 $$($(1)_DIR)/9_eco.odb: DESIGN := $(2)
 $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.key
+	@rm -f $$@
 	$$(call run_openroad,flow/eco.tcl)
 	@DESIGN=$(2) OUT=$$(@D) BUILD=$$(BUILD) $$(OPENROAD) flow/eco_apply.tcl > $$(@D)/9_eco_apply.log 2>&1 \
 	  || { tail -20 $$(@D)/9_eco_apply.log; exit 1; }
+	@if [ -n "$$($(1)_ECO_FILES)" ]; then \
+	  mv $$@ $$(@D)/9_eco_swap.odb; \
+	  for round in func:9_eco_swap:9_eco_func $$($(1)_ECO_SHIFT); do \
+	    IFS=: read mode in out <<< "$$$$round"; \
+	    echo "$(2): ECO round, $$$$mode mode"; \
+	    DESIGN=$(2) OUT=$$(@D) BUILD=$$(BUILD) MODE=$$$$mode ECO_IN=$$$$in ECO_OUT=$$$$out $$(OPENROAD) flow/eco_hold.tcl \
+	      > $$(@D)/$$$$out.log 2>&1 || { tail -40 $$(@D)/$$$$out.log; exit 1; }; \
+	    DESIGN=$(2) OUT=$$(@D) BUILD=$$(BUILD) MODE=$$$$mode ECO_OUT=$$$$out $$(OPENROAD) flow/eco_route.tcl \
+	      > $$(@D)/$$$$out.route.log 2>&1 || { tail -40 $$(@D)/$$$$out.route.log; exit 1; }; \
+	  done; \
+	  cp $$(@D)/$$$$out.odb $$@.tmp && mv $$@.tmp $$@; \
+	fi
 
 # ---------------------------------------------------------------- fill and final views
 $$($(1)_DIR)/10_final.key: flow/final.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $(4) $$($(1)_DIR)/9_eco.odb FORCE
@@ -236,6 +253,9 @@ PORT_VIEWS := $(BUILD)/tgw_port/tgw_port.lef \
               $(BUILD)/tgw_port/tgw_port_fast.lib
 
 $(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
+# The top's ECO rounds (flow/eco_hold.tcl).
+top_ECO_FILES := flow/eco_hold.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl
+top_ECO_SHIFT := shift:9_eco_func:9_eco_shift
 $(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS),$(BUILD)/tgw_port/final.gds,$(BUILD)/tgw_port/tgw_port.lef))
 
 # The top's clock schedule (flow/clock_schedule.tcl) is an input of its tree
