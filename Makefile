@@ -153,9 +153,9 @@ $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/9_detail_route.key $$($(1)_DIR)/8_
 
 # ---------------------------------------------------------------- sizing ECO
 # A level that lists $(1)_ECO_FILES also gets rounds of flow/eco_hold.tcl and
-# flow/eco_route.tcl on the routed database after the flavour swaps: one in
-# functional mode and those that $(1)_ECO_SHIFT lists (mode:input:output),
-# each with its own detailed route.
+# flow/eco_route.tcl on the routed database after the flavour swaps: a hold
+# round for each mode in $(1)_ECO_ROUNDS, each on the last one's placement,
+# and one detailed route after them.
 $$($(1)_DIR)/9_eco.key: flow/eco.tcl flow/eco_apply.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $$($(1)_ECO_FILES) $(4) $$($(1)_DIR)/9_detail_route.odb FORCE
 	$$(write_key)
 
@@ -167,14 +167,17 @@ $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.key
 	  || { tail -20 $$(@D)/9_eco_apply.log; exit 1; }
 	@if [ -n "$$($(1)_ECO_FILES)" ]; then \
 	  mv $$@ $$(@D)/9_eco_swap.odb; \
-	  for round in func:9_eco_swap:9_eco_func $$($(1)_ECO_SHIFT); do \
-	    IFS=: read mode in out <<< "$$$$round"; \
+	  in=9_eco_swap; \
+	  for mode in $$($(1)_ECO_ROUNDS); do \
+	    out=9_eco_$$$$mode; \
 	    echo "$(2): ECO round, $$$$mode mode"; \
 	    DESIGN=$(2) OUT=$$(@D) BUILD=$$(BUILD) MODE=$$$$mode ECO_IN=$$$$in ECO_OUT=$$$$out $$(OPENROAD) flow/eco_hold.tcl \
 	      > $$(@D)/$$$$out.log 2>&1 || { tail -40 $$(@D)/$$$$out.log; exit 1; }; \
-	    DESIGN=$(2) OUT=$$(@D) BUILD=$$(BUILD) MODE=$$$$mode ECO_OUT=$$$$out $$(OPENROAD) flow/eco_route.tcl \
-	      > $$(@D)/$$$$out.route.log 2>&1 || { tail -40 $$(@D)/$$$$out.route.log; exit 1; }; \
+	    in=$$$$out.placed; \
 	  done; \
+	  echo "$(2): ECO detailed route"; \
+	  DESIGN=$(2) OUT=$$(@D) BUILD=$$(BUILD) MODE=$$$$mode ECO_OUT=$$$$out $$(OPENROAD) flow/eco_route.tcl \
+	    > $$(@D)/$$$$out.route.log 2>&1 || { tail -40 $$(@D)/$$$$out.route.log; exit 1; }; \
 	  cp $$(@D)/$$$$out.odb $$@.tmp && mv $$@.tmp $$@; \
 	fi
 
@@ -255,7 +258,7 @@ PORT_VIEWS := $(BUILD)/tgw_port/tgw_port.lef \
 $(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
 # The top's ECO rounds (flow/eco_hold.tcl).
 top_ECO_FILES := flow/eco_hold.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl
-top_ECO_SHIFT := shift:9_eco_func:9_eco_shift
+top_ECO_ROUNDS := func shift
 $(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS),$(BUILD)/tgw_port/final.gds,$(BUILD)/tgw_port/tgw_port.lef))
 
 # The top's clock schedule (flow/clock_schedule.tcl) is an input of its tree

@@ -4,8 +4,10 @@
 # One ECO round on the routed database, for one mode (MODE = func or shift):
 # extraction, the edits between global_route -start_incremental and
 # -end_incremental, and legalisation of the new cells with every other cell
-# locked. The round reads ECO_IN.odb and writes ECO_OUT.placed.odb, which
-# flow/eco_route.tcl routes into ECO_OUT.odb.
+# locked. The round reads ECO_IN.odb and writes ECO_OUT.placed.odb; the
+# next round reads that, and flow/eco_route.tcl routes the last into
+# ECO_OUT.odb. A round's extraction leaves the nets that an earlier round
+# added, which have no wires yet, at their pin loads.
 #
 # In the functional round the test_mode distribution to the receive clock
 # muxes and the partitions' test_mode pins is first rebuilt as a repeater
@@ -301,15 +303,34 @@ puts "\n$mode mode, after the repair, before routing:"
 report_scene_slacks
 
 # Only the cells that this round added are legalised.
+# The new cells are legalised with eco_padding sites kept free on each
+# side: the first round put 221 buffers into a 10 um square at (300, 150)
+# that the tree stage had already filled to 74%, and detailed routing then
+# stopped at 152 violations there (runs: top ECO).
 set locked {}
+set before [dict create]
 foreach name $placed_before {
+  dict set before $name 1
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend added [$inst getName]
+  }
+}
+puts "eco_hold: [llength $added] cells to legalise"
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left $eco_padding -right $eco_padding
+}
 detailed_placement
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

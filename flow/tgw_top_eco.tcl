@@ -10,6 +10,8 @@
 # other wires either way.
 set eco_hold_margin         10
 set eco_hold_buffer_percent 5
+# Free sites kept on each side of a new cell when it is legalised.
+set eco_padding             2
 
 # ---------------------------------------------------------------- test_mode
 set test_mode_port          test_mode
