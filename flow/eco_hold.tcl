@@ -324,12 +324,41 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_hold: [llength $added] cells to legalise"
+
+# Squares of eco_density_bin um that the kept cells already fill beyond
+# eco_density_limit get a placement blockage while the new cells are
+# legalised, so that none lands there. With padding alone the second
+# attempt's route stood at 271 violations after its sixth pass, all again
+# in the square at (300, 150) (runs: top ECO).
+set bin [expr {round($eco_density_bin * $dbu)}]
+set fill [dict create]
+foreach inst $locked {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+  dict incr fill $key [expr {[$box getDX] * [$box getDY]}]
+}
+set blockages {}
+dict for {key area} $fill {
+  if {$area > $eco_density_limit / 100.0 * $bin * $bin} {
+    lassign $key bx by
+    lappend blockages [odb::dbBlockage_create $block [expr {$bx * $bin}] [expr {$by * $bin}] \
+      [expr {($bx + 1) * $bin}] [expr {($by + 1) * $bin}]]
+  }
+}
+puts "eco_hold: [llength $blockages] squares of $eco_density_bin um over $eco_density_limit% kept free of new cells"
+
 if {[llength $added]} {
   set_placement_padding -instances [get_cells $added] -left $eco_padding -right $eco_padding
 }
 detailed_placement
 if {[llength $added]} {
   set_placement_padding -instances [get_cells $added] -left 0 -right 0
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -12,6 +12,10 @@ set eco_hold_margin         10
 set eco_hold_buffer_percent 5
 # Free sites kept on each side of a new cell when it is legalised.
 set eco_padding             2
+# No new cell in a square of eco_density_bin um that the kept cells fill
+# beyond eco_density_limit percent.
+set eco_density_bin         10
+set eco_density_limit       65
 
 # ---------------------------------------------------------------- test_mode
 set test_mode_port          test_mode
