@@ -66,4 +66,7 @@ f2029bc    tgw_top      8_global_route -138.8   n/a    -69.7   0         n/a   n
 f2029bc    tgw_top      final          -130.5   n/a    -85.0   0         0     n/a        top_register_tree.rst
 f2029bc    tgw_top      signoff        -130.5   -422.8 -76.4   0         0     3,897 um2  top_register_tree.rst
 f2029bc    flat         final          -238.5   n/a    -76.4   0         0     n/a        top_register_tree.rst
+5c879e1    tgw_top      signoff        -96.9    -406.6 -91.4   0         0     3,801 um2  top_eco.rst
+78b867a    tgw_top      final          -223.9   n/a    -1.2    0         0     n/a        top_eco.rst
+78b867a    flat         final          -223.9   n/a    -7.8    0         0     n/a        top_eco.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

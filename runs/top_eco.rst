@@ -1,0 +1,202 @@
+==========================================================
+Top: build H signed, hold ECO rounds on the routed database
+==========================================================
+
+This record covers the top's flow from commit c160854, which takes build H
+of runs/top_register_tree.rst (section 11) as the main flow: no arbiter
+offset groups, and no hold pass at global route. Build H's databases were
+copied into the main build folder; every stage key up to the final stage
+matched (``make top-final`` did nothing). Figures are ps; SS setup, FF hold.
+
+1 Sign-off run on build H
+=========================
+
+``signoff run signoff/tgw_top.toml -j 8 --record`` on build H's GDS
+(commit c160854, 101 minutes). SIGNOFF FAIL: 25 groups pass (drc, lvs,
+grid, routing, sdc, exceptions, ir, macros among them); slack, clocks and
+electrical are open; levels failed because the build folder's partition
+report was an older failing run (the partition's PASS report of commit
+17832ce has since been put in its place). Its figures are the committed
+``runs/signoff.csv`` rows (commit 33310d2).
+
+=========================== ====================================================
+Item                        Build H
+=========================== ====================================================
+setup, func SS              -96.9 (7 of 8,612 endpoints; u_port3/ing_req_head[4]
+                            to u_grant3.req_grant_q_reg/D)
+hold, func FF               -91.4 (569 endpoints; u_local.g_slot[0].u_slot.q[73]
+                            to u_local.read_slot_q[1]/SI)
+hold, func SS               -52.2 (19 endpoints)
+hold, shift FF              -91.4 (41 endpoints), the same scan path
+output hold, shift FF       -40.8 at csr_ack (25 endpoints)
+port registers, core_clk    up to 75.8 from the mean at SS (266 of 405 over
+                            47.05)
+clock-pin slew at TT        86.0 on u_local.read_beat1_q_reg/CLK (18 pins)
+slew, func SS               20 pins over 0.32 ns, worst
+                            u_rx_clk_mux1.u_select_inv/A at 0.568 ns
+power at TT                 183.6 mW
+=========================== ====================================================
+
+Sign-off read hold at FF as the flow's own extraction did (-91.4 ps at the
+final stage), and setup at SS too (-96.9 ps).
+
+The hold misses at FF are of two kinds, by the flow's report of build H's
+final stage (574 endpoints below zero): 463 RDI receive inputs of the four
+partitions at about -11 ps, and 111 core_clk endpoints up to -91.4 ps, most
+of them scan inputs and registers of the reorder table in the die's dense
+centre. The scan path of the worst one is clocked through
+clkbuf_3_3_1_core_clk_muxed_regs, which drives 50 leaf buffers and
+125.5 fF (build G's sign-off path report), so the capture leaf comes
+135.8 ps after it at FF.
+
+2 The test_mode branches
+========================
+
+The test_mode input enters on the west edge at y = 178.3 um. Design repair
+buffered it along its Steiner tree, which crosses the partitions: its
+repeaters (BUFx16f) were legalised onto the row above the partitions at
+y = 133.92 um, and each branch to a receive clock mux (in the south strip
+at y = 5.94 um) ran down a channel and along the strip on M2 and M3 with no
+buffer. Build H's extraction of those nets::
+
+  net8246  wire8251 to u_rx_clk_mux1    43.7 fF  9,979 ohm (in series)
+  net8237  wire8242 to u_rx_clk_mux0    11.4 fF  3,454 ohm
+  net8239  to u_rx_clk_mux2             28.5 fF  8,897 ohm
+  net8240  to u_rx_clk_mux3             30.0 fF  8,030 ohm
+
+and net8246's guides run 165 um on M2 and 157 um on M3, through the
+channel at x = 178 um and back east along the strip. The functional ECO
+round (``flow/eco_hold.tcl``) moves the muxes' select pins and the
+partitions' test_mode pins onto a chain of BUFx6f repeaters, 40 um apart,
+from the input buffer down the west strip and east along the south strip,
+and removes the repeaters left without loads. On build H: 19 repeaters,
+12 loads moved, 8 repeaters removed.
+
+3 Hold ECO rounds
+=================
+
+The rounds (``flow/eco_hold.tcl``, settings in ``flow/tgw_top_eco.tcl``)
+repair hold on the routed block's own extraction, at a margin of 10 ps,
+between ``global_route -start_incremental`` and ``-end_incremental``, and
+legalise only the cells that they add. First attempts, each on build H's
+``9_eco.odb``:
+
+- Detailed routing in the same session as the repair took up every net
+  again and stood at 1,080,749 violations at 50% of its first pass. Killed.
+- Detailed routing in a session of its own, with the old wires kept: 208,646
+  violations at 20% of its first pass. Killed.
+- With every signal wire taken off and the block routed again from the
+  updated guides: 14,757 violations after the first pass (build H's own
+  detailed route: 12,431), then 3,768, 3,319, 505, 265, 229, 167, 157, 152.
+  Every one of the 152 lay in the 10 um square at (300, 150) um, which the
+  tree stage's hold buffers had filled to 74% of its area (403 cells, 272
+  of them hold buffers) and the round's buffers to 90% (624 cells). Killed
+  after the ninth pass.
+
+The functional round itself, the same in each attempt::
+
+  before the round    SS setup -96.9  hold -59.1;  FF setup 118.0  hold -91.4
+  after the repair    SS setup -96.9  hold +14.9;  FF setup 118.0  hold -13.5
+  850 hold buffers (+0.2% area), RSZ-0064 at m_axis_tvalid_reg/D
+
+Second attempt (commit fb1a16f, ``make top-final`` in the main build
+folder): the new cells keep two free sites on each side when legalised, the
+shift-mode round runs on the functional round's placement, and one detailed
+route serves both. The shift round found 32 endpoints (FF hold -48.3 ps,
+csr_ack's output hold among them) and inserted 113 buffers (FF hold
++11.4 ps before routing). The functional round's repair added 2,159 cells
+(RSZ-0032 reports 850 insertions) and 19 chain repeaters. The route:
+15,096 violations after the first pass, then 4,594, 3,865, 991, 599, 271,
+247, 212, 200, every one of the sixth pass's 271 again in the squares at
+(300, 150) and (300, 160) um. Killed after the ninth pass.
+
+Third attempt (commit 78b867a): while the new cells are legalised, each
+10 um square that the kept cells fill beyond 65% carries a placement
+blockage (4 squares on build H). The square at (300, 150) um then keeps
+its 403 cells. This is build I; section 4 gives its route and final stage.
+The functional round's repair and the shift round are the same as in the
+second attempt.
+
+The stage was run in a scratch folder with the committed scripts of
+78b867a on the second attempt's ``9_eco_swap.odb`` (``make``'s own output
+of ``flow/eco.tcl`` and ``flow/eco_apply.tcl``, unchanged since), and its
+results were put in the main build folder with the stage key that ``make``
+writes for that commit, to leave time for a sign-off run in this pass.
+``make top-final`` from a clean build folder runs the same scripts.
+
+4 Build I: build H with the ECO rounds
+======================================
+
+Build I is build H's routed database through the ECO rounds of commit
+78b867a, then the final stage (``make top-final``). Flow figures::
+
+  functional round   772 endpoints below the margin; 2,159 buffers, 19 chain
+                     repeaters; before routing SS hold +14.9, FF hold -13.5
+                     (RSZ-0064 at m_axis_tvalid_reg/D), setup unchanged
+  shift round        32 endpoints (FF hold -48.3); 113 buffers; FF hold
+                     +11.4 before routing
+  detailed route     15,341, 4,316, 4,160, 604, 195, 145, 133, 110, 81, 36,
+                     30, 30, 2, 2, 0 violations; 54.2 minutes at 8 threads;
+                     no antenna violation
+  after routing      shift mode: SS hold +39.3, FF hold +11.9
+
+  final stage        build H                  build I
+  SS                 setup  -96.9 hold -59.1  setup -223.9 hold +15.1
+  FF                 setup  118.0 hold -91.4  setup  117.4 hold  -1.2
+  core_clk at SS     478.4 to 748.9           481.0 to 755.8
+
+Hold is repaired to -1.2 ps at FF, but setup at SS is 127 ps worse. The
+worst path, u_reorder.head_q[1]_reg to u_reorder.head_info_q[1]_reg/D
+(-223.9 ps), now carries two of the round's buffers, hold18248 and
+hold18249, which sit behind _17941_ (AO21x1, 10.7 fF, 90.1 ps) and
+_17944_ (NAND2x1, 11.1 fF, 63.1 ps): the placement blockages over the
+dense squares legalised them away from the nets that they were put on, and
+the repair had judged their setup cost at the place it chose. The launch
+register is clocked through clkbuf_3_3_1_core_clk_muxed_regs, which drives
+50 leaf buffers (114.8 fF, 138.8 ps of slew at SS), and its leaf buffer
+comes 137.4 ps after it. 140 endpoints are below zero at SS.
+
+Own checks on build I (main build folder, 78b867a):
+
+- ``make physical-check-final``: FAIL on one item, hold buffers 6,975
+  cells, 508.5 um2, 12.82% of 3,966.9 um2 (build H: 4,703 cells, about
+  9.0%). Utilization, aspect, channels and the SLVT share (8.3%) pass.
+- ``make hold-table``: 4,470 cells at the tree stage, 233 in the shift
+  stage, none at global route, 2,272 in the ECO rounds.
+- ``make skew-schedule``: PASS; no offset group, the SRAM clock pins at
+  their scheduled advance.
+
+5 A tree-builder setting
+========================
+
+A scratch run of the tree stage on build H's placement (the stage's
+script without its repair) with ``set_cts_config -sink_clustering_levels
+2`` gave the same core_clk register arrivals at SS as the same run
+without it (3,487 registers, min 518.2, p5 528.1, p50 567.6, p95 592.8,
+max 603.1 ps in both). The register tree is unchanged by it; the 50-way
+branch at clkbuf_3_3_1 stays.
+
+6 Flat timing of build I
+========================
+
+``make flat-timing-final`` on build I's routed hierarchy (main build
+folder, commit 78b867a; build H's figures from its worktree run)::
+
+                        build H                  build I
+  func SS, overall      -161.3 (5 groups < 0)    -223.9 (5 groups < 0)
+  func SS, grant to pop                          -167.2
+  func SS, heads to grant                        -102.2
+  func SS, egress beats                          -111.3
+  func SS, configuration                          -44.3
+  func FF, overall       -91.4 (2 groups < 0)      -7.8 (1 group < 0)
+  shift FF, overall      -39.7                    +38.5
+  shift SS               passes                   passes
+  core_clk at SS        553.2 to 748.9, 195.7    555.2 to 755.8, 200.6 skew
+  rx_clkN at SS         within 350 and 80        225.4 to 242.1, 16.2 skew
+
+The worst functional FF path is inside partition 1
+(u_ingress.g_slot[5].request_store[181] to rdi_tx_data[67]/SI, -7.8 ps),
+a path that the partition's own sign-off passes; flat timing reads hold
+inside a partition a few ps worse than the partition alone. The shift
+round cleared the removal inside partition 3 that flat shift timing had
+failed (design review C10).
