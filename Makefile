@@ -256,9 +256,12 @@ PORT_VIEWS := $(BUILD)/tgw_port/tgw_port.lef \
               $(BUILD)/tgw_port/tgw_port_fast.lib
 
 $(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
-# The top's ECO rounds (flow/eco_hold.tcl).
-top_ECO_FILES := flow/eco_hold.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl
-top_ECO_ROUNDS := func shift
+# The top's ECO rounds (flow/eco_hold.tcl) run only when asked for, as in
+# make top-final top_ECO_ROUNDS="func shift". On build I (runs/top_eco.rst)
+# they closed hold but left setup at -223.9 ps and broke sign-off's drc in
+# the dense centre, where the block had routed clean without them.
+top_ECO_ROUNDS ?=
+top_ECO_FILES := $(if $(strip $(top_ECO_ROUNDS)),flow/eco_hold.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl)
 $(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS),$(BUILD)/tgw_port/final.gds,$(BUILD)/tgw_port/tgw_port.lef))
 
 # The top's clock schedule (flow/clock_schedule.tcl) is an input of its tree
