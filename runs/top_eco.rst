@@ -200,3 +200,40 @@ a path that the partition's own sign-off passes; flat timing reads hold
 inside a partition a few ps worse than the partition alone. The shift
 round cleared the removal inside partition 3 that flat shift timing had
 failed (design review C10).
+
+``make scan-shift-top-final`` on build I: the chain check passes (52
+items) and the shift test passes through all 20 chains (4,465 cycles) on
+the routed netlists of both levels.
+
+7 Sign-off run on build I
+=========================
+
+``signoff run signoff/tgw_top.toml -j 10 --record --out build/so_top_I``
+on build I's GDS (main build folder at commit 78b867a). Groups read
+before this record was written::
+
+  slack       setup -223.9 at SS (169 of 8,612 endpoints, -13.89 ns in all;
+              u_reorder.head_q[1]_reg to u_reorder.head_info_q[1]_reg/D);
+              hold -0.005 at FF in both modes (1 endpoint,
+              retire_data[120]_reg to retire_data_last_reg/SI); every other
+              hold item passes, csr_ack's output hold among them
+  electrical  21 pins over 0.32 ns at SS, worst _18508_/Y at 0.365 ns; 1 at
+              TT and FF (wire1718/A, 0.329 ns); none on the test_mode
+              branches, where build H had 0.568 ns
+  drc         FAIL: V1.M2.EN.2 (20,703 markers in the sampled windows),
+              M3.S.6 (2,318), M2.S.6 (455), V1.S.3 (11), M4.S.2 (2), all
+              at x = 300 to 332 um, y = 138 to 161 um, the dense centre;
+              build H's drc passed
+  lvs         FAIL on gds/wires: one M2 line end of net13088 at
+              (303.234, 156.483) um is in the database and not in the GDS;
+              the DEF gives that net a 3 nm M2 segment ending in a zero
+              extension
+  power       passes
+
+The ECO rounds close hold and the test_mode slew, but setup, the dense
+centre's routing and one line end of the GDS get worse. They stay in the
+flow, off by default (commit 45e788d), and the main flow is build H's.
+Next attempt: no blockages; legalise the new cells where the repair put
+them, check setup on the legalised placement and repair it there, and
+route incrementally; before that, thin the dense centre at the tree
+stage, whose hold buffers already fill one 10 um square to 74%.

@@ -29,66 +29,55 @@ that made them; the run records are in `runs/`.
   by `signoff run signoff/tgw_port.toml -j 4 --record` (28 groups pass, both
   modes, SS, TT and FF). Its figures are in `runs/signoff.csv`, and the run
   record is `runs/partition_outline.rst`.
-- **tgw_top: not signed off.** Its last complete sign-off run is on the
-  earlier partition at commit `05afb5b` (SIGNOFF FAIL: slack, clocks,
-  electrical, ir). In this pass builds D to G of the top ran on the signed
-  partition (`runs/top_register_tree.rst`). Build G (commit `f2029bc`: the
-  flow of `main` at `92f5e6d` with the global route's hold pass left out)
-  and build F (`f289fb8`) routed with no DRC violation. Build G's final
-  stage reads -130.5 ps setup at SS and -85.0 ps hold at FF. Its sign-off
-  run (`signoff run signoff/tgw_top.toml -j 8` in build G's worktree)
-  ended SIGNOFF FAIL: 22 groups pass (drc, lvs, grid, routing, sdc,
-  exceptions, constrained, gatesim, bench, mutants among them); slack and
-  clocks are open, electrical fails on 26 slew pins and the record on
-  figures of `05afb5b`. Power, ir and levels could not run there, since
-  that build folder lacked the partition's sign-off report; run again with
-  it (`--only power,ir,levels`), power (184.2 mW at TT) and levels pass,
-  and the static drop is 1.24% on VDD and VSS, under 1.5%: the VSS strip
-  south of the partitions is closed, and its pending row was removed.
-- `make handoff` on build G wrote its 18 views (GDS, netlists, SPEF at
-  three corners, the partition's LEF and three Liberty models, both levels'
-  SDCs) into `build/handoff/`.
+- **tgw_top: not signed off.** The main flow is build H's since commit
+  `c160854`: no arbiter offset groups, and no hold pass at global route.
+  Build H (`5c879e1`) signed with `signoff run signoff/tgw_top.toml -j 8
+  --record`: SIGNOFF FAIL, 25 groups pass (drc, lvs, grid, routing, ir
+  among them); slack (-96.9 ps setup at SS, -91.4 ps hold at FF), clocks
+  and electrical (20 slew pins on the test_mode branch) open; levels failed
+  on an older partition report in the build folder. Its figures are in
+  `runs/signoff.csv`.
+- **Build I** (`78b867a`) is build H through the new ECO stage on the
+  routed database (`flow/eco_hold.tcl`, `flow/eco_route.tcl`): hold repair
+  in functional and shift mode, the test_mode repeater chain along the
+  south strip, and one detailed route (0 router violations). Its sign-off
+  run (`-j 10`): hold -0.005 ps at FF on one endpoint, every other hold
+  item and the test_mode slew pass, but setup -223.9 ps at SS (169
+  endpoints), and drc and lvs fail in the dense centre (`runs/top_eco.rst`,
+  section 7). The rounds are therefore off by default since `45e788d`
+  (`make top-final top_ECO_ROUNDS="func shift"` runs them), and the main
+  flow's build is build H.
+- `make handoff` last wrote its 18 views on build G (`f2029bc`); it was
+  not run on build I.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
-- `make ci` last ran in a fresh clone of commit `0614b80`, with an empty
-  HOME: 21 passed, 0 failed, in 43 minutes while two layout builds ran
-  beside it. Later commits change the top's layout scripts, the floorplan
-  check (its top pin table), records and documents; `make ci` runs the
-  floorplan check on the partition only, and was not run again.
+- The CI run (`.ci/run`, which calls `make ci`) passed on commit
+  `5d7c5ba` in 47 minutes. This pass changes the top's flow (Makefile
+  rules of the top's ECO stage among them), records and documents; `make
+  ci` runs no stage of the top past placement, and was not run again.
 
 Closed in this pass:
-- The top's register tree no longer sends registers of the dense centre to
-  H-tree branches across the die (the tree builder's 60% cap on a branch's
-  share of sinks is lifted in `flow/clock_schedule.tcl`). The non-offset
-  registers came at 518.2 to 603.1 ps at SS before repair against 522.1 to
-  666.5 ps, and the tree stage's hold repair now runs to its margin
-  (build D: 3,722 buffers, +11.7 ps at FF) where before it stopped with
-  RSZ-0064 at -67.3 ps.
-- An offset group's leaf takes only registers within 40 um of each other,
-  and offset nets no longer inherit the trunk's wire rule: a 357 um offset
-  leaf on M2 had put 240 ps of wire in front of `take_response_q[3]`, the
-  register at which every earlier hold repair stopped. Build G at global
-  route: setup -138.8 ps at SS, hold -69.7 ps at FF, against build F's
-  -204.1 and -156.0 ps.
-- The trunk's wire rule doubles spacing only: the doubled width is not in
-  the technology's width tables, and build A's detailed route had stood at
-  15 to 18 Rect Only violations on the trunk's nets.
-- On build G's routed top: `make handoff` wrote every view;
-  `make skew-schedule` wrote `doc/skew_schedule.rst`; `make boundary-table`
-  gave the partition model against flat timing (integration notes, section
-  5.1; the model reads up to 158 ps better at SS); `make hold-table` (new,
-  with its failing case) gave the hold buffers by stage (layout
-  description, section 3.1); the chain check and shift test on the routed
-  netlists passed through all 20 chains (`make scan-shift-top-final`, 4,465
-  cycles).
-- Flat timing in shift mode times the scan links across the boundary; it
-  had stopped on its first functional group, which the shift SDC leaves
-  untimed.
-- The floorplan check's top pin table places each partition's scan outputs
-  beside it, as the specification's scan section does (it failed all 16
-  before; with them moved one partition over it fails them again).
+- The skew schedule passes (`make skew-schedule` on builds H and I): no
+  offset group holds a partition-port register, since the main flow drops
+  the arbiter's offsets. Its pending row was removed.
+- The top has a scripted ECO stage on the routed database, off by default.
+  On build I it closed hold at every corner but one endpoint (-0.005 ps),
+  the test_mode slew, and flat timing in shift mode (+38.5 ps at FF, where
+  build H fails by -39.7 ps on design review C10's removal); the chain
+  check and the shift test pass through all 20 chains on it (4,465
+  cycles). What it breaks is listed under Open.
 
 Closed in earlier passes, and standing:
+- The top's register tree: no cap on a branch's share of sinks
+  (`flow/clock_schedule.tcl`), offset leaves within 40 um, and a trunk
+  wire rule of double spacing only (`runs/top_register_tree.rst`).
+- On build G's routed top: `make handoff`, `make skew-schedule`
+  (`doc/skew_schedule.rst`), `make boundary-table` (integration notes,
+  section 5.1) and `make hold-table` (layout description, section 3.1);
+  the chain check and shift test passed through all 20 chains.
+- The floorplan check's top pin table places each partition's scan outputs
+  beside it; flat timing in shift mode times the scan links across the
+  boundary.
 - The partition outline is sized from the routed cell area
   (specification, section 8.6): 53.7% routed utilization, hold buffers
   2.84% of cell area.
@@ -106,40 +95,40 @@ Closed in earlier passes, and standing:
   (`doc/integration.rst`) are written.
 
 Open (each miss of the top is also in `signoff/pending`):
+- **Setup at the top**: build H -96.9 ps at SS, worst at
+  `u_grant3.req_grant_q_reg/D`, the grant register above partition 3; flat
+  timing -161.3 ps (grant to pop). With the ECO (build I) -223.9 ps, where
+  its hold buffers on the reorder table's paths were legalised away from
+  their nets by the placement blockages over the dense centre.
+- **Hold at the top** (main flow, build H): -91.4 ps at FF, 569 endpoints,
+  and -40.8 ps output hold at csr_ack in shift mode.
+- **Electrical** (build H): 20 pins over 0.32 ns at SS on the test_mode
+  branch to the receive clock mux under partition 1 (0.568 ns), which the
+  ECO's repeater chain fixes.
 - **Clock tree on routed wires.** The tree stage balances the tree on
   wires estimated at M5's resistance, but the global router routes every
-  clock net that reaches a register on the signal layers (M2, M3). Build
-  F's registers move from 440.0 to 708.8 ps at SS (estimate) to 503.8 to
-  862.3 ps after global route. This is the largest cause of the top's
-  setup and hold misses at global route.
-- **core_clk insertion and skew** (595 and 100 ps): missed on the third
-  approach, the trunk. The trunk reaches the partition pins at about
-  290 ps, and the partition's own mean insertion is 293.2 ps.
-- **Hold buffers at the top**: 11.2% of cell area at build D's tree stage
-  (5,759 cells). 2,676 of them lie on the RDI receive inputs, whose budgets
-  count from the ideal rx_clkN edge because the top has no rx_clk register.
-  With the kit's HB delay cells allowed (build E, not merged) the share was
-  5.9%, but the tree stage ended at -78.5 ps setup against -32.6 ps.
-- **Hold at global route**: the hold pass on routed parasitics stopped
-  with RSZ-0064 in build D after two hours and 21 buffers (-136.9 ps at
-  FF). Builds F and G leave it out, so their hold is judged after routing.
-- **Top setup** at global route: -138.8 ps at SS in build G, worst
-  `u_grant3.req_grant_q_reg/D`, the grant register above partition 3.
-- Electrical at the top (build G): 26 pins over 0.32 ns at SS, on the
-  test_mode branch to the receive clock mux under partition 1, 128 um from
-  its last buffer across the partition. Capacitance now passes.
-- **Skew schedule** (`make skew-schedule`, `doc/skew_schedule.rst`, build
-  G): every offset is within 150 ps, but the arbiter's three offset groups
-  capture partition outputs, so they hold port registers of the partition
-  boundary, which the specification does not allow. Build H (commit
-  `5c879e1`, not merged) has no arbiter offsets; routed, its final stage
-  reads -96.9 ps setup at SS and -91.4 ps hold at FF against build G's
-  -130.5 and -85.0 ps, and its flat timing -161.3 ps at SS against
-  -238.5 ps. It has had no sign-off run.
-- **Flat timing of the routed hierarchy** (build G): functional mode fails
-  at SS (worst grant to pop -238.5 ps) and at FF (-76.4 ps); shift mode
-  fails at FF by -37.2 ps on a reset removal inside partition 3, whose
-  core_clk and rx_clk pins take scan_clk through different top trees.
+  clock net that reaches a register on the signal layers (M2, M3), and the
+  registers move 70 to 95 ps later at global route. In the dense centre one
+  branch (clkbuf_3_3_1_core_clk_muxed_regs) drives 50 leaf buffers and
+  114.8 fF, and its leaves come about 137 ps after it at SS. A tree
+  setting of two clustering levels changed no arrival.
+- **core_clk insertion and skew** (595 and 100 ps): build H 553.2 to
+  748.9 ps at SS, skew 195.7 ps, across the hierarchy; port registers up
+  to 75.8 ps from the mean (47.05 ps). Missed on three
+  approaches; stays pending.
+- **Hold buffers at the top**: about 9.0% of cell area on build H (4,703
+  cells), 12.82% on build I (6,975; 2,272 from the ECO rounds), against 8%. About
+  2,670 of the tree stage's lie on the RDI receive inputs, whose budgets
+  count from the ideal rx_clkN edge because the top has no rx_clk
+  register. With the kit's HB delay cells (build E, not merged) the share
+  was 5.9%, but with -78.5 ps setup at the tree stage.
+- **The ECO stage** (build I): setup -223.9 ps at SS, hold buffers 12.82%,
+  and sign-off's drc (V1.M2.EN.2, M3.S.6 and three more rules in the dense
+  centre) and lvs (one 3 nm M2 line end missing from the GDS) fail. Build H
+  is drc and lvs clean.
+- **Flat timing of the routed hierarchy** (build H): functional mode fails
+  at SS (-161.3 ps) and FF (-91.4 ps), shift mode at FF (-39.7 ps). Build I:
+  -223.9 and -7.8 ps; shift mode passes.
 - Mixed traffic runs at 2.124 cycles a flit, since no path into a
   partition has speed-up (design review B2).
 - Release 1.0 is not made: the top does not sign off.
@@ -148,25 +137,26 @@ Open (each miss of the top is also in `signoff/pending`):
 
 Partition figures come from its sign-off run at commit `17832ce`
 (`runs/partition_outline.rst`). Top figures come from the sign-off run and
-the project's checks on build G (commit `f2029bc`, `runs/top_register_tree.rst`,
-section 10), on the signed partition.
+the project's checks on build H (commit `5c879e1`, the main flow since
+`c160854`; `runs/top_eco.rst`), on the signed partition; build I is build
+H with the ECO rounds, off by default.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -130.5 ps (`f2029bc`, build G; -265.8 ps at `05afb5b`); flat hierarchy -238.5 ps (build G) | sign-off slack; `make flat-timing-final` |
-| Hold | 0 | partition +2.4 ps at FF; top -76.4 ps at FF, -41.4 ps at SS (`f2029bc`, build G) | sign-off slack |
-| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 547.5 to 736.4 ps, skew 188.9 ps (`f2029bc`, build G) | sign-off figures; `make flat-timing-final` |
-| rx_clk insertion, skew | 350 ps, 80 ps | 226.1 to 243.2 ps, skew 16.2 ps (`f2029bc`, build G) | `make flat-timing-final` |
-| Port registers near the clock mean | 47.05 ps | partition passes; top up to 84.2 ps at SS (`f2029bc`, build G) | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top up to 78.2 ps on 20 pins (`f2029bc`, build G) | sign-off clocks |
+| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -96.9 ps (build H; build I -223.9 ps); flat hierarchy -161.3 ps (build H) | sign-off slack; `make flat-timing-final` |
+| Hold | 0 | partition +2.4 ps at FF; top -91.4 ps at FF, -52.2 ps at SS (build H); build I -0.005 ps at FF on one endpoint | sign-off slack |
+| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 553.2 to 748.9 ps, skew 195.7 ps (build H) | sign-off figures; `make flat-timing-final` |
+| rx_clk insertion, skew | 350 ps, 80 ps | 226.4 to 242.6 ps, skew 16.2 ps (build H) | `make flat-timing-final` |
+| Port registers near the clock mean | 47.05 ps | partition passes; top up to 75.8 ps at SS (build H) | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top up to 86.0 ps on 18 pins (build H) | sign-off clocks |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
 | Partition utilization | 54% | 53.7% routed | `make physical-check-final` |
-| Die area | partition 20,500 um2, top 161,000 um2 | partition 19,520 um2 (158.544 x 123.120 um); top 153,824 um2 (678.24 x 226.80 um, floorplan) | sign-off figures; floorplan log |
-| SLVT share | at most 35% | partition 2.6%; top 8.9% (`f2029bc`, build G) | `make physical-check-final` |
-| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 5,940 cells, 11.11% (`f2029bc`, build G) | `make physical-check-final`, `make hold-table` |
-| Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% VDD and VSS (`f2029bc`, build G) | sign-off ir |
-| Power on the workload at TT | | partition 36.2 mW; top 184.2 mW with the four partitions (`f2029bc`, build G) | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS (`17832ce`); top FAIL (`f2029bc`, build G: slack and clocks open, electrical and record fail) | `signoff run` |
+| Die area | partition 20,500 um2, top 161,000 um2 | partition 19,520 um2 (158.544 x 123.120 um); top 153,825 um2 (build H) | sign-off figures |
+| SLVT share | at most 35% | partition 2.6%; top 8.3% (build I) | `make physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top about 9.0%, 4,703 cells (build H), 12.82% (build I) | `make physical-check-final`, `make hold-table` |
+| Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% (build H) | sign-off ir |
+| Power on the workload at TT | | partition 36.2 mW; top 183.6 mW with the four partitions (build H) | sign-off power |
+| Sign-off | SIGNOFF PASS | partition PASS (`17832ce`); top FAIL (build H: slack, clocks, electrical open; build I also fails drc and lvs) | `signoff run` |
 
 ## Tools
 
@@ -190,7 +180,8 @@ Other targets:
 - `make port-place`, `make top-place`: each level through detailed
   placement, restarting from the first stage whose inputs changed in
   content; `port-cts`, `port-route`, `port-final`, `port-views` and the
-  same for the top continue to GDS
+  same for the top continue to GDS; `top_ECO_ROUNDS="func shift"` adds
+  the top's hold ECO rounds on the routed database (off by default)
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` on
   each, and the project's own checks of the routed levels
   (`flat-timing-final`, `physical-check-final`, `scan-check-final`,
