@@ -221,6 +221,20 @@ eco_apply.tcl makes them by odb on the routed database in a session of its
 own, since ending the router's incremental mode took the wires off the nets
 on swapped cells.
 
+At the top the stage can go on with hold rounds (make top-final
+top_ECO_ROUNDS="func shift"; off by default). flow/eco_hold.tcl repairs
+hold on the routed block's own extraction, one mode a round, between the
+global router's incremental start and end; in the functional round it
+first moves the receive clock muxes' and the partitions' test_mode pins
+onto a repeater chain down the west strip and along the south strip. Only
+the cells that a round adds are legalised, with two free sites on each
+side and none in a 10 um square that the kept cells fill beyond 65%.
+flow/eco_route.tcl then takes every signal wire off and routes the block
+again from the updated guides: with the old wires kept, the router took up
+every net again around them and did not converge. On build I the rounds
+closed hold but not setup, and sign-off's drc failed in the dense centre
+(runs: top ECO), so they are off until that is mended.
+
 7 Results
 =========
 
