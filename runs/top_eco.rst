@@ -229,6 +229,10 @@ before this record was written::
               the DEF gives that net a 3 nm M2 segment ending in a zero
               extension
   power       passes
+  clocks      port registers up to 78.4 from the core_clk mean at SS (266 of
+              405 over 47.05); clock-pin slew 85.8 at TT on 10 pins
+              (u_local.read_beat1_q_reg)
+  ir          passes
 
 The ECO rounds close hold and the test_mode slew, but setup, the dense
 centre's routing and one line end of the GDS get worse. They stay in the
