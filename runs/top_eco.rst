@@ -233,6 +233,14 @@ before this record was written::
               405 over 47.05); clock-pin slew 85.8 at TT on 10 pins
               (u_local.read_beat1_q_reg)
   ir          passes
+  routing     FAIL: corner spacing on M2 (468), M3 (2,815) and M4 (1,345),
+              in the same region; build H's routing passed, and the ECO's
+              own detailed route reported none
+  levels      passes (the partition's PASS report now in the build folder)
+
+SIGNOFF FAIL: 23 groups pass; routing, drc and lvs fail; slack, clocks and
+electrical are open. Its ``--record`` figures were not committed, since the
+main flow's build is build H.
 
 The ECO rounds close hold and the test_mode slew, but setup, the dense
 centre's routing and one line end of the GDS get worse. They stay in the

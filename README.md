@@ -43,8 +43,8 @@ that made them; the run records are in `runs/`.
   south strip, and one detailed route (0 router violations). Its sign-off
   run (`-j 10`): hold -0.005 ps at FF on one endpoint, every other hold
   item and the test_mode slew pass, but setup -223.9 ps at SS (169
-  endpoints), and drc and lvs fail in the dense centre (`runs/top_eco.rst`,
-  section 7). The rounds are therefore off by default since `45e788d`
+  endpoints), and routing, drc and lvs fail in the dense centre
+  (`runs/top_eco.rst`, section 7). The rounds are therefore off by default since `45e788d`
   (`make top-final top_ECO_ROUNDS="func shift"` runs them), and the main
   flow's build is build H.
 - `make handoff` last wrote its 18 views on build G (`f2029bc`); it was
@@ -123,9 +123,9 @@ Open (each miss of the top is also in `signoff/pending`):
   register. With the kit's HB delay cells (build E, not merged) the share
   was 5.9%, but with -78.5 ps setup at the tree stage.
 - **The ECO stage** (build I): setup -223.9 ps at SS, hold buffers 12.82%,
-  and sign-off's drc (V1.M2.EN.2, M3.S.6 and three more rules in the dense
-  centre) and lvs (one 3 nm M2 line end missing from the GDS) fail. Build H
-  is drc and lvs clean.
+  and sign-off's routing (corner spacing on M2 to M4), drc (V1.M2.EN.2,
+  M3.S.6 and three more rules) and lvs (one 3 nm M2 line end missing from
+  the GDS) fail, all in the dense centre. Build H passes all three.
 - **Flat timing of the routed hierarchy** (build H): functional mode fails
   at SS (-161.3 ps) and FF (-91.4 ps), shift mode at FF (-39.7 ps). Build I:
   -223.9 and -7.8 ps; shift mode passes.
@@ -156,7 +156,7 @@ H with the ECO rounds, off by default.
 | Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top about 9.0%, 4,703 cells (build H), 12.82% (build I) | `make physical-check-final`, `make hold-table` |
 | Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% (build H) | sign-off ir |
 | Power on the workload at TT | | partition 36.2 mW; top 183.6 mW with the four partitions (build H) | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS (`17832ce`); top FAIL (build H: slack, clocks, electrical open; build I also fails drc and lvs) | `signoff run` |
+| Sign-off | SIGNOFF PASS | partition PASS (`17832ce`); top FAIL (build H: slack, clocks, electrical open; build I also fails routing, drc and lvs) | `signoff run` |
 
 ## Tools
 
