@@ -393,6 +393,13 @@ proc attach_macro_clocks {detached clock root_net advance buffer_cell} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+  # Heavy branches are split once, before any macro pin is timed against
+  # the register tree.
+  if {[info exists ::clock_branch_fanout_limit] && ![info exists ::clock_branches_split]} {
+    set ::clock_branches_split [split_heavy_branches $root_net $::clock_branch_fanout_limit]
+    estimate_parasitics -placement
+  }
+
   set macros {}
   foreach entry $detached {
     lassign $entry inst_name pin_name net_name
@@ -702,4 +709,100 @@ proc freeze_clock_nets {clocks} {
     [$block findNet $name] setDoNotTouch 1
   }
   puts "clock nets: [dict size $frozen] nets set dont_touch"
+}
+
+# ============================================================================
+# Branch fanout
+# ============================================================================
+# The tree builder gives a branch buffer as many leaf buffers as its region
+# holds clusters. In the dense centre one level-3 branch buffer
+# (clkbuf_3_3_1) drove 50 leaf buffers and 114.8 fF on the routed top of
+# build H, with 138.8 ps of slew at SS, and its leaves came about 137 ps
+# after it: its registers are the latest of the top's, the capture side of
+# its worst hold paths (runs: top ECO, section 1). Each branch buffer under
+# root_net that drives more than limit buffers is cloned, at its own place,
+# so that each copy drives at most limit of them, the loads split by
+# location (halves along the longer side, in turn). The copies take the
+# branch's input net, so the branch keeps its level.
+proc split_heavy_branches {root_net limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach entry [tree_nets $root_net] {
+    set net [$block findNet [lindex $entry 0]]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set buffers 0
+    foreach iterm $loads {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {$driver eq "" || $buffers <= $limit || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set groups [split_by_location $loads $limit]
+    set input_net [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x y
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set name [$driver getName]_split$index
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set copy_net [odb::dbNet_create $block [$net getName]_split$index]
+      $copy_net setSigType CLOCK
+      $copy setLocation $x $y
+      $copy setOrient [$driver getOrient]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    puts [format "clock branch %s: %d loads (%d buffers) split over %d copies of %s" \
+      [$driver getName] [llength $loads] $buffers [llength $groups] [[$driver getMaster] getName]]
+    incr split
+  }
+  global_connect
+  puts "clock branches split: $split"
+  return $split
+}
+
+# Splits iterms into groups of at most limit by halving along the longer
+# side of their bounding box.
+proc split_by_location {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend points [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set first {}
+  set second {}
+  foreach point [lrange $sorted 0 [expr {$half - 1}]] {
+    lappend first [lindex $point 0]
+  }
+  foreach point [lrange $sorted $half end] {
+    lappend second [lindex $point 0]
+  }
+  return [concat [split_by_location $first $limit] [split_by_location $second $limit]]
 }

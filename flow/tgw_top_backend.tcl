@@ -37,6 +37,10 @@ set clock_pad_limit        16
 set clock_root_pad_cell    BUFx12_ASAP7_75t_L
 set clock_root_pad_limit   16
 
+# A branch buffer of the register tree drives at most this many buffers
+# (flow/clock_schedule.tcl, split_heavy_branches).
+set clock_branch_fanout_limit 20
+
 # Design repair would buffer the built tree's long leaf nets again after it
 # was balanced, so the tree's nets are set dont_touch once it is built.
 set clock_nets_frozen      1
@@ -72,6 +76,6 @@ set clock_offset_leaf_reach 40
 # cannot hold them together. As offset groups their leaves came 120 to
 # 170 ps early against a target of 73 ps, which opened hold on their scan
 # inputs by up to 195 ps.
-# Experiment: no arbiter offset groups. Each of the three captures a
-# partition output, so the specification allows it no offset.
+# No arbiter offset groups: each of the three captures a partition output,
+# so the specification allows it no offset.
 set clock_offsets {}
