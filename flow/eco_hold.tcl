@@ -68,6 +68,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The same estimate as after the round, for the setup check below.
+estimate_parasitics -global_routing
+set ::setup_estimate_before [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+puts [format "setup at SS by global-route estimates before the round: %.1f ps" $::setup_estimate_before]
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/$eco_out.before.spef
+}
+
 # ============================================================================
 # test_mode repeater chain
 # ============================================================================
@@ -297,7 +305,8 @@ if {$mode eq "func" && [info exists test_mode_port]} {
 # ============================================================================
 # Hold repair
 # ============================================================================
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+  -max_buffer_percent $eco_hold_buffer_percent
 
 puts "\n$mode mode, after the repair, before routing:"
 report_scene_slacks
@@ -325,40 +334,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco_hold: [llength $added] cells to legalise"
 
-# Squares of eco_density_bin um that the kept cells already fill beyond
-# eco_density_limit get a placement blockage while the new cells are
-# legalised, so that none lands there. With padding alone the second
-# attempt's route stood at 271 violations after its sixth pass, all again
-# in the square at (300, 150) (runs: top ECO).
-set bin [expr {round($eco_density_bin * $dbu)}]
-set fill [dict create]
-foreach inst $locked {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
-  dict incr fill $key [expr {[$box getDX] * [$box getDY]}]
-}
-set blockages {}
-dict for {key area} $fill {
-  if {$area > $eco_density_limit / 100.0 * $bin * $bin} {
-    lassign $key bx by
-    lappend blockages [odb::dbBlockage_create $block [expr {$bx * $bin}] [expr {$by * $bin}] \
-      [expr {($bx + 1) * $bin}] [expr {($by + 1) * $bin}]]
-  }
-}
-puts "eco_hold: [llength $blockages] squares of $eco_density_bin um over $eco_density_limit% kept free of new cells"
-
 if {[llength $added]} {
   set_placement_padding -instances [get_cells $added] -left $eco_padding -right $eco_padding
 }
 detailed_placement
 if {[llength $added]} {
   set_placement_padding -instances [get_cells $added] -left 0 -right 0
-}
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -370,6 +351,22 @@ if {[catch {check_placement -verbose} message]} {
 global_connect
 
 global_route -end_incremental
+
+# Setup on the legalised placement: every net by its global route, the new
+# ones included, against the same estimate before the round (printed at the
+# start of the log). The round fails where the legalised cells cost more
+# setup than eco_setup_loss.
+estimate_parasitics -global_routing
+puts "\n$mode mode, legalised, by global-route estimates:"
+report_scene_slacks
+set setup_after [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+puts [format "eco_hold: setup at SS by global-route estimates %.1f ps before the round, %.1f ps after" \
+  $::setup_estimate_before $setup_after]
+if {$setup_after < $::setup_estimate_before - $eco_setup_loss} {
+  write_db $out_dir/$eco_out.failed.odb
+  error [format "eco_hold: the legalised round costs %.1f ps of setup at SS, more than %s ps" \
+    [expr {$::setup_estimate_before - $setup_after}] $eco_setup_loss]
+}
 
 # Detailed routing runs in a session of its own (flow/eco_route.tcl): run
 # here, after the incremental global route, it took up every net again and

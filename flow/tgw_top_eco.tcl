@@ -12,10 +12,15 @@ set eco_hold_margin         10
 set eco_hold_buffer_percent 5
 # Free sites kept on each side of a new cell when it is legalised.
 set eco_padding             2
-# No new cell in a square of eco_density_bin um that the kept cells fill
-# beyond eco_density_limit percent.
-set eco_density_bin         10
-set eco_density_limit       65
+# Setup slack that a hold buffer must leave on its path when the repair
+# places it. Build I's buffers were judged at the place the repair chose and
+# then legalised away from it, by placement blockages over the dense centre
+# that are no longer made, and setup at SS fell from -96.9 to -223.9 ps
+# (runs: top ECO, section 4).
+set eco_setup_margin        20
+# The round fails where its legalised cells cost more setup at SS than this,
+# read by global-route estimates before and after it.
+set eco_setup_loss          10
 
 # ---------------------------------------------------------------- test_mode
 set test_mode_port          test_mode
