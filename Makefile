@@ -131,7 +131,9 @@ $$($(1)_DIR)/8_global_route.odb: DESIGN := $(2)
 $$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/8_global_route.key
 	$$(call run_openroad,flow/global_route.tcl)
 
-# Detailed routing starts only once the global route has no overflow.
+# Detailed routing starts only once the global route has no overflow. The
+# report is an order-only prerequisite of the route: a newer copy of the
+# check's script reruns the check, not the route.
 $$($(1)_DIR)/8_global_route.overflow.rpt: flow/overflow.py $$($(1)_DIR)/8_global_route.odb
 	@python3 flow/overflow.py $$($(1)_DIR)/8_global_route.log $$@
 
@@ -148,7 +150,7 @@ $$($(1)_DIR)/9_detail_route.key: flow/detail_route.tcl $$(COMMON) $$($(1)_SETTIN
 	$$(write_key)
 
 $$($(1)_DIR)/9_detail_route.odb: DESIGN := $(2)
-$$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/9_detail_route.key $$($(1)_DIR)/8_global_route.overflow.rpt
+$$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/9_detail_route.key | $$($(1)_DIR)/8_global_route.overflow.rpt
 	$$(call run_openroad,flow/detail_route.tcl)
 
 # ---------------------------------------------------------------- sizing ECO
