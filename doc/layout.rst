@@ -91,6 +91,13 @@ trunk that flow/clock_schedule.tcl builds after the tree:
   register of the dense centre hangs on a branch across the die.
 * The top's register tree and the SRAM buffers get their own BUFx24 beside
   the centre buffer, so that the trunk's nets carry only partition pins.
+* No branch buffer of the top's register tree drives more than 20 buffers.
+  The tree builder gives a branch as many leaf buffers as its region holds
+  clusters, and in the dense centre one level-3 branch drove 50 (114.8 fF,
+  its leaves about 137 ps after it at SS on build H's routed top). Each such
+  branch buffer is cloned at its own place and its loads are split by
+  location (split_heavy_branches in flow/clock_schedule.tcl), before any
+  macro pin is timed against the tree.
 
 Each partition pin is aimed at the mean arrival of the top registers that
 drive its inputs (its grant, output-stage and configuration registers,
@@ -224,16 +231,20 @@ on swapped cells.
 At the top the stage can go on with hold rounds (make top-final
 top_ECO_ROUNDS="func shift"; off by default). flow/eco_hold.tcl repairs
 hold on the routed block's own extraction, one mode a round, between the
-global router's incremental start and end; in the functional round it
-first moves the receive clock muxes' and the partitions' test_mode pins
-onto a repeater chain down the west strip and along the south strip. Only
-the cells that a round adds are legalised, with two free sites on each
-side and none in a 10 um square that the kept cells fill beyond 65%.
-flow/eco_route.tcl then takes every signal wire off and routes the block
-again from the updated guides: with the old wires kept, the router took up
-every net again around them and did not converge. On build I the rounds
-closed hold but not setup, and sign-off's drc failed in the dense centre
-(runs: top ECO), so they are off until that is mended.
+global router's incremental start and end, with a margin of 10 ps, and
+inserts no buffer on a path that it would leave with less than 20 ps of
+setup slack; in the functional round it first moves the receive clock
+muxes' and the partitions' test_mode pins onto a repeater chain down the
+west strip and along the south strip. Only the cells that a round adds are
+legalised, with two free sites on each side. The round then reads setup at
+SS by global-route estimates before and after it, and fails where its
+legalised cells cost more than 10 ps. flow/eco_route.tcl then takes every
+signal wire off and routes the block again from the updated guides: with
+the old wires kept, the router took up every net again around them and did
+not converge. An earlier version also kept new cells out of 10 um squares
+that the kept cells filled beyond 65%; on build I that legalised hold
+buffers away from their nets, setup fell to -223.9 ps at SS and sign-off's
+drc failed in the dense centre (runs: top ECO, section 7).
 
 7 Results
 =========

@@ -69,4 +69,8 @@ f2029bc    flat         final          -238.5   n/a    -76.4   0         0     n
 5c879e1    tgw_top      signoff        -96.9    -406.6 -91.4   0         0     3,801 um2  top_eco.rst
 78b867a    tgw_top      final          -223.9   n/a    -1.2    0         0     n/a        top_eco.rst
 78b867a    flat         final          -223.9   n/a    -7.8    0         0     n/a        top_eco.rst
+c587d3c    tgw_port     signoff        +2.0     0      +2.4    0         0     9,208 um2  top_eco.rst
+b5d1245    tgw_top      7_cts          -12.7    n/a    +11.7   n/a       n/a   n/a        top_eco.rst
+b5d1245    tgw_top      8_global_route -109.6   n/a    -48.4   0         n/a   n/a        top_eco.rst
+b5d1245    tgw_top      final          -98.3    n/a    -61.6   0         0     n/a        top_eco.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

@@ -249,3 +249,55 @@ Next attempt: no blockages; legalise the new cells where the repair put
 them, check setup on the legalised placement and repair it there, and
 route incrementally; before that, thin the dense centre at the tree
 stage, whose hold buffers already fill one 10 um square to 74%.
+
+8 Rebuild from committed files; build J
+=======================================
+
+The build folder was empty at the start of this pass (a new machine), so
+both levels were built again from committed files.
+
+Partition. ``make THREADS=8 port-final port-views`` at commit c587d3c
+(83 minutes, 29 of them in detailed routing) and ``signoff run
+signoff/tgw_port.toml -j 4``: SIGNOFF PASS, 29 groups, with the figures of
+the signed run of commit 17832ce (setup +1.96 ps at SS, hold +2.44 ps at
+FF, 9,208.31 um2 of cells, 431,954 um of wire, 36.16 mW). No partition file
+has changed since 17832ce.
+
+Top, main flow of build H. ``make THREADS=8 top-place``, then the tree
+stage and the shift-mode hold stage repeated build H's record: setup
+-32.9 ps at SS and hold -16.5 ps at FF after the tree stage's repair, whose
+hold pass stopped with RSZ-0064 at -15.6 ps; 4,470 hold buffers from the
+tree stage and 233 from the shift stage (build H: the same). Its global
+route was stopped, since build J below was better at the tree stage.
+
+Build J is the main flow with the register tree's heavy branches split
+(commit b5d1245, ``split_heavy_branches`` in ``flow/clock_schedule.tcl``,
+``clock_branch_fanout_limit`` 20 in ``flow/tgw_top_backend.tcl``): each
+branch buffer under the register tree's root that drives more than 20
+buffers is cloned at its own place and its loads are split by location,
+before any macro pin is timed against the tree. On the placed top it split
+clkbuf_3_3_1 (50 leaf buffers) into four copies and clkbuf_3_1_1 (21) into
+two. Flow figures, ps, from each stage's closing report::
+
+                           build H                    build J
+  tree stage               setup -32.9  hold -16.5    setup -12.7  hold +11.7
+  tree-stage hold pass     RSZ-0064 at -15.6          to its margin (+15.0)
+  core_clk at SS, tree     482.0 to 643.7 (161.7)     476.3 to 632.5 (156.1)
+  core_clk at FF, tree     294.3 to 405.5 (111.3)     289.4 to 381.5 (92.1)
+  hold buffers, tree       4,470 (8.92%)              5,508 (10.76%)
+  hold buffers, shift      233 (9.34% in all)         220 (11.15% in all)
+  global route             setup -159.9 hold -86.4    setup -109.6 hold -48.4
+  core_clk at SS, GR       523.5 to 773.5             530.8 to 733.8 (203.0)
+  detailed route           0 violations, 36.9 min     0 violations, 31.3 min
+  final stage, SS          setup -96.9  hold -59.1    setup -98.3  hold -41.7
+  final stage, FF          setup 118.0  hold -91.4    setup 122.9  hold -61.6
+  core_clk at SS, final    478.4 to 748.9 (270.5)     488.8 to 723.6 (234.9)
+
+Build H's global-route and final figures are those of section 1 and of
+runs/top_register_tree.rst (section 11); the hold-buffer counts are from the
+stage databases (cells named hold and a number, over the standard-cell area,
+as ``make hold-table`` counts them). With the branch split the tree stage's
+hold pass reaches its margin, where build H's stopped 15.6 ps short, and
+the routed top keeps 29.8 ps more hold at FF; the price is 1,025 more hold
+buffers, 11.15% of the cell area against 8%. Setup at SS is within 1.4 ps
+of build H's. The main flow takes build J (merge ad88a8e).
