@@ -56,6 +56,14 @@ extract_and_read $eco_out.before
 puts "\nrouted, $mode mode, before the round:"
 report_scene_slacks
 
+# The functional round keeps setup at SS before it, for the check after the
+# ECO's detailed route (flow/eco_route.tcl).
+if {$mode eq "func"} {
+  set handle [open $out_dir/eco_setup_before.txt w]
+  puts $handle [format "%.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
+  close $handle
+}
+
 # Every cell placed now keeps its place; only cells that the round adds are
 # legalised. Names are kept, not handles: odb gives a removed instance's
 # handle to the next one created.
@@ -68,13 +76,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# The same estimate as after the round, for the setup check below.
-estimate_parasitics -global_routing
-set ::setup_estimate_before [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
-puts [format "setup at SS by global-route estimates before the round: %.1f ps" $::setup_estimate_before]
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/$eco_out.before.spef
-}
 
 # ============================================================================
 # test_mode repeater chain
@@ -352,21 +353,6 @@ global_connect
 
 global_route -end_incremental
 
-# Setup on the legalised placement: every net by its global route, the new
-# ones included, against the same estimate before the round (printed at the
-# start of the log). The round fails where the legalised cells cost more
-# setup than eco_setup_loss.
-estimate_parasitics -global_routing
-puts "\n$mode mode, legalised, by global-route estimates:"
-report_scene_slacks
-set setup_after [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
-puts [format "eco_hold: setup at SS by global-route estimates %.1f ps before the round, %.1f ps after" \
-  $::setup_estimate_before $setup_after]
-if {$setup_after < $::setup_estimate_before - $eco_setup_loss} {
-  write_db $out_dir/$eco_out.failed.odb
-  error [format "eco_hold: the legalised round costs %.1f ps of setup at SS, more than %s ps" \
-    [expr {$::setup_estimate_before - $setup_after}] $eco_setup_loss]
-}
 
 # Detailed routing runs in a session of its own (flow/eco_route.tcl): run
 # here, after the incremental global route, it took up every net again and

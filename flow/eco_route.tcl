@@ -2,13 +2,13 @@
 # eco_route.tcl : detailed routing of one ECO round
 # ============================================================================
 # Reads ECO_OUT.placed.odb from flow/eco_hold.tcl, routes it from the
-# global route's guides, and writes ECO_OUT.odb with the slack of the mode's
-# SDC on the new extraction.
+# global route's guides, and writes ECO_OUT.odb with the functional slack on
+# the new extraction.
 
 source flow/load.tcl
 source flow/clock.tcl
 
-set mode    $::env(MODE)
+# MODE (the last round's) is not read here.
 set eco_out $::env(ECO_OUT)
 
 load_stage $out_dir/$eco_out.placed.odb
@@ -52,20 +52,42 @@ if {$unrouted > 0} {
 }
 check_antennas -report_file $out_dir/$eco_out.antenna.rpt
 
+# The functional SDC with the scan enable free, as the hold rounds read it,
+# for the report and the setup check below. (Reading the shift SDC after it
+# in the same session stopped OpenROAD with signal 11 in the timer.)
 set ::clock_tree_built 1
-if {$mode eq "func"} {
-  read_checked_sdc $sdc_func
-  unset_case_analysis [get_ports scan_en]
-} else {
-  read_checked_sdc $sdc_shift
-}
+read_checked_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$eco_out.after.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/$eco_out.after.spef
 }
-puts "\nrouted, $mode mode, after the round:"
+puts "\nrouted, functional mode, after the rounds:"
 report_scene_slacks
+
+# Setup at SS in functional mode against the routed extraction before the
+# rounds (written by the functional round of flow/eco_hold.tcl): the stage
+# fails where the rounds' cells and the new route cost more than
+# eco_setup_loss.
+source flow/$::env(DESIGN)_eco.tcl
+set before_file $out_dir/eco_setup_before.txt
+if {![file exists $before_file]} {
+  error "eco_route: no $before_file; the functional round did not run"
+}
+set handle [open $before_file]
+set setup_before [string trim [read $handle]]
+close $handle
+if {![string is double -strict $setup_before]} {
+  error "eco_route: $before_file holds no slack: $setup_before"
+}
+set setup_after [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+puts [format "eco_route: functional setup at SS %.1f ps before the rounds, %.1f ps after" $setup_before $setup_after]
+if {$setup_after < $setup_before - $eco_setup_loss} {
+  write_db $out_dir/$eco_out.failed.odb
+  error [format "eco_route: the rounds cost %.1f ps of setup at SS, more than %s ps" \
+    [expr {$setup_before - $setup_after}] $eco_setup_loss]
+}
 
 write_stage $eco_out
