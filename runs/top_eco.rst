@@ -301,3 +301,27 @@ hold pass reaches its margin, where build H's stopped 15.6 ps short, and
 the routed top keeps 29.8 ps more hold at FF; the price is 1,025 more hold
 buffers, 11.15% of the cell area against 8%. Setup at SS is within 1.4 ps
 of build H's. The main flow takes build J (merge ad88a8e).
+
+``make flat-timing-final`` on build J's routed hierarchy (its own build
+folder, commit d31f0ab; build H's figures from section 6)::
+
+                        build H                  build J
+  func SS, overall      -161.3 (5 groups < 0)    -151.0 (5 groups < 0)
+  func SS, heads to grant                        -125.4 (u_port3 to u_grant3)
+  func SS, grant to pop                          -132.7
+  func SS, egress beats                          -151.0 (out_data[434] to
+                                                 u_port3/u_egress)
+  func SS, configuration                          -87.7
+  func FF, overall       -91.4 (2 groups < 0)     -61.6 (2 groups < 0;
+                                                 ingress beats -11.0)
+  shift FF, overall      -39.7                    -21.3 (design review C10's
+                                                 removal inside partition 3)
+  shift SS               passes                   passes
+  core_clk at SS        553.2 to 748.9, 195.7    549.6 to 723.6, 174.0 skew
+  core_clk at FF                                 300.6 to 416.0, 115.4 skew
+  rx_clkN at SS         within 350 and 80        226.1 to 243.0, 16.2 skew
+
+Every scheduled SRAM pin is within its limit. Flat timing still fails on
+the same classes as build H: setup at SS on the paths between partition 3
+and the top's grant and output-stage registers (and configuration), hold
+at FF in the dense centre, and core_clk skew across the hierarchy.
