@@ -299,7 +299,10 @@ stage databases (cells named hold and a number, over the standard-cell area,
 as ``make hold-table`` counts them). With the branch split the tree stage's
 hold pass reaches its margin, where build H's stopped 15.6 ps short, and
 the routed top keeps 29.8 ps more hold at FF; the price is 1,025 more hold
-buffers, 11.15% of the cell area against 8%. Setup at SS is within 1.4 ps
+buffers: on the routed top ``make physical-check-final`` and ``make
+hold-table`` count 5,728 (5,508 from the tree stage, 220 from the shift
+stage), 417.6 um2 or 10.77% of 3,876.7 um2 of cells, against 8% (build H
+about 9.0%). Setup at SS is within 1.4 ps
 of build H's. The main flow takes build J (merge ad88a8e).
 
 ``make flat-timing-final`` on build J's routed hierarchy (its own build
