@@ -124,23 +124,21 @@ register is offset.
 
 The skew schedule of the current flow is ``doc/skew_schedule.rst``, written
 by ``scripts/skew_schedule.tcl`` (``make skew-schedule``) from each level's
-routed database and extraction. The copy in ``doc/`` is that of build G
-(commit f2029bc, runs/top_register_tree.rst) on the routed partition of
-commit 17832ce. It lists the retry SRAMs' and stitch SRAMs' clock pins and
-the arbiter's three offset groups at SS and FF against each level's balanced
-arrival, with the path that each serves, and each partition's core_clk pin.
+routed database and extraction. The copy in ``doc/`` is that of build J
+(commit d31f0ab, runs/top_eco.rst section 8) on the routed partition of
+commit c587d3c, whose partition files are those of 17832ce. It lists the
+retry SRAMs' and stitch SRAMs' clock pins at SS and FF against each level's
+balanced arrival, with the path that each serves, and each partition's
+core_clk pin. The check passes: every offset lies within 150 ps of balanced
+arrival, and none is at a port register or an elastic-buffer flop.
 
-Every offset lies within 150 ps of balanced arrival (the latest,
-egress_count_q, at +135.9 ps at SS). The schedule still fails: each of the
-three arbiter groups (take_request_q, take_response_q, egress_count_q)
-captures a partition output (far credits, status, egress credit), so it
-holds port registers of the partition boundary, which the specification
-does not allow an offset. This is open; the next step is a build without
-those offsets, with the arbiter's loop timed on balanced clocks.
-
-The earlier schedule (flow at commit 05afb5b, earlier partition) had
-sent_request_q and sent_response_q as offset groups too, and local_count_q
-at +165.3 ps against the 150 ps limit; those groups are no longer offset.
+The top has no register offset group since commit c160854. Build G's
+arbiter groups (take_request_q, take_response_q, egress_count_q, up to
++135.9 ps at SS) each captured a partition output (far credits, status,
+egress credit), so they held port registers of the partition boundary,
+which the specification does not allow an offset. An earlier schedule
+(commit 05afb5b) also had sent_request_q and sent_response_q as offset
+groups, and local_count_q at +165.3 ps against the 150 ps limit.
 
 3 Hold repair
 =============
