@@ -167,9 +167,9 @@ SI links, and hold repair ran out of buffers.
 ``make hold-table`` (``scripts/hold_table.tcl``) gives each hold buffer of
 a level's final database to the first stage database that holds it, and
 the total's share of the standard-cell area (fill and taps left out), as
-the floorplan check counts it. The table is its output on build G of the
-top (commit f2029bc, runs/top_register_tree.rst) and the routed partition
-of commit 17832ce.
+the floorplan check counts it. The table is its output on build J of the
+top (commit d31f0ab, runs/top_eco.rst section 8) and the routed partition
+of commit c587d3c (whose partition files are those of 17832ce).
 
 ========== ================= ============= ========= ======================================
 Level      Stage             Hold buffers  Area um2  Where they start
@@ -178,18 +178,19 @@ tgw_port   7_cts             3,349         244.1     register to register
 tgw_port   7_scan_hold       8             0.6       shift-mode scan inputs
 tgw_port   8_global_route    230           16.8      register to register
 tgw_port   total             3,587         261.5     2.84% of 9,208.3 um2
-tgw_top    7_cts             5,712         416.4     2,676 at the RDI receive inputs (build
-                                                     D), the rest at top registers
-tgw_top    7_scan_hold       228           16.6      shift-mode scan inputs
-tgw_top    8_global_route    0             0.0       the pass is left out in build G
-tgw_top    total             5,940         433.0     11.11% of 3,896.6 um2, against 8%
+tgw_top    7_cts             5,508         401.5     the RDI receive inputs and top
+                                                     registers (not split by source here)
+tgw_top    7_scan_hold       220           16.0      shift-mode scan inputs
+tgw_top    8_global_route    0             0.0       the pass is left out
+tgw_top    total             5,728         417.6     10.77% of 3,876.7 um2, against 8%
 ========== ================= ============= ========= ======================================
 
-The ECO and final stages insert none. The sources at the top are from
-``scripts/hold_sources.tcl`` on build D's shift-hold stage, whose tree stage
-is build G's up to the offset leaves. The RDI receive inputs count their
-budget from the ideal rx_clkN edge (the top has no rx_clk register), so the
-partition's rx_clk insertion is paid as data delay at the top.
+The ECO and final stages insert none while the top's ECO rounds are off.
+On build D, whose tree stage was build G's up to the offset leaves,
+``scripts/hold_sources.tcl`` put 2,676 of the tree stage's hold buffers at
+the RDI receive inputs. Those inputs count their budget from the ideal
+rx_clkN edge (the top has no rx_clk register), so the partition's rx_clk
+insertion is paid as data delay at the top.
 
 4 Placement regions at the top
 ==============================
