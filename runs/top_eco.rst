@@ -328,3 +328,44 @@ Every scheduled SRAM pin is within its limit. Flat timing still fails on
 the same classes as build H: setup at SS on the paths between partition 3
 and the top's grant and output-stage registers (and configuration), hold
 at FF in the dense centre, and core_clk skew across the hierarchy.
+
+9 ECO rounds on build J (build K)
+=================================
+
+Build K is build J's routed database through the top's ECO rounds as
+commits 44193e3 and d31f0ab leave them (``make top-final
+top_ECO_ROUNDS="func shift"`` in a build folder of its own): no placement
+blockages, hold repair with ``-setup_margin 20``, and the setup check after
+the ECO's detailed route. A first run (44193e3) read global-route estimates
+before the functional round, and the hold repair then stopped with
+EST-0104 (inconsistent parasitics state) after the test_mode chain had
+edited the netlist; d31f0ab moved the check after the route. Flow
+figures::
+
+  functional round   300 endpoints below the margin; 821 insertions,
+                     861 cells to legalise (build I: 2,159); 19 chain
+                     repeaters, 12 loads moved, 8 repeaters removed;
+                     before legalising: SS setup -98.3, SS hold +12.2,
+                     FF hold +10.0; legalising moved a cell up to 52.0 um
+  shift round        28 endpoints (FF hold -50.1); 104 buffers; FF hold
+                     +10.2 before legalising; largest move 4.1 um
+  detailed route     12,707, 3,150, 2,718, 86, 6, 6, 0 violations;
+                     31.3 minutes at 8 threads (build I: 15 passes,
+                     54.2 minutes)
+  after routing      SS setup -131.7, SS hold +11.6; FF setup 123.7,
+                     FF hold +2.2 (functional SDC, the ECO's extraction)
+  setup check        "the rounds cost 33.4 ps of setup at SS, more than
+                     10 ps": the stage fails, as it should
+
+Hold is closed at both corners on the flow's extraction and the route
+converges in half of build I's time, without the blockages. The setup
+check stops the stage: the worst path is now m_axis_tready (input port) to
+the enable of u_local.g_slot[0].u_slot.u_gate.u_icg, a clock gate whose
+clock comes about 145 ps before the port budget's reference (the mean
+register arrival), through seven of the functional round's hold buffers
+(hold17503 to hold17513) on the shared part of the port's fan-out. The
+repair judged the path's setup before legalisation (-98.3 ps at SS
+unchanged); the legalised cells (one moved 52.0 um) and their routed wires
+cost the rest. Next step: put the hold buffers of such a port after the
+fork, on the branches to the hold-critical registers only, and legalise
+new cells with a displacement limit. The rounds stay off by default.
