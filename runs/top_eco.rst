@@ -369,3 +369,49 @@ unchanged); the legalised cells (one moved 52.0 um) and their routed wires
 cost the rest. Next step: put the hold buffers of such a port after the
 fork, on the branches to the hold-critical registers only, and legalise
 new cells with a displacement limit. The rounds stay off by default.
+
+10 Sign-off runs of this pass
+=============================
+
+Build J. ``signoff run signoff/tgw_top.toml -j 7 --record`` on build J's
+GDS (its own checkout and build folder at commit d31f0ab, 107 minutes).
+SIGNOFF OPEN: 25 groups pass (drc, lvs, routing, grid, ir, power, sdc,
+exceptions, levels among them); slack, clocks and electrical fail, each on
+the pending list; lock was not applicable there, since that checkout is
+outside the project's tree (``signoff lock`` passes in the main checkout).
+Its figures are the committed ``runs/signoff.csv`` rows::
+
+  setup, func SS          -98.3 (22 of 8,612 endpoints, -344.9 in all;
+                          u_port3/ing_req_head[2] to u_grant3.req_grant_q_reg/D)
+  hold, func FF           -61.6 (173 endpoints; retire_data[59]_reg to
+                          u_crossbar.g_source[0].u_capture.q[23]_reg/SI)
+  hold, func TT / SS      -46.4 (71) / -41.7 (41; u_port2/ing_data[98] to
+                          u_crossbar.g_source[2].u_capture.q[98]_reg/D)
+  hold, shift FF / SS     -61.6 (102) / -14.6 (6)
+  output hold, shift FF   -43.5 at csr_rdata[2] (25 endpoints)
+  port registers          up to 53.2 from the core_clk mean at SS (88 of
+                          405 over 47.05; build H 75.8, 266 over)
+  clock-pin slew at TT    97.4 on retire_data_last_reg/CLK (56 of 3,550
+                          pins over 60; build H 86.0 on 18)
+  slew, func SS           31 pins over 0.32 ns, worst wire1718/A 0.481 ns,
+                          u_rx_clk_mux1.u_select_inv/A 0.466 ns
+  power at TT             183.7 mW; IR drop 1.24%
+  die                     678.24 x 226.8 um, 153,825 um2
+
+The branch split halves the port registers' spread from the mean and
+lowers every hold figure, but the clock-pin slew at TT is worse on more
+pins than in build H; the pins that fail were not traced to their leaf
+buffers in this pass.
+
+Partition release run. ``signoff run signoff/tgw_port.toml -j 3
+--release`` on the rebuilt partition (main checkout at commit 44193e3, 85
+minutes): SIGNOFF PASS, 29 groups, the same figures. A release run of the
+top was not made: ``--release`` cannot be combined with ``--record`` (the
+first attempt stopped with that error), and the top's time went to the
+recorded run and to build K.
+
+Build K. ``signoff run signoff/tgw_top.toml -j 7`` on build K's final
+stage, made by hand from the database that its failed setup check left
+(``9_eco_shift.failed.odb`` as ``9_eco.odb``, then ``flow/final.tcl``), to
+see whether the ECO's route without blockages passes drc, lvs and routing.
+It had not ended when this record was written.

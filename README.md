@@ -14,7 +14,7 @@ buffer, and the register port. The target is ASAP7 at 941 ps (1.0625 GHz).
 
 ![Routed top, 678.2 x 226.8 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_route.png)
 
-The picture is the routed top of build G (commit `f2029bc`) on the signed
+The picture is the routed top of build J (commit `d31f0ab`) on the signed
 partition, drawn by `flow/picture.tcl` at the final stage: partitions in
 green, SRAMs in blue, flops in red, buffers in green dots.
 `doc/images/tgw_port_route.png` is the routed partition (commit `17832ce`).
@@ -24,48 +24,56 @@ green, SRAMs in blue, flops in red, buffers in green dots.
 The design is **not signed off**. Figures below name the commit and build
 that made them; the run records are in `runs/`.
 
-- **tgw_port: SIGNOFF PASS.** Built by `make THREADS=8 port-final
-  port-views` from an empty build folder at commit `17832ce`, and signed off
-  by `signoff run signoff/tgw_port.toml -j 4 --record` (28 groups pass, both
-  modes, SS, TT and FF). Its figures are in `runs/signoff.csv`, and the run
-  record is `runs/partition_outline.rst`.
-- **tgw_top: not signed off.** The main flow is build H's since commit
-  `c160854`: no arbiter offset groups, and no hold pass at global route.
-  Build H (`5c879e1`) signed with `signoff run signoff/tgw_top.toml -j 8
-  --record`: SIGNOFF FAIL, 25 groups pass (drc, lvs, grid, routing, ir
-  among them); slack (-96.9 ps setup at SS, -91.4 ps hold at FF), clocks
-  and electrical (20 slew pins on the test_mode branch) open; levels failed
-  on an older partition report in the build folder. Its figures are in
-  `runs/signoff.csv`.
-- **Build I** (`78b867a`) is build H through the new ECO stage on the
-  routed database (`flow/eco_hold.tcl`, `flow/eco_route.tcl`): hold repair
-  in functional and shift mode, the test_mode repeater chain along the
-  south strip, and one detailed route (0 router violations). Its sign-off
-  run (`-j 10`): hold -0.005 ps at FF on one endpoint, every other hold
-  item and the test_mode slew pass, but setup -223.9 ps at SS (169
-  endpoints), and routing, drc and lvs fail in the dense centre
-  (`runs/top_eco.rst`, section 7). The rounds are therefore off by default since `45e788d`
-  (`make top-final top_ECO_ROUNDS="func shift"` runs them), and the main
-  flow's build is build H.
-- `make handoff` last wrote its 18 views on build G (`f2029bc`); it was
-  not run on build I.
+- **tgw_port: SIGNOFF PASS.** Rebuilt from committed files on an empty
+  build folder (`make THREADS=8 port-final port-views`, commit `c587d3c`,
+  whose partition files are those of `17832ce`) and signed off by `signoff
+  run signoff/tgw_port.toml -j 4`: 29 groups pass, both modes, SS, TT and
+  FF, with the figures of the signed run of `17832ce` (`runs/signoff.csv`,
+  `runs/partition_outline.rst`).
+- **tgw_top: not signed off.** The main flow is build J's since merge
+  `ad88a8e`: build H's flow with the register tree's heavy branches split
+  (`split_heavy_branches` in `flow/clock_schedule.tcl`, no branch buffer
+  above 20 loads). Build J (commit `d31f0ab`, `make THREADS=8 top-final`)
+  signed with `signoff run signoff/tgw_top.toml -j 7 --record`: slack,
+  clocks and electrical are open (setup -98.3 ps at SS, hold -61.6 ps at
+  FF, port registers up to 53.2 ps from the mean, clock-pin slew 97.4 ps at
+  TT, 31 slew pins on the test_mode branches); routing, lvs, grid, ir,
+  power, sdc, exceptions, drc and the function groups pass (SIGNOFF OPEN:
+  every miss is on the pending list). Its figures are in
+  `runs/signoff.csv`; `runs/top_eco.rst`, section 8, compares it with
+  build H.
+- **The top's ECO rounds** (`make top-final top_ECO_ROUNDS="func shift"`,
+  off by default) no longer use placement blockages. On build J (build K,
+  `runs/top_eco.rst`, section 9) they close hold in the flow's extraction
+  (+2.2 ps at FF) and route in 31 minutes, but cost 33.4 ps of setup at SS
+  through hold buffers on the m_axis_tready fan-out, and their new setup
+  check stops the stage.
+- On build J: `make flat-timing-final` (functional SS -151.0 ps, FF -61.6
+  ps, shift FF -21.3 ps), `make physical-check-final` (hold buffers 10.77%
+  against 8%; the rest passes), `make skew-schedule` (PASS),
+  `make hold-table`, `make scan-shift-top-final` (chain check and shift
+  through all 20 chains pass) and `make handoff` (18 views) were run.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
 - The CI run (`.ci/run`, which calls `make ci`) passed on commit
-  `5d7c5ba` in 47 minutes. This pass changes the top's flow (Makefile
-  rules of the top's ECO stage among them), records and documents; `make
-  ci` runs no stage of the top past placement, and was not run again.
+  `c587d3c`. This pass changes the top's flow files and one Makefile rule
+  (the overflow report as an order-only prerequisite of detailed routing);
+  `make ci` runs no stage of the top past placement, and was not run again.
+- Release 1.0 is not made: the top does not sign off, and no `signoff run
+  --release` of the top was run (the partition's release run is in
+  `runs/top_eco.rst`, section 10).
 
 Closed in this pass:
-- The skew schedule passes (`make skew-schedule` on builds H and I): no
-  offset group holds a partition-port register, since the main flow drops
-  the arbiter's offsets. Its pending row was removed.
-- The top has a scripted ECO stage on the routed database, off by default.
-  On build I it closed hold at every corner but one endpoint (-0.005 ps),
-  the test_mode slew, and flat timing in shift mode (+38.5 ps at FF, where
-  build H fails by -39.7 ps on design review C10's removal); the chain
-  check and the shift test pass through all 20 chains on it (4,465
-  cycles). What it breaks is listed under Open.
+- Build J, with the branch split: the tree stage's hold repair reaches
+  its margin, routed hold at FF -61.6 ps against -91.4 ps, port registers
+  53.2 ps from the mean against 75.8 ps (88 of 405 over, against 266),
+  core_clk skew across the hierarchy 174.0 ps against 195.7 ps, flat shift
+  timing -21.3 ps against -39.7 ps.
+- The ECO rounds' placement blockages are gone, and a setup check after
+  the ECO's route stops a round that costs more than 10 ps of setup at SS
+  (seen failing on build K and on a bad input).
+- A checkout newer than the partition's global-route report no longer
+  reroutes the partition.
 
 Closed in earlier passes, and standing:
 - The top's register tree: no cap on a branch's share of sinks
@@ -95,40 +103,29 @@ Closed in earlier passes, and standing:
   (`doc/integration.rst`) are written.
 
 Open (each miss of the top is also in `signoff/pending`):
-- **Setup at the top**: build H -96.9 ps at SS, worst at
-  `u_grant3.req_grant_q_reg/D`, the grant register above partition 3; flat
-  timing -161.3 ps (grant to pop). With the ECO (build I) -223.9 ps, where
-  its hold buffers on the reorder table's paths were legalised away from
-  their nets by the placement blockages over the dense centre.
-- **Hold at the top** (main flow, build H): -91.4 ps at FF, 569 endpoints,
-  and -40.8 ps output hold at csr_ack in shift mode.
-- **Electrical** (build H): 20 pins over 0.32 ns at SS on the test_mode
-  branch to the receive clock mux under partition 1 (0.568 ns), which the
-  ECO's repeater chain fixes.
-- **Clock tree on routed wires.** The tree stage balances the tree on
-  wires estimated at M5's resistance, but the global router routes every
-  clock net that reaches a register on the signal layers (M2, M3), and the
-  registers move 70 to 95 ps later at global route. In the dense centre one
-  branch (clkbuf_3_3_1_core_clk_muxed_regs) drives 50 leaf buffers and
-  114.8 fF, and its leaves come about 137 ps after it at SS. A tree
-  setting of two clustering levels changed no arrival.
-- **core_clk insertion and skew** (595 and 100 ps): build H 553.2 to
-  748.9 ps at SS, skew 195.7 ps, across the hierarchy; port registers up
-  to 75.8 ps from the mean (47.05 ps). Missed on three
-  approaches; stays pending.
-- **Hold buffers at the top**: about 9.0% of cell area on build H (4,703
-  cells), 12.82% on build I (6,975; 2,272 from the ECO rounds), against 8%. About
-  2,670 of the tree stage's lie on the RDI receive inputs, whose budgets
-  count from the ideal rx_clkN edge because the top has no rx_clk
-  register. With the kit's HB delay cells (build E, not merged) the share
-  was 5.9%, but with -78.5 ps setup at the tree stage.
-- **The ECO stage** (build I): setup -223.9 ps at SS, hold buffers 12.82%,
-  and sign-off's routing (corner spacing on M2 to M4), drc (V1.M2.EN.2,
-  M3.S.6 and three more rules) and lvs (one 3 nm M2 line end missing from
-  the GDS) fail, all in the dense centre. Build H passes all three.
-- **Flat timing of the routed hierarchy** (build H): functional mode fails
-  at SS (-161.3 ps) and FF (-91.4 ps), shift mode at FF (-39.7 ps). Build I:
-  -223.9 and -7.8 ps; shift mode passes.
+- **Setup at the top**: build J -98.3 ps at SS (22 endpoints), worst
+  `u_port3/ing_req_head[2]` to `u_grant3.req_grant_q_reg/D`, the grant
+  register above partition 3; flat timing -151.0 ps (egress beats into
+  partition 3; heads to grant -125.4 ps, grant to pop -132.7 ps).
+- **Hold at the top** (build J): -61.6 ps at FF (173 endpoints), -41.7 ps
+  at SS, and -43.5 ps output hold at csr_rdata[2] in shift mode. The ECO
+  rounds close it in the flow but cost setup (build K).
+- **Electrical** (build J): 31 pins over 0.32 ns at SS, on the test_mode
+  branches (wire1718/A 0.481 ns, the receive clock mux under partition 1
+  0.466 ns); the ECO's repeater chain mends them, and it is off with the
+  rest of the ECO.
+- **Clocks** (build J): port registers up to 53.2 ps from the core_clk mean
+  (47.05 ps); clock-pin slew up to 97.4 ps at TT on 56 pins (60 ps), more
+  than build H's 86.0 ps on 18; core_clk 549.6 to 723.6 ps across the
+  hierarchy, skew 174.0 ps, against 595 and 100 ps. The tree is balanced
+  on M5 wire estimates while the global router routes the leaf nets on M2
+  and M3. Missed on three approaches and more; stays pending.
+- **Hold buffers at the top**: 10.77% of cell area on build J (5,728
+  cells) against 8%; many on the RDI receive inputs, whose budgets count
+  from the ideal rx_clkN edge because the top has no rx_clk register.
+- **Flat timing of the routed hierarchy** (build J): functional mode fails
+  at SS (-151.0 ps) and FF (-61.6 ps), shift mode at FF (-21.3 ps, design
+  review C10's removal inside partition 3).
 - Mixed traffic runs at 2.124 cycles a flit, since no path into a
   partition has speed-up (design review B2).
 - Release 1.0 is not made: the top does not sign off.
@@ -136,27 +133,28 @@ Open (each miss of the top is also in `signoff/pending`):
 ## Targets
 
 Partition figures come from its sign-off run at commit `17832ce`
-(`runs/partition_outline.rst`). Top figures come from the sign-off run and
-the project's checks on build H (commit `5c879e1`, the main flow since
-`c160854`; `runs/top_eco.rst`), on the signed partition; build I is build
-H with the ECO rounds, off by default.
+(`runs/partition_outline.rst`), repeated on the rebuild at `c587d3c` with
+the same figures. Top figures come from the sign-off run and the project's
+checks on build J (commit `d31f0ab`, the main flow since `ad88a8e`;
+`runs/top_eco.rst`, section 8), on the signed partition; build H is the
+flow before the branch split.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -96.9 ps (build H; build I -223.9 ps); flat hierarchy -161.3 ps (build H) | sign-off slack; `make flat-timing-final` |
-| Hold | 0 | partition +2.4 ps at FF; top -91.4 ps at FF, -52.2 ps at SS (build H); build I -0.005 ps at FF on one endpoint | sign-off slack |
-| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 553.2 to 748.9 ps, skew 195.7 ps (build H) | sign-off figures; `make flat-timing-final` |
-| rx_clk insertion, skew | 350 ps, 80 ps | 226.4 to 242.6 ps, skew 16.2 ps (build H) | `make flat-timing-final` |
-| Port registers near the clock mean | 47.05 ps | partition passes; top up to 75.8 ps at SS (build H) | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top up to 86.0 ps on 18 pins (build H) | sign-off clocks |
+| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -98.3 ps (build J; build H -96.9 ps); flat hierarchy -151.0 ps (build J) | sign-off slack; `make flat-timing-final` |
+| Hold | 0 | partition +2.4 ps at FF; top -61.6 ps at FF, -41.7 ps at SS (build J; build H -91.4 ps at FF) | sign-off slack |
+| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 549.6 to 723.6 ps, skew 174.0 ps (build J) | sign-off figures; `make flat-timing-final` |
+| rx_clk insertion, skew | 350 ps, 80 ps | 226.1 to 243.0 ps, skew 16.2 ps (build J) | `make flat-timing-final` |
+| Port registers near the clock mean | 47.05 ps | partition passes; top up to 53.2 ps at SS, 88 of 405 over (build J) | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top up to 97.4 ps on 56 pins (build J) | sign-off clocks |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
 | Partition utilization | 54% | 53.7% routed | `make physical-check-final` |
-| Die area | partition 20,500 um2, top 161,000 um2 | partition 19,520 um2 (158.544 x 123.120 um); top 153,825 um2 (build H) | sign-off figures |
-| SLVT share | at most 35% | partition 2.6%; top 8.3% (build I) | `make physical-check-final` |
-| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top about 9.0%, 4,703 cells (build H), 12.82% (build I) | `make physical-check-final`, `make hold-table` |
-| Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% (build H) | sign-off ir |
-| Power on the workload at TT | | partition 36.2 mW; top 183.6 mW with the four partitions (build H) | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS (`17832ce`); top FAIL (build H: slack, clocks, electrical open; build I also fails routing, drc and lvs) | `signoff run` |
+| Die area | partition 20,500 um2, top 161,000 um2 | partition 19,520 um2 (158.544 x 123.120 um); top 153,825 um2 (678.24 x 226.8 um; build J) | sign-off figures |
+| SLVT share | at most 35% | partition 2.6%; top 8.3% (build J) | `make physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 5,728 cells, 10.77% (build J) | `make physical-check-final`, `make hold-table` |
+| Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% (build J) | sign-off ir |
+| Power on the workload at TT | | partition 36.2 mW; top 183.7 mW with the four partitions (build J) | sign-off power |
+| Sign-off | SIGNOFF PASS | partition PASS (`17832ce`, and `--release` on the rebuild); top FAIL (build J: slack, clocks, electrical open) | `signoff run` |
 
 ## Tools
 
