@@ -400,8 +400,16 @@ Its figures are the committed ``runs/signoff.csv`` rows::
 
 The branch split halves the port registers' spread from the mean and
 lowers every hold figure, but the clock-pin slew at TT is worse on more
-pins than in build H; the pins that fail were not traced to their leaf
-buffers in this pass.
+pins than in build H. Read at SS on build J's final database and
+extraction (a script run by hand, not committed; sign-off reads TT), the
+slowest clock pins are on short-fanout nets with long wires, not on the
+split branches: the crossbar's clock gates u_crossbar.g_source[0] and [1]
+at 146.5 ps behind the schedule's delay buffer delaybuf_8_core_clk (4
+loads), three more gates at 103.6 ps behind clkbuf_leaf_2_core_clk_muxed
+(5 loads), retire_data_last_reg and retire_data_valid_reg at 103.0 ps
+behind clkbuf_leaf_41_core_clk_muxed_regs (10 loads), and the s_axis beat
+registers at 72 to 76 ps behind the gated trees' last buffers (70 and 71
+loads each).
 
 Partition release run. ``signoff run signoff/tgw_port.toml -j 3
 --release`` on the rebuilt partition (main checkout at commit 44193e3, 85
