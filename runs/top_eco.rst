@@ -422,4 +422,20 @@ Build K. ``signoff run signoff/tgw_top.toml -j 7`` on build K's final
 stage, made by hand from the database that its failed setup check left
 (``9_eco_shift.failed.odb`` as ``9_eco.odb``, then ``flow/final.tcl``), to
 see whether the ECO's route without blockages passes drc, lvs and routing.
-It had not ended when this record was written.
+Groups read before this record was written::
+
+  slack       every hold item passes, at SS, TT and FF in both modes, output
+              hold at csr_rdata included; setup -174.6 at SS (154 of 8,612
+              endpoints, -14.46 ns in all; m_axis_tready to
+              u_local.g_slot[0].u_slot.u_gate.u_icg/ENA), against -131.7 in
+              the ECO's own extraction before fill
+  electrical  27 pins over 0.32 ns at SS, worst _18021_/Y at 0.384 ns; 1 at
+              TT and FF (u_grant3.req_grant_q_reg/D, 0.348 ns); none on the
+              test_mode branches
+  clocks      open, as on build J
+  grid, power, placement, parasitics, sdc, exceptions: pass
+
+The ECO rounds therefore close every hold item at sign-off, and the
+test_mode slew; what they break is setup, through the hold buffers of the
+m_axis_tready fan-out. drc, lvs and routing had not ended when this record
+was written.
