@@ -47,7 +47,9 @@ that made them; the run records are in `runs/`.
   `runs/top_eco.rst`, section 9) they close hold in the flow's extraction
   (+2.2 ps at FF) and route in 31 minutes, but cost 33.4 ps of setup at SS
   through hold buffers on the m_axis_tready fan-out, and their new setup
-  check stops the stage.
+  check stops the stage. A sign-off run on that database, finished by hand,
+  passes every hold item and the test_mode slew, with setup at -174.6 ps
+  at SS; its drc, lvs and routing had not ended at this commit.
 - On build J: `make flat-timing-final` (functional SS -151.0 ps, FF -61.6
   ps, shift FF -21.3 ps), `make physical-check-final` (hold buffers 10.77%
   against 8%; the rest passes), `make skew-schedule` (PASS),
