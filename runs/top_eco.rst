@@ -437,5 +437,20 @@ Groups read before this record was written::
 
 The ECO rounds therefore close every hold item at sign-off, and the
 test_mode slew; what they break is setup, through the hold buffers of the
-m_axis_tready fan-out. drc, lvs and routing had not ended when this record
-was written.
+m_axis_tready fan-out. The run ended SIGNOFF FAIL:
+
+  routing     FAIL: corner spacing on M2 (401), M3 (2,592), M4 (1,155), M5
+              (146) and M6 (1), and 6 end-of-line keep-outs on M2, at x = 230
+              to 300 um, y = 139 to 158 um, the dense centre, as on build I;
+              the ECO's own detailed route reported none
+  drc, lvs    not run: the final stage made by hand writes no GDS (the
+              Makefile streams it in a step of its own), so sign-off found no
+              build/tgw_top/final.gds
+  record      fails, as it must for a build other than the recorded one
+
+Build I's routing failure in the same region therefore did not come from
+the placement blockages alone: the ECO's full re-route from the updated
+guides leaves corner-spacing faults in the dense centre that its own
+report does not show, while the main flow's detailed route (builds H and
+J) passes sign-off's routing. Not yet found: which setting or input of the
+main flow's route the ECO's route lacks.

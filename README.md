@@ -49,7 +49,9 @@ that made them; the run records are in `runs/`.
   through hold buffers on the m_axis_tready fan-out, and their new setup
   check stops the stage. A sign-off run on that database, finished by hand,
   passes every hold item and the test_mode slew, with setup at -174.6 ps
-  at SS; its drc, lvs and routing had not ended at this commit.
+  at SS, but its routing check fails with corner-spacing faults in the
+  dense centre (as on build I), which the ECO's own route did not report;
+  drc and lvs did not run, since the hand-made final stage wrote no GDS.
 - On build J: `make flat-timing-final` (functional SS -151.0 ps, FF -61.6
   ps, shift FF -21.3 ps), `make physical-check-final` (hold buffers 10.77%
   against 8%; the rest passes), `make skew-schedule` (PASS),
