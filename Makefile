@@ -757,16 +757,29 @@ physical-check-final: $(BUILD)/tgw_port/final.odb $(BUILD)/tgw_top/final.odb
 # ============================================================================
 # Sign-off of both levels
 # ============================================================================
-# Both levels are built to GDS first. Each run and each own check is made even
-# when another fails, and the target fails if any does.
+# The partition is built to GDS and its views written first. Its sign-off run
+# then goes beside the top's build (6 cores beside the build's 8), and the
+# top's run, which reads the partition's report, beside the project's own
+# checks of the routed levels. Each run and each own check is made even when
+# another fails, and the target fails if any does. SIGNOFF_FLAGS=--release
+# makes both sign-off runs release runs. Each run's log is kept beside its
+# folder.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: port-final port-views top-final
+signoff: port-final port-views
 	@status=0; \
-	signoff run signoff/tgw_port.toml -j 8 --out $(BUILD)/so_port || status=1; \
-	signoff run signoff/tgw_top.toml -j 8 --out $(BUILD)/so_top || status=1; \
+	echo "signoff: tgw_port sign-off run in the background (build/so_port.log)"; \
+	signoff run signoff/tgw_port.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/so_port > $(BUILD)/so_port.log 2>&1 & port=$$!; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	wait $$port || status=1; \
+	tail -1 $(BUILD)/so_port.log; \
+	echo "signoff: tgw_top sign-off run in the background (build/so_top.log)"; \
+	signoff run signoff/tgw_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/so_top > $(BUILD)/so_top.log 2>&1 & top=$$!; \
 	for check in flat-timing-final physical-check-final scan-check-final scan-shift-final scan-shift-top-final; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	wait $$top || status=1; \
+	tail -1 $(BUILD)/so_top.log; \
 	exit $$status
 
 # ============================================================================

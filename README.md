@@ -184,10 +184,12 @@ Other targets:
   content; `port-cts`, `port-route`, `port-final`, `port-views` and the
   same for the top continue to GDS; `top_ECO_ROUNDS="func shift"` adds
   the top's hold ECO rounds on the routed database (off by default)
-- `make signoff`: both levels from a clean checkout to GDS, `signoff run` on
-  each, and the project's own checks of the routed levels
-  (`flat-timing-final`, `physical-check-final`, `scan-check-final`,
-  `scan-shift-final`, `scan-shift-top-final`)
+- `make THREADS=8 signoff`: both levels from a clean checkout to GDS,
+  `signoff run` on each (the partition's beside the top's build, logs in
+  `build/so_port.log` and `build/so_top.log`), and the project's own checks
+  of the routed levels (`flat-timing-final`, `physical-check-final`,
+  `scan-check-final`, `scan-shift-final`, `scan-shift-top-final`);
+  `SIGNOFF_FLAGS=--release` makes both runs release runs
 - `make flat-timing`: both levels' placed databases timed together in both
   modes at both corners; `make flat-clock-bad` shows the clock items failing
   on a hierarchy without trees
