@@ -18,8 +18,13 @@ load_stage $out_dir/$eco_out.placed.odb
 # brought up to date. With the old wires kept, the router's first pass took
 # up every net again around them and stood at 208,646 violations at 20%
 # (against 1,079 on the same block from guides alone).
-# A round that changed nothing leaves every net with its wires, and is not
-# routed again.
+# Every round's database was written after an extraction in its session,
+# and extraction drops the router's patches (on the routed partition
+# 90,678 RECT patches in the DEF before extract_parasitics and 645 after),
+# so the block is routed again even where no round changed a net: builds I
+# and K, written after the extraction below, failed sign-off's routing
+# check with corner spacing on M2 to M6 where this stage's own route had
+# reported none.
 set block [ord::get_db_block]
 set unrouted 0
 foreach net [$block getNets] {
@@ -28,29 +33,29 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: $unrouted nets without wires"
-if {$unrouted > 0} {
-  set wires 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr wires
-    }
+set wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  puts "eco_route: wires taken off $wires nets"
-
-  detailed_route \
-    -output_drc $out_dir/$eco_out.drc.rpt \
-    -output_maze $out_dir/$eco_out.maze.log \
-    -drc_report_iter_step 5 \
-    -verbose 1
-} else {
-  close [open $out_dir/$eco_out.drc.rpt w]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
 }
+puts "eco_route: wires taken off $wires nets"
+
+detailed_route \
+  -output_drc $out_dir/$eco_out.drc.rpt \
+  -output_maze $out_dir/$eco_out.maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
 check_antennas -report_file $out_dir/$eco_out.antenna.rpt
+
+# The routed database is written here, ahead of the extraction below, which
+# drops the router's patches; the stage's result is this file, renamed.
+write_db $out_dir/$eco_out.routed.odb
 
 # The functional SDC with the scan enable free, as the hold rounds read it,
 # for the report and the setup check below. (Reading the shift SDC after it
@@ -85,9 +90,9 @@ if {![string is double -strict $setup_before]} {
 set setup_after [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 puts [format "eco_route: functional setup at SS %.1f ps before the rounds, %.1f ps after" $setup_before $setup_after]
 if {$setup_after < $setup_before - $eco_setup_loss} {
-  write_db $out_dir/$eco_out.failed.odb
+  file rename -force $out_dir/$eco_out.routed.odb $out_dir/$eco_out.failed.odb
   error [format "eco_route: the rounds cost %.1f ps of setup at SS, more than %s ps" \
     [expr {$setup_before - $setup_after}] $eco_setup_loss]
 }
 
-write_stage $eco_out
+file rename -force $out_dir/$eco_out.routed.odb $out_dir/$eco_out.odb
