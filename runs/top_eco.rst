@@ -454,3 +454,38 @@ guides leaves corner-spacing faults in the dense centre that its own
 report does not show, while the main flow's detailed route (builds H and
 J) passes sign-off's routing. Not yet found: which setting or input of the
 main flow's route the ECO's route lacks.
+
+11 The ECO's route and the router's patches
+===========================================
+
+Cause. ``flow/eco_route.tcl`` routed the block, then ran
+``extract_parasitics`` for its setup check, and wrote its stage after the
+extraction. The extraction rewrites the routed wires and drops the
+router's patches. Shown on the routed partition (build folder of commit
+c587d3c, ``9_detail_route.odb``, a script run by hand, not committed):
+its DEF held 90,678 ``RECT`` patches before ``extract_parasitics`` and 645
+after, and OpenROAD's own ``drt::check_drc`` (the checker that sign-off's
+routing group runs) over a 40 x 40 um box at (60, 40) um found 33 markers
+in the database before the extraction and 60,899 after it (corner
+spacing, shorts, minimum area among them). ``flow/final.tcl`` already
+writes its database ahead of extraction for this reason; the ECO's route
+did not. Builds I and K failed sign-off's routing check in the dense
+centre for this reason, not for the blockages or the guides.
+
+Fix (commit 0e3c887). The ECO's route writes the routed
+database ahead of the extraction and renames it as its result (or as
+``ECO_OUT.failed.odb`` when the setup check fails). Every signal net is
+routed again even where no round changed it, since each round's database
+was written after an extraction in its own session.
+
+Check. Build K's rounds routed again with the fixed script (build K',
+the same ``9_eco_shift.placed.odb``, 7 threads beside another run, 47
+minutes): the same passes to 0 violations (12,707, 3,150, 2,718, 86, 6,
+6, 0), the same slack (SS setup -131.7, FF hold +2.2), and the setup check
+failed again, as it must. The same probe over the dense centre (x 230 to
+300 um, y 139 to 158 um) read 21 markers on build K's routed database and
+41 on build J's final database, which passes sign-off's routing check;
+build K's sign-off had found about 4,300 corner-spacing faults there. The
+probe is not sign-off's check (it reads the database without sign-off's
+preparation, and the baseline markers of the good databases are its own),
+and sign-off's routing check was not run on build K'.
