@@ -155,9 +155,13 @@ $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/9_detail_route.key | $$($(1)_DIR)/
 
 # ---------------------------------------------------------------- sizing ECO
 # A level that lists $(1)_ECO_FILES also gets rounds of flow/eco_hold.tcl and
-# flow/eco_route.tcl on the routed database after the flavour swaps: a hold
-# round for each mode in $(1)_ECO_ROUNDS, each on the last one's placement,
-# and one detailed route after them.
+# flow/eco_route.tcl on the routed database after the flavour swaps, in the
+# order of $(1)_ECO_ROUNDS: func and shift are hold rounds in that mode,
+# setup a design and setup repair round, each on the last one's placement,
+# and route a detailed route of the rounds before it. A route follows the
+# last round when the list does not end with one. Only the last route fails
+# the stage on the setup that the rounds cost. The list is part of the key.
+$$($(1)_DIR)/9_eco.key: private TOOL_VERSIONS += $$(if $$(strip $$($(1)_ECO_ROUNDS)),ECO rounds: $$($(1)_ECO_ROUNDS))
 $$($(1)_DIR)/9_eco.key: flow/eco.tcl flow/eco_apply.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $$($(1)_ECO_FILES) $(4) $$($(1)_DIR)/9_detail_route.odb FORCE
 	$$(write_key)
 
@@ -169,18 +173,27 @@ $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.key
 	  || { tail -20 $$(@D)/9_eco_apply.log; exit 1; }
 	@if [ -n "$$($(1)_ECO_FILES)" ]; then \
 	  mv $$@ $$(@D)/9_eco_swap.odb; \
-	  in=9_eco_swap; \
-	  for mode in $$($(1)_ECO_ROUNDS); do \
-	    out=9_eco_$$$$mode; \
-	    echo "$(2): ECO round, $$$$mode mode"; \
-	    DESIGN=$(2) OUT=$$(@D) BUILD=$$(BUILD) MODE=$$$$mode ECO_IN=$$$$in ECO_OUT=$$$$out $$(OPENROAD) flow/eco_hold.tcl \
-	      > $$(@D)/$$$$out.log 2>&1 || { tail -40 $$(@D)/$$$$out.log; exit 1; }; \
-	    in=$$$$out.placed; \
+	  rm -f $$(@D)/eco_setup_before.txt; \
+	  rounds="$$($(1)_ECO_ROUNDS)"; \
+	  case "$$$$rounds" in *route) ;; *) rounds="$$$$rounds route";; esac; \
+	  last=$$$$(echo $$$$rounds | wc -w); n=0; in=9_eco_swap; out=; \
+	  for mode in $$$$rounds; do \
+	    n=$$$$((n + 1)); \
+	    if [ $$$$mode = route ]; then \
+	      test -n "$$$$out" || { echo "$(2): an ECO route needs a round before it"; exit 1; }; \
+	      echo "$(2): ECO detailed route of $$$$out"; \
+	      DESIGN=$(2) OUT=$$(@D) BUILD=$$(BUILD) ECO_OUT=$$$$out ECO_SETUP_CHECK=$$$$([ $$$$n -eq $$$$last ] && echo 1 || echo 0) \
+	        $$(OPENROAD) flow/eco_route.tcl > $$(@D)/$$$$out.route.log 2>&1 || { tail -40 $$(@D)/$$$$out.route.log; exit 1; }; \
+	      in=$$$$out; out=; \
+	    else \
+	      out=9_eco_$$$${n}_$$$$mode; \
+	      echo "$(2): ECO round $$$$n, $$$$mode mode"; \
+	      DESIGN=$(2) OUT=$$(@D) BUILD=$$(BUILD) MODE=$$$$mode ECO_IN=$$$$in ECO_OUT=$$$$out $$(OPENROAD) flow/eco_hold.tcl \
+	        > $$(@D)/$$$$out.log 2>&1 || { tail -40 $$(@D)/$$$$out.log; exit 1; }; \
+	      in=$$$$out.placed; \
+	    fi; \
 	  done; \
-	  echo "$(2): ECO detailed route"; \
-	  DESIGN=$(2) OUT=$$(@D) BUILD=$$(BUILD) MODE=$$$$mode ECO_OUT=$$$$out $$(OPENROAD) flow/eco_route.tcl \
-	    > $$(@D)/$$$$out.route.log 2>&1 || { tail -40 $$(@D)/$$$$out.route.log; exit 1; }; \
-	  cp $$(@D)/$$$$out.odb $$@.tmp && mv $$@.tmp $$@; \
+	  cp $$(@D)/$$$$in.odb $$@.tmp && mv $$@.tmp $$@; \
 	fi
 
 # ---------------------------------------------------------------- fill and final views
@@ -259,7 +272,7 @@ PORT_VIEWS := $(BUILD)/tgw_port/tgw_port.lef \
 
 $(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
 # The top's ECO rounds (flow/eco_hold.tcl) run only when asked for, as in
-# make top-final top_ECO_ROUNDS="func shift". On build I (runs/top_eco.rst)
+# make top-final top_ECO_ROUNDS="func shift route setup". On build I (runs/top_eco.rst)
 # they closed hold but left setup at -223.9 ps and broke sign-off's drc in
 # the dense centre, where the block had routed clean without them.
 top_ECO_ROUNDS ?=

@@ -1,7 +1,9 @@
 # ============================================================================
-# eco_hold.tcl : hold repair and test_mode distribution on the routed top
+# eco_hold.tcl : hold and setup repair and test_mode distribution on the
+#                routed top
 # ============================================================================
-# One ECO round on the routed database, for one mode (MODE = func or shift):
+# One ECO round on the routed database, for one mode (MODE = func or shift
+# for hold repair, setup for design and setup repair in functional mode):
 # extraction, the edits between global_route -start_incremental and
 # -end_incremental, and legalisation of the new cells with every other cell
 # locked. The round reads ECO_IN.odb and writes ECO_OUT.placed.odb; the
@@ -30,8 +32,11 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 } elseif {$mode eq "shift"} {
   read_checked_sdc $sdc_shift
+} elseif {$mode eq "setup"} {
+  # Functional mode as sign-off reads it, scan enable held low.
+  read_checked_sdc $sdc_func
 } else {
-  error "eco_hold: MODE must be func or shift, not $mode"
+  error "eco_hold: MODE must be func, shift or setup, not $mode"
 }
 
 source $platform_dir/setRC.tcl
@@ -56,9 +61,10 @@ extract_and_read $eco_out.before
 puts "\nrouted, $mode mode, before the round:"
 report_scene_slacks
 
-# The functional round keeps setup at SS before it, for the check after the
-# ECO's detailed route (flow/eco_route.tcl).
-if {$mode eq "func"} {
+# The first functional or setup round keeps setup at SS before it, for the
+# check after the ECO's detailed route (flow/eco_route.tcl); the Makefile
+# removes the file before the first round.
+if {$mode in {func setup} && ![file exists $out_dir/eco_setup_before.txt]} {
   set handle [open $out_dir/eco_setup_before.txt w]
   puts $handle [format "%.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
   close $handle
@@ -68,9 +74,11 @@ if {$mode eq "func"} {
 # legalised. Names are kept, not handles: odb gives a removed instance's
 # handle to the next one created.
 set placed_before {}
+set masters_before [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend placed_before [$inst getName]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -304,28 +312,43 @@ if {$mode eq "func" && [info exists test_mode_port]} {
 }
 
 # ============================================================================
-# Hold repair
+# Hold repair, or design and setup repair
 # ============================================================================
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
-  -max_buffer_percent $eco_hold_buffer_percent
+if {$mode eq "setup"} {
+  # Long nets that the global route's parasitics passed and the routed
+  # extraction does not (on build J the grant register above partition 3
+  # took its D pin through 51 fF at 0.356 ns of slew from one wire buffer,
+  # 118 ps of wire on the worst setup path). Hold buffers are kept.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_repair_margin -repair_tns 100 -skip_buffer_removal
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+    -max_buffer_percent $eco_hold_buffer_percent
+}
 
 puts "\n$mode mode, after the repair, before routing:"
 report_scene_slacks
 
-# Only the cells that this round added are legalised.
+# Only the cells that this round added or resized are legalised.
 # The new cells are legalised with eco_padding sites kept free on each
 # side: the first round put 221 buffers into a 10 um square at (300, 150)
 # that the tree stage had already filled to 74%, and detailed routing then
 # stopped at 152 violations there (runs: top ECO).
 set locked {}
 set before [dict create]
+set resized 0
 foreach name $placed_before {
-  dict set before $name 1
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {$inst eq "NULL"} {
+    continue
   }
+  if {[[$inst getMaster] getName] ne [dict get $masters_before $name]} {
+    incr resized
+    continue
+  }
+  dict set before $name 1
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 set added {}
 foreach inst [$block getInsts] {
@@ -333,7 +356,7 @@ foreach inst [$block getInsts] {
     lappend added [$inst getName]
   }
 }
-puts "eco_hold: [llength $added] cells to legalise"
+puts "eco_hold: [llength $added] cells to legalise, $resized of them resized"
 
 if {[llength $added]} {
   set_placement_padding -instances [get_cells $added] -left $eco_padding -right $eco_padding

@@ -2,14 +2,16 @@
 # eco_route.tcl : detailed routing of one ECO round
 # ============================================================================
 # Reads ECO_OUT.placed.odb from flow/eco_hold.tcl, routes it from the
-# global route's guides, and writes ECO_OUT.odb with the functional slack on
-# the new extraction.
+# global route's guides, and writes ECO_OUT.odb, with the functional slack on
+# the new extraction in its log.
 
 source flow/load.tcl
 source flow/clock.tcl
 
-# MODE (the last round's) is not read here.
 set eco_out $::env(ECO_OUT)
+if {![info exists ::env(ECO_SETUP_CHECK)] || $::env(ECO_SETUP_CHECK) ni {0 1}} {
+  error "eco_route: ECO_SETUP_CHECK must be 0 or 1"
+}
 
 load_stage $out_dir/$eco_out.placed.odb
 
@@ -73,9 +75,11 @@ puts "\nrouted, functional mode, after the rounds:"
 report_scene_slacks
 
 # Setup at SS in functional mode against the routed extraction before the
-# rounds (written by the functional round of flow/eco_hold.tcl): the stage
+# rounds (written by the first functional or setup round of
+# flow/eco_hold.tcl): the last route of the rounds (ECO_SETUP_CHECK = 1)
 # fails where the rounds' cells and the new route cost more than
-# eco_setup_loss.
+# eco_setup_loss. A route between rounds (ECO_SETUP_CHECK = 0) only reports,
+# since a later setup round may win the setup back.
 source flow/$::env(DESIGN)_eco.tcl
 set before_file $out_dir/eco_setup_before.txt
 if {![file exists $before_file]} {
@@ -89,7 +93,9 @@ if {![string is double -strict $setup_before]} {
 }
 set setup_after [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 puts [format "eco_route: functional setup at SS %.1f ps before the rounds, %.1f ps after" $setup_before $setup_after]
-if {$setup_after < $setup_before - $eco_setup_loss} {
+if {!$::env(ECO_SETUP_CHECK)} {
+  puts "eco_route: a route between rounds; setup is judged after the last route"
+} elseif {$setup_after < $setup_before - $eco_setup_loss} {
   file rename -force $out_dir/$eco_out.routed.odb $out_dir/$eco_out.failed.odb
   error [format "eco_route: the rounds cost %.1f ps of setup at SS, more than %s ps" \
     [expr {$setup_before - $setup_after}] $eco_setup_loss]

@@ -22,6 +22,15 @@ set eco_setup_margin        20
 # this, in functional mode, on the routed extraction before and after them.
 set eco_setup_loss          10
 
+# ---------------------------------------------------------------- setup
+# The setup round (MODE = setup): design repair with the global route
+# stage's margins, and setup repair aimed above zero by the 13 ps that
+# sign-off's extraction read slower than the flow's on the partition's
+# grant-to-beat paths.
+set eco_slew_margin         25
+set eco_cap_margin          10
+set eco_setup_repair_margin 20
+
 # ---------------------------------------------------------------- test_mode
 set test_mode_port          test_mode
 set test_mode_chain_cell    BUFx6f_ASAP7_75t_R
