@@ -227,23 +227,30 @@ eco_apply.tcl makes them by odb on the routed database in a session of its
 own, since ending the router's incremental mode took the wires off the nets
 on swapped cells.
 
-At the top the stage can go on with hold rounds (make top-final
-top_ECO_ROUNDS="func shift"; off by default). flow/eco_hold.tcl repairs
-hold on the routed block's own extraction, one mode a round, between the
-global router's incremental start and end, with a margin of 10 ps, and
-inserts no buffer on a path that it would leave with less than 20 ps of
-setup slack; in the functional round it first moves the receive clock
-muxes' and the partitions' test_mode pins onto a repeater chain down the
-west strip and along the south strip. Only the cells that a round adds are
-legalised, with two free sites on each side. The round then reads setup at
-SS by global-route estimates before and after it, and fails where its
-legalised cells cost more than 10 ps. flow/eco_route.tcl then takes every
-signal wire off and routes the block again from the updated guides: with
-the old wires kept, the router took up every net again around them and did
-not converge. An earlier version also kept new cells out of 10 um squares
-that the kept cells filled beyond 65%; on build I that legalised hold
-buffers away from their nets, setup fell to -223.9 ps at SS and sign-off's
-drc failed in the dense centre (runs: top ECO, section 7).
+At the top the stage can go on with ECO rounds (make top-final
+top_ECO_ROUNDS="func shift route setup", for example; off by default).
+flow/eco_hold.tcl runs one round on the routed block's own extraction,
+between the global router's incremental start and end. A hold round (func
+or shift) repairs hold in that mode with a margin of 10 ps, and inserts no
+buffer on a path that it would leave with less than 20 ps of setup slack;
+the first functional round also moves the receive clock muxes' and the
+partitions' test_mode pins onto a repeater chain down the west strip and
+along the south strip. A setup round repairs slew and capacitance with the
+global route stage's margins and then setup with a margin of 20 ps, and
+keeps the hold buffers. Only the cells that a round adds or resizes are
+legalised, with two free sites on each side; every other cell is locked.
+flow/eco_route.tcl takes every signal wire off and routes the block again
+from the updated guides (with the old wires kept, the router took up every
+net again around them and did not converge), writes the routed database,
+and only then extracts it and reads setup at SS. A route may stand between
+rounds; the last one fails the stage where the rounds cost more than 10 ps
+of setup at SS against the routed extraction before them. The routed
+database is written ahead of the extraction because extraction drops the
+router's patches: written after it, builds I and K failed sign-off's
+routing check in the dense centre (runs: top ECO, section 11). An earlier
+version also kept new cells out of 10 um squares that the kept cells filled
+beyond 65%; on build I that legalised hold buffers away from their nets
+and setup fell to -223.9 ps at SS (runs: top ECO, section 7).
 
 7 Results
 =========
