@@ -489,3 +489,39 @@ build K's sign-off had found about 4,300 corner-spacing faults there. The
 probe is not sign-off's check (it reads the database without sign-off's
 preparation, and the baseline markers of the good databases are its own),
 and sign-off's routing check was not run on build K'.
+
+12 A setup round on the routed rounds (build K'')
+=================================================
+
+Build K'' is build K' (section 11, routed, failed setup check) through one
+setup round of ``flow/eco_hold.tcl`` (``MODE=setup``, commit 37cd2fc's
+script in build K's worktree, 7 threads) and the ECO's route. Flow
+figures (functional SDC, the ECO's own extraction)::
+
+  before the round     SS setup -131.7, FF hold +2.2
+  design repair        292 slew violations; 89 cells resized, 132 buffers
+                       on 230 nets
+  setup repair         183 endpoints; 177 cells resized (88 up, 89 in
+                       flavour), 5 pin swaps, 6 clones; 2 endpoints left
+  before routing       SS setup -46.8, FF hold -9.2 (new nets at the
+                       platform's wire estimate)
+  legalising           325 cells (187 resized), largest move 4.5 um
+  detailed route       13,323, 3,208, 2,891, 138, 8, 6, 6, 0 violations,
+                       about 50 minutes beside two other runs
+  after routing        SS setup -134.7, SS hold +11.6, FF hold -6.6
+  setup check          "the rounds cost 36.4 ps of setup at SS": fails
+
+The round's gain did not survive the route. The worst path is build J's
+(u_port3/ing_req_head[2] to u_grant3.req_grant_q_reg/D): design repair
+split the last net with a long-wire buffer, wire18446 (BUFx2_ASAP7_75t_L),
+which after routing drives 36.0 fF at 240 ps of slew (104 ps), and the D
+pin sees 275 ps (a script run by hand on the routed database and the ECO's
+extraction, not committed). The round judges every net that it makes at
+the platform's wire estimate, while the routed top puts such nets on M2
+and M3; the partition inputs u_port3/ing_rsp_grant (-98.6 ps) and
+ing_req_grant (-52.3 ps) follow the same grant logic. A setup round is
+therefore only as good as the estimate of its new nets; its next form
+would judge them by the global route of the round (``estimate_parasitics
+-global_routing``, which stopped with EST-0104 after the test_mode chain's
+edits in an earlier version) or run again after each route. The rounds
+stay off by default.
