@@ -73,4 +73,7 @@ c587d3c    tgw_port     signoff        +2.0     0      +2.4    0         0     9
 b5d1245    tgw_top      7_cts          -12.7    n/a    +11.7   n/a       n/a   n/a        top_eco.rst
 b5d1245    tgw_top      8_global_route -109.6   n/a    -48.4   0         n/a   n/a        top_eco.rst
 b5d1245    tgw_top      final          -98.3    n/a    -61.6   0         0     n/a        top_eco.rst
+d31f0ab    tgw_top      9_eco (K)      -131.7   n/a    +2.2    0         0     n/a        top_eco.rst
+0e3c887    tgw_top      9_eco (K')     -131.7   n/a    +2.2    0         0     n/a        top_eco.rst
+37cd2fc    tgw_top      9_eco (K'')    -134.7   n/a    -6.6    0         0     n/a        top_eco.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
