@@ -525,3 +525,13 @@ would judge them by the global route of the round (``estimate_parasitics
 -global_routing``, which stopped with EST-0104 after the test_mode chain's
 edits in an earlier version) or run again after each route. The rounds
 stay off by default.
+
+Sign-off's routing check on build K''. The final stage was made by hand
+from ``9_eco_setup.failed.odb`` (the routed database that the fixed ECO
+route wrote ahead of its extraction; ``flow/final.tcl`` and the GDS
+stream as the Makefile runs them), and ``signoff run
+signoff/tgw_top.toml --only routing -j 2`` read it: PASS, 6 of 6 items
+(0 violations, 0 shorts, 0 of 31,382 signal nets open; 26 minutes). Builds
+I and K had failed this check with thousands of corner-spacing faults in
+the dense centre; with the routed database written ahead of extraction
+the ECO's route passes it. No other group was run on build K''.
