@@ -798,22 +798,41 @@ signoff: port-final port-views
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Each step runs even when an earlier one failed, and the closing line counts
-# them.
-CI_STEPS := bench mutants coverage cases ci-flow early-port early-top floorplan-check floorplan-check-bad \
-            physical-check-bad density-map density-map-bad scan-check scan-check-bad \
-            d-only-check-early d-only-check-bad-early scan-shift scan-shift-bad scan-shift-se-bad xcheck xcheck-bad
+# The steps run in four lanes side by side, each lane's steps in order: the
+# sign-off groups bench and coverage at the top, its mutants, the
+# partition's flow to placement with the checks that read it, and the
+# RTL-level runs. The lanes share no build result, and together ask for 14
+# threads. Each step runs even when an earlier one failed; each lane's log
+# is printed whole once all are done, with every step's time, and the
+# closing line counts passed and failed steps against the steps listed.
+CI_LANES       := signoff mutants flow rtl
+CI_signoff     := bench coverage
+CI_signoff_ARGS = SIGNOFF_CORES=4
+CI_mutants     := mutants
+CI_mutants_ARGS = SIGNOFF_CORES=6
+CI_flow        := ci-flow early-port floorplan-check floorplan-check-bad physical-check-bad density-map density-map-bad \
+                  scan-check scan-check-bad d-only-check-early d-only-check-bad-early scan-shift scan-shift-bad scan-shift-se-bad
+CI_flow_ARGS    = THREADS=4 SIGNOFF_CORES=2
+CI_rtl         := cases early-top xcheck xcheck-bad
+CI_rtl_ARGS     = THREADS=2 SIGNOFF_CORES=2
+CI_STEPS       := $(foreach lane,$(CI_LANES),$(CI_$(lane)))
+CI_DIR         := $(BUILD)/ci
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step SIGNOFF_CORES=8; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); start=$$(date +%s); \
+	$(foreach lane,$(CI_LANES),( for step in $(CI_$(lane)); do \
+	    t=$$(date +%s); echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step $(CI_$(lane)_ARGS); then echo "$$step" >> $(CI_DIR)/passed; \
+	    else echo "=== $$step FAILED"; echo "$$step" >> $(CI_DIR)/failed; fi; \
+	    echo "=== $$step: $$(($$(date +%s) - t)) s"; \
+	  done ) > $(CI_DIR)/$(lane).log 2>&1 & ) \
+	wait; \
+	for lane in $(CI_LANES); do echo "=================== lane $$lane"; cat $(CI_DIR)/$$lane.log; done; \
+	touch $(CI_DIR)/passed $(CI_DIR)/failed; \
+	passed=$$(wc -l < $(CI_DIR)/passed); failed=$$(wc -l < $(CI_DIR)/failed); \
+	echo "$$passed passed, $$failed failed of $(words $(CI_STEPS)) steps in $$(($$(date +%s) - start)) s"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
 # ============================================================================
 # Counterexample cases
