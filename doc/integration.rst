@@ -143,10 +143,27 @@ stay balanced with the partitions. Scheduled offsets lie within
 and the arbiter's loop registers (``make skew-schedule`` lists and judges
 them).
 
-The measured core_clk and rx_clkN insertion at SS and FF, the partitions'
-own insertion and the offsets are to be taken from the release run (flat
-timing of the routed hierarchy and the skew schedule). No routed top exists
-in this pass.
+Measured on the release build (commit 6a9cf4b, ``make
+flat-timing-final``: both levels' final databases and extractions in one
+session, every register of the hierarchy):
+
+========== ====== ========== =========== ========== =========== ===========
+Clock      Corner Registers  Min (ps)    Mean (ps)  Max (ps)    Skew (ps)
+========== ====== ========== =========== ========== =========== ===========
+core_clk   SS     54,024     549.6       593.6      723.6       174.0
+core_clk   FF     54,024     300.6       346.9      416.0       115.4
+rx_clkN    SS     1,772 each 226.1       234.3 to   243.0       16.2
+                                         235.1
+rx_clkN    FF     1,772 each 107.9       113.3 to   118.6       10.5
+                                         113.5
+========== ====== ========== =========== ========== =========== ===========
+
+core_clk misses both its limits at SS (595 ps of insertion and 100 ps of
+skew, Ennadai-TGW die-to-die test gateway, section 8.4), and its skew at
+FF; rx_clkN meets them. The I/O die should balance its own core_clk registers against the
+mean, 593.6 ps at SS and 346.9 ps at FF, and allow for the spread. The
+scheduled offsets of the release build are listed in the skew schedule
+(``doc/skew_schedule.rst``); each lies within 150 ps of balanced arrival.
 
 4 Resets
 ========
@@ -213,45 +230,45 @@ Sign-off times the top with each partition by its Liberty model. The table
 below sets the worst path of each boundary group timed that way (Model)
 beside the same group in flat timing of the routed hierarchy, both
 partitions' extractions read into one session (Flat). It is the output of
-``make boundary-table`` (``scripts/boundary_table.py``) on build G
-(commit f2029bc) with the routed partition of commit 17832ce; slack in ps,
-setup at SS and hold at FF. Every Model figure is an estimate.
+``make boundary-table`` (``scripts/boundary_table.py``) on the release
+build (commit 6a9cf4b, build J's databases); slack in ps, setup at SS and
+hold at FF. Every Model figure is an estimate.
 
 ====== ========== ====================== =========== =========== ===========
 Mode   Check      Group                  Model ps    Flat ps     Flat-model
 ====== ========== ====================== =========== =========== ===========
-func   slow setup heads to grant         -130.5      -142.5      -12.0
-func   slow setup grant to pop           -122.1      -238.5      -116.4
-func   slow setup ingress beats          138.3       106.3       -32.0
-func   slow setup egress beats           -26.8       -116.8      -90.0
-func   slow setup egress credit          6.9         -4.2        -11.1
-func   slow setup far credits            223.2       212.6       -10.6
-func   slow setup status                 -0.6        -11.9       -11.3
-func   slow setup configuration          140.0       -18.0       -158.0
-func   slow setup core_clk overall       -130.5      -238.5      -108.0
-func   fast hold  heads to grant         28.6        22.6        -6.0
-func   fast hold  grant to pop           119.5       93.5        -26.0
-func   fast hold  ingress beats          25.4        21.0        -4.4
-func   fast hold  egress beats           66.9        41.2        -25.7
-func   fast hold  egress credit          -2.0        6.7         +8.7
-func   fast hold  far credits            60.9        53.7        -7.2
-func   fast hold  status                 46.8        57.6        +10.8
-func   fast hold  configuration          12.8        -18.6       -31.4
-func   fast hold  core_clk overall       -76.4       -76.4       +0.0
-shift  slow setup scan inputs            5073.1      4888.4      -184.7
-shift  slow setup scan outputs           5192.1      5281.4      +89.3
-shift  slow setup scan_clk overall       5073.1      9302.3      +4229.2
-shift  fast hold  scan inputs            -16.7       33.6        +50.3
-shift  fast hold  scan outputs           147.6       89.0        -58.6
-shift  fast hold  scan_clk overall       -61.2       -37.2       +24.0
+func   slow setup heads to grant         -98.3       -125.4      -27.1
+func   slow setup grant to pop           -61.1       -132.7      -71.6
+func   slow setup ingress beats          136.1       107.8       -28.3
+func   slow setup egress beats           -33.5       -151.0      -117.5
+func   slow setup egress credit          161.7       132.6       -29.1
+func   slow setup far credits            265.4       237.6       -27.8
+func   slow setup status                 108.4       81.3        -27.1
+func   slow setup configuration          80.8        -87.7       -168.5
+func   slow setup core_clk overall       -98.3       -151.0      -52.7
+func   fast hold  heads to grant         75.5        80.7        +5.2
+func   fast hold  grant to pop           163.5       142.8       -20.7
+func   fast hold  ingress beats          -16.9       -11.0       +5.9
+func   fast hold  egress beats           75.3        49.4        -25.9
+func   fast hold  egress credit          74.3        81.2        +6.9
+func   fast hold  far credits            70.7        72.5        +1.8
+func   fast hold  status                 68.1        75.1        +7.0
+func   fast hold  configuration          34.4        6.6         -27.8
+func   fast hold  core_clk overall       -61.6       -61.6       +0.0
+shift  slow setup scan inputs            5139.8      4987.4      -152.4
+shift  slow setup scan outputs           5180.8      5251.9      +71.1
+shift  slow setup scan_clk overall       5139.8      9317.7      +4177.9
+shift  fast hold  scan inputs            -26.6       27.4        +54.0
+shift  fast hold  scan outputs           170.6       118.3       -52.3
+shift  fast hold  scan_clk overall       -41.5       -21.3       +20.2
 ====== ========== ====================== =========== =========== ===========
 
-At SS the model reads up to 158.0 ps better than flat timing (configuration,
-grant to pop, egress beats), so a top that meets timing on the models can
-still miss across the hierarchy; flat timing is the figure to trust. At FF
-the two lie within 31.4 ps. In shift mode scan_clk overall reaches paths
-inside the partitions in flat timing only, so that row of the two columns
-compares different paths.
+At SS the model reads up to 168.5 ps better than flat timing
+(configuration, egress beats, grant to pop), so a top that meets timing on
+the models can still miss across the hierarchy; flat timing is the figure
+to trust. At FF the two lie within 27.8 ps. In shift mode scan_clk overall
+reaches paths inside the partitions in flat timing only, so that row of
+the two columns compares different paths.
 
 6 Power grid
 ============

@@ -124,9 +124,9 @@ register is offset.
 
 The skew schedule of the current flow is ``doc/skew_schedule.rst``, written
 by ``scripts/skew_schedule.tcl`` (``make skew-schedule``) from each level's
-routed database and extraction. The copy in ``doc/`` is that of build J
-(commit d31f0ab, runs/top_eco.rst section 8) on the routed partition of
-commit c587d3c, whose partition files are those of 17832ce. It lists the
+routed database and extraction. The copy in ``doc/`` is that of the
+release build (commit 6a9cf4b, both levels rebuilt from a clean checkout),
+the same file as build J's (runs/top_eco.rst section 8). It lists the
 retry SRAMs' and stitch SRAMs' clock pins at SS and FF against each level's
 balanced arrival, with the path that each serves, and each partition's
 core_clk pin. The check passes: every offset lies within 150 ps of balanced
@@ -167,9 +167,9 @@ SI links, and hold repair ran out of buffers.
 ``make hold-table`` (``scripts/hold_table.tcl``) gives each hold buffer of
 a level's final database to the first stage database that holds it, and
 the total's share of the standard-cell area (fill and taps left out), as
-the floorplan check counts it. The table is its output on build J of the
-top (commit d31f0ab, runs/top_eco.rst section 8) and the routed partition
-of commit c587d3c (whose partition files are those of 17832ce).
+the floorplan check counts it. The table is its output on the release
+build (commit 6a9cf4b, both levels rebuilt from a clean checkout; the top's
+databases are build J's, runs/top_eco.rst section 8).
 
 ========== ================= ============= ========= ======================================
 Level      Stage             Hold buffers  Area um2  Where they start
