@@ -290,9 +290,9 @@ tgw_port  M6           M5 0.120 at 5.40, M6 0.288 at 5.40,     1.5% per rail
 
 The two shares add up to 3% of the supply per rail (both levels' sign-off
 limits). Sign-off feeds each net at the block's pins on their highest layer,
-so the I/O die must reach every M7 strap of the top with its own grid. The
-measured drop of this release is to be taken from the release run's sign-off
-reports.
+so the I/O die must reach every M7 strap of the top with its own grid. In
+the release run (commit 6a9cf4b) sign-off read a static drop of 0.40% in
+the partition and 1.24% on VDD and VSS at the top, against 1.5% each.
 
 7 Scan
 ======
@@ -361,25 +361,25 @@ timing at each corner and its own supply connection.
 9 Known limits and open items
 =============================
 
-The open items that concern integration are listed below. Those of the top
-come from its last routed pass (commit 05afb5b) on an earlier partition, as
-the sign-off pending list records them. The top has not been rebuilt on the
-present partition.
+The open items that concern integration are listed below, with the
+figures of the release run (commit 6a9cf4b, doc/release_notes.rst); each
+sign-off miss is on the sign-off pending list.
 
 ================================ =============================================================
 Item                             State
 ================================ =============================================================
-core_clk insertion and skew      the last routed hierarchy missed 595 ps and 100 ps
-                                 (Ennadai-TGW die-to-die test gateway, section 8.4)
-top setup and hold               missed at SS and FF on the last routed top, every setup miss
-                                 into partition 3
-port registers near the mean     up to 121.1 ps from the mean at SS on the last routed top,
-                                 against 47.05 ps
-clock-pin slew                   up to 559 ps at TT against 60 ps on the arbiter's offset
-                                 groups
-test_mode net                    drove its 20 loads unbuffered, up to 4.55 ns of slew
-top VSS drop                     6.21% against 1.5% in the strip south of the partitions
-top hold buffers                 13.2% of the top's cell area against 8%
+core_clk insertion and skew      549.6 to 723.6 ps at SS across the hierarchy, skew 174.0 ps,
+                                 against 595 ps and 100 ps (Ennadai-TGW die-to-die test
+                                 gateway, section 8.4)
+top setup                        -98.3 ps at SS (22 endpoints), every miss on the arbiter's
+                                 loop into partition 3; flat timing -151.0 ps
+top hold                         -61.6 ps at FF (173 endpoints), -41.7 ps at SS; shift-mode
+                                 output hold -43.5 ps at csr_rdata[2]
+port registers near the mean     up to 53.2 ps from the core_clk mean at SS against 47.05 ps
+                                 (88 of 405 over); the port budgets are referenced to the mean
+clock-pin slew                   up to 97.4 ps at TT against 60 ps on 56 pins
+test_mode net                    31 pins over 0.32 ns at SS on its branches (worst 0.481 ns)
+top hold buffers                 10.77% of the top's cell area against 8%
 capture mode                     not timed (section 7)
 exception evidence               the items of Ennadai-TGW timing exceptions, section 1.4
 SRAM                             platform model without layout (section 8)
@@ -387,7 +387,6 @@ SRAM                             platform model without layout (section 8)
 
 This document was written from the specification, the interface
 description, the layout description, the verification plan, the flow
-settings, both levels' SDCs and sign-off configurations, the sign-off pending
-list and the project's README. No routed top, partition views or chain report
-existed in the build when it was written, so ``make handoff`` was not run to
-completion and no measured figure of this release is quoted.
+settings, both levels' SDCs and sign-off configurations, the sign-off
+pending list, and the release run's reports, flat timing, skew schedule,
+boundary table and ``make handoff`` output (18 files).
