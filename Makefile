@@ -101,7 +101,7 @@ $$($(1)_DIR)/5_global_place.odb: $$($(1)_DIR)/5_global_place.key
 	$$(call run_openroad,flow/global_place.tcl)
 
 # ---------------------------------------------------------------- detailed placement
-$$($(1)_DIR)/6_place.key: flow/detail_place.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_DIR)/5_stitch.odb FORCE
+$$($(1)_DIR)/6_place.key: flow/detail_place.tcl flow/test_mode_chain.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_DIR)/5_stitch.odb FORCE
 	$$(write_key)
 
 $$($(1)_DIR)/6_place.odb: DESIGN := $(2)
@@ -276,7 +276,7 @@ $(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
 # they closed hold but left setup at -223.9 ps and broke sign-off's drc in
 # the dense centre, where the block had routed clean without them.
 top_ECO_ROUNDS ?=
-top_ECO_FILES := $(if $(strip $(top_ECO_ROUNDS)),flow/eco_hold.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl)
+top_ECO_FILES := $(if $(strip $(top_ECO_ROUNDS)),flow/eco_hold.tcl flow/test_mode_chain.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl)
 $(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS),$(BUILD)/tgw_port/final.gds,$(BUILD)/tgw_port/tgw_port.lef))
 
 # The top's clock schedule (flow/clock_schedule.tcl) is an input of its tree

@@ -93,6 +93,15 @@ set place_density     0.60
 # and both modes hold it by case analysis.
 set static_ports      {test_mode}
 
+# test_mode reaches the receive clocks' muxes and the partitions on a chain
+# of repeaters down the west strip and along the south strip, built at
+# placement (flow/test_mode_chain.tcl).
+set test_mode_port          test_mode
+set test_mode_chain_cell    BUFx6f_ASAP7_75t_R
+set test_mode_chain_pitch   40
+set test_mode_loads         {u_rx_clk_mux*.u_select_inv/A u_rx_clk_mux*.u_mux/B2 u_port*/test_mode}
+set test_mode_strip_masters {tgw_port}
+
 # Every stage of the top runs at 8 threads, fixed so that a run repeats
 # (detailed routing at 4 took about 2 minutes an iteration).
 set flow_threads      8

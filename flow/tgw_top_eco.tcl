@@ -30,10 +30,3 @@ set eco_setup_loss          10
 set eco_slew_margin         25
 set eco_cap_margin          10
 set eco_setup_repair_margin 20
-
-# ---------------------------------------------------------------- test_mode
-set test_mode_port          test_mode
-set test_mode_chain_cell    BUFx6f_ASAP7_75t_R
-set test_mode_chain_pitch   40
-set test_mode_loads         {u_rx_clk_mux*.u_select_inv/A u_rx_clk_mux*.u_mux/B2 u_port*/test_mode}
-set test_mode_strip_masters {tgw_port}
