@@ -480,7 +480,12 @@ scan-shift-bad: scan-check $(SHIFT_DIR)/kit_liberty.v $(BUILD)/tgw_port/6_place.
 # The shift test must also fail when scan_en drops for one cycle in the middle
 # of the shift: the check at every scan flop's SE pin catches it.
 .PHONY: scan-shift-se-bad
-scan-shift-se-bad: scan-shift
+# It reuses the model that scan-shift built, when that is newer than the
+# netlist, and builds it otherwise.
+scan-shift-se-bad: $(BUILD)/tgw_port/6_place.v
+	@if [ ! -x $(SHIFT_DIR)/port/obj/Vtgw_scan_shift_tb ] || [ $(SHIFT_DIR)/port/obj/Vtgw_scan_shift_tb -ot $< ]; then \
+	  $(MAKE) --no-print-directory scan-shift || exit 1; \
+	fi
 	@$(SHIFT_DIR)/port/obj/Vtgw_scan_shift_tb +chains=$(SHIFT_DIR)/port/chains.txt +drop_scan_en=100 \
 	  > $(SHIFT_DIR)/port/drop_scan_en.log 2>&1; \
 	if grep -q "^SCAN SHIFT FAIL: scan_en not high" $(SHIFT_DIR)/port/drop_scan_en.log; then \
@@ -798,35 +803,44 @@ signoff: port-final port-views
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The steps run in four lanes side by side, each lane's steps in order: the
+# The steps run in lanes side by side, each lane's steps in order: the
 # sign-off groups bench and coverage at the top, its mutants, the
-# partition's flow to placement with the checks that read it, and the
-# RTL-level runs. The lanes share no build result, and together ask for 14
-# threads. Each step runs even when an earlier one failed; each lane's log
-# is printed whole once all are done, with every step's time, and the
+# partition's flow to placement, the checks that read the placed partition
+# (two lanes, which start once the flow lane has ended), and the RTL-level
+# runs. Lanes that run at once share no build result, and together ask for
+# 14 threads. Each step runs even when an earlier one failed; each lane's
+# log is printed whole once all are done, with every step's time, and the
 # closing line counts passed and failed steps against the steps listed.
-CI_LANES       := signoff mutants flow rtl
-CI_signoff     := bench coverage
-CI_signoff_ARGS = SIGNOFF_CORES=4
-CI_mutants     := mutants
-CI_mutants_ARGS = SIGNOFF_CORES=6
-CI_flow        := ci-flow early-port floorplan-check floorplan-check-bad physical-check-bad density-map density-map-bad \
-                  scan-check scan-check-bad d-only-check-early d-only-check-bad-early scan-shift scan-shift-bad scan-shift-se-bad
-CI_flow_ARGS    = THREADS=4 SIGNOFF_CORES=2
-CI_rtl         := cases early-top xcheck xcheck-bad
-CI_rtl_ARGS     = THREADS=2 SIGNOFF_CORES=2
-CI_STEPS       := $(foreach lane,$(CI_LANES),$(CI_$(lane)))
-CI_DIR         := $(BUILD)/ci
+CI_LANES        := signoff mutants flow checks scan rtl
+CI_signoff      := bench coverage
+CI_signoff_ARGS  = SIGNOFF_CORES=4
+CI_mutants      := mutants
+CI_mutants_ARGS  = SIGNOFF_CORES=6
+CI_flow         := ci-flow floorplan-check
+CI_flow_ARGS     = THREADS=4 SIGNOFF_CORES=2
+CI_checks       := early-port floorplan-check-bad physical-check-bad density-map density-map-bad \
+                   d-only-check-early d-only-check-bad-early
+CI_checks_ARGS   = THREADS=2 SIGNOFF_CORES=2
+CI_checks_AFTER := flow
+CI_scan         := scan-check scan-check-bad scan-shift scan-shift-se-bad scan-shift-bad
+CI_scan_ARGS     = THREADS=2
+CI_scan_AFTER   := flow
+CI_rtl          := cases early-top xcheck xcheck-bad
+CI_rtl_ARGS      = THREADS=2 SIGNOFF_CORES=2
+CI_STEPS        := $(foreach lane,$(CI_LANES),$(CI_$(lane)))
+CI_DIR          := $(BUILD)/ci
 
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); start=$$(date +%s); \
-	$(foreach lane,$(CI_LANES),( for step in $(CI_$(lane)); do \
+	$(foreach lane,$(CI_LANES),( \
+	  $(if $(CI_$(lane)_AFTER),while [ ! -e $(CI_DIR)/$(CI_$(lane)_AFTER).done ]; do sleep 5; done;) \
+	  for step in $(CI_$(lane)); do \
 	    t=$$(date +%s); echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step $(CI_$(lane)_ARGS); then echo "$$step" >> $(CI_DIR)/passed; \
 	    else echo "=== $$step FAILED"; echo "$$step" >> $(CI_DIR)/failed; fi; \
 	    echo "=== $$step: $$(($$(date +%s) - t)) s"; \
-	  done ) > $(CI_DIR)/$(lane).log 2>&1 & ) \
+	  done; touch $(CI_DIR)/$(lane).done ) > $(CI_DIR)/$(lane).log 2>&1 & ) \
 	wait; \
 	for lane in $(CI_LANES); do echo "=================== lane $$lane"; cat $(CI_DIR)/$$lane.log; done; \
 	touch $(CI_DIR)/passed $(CI_DIR)/failed; \
