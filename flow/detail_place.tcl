@@ -25,15 +25,19 @@ estimate_parasitics -placement
 # the centre, and the wires to the outer partitions take most of a cycle.
 # The global placer diverges on regions this small (GPL-0304), and the
 # legaliser treats a region as a fence that pushes every other cell out of
-# the strip, so no region is made. Each member is put above the pin that it
-# drives, and legalisation moves it no further than it must.
+# the strip, so no region is made. The members are spread over their strip
+# in the order of their global placement instead, and legalisation moves
+# them no further than it must. (Putting each member above its own pin was
+# tried on build L: the grant registers' inputs from the arbiter then took
+# the wire that their outputs gave up, and setup at SS after the tree stage
+# fell from -12.7 to -96.2 ps on u_grant3.req_grant_q_reg/D.)
 #
-# The buffers and inverters between such a register and its pin move with
-# it, next to the pin. Left where global placement had them, by the
-# arbiter, they made each output a loop: on build J the output-stage
-# register out_data[508] stood above partition 3 at x = 592 um, its inverter
-# at x = 410 um and the pin at x = 666 um, 440 um of wire in all, and 28 of
-# sign-off's 31 slew misses were such inverters' nets.
+# The buffers and inverters between a member and its pin, which drive
+# nothing else, move with it to its side. Left where global placement had
+# them, by the arbiter, they made each output a loop: on build J the
+# output-stage register out_data[508] stood above partition 3 at x = 592 um,
+# its inverter at x = 410 um and the pin at x = 666 um, 440 um of wire in
+# all, and 28 of sign-off's 31 slew misses were such inverters' nets.
 proc driving_register {iterm} {
   set ::driving_chain {}
   set net [$iterm getNet]
@@ -62,24 +66,16 @@ proc driving_register {iterm} {
   return ""
 }
 
-proc iterm_x {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    set x [lindex [[$iterm getInst] getLocation] 0]
-  }
-  return $x
-}
-
 if {[info exists region_pins]} {
   set block [ord::get_db_block]
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
   set row   [expr {round($row_height * $dbu)}]
   foreach name $partition_row {
     set partition [$block findInst $name]
-    # member name -> x of the first pin that it drives
-    set members [dict create]
-    set gate_insts [dict create]
-    set chains {}
+    set members {}
+    # member name -> the buffers and inverters between it and its pins
+    set chains [dict create]
+    set chain_count 0
     foreach iterm [$partition getITerms] {
       set pin_name [[$iterm getMTerm] getName]
       set matched 0
@@ -92,38 +88,25 @@ if {[info exists region_pins]} {
         continue
       }
       set driver [driving_register $iterm]
-      if {$driver eq "" || [[$driver getMaster] isBlock]} {
-        continue
-      }
-      set x [iterm_x $iterm]
-      if {![dict exists $members [$driver getName]]} {
-        dict set members [$driver getName] [list $driver $x]
-      }
-      foreach cell $::driving_chain {
-        lappend chains [list $x $cell]
+      if {$driver ne "" && ![[$driver getMaster] isBlock]} {
+        dict set members [$driver getName] $driver
+        foreach cell $::driving_chain {
+          dict lappend chains [$driver getName] $cell
+          incr chain_count
+        }
       }
     }
 
-    # Clock gates of those registers join them, at their registers' mean x.
-    set gates [dict create]
-    foreach entry [dict values $members] {
-      lassign $entry member x
+    # Clock gates of those registers join them.
+    foreach member [dict values $members] {
       set clock [$member findITerm CLK]
       if {$clock eq "NULL"} {
         continue
       }
       set gate [driving_register $clock]
       if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
-        dict lappend gates [$gate getName] $x
-        dict set gate_insts [$gate getName] $gate
+        dict set members [$gate getName] $gate
       }
-    }
-    dict for {gate xs} $gates {
-      set sum 0
-      foreach x $xs {
-        set sum [expr {$sum + $x}]
-      }
-      dict set members $gate [list [dict get $gate_insts $gate] [expr {$sum / [llength $xs]}]]
     }
 
     set box [$partition getBBox]
@@ -131,32 +114,32 @@ if {[info exists region_pins]} {
     set x1 [$box xMax]
     set y0 [expr {[$box yMax] + round($macro_halo * $dbu)}]
     set y1 [expr {$y0 + round($region_depth * $dbu)}]
-    set rows [expr {max(2, ($y1 - $y0) / $row - 1)}]
-    # The chain cells take the strip's lowest row, right above their pins;
-    # the members take the rows above, in the x order of their pins, each
-    # one row above the last, so that neighbours stack and legalisation
-    # moves them little.
-    foreach entry $chains {
-      lassign $entry x cell
-      set width [[$cell getMaster] getWidth]
-      set x [expr {min(max($x - $width / 2, $x0), $x1 - $width)}]
-      $cell setLocation [expr {int($x)}] [expr {int($y0)}]
-    }
+    # Spread the members over the strip's rows, in their x order.
     set ordered {}
-    foreach entry [dict values $members] {
-      lassign $entry member x
-      lappend ordered [list $x $member]
+    foreach member [dict values $members] {
+      lappend ordered [list [lindex [$member getLocation] 0] $member]
     }
+    set rows [expr {max(1, ($y1 - $y0) / $row - 1)}]
+    set per_row [expr {int(ceil(double([llength $ordered]) / $rows))}]
     set index 0
-    foreach entry [lsort -real -index 0 $ordered] {
-      lassign $entry x member
-      set width [[$member getMaster] getWidth]
-      set x [expr {min(max($x - $width / 2, $x0), $x1 - $width)}]
-      set level [expr {1 + $index % ($rows - 1)}]
-      $member setLocation [expr {int($x)}] [expr {int($y0 + $row * $level)}]
+    foreach entry [lsort -integer -index 0 $ordered] {
+      set member [lindex $entry 1]
+      set column [expr {$index / $rows}]
+      set level [expr {$index % $rows}]
+      set x [expr {$x0 + ($x1 - $x0) * ($column + 0.5) / $per_row}]
+      set y [expr {$y0 + $row * ($level + 1)}]
+      $member setLocation [expr {int($x)}] [expr {int($y)}]
+      # Its chain follows it along the same row, in the order of the path.
+      set next [expr {int($x) + [[$member getMaster] getWidth]}]
+      if {[dict exists $chains [$member getName]]} {
+        foreach cell [lreverse [dict get $chains [$member getName]]] {
+          $cell setLocation $next [expr {int($y)}]
+          set next [expr {$next + [[$cell getMaster] getWidth]}]
+        }
+      }
       incr index
     }
-    puts "detail place: [dict size $members] registers and clock gates and [llength $chains] buffers and inverters moved into the strip above $name"
+    puts "detail place: [dict size $members] instances and $chain_count buffers and inverters moved into the strip above $name"
   }
 }
 
