@@ -72,7 +72,12 @@ def main():
     if errors:
         sys.exit(f"stream: {errors} errors, {args.out} not written")
 
-    result.write(args.out)
+    # No time stamps: the same database streams to the same bytes, so that a
+    # sign-off report, which names each GDS by its hash, stays valid when
+    # make streams a level again from an unchanged database.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print(f"stream: wrote {args.out} with {result.cells()} cells")
 
 
