@@ -271,11 +271,13 @@ PORT_VIEWS := $(BUILD)/tgw_port/tgw_port.lef \
               $(BUILD)/tgw_port/tgw_port_fast.lib
 
 $(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
-# The top's ECO rounds (flow/eco_hold.tcl) run only when asked for, as in
-# make top-final top_ECO_ROUNDS="func shift route setup". On build I (runs/top_eco.rst)
-# they closed hold but left setup at -223.9 ps and broke sign-off's drc in
-# the dense centre, where the block had routed clean without them.
-top_ECO_ROUNDS ?=
+# The top's ECO rounds (flow/eco_hold.tcl): a functional and a shift-mode
+# hold round and the ECO's detailed route. On build L they closed every hold
+# item at sign-off and cost 4.4 ps of setup in the flow's extraction
+# (runs/top_output_stages.rst, section 8). Another list may be given, as in
+# make top-final top_ECO_ROUNDS="func shift route setup"; an empty one
+# leaves the rounds out.
+top_ECO_ROUNDS ?= func shift
 top_ECO_FILES := $(if $(strip $(top_ECO_ROUNDS)),flow/eco_hold.tcl flow/test_mode_chain.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl)
 $(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS),$(BUILD)/tgw_port/final.gds,$(BUILD)/tgw_port/tgw_port.lef))
 

@@ -185,7 +185,8 @@ tgw_top    8_global_route    0             0.0       the pass is left out
 tgw_top    total             5,728         417.6     10.77% of 3,876.7 um2, against 8%
 ========== ================= ============= ========= ======================================
 
-The ECO and final stages insert none while the top's ECO rounds are off.
+The final stage inserts none; at the top the ECO's hold rounds add some
+(195 on build L-ECO, section 6).
 On build D, whose tree stage was build G's up to the offset leaves,
 ``scripts/hold_sources.tcl`` put 2,676 of the tree stage's hold buffers at
 the RDI receive inputs. Those inputs count their budget from the ideal
@@ -203,11 +204,35 @@ the centre, and the wires out to the outer partitions take most of a cycle.
 The global placer diverges on regions this small (GPL-0304), so the regions
 are made in the detailed placement stage. Their members are spread over the
 strip in the order of their global placement, and legalisation keeps them
-inside.
+inside. The buffers and inverters between a member and its pin, which drive
+nothing else, follow the member along its row. Left where the global placer
+had them, by the arbiter, they turned each output into a loop out to the
+centre and back (build J: register out_data[508] at x = 592 um above
+partition 3, its inverter at x = 410 um, the pin at x = 666 um; sign-off's
+slew check found 28 such inverter nets over the limit). With them moved,
+the top's placed wire length (HPWL after legalisation) fell from 573,454 um
+(build J) to 511,293 um (build L). Putting each member above its own pin as
+well (470,643 um) cost the grant registers' inputs from the arbiter what
+their outputs gained: setup at SS after the tree stage fell from -12.7 to
+-96.2 ps on u_grant3.req_grant_q_reg/D, so the members keep their spread.
 
 The strip is 17.28 um deep (eight 2.16 um row pairs) and as wide as the
 partition (146.448 um), which gives 2,530 um2 for about 200 um2 of cells, so
 the select logic that feeds the stage can be placed in the strip as well.
+
+4.1 test_mode
+-------------
+
+test_mode selects the receive clocks' muxes in the south strip and enters
+each partition at its south-west corner. The placement stage builds its
+distribution as a chain of BUFx6f repeaters, 40 um apart, from the port's
+input buffer down the west strip and along the south strip, and each of
+those loads takes the net of its nearest repeater (flow/test_mode_chain.tcl;
+19 repeaters and 12 loads on the top). Design repair had buffered the net
+along its Steiner tree across the partitions, whose repeaters were
+legalised onto the rows above them, and the branch to the receive clock mux
+under partition 1 ran down a channel and along the south strip with no
+buffer: 0.481 ns of slew at SS in the release run, against 0.32 ns.
 
 5 Routing
 =========
@@ -227,15 +252,18 @@ eco_apply.tcl makes them by odb on the routed database in a session of its
 own, since ending the router's incremental mode took the wires off the nets
 on swapped cells.
 
-At the top the stage can go on with ECO rounds (make top-final
-top_ECO_ROUNDS="func shift route setup", for example; off by default).
+At the top the stage goes on with ECO rounds: by default a functional and
+a shift-mode hold round and the ECO's detailed route (top_ECO_ROUNDS="func
+shift"; another list, such as "func shift route setup", may be given, and
+an empty one leaves them out).
 flow/eco_hold.tcl runs one round on the routed block's own extraction,
 between the global router's incremental start and end. A hold round (func
 or shift) repairs hold in that mode with a margin of 10 ps, and inserts no
 buffer on a path that it would leave with less than 20 ps of setup slack;
 the first functional round also moves the receive clock muxes' and the
 partitions' test_mode pins onto a repeater chain down the west strip and
-along the south strip. A setup round repairs slew and capacitance with the
+along the south strip, where the database does not have that chain yet
+(the main flow builds it at placement, section 4.1). A setup round repairs slew and capacitance with the
 global route stage's margins and then setup with a margin of 20 ps, and
 keeps the hold buffers. Only the cells that a round adds or resizes are
 legalised, with two free sites on each side; every other cell is locked.

@@ -76,4 +76,13 @@ b5d1245    tgw_top      final          -98.3    n/a    -61.6   0         0     n
 d31f0ab    tgw_top      9_eco (K)      -131.7   n/a    +2.2    0         0     n/a        top_eco.rst
 0e3c887    tgw_top      9_eco (K')     -131.7   n/a    +2.2    0         0     n/a        top_eco.rst
 37cd2fc    tgw_top      9_eco (K'')    -134.7   n/a    -6.6    0         0     n/a        top_eco.rst
+44a0792    tgw_top      7_cts          -96.2    n/a    +12.8   n/a       n/a   n/a        top_output_stages.rst
+ad89d4a    tgw_top      7_cts          -12.6    n/a    +11.3   n/a       n/a   n/a        top_output_stages.rst
+ad89d4a    tgw_top      8_global_route -61.8    n/a    -57.3   0         n/a   n/a        top_output_stages.rst
+ad89d4a    tgw_top      final          +5.1     n/a    -38.8   0         0     n/a        top_output_stages.rst
+ad89d4a    tgw_top      signoff        +5.2     0      -37.1   0         0     3,652 um2  top_output_stages.rst
+ad89d4a    flat         final          -119.2   n/a    -37.1   0         0     n/a        top_output_stages.rst
+ad89d4a    tgw_top      9_eco (L-ECO)  +0.7     n/a    +2.5    0         0     n/a        top_output_stages.rst
+ad89d4a    tgw_top      signoff L-ECO  -23.3    -423.4 HOLDX   0         0     n/a        top_output_stages.rst
+ad89d4a    flat         final (L-ECO)  -119.1   n/a    -12.0   0         0     n/a        top_output_stages.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

@@ -73,3 +73,174 @@ The loop-register offsets chosen were -64.2 ps (take_request_q), -100.0 ps
 (take_response_q), -28.2 ps (sent_request_q), +55.0 ps (sent_response_q),
 -38.5 ps (egress_count_q) and +100.0 ps (local_count_q), all read before
 any repair.
+
+6 Output chains with their registers; test_mode at placement (build L)
+======================================================================
+
+Cause. Sign-off of the release build (build J's databases) found 31 pins
+over the 0.32 ns slew limit at SS. Read on its final database and its SS
+extraction (a script run by hand, not committed), 28 of them were the
+output nets of inverters and buffers between an output-stage register and a
+partition pin, each with one load and a bounding box 136 to 258 um wide and
+3 to 7 um high. Register ``out_data[508]_reg`` stood in the strip above
+partition 3 at x = 592.5 um; its output ran west through four BUFx6f wire
+buffers to its inverter ``_18009_`` at x = 410.5 um, and the inverter drove
+256 um of M6 back east to ``u_port3/egr_data[124]`` at x = 666.3 um. The
+placement stage moved the registers into their strips but left their
+inverters where global placement had put them, by the arbiter, so each
+output was a loop out to the centre and back. The same loop ends the flat
+group egress beats (-151.0 ps, ``out_data[434]_reg`` to
+``u_port3/u_egress.beat_data[50]_reg``). The other three pins were the
+test_mode distribution (``wire1718/A`` 0.481 ns, ``u_rx_clk_mux1``'s select
+0.466 ns), which the ECO's functional round mends and which is off by
+default.
+
+Fix (``flow/detail_place.tcl``, ``flow/test_mode_chain.tcl``). Each
+buffer or inverter between a strip member and its pin that drives nothing
+else follows the member along its row; 133, 131, 214 and 204 of them above
+partitions 0 to 3. The test_mode repeater chain of the ECO's functional
+round is built at placement (19 repeaters, 12 loads) and the ECO keeps a
+chain that exists.
+
+A first version also put each member above its own pin. That cost the
+grant registers' inputs from the arbiter what their outputs gained: the
+tree stage ended at -96.2 ps at SS on ``u_grant3.req_grant_q_reg/D``
+against -12.7 ps on build J, and the run was stopped at global route. The
+members keep their spread over the strip.
+
+Build L is the committed flow with this change, from the placement stage on
+(stages before it are unchanged; the partition's placement stage ran again
+to a byte-identical database). ``make THREADS=8 top-final``, 62 minutes.
+Flow figures, ps, from each stage's closing report (functional SDC)::
+
+                           build J                    build L
+  placed HPWL              573,454 um                 511,293 um
+  tree stage               setup -12.7  hold +11.7    setup -12.6  hold +11.3
+  hold buffers, tree       5,508                      5,590
+  global route, before     setup -229.5               setup -121.8
+  global route, after      setup -109.6 hold -48.4    setup -61.8  hold -57.3
+  core_clk at SS, GR       530.8 to 733.8 (203.0)     519.9 to 694.6 (174.7)
+  detailed route           0 violations, 31.3 min     0 violations, 27.0 min
+  routed, before swaps     SS setup -98.3             SS setup -53.1
+  flavour swaps            248                        42
+  final stage, SS          setup -98.3  hold -41.7    setup +5.1   hold -45.6
+  final stage, FF          setup 122.9  hold -61.6    setup 97.2   hold -38.8
+  core_clk at SS, final    488.8 to 723.6 (234.9)     466.4 to 661.4 (195.0)
+
+The hold figures are those of the global route stage's repair, which is off
+at the top (``flow/tgw_top_route.tcl``); hold is repaired only at the tree
+stage and, on request, by the ECO rounds.
+
+The project's checks on build L's routed hierarchy (``make
+flat-timing-final``, ``physical-check-final``, ``scan-check-top-final``,
+``scan-shift-top-final`` and ``hold-table`` in build L's folder, commit
+ad89d4a; build J's figures from the release run)::
+
+                          build J                   build L
+  func SS, overall        -151.0 (5 groups < 0)     -119.2 (3 groups < 0)
+  func SS, heads to grant -125.4                    +9.4
+  func SS, grant to pop   -132.7                    -47.7 (u_grant3.rsp_grant_q_reg
+                                                    to u_port3/ing_data[10]_reg)
+  func SS, egress beats   -151.0                    +231.2
+  func SS, configuration   -87.7                    -119.2 (cfg_route[7]_reg to
+                                                    u_port3/u_ingress.route_table[7]_reg)
+  func FF, overall         -61.6 (2 groups < 0)     -37.1 (2 groups < 0; m_axis_tdata[100]_reg
+                                                    to u_reorder.head_info_q[17]_reg/SI)
+  func FF, configuration                            -11.2 (cfg_retrain[1]_reg to
+                                                    u_port1/u_link_train.retrain_reg)
+  shift SS / FF           passes / -21.3            passes / passes (+25.0, the
+                                                    removal of design review C10)
+  core_clk at SS          549.6 to 723.6, 174.0     526.1 to 661.4, 135.3 skew
+  core_clk at FF          300.6 to 416.0, 115.4     285.0 to 396.9, 111.9 skew
+  rx_clkN at SS           226.1 to 243.0, 16.2      225.4 to 242.1, 16.2
+  hold buffers, top       5,728, 10.77%             5,810, 423.5 um2, 11.60%
+  scan chains, shift      20 chains pass            20 chains pass (4,465 cycles)
+
+Egress beats and heads to grant are closed across the hierarchy. What
+remains at SS is the configuration group, whose registers at the top drive
+the route-table copies in all four partitions (the worst ends in partition
+3, the farthest), and grant to pop into partition 3. The top's hold-buffer
+share rose with the smaller cell area (3,651 um2 against 3,877 um2), since
+the tree stage's hold repair inserted about as many buffers as before.
+
+7 Sign-off of build L
+=====================
+
+``signoff run signoff/tgw_top.toml -j 8 --record`` in build L's checkout
+(commit ad89d4a) on its GDS, beside the checks above and build L-ECO's
+rounds. The partition's GDS in build L's folder had been streamed again by
+make from the unchanged database (byte-different only in its time stamps,
+which made sign-off's hash of it differ from the partition's signed run);
+the signed partition GDS of the release build, identical in content
+(KLayout's LayoutDiff), was put back before sign-off read its levels, and
+the stream now writes no time stamps (commit e70e9dc). Groups read::
+
+  slack       setup passes at SS, TT and FF in both modes: +5.2 ps at SS
+              (u_crossbar.select2_q[2]_reg to the output gate of port 0;
+              build J -98.3 ps on 22 endpoints). Hold misses: func SS
+              -45.6 ps (3 endpoints, scan_in[7] to u_port1/scan_in[3]),
+              TT -21.1 ps (17), FF -37.1 ps (44; m_axis_tdata[100]_reg to
+              u_reorder.head_info_q[17]_reg/SI), shift TT -21.1 / FF -37.1,
+              output hold in shift mode -21.8 ps at csr_rdata[2] (22)
+  clocks      port registers within the bar (build J: 88 of 405 over);
+              clock-pin slew at TT 62.8 ps on 11 of 3,550 pins
+              (s_axis_beat1[60]_reg/CLK; build J 97.4 ps on 56)
+  electrical  11 pins over 0.32 ns at SS (place5827/Y 0.351 ns, _18246_/Y
+              0.346 ns; build J 31, 0.481 ns); none on test_mode
+  ir, power, grid, lvs, corners, parasitics, sdc, exceptions: pass
+
+The configuration group that flat timing still misses (-119.2 ps) was
+read path by path (scripts run by hand in sta and OpenROAD on build L's
+final netlists and extractions, not committed). The route-table register
+cfg_route[7] drives partitions 2 and 3 through one BUFx5 (place5941) on a
+70.4 fF net across two partitions; the slew at u_port3/cfg_route[7] is
+969 ps, with 322 ps of wire delay, in model timing and flat timing alike.
+The partition's timing model has no slew limit on its input pins, so
+neither design repair nor sign-off's slew check judges that pin, and the
+model's setup arc, read at 969 ps, gives +74.6 ps of setup credit, where
+flat timing finds the partition's first input buffer at 166 ps from that
+slew. The top's SDCs then need the specification's slew limit on the
+partitions' input pins (a design-wide set_max_transition of 320 ps), so
+that repair buffers those nets and sign-off checks them; this was found
+after build L and is not yet built.
+
+8 ECO rounds on build L (build L-ECO)
+=====================================
+
+Build L-ECO is build L's routed database through the top's ECO hold rounds
+(``make THREADS=8 top-final top_ECO_ROUNDS="func shift"`` in a build folder
+of its own, a copy of build L's, checkout at commit ad89d4a), 49 minutes
+beside build L's sign-off. The functional round found the test_mode chain
+already built and left it. Flow figures (the ECO's own extraction)::
+
+  functional round   167 endpoints; 138 hold buffers; 306 cells legalised,
+                     largest move 5.1 um; before routing SS setup +5.1,
+                     SS and FF hold +10.0
+  shift round        24 endpoints (FF hold -30.6); 57 hold buffers;
+                     largest move 17.9 um; FF hold +10.3
+  detailed route     10,469, 2,299, 1,991, 83, 7, 3, 3, 0 violations,
+                     32.5 minutes
+  after routing      SS setup +0.7, SS hold +11.6; FF setup +96.2,
+                     FF hold +2.5
+  setup check        "functional setup at SS 5.1 ps before the rounds,
+                     0.7 ps after": within the 10 ps allowed, the stage
+                     passes
+
+``signoff run signoff/tgw_top.toml -j 7 --record`` on build L-ECO's GDS
+(its own checkout of commit ad89d4a), started once the signed partition
+GDS was in its folder. Groups read::
+
+  slack       every hold item passes, at SS, TT and FF in both modes, and
+              output hold at csr_rdata; setup at SS -23.3 ps (37 of 8,612
+              endpoints, -423.4 ps in all; m_axis_tready to
+              u_local.g_slot[0].u_slot.u_gate.u_icg/ENA), against +0.7 ps
+              in the ECO's extraction
+  electrical  12 pins over 0.32 ns at SS (place5827/Y 0.351 ns), 1 at TT
+              and FF (wire1718/A, 0.320 and 0.323 ns)
+  lvs, grid, crossings, placement, power, parasitics, corners: pass
+
+The rounds close hold at sign-off, as on build K, and cost setup on the
+same path: the clock gate of the local port's first slot, whose enable
+m_axis_tready reaches through the shared part of its fan-out, where the
+functional round put hold buffers for other loads. Sign-off reads that
+path 24 ps slower than the ECO's extraction did.

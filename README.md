@@ -14,9 +14,10 @@ buffer, and the register port. The target is ASAP7 at 941 ps (1.0625 GHz).
 
 ![Routed top, 678.2 x 226.8 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_route.png)
 
-The picture is the routed top of the release build (commit `6a9cf4b`),
-drawn by `flow/picture.tcl` at the final stage: partitions in green, SRAMs
-in blue, flops in red, buffers in green dots.
+The picture is the routed top of build L-ECO (the main flow: build L's
+placement and the ECO's hold rounds, commit ad89d4a's flow with the rounds
+given), drawn by `flow/picture.tcl` at the final stage: partitions in green,
+SRAMs in blue, flops in red, buffers in green dots.
 `doc/images/tgw_port_route.png` is the routed partition (commit `17832ce`).
 
 ## Status
@@ -26,37 +27,59 @@ new clone of that commit with an empty build folder ran `make THREADS=8
 signoff SIGNOFF_FLAGS=--release`: both levels built from the committed
 files to GDS, `signoff run signoff/NAME.toml --release` at both levels,
 and the project's own checks of the routed levels
-(`doc/release_notes.rst`, `runs/signoff.csv`).
+(`doc/release_notes.rst`). tgw_port: SIGNOFF PASS (29 groups, both modes,
+SS, TT and FF; setup +2.0 ps at SS, hold +2.4 ps at FF). tgw_top: SIGNOFF
+FAIL on slack, clocks and electrical (setup -98.3 ps, hold -61.6 ps).
 
-- **tgw_port: SIGNOFF PASS** in the release run (29 groups, both modes,
-  SS, TT and FF; setup +2.0 ps at SS, hold +2.4 ps at FF).
-- **tgw_top: SIGNOFF FAIL** in the release run: 27 groups pass (drc, lvs, routing, grid, ir, power, sdc, exceptions and record among them); slack, clocks and electrical fail, each on the pending list (a release run counts pending rows as failures). The
-  top's databases are build J's (`runs/top_eco.rst`, section 8); the
-  rebuild read the same slack at every stage.
-- Own checks on the release build: the chain checks and shift through all 20 chains pass, the skew schedule passes, `make handoff` writes 18 views; flat timing fails and the physical check fails on the top's hold buffers only.
-- Commits after `6a9cf4b` change no stage that the release builds with its
-  default settings: the top's ECO rounds (off by default) now write their
-  routed database ahead of extraction, which had dropped the router's
-  patches and failed sign-off's routing check on builds I and K, and gain a
-  setup round (`runs/top_eco.rst`, sections 11 and 12); `make ci` runs its
-  steps in four lanes; the documents take the release run's figures.
-- CI: `.ci/run` (which calls `make ci`) passed on commit `c587d3c` in 54
-  minutes with its steps one after another. The four-lane `make ci` passed
-  all 21 steps in a trial at the lowest scheduling priority beside two
-  8-thread runs (2,315 s); it has not yet run as CI.
+**After the release, builds L and L-ECO** (`runs/top_output_stages.rst`,
+sections 6 to 8). The placement stage now moves each output-stage
+register's buffers and inverters with it (build J had left them by the
+arbiter, so each output ran out to the centre and back) and builds the
+test_mode repeater chain, and the top's ECO hold rounds run by default.
+Both were built from build J's stages before placement (whose inputs
+differ only in settings that no earlier stage reads) and signed with
+`signoff run signoff/tgw_top.toml --record` in their own checkouts of
+commit `ad89d4a`; the partition is the release's, unchanged.
+- **tgw_top, build L-ECO (the main flow): SIGNOFF FAIL** on slack, clocks
+  and electrical, each on the pending list; every hold item passes at SS,
+  TT and FF in both modes; setup -23.3 ps at SS on 37 endpoints.
+  `runs/signoff.csv` holds this run's figures.
+- tgw_top, build L (rounds left out): setup passes at every corner
+  (+5.2 ps at SS), hold misses (-45.6 ps at SS, -37.1 ps at FF); its run
+  also failed levels, since make had streamed the partition's GDS again
+  with new time stamps after the partition's own run (the stream writes
+  none since commit `e70e9dc`).
+- Own checks on build L-ECO: the chain checks and shift through all 20
+  chains pass (build L), flat timing fails on the configuration group and
+  grant to pop, the physical check fails on the top's hold buffers only.
+- CI: `.ci/run` (which calls `make ci`) passed on the last landing in
+  1,788 s with four lanes. The partition's placed checks now run in two
+  further lanes once the flow lane ends; those three lanes alone took
+  1,159 s on this machine (14 of 14 steps); the full six-lane run has not
+  yet run as CI.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
 
-Open (each sign-off miss is also in `signoff/pending`; figures of the
-release run):
-- **Setup at the top**: -98.3 ps at SS (22 endpoints), worst `u_port3/ing_req_head[2]` to `u_grant3.req_grant_q_reg/D`: the arbiter's one-cycle loop from partition 3 to the centre and back.
-- **Hold at the top**: -61.6 ps at FF (173 endpoints), -41.7 ps at SS, and -43.5 ps output hold at csr_rdata[2] in shift mode. The ECO rounds close it in the flow but
-  cost setup (builds K and K'').
-- **Clocks at the top**: port registers up to 53.2 ps from the core_clk mean (47.05 ps; 88 of 405 over); clock-pin slew up to 97.4 ps at TT on 56 pins (60 ps); core_clk 549.6 to 723.6 ps across the hierarchy, skew 174.0 ps, against 595 and 100 ps. Missed on more than three approaches;
-  stays pending.
-- **Electrical at the top**: 31 pins over 0.32 ns at SS on the test_mode branches (wire1718/A 0.481 ns); the ECO's repeater chain mends them, and is off with the rest of the ECO.
-- **Hold buffers at the top**: 10.77% of cell area (5,728 cells) against 8%.
-- **Flat timing of the routed hierarchy**: functional mode -151.0 ps at SS (heads to grant -125.4, grant to pop -132.7, egress beats, configuration) and -61.6 ps at FF; shift mode -21.3 ps at FF (design review C10).
+Open (each sign-off miss is also in `signoff/pending`; figures of build
+L-ECO unless named):
+- **Setup at the top**: -23.3 ps at SS (37 endpoints), `m_axis_tready` to
+  the first local slot's clock gate, through the functional hold round's
+  buffers on the port's shared fan-out; sign-off reads the path 24 ps
+  slower than the ECO's extraction.
+- **Clocks at the top**: clock-pin slew at TT up to 71.8 ps on 24 pins
+  (60 ps); core_clk 527.1 to 660.7 ps across the hierarchy, skew 133.6 ps,
+  against 595 and 100 ps. The port registers now pass. Missed on more
+  than three approaches; stays pending.
+- **Electrical at the top**: 12 pins over 0.32 ns at SS (0.351 ns), nets
+  that drive two partitions' configuration pins: the partition's timing
+  model carries no slew limit on its inputs, so repair does not see their
+  far end (969 ps at `u_port3/cfg_route[7]`). Next step: the
+  specification's 320 ps limit on the partitions' input pins in the top's
+  SDCs.
+- **Flat timing of the routed hierarchy**: -119.1 ps at SS (configuration,
+  the same nets), grant to pop -45.8 ps; -12.0 ps at FF (configuration).
+  Heads to grant and egress beats are closed; shift mode passes.
+- **Hold buffers at the top**: see the targets table; above 8%.
 - Mixed traffic runs at 2.124 cycles a flit, since no path into a
   partition has speed-up (design review B2).
 
@@ -70,26 +93,29 @@ integration notes (`doc/integration.rst`), the skew schedule
 
 ## Targets
 
-Figures come from the release run (commit `6a9cf4b`, `doc/release_notes.rst`):
-the sign-off runs at both levels and the project's checks on the release
-build, whose top databases are build J's (`runs/top_eco.rst`, section 8).
+Partition figures come from the release run (commit `6a9cf4b`,
+`doc/release_notes.rst`). Top and hierarchy figures come from build L-ECO
+(the main flow; `runs/top_output_stages.rst`, section 8): its sign-off run
+(`runs/signoff.csv`) and the project's checks in its build folder; the
+chain and shift checks from build L, whose scan stitching the rounds do not
+change.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -98.3 ps; flat hierarchy -151.0 ps | sign-off slack; `make flat-timing-final` |
-| Hold | 0 | partition +2.4 ps at FF; top -61.6 ps at FF, -41.7 ps at SS | sign-off slack |
-| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 549.6 to 723.6 ps, skew 174.0 ps | sign-off figures; `make flat-timing-final` |
-| rx_clk insertion, skew | 350 ps, 80 ps | 226.1 to 243.0 ps, skew 16.2 ps | `make flat-timing-final` |
-| Port registers near the clock mean | 47.05 ps | partition passes; top up to 53.2 ps at SS, 88 of 405 over | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top up to 97.4 ps on 56 pins | sign-off clocks |
+| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -23.3 ps (37 endpoints; build L +5.2 ps); flat hierarchy -119.1 ps | sign-off slack; `make flat-timing-final` |
+| Hold | 0 | partition +2.4 ps at FF; top passes at SS, TT and FF in both modes (build L -45.6 ps) | sign-off slack |
+| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 527.1 to 660.7 ps, skew 133.6 ps | sign-off figures; `make flat-timing-final` |
+| rx_clk insertion, skew | 350 ps, 80 ps | 225.4 to 242.1 ps, skew 16.2 ps (build L) | `make flat-timing-final` |
+| Port registers near the clock mean | 47.05 ps | partition and top pass | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top up to 71.8 ps on 24 pins | sign-off clocks |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
 | Partition utilization | 54% | 53.7% routed | `make physical-check-final` |
 | Die area | partition 20,500 um2, top 161,000 um2 | partition 19,520 um2 (158.544 x 123.120 um); top 153,825 um2 (678.24 x 226.8 um) | sign-off figures |
-| SLVT share | at most 35% | partition 2.6%; top 8.3% | `make physical-check-final` |
-| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 5,728 cells, 10.77% | `make physical-check-final`, `make hold-table` |
-| Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% | sign-off ir |
-| Power on the workload at TT | | partition 36.2 mW; top 183.7 mW with the four partitions | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS (`--release`); top FAIL (`--release`: slack, clocks, electrical) | `signoff run` |
+| SLVT share | at most 35% | partition 2.6%; top 7.9% | `make physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 6,173 cells, 12.23% | `make physical-check-final` |
+| Static IR drop | 1.5% at each level | partition 0.40%; top POWERIR | sign-off ir |
+| Power on the workload at TT | | partition 36.2 mW; top POWERMW with the four partitions | sign-off power |
+| Sign-off | SIGNOFF PASS | partition PASS (`--release`); top FAIL (slack, clocks, electrical) | `signoff run` |
 
 ## Tools
 
@@ -102,7 +128,7 @@ copied into the repository.
 
 ## Use
 
-`make ci` is the test command. In four lanes side by side it runs the sign-off groups lock, design,
+`make ci` is the test command. In lanes side by side it runs the sign-off groups lock, design,
 bench, mutants and coverage at the top, the counterexample cases, the
 partition through global placement with its stage checks, `signoff run
 --early` on both levels, the floorplan, density-map and scan chain checks
@@ -113,8 +139,10 @@ Other targets:
 - `make port-place`, `make top-place`: each level through detailed
   placement, restarting from the first stage whose inputs changed in
   content; `port-cts`, `port-route`, `port-final`, `port-views` and the
-  same for the top continue to GDS; `top_ECO_ROUNDS="func shift route setup"`
-  adds the top's ECO rounds on the routed database (off by default)
+  same for the top continue to GDS; the top's ECO rounds on the routed
+  database are `top_ECO_ROUNDS="func shift"` by default (another list,
+  such as `"func shift route setup"`, may be given; an empty one leaves
+  them out)
 - `make THREADS=8 signoff`: both levels from a clean checkout to GDS,
   `signoff run` on each (the partition's beside the top's build, logs in
   `build/so_port.log` and `build/so_top.log`), and the project's own checks
