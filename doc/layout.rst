@@ -185,8 +185,17 @@ tgw_top    8_global_route    0             0.0       the pass is left out
 tgw_top    total             5,728         417.6     10.77% of 3,876.7 um2, against 8%
 ========== ================= ============= ========= ======================================
 
-The final stage inserts none; at the top the ECO's hold rounds add some
-(195 on build L-ECO, section 6).
+The final stage inserts none. At the top the ECO's hold rounds, on by
+default since the release, add more: ``make hold-table`` on build L-ECO
+(runs/top_output_stages.rst, section 8; its own build folder, commit
+ad89d4a's flow with the rounds) gives::
+
+  tgw_top    7_cts             5,590   407.5 um2
+  tgw_top    7_scan_hold         220    16.0 um2
+  tgw_top    8_global_route        0     0.0 um2
+  tgw_top    9_eco               363    26.5 um2
+  tgw_top    total             6,173   450.0 um2, 12.23% of 3,678.8 um2, against 8%
+
 On build D, whose tree stage was build G's up to the offset leaves,
 ``scripts/hold_sources.tcl`` put 2,676 of the tree stage's hold buffers at
 the RDI receive inputs. Those inputs count their budget from the ideal

@@ -83,6 +83,6 @@ ad89d4a    tgw_top      final          +5.1     n/a    -38.8   0         0     n
 ad89d4a    tgw_top      signoff        +5.2     0      -37.1   0         0     3,652 um2  top_output_stages.rst
 ad89d4a    flat         final          -119.2   n/a    -37.1   0         0     n/a        top_output_stages.rst
 ad89d4a    tgw_top      9_eco (L-ECO)  +0.7     n/a    +2.5    0         0     n/a        top_output_stages.rst
-ad89d4a    tgw_top      signoff L-ECO  -23.3    -423.4 HOLDX   0         0     n/a        top_output_stages.rst
+ad89d4a    tgw_top      signoff L-ECO  -23.3    -423.4 +2.5    0         0     n/a        top_output_stages.rst
 ad89d4a    flat         final (L-ECO)  -119.1   n/a    -12.0   0         0     n/a        top_output_stages.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

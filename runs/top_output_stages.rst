@@ -172,8 +172,9 @@ rounds. The partition's GDS in build L's folder had been streamed again by
 make from the unchanged database (byte-different only in its time stamps,
 which made sign-off's hash of it differ from the partition's signed run);
 the signed partition GDS of the release build, identical in content
-(KLayout's LayoutDiff), was put back before sign-off read its levels, and
-the stream now writes no time stamps (commit e70e9dc). Groups read::
+(KLayout's LayoutDiff), was put back during the run, too late for this run
+(see levels below), and the stream now writes no time stamps (commit
+e70e9dc). Groups read::
 
   slack       setup passes at SS, TT and FF in both modes: +5.2 ps at SS
               (u_crossbar.select2_q[2]_reg to the output gate of port 0;
@@ -188,6 +189,14 @@ the stream now writes no time stamps (commit e70e9dc). Groups read::
   electrical  11 pins over 0.32 ns at SS (place5827/Y 0.351 ns, _18246_/Y
               0.346 ns; build J 31, 0.481 ns); none on test_mode
   ir, power, grid, lvs, corners, parasitics, sdc, exceptions: pass
+  levels      fails: make had streamed the partition's GDS again (above),
+              and the signed one was put back only after sign-off had read
+              the GDS hashes; with levels failing, the power figure
+              (34.7 mW) leaves the partitions out
+
+The run ended SIGNOFF FAIL (25 groups pass; levels fails; slack, clocks
+and electrical open). Its figures were not kept in ``runs/signoff.csv``,
+which holds build L-ECO's run (section 8).
 
 The configuration group that flat timing still misses (-119.2 ps) was
 read path by path (scripts run by hand in sta and OpenROAD on build L's
@@ -238,6 +247,11 @@ GDS was in its folder. Groups read::
   electrical  12 pins over 0.32 ns at SS (place5827/Y 0.351 ns), 1 at TT
               and FF (wire1718/A, 0.320 and 0.323 ns)
   lvs, grid, crossings, placement, power, parasitics, corners: pass
+
+The run ended SIGNOFF OPEN: 26 groups pass (drc, lvs, routing, ir at
+1.24%, power at 179.3 mW with the four partitions, levels among them);
+slack, clocks and electrical are open, each on the pending list. Its
+figures are the committed ``runs/signoff.csv``; worst hold +2.5 ps.
 
 The rounds close hold at sign-off, as on build K, and cost setup on the
 same path: the clock gate of the local port's first slot, whose enable
