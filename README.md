@@ -40,7 +40,7 @@ Both were built from build J's stages before placement (whose inputs
 differ only in settings that no earlier stage reads) and signed with
 `signoff run signoff/tgw_top.toml --record` in their own checkouts of
 commit `ad89d4a`; the partition is the release's, unchanged.
-- **tgw_top, build L-ECO (the main flow): SIGNOFF FAIL** on slack, clocks
+- **tgw_top, build L-ECO (the main flow): SIGNOFF OPEN, not signed off**: 26 groups pass; slack, clocks
   and electrical, each on the pending list; every hold item passes at SS,
   TT and FF in both modes; setup -23.3 ps at SS on 37 endpoints.
   `runs/signoff.csv` holds this run's figures.
