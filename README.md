@@ -41,7 +41,7 @@ differ only in settings that no earlier stage reads) and signed with
 `signoff run signoff/tgw_top.toml --record` in their own checkouts of
 commit `ad89d4a`; the partition is the release's, unchanged.
 - **tgw_top, build L-ECO (the main flow): SIGNOFF OPEN, not signed off**: 26 groups pass; slack, clocks
-  and electrical, each on the pending list; every hold item passes at SS,
+  and electrical are open, each on the pending list; every hold item passes at SS,
   TT and FF in both modes; setup -23.3 ps at SS on 37 endpoints.
   `runs/signoff.csv` holds this run's figures.
 - tgw_top, build L (rounds left out): setup passes at every corner
