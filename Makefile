@@ -272,12 +272,15 @@ PORT_VIEWS := $(BUILD)/tgw_port/tgw_port.lef \
 
 $(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
 # The top's ECO rounds (flow/eco_hold.tcl): a functional and a shift-mode
-# hold round and the ECO's detailed route. On build L they closed every hold
-# item at sign-off and cost 4.4 ps of setup in the flow's extraction
-# (runs/top_output_stages.rst, section 8). Another list may be given, as in
-# make top-final top_ECO_ROUNDS="func shift route setup"; an empty one
-# leaves the rounds out.
-top_ECO_ROUNDS ?= func shift
+# hold round, a design and setup repair round in functional mode, and the
+# ECO's detailed route. On build L the two hold rounds closed every hold
+# item at sign-off and left setup at -23.3 ps at SS, which the rounds had
+# read at +0.7 ps with the SDC read ahead of the extraction
+# (runs/top_output_stages.rst, section 8); the setup round repairs what the
+# hold rounds cost and the slew that routing added. Another list may be
+# given, as in make top-final top_ECO_ROUNDS="func shift route setup"; an
+# empty one leaves the rounds out.
+top_ECO_ROUNDS ?= func shift setup
 top_ECO_FILES := $(if $(strip $(top_ECO_ROUNDS)),flow/eco_hold.tcl flow/test_mode_chain.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl)
 $(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS),$(BUILD)/tgw_port/final.gds,$(BUILD)/tgw_port/tgw_port.lef))
 

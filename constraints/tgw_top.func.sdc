@@ -47,6 +47,14 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The kit's cells carry a 320 ps transition limit on their pins in Liberty;
+# the partitions' timing model carries none on its input pins, so neither
+# design repair nor the slew check judged the far end of a net into a
+# partition (969 ps at u_port3/cfg_route[7] on the routed top of build L,
+# from one buffer that drives two partitions' configuration pins). The same
+# limit is set on the whole design, which reaches those pins too.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # ============================================================================

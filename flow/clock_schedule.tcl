@@ -13,6 +13,7 @@
 #   clock_trunk_masters    macros clocked from the trunk (the partitions)
 #   clock_trunk_cell       trunk buffer
 #   clock_trunk_clearance  height of the trunk's spine above those macros, um
+#   clock_trunk_pin_offset height of each pin buffer above its macro's edge, um
 #   clock_mux_cell         cell that the core_clk mux becomes
 #   clock_pad_cell         delay buffer in front of a pin or buffer
 #   clock_pad_tolerance    how far below its target an arrival may stay, ps
@@ -337,10 +338,10 @@ proc place_clock_mux {root_net} {
 # Partition trunk
 # ============================================================================
 # A buffer at the spine's centre, one at the midpoint of each pair of
-# partition pins and the pins below them: every pin sees the same buffers
-# and the same wire from the mux. Returns the centre buffer.
+# partition pins, and one right above each pin: every pin sees the same
+# buffers and the same wire from the mux. Returns the centre buffer.
 proc build_trunk {root_net pins} {
-  global clock_trunk_cell clock_trunk_clearance
+  global clock_trunk_cell clock_trunk_clearance clock_trunk_pin_offset
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set placed {}
@@ -378,6 +379,27 @@ proc build_trunk {root_net pins} {
       -location [list $middle $spine] -buffer_name $name -net_name ${name}_net
     puts [format "clock trunk: branch %s at (%.2f, %.2f) um to %s and %s" \
       [driver_of [[[sta::sta_to_db_pin $pin0] getNet] getName]] $middle $spine [get_full_name $pin0] [get_full_name $pin1]]
+
+    # A buffer right above each partition pin. The global router keeps
+    # clock nets on the clock layers (M4 to M7) only where they reach no
+    # clock pin, and a partition's core_clk is one: a branch net that drove
+    # two pins was routed as a leaf, and on build L-ECO one of its two arms
+    # ran 80 um on M2, so that u_port1/core_clk saw 243 ps of slew at SS
+    # against 136 ps at u_port0 on the mirrored arm. With a buffer at each
+    # pin the branch net reaches only buffers and stays on M4 to M7 under
+    # its non-default rule, and each pin's own net is a few um long.
+    foreach pin [list $pin0 $pin1] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [iterm_centre $iterm] px py
+      set box [[$iterm getInst] getBBox]
+      set above [expr {double([$box yMax]) / $dbu + $clock_trunk_pin_offset}]
+      set pin_name clock_trunk_pin_[string map {. _ / _} [get_full_name [get_cells -of_objects $pin]]]
+      estimate_parasitics -placement
+      insert_buffer -buffer_cell $clock_trunk_cell -net ${name}_net -load_pins [list $pin] \
+        -location [list $px $above] -buffer_name $pin_name -net_name ${pin_name}_net
+      puts [format "clock trunk: pin buffer %s at (%.2f, %.2f) um to %s" \
+        [driver_of [[$iterm getNet] getName]] $px $above [get_full_name $pin]]
+    }
   }
   return $centre_buffer
 }
@@ -397,6 +419,10 @@ proc attach_macro_clocks {detached clock root_net advance buffer_cell} {
   # the register tree.
   if {[info exists ::clock_branch_fanout_limit] && ![info exists ::clock_branches_split]} {
     set ::clock_branches_split [split_heavy_branches $root_net $::clock_branch_fanout_limit]
+    estimate_parasitics -placement
+  }
+  if {[info exists ::clock_leaf_fanout_limit] && ![info exists ::clock_leaves_split]} {
+    set ::clock_leaves_split [split_heavy_leaves $::clock_leaf_fanout_limit]
     estimate_parasitics -placement
   }
 
@@ -774,6 +800,63 @@ proc split_heavy_branches {root_net limit} {
   global_connect
   puts "clock branches split: $split"
   return $split
+}
+
+# Leaf nets of every clock tree, gated ones included: each buffer that
+# drives more than limit register clock pins is cloned at its own place, the
+# registers split by location, and the copies take the leaf's input net, so
+# the leaf keeps its level. Returns how many leaves were split.
+proc split_heavy_leaves {limit} {
+  set block [ord::get_db_block]
+  set heavy {}
+  foreach net [$block getNets] {
+    set driver ""
+    set clock_pins {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+          lappend clock_pins $iterm
+        } else {
+          incr others
+        }
+      }
+    }
+    if {$driver eq "" || [llength $clock_pins] <= $limit || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lappend heavy [list $net $driver $clock_pins $others]
+  }
+  foreach entry $heavy {
+    lassign $entry net driver clock_pins others
+    set groups [split_by_location $clock_pins $limit]
+    set input_net [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x y
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set name [$driver getName]_leaf$index
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set copy_net [odb::dbNet_create $block [$net getName]_leaf$index]
+      $copy_net setSigType CLOCK
+      $copy setLocation $x $y
+      $copy setOrient [$driver getOrient]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    puts [format "clock leaf %s: %d registers (%d other loads) split over %d copies of %s" \
+      [$driver getName] [llength $clock_pins] $others [llength $groups] [[$driver getMaster] getName]]
+  }
+  global_connect
+  puts "clock leaves split: [llength $heavy]"
+  return [llength $heavy]
 }
 
 # Splits iterms into groups of at most limit by halving along the longer

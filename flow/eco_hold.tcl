@@ -24,6 +24,40 @@ set eco_in  $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 
 load_stage $out_dir/$eco_in.odb
+
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc extract_and_read {name} {
+  global out_dir platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  read_routed_spef $name
+}
+
+proc read_routed_spef {name} {
+  global out_dir
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+}
+
+# The routed extraction is read before the SDC. Port budgets count from the
+# register nearest the mean clock arrival when the SDC is read: read ahead
+# of the parasitics, the SDC took a reference register that the routed
+# wires then moved away from the mean, and on build L-ECO the rounds judged
+# setup from m_axis_tready to a clock gate at +0.7 ps where the same
+# database read -27.4 ps with the SDC read after the extraction, as
+# sign-off reads it (-23.3 ps on its own extraction). The SPEF is read once
+# more after the SDC, whose set_load is timed wrongly until it is.
+extract_and_read $eco_out.before
+
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_checked_sdc $sdc_func
@@ -39,25 +73,7 @@ if {$mode eq "func"} {
   error "eco_hold: MODE must be func, shift or setup, not $mode"
 }
 
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-
-set block [ord::get_db_block]
-set db    [ord::get_db]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-
-proc extract_and_read {name} {
-  global out_dir platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/$name.spef
-  }
-}
-
-extract_and_read $eco_out.before
+read_routed_spef $eco_out.before
 puts "\nrouted, $mode mode, before the round:"
 report_scene_slacks
 

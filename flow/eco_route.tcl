@@ -62,12 +62,18 @@ write_db $out_dir/$eco_out.routed.odb
 # The functional SDC with the scan enable free, as the hold rounds read it,
 # for the report and the setup check below. (Reading the shift SDC after it
 # in the same session stopped OpenROAD with signal 11 in the timer.)
-set ::clock_tree_built 1
-read_checked_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
+# The extraction is read before the SDC, so that the port budgets count
+# from the register nearest the routed mean clock arrival, and once more
+# after it for its set_load (see flow/eco_hold.tcl).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$eco_out.after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/$eco_out.after.spef
+}
+set ::clock_tree_built 1
+read_checked_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/$eco_out.after.spef
 }

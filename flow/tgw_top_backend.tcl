@@ -30,6 +30,7 @@ set clock_schedule_script  flow/clock_schedule.tcl
 set clock_trunk_masters    {tgw_port}
 set clock_trunk_cell       BUFx24_ASAP7_75t_L
 set clock_trunk_clearance  4.32
+set clock_trunk_pin_offset 1.08
 set clock_mux_cell         AO22x2_ASAP7_75t_SL
 set clock_pad_cell         BUFx4_ASAP7_75t_L
 set clock_pad_tolerance    10.0
@@ -40,6 +41,14 @@ set clock_root_pad_limit   16
 # A branch buffer of the register tree drives at most this many buffers
 # (flow/clock_schedule.tcl, split_heavy_branches).
 set clock_branch_fanout_limit 20
+
+# A leaf buffer of any clock tree drives at most this many registers
+# (flow/clock_schedule.tcl, split_heavy_leaves). The tree builder gave the
+# leaves of the two beat registers' gated clocks, whose 128 registers each
+# stand in one 20 x 7 um patch, 71 and 70 registers: on build L-ECO those
+# 24 clock pins had 62 to 72 ps of slew at TT against 60 ps, and the next
+# heaviest leaf had 34.
+set clock_leaf_fanout_limit 36
 
 # Design repair would buffer the built tree's long leaf nets again after it
 # was balanced, so the tree's nets are set dont_touch once it is built.
