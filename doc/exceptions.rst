@@ -191,7 +191,12 @@ shift paths into SI get hold repair as well. The partition's timing models
 are written from a copy of the functional SDC without set_driving_cell,
 because write_timing_model would count the input driver into every arc. Both
 SDCs of each level source the sign-off tool's ``sdc.tcl`` for the port
-budgets' reference pins.
+budgets' reference pins; the ECO rounds at the top read the routed
+extraction before the SDC, as sign-off does, so that the reference
+register is chosen on the routed clock arrivals. The top's SDCs set the
+cells' 320 ps transition limit on the whole design, which the partitions'
+timing model lacks on its input pins; it is a design rule, not a timing
+exception.
 
 1.4 Open items
 --------------

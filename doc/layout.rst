@@ -82,6 +82,13 @@ trunk that flow/clock_schedule.tcl builds after the tree:
 * One BUFx24 at the centre of a spine 4.32 um above the partitions drives
   two BUFx24 branch buffers, each midway between a pair of partition pins,
   so that every pin sees the same cells and wire lengths from the mux.
+* A BUFx24 stands right above each partition pin (1.08 um above the
+  partition's edge), so that the branch nets reach only buffers. The global
+  router keeps a clock net on the clock layers (M4 to M7) only where it
+  reaches no clock pin, and a partition's core_clk pin is one: on build
+  L-ECO a branch net drove two pins, was routed as a leaf, and one arm ran
+  80 um on M2, so that u_port1/core_clk saw 243 ps of slew at SS against
+  136 ps at u_port0 on the mirrored arm.
 * The trunk's nets have a non-default rule of double spacing on M4 to M7.
   Their width stays the layers' own, since the technology's width tables
   allow no wire of double width on those layers (0.024 then 0.12 um on M4
@@ -98,6 +105,11 @@ trunk that flow/clock_schedule.tcl builds after the tree:
   branch buffer is cloned at its own place and its loads are split by
   location (split_heavy_branches in flow/clock_schedule.tcl), before any
   macro pin is timed against the tree.
+* No leaf buffer of any tree, gated ones included, drives more than 36
+  registers (split_heavy_leaves, the same cloning). The two beat registers'
+  gated clocks each reach 128 registers in one 20 x 7 um patch, and the tree
+  builder gave one leaf of each 71 and 70 of them: on build L-ECO those 24
+  clock pins had 62 to 72 ps of slew at TT against 60 ps.
 
 Each partition pin is aimed at the mean arrival of the top registers that
 drive its inputs (its grant, output-stage and configuration registers,
@@ -262,11 +274,19 @@ own, since ending the router's incremental mode took the wires off the nets
 on swapped cells.
 
 At the top the stage goes on with ECO rounds: by default a functional and
-a shift-mode hold round and the ECO's detailed route (top_ECO_ROUNDS="func
-shift"; another list, such as "func shift route setup", may be given, and
-an empty one leaves them out).
+a shift-mode hold round, a setup round and the ECO's detailed route
+(top_ECO_ROUNDS="func shift setup"; another list, such as "func shift
+route setup", may be given, and an empty one leaves them out).
 flow/eco_hold.tcl runs one round on the routed block's own extraction,
-between the global router's incremental start and end. A hold round (func
+between the global router's incremental start and end. The extraction is
+read before the SDC, and once more after it for its set_load: the port
+budgets count from the register nearest the mean clock arrival when the
+SDC is read, and with the SDC read first the rounds on build L took a
+reference register that the routed wires moved 39 ps away from the mean.
+They then read m_axis_tready to a local slot's clock gate at +11.9 ps
+where the same database reads -27.4 ps with the SDC read after the
+extraction, as sign-off reads it (-23.3 ps on its own extraction).
+flow/eco_route.tcl reads its extraction in the same order. A hold round (func
 or shift) repairs hold in that mode with a margin of 10 ps, and inserts no
 buffer on a path that it would leave with less than 20 ps of setup slack;
 the first functional round also moves the receive clock muxes' and the

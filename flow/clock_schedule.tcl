@@ -176,22 +176,41 @@ proc facing_register_clocks {partition_name} {
 # ============================================================================
 # Puts delay buffers in front of a load pin (an instance pin name) until the
 # arrival at probe is within the tolerance below the target, and returns how
-# many it added.
+# many it added. A buffer that would leave the arrival further past the
+# target than it was short of it is taken out again: on the first build
+# with pin buffers on the trunk, partitions 1 to 3 were 19 to 20 ps early,
+# and one BUFx4 each (40 ps) made them 20 to 21 ps late.
 proc pad_pin_to_target {load_pin probe target} {
   global clock_pad_cell clock_pad_tolerance clock_pad_limit
+  set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin [get_pins $load_pin]]
   set location [iterm_centre $iterm]
   set added 0
   set arrival [scheduled_arrival $probe]
   while {$arrival ne "" && $arrival < $target - $clock_pad_tolerance && $added < $clock_pad_limit} {
     set name [next_schedule_name clock_pad]
-    insert_buffer -buffer_cell $clock_pad_cell -net [[$iterm getNet] getName] \
+    set net_before [[$iterm getNet] getName]
+    insert_buffer -buffer_cell $clock_pad_cell -net $net_before \
       -load_pins [get_pins $load_pin] -location $location -buffer_name $name -net_name ${name}_net
     incr added
     set before $arrival
     set arrival [scheduled_arrival $probe]
     if {$arrival eq "" || $arrival <= $before} {
       error "pad_pin_to_target: a delay buffer in front of $load_pin did not move its arrival ($before ps)"
+    }
+    if {$arrival - $target > $target - $before} {
+      set padded $arrival
+      set pad_net [$iterm getNet]
+      set pad [$block findInst [driver_of [$pad_net getName]]]
+      $iterm disconnect
+      $iterm connect [$block findNet $net_before]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      incr added -1
+      set arrival [scheduled_arrival $probe]
+      puts [format "clock pad: %s left at %.1f ps, which a delay buffer took to %.1f ps, against %.1f ps" \
+        $load_pin $arrival $padded $target]
+      break
     }
   }
   return $added
