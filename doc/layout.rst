@@ -117,7 +117,9 @@ offset groups and clock gates left out), less the partition's own mean
 register insertion of 293 ps at SS (routed partition, extracted). Where the
 trunk arrives later than that, the top's register tree is delayed at its
 root by BUFx12 delay buffers, and each pin that arrives early gets BUFx4
-delay buffers in front of it. The clock nets are then set dont_touch, so
+delay buffers in front of its pin buffer (about 20 ps each there, against
+about 40 ps in front of the partition pin), none that would leave the pin
+further past its target than it was short of it. The clock nets are then set dont_touch, so
 that design repair cannot put long-wire buffers on them after they were
 balanced.
 

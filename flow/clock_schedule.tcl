@@ -575,7 +575,12 @@ proc attach_trunk {clock root_net trunk_pins advance} {
   foreach pin $trunk_pins {
     set partition [get_full_name [get_cells -of_objects $pin]]
     set target [expr {[mean_pin_arrival [dict get $facing $partition]] - $advance}]
-    set added [pad_pin_to_target [get_full_name $pin] $pin $target]
+    # Delay buffers go in front of the pin buffer, whose input loads them
+    # far less than the partition pin does: a BUFx4 in front of the pin
+    # gave about 40 ps, which left the pins about 20 ps from their targets
+    # either way.
+    set pin_buffer [driver_of [[[sta::sta_to_db_pin $pin] getNet] getName]]
+    set added [pad_to_target $pin_buffer $pin $target]
     puts [format "clock trunk: %-10s %2d delay buffers, pin %6.1f ps, target %6.1f ps" \
       $partition $added [scheduled_arrival $pin] $target]
   }
