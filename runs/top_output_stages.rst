@@ -258,3 +258,70 @@ same path: the clock gate of the local port's first slot, whose enable
 m_axis_tready reaches through the shared part of its fan-out, where the
 functional round put hold buffers for other loads. Sign-off reads that
 path 24 ps slower than the ECO's extraction did.
+
+9 Trunk pin buffers, leaf split, design-wide slew limit (build M)
+=================================================================
+
+Build M takes the causes that build L and L-ECO's sign-off left, each at
+its cause:
+
+* the partitions' core_clk pins: the global router keeps a clock net on
+  M4 to M7 only where it reaches no clock pin, and each trunk branch net
+  drove two partition pins; one arm ran 80 um on M2 (u_port1/core_clk at
+  243 ps of slew at SS on L-ECO's routed extraction). A BUFx24 now stands
+  right above each pin (flow/clock_schedule.tcl, build_trunk);
+* the clock-pin slew at TT: the tree builder gave one leaf of each beat
+  register's gated clock 71 and 70 registers; leaves over 36 registers are
+  now split (split_heavy_leaves);
+* the slew misses into partition pins: the top's SDCs set the cells' 320
+  ps limit on the whole design, which the partitions' timing model lacks
+  (section 7);
+* the setup miss that the ECO's rounds did not see: flow/eco_hold.tcl and
+  flow/eco_route.tcl read the SDC ahead of the extraction, so the port
+  budgets' reference register was chosen on unrouted clock arrivals. Read
+  by hand on build L-ECO's final database, m_axis_tready to the local slot
+  0 clock gate is +11.9 ps with the SDC read first and -27.4 ps with it
+  read after the SPEF (the reference 39 ps later), as sign-off reads it
+  (-23.3 ps on its own extraction). Both scripts now read the extraction
+  first (and again after the SDC, for its set_load), and a setup round
+  follows the two hold rounds (top_ECO_ROUNDS="func shift setup").
+
+Build M was made in a build folder of its own from build L-ECO's stages up
+to scan stitching (make with their keys taken as current: of their inputs
+only the SDCs changed, by the transition limit, which global placement
+reads for its timing weights but which was not re-run), checkout at the
+commits named below. The tree stage ran three times:
+
+=========== ======================================= =========================
+Commit      Pads on the partition pins              Tree stage, SS setup
+=========== ======================================= =========================
+cfe764f     BUFx4 in front of the partition pin     -44.9 ps (grant 3); stopped
+            (40 ps): ports 1 to 3 20 ps late        before global route
+5ed6796     a pad that overshoots more than the     stopped during the stage:
+            pin was short is taken out; port 2      port 2 19.6 ps late
+            kept one (19.6 ps over, 21.2 short)
+5744630     pads in front of the pin buffer (27     -35.1 ps (grant 3)
+            ps each): pins 6.8 ps early to 7.6 ps
+            late
+=========== ======================================= =========================
+
+Build L's tree stage read -12.6 ps on the same grant path; there the pins
+came 2 to 6 ps ahead of their targets and the register tree 7.7 ps below
+its own, which the new pads no longer leave. The tree builder split the
+two leaves as planned (71 and 70 registers, two copies each), and the
+register tree's root took six delay buffers (build L five).
+
+At the global route the stage read -141.4 ps at SS after repair (build L
+-61.8 ps), again on grant 3. Read by hand in OpenROAD on the stage's
+database (global-route parasitics, SDC read after them), the partition
+pins came at 354.8 to 384.7 ps, about 60 ps after the tree stage's
+estimate on M5, with 20 to 24 ps of slew (build L: 318.7 to 429.8 ps,
+125 to 349 ps of slew). Detailed routing ended with no violation.
+
+On the routed extraction (read by hand, SDC after the SPEF) the pins come
+at 279.4, 305.8, 290.2 and 289.5 ps with 18 to 21 ps of slew (build L:
+274.3, 313.6, 248.4 and 246.8 ps, with 100 to 244 ps). Setup at SS before
+the flavour swaps is -62.8 ps (out_data[395]_reg, an output-stage
+register; build L -53.1 ps on out_data[428]_reg in the same reading) and
+hold at FF -43.1 ps; the swaps, still judged with the SDC read first,
+took setup to -19.7 ps in that reading.
