@@ -323,5 +323,44 @@ at 279.4, 305.8, 290.2 and 289.5 ps with 18 to 21 ps of slew (build L:
 274.3, 313.6, 248.4 and 246.8 ps, with 100 to 244 ps). Setup at SS before
 the flavour swaps is -62.8 ps (out_data[395]_reg, an output-stage
 register; build L -53.1 ps on out_data[428]_reg in the same reading) and
-hold at FF -43.1 ps; the swaps, still judged with the SDC read first,
-took setup to -19.7 ps in that reading.
+hold at FF -43.1 ps; the ECO's flavour swaps (flow/eco.tcl, which still
+reads the SDC first; it read -62.8 ps too before them) took setup at SS to
+-19.7 ps in its own reading.
+
+The ECO's rounds (flow/eco_hold.tcl, extraction now read before the SDC;
+the ECO's own figures)::
+
+  functional round   read before it: SS setup -20.5, SS hold -7.5, FF hold
+                     -41.4; 150 endpoints, 91 hold buffers (build L-ECO
+                     138); 339 cells legalised, largest move 5.5 um; SS and
+                     FF hold +10.9 and +10.0 before routing
+  shift round        27 endpoints (FF hold -26.7); 60 hold buffers; FF hold
+                     +11.3 before routing
+  setup round        107 slew violations: 85 buffers on 90 nets, 18 cells
+                     resized; setup repair from -20.3 to -13.2 ps on four
+                     endpoints (three flavour swaps, six pin swaps), two
+                     left (u_grant3.req_grant_q_reg, u_grant0's)
+  detailed route     11,227, 2,283, 2,013, 125, 8, 2, 2, 0 violations,
+                     34.5 minutes
+  after routing      SS setup -32.4, SS hold +14.0; FF setup +166.1, FF
+                     hold +2.9
+  setup check        "functional setup at SS -20.5 ps before the rounds,
+                     -32.4 ps after": the rounds cost 11.9 ps, more than
+                     the 10 ps allowed, and the stage stops
+
+The routed database that the check stopped on (9_eco_3_setup.failed.odb,
+written before the extraction) was copied to 9_eco.odb by hand, and make
+then ran the final stage and the GDS with the earlier stages taken as
+current. Only two endpoints miss setup there at SS: the request grant
+registers of ports 3 (-32.4 ps) and 0 (-12.9 ps); the next is +12.8 ps.
+Both paths run from a partition's request head out to the arbiter's logic
+at x = 275 to 281 um and back to the grant register in the strip above the
+partition: for port 3 about 265 um each way (place5994 at x = 492.7 um,
+place5993 at 397.7 um, the arbiter's gates, wire8934 at 334.9 um, the
+setup round's wire16075 at 383.4 um, the register at 539.6 um), the last
+156 um from one BUFx16f at 141.7 ps of slew at the D pin.
+
+make streamed the partition's GDS again at the final stage (the stream has
+written no time stamps since commit e70e9dc, so its bytes differ from the
+signed release GDS, whose layout is the same); the signed GDS was put back
+before the top's sign-off started.
