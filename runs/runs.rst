@@ -85,4 +85,10 @@ ad89d4a    flat         final          -119.2   n/a    -37.1   0         0     n
 ad89d4a    tgw_top      9_eco (L-ECO)  +0.7     n/a    +2.5    0         0     n/a        top_output_stages.rst
 ad89d4a    tgw_top      signoff L-ECO  -23.3    -423.4 +2.5    0         0     n/a        top_output_stages.rst
 ad89d4a    flat         final (L-ECO)  -119.1   n/a    -12.0   0         0     n/a        top_output_stages.rst
+cfe764f    tgw_top      7_cts (M)      -44.9    n/a    +13.2   n/a       n/a   n/a        top_output_stages.rst
+5744630    tgw_top      7_cts (M)      -35.1    n/a    +13.2   n/a       n/a   n/a        top_output_stages.rst
+5744630    tgw_top      8_global_route -141.4   n/a    -24.7   0         n/a   n/a        top_output_stages.rst
+5744630    tgw_top      9_eco (M)      -32.4    n/a    +2.9    0         0     n/a        top_output_stages.rst
+5744630    tgw_top      signoff M      -32.4    -45.2  +2.9    0         0     3,816 um2  top_output_stages.rst
+5744630    flat         final (M)      -38.2    n/a    +1.5    0         0     n/a        top_output_stages.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

@@ -364,3 +364,59 @@ make streamed the partition's GDS again at the final stage (the stream has
 written no time stamps since commit e70e9dc, so its bytes differ from the
 signed release GDS, whose layout is the same); the signed GDS was put back
 before the top's sign-off started.
+
+``signoff run signoff/tgw_top.toml -j 8 --record`` on build M's GDS (its
+own checkout of commit 5744630, with the signed partition GDS in place).
+Groups read::
+
+  slack       every hold item passes at SS, TT and FF in both modes (worst
+              +2.9 ps at FF, +14.0 ps at SS); setup passes at TT (+126.1
+              ps) and FF (+161.7 ps); setup at SS -32.4 ps on 2 of 8,612
+              endpoints (-45.2 ps in all; u_port3/ing_req_head[4] to
+              u_grant3.req_grant_q_reg/D), as the flow read it
+  clocks      every check passes: port registers within the bar, clock-pin
+              slew at TT at most 44.9 ps (build L-ECO 71.8 ps on 24 pins);
+              the group failed only on the pending row tgw_top:clocks,
+              which no longer covered a miss and is removed since
+  electrical  1 pin over 0.32 ns: wire8543/A at 0.410 ns at SS, 0.396 at
+              TT, 0.391 at FF, in both modes (build L-ECO 12 pins)
+  lock, size, design, equiv, structure, bench, rtl, crossings, coverage,
+  gatesim, mutants, placement, grid, parasitics, corners, power, drc,
+  exceptions, constrained, sdc, macros: pass
+
+wire8543 is a long-wire buffer that the placement stage's design repair
+put on the test_mode chain's branch to u_port3/test_mode once the 320 ps
+limit reached the partition pins: the branch's repeater stands in the
+south strip at (604.0, 5.4) um, and the legaliser put wire8543 north of
+partition 3 at (608.1, 133.9) um, so the net runs up the east channel and
+back down to the pin at (513.2, 8.6) um.
+
+The project's checks in build M's folder (make with the stages taken as
+current; ``make flat-timing-final``, ``physical-check-final``,
+``hold-table``, ``scan-check-top-final``, ``scan-shift-top-final``)::
+
+  flat timing   func SS: heads to grant -38.2 ps (u_port3's request head
+                to u_grant3.req_grant_q_reg), grant to pop -34.8 ps
+                (u_grant3.rsp_grant_q_reg into u_port3), configuration
+                +114.6 ps (L-ECO -119.1 ps), egress credit +26.6, status
+                +24.9, egress beats +210.2; func FF passes (+1.5 ps;
+                configuration +49.8 ps, L-ECO -12.0); shift passes at SS
+                and FF; core_clk 544.0 to 685.0 ps at SS, skew 141.0 ps
+                (L-ECO 527.1 to 660.7, 133.6); rx_clkN skew 16.2 ps
+  physical      top: hold buffers 6,229 cells, 454.1 um2, 11.90% of
+                3,815.5 um2 (fails, 8%); SLVT 7.5%; every other item passes
+  hold table    top: tree stage 5,595, shift-mode stage 235, global route
+                0, ECO rounds 399
+  scan          chain checks pass (19 and 52 items); shift through all 20
+                chains passes (4,465 cycles)
+
+scripts/hold_sources.tcl on build M's shift-mode stage database (5,830
+hold buffers) puts 2,693 at the RDI receive inputs and 344 at
+s_axis_tdata. Those inputs count their budget from the ideal rx_clkN edge
+at the top's port, while the partitions' receive registers are clocked
+some 330 ps later.
+
+The two flat groups that fail are the two legs of the one-cycle request
+and grant loop between partition 3 and the arbiter, and they miss by
+about the same, so no offset of the partition's clock can meet both. The
+loop is in the design plan; the flow has no fix for it.
