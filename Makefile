@@ -277,7 +277,10 @@ $(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
 # item at sign-off and left setup at -23.3 ps at SS, which the rounds had
 # read at +0.7 ps with the SDC read ahead of the extraction
 # (runs/top_output_stages.rst, section 8); the setup round repairs what the
-# hold rounds cost and the slew that routing added. Another list may be
+# hold rounds cost and the slew that routing added. On build M the three
+# rounds and their route still cost 11.9 ps of setup at SS on the grant
+# registers, and the stage's check stopped it (runs/top_output_stages.rst,
+# section 9). Another list may be
 # given, as in make top-final top_ECO_ROUNDS="func shift route setup"; an
 # empty one leaves the rounds out.
 top_ECO_ROUNDS ?= func shift setup

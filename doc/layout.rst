@@ -210,6 +210,15 @@ ad89d4a's flow with the rounds) gives::
   tgw_top    9_eco               363    26.5 um2
   tgw_top    total             6,173   450.0 um2, 12.23% of 3,678.8 um2, against 8%
 
+and on build M (runs/top_output_stages.rst, section 9; commit 5744630's
+flow, the ECO stage's routed database taken on by hand)::
+
+  tgw_top    7_cts             5,595   407.9 um2
+  tgw_top    7_scan_hold         235    17.1 um2
+  tgw_top    8_global_route        0     0.0 um2
+  tgw_top    9_eco               399    29.1 um2
+  tgw_top    total             6,229   454.1 um2, 11.90% of 3,815.5 um2, against 8%
+
 On build D, whose tree stage was build G's up to the offset leaves,
 ``scripts/hold_sources.tcl`` put 2,676 of the tree stage's hold buffers at
 the RDI receive inputs. Those inputs count their budget from the ideal
@@ -303,7 +312,9 @@ from the updated guides (with the old wires kept, the router took up every
 net again around them and did not converge), writes the routed database,
 and only then extracts it and reads setup at SS. A route may stand between
 rounds; the last one fails the stage where the rounds cost more than 10 ps
-of setup at SS against the routed extraction before them. The routed
+of setup at SS against the routed extraction before them. On build M
+that check stopped the stage: the rounds took setup at SS from -20.5 to
+-32.4 ps on the request grant registers of ports 3 and 0. The routed
 database is written ahead of the extraction because extraction drops the
 router's patches: written after it, builds I and K failed sign-off's
 routing check in the dense centre (runs: top ECO, section 11). An earlier

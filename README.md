@@ -14,9 +14,9 @@ buffer, and the register port. The target is ASAP7 at 941 ps (1.0625 GHz).
 
 ![Routed top, 678.2 x 226.8 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_route.png)
 
-The picture is the routed top of build L-ECO (the main flow: build L's
-placement and the ECO's hold rounds, commit ad89d4a's flow with the rounds
-given), drawn by `flow/picture.tcl` at the final stage: partitions in green,
+The picture is the routed top of build M (the main flow at commit
+`5744630`; its ECO stage's routed database taken on by hand, see Status),
+drawn by `flow/picture.tcl` at the final stage: partitions in green,
 SRAMs in blue, flops in red, buffers in green dots.
 `doc/images/tgw_port_route.png` is the routed partition (commit `17832ce`).
 
@@ -31,55 +31,62 @@ and the project's own checks of the routed levels
 SS, TT and FF; setup +2.0 ps at SS, hold +2.4 ps at FF). tgw_top: SIGNOFF
 FAIL on slack, clocks and electrical (setup -98.3 ps, hold -61.6 ps).
 
-**After the release, builds L and L-ECO** (`runs/top_output_stages.rst`,
-sections 6 to 8). The placement stage now moves each output-stage
-register's buffers and inverters with it (build J had left them by the
-arbiter, so each output ran out to the centre and back) and builds the
-test_mode repeater chain, and the top's ECO hold rounds run by default.
-Both were built from build J's stages before placement (whose inputs
-differ only in settings that no earlier stage reads) and signed with
-`signoff run signoff/tgw_top.toml --record` in their own checkouts of
-commit `ad89d4a`; the partition is the release's, unchanged.
-- **tgw_top, build L-ECO (the main flow): SIGNOFF OPEN, not signed off**: 26 groups pass; slack, clocks
-  and electrical are open, each on the pending list; every hold item passes at SS,
-  TT and FF in both modes; setup -23.3 ps at SS on 37 endpoints.
-  `runs/signoff.csv` holds this run's figures.
-- tgw_top, build L (rounds left out): setup passes at every corner
-  (+5.2 ps at SS), hold misses (-45.6 ps at SS, -37.1 ps at FF); its run
-  also failed levels, since make had streamed the partition's GDS again
-  with new time stamps after the partition's own run (the stream writes
-  none since commit `e70e9dc`).
-- Own checks on build L-ECO: the chain checks and shift through all 20
-  chains pass (build L), flat timing fails on the configuration group and
-  grant to pop, the physical check fails on the top's hold buffers only.
-- CI: `.ci/run` (which calls `make ci`) passed on the last landing in
-  1,788 s with four lanes. The partition's placed checks now run in two
-  further lanes once the flow lane ends; those three lanes alone took
-  1,159 s on this machine (14 of 14 steps); the full six-lane run has not
-  yet run as CI.
+**After the release, build M** (`runs/top_output_stages.rst`, section 9;
+builds L and L-ECO in sections 6 to 8). The trunk now has a buffer right
+above each partition's core_clk pin (the router had put a branch net that
+reached two clock pins on M2, 243 ps of slew at u_port1), clock leaves
+over 36 registers are split, the top's SDCs set the 320 ps transition
+limit on the whole design (the partitions' timing model has none on its
+pins), the ECO rounds read the extraction before the SDC (they had read a
+-27.4 ps path at +11.9 ps), and a setup round follows the hold rounds.
+Build M was made from build L-ECO's stages up to scan stitching in its
+own build folder, and signed with `signoff run signoff/tgw_top.toml
+--record` in its own checkout of commit `5744630`; the partition is the
+release's, unchanged.
+- **The main flow stops at the top's ECO stage**: its own check after the
+  ECO's detailed route finds the rounds cost 11.9 ps of setup at SS
+  (-20.5 to -32.4 ps, on the grant registers), over the 10 ps it allows.
+  Build M's routed database was taken on to the final stage by hand, so
+  `make signoff` from a clean checkout does not reach the top's sign-off.
+- **tgw_top, build M: not signed off**: every hold item passes at SS, TT
+  and FF in both modes; the clocks group passes every check (clock-pin
+  slew at TT 44.9 ps; the run's FAIL there is only the stale pending row,
+  removed since); electrical misses on 1 pin; setup -32.4 ps at SS on 2
+  endpoints. `runs/signoff.csv` holds this run's figures.
+- Build L-ECO (the previous flow): SIGNOFF OPEN, setup -23.3 ps at SS on
+  37 endpoints, clock-pin slew 71.8 ps on 24 pins, 12 slew pins.
+- Own checks on build M: the chain checks and shift through all 20 chains
+  pass; flat timing passes at FF and in shift mode and fails at SS on the
+  request and grant loop of partition 3; the physical check fails on the
+  top's hold buffers only.
+- CI: `.ci/run` (which calls `make ci`, six lanes) passed on the last
+  landing in 1,326 s. Nothing it runs changed since but the top's SDCs,
+  whose early sign-off (`make early-top`'s run) passed by hand.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
 
 Open (each sign-off miss is also in `signoff/pending`; figures of build
-L-ECO unless named):
-- **Setup at the top**: -23.3 ps at SS (37 endpoints), `m_axis_tready` to
-  the first local slot's clock gate, through the functional hold round's
-  buffers on the port's shared fan-out; sign-off reads the path 24 ps
-  slower than the ECO's extraction.
-- **Clocks at the top**: clock-pin slew at TT up to 71.8 ps on 24 pins
-  (60 ps); core_clk 527.1 to 660.7 ps across the hierarchy, skew 133.6 ps,
-  against 595 and 100 ps. The port registers now pass. Missed on more
-  than three approaches; stays pending.
-- **Electrical at the top**: 12 pins over 0.32 ns at SS (0.351 ns), nets
-  that drive two partitions' configuration pins: the partition's timing
-  model carries no slew limit on its inputs, so repair does not see their
-  far end (969 ps at `u_port3/cfg_route[7]`). Next step: the
-  specification's 320 ps limit on the partitions' input pins in the top's
-  SDCs.
-- **Flat timing of the routed hierarchy**: -119.1 ps at SS (configuration,
-  the same nets), grant to pop -45.8 ps; -12.0 ps at FF (configuration).
-  Heads to grant and egress beats are closed; shift mode passes.
-- **Hold buffers at the top**: see the targets table; above 8%.
+M unless named):
+- **Setup at the top**: -32.4 ps at SS on 2 endpoints, the request grant
+  registers of ports 3 and 0. Each path runs from a partition's request
+  head to the arbiter's gates at x = 275 to 281 um and back to the grant
+  register above the partition, about 265 um each way for port 3; flat
+  timing misses the leg back into the partition (grant to pop) by about as
+  much, so no clock offset meets both. The one-cycle loop is in the design
+  plan; the flow has no fix for it.
+- **Electrical at the top**: wire8543/A at 0.410 ns at SS, a long-wire
+  buffer on the test_mode branch to u_port3 that the legaliser put north
+  of the partition; the chain script does not yet place a repeater at each
+  partition pin.
+- **Flat timing of the routed hierarchy**: heads to grant -38.2 ps and
+  grant to pop -34.8 ps at SS (the loop above); core_clk 544.0 to 685.0 ps,
+  skew 141.0 ps, against 595 and 100 ps. Configuration (-119.1 ps on
+  L-ECO) and FF pass.
+- **Hold buffers at the top**: 11.90%, above 8%; 2,693 of the tree and
+  shift stages' 5,830 sit at the RDI receive inputs, whose budget counts
+  from the ideal rx_clkN edge while the partitions' receive registers are
+  clocked about 330 ps later.
+- **The ECO stage's setup-loss check** stops the main flow (above).
 - Mixed traffic runs at 2.124 cycles a flit, since no path into a
   partition has speed-up (design review B2).
 
@@ -94,28 +101,27 @@ integration notes (`doc/integration.rst`), the skew schedule
 ## Targets
 
 Partition figures come from the release run (commit `6a9cf4b`,
-`doc/release_notes.rst`). Top and hierarchy figures come from build L-ECO
-(the main flow; `runs/top_output_stages.rst`, section 8): its sign-off run
-(`runs/signoff.csv`) and the project's checks in its build folder; the
-chain and shift checks from build L, whose scan stitching the rounds do not
-change.
+`doc/release_notes.rst`). Top and hierarchy figures come from build M
+(the main flow at commit `5744630`, its ECO stage's database taken on by
+hand; `runs/top_output_stages.rst`, section 9): its sign-off run
+(`runs/signoff.csv`) and the project's checks in its build folder.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -23.3 ps (37 endpoints; build L +5.2 ps); flat hierarchy -119.1 ps | sign-off slack; `make flat-timing-final` |
-| Hold | 0 | partition +2.4 ps at FF; top passes at SS, TT and FF in both modes (build L -45.6 ps) | sign-off slack |
-| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 527.1 to 660.7 ps, skew 133.6 ps | sign-off figures; `make flat-timing-final` |
-| rx_clk insertion, skew | 350 ps, 80 ps | 225.4 to 242.1 ps, skew 16.2 ps (build L) | `make flat-timing-final` |
+| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -32.4 ps (2 endpoints; build L-ECO -23.3 ps on 37); flat hierarchy -38.2 ps | sign-off slack; `make flat-timing-final` |
+| Hold | 0 | partition +2.4 ps at FF; top passes at SS, TT and FF in both modes (+2.9 ps at FF) | sign-off slack |
+| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 544.0 to 685.0 ps, skew 141.0 ps | sign-off figures; `make flat-timing-final` |
+| rx_clk insertion, skew | 350 ps, 80 ps | 225.4 to 242.1 ps, skew 16.2 ps | `make flat-timing-final` |
 | Port registers near the clock mean | 47.05 ps | partition and top pass | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top up to 71.8 ps on 24 pins | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top 44.9 ps | sign-off clocks |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
 | Partition utilization | 54% | 53.7% routed | `make physical-check-final` |
 | Die area | partition 20,500 um2, top 161,000 um2 | partition 19,520 um2 (158.544 x 123.120 um); top 153,825 um2 (678.24 x 226.8 um) | sign-off figures |
-| SLVT share | at most 35% | partition 2.6%; top 7.9% | `make physical-check-final` |
-| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 6,173 cells, 12.23% | `make physical-check-final` |
+| SLVT share | at most 35% | partition 2.6%; top 7.5% | `make physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 6,229 cells, 11.90% | `make physical-check-final` |
 | Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% | sign-off ir |
 | Power on the workload at TT | | partition 36.2 mW; top 179.3 mW with the four partitions | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS (`--release`); top OPEN (26 groups pass; slack, clocks and electrical open, each on the pending list) | `signoff run` |
+| Sign-off | SIGNOFF PASS | partition PASS (`--release`); top not signed off (slack and electrical open; clocks failed only on a stale pending row) | `signoff run` |
 
 ## Tools
 
