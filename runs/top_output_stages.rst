@@ -391,6 +391,11 @@ south strip at (604.0, 5.4) um, and the legaliser put wire8543 north of
 partition 3 at (608.1, 133.9) um, so the net runs up the east channel and
 back down to the pin at (513.2, 8.6) um.
 
+The run ended SIGNOFF FAIL: 26 groups pass (levels, routing, lvs, drc, ir
+at 1.24%, power at 179.7 mW with the four partitions among them); clocks
+failed on the stale pending row alone; slack and electrical are open, each
+on the pending list. Its figures are the committed ``runs/signoff.csv``.
+
 The project's checks in build M's folder (make with the stages taken as
 current; ``make flat-timing-final``, ``physical-check-final``,
 ``hold-table``, ``scan-check-top-final``, ``scan-shift-top-final``)::

@@ -48,7 +48,9 @@ release's, unchanged.
   (-20.5 to -32.4 ps, on the grant registers), over the 10 ps it allows.
   Build M's routed database was taken on to the final stage by hand, so
   `make signoff` from a clean checkout does not reach the top's sign-off.
-- **tgw_top, build M: not signed off**: every hold item passes at SS, TT
+- **tgw_top, build M: SIGNOFF FAIL, not signed off**: 26 groups pass
+  (levels, drc, lvs, routing, ir at 1.24%, power at 179.7 mW among them);
+  every hold item passes at SS, TT
   and FF in both modes; the clocks group passes every check (clock-pin
   slew at TT 44.9 ps; the run's FAIL there is only the stale pending row,
   removed since); electrical misses on 1 pin; setup -32.4 ps at SS on 2
@@ -120,8 +122,8 @@ hand; `runs/top_output_stages.rst`, section 9): its sign-off run
 | SLVT share | at most 35% | partition 2.6%; top 7.5% | `make physical-check-final` |
 | Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 6,229 cells, 11.90% | `make physical-check-final` |
 | Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% | sign-off ir |
-| Power on the workload at TT | | partition 36.2 mW; top 179.3 mW with the four partitions | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS (`--release`); top not signed off (slack and electrical open; clocks failed only on a stale pending row) | `signoff run` |
+| Power on the workload at TT | | partition 36.2 mW; top 179.7 mW with the four partitions | sign-off power |
+| Sign-off | SIGNOFF PASS | partition PASS (`--release`); top FAIL (26 groups pass; slack and electrical open; clocks failed only on a stale pending row, removed since) | `signoff run` |
 
 ## Tools
 
