@@ -62,8 +62,10 @@ release's, unchanged.
   request and grant loop of partition 3; the physical check fails on the
   top's hold buffers only.
 - CI: `.ci/run` (which calls `make ci`, six lanes) passed on the last
-  landing in 1,326 s. Nothing it runs changed since but the top's SDCs,
-  whose early sign-off (`make early-top`'s run) passed by hand.
+  landing in 1,326 s. Of what it runs only the top's SDCs changed since;
+  `make early-top`'s sign-off run on them, run by hand on build M's
+  netlist, passed its four groups (sdc and exceptions among them). CI has
+  not run on this commit.
 - The RTL is frozen at commit `e6621cb`. The one change since, at
   `63763ab`, is listed with its reason in the specification, section 12.
 
