@@ -101,7 +101,8 @@ about six reg_clk cycles from csr_req to csr_ack.
 ----------------
 
 The registers are listed below. Counters are 16 bits wide, stop at 0xFFFF,
-and are cleared by a write of any value. RO registers ignore writes.
+and are cleared by a write of any value. RO registers ignore writes. Bits
+outside the fields read as zero, and writes to them are ignored.
 
 ======= ================= ==== ========== =========================================
 Offset  Name              Type Reset      Fields
@@ -110,11 +111,12 @@ Offset  Name              Type Reset      Fields
 0x004   CONTROL           RW   0x000000F0 [3:0] die_id, [7:4] timeout in ticks of
                                           256 cycles (0 turns the timer off)
 0x008   LINK_ENABLE       RW   0x0000000F [N] enables port N's link
-0x00C   RETRAIN           WO   0          writing 1 to bit N retrains port N;
-                                          reads 0
+0x00C   RETRAIN           WO   0          writing 1 to bit N retrains port N
+                                          if it is enabled; reads 0
 0x010   LINK_STATUS       RO   0          [N] port N's link is up
 0x014   REORDER_STATUS    RO   0          [7:0] entries waiting or done,
-                                          [15:8] quarantined entries
+                                          [15:8] quarantined entries,
+                                          retired or not
 0x040   ROUTE0..ROUTE15   RW   0          at 0x040 + 4 d: [2:0] port code
                                           (0 to 3 a port, 4 the local
                                           controller), [3] valid

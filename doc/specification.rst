@@ -251,7 +251,7 @@ their link state and the transmitter replays every unacknowledged flit from
 the far end's next expected sequence number, taking all earlier flits as
 acknowledged. If that number lies outside the acknowledged number plus one to
 the next sequence number, the end sets its own state_lost and training
-restarts, so the next attempt clears both ends.
+restarts from the pattern phase, so the next attempt clears both ends.
 
 The advertised counts restart at the free entries and not at 24, because the
 ingress queues keep their flits through the training. The far end takes its
@@ -346,7 +346,7 @@ overflow. Each received flit with
 rate_hold set and a good CRC makes the transmitter leave its next flit slot
 empty, at most one slot in every two. At a frequency offset of 200 ppm, the
 faster far end gains one beat in 5,000 cycles, and one empty slot returns two
-beats, so the buffer never fills. After an owed empty slot, at least one flit
+beats, so the buffer never fills while the link is up. After an owed empty slot, at least one flit
 is sent before the next empty slot.
 
 4.6 Transmit order
@@ -481,13 +481,13 @@ at the entry and marks the entry done. Any other response is dropped and
 counted in STALE_RESPONSES. The match is checked two cycles after the stitch
 grant, so a timeout that falls inside those two cycles wins.
 
-The retire path takes the head entry once it is done. It restores the original
-tag, sets dest_die to the request's src_die and src_die to the request's
+The retire path takes the head entry once it is done. It sets kind to
+response, restores the original tag, sets dest_die to the request's src_die and src_die to the request's
 dest_die (or to CONTROL.die_id for a completion that the gateway makes
 itself), and sends the response through crossbar source 4 to the requesting
 port under that port's response credit. The payload is the stored response's,
-or zero for an error status. A completed response keeps the status that the
-responder gave it. Responses therefore leave in the order in which
+whatever status the responder gave, or zero for a completion that the gateway
+makes itself. Responses therefore leave in the order in which
 the gateway granted their requests, which keeps each port's own request order.
 
 6.4 Timeouts, link down and late responses
