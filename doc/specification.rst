@@ -524,7 +524,10 @@ flit every two cycles summed over all sources.
 --------------
 
 ``m_axis`` carries requests to the local test controller through a skid buffer
-of two flits, one flit as two beats with tlast on beat 1. ``s_axis`` carries its
+of three flits (the m_axis register and five stored beats), one flit as two
+beats with tlast on beat 1. With m_axis_tready held at 1 it takes one flit
+every two cycles, so a stream from one port to the local controller runs at
+the port's full rate. The depth is derived in section 8.1. ``s_axis`` carries its
 responses, with the tag as the request carried it, into an input stage of one
 flit, which accepts one flit every four cycles (0.25 flit a cycle). Every
 flit on s_axis is taken as a response. The local controller may answer in any
@@ -592,6 +595,13 @@ the egress credit register, and the arbiter, which counts the credit in the
 cycle that it arrives. Five flits cover it at one flit every two cycles, and
 the sixth absorbs the transmitter's slot alignment. With the plan's 4 flits the
 first bench run measured 2.5 cycles a flit on every port.
+
+The local credit loop runs from a grant at output 4 to the next grant that the
+returned credit allows. It takes 6 cycles: the grant register above the
+partition, the partition's beat 0 register, the top's capture register, beat 0
+in the m_axis register, beat 1 in the m_axis register, whose transfer returns
+the credit, and the arbiter's register of the credit. Three flits cover it at
+one flit every two cycles.
 
 8.2 Response and non-posted bounds
 ----------------------------------

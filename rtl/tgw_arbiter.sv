@@ -47,7 +47,7 @@ module tgw_arbiter
   // 0 to 3 are the partitions and output 4 the local link.
   localparam int SOURCES     = 5;
   localparam int OUTPUTS     = 5;
-  localparam int LOCAL_FLITS = 2;       // m_axis skid buffer
+  localparam int LOCAL_FLITS = 3;       // m_axis skid buffer
 
   // ---------------------------------------------------------------- registered grants
   // Grants are registered raw, and the counts and flags they change are

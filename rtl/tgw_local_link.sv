@@ -34,14 +34,14 @@ module tgw_local_link
 );
 
   // ---------------------------------------------------------------- m_axis skid buffer
-  // Two flits in all: the m_axis register and three stored beats. The
+  // Three flits in all: the m_axis register and five stored beats. The
   // arbiter's local credit keeps the crossbar from sending more.
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 5;
 
   logic [SLOTS-1:0][128:0] slot;
-  logic [1:0]              write_slot_q;
-  logic [1:0]              read_slot_q;
-  logic [1:0]              stored_q;
+  logic [2:0]              write_slot_q;
+  logic [2:0]              read_slot_q;
+  logic [2:0]              stored_q;
   logic                    take;
   logic                    load;
   logic                    from_slot;
@@ -63,7 +63,7 @@ module tgw_local_link
       .WIDTH (BEAT_BITS + 1)
     ) u_slot (
       .clk     (clk),
-      .enable  (push && write_slot_q == 2'(i)),
+      .enable  (push && write_slot_q == 3'(i)),
       .scan_en (scan_en),
       .d       ({beat_last, beat_data}),
       .q       (slot[i])
@@ -91,12 +91,12 @@ module tgw_local_link
         m_axis_tvalid <= from_slot || beat_valid;
       end
       if (push) begin
-        write_slot_q <= (write_slot_q == 2'(SLOTS - 1)) ? '0 : write_slot_q + 1'b1;
+        write_slot_q <= (write_slot_q == 3'(SLOTS - 1)) ? '0 : write_slot_q + 1'b1;
       end
       if (from_slot) begin
-        read_slot_q <= (read_slot_q == 2'(SLOTS - 1)) ? '0 : read_slot_q + 1'b1;
+        read_slot_q <= (read_slot_q == 3'(SLOTS - 1)) ? '0 : read_slot_q + 1'b1;
       end
-      stored_q      <= stored_q + 2'(push) - 2'(from_slot);
+      stored_q      <= stored_q + 3'(push) - 3'(from_slot);
     end
   end
 
@@ -177,7 +177,7 @@ module tgw_local_link
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) s_axis_grant_q |-> s_axis_full_q);
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && stored_q == 2'(SLOTS) && !from_slot));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && stored_q == 3'(SLOTS) && !from_slot));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata));
 
 endmodule
