@@ -67,10 +67,19 @@ module tgw_elastic_buffer (
   assign read_rst_n  = core_rst_n && rx_reset_read_n;
   assign wr_rst_n    = write_rst_n;
 
+  // The write-side flops that core_clk samples also take write_clear_n as an
+  // asynchronous clear, because a reset asserted with rx_clk stopped must
+  // still reach them. In test mode core_rst_n comes from a scan flop, so only
+  // the rx_rst_n pin clears them then and core_rst_n acts synchronously.
+  logic write_clear_n;
+
+  assign write_clear_n = rx_reset_write_n && (core_reset_write_n || test_mode);
+
   // ---------------------------------------------------------------- reset handshake
   // The write side takes beats only once it has seen the read side leave
   // reset, and the read side reports in_reset until that has come back.
   logic read_running;
+  logic read_running_stage1;
   logic write_open;
   logic write_open_seen;
 
@@ -82,12 +91,19 @@ module tgw_elastic_buffer (
     end
   end
 
-  tgw_sync u_read_running_sync (
-    .clk      (rx_clk),
-    .rst_n    (write_rst_n),
-    .async_in (read_running),
-    .sync_out (write_open)
-  );
+  // Read-running synchronizer, rx_clk
+  always_ff @(posedge rx_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      read_running_stage1 <= 1'b0;
+      write_open          <= 1'b0;
+    end else if (!write_rst_n) begin
+      read_running_stage1 <= 1'b0;
+      write_open          <= 1'b0;
+    end else begin
+      read_running_stage1 <= read_running;
+      write_open          <= read_running_stage1;
+    end
+  end
 
   tgw_sync u_write_open_sync (
     .clk      (core_clk),
@@ -127,8 +143,11 @@ module tgw_elastic_buffer (
   assign full       = write_gray == {~read_gray_at_write[ADDR_BITS -: 2], read_gray_at_write[ADDR_BITS-2:0]};
   assign write_beat = wr_valid && write_open && !full;
 
-  always_ff @(posedge rx_clk) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge rx_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (!write_rst_n) begin
       write_binary <= '0;
       write_gray   <= '0;
     end else if (write_beat) begin
@@ -143,8 +162,10 @@ module tgw_elastic_buffer (
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge rx_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      overflow_toggle <= 1'b0;
+    end else if (!write_rst_n) begin
       overflow_toggle <= 1'b0;
     end else if (wr_valid && write_open && full) begin
       overflow_toggle <= !overflow_toggle;
