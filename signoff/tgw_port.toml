@@ -84,7 +84,8 @@ reason = "scan flops replace the flops after the power grid and chains are stitc
 # Crossings
 # ============================================================================
 # Names are the netlist's. Synthesis names a register after the port-level
-# net that it drives (hunt_reg for u_link_train.hunt) and merges the read
+# net that it drives (hunt_reg for u_link_train.hunt, and
+# u_eb.u_write_open_sync.async_in_reg for u_eb.write_open) and merges each
 # pointer's top binary bit with its Gray bit.
 [[crossing]]
 scheme = "synchroniser"
@@ -97,6 +98,11 @@ from   = ["hunt_reg", "locked_rx_reg", "u_eb.overflow_toggle_reg"]
 reason = "single-bit status levels and toggles, each held for many cycles"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_eb.read_running_reg", "u_eb.u_write_open_sync.async_in_reg"]
+reason = "the elastic buffer's reset handshake, one level each way that changes only when a side of the buffer enters or leaves reset"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_eb.slot[*][*]_reg"]
 to     = ["eb_data[*]_reg"]
@@ -104,9 +110,9 @@ reason = "beat words of the elastic buffer, read only after the synchronized wri
 
 [[crossing]]
 scheme = "reset"
-from   = ["port_rst_n_reg", "u_eb.read_running_reg", "u_eb.u_read_running_sync.stage2_reg"]
+from   = ["port_rst_n_reg"]
 modes  = ["func"]
-reason = "the partition's registered core reset and the buffer's read-running level are released into rx_clk through reset synchronizers"
+reason = "the partition's registered core reset is released into rx_clk through a reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -118,4 +124,4 @@ reason = "rx_rst_n is released through a reset synchronizer in each clock"
 scheme = "other"
 from   = ["rx_rst_n"]
 modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the resets stay static while scan shifts"
+reason = "test_mode bypasses the reset synchronizers, so rx_rst_n reaches the flops that it resets and the elastic buffer's asynchronous clears directly, and the resets stay static while scan shifts"
