@@ -196,7 +196,12 @@ reg_rst_n    two reg_clk edges              The access in progress is abandoned,
 After a core_rst_n the route table must be written before traffic starts
 (Ennadai-TGW die-to-die test gateway, section 7). Each reset needs its
 clocks running to be released. With rx_clkN stopped, port N's buffer cannot
-leave reset and the port stays silent until the clock starts.
+leave reset and the port stays silent until the clock starts. This holds
+whether rx_clkN stops before or after rx_rst_nN or core_rst_n is asserted,
+and from power-up with rx_clkN never started, because the write-side
+registers that the core side reads are cleared asynchronously. rdiN_tx_valid
+then stays 0, and once rx_clkN runs port N trains once, with no
+EB_OVERFLOWS count.
 
 5 Port budgets
 ==============
@@ -322,8 +327,12 @@ Shift runs at the 10 ns scan_clk with test_mode and scan_en at 1. Every mux
 then selects scan_clk, so no chain changes clock and none needs a lock-up
 latch. The tester must hold scan_en at 1 and every reset inactive through
 the shift, because the shift SDCs rely on both (Ennadai-TGW timing
-exceptions, section 1.2). The reset synchronizers' flops keep their
-asynchronous clear and are in no chain.
+exceptions, section 1.2). The reset synchronizers' flops and the elastic
+buffer's asynchronously cleared write-side flops keep their asynchronous
+clear and are in no chain, 16 in each partition and four in the top. In
+test mode the buffer's clears come from rx_rst_nN alone, so no scan data
+reaches them and they stay static while the tester holds the resets
+inactive.
 
 Capture is not a signed-off mode. A tester is expected to capture one clock
 domain at a time, with scan_en low for a single scan_clk pulse on that

@@ -122,9 +122,10 @@ modes. The SRAMs have a typical timing view only and are derated by 10%.
 Each clock domain has its own active-low reset input. Each is asserted
 asynchronously and released through a two-stage reset synchronizer
 (``tgw_reset_sync``) in the domain that it resets. test_mode bypasses the
-synchronizers. All other registers use a synchronous reset, because no ASAP7
-scan flop has an asynchronous clear. No port accepts a transfer while the
-logic behind it is in reset. The effect of each reset asserted alone is given
+synchronizers. Apart from the elastic buffer's write-side registers described
+below, all other registers use a synchronous reset, because no ASAP7 scan
+flop has an asynchronous clear. No port accepts a transfer while the logic
+behind it is in reset. The effect of each reset asserted alone is given
 in the table below.
 
 ============= =================================================================
@@ -152,6 +153,16 @@ The elastic buffer is reset as one unit. core_rst_n and rx_rst_nN are each
 synchronized into both of its clocks, and both pointers are held until both
 resets have ended on both sides. A reset of either side therefore never lets
 one pointer run while the other is held.
+
+The write side leaves reset only on rx_clkN edges. Its registers that
+core_clk samples (the read-running synchronizer, the write pointer and the
+overflow toggle) are also cleared asynchronously while either reset is
+asserted, so the read side never sees their values from before the reset,
+whether or not rx_clkN runs. A reset given while rx_clkN is stopped, or at
+power-up before it starts, therefore holds the buffer in reset (in_reset at
+1, no beat delivered) until the clock runs, and the port then trains once.
+In test mode core_rst_n comes from a scan flop, so only rx_rst_nN clears
+these registers asynchronously and core_rst_n acts on them synchronously.
 
 Training waits until the elastic buffer has left reset on both sides. The
 first pattern beat after core_rst_n therefore enters the RDI output register
@@ -801,9 +812,11 @@ tgw_top   19         reg_clk    40
 ========= ========== ========== ======= ========================================
 
 The longest chain holds 4,129 flops, so one load takes 41.3 us at the 10 ns
-scan_clk. The reset synchronizers' flops keep their asynchronous clear, have
-no scan twin and stay outside the chains (six in the partition, four at the
-top).
+scan_clk. The reset synchronizers' flops and the elastic buffer's
+asynchronously cleared write-side flops (section 3.3) keep their asynchronous
+clear, have no scan twin and stay outside the chains. The partition has 16
+such flops (six in its reset synchronizers and ten in the buffer's write
+side), and the top has four.
 
 10.2 Order and ends
 -------------------
