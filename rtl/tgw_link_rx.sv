@@ -39,6 +39,7 @@ module tgw_link_rx
   output logic         far_expected_ok,
   output logic         far_link_flit,
   output logic         pattern_run,
+  output logic         pattern_long_run,
 
   // ---------------------------------------------------------------- far die credits and status
   output logic [7:0]   fc_req_credit,
@@ -53,7 +54,7 @@ module tgw_link_rx
 
   // ---------------------------------------------------------------- pattern beats
   logic       pattern_beat;
-  logic [2:0] pattern_count;
+  logic [6:0] pattern_count;
 
   always_comb begin
     pattern_beat = 1'b1;
@@ -62,15 +63,20 @@ module tgw_link_rx
     end
   end
 
+  // Runs are counted only while receiving, so a run in the handshake counts
+  // from the start of the handshake. pattern_run pulses on every eighth beat
+  // of a run and pattern_long_run on every 128th.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      pattern_count <= '0;
-      pattern_run   <= 1'b0;
+    if (!core_rst_n || !receiving) begin
+      pattern_count    <= '0;
+      pattern_run      <= 1'b0;
+      pattern_long_run <= 1'b0;
     end else begin
       if (beat_valid) begin
-        pattern_count <= pattern_beat ? pattern_count + 3'd1 : 3'd0;
+        pattern_count <= pattern_beat ? pattern_count + 7'd1 : 7'd0;
       end
-      pattern_run <= beat_valid && pattern_beat && pattern_count == 3'd7;
+      pattern_run      <= beat_valid && pattern_beat && pattern_count[2:0] == 3'd7;
+      pattern_long_run <= beat_valid && pattern_beat && pattern_count == 7'd127;
     end
   end
 

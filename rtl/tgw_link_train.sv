@@ -19,6 +19,7 @@ module tgw_link_train (
   input  logic far_expected_ok,
   input  logic far_link_flit,
   input  logic pattern_run,
+  input  logic pattern_long_run,
 
   // ---------------------------------------------------------------- transmit path
   input  logic pattern_sent,
@@ -92,9 +93,14 @@ module tgw_link_train (
   // so the next attempt clears both ends.
   assign keep_refused = handshake_done && !clear_state && !far_expected_ok;
 
+  // A far end that restarts sends its pattern until it aligns, which it
+  // cannot do on train flits. A long run of pattern in the handshake is
+  // therefore its restart, and waiting for the timer could keep the two
+  // attempts apart for good.
   assign hold_down   = !enable || eb_in_reset;
   assign restart     = retrain || eb_overflow || replay_stall
                      || (link_state == LINK_UP && pattern_run)
+                     || (link_handshake && pattern_long_run)
                      || (training && attempt_cycles == 11'(TIMEOUT_CYCLES - 1))
                      || keep_refused;
   assign train_start = !hold_down && (link_state == LINK_DOWN || restart);
@@ -199,5 +205,17 @@ module tgw_link_train (
       hunt <= (link_pattern && pattern_beats >= 7'(HUNT_DELAY)) || link_handshake;
     end
   end
+
+  // ---------------------------------------------------------------- checks
+  // Checks wait for a first reset, since registers start at random values in
+  // random-start and gate-level simulation.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
+    link_handshake && pattern_long_run && !hold_down |=> link_pattern && pattern_beats == 7'd0);
 
 endmodule

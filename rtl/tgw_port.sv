@@ -142,6 +142,7 @@ module tgw_port
   logic         far_expected_ok;
   logic         far_link_flit;
   logic         pattern_run;
+  logic         pattern_long_run;
   logic         crc_error;
 
   tgw_link_rx u_link_rx (
@@ -170,6 +171,7 @@ module tgw_port
     .far_expected_ok  (far_expected_ok),
     .far_link_flit    (far_link_flit),
     .pattern_run      (pattern_run),
+    .pattern_long_run (pattern_long_run),
     .fc_req_credit    (fc_req_credit),
     .fc_rsp_credit    (fc_rsp_credit),
     .crc_error        (crc_error)
@@ -311,6 +313,7 @@ module tgw_port
     .far_expected_ok     (far_expected_ok),
     .far_link_flit       (far_link_flit),
     .pattern_run         (pattern_run),
+    .pattern_long_run    (pattern_long_run),
     .pattern_sent        (pattern_sent),
     .train_sent          (train_sent),
     .replay_stall        (replay_stall),
