@@ -149,8 +149,11 @@ B's traffic to bring back its credits.
 The items below are not modeled.
 
 * The training handshake is one step, and the channels are emptied by it,
-  because the pattern outlasts the channel. Loss of train flits and the
-  2048-cycle retry of a training are not covered.
+  because the pattern outlasts the channel. The two ends' attempts therefore
+  never start apart. Loss of train flits, the 2048-cycle retry of a training
+  and the restart of an end in its handshake on 128 pattern beats
+  (specification, section 4.2) are not covered, nor is the threshold of that
+  restart, which rests on beat counts and the round trip.
 * The retrain after eight replays in a row is covered only by the free
   retrain rule, so the replay count is not kept.
 * The replay timer has no value. It can expire whenever flits are

@@ -204,8 +204,11 @@ in consecutive cycles, and a flit slot is two beats.
 A link trains after core_rst_n, after rx_rst_nN, when it is enabled in
 LINK_ENABLE, on a write to RETRAIN, after an elastic-buffer overflow, after
 eight replays in a row without progress (section 4.3), when it sees the far
-end's training pattern while up, and when a training attempt does not finish
-within 2048 cycles. The link is down from the start of training until training
+end's training pattern while up or in its handshake, and when a training
+attempt does not finish within 2048 cycles. A write to RETRAIN during
+training restarts the attempt from the pattern phase (Ennadai-TGW interface,
+section 4), as do an overflow, the far end's pattern in the handshake and the
+attempt timer. The link is down from the start of training until training
 ends. A training attempt has two phases.
 
 *Pattern.* The transmitter sends the training pattern, one valid beat in
@@ -231,9 +234,38 @@ set and has sent at least one train flit with train_ack set. Until it receives
 a good flit of another kind, an end that is up answers each good train flit
 with one train flit with train_ack set in its next free slot, so a lost last
 train flit cannot hold the far end in training. An end that is up and
-receives eight pattern beats in a row starts training. Pattern beats restart
-framing only while the link is not up, so a data beat that happens to look
-like the pattern cannot misframe a running link.
+receives eight pattern beats in a row starts training. An end in its handshake
+that receives 128 pattern beats in a row takes them as the far end's restart
+and restarts its own attempt from the pattern phase. Both runs are counted
+from the start of the handshake, and any other valid beat starts the count
+again. Pattern beats restart framing only while the link is not up, so a data
+beat that happens to look like the pattern cannot misframe a running link.
+
+The threshold of 128 beats lies above any pattern that a training leaves for
+the far end's handshake. The round trip is taken here as the time from a
+pattern beat at an end's transmit pins to the first beat at its receive pins
+that the far end sent after aligning on it. It is 9 to 12 cycles between two
+gateways joined by the PHY retiming of section 8.1, and the threshold assumes
+that it is below 64 cycles. An end enters its handshake only once it has
+aligned on the far end's pattern and sent 64 beats of its own, and the far end
+ends its pattern once it has sent 64 beats and aligned in turn. At most about
+64 pattern beats therefore reach a handshake. A far end that restarts in its
+own pattern phase sends 64 beats more, which can reach the handshake for up to
+64 beats plus a round trip, still below the threshold.
+
+A far end that restarts from its handshake or while up sends its pattern until
+it aligns, which it cannot do on train flits. Its run at this end therefore
+reaches 128 beats unless this end has already restarted or come up, and an
+end that is up restarts on eight beats. After this end's restart the far end
+aligns on the new pattern and ends its own, and both ends are up a few hundred
+cycles later. The restarted end starts its marker search a few beats into its
+pattern, so a round trip of less than about 15 cycles, as between two
+gateways, can end the far end's pattern before that search has found a
+marker. The far end then restarts on the same rule, about 140 cycles later. A
+far end whose pattern runs on for 128 beats into this end's handshake also
+restarts this end once, and the next attempt aligns on the rest of that
+pattern. Every restart starts the 2048-cycle attempt timer again, so the timer
+does not cut short a training that follows a restart.
 
 Train flits carry the sender's link fields like any flit, with credit counts
 of 24 minus the occupancy of each ingress queue. Their acknowledge and credit
