@@ -275,6 +275,11 @@ package tgw_ref_pkg;
   real round_trip_sum = 0.0;
   int  round_trip_count = 0;
 
+  // Requests whose response must never reach their requester, with the
+  // payload of that response
+  int           barred_serial [4][$];
+  logic [175:0] barred_payload [4][$];
+
   // A run sets this for an output while its far die clears link state and
   // every source drains during the training. Requests sent before it were
   // then held in the gateway, and none may arrive afterwards.
@@ -418,6 +423,17 @@ package tgw_ref_pkg;
     int       serial;
     flit_t    expected;
     logic [3:0] status;
+    if (status_of(flit) == STATUS_OK) begin
+      foreach (barred_payload[port][i]) begin
+        if (payload_of(flit) == barred_payload[port][i]) begin
+          fail($sformatf("port %0d: response to request %0d.%0d (tag %0d) arrived after port %0d cleared its link state",
+                         port, port, barred_serial[port][i], tag_of(flit), port));
+          barred_serial[port].delete(i);
+          barred_payload[port].delete(i);
+          return;
+        end
+      end
+    end
     position = -1;
     foreach (answer_pending[port][i]) begin
       if (tag_of(requests[port][answer_pending[port][i]].flit) == tag_of(flit)) begin
@@ -572,6 +588,32 @@ package tgw_ref_pkg;
         entry.answer_optional = 1'b1;
         entry.statuses        = 4'hF;
         requests[source][answer_pending[source][i]] = entry;
+      end
+    end
+  endfunction
+
+  // A requester that clears link state can match a response only by its tag,
+  // so no response of a request granted before that training may reach it.
+  // A request that reached its output before the training started was
+  // granted before it. Any other may have been granted once the link was up
+  // again, so its response may come or not.
+  function automatic void requester_cleared(int port, real training_ns);
+    for (int i = 0; i < answer_pending[port].size(); i++) begin
+      request_t entry;
+      int       serial;
+      serial = answer_pending[port][i];
+      entry  = requests[port][serial];
+      entry.answer_optional = 1'b1;
+      if (entry.delivered && real'(entry.forward_ps) < training_ns * 1000.0) begin
+        barred_serial[port].push_back(serial);
+        barred_payload[port].push_back(answer_payload(payload_of(entry.flit)));
+        entry.answered = 1'b1;
+        requests[port][serial] = entry;
+        answer_pending[port].delete(i);
+        i--;
+        retire_if_done(port, serial);
+      end else begin
+        requests[port][serial] = entry;
       end
     end
   endfunction
