@@ -73,6 +73,11 @@ module tgw_local_ctrl
       if (!request_half) begin
         request_beat = m_tdata;
         request_half = 1'b1;
+        if (measuring) begin
+          if (local_count == 0) local_first = $realtime;
+          local_last = $realtime;
+          local_count++;
+        end
       end else begin
         flit_t flit;
         flit = {m_tdata, request_beat};

@@ -2153,6 +2153,237 @@ module tgw_tb;
   endtask
 
   // ==========================================================================
+  // Reorder table and local link runs
+  // ==========================================================================
+  localparam string REORDER_RUN_NAMES [4] = '{"lost_response", "reset_response", "requester_cleared", "local_rate"};
+
+  localparam int  TICK_CYCLES       = 256;
+  localparam int  QUARANTINE_TICKS  = 15;     // output link up time that ends a quarantine
+  localparam int  SLOW_ANSWER       = 3000;   // latest answer that the integration rules allow
+  localparam int  HOLD_LIMIT        = 4500;   // 15 ticks of up time after core_rst_n, and the path to the far die
+  localparam int  STATUS_SLACK      = 8;      // register stages between an entry and REORDER_STATUS
+  localparam int  RELEASE_ALLOWANCE = 600;    // grant, round trip and retire of the request after the bound
+  localparam real LOCAL_RATE_MARGIN = 0.01;   // cycles per flit over 2.0
+
+  // A registered request that the model no longer holds has been delivered
+  // and retired. Verilator creates an entry on a read of a missing key, so
+  // the key is tested on its own first.
+  function automatic bit request_delivered(int port, int serial);
+    if (!requests[port].exists(serial)) return 1'b1;
+    return requests[port][serial].delivered;
+  endfunction
+
+  task automatic wait_delivered(int port, int serial, string what);
+    int waited;
+    waited = 0;
+    while (!request_delivered(port, serial) && waited < HOLD_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= HOLD_LIMIT) fail($sformatf("%s: request %0d.%0d was not delivered within %0d cycles", what, port, serial, HOLD_LIMIT));
+  endtask
+
+  // The local controller takes 16 non-posted requests and never answers, so
+  // every entry times out and is quarantined. Each read of REORDER_STATUS is
+  // timed from its start to its end, so that the quarantine's first start and
+  // last start are bounded without knowing the entries' tick phases.
+  task automatic test_lost_response();
+    int          serials [REORDER_ENTRIES];
+    int          posted;
+    logic [31:0] status;
+    real         read_start;
+    real         start;
+    real         last_empty_ns;
+    real         all_held_ns;
+    real         earliest_end;
+    real         latest_end;
+    real         released_ns;
+    bit          answered;
+    bit          forwarded;
+    bit          early_reported;
+    bit          late_reported;
+    configure(4'd1);
+    local_answering = 1'b0;
+    for (int i = 0; i < REORDER_ENTRIES; i++) serials[i] = inject(i % 4, KIND_NONPOSTED, LOCAL_DIE);
+    for (int i = 0; i < REORDER_ENTRIES; i++) begin
+      wait_registered(i % 4, serials[i]);
+      allow_status(i % 4, serials[i], STATUS_TIMEOUT_BIT, 1'b1);
+    end
+
+    // every entry timed out and quarantined
+    start         = $realtime;
+    last_empty_ns = start;
+    do begin
+      read_start = $realtime;
+      csr_read_value(REORDER_STATUS_ADDR, status);
+      if (status[15:8] == 8'd0) last_empty_ns = read_start;
+    end while (status[15:8] != 8'(REORDER_ENTRIES) && $realtime < start + real'(2 * HOLD_LIMIT) * period_ns);
+    all_held_ns = $realtime;
+    if (status[15:8] != 8'(REORDER_ENTRIES)) begin
+      fail($sformatf("lost_response: REORDER_STATUS reads %h, expected all %0d entries quarantined", status, REORDER_ENTRIES));
+      return;
+    end
+    wait_answers(1000, "lost_response: timed-out requests");
+    counter_expect(TIMEOUTS_ADDR, REORDER_ENTRIES, REORDER_ENTRIES, "TIMEOUTS");
+    csr_expect(REORDER_STATUS_ADDR, {16'd0, 8'(REORDER_ENTRIES), 8'd0}, "REORDER_STATUS after the timeouts");
+
+    // a non-posted and a posted request from port 0 behind the full table
+    answer_delay[2] = 1;
+    void'(inject(0, KIND_NONPOSTED, PORT_DIE[2]));
+    posted = inject(0, KIND_POSTED, PORT_DIE[3]);
+    earliest_end   = last_empty_ns + real'((QUARANTINE_TICKS - 1) * TICK_CYCLES - STATUS_SLACK) * period_ns;
+    latest_end     = all_held_ns + real'(QUARANTINE_TICKS * TICK_CYCLES + STATUS_SLACK) * period_ns;
+    released_ns    = -1.0;
+    early_reported = 1'b0;
+    late_reported  = 1'b0;
+    do begin
+      read_start = $realtime;
+      csr_read_value(REORDER_STATUS_ADDR, status);
+      if ($realtime < earliest_end && status[15:8] != 8'(REORDER_ENTRIES) && !early_reported) begin
+        fail($sformatf("lost_response: REORDER_STATUS %h %.0f cycles after the first timeout could have started, quarantine ended early",
+                       status, ($realtime - last_empty_ns) / period_ns));
+        early_reported = 1'b1;
+      end
+      if (read_start > latest_end && status[15:8] != 8'd0 && !late_reported) begin
+        fail($sformatf("lost_response: REORDER_STATUS %h %.0f cycles after every entry was quarantined, expected none quarantined",
+                       status, (read_start - all_held_ns) / period_ns));
+        late_reported = 1'b1;
+      end
+      if (status[15:8] == 8'd0 && released_ns < 0.0) released_ns = read_start;
+      answered  = answer_pending[0].size() == 0 && injected[0].size() == 0;
+      forwarded = injected[0].size() == 0 && request_delivered(0, posted);
+    end while (!(answered && forwarded && status[15:8] == 8'd0)
+               && $realtime < latest_end + real'(RELEASE_ALLOWANCE) * period_ns);
+    if (released_ns >= 0.0) begin
+      $display("lost_response: no entry quarantined %.0f cycles after all were, %.0f after none was",
+               (released_ns - all_held_ns) / period_ns, (released_ns - last_empty_ns) / period_ns);
+    end
+    if (!answered) fail("lost_response: port 0's non-posted request got no response after the quarantine bound");
+    if (!forwarded) fail("lost_response: port 0's posted request was not forwarded after the quarantine bound");
+
+    counter_expect(TIMEOUTS_ADDR, REORDER_ENTRIES, REORDER_ENTRIES, "TIMEOUTS");
+    counter_expect(STALE_ADDR, 0, 0, "STALE_RESPONSES");
+    counter_expect(LINK_DOWN_ADDR, 0, 0, "LINK_DOWN_DROPS");
+    counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
+    local_answering = 1'b1;
+    if (answered && forwarded) drain();
+  endtask
+
+  // Far die 1 holds the answer of a request granted before core_rst_n while
+  // a newer request from far die 0, with the same tag, waits after the reset.
+  // The old answer must be dropped and counted, and the new request
+  // completed by its own answer.
+  task automatic test_reset_response();
+    int old_request;
+    int new_request;
+    configure(4'hF);
+    answer_delay[1] = SLOW_ANSWER;
+    next_tag[0]     = 8'h01;
+    old_request = inject(0, KIND_NONPOSTED, PORT_DIE[1]);
+    wait_registered(0, old_request);
+    wait_delivered(0, old_request, "reset_response");
+    if (requests[0].exists(old_request)) begin
+      $display("reset_response: request 0.%0d reached port 1 with tag %h", old_request, requests[0][old_request].gateway_tag);
+    end
+    cycles(200);
+
+    // core_rst_n with far die 1 still holding the answer
+    gateway_reset();
+    for (int die = 0; die < 16; die++) route[die] = 4'd0;
+    for (int port = 0; port < 4; port++) expect_state_lost[port] = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cycles(30);
+    core_rst_n = 1'b1;
+    core_release_ns = $realtime;
+    configure(4'hF);
+    wait_links("reset_response: core_rst_n");
+    for (int port = 0; port < 4; port++) trainings_before[port] = trainings[port];
+
+    // The far dies mark their ports down again 64 cycles after training,
+    // which would make the next request's response optional.
+    cycles(100);
+    if (barred_serial[0].size() != 1) begin
+      fail($sformatf("reset_response: bench holds %0d barred responses for port 0 after the reset, expected 1", barred_serial[0].size()));
+    end
+
+    next_tag[0] = 8'h01;
+    new_request = inject(0, KIND_NONPOSTED, PORT_DIE[1]);
+    wait_registered(0, new_request);
+    wait_delivered(0, new_request, "reset_response");
+    if (requests[0].exists(new_request)) begin
+      $display("reset_response: request 0.%0d reached port 1 with tag %h", new_request, requests[0][new_request].gateway_tag);
+    end
+    wait_answers(SLOW_ANSWER + 500, "reset_response: request sent after core_rst_n");
+    counter_expect(STALE_ADDR, 1, 1, "STALE_RESPONSES");
+    counter_expect(TIMEOUTS_ADDR, 0, 0, "TIMEOUTS");
+    counter_expect(LINK_DOWN_ADDR, 0, 0, "LINK_DOWN_DROPS");
+    counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
+  endtask
+
+  // Far die 0 is reset after sending a non-posted request that far die 2
+  // answers late, and reuses the tag for its next request. The old answer
+  // must be discarded and counted, and the new request answered.
+  task automatic test_requester_cleared();
+    int old_request;
+    int new_request;
+    int clears;
+    configure(4'hF);
+    answer_delay[2] = SLOW_ANSWER;
+    next_tag[0]     = 8'h00;
+    old_request = inject(0, KIND_NONPOSTED, PORT_DIE[2]);
+    wait_registered(0, old_request);
+    wait_delivered(0, old_request, "requester_cleared");
+    cycles(300);
+
+    clears        = state_clears[0];
+    lose_state[0] = 1'b1;
+    wait_training(0, "requester_cleared: far die 0 losing its state");
+    if (state_clears[0] != clears + 1) fail("requester_cleared: port 0 did not clear its link state");
+    if (barred_serial[0].size() != 1) begin
+      fail($sformatf("requester_cleared: bench holds %0d barred responses for port 0, expected 1", barred_serial[0].size()));
+    end
+
+    // past far die 0's second down mark, as in reset_response
+    cycles(100);
+
+    next_tag[0] = 8'h00;
+    new_request = inject(0, KIND_NONPOSTED, PORT_DIE[3]);
+    wait_answers(SLOW_ANSWER + 1000, "requester_cleared: request sent after the cleared training");
+    counter_expect(LINK_DOWN_ADDR, 1, 1, "LINK_DOWN_DROPS");
+    counter_expect(STALE_ADDR, 0, 0, "STALE_RESPONSES");
+    counter_expect(TIMEOUTS_ADDR, 0, 0, "TIMEOUTS");
+    counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
+  endtask
+
+  // Far die 2 streams posted requests into m_axis while far die 0 streams
+  // into port 2, both at full rate with m_axis_tready held at 1. The window
+  // holds about 3,000 flits of each stream, so the margin passes a single
+  // stall of up to 30 cycles but not a steady loss of one slot in 100 flits.
+  task automatic test_local_rate();
+    real rates [4];
+    string names [4] = '{"port 2 into m_axis", "port 2 at its pins", "port 0 at its pins", "port 0 out of port 2"};
+    configure(4'hF);
+    configure_traffic(2, -1, 0, LOCAL_DIE, 4'd0);
+    configure_traffic(0, -1, 0, PORT_DIE[2], 4'd0);
+    measure(1500, 6000);
+    rates[0] = spacing(local_first, local_last, local_count);
+    rates[1] = spacing(tx_first[2], tx_last[2], tx_count[2]);
+    rates[2] = spacing(tx_first[0], tx_last[0], tx_count[0]);
+    rates[3] = spacing(rx_first[2], rx_last[2], rx_count[2]);
+    $display("local_rate: %0d flits into m_axis, %0d from far die 2, %0d from far die 0, %0d to far die 2",
+             local_count, tx_count[2], tx_count[0], rx_count[2]);
+    foreach (rates[i]) begin
+      $display("local_rate: %s at %.4f cycles a flit", names[i], rates[i]);
+      if (rates[i] > 2.0 + LOCAL_RATE_MARGIN) begin
+        fail($sformatf("local_rate: %s at %.4f cycles a flit, above %.2f", names[i], rates[i], 2.0 + LOCAL_RATE_MARGIN));
+      end
+    end
+    drain();
+    check_quiet_counters();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   localparam string RUN_NAMES [18] = '{
@@ -2184,7 +2415,7 @@ module tgw_tb;
     $display("test %s, core period %.3f ns", test, period_ns);
 
     start_up();
-    if (!(test inside {RUN_NAMES})) begin
+    if (!(test inside {RUN_NAMES, REORDER_RUN_NAMES})) begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
@@ -2213,6 +2444,11 @@ module tgw_tb;
   initial begin wait (started); if (test == "case_reorder_egress_discard")        begin test_case_reorder_egress_discard();        finish_run(); end end
   initial begin wait (started); if (test == "case_link_stale_ack")                begin test_case_link_stale(1'b1);                finish_run(); end end
   initial begin wait (started); if (test == "case_link_stale_credit")             begin test_case_link_stale(1'b0);                finish_run(); end end
+
+  initial begin wait (started); if (test == "lost_response")     begin test_lost_response();     finish_run(); end end
+  initial begin wait (started); if (test == "reset_response")    begin test_reset_response();    finish_run(); end end
+  initial begin wait (started); if (test == "requester_cleared") begin test_requester_cleared(); finish_run(); end end
+  initial begin wait (started); if (test == "local_rate")        begin test_local_rate();        finish_run(); end end
 
   initial begin
     #(WATCHDOG_NS);

@@ -156,6 +156,9 @@ package tgw_tb_pkg;
   int         local_gap_rate     = 0;     // percent of s_axis transfers followed by idle cycles
   int         local_duplicates   = 0;     // answers sent twice, the copy with another payload
   int         local_wait_max     = 0;     // longest run of cycles with s_axis_tvalid and no tready
+  real        local_first        = 0.0;   // beat 0 times on m_axis in the spacing window
+  real        local_last         = 0.0;
+  int         local_count        = 0;
 
   // ==========================================================================
   // Helpers
@@ -212,6 +215,7 @@ package tgw_tb_pkg;
       tx_count[port] = 0;
       rx_count[port] = 0;
     end
+    local_count = 0;
   endfunction
 
   function automatic real spacing(real first, real last, int count);
