@@ -123,7 +123,11 @@
       "+test=ppm",
       "+test=crc_replay",
       "+test=unroutable_linkdown",
-      "+test=registers"
+      "+test=registers",
+      "+test=lost_response",
+      "+test=reset_response",
+      "+test=requester_cleared",
+      "+test=local_rate"
     ],
     "timescale": "1ns/1ps"
   },

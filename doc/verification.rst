@@ -23,8 +23,8 @@ tb/tgw_ref_pkg.sv       reference model: flit fields, CRC, route table, expected
 tb/tgw_tb_pkg.sv        controls and statistics shared by the models
 tb/tgw_far_die.sv       far-die link model for one RDI port
 tb/tgw_local_ctrl.sv    local test controller, m_axis sink and s_axis responder
-tb/tgw_tb.sv            clocks, resets, register requester, the twelve runs and
-                        the six counterexample cases
+tb/tgw_tb.sv            clocks, resets, register requester, the runs and the six
+                        counterexample cases
 ======================= =======================================================
 
 The bench is built with ``verilator --binary --timing`` and runs once for each
@@ -270,6 +270,9 @@ stray train flit            no train flit from the gateway after a far die
 idle counts                 once no sequenced flit has arrived for 300 cycles,
                             so that nothing is unacknowledged and no count is
                             held back, no count of an update flit goes back
+barred response             no response, after a training that clears its
+                            requester's link state, to a request that had
+                            reached its output before that training started
 counters                    read at the end of each run and compared
 =========================== ====================================================
 
@@ -279,6 +282,13 @@ state, or core_rst_n. Requests waiting on a port whose link went down may then
 complete with status link down. The gateway sees its end of a link go down
 some cycles before the far die does, so a link-down status is accepted if the
 output's link went down within 200 ns before or after the response arrived.
+
+A requester that clears link state restarts its tags and can match a
+response only by its tag, so no response of a request granted before that
+training may reach it. The model bars the response of every request that had
+reached its output before the training started, and recognises a barred
+response by its payload. The port's other waiting requests may then be
+answered or not, since they may have been granted after the link came up.
 
 3.2 Resets
 ----------
@@ -430,6 +440,44 @@ registers           every register, counters, a      reset values, read and writ
                     3 again with a deeper queue that
                     it drains slowly
 =================== ================================ ================================ ========
+
+Four runs check the reorder table's handling of responses that never come or
+that come from before a cleared link state, and the rate of the local link.
+They are listed below. Each read of REORDER_STATUS is timed from its start to
+its end, so the quarantine bounds of lost_response hold whatever the entries'
+tick phases, with 8 cycles for the register stages.
+
+================= ===================================== ===========================================
+Run               Drives                                Checks
+================= ===================================== ===========================================
+lost_response     timeout of 1 tick, 16 non-posted      each request completes with status timeout,
+                  requests to the local controller,     TIMEOUTS 16, REORDER_STATUS 0x1000, still
+                  which takes them and never answers,   0x1000 until 3,584 cycles after the first
+                  then a non-posted request from port 0 entry could have timed out and no entry
+                  to port 2 and a posted request from   quarantined 3,840 cycles after the last,
+                  port 0 to port 3                      then the non-posted request answered and the
+                                                        posted request forwarded within 600 cycles
+reset_response    far die 1 answers after 3,000         the old answer never reaches port 0 and is
+                  cycles, a non-posted request from far counted in STALE_RESPONSES (1), the new
+                  die 0 with tag 1 to port 1, then      request completes with status ok and its own
+                  core_rst_n for 30 cycles 200 cycles   answer, no timeout or link-down drop
+                  later, then a second request from far
+                  die 0 with the same tag to port 1
+requester_cleared far die 2 answers after 3,000         the old answer never reaches port 0 and is
+                  cycles, a non-posted request from far counted in LINK_DOWN_DROPS (1), the new
+                  die 0 with tag 0 to port 2, then far  request answered, no stale response or
+                  die 0 loses its link state 300 cycles timeout
+                  later and sends a request with the
+                  same tag to port 3
+local_rate        far die 2 streams posted requests to  spacing of beat 0 on m_axis, of far die 2's
+                  the local controller and far die 0 to flits at its pins and of port 0's stream
+                  port 2, both at full rate, with       into the gateway and out of port 2, each at
+                  m_axis_tready held at 1               most 2.01 cycles a flit over 6,000 cycles,
+                                                        quiet counters
+================= ===================================== ===========================================
+
+The margin of local_rate passes a single stall of up to 30 cycles in the
+window's 3,000 flits, but not a steady loss of one slot in 100 flits.
 
 Four runs also carry the scenarios listed below, which answer surviving
 mutants (section 4.3).
