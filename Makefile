@@ -833,7 +833,7 @@ CI_checks_AFTER := flow
 CI_scan         := scan-check scan-check-bad scan-shift scan-shift-se-bad scan-shift-bad
 CI_scan_ARGS     = THREADS=2
 CI_scan_AFTER   := flow
-CI_rtl          := cases early-top xcheck xcheck-bad
+CI_rtl          := cases bench-runs early-top xcheck xcheck-bad
 CI_rtl_ARGS      = THREADS=2 SIGNOFF_CORES=2
 CI_STEPS        := $(foreach lane,$(CI_LANES),$(CI_$(lane)))
 CI_DIR          := $(BUILD)/ci
@@ -891,6 +891,29 @@ cases: $(CASES_DIR)/obj/Vtgw_tb
 	  fi; \
 	done; \
 	echo "$$passed passed, $$open open, $$failed failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Bench runs past the sign-off limit
+# ============================================================================
+# The sign-off bench takes twelve runs at most, so later runs of the same
+# bench are made on the build of the cases, each within the bench's limit of
+# 40 seconds.
+BENCH_RUNS := lost_response reset_response requester_cleared local_rate
+
+.PHONY: bench-runs
+bench-runs: $(CASES_DIR)/obj/Vtgw_tb
+	@passed=0; failed=0; \
+	for name in $(BENCH_RUNS); do \
+	  log=$(CASES_DIR)/$$name.log; \
+	  timeout 40 $< +test=$$name +period_ns=0.941 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "run $$name: PASS"; \
+	  else \
+	    failed=$$((failed + 1)); echo "run $$name: FAIL ($$log)"; grep -m 3 'ERROR' $$log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 include handoff.mk

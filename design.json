@@ -123,11 +123,7 @@
       "+test=ppm",
       "+test=crc_replay",
       "+test=unroutable_linkdown",
-      "+test=registers",
-      "+test=lost_response",
-      "+test=reset_response",
-      "+test=requester_cleared",
-      "+test=local_rate"
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },

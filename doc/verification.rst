@@ -443,9 +443,11 @@ registers           every register, counters, a      reset values, read and writ
 
 Four runs check the reorder table's handling of responses that never come or
 that come from before a cleared link state, and the rate of the local link.
-They are listed below. Each read of REORDER_STATUS is timed from its start to
-its end, so the quarantine bounds of lost_response hold whatever the entries'
-tick phases, with 8 cycles for the register stages.
+They are listed below. The sign-off bench takes twelve runs at most, so
+``make bench-runs`` makes these four on the build of the counterexample cases
+and prints the number passed and failed. Each read of REORDER_STATUS is timed
+from its start to its end, so the quarantine bounds of lost_response hold
+whatever the entries' tick phases, with 8 cycles for the register stages.
 
 ================= ===================================== ===========================================
 Run               Drives                                Checks

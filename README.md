@@ -139,8 +139,9 @@ copied into the repository.
 ## Use
 
 `make ci` is the test command. In lanes side by side it runs the sign-off groups lock, design,
-bench, mutants and coverage at the top, the counterexample cases, the
-partition through global placement with its stage checks, `signoff run
+bench, mutants and coverage at the top, the counterexample cases and the
+bench runs past the sign-off bench's twelve, the partition through global
+placement with its stage checks, `signoff run
 --early` on both levels, the floorplan, density-map and scan chain checks
 and the shift-exception check with their failing cases, the shift test and the four-state reset check, and
 ends with a line that counts passed and failed steps.
