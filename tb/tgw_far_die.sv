@@ -28,6 +28,7 @@ module tgw_far_die
   localparam int BUFFER_BEATS  = 8;
   localparam int HOLD_LEVEL    = 4;
   localparam int TRAIN_LIMIT   = 2048;
+  localparam int RESTART_RUN   = 128;   // pattern beats in a row that restart a handshake
   localparam int REPLAY_TIMER  = 256;
   localparam int REPLAY_LIMIT  = 8;
 
@@ -84,6 +85,7 @@ module tgw_far_die
   logic         rx_stage_valid [RX_STAGES];
   real          rx_stage_time  [RX_STAGES];
   int           pattern_run = 0;
+  int           handshake_run = 0;   // pattern beats in a row since this end's handshake began
   bit           framed = 1'b0;
   bit           beat_phase = 1'b0;
   logic [127:0] first_beat;
@@ -588,6 +590,7 @@ module tgw_far_die
   function automatic void start_training(bit by_pattern);
     trainings[PORT]++;
     training        = 1'b1;
+    handshake_run   = 0;
     link_is_up      = 1'b0;
     link_up[PORT]   = 1'b0;
     pattern_phase   = 1'b1;
@@ -1119,9 +1122,19 @@ module tgw_far_die
       beat_phase = 1'b0;
       if (training && is_marker_beat(beat)) aligned = 1'b1;
       if (link_is_up && pattern_run >= 8) start_training(1'b1);
+
+      // The far end has restarted its attempt from the pattern phase.
+      if (training && !pattern_phase && !silent) begin
+        handshake_run++;
+        if (handshake_run >= RESTART_RUN) begin
+          handshake_restarts[PORT]++;
+          start_training(1'b1);
+        end
+      end
       return;
     end
-    pattern_run = 0;
+    pattern_run   = 0;
+    handshake_run = 0;
     if (!framed) return;
     if (!beat_phase) begin
       first_beat      = beat;
