@@ -118,12 +118,12 @@
       "+test=two_to_one",
       "+test=late_response",
       "+test=lost_nak",
-      "+test=resets",
+      "+test=rx_clock_stopped+resets",
       "+test=beat_errors",
       "+test=ppm",
       "+test=crc_replay",
       "+test=unroutable_linkdown",
-      "+test=registers"
+      "+test=registers+retrain_handshake"
     ],
     "timescale": "1ns/1ps"
   },

@@ -86,6 +86,8 @@ module tgw_far_die
   real          rx_stage_time  [RX_STAGES];
   int           pattern_run = 0;
   int           handshake_run = 0;   // pattern beats in a row since this end's handshake began
+  longint       sampled_cycle = 0;
+  int           still_samples = 0;   // samples in a row without a far-die clock edge
   bit           framed = 1'b0;
   bit           beat_phase = 1'b0;
   logic [127:0] first_beat;
@@ -397,6 +399,7 @@ module tgw_far_die
         beat.first_pattern = pattern_sent == 0;
         tx_pending.push_back(beat);
         pattern_sent++;
+        pattern_beats_sent[PORT] = pattern_sent;
         if (pattern_sent >= pattern_length[PORT] && aligned && pattern_sent % 8 == 0) begin
           pattern_phase = 1'b0;
           if (silent_handshake[PORT]) begin
@@ -1214,8 +1217,11 @@ module tgw_far_die
       channel_valid[i] = channel_valid[i-1];
       channel_time[i]  = channel_time[i-1];
     end
+    // A far die whose clock stands receives nothing, as its PHY is down.
+    still_samples = cycle == sampled_cycle ? still_samples + 1 : 0;
+    sampled_cycle = cycle;
     channel_data[0]  = rx_data;
-    channel_valid[0] = judging && rx_valid === 1'b1;
+    channel_valid[0] = judging && rx_valid === 1'b1 && still_samples < 2;
     channel_time[0]  = $realtime - period_ns / 2.0;
 
     if (!link_is_up || !far_end_up) begin

@@ -322,6 +322,9 @@ module tgw_tb;
   // Common steps
   // ==========================================================================
   string    test;
+  string    next_tests [$];               // tests that follow in the same run
+  event     test_changed;
+  real      watchdog_ns = WATCHDOG_NS;
   int       retrains_before [4];
   int       trainings_before [4];
 
@@ -518,6 +521,13 @@ module tgw_tb;
   endfunction
 
   task automatic finish_run();
+    if (next_tests.size() > 0) begin
+      test        = next_tests.pop_front();
+      watchdog_ns = $realtime + WATCHDOG_NS;
+      $display("test %s follows at %.0f ns", test, $realtime);
+      -> test_changed;
+      return;
+    end
     final_check();
     print_summary();
     if (errors == 0) begin
@@ -1034,6 +1044,7 @@ module tgw_tb;
     end
     ring_traffic(4, targets);
     cycles(800);
+    reset_after_clock_stop(targets);
 
     reg_reset_during_write();
 
@@ -1847,6 +1858,285 @@ module tgw_tb;
 
 
   // ==========================================================================
+  // rx_clock_stopped: resets with the receive clocks stopped
+  // ==========================================================================
+  localparam int STOPPED_HOLD = 5000;   // over two training attempts
+
+  // Ports whose receive clock is stopped send nothing and do not come up.
+  task automatic expect_silent(bit [3:0] ports, int hold, string what);
+    int          beats [4] = '{0, 0, 0, 0};
+    logic [31:0] status;
+    repeat (hold) begin
+      cycles(1);
+      for (int port = 0; port < 4; port++) begin
+        if (ports[port] && rdi_valid[port] !== 1'b0) beats[port]++;
+      end
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (beats[port] > 0) begin
+        fail($sformatf("%s: port %0d sent %0d beats in %0d cycles with rx_clk%0d stopped", what, port, beats[port], hold, port));
+      end
+    end
+    csr_read_value(LINK_STATUS_ADDR, status);
+    if ((status[3:0] & ports) != 4'd0) fail($sformatf("%s: LINK_STATUS reads %h with the receive clocks stopped", what, status));
+  endtask
+
+  // A far die that was up when its clock stopped is up again when it
+  // starts, so the link is judged by the far die's next training.
+  task automatic start_and_train(bit [3:0] ports, int retrains [4], string what);
+    for (int port = 0; port < 4; port++) begin
+      if (ports[port]) rx_clock_held[port] = 1'b0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (ports[port]) wait_one_training(port, what);
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (ports[port]) begin
+        counter_expect(port_register(RETRAINS_ADDR, port), retrains[port], retrains[port],
+                       $sformatf("%s: RETRAINS[%0d]", what, port));
+        counter_expect(port_register(EB_OVERFLOWS_ADDR, port), 0, 0, $sformatf("%s: EB_OVERFLOWS[%0d]", what, port));
+      end
+    end
+  endtask
+
+  // rx_clkN stops low and rx_rst_nN is pulsed after it, the order in which a
+  // far PHY usually goes down. Port N holds its reset for 10 + 10 N cycles.
+  task automatic reset_after_clock_stop(logic [3:0] targets [4]);
+    drain();
+    for (int port = 0; port < 4; port++) begin
+      string       what;
+      logic [31:0] retrains_then;
+      int          retrains [4];
+      what = $sformatf("resets: rx_rst_n%0d pulsed after rx_clk%0d stopped", port, port);
+      csr_read_value(port_register(RETRAINS_ADDR, port), retrains_then);
+      retrains[port] = int'(retrains_then) + 1;
+      @(negedge rx_clk[port]);
+      rx_clock_held[port] = 1'b1;
+      cycles(8);
+      rx_rst_n[port] = 1'b0;
+      cycles(10 + 10 * port);
+      rx_rst_n[port] = 1'b1;
+      expect_silent(4'(1 << port), STOPPED_HOLD, what);
+      counter_expect(port_register(RETRAINS_ADDR, port), int'(retrains_then), int'(retrains_then),
+                     $sformatf("%s: RETRAINS[%0d] with the clock stopped", what, port));
+      start_and_train(4'(1 << port), retrains, what);
+      cycles(100);
+    end
+    ring_traffic(4, targets);
+    cycles(800);
+  endtask
+
+  // Every reset asserted and released while all four receive clocks are
+  // stopped, after traffic, so that the write sides hold the values of a
+  // running link. A power-up with the clocks stopped is judged by the
+  // four-state check instead: in two-state simulation a flop that starts at
+  // 1 under a clear that is already asserted at time zero sees no edge and
+  // keeps its value.
+  task automatic test_rx_clock_stopped();
+    logic [3:0] targets [4] = '{PORT_DIE[1], PORT_DIE[2], PORT_DIE[3], LOCAL_DIE};
+    configure(4'hF);
+    ring_traffic(4, targets);
+    cycles(800);
+    drain();
+
+    for (int port = 0; port < 4; port++) begin
+      @(negedge rx_clk[port]);
+      rx_clock_held[port] = 1'b1;
+    end
+    cycles(8);
+    gateway_reset();
+    expected_unroutable = 0;
+    for (int die = 0; die < 16; die++) route[die] = 4'd0;
+    for (int port = 0; port < 4; port++) expect_state_lost[port] = 1'b1;
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+    for (int port = 0; port < 4; port++) rx_rst_n[port] = 1'b0;
+    cycles(24);
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+    core_release_ns = $realtime;
+    for (int port = 0; port < 4; port++) rx_rst_n[port] = 1'b1;
+    configure(4'hF);
+    expect_silent(4'hF, STOPPED_HOLD, "rx_clock_stopped: every reset");
+    for (int port = 0; port < 4; port++) begin
+      counter_expect(port_register(RETRAINS_ADDR, port), 0, 0, $sformatf("rx_clock_stopped: every reset, RETRAINS[%0d]", port));
+    end
+    start_and_train(4'hF, '{1, 1, 1, 1}, "rx_clock_stopped: receive clocks started after every reset");
+
+    for (int port = 0; port < 4; port++) begin
+      logic [31:0] value;
+      csr_read_value(port_register(RETRAINS_ADDR, port), value);
+      retrains_before[port] = int'(value);
+    end
+    ring_traffic(4, targets);
+    cycles(800);
+    drain();
+    check_quiet_counters();
+  endtask
+
+  // ==========================================================================
+  // retrain_handshake: a restart of either end during the other's handshake
+  // ==========================================================================
+  // The end in its handshake takes 128 pattern beats, and then both ends
+  // send a pattern of about 64 beats and finish a handshake, some 400 cycles
+  // after the last request. A link that recovers only through the 2,048-cycle
+  // training timer is still down at least 1,800 cycles after a request of
+  // these sweeps, so half a timer period tells the two apart.
+  localparam int  HANDSHAKE_BOUND  = 1024;
+  localparam int  SWEEP_LAST       = 240;
+  localparam int  SWEEP_STEP       = 2;
+  localparam int  PPM_SWEEP_LAST   = 60;
+  localparam int  SWEEP_SETTLE     = 100;
+  localparam real SWEEP_WATCHDOG_NS = 600000.0;
+
+  // A far die that restarts on its own aligns on the gateway's markers. If
+  // its pattern has run to 128 beats, the gateway was in its handshake and
+  // sent none. The tail of a gateway pattern still in flight also aligns
+  // it, and the gateway then sees fewer than 128 beats.
+  localparam int  HANDSHAKE_PATTERN = 128;
+
+  // Cycles from since_ns until LINK_STATUS shows the port up while its far
+  // die is up too, or -1 if that takes more than limit cycles.
+  task automatic time_link_up(int port, real since_ns, int limit, output int took);
+    logic [31:0] status;
+    real         end_ns;
+    end_ns = since_ns + real'(limit) * period_ns;
+    took   = -1;
+    while (took < 0 && $realtime < end_ns) begin
+      if (link_up[port]) begin
+        csr_read_value(LINK_STATUS_ADDR, status);
+        if (status[port] === 1'b1 && link_up[port]) took = int'(($realtime - since_ns) / period_ns);
+      end else begin
+        cycles(1);
+      end
+    end
+  endtask
+
+  // A far-die retrain takes effect at its next clock edge.
+  task automatic far_die_retrain(int port);
+    int trained;
+    trained = trainings[port];
+    retrain[port] = 1'b1;
+    while (trainings[port] == trained) cycles(1);
+  endtask
+
+  task automatic recover_link(int port, string what, output bit recovered);
+    int took;
+    time_link_up(port, $realtime, 4 * TRAIN_TIMEOUT, took);
+    recovered = took >= 0;
+    if (!recovered) fail($sformatf("%s: port %0d still down %0d cycles later", what, port, 4 * TRAIN_TIMEOUT));
+  endtask
+
+  // RETRAIN of port 3 written twice, the second write a swept delay after
+  // the first access has ended. The second restarts the gateway while far
+  // die 3 is in its handshake for the shorter delays.
+  task automatic retrain_written_twice(string what, int last);
+    int          points;
+    int          hits;
+    int          longest;
+    logic [31:0] retrains_then;
+    logic [31:0] unused;
+    points  = 0;
+    hits    = 0;
+    longest = 0;
+    csr_read_value(port_register(RETRAINS_ADDR, 3), retrains_then);
+    for (int delay = 0; delay <= last; delay += SWEEP_STEP) begin
+      int  restarts_then;
+      int  took;
+      bit  recovered;
+      real since;
+      restarts_then = handshake_restarts[3];
+      csr_write_value(RETRAIN_ADDR, 32'h8);
+      cycles(delay);
+      csr_access(1'b1, RETRAIN_ADDR, 32'h8, unused, 1'b1);
+      since = $realtime;
+      time_link_up(3, since, HANDSHAKE_BOUND, took);
+      points++;
+      if (handshake_restarts[3] != restarts_then) hits++;
+      if (took < 0) begin
+        fail($sformatf("%s: port 3 down for %0d cycles after RETRAIN written again %0d cycles after the first write",
+                       what, HANDSHAKE_BOUND, delay));
+        recover_link(3, what, recovered);
+        if (!recovered) return;
+      end else if (took > longest) begin
+        longest = took;
+      end
+      cycles(SWEEP_SETTLE);
+    end
+    $display("%s: %0d delays, %0d second writes met far die 3 in its handshake, link up at most %0d cycles after the second write",
+             what, points, hits, longest);
+    if (hits == 0) fail($sformatf("%s: no second write met far die 3 in its handshake", what));
+    counter_expect(port_register(RETRAINS_ADDR, 3), int'(retrains_then) + 2 * points, int'(retrains_then) + 2 * points,
+                   $sformatf("%s: RETRAINS[3]", what));
+  endtask
+
+  // Far die 3 retrains twice, the second time a swept delay after the first,
+  // so that for some delays its new pattern meets the gateway's handshake.
+  task automatic far_die_retrains_twice(string what, int last);
+    int points;
+    int hits;
+    int longest;
+    points  = 0;
+    hits    = 0;
+    longest = 0;
+    for (int delay = 0; delay <= last; delay += SWEEP_STEP) begin
+      int  took;
+      bit  recovered;
+      real since;
+      far_die_retrain(3);
+      cycles(delay);
+      far_die_retrain(3);
+      since = $realtime;
+      cycles(HANDSHAKE_PATTERN + 8);
+      if (pattern_beats_sent[3] >= HANDSHAKE_PATTERN) hits++;
+      time_link_up(3, since, HANDSHAKE_BOUND, took);
+      points++;
+      if (took < 0) begin
+        fail($sformatf("%s: port 3 down for %0d cycles after far die 3 retrained again %0d cycles after its first retrain",
+                       what, HANDSHAKE_BOUND, delay));
+        recover_link(3, what, recovered);
+        if (!recovered) return;
+      end else if (took > longest) begin
+        longest = took;
+      end
+      cycles(SWEEP_SETTLE);
+    end
+    $display("%s: %0d delays, %0d second far-die patterns met the gateway in its handshake, link up at most %0d cycles after the second retrain",
+             what, points, hits, longest);
+    if (hits == 0) fail($sformatf("%s: no second far-die pattern met the gateway in its handshake", what));
+  endtask
+
+  task automatic test_retrain_handshake();
+    logic [3:0] targets [4] = '{PORT_DIE[2], PORT_DIE[3], PORT_DIE[0], PORT_DIE[1]};
+    watchdog_ns = $realtime + SWEEP_WATCHDOG_NS;
+    configure(4'hF);
+    csr_write_value(UNROUTABLE_ADDR, 32'd0);
+    csr_write_value(LINK_DOWN_ADDR, 32'd0);
+
+    // no lane skew on port 3, taken up by a training
+    for (int lane = 0; lane < 16; lane++) lane_skew[3][lane] = 2'd0;
+    csr_write_value(RETRAIN_ADDR, 32'h8);
+    wait_one_training(3, "retrain_handshake: port 3 without lane skew");
+    cycles(200);
+
+    retrain_written_twice("retrain_handshake: RETRAIN twice", SWEEP_LAST);
+    far_die_retrains_twice("retrain_handshake: far-die retrain twice", SWEEP_LAST);
+
+    // far die 3 200 ppm fast
+    rx_period[3] = period_ns * (1.0 - 200.0e-6);
+    retrain_written_twice("retrain_handshake: RETRAIN twice at +200 ppm", PPM_SWEEP_LAST);
+    rx_period[3] = period_ns;
+
+    counter_expect(port_register(EB_OVERFLOWS_ADDR, 3), 0, 0, "retrain_handshake: EB_OVERFLOWS[3]");
+    trainings_before[3] = trainings[3];
+    ring_traffic(4, targets);
+    cycles(800);
+    drain();
+    counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
+    counter_expect(LINK_DOWN_ADDR, 0, 0, "LINK_DOWN_DROPS");
+  endtask
+
+  // ==========================================================================
   // Counterexample cases of the protocol models
   // ==========================================================================
   // Far die 1 runs out of request credit, and every update flit that returns
@@ -2162,11 +2452,36 @@ module tgw_tb;
     "case_reorder_down_port_quarantine", "case_reorder_egress_discard",
     "case_link_stale_ack", "case_link_stale_credit"
   };
+  localparam string TRAINING_RUN_NAMES [2] = '{"rx_clock_stopped", "retrain_handshake"};
+
+  // A run may name tests joined by +, which follow each other after one
+  // start-up. A test that can follow another waits for its name.
+  localparam string FOLLOW_NAMES [2] = '{"resets", "retrain_handshake"};
+
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == "+") begin
+        next_tests.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test = next_tests.pop_front();
+    foreach (next_tests[i]) begin
+      if (!(next_tests[i] inside {FOLLOW_NAMES})) begin
+        fail($sformatf("test %s cannot follow another test", next_tests[i]));
+        next_tests.delete();
+        break;
+      end
+    end
+  endfunction
 
   bit started = 1'b0;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    split_tests();
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
     for (int port = 0; port < 4; port++) begin
       rx_period[port] = period_ns;
@@ -2184,8 +2499,9 @@ module tgw_tb;
     $display("test %s, core period %.3f ns", test, period_ns);
 
     start_up();
-    if (!(test inside {RUN_NAMES})) begin
+    if (!(test inside {RUN_NAMES, TRAINING_RUN_NAMES})) begin
       fail($sformatf("unknown test %s", test));
+      next_tests.delete();
       finish_run();
     end
     started = 1'b1;
@@ -2200,12 +2516,14 @@ module tgw_tb;
   initial begin wait (started); if (test == "two_to_one")          begin test_two_to_one();          finish_run(); end end
   initial begin wait (started); if (test == "late_response")       begin test_late_response();       finish_run(); end end
   initial begin wait (started); if (test == "lost_nak")            begin test_lost_nak();            finish_run(); end end
-  initial begin wait (started); if (test == "resets")              begin test_resets();              finish_run(); end end
+  initial begin wait (started); while (test != "resets") @(test_changed); test_resets(); finish_run(); end
   initial begin wait (started); if (test == "beat_errors")         begin test_beat_errors();         finish_run(); end end
   initial begin wait (started); if (test == "ppm")                 begin test_ppm();                 finish_run(); end end
   initial begin wait (started); if (test == "crc_replay")          begin test_crc_replay();          finish_run(); end end
   initial begin wait (started); if (test == "unroutable_linkdown") begin test_unroutable_linkdown(); finish_run(); end end
   initial begin wait (started); if (test == "registers")           begin test_registers();           finish_run(); end end
+  initial begin wait (started); if (test == "rx_clock_stopped")    begin test_rx_clock_stopped();    finish_run(); end end
+  initial begin wait (started); while (test != "retrain_handshake") @(test_changed); test_retrain_handshake(); finish_run(); end
 
   initial begin wait (started); if (test == "case_link_lost_credit_update")       begin test_case_link_lost_credit_update();       finish_run(); end end
   initial begin wait (started); if (test == "case_reorder_cleared_late_response") begin test_case_reorder_cleared_late_response(); finish_run(); end end
@@ -2216,7 +2534,9 @@ module tgw_tb;
 
   initial begin
     #(WATCHDOG_NS);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     fail($sformatf("watchdog: test %s still running at %.0f ns", test, $realtime));
+    next_tests.delete();
     finish_run();
   end
 

@@ -137,6 +137,7 @@ package tgw_tb_pkg;
   int         gateway_req_count  [4] = '{0, 0, 0, 0};      // last request count taken from the gateway
   real        pattern_start_ns   [4] = '{0.0, 0.0, 0.0, 0.0};   // first beat of this end's last pattern at its pins
   int         handshake_restarts [4] = '{0, 0, 0, 0};   // trainings started on 128 gateway pattern beats in the handshake
+  int         pattern_beats_sent [4] = '{0, 0, 0, 0};   // pattern beats of the far die's latest training attempt
 
   // flit spacing, times in ns of the first beat at the pins
   real        tx_first [4], tx_last [4], rx_first [4], rx_last [4];
