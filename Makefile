@@ -533,6 +533,7 @@ endef
 .PHONY: xcheck xcheck-bad
 xcheck: $(XCHECK_DIR)/tgw_top_rtl.v
 	$(call xcheck_run,xcheck,)
+	$(call xcheck_run,rx_stopped,-DRX_STOPPED=2)
 
 xcheck-bad: $(XCHECK_DIR)/tgw_top_rtl.v
 	@if $(MAKE) --no-print-directory xcheck-drop-reset; then \

@@ -7,6 +7,7 @@ module tgw_xcheck_tb;
   localparam real CORE_PERIOD_NS = 0.941;
   localparam real REG_PERIOD_NS  = 10.0;
   localparam real RESET_NS       = 100.0;
+  localparam real RESET_EDGE_NS  = 0.1;    // ahead of every first clock edge
   localparam int  CORE_SETTLE    = 4;      // core cycles of reset before outputs are judged
   localparam int  REG_SETTLE     = 3;      // reg_clk cycles of reset before csr_ack is judged
   localparam int  RUN_CYCLES     = 3000;   // core cycles after reset
@@ -19,9 +20,18 @@ module tgw_xcheck_tb;
   logic reg_clk  = 1'b0;
   logic scan_clk = 1'b0;
   logic [3:0] rx_clk = 4'b0000;
-  logic core_rst_n = 1'b0;
-  logic reg_rst_n  = 1'b0;
-  logic [3:0] rx_rst_n = 4'b0000;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n  = 1'b1;
+  logic [3:0] rx_rst_n = 4'b1111;
+
+  // RX_STOPPED names a port whose receive clock is held low from power-up
+  // until the middle of the run.
+`ifdef RX_STOPPED
+  localparam int STOPPED_PORT = `RX_STOPPED;
+`else
+  localparam int STOPPED_PORT = -1;
+`endif
+  logic stopped_clock_runs = 1'b0;
 
   always #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
   always #(REG_PERIOD_NS / 2)  reg_clk  = ~reg_clk;
@@ -31,12 +41,19 @@ module tgw_xcheck_tb;
   for (genvar port = 0; port < 4; port++) begin : g_rx_clock
     initial begin
       #(0.2 * port);
+      if (port == STOPPED_PORT) wait (stopped_clock_runs);
       forever #(CORE_PERIOD_NS / 2) rx_clk[port] = ~rx_clk[port];
     end
   end
 
+  // Every reset falls once, so that the asynchronous clears also act where
+  // no clock runs.
   initial begin
-    #(RESET_NS);
+    #(RESET_EDGE_NS);
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+    rx_rst_n   = 4'b0000;
+    #(RESET_NS - RESET_EDGE_NS);
     core_rst_n = 1'b1;
     reg_rst_n  = 1'b1;
     rx_rst_n   = 4'b1111;
@@ -175,6 +192,24 @@ module tgw_xcheck_tb;
     end
   end
 
+  // A port whose receive clock is stopped must send nothing, from reset on.
+`ifdef RX_STOPPED
+  int stopped_samples = 0;
+
+  always @(negedge core_clk) begin
+    if (judging_core && !stopped_clock_runs) begin
+      stopped_samples++;
+      if (rdi_tx_valid[STOPPED_PORT] !== 1'b0) begin
+        errors++;
+        if (errors <= REPORTED) begin
+          $display("%t: rdi%0d_tx_valid is %b with rx_clk%0d stopped", $realtime, STOPPED_PORT,
+                   rdi_tx_valid[STOPPED_PORT], STOPPED_PORT);
+        end
+      end
+    end
+  end
+`endif
+
   always @(negedge reg_clk) begin
     if (judging_reg) begin
       judge("csr_ack", ^csr_ack === 1'bx);
@@ -203,13 +238,26 @@ module tgw_xcheck_tb;
       $display("%t: no csr_ack for the read of address 0x000", $realtime);
     end
     csr_req = 1'b0;
+    stopped_clock_runs = 1'b1;
     repeat (RUN_CYCLES / 2) @(posedge core_clk);
 
+`ifdef RX_STOPPED
+    if (stopped_samples < RUN_CYCLES / 2) begin
+      errors++;
+      $display("%t: rdi%0d_tx_valid judged in %0d cycles with rx_clk%0d stopped", $realtime, STOPPED_PORT,
+               stopped_samples, STOPPED_PORT);
+    end
+`endif
     if (errors != 0 || samples < RUN_CYCLES) begin
-      $display("XCHECK FAIL: %0d unknown samples, %0d core cycles judged", errors, samples);
+      $display("XCHECK FAIL: %0d failed samples, %0d core cycles judged", errors, samples);
       $fatal(1);
     end
+`ifdef RX_STOPPED
+    $display("XCHECK PASS: %0d core cycles judged from the fourth cycle of reset, the first %0d with rx_clk%0d stopped",
+             samples, stopped_samples, STOPPED_PORT);
+`else
     $display("XCHECK PASS: %0d core cycles judged from the fourth cycle of reset", samples);
+`endif
     $finish;
   end
 
