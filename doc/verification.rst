@@ -29,7 +29,9 @@ tb/tgw_tb.sv            clocks, resets, register requester, the twelve runs and
 
 The bench is built with ``verilator --binary --timing`` and runs once for each
 run name, given as ``+test=NAME``, with the core period given as
-``+period_ns``. A run ends with ``BENCH PASS`` only if no check failed.
+``+period_ns``. A run may name several tests joined by ``+``, which then
+follow each other after one start-up. A run ends with ``BENCH PASS`` only if
+no check failed.
 Bench processes act on the falling edge of their clock, so that outputs of
 the gateway are read when stable and inputs are taken at the next rising
 edge.
@@ -55,9 +57,11 @@ training timeout of 2048 cycles, cumulative credits with their window of 24,
 a receive queue of 24 flits for each class, rate_hold and the transmit order
 of section 4.6. Its train flits carry 24 less the occupancy of each queue,
 and it takes neither the acknowledge nor the credit counts of a train flit
-that it receives. Its clock is the forwarded ``rx_clkN``. It samples the
-gateway's transmit pins on ``core_clk`` into an elastic buffer of 8 beats and
-sets rate_hold while the buffer holds more than 4.
+that it receives. In its handshake it restarts from the pattern phase on 128
+pattern beats in a row from the gateway. Its clock is the forwarded
+``rx_clkN``. It samples the gateway's transmit pins on ``core_clk`` into an
+elastic buffer of 8 beats and sets rate_hold while the buffer holds more
+than 4. While its clock is stopped it takes no beat.
 
 A responder in each far die answers every forwarded non-posted request with
 the tag that the request carried. Each far die also runs its own traffic
@@ -176,8 +180,12 @@ lost flit in a checkpoint group   the lost gateway flit above, taken only
                                   opens that group and its request count
                                   lies in a chosen half (bit 7)
 stopped receive clock             rx_clkN held low while rx_rst_nN is
-                                  released, so that the far die and the
-                                  buffer's write side stand still
+                                  released, or stopped before rx_rst_nN or
+                                  every reset is pulsed, so that the far die
+                                  and the buffer's write side stand still
+second restart                    RETRAIN written twice, or a far-die retrain
+                                  made twice, the second a swept delay after
+                                  the first
 bad credit counts                 update flits whose request and response
                                   counts run 8 ahead, sent with the CRC of
                                   the true counts while nothing is
@@ -297,6 +305,19 @@ flit takes two more. When rx_rst_nN is released while rx_clkN is stopped,
 the buffer's write side cannot leave reset, so port N must send nothing for
 200 cycles and must then train once after the clock starts.
 
+The clock may also stop first, which is the usual order when a far PHY goes
+down. The resets run stops rx_clkN low on each idle port in turn and then
+pulses rx_rst_nN for 10 + 10 N cycles. The rx_clock_stopped run stops all
+four receive clocks after traffic and pulses every reset for 24 cycles. In
+both, a port whose clock is stopped must send no valid beat for 5,000 cycles
+after the release, which is longer than two training attempts, and
+LINK_STATUS must show it down with RETRAINS unchanged. Once its clock starts
+it must train in one attempt, with RETRAINS one higher and EB_OVERFLOWS 0,
+and carry traffic. A power-up with the receive clocks stopped is judged by
+the four-state check (section 7.3). In two-state simulation a flop that
+starts at 1 under a clear that is already asserted at time zero sees no
+edge and keeps its value, so the bench cannot judge it.
+
 After the start-up reset, no port may send its first pattern beat before
 the twelfth core_clk cycle after core_rst_n rises (Ennadai-TGW die-to-die
 test gateway, section 3.3). The resets run also pulses core_rst_n for a
@@ -311,11 +332,43 @@ functional mode, where the bench measures the same delay at the core_rst_n of
 the resets run. All four links must then train on scan_clk and carry the ring
 traffic.
 
+3.3 Training restarts
+---------------------
+
+An end in its handshake that receives 128 pattern beats in a row restarts
+from the pattern phase (Ennadai-TGW die-to-die test gateway, section 4.2).
+The retrain_handshake run makes each end of port 3 restart while the other
+is in its handshake, with no lane skew on that port. RETRAIN is written twice,
+the second write 0 to 240 cycles after the first access has ended, in steps
+of 2, so that for the shorter delays the gateway restarts while far die 3 is
+in its handshake. Far die 3 then retrains twice with the same delays, so
+that for some of them its second pattern meets the gateway's handshake. The
+first sweep is repeated up to 60 cycles with far die 3 200 ppm fast.
+
+After the last request, LINK_STATUS must show port 3 up while far die 3 is
+up within 1,024 cycles. The end in its handshake takes 128 beats, and both
+ends then need a pattern of about 64 beats and a handshake, some 400 cycles
+in all. A link that recovers only through the 2,048-cycle training timer is
+still down at least 1,800 cycles after any request of the sweeps. RETRAINS[3]
+must grow by exactly two for each pair of writes, and EB_OVERFLOWS[3] must
+stay 0. A sweep fails if no request reaches the other end's handshake. For
+the writes, far die 3 counts its restarts on 128 gateway pattern beats. For
+the far-die retrains, a far-die pattern that runs to 128 beats shows that
+the gateway sent no marker, because it was in its handshake.
+
+In the first sweep far die 3 is the end in its handshake, so that sweep
+holds the far die and the gateway's pattern phase to the rule. The second
+sweep holds the gateway's handshake to it.
+
 4 Runs
 ======
 
-The twelve runs are listed below. The tags in the last column name the
-findings of the design review (Ennadai-TGW design review, section 1).
+The tests of the twelve runs are listed below. rx_clock_stopped runs ahead
+of resets, and retrain_handshake after registers, each pair in one run
+(``+test=rx_clock_stopped+resets``, ``+test=registers+retrain_handshake``),
+because the sign-off bench allows at most twelve runs. The tags in the last
+column name the findings of the design review (Ennadai-TGW design review,
+section 1).
 
 =================== ================================ ================================ ========
 Run                 Drives                           Checks                           Covers
@@ -364,13 +417,20 @@ lost_nak            far dies with deeper queues, a   the gateway stops at exactl
                     toward every far die, then from  timer, nothing lost or
                     far die 0, then NAKs both ways   duplicated, no training,
                     at once on port 3                CRC_ERRORS, REPLAYS
+rx_clock_stopped    the ring, then all four rx_clkN  nothing sent, LINK_STATUS and    R8
+                    stopped and every reset pulsed   RETRAINS 0 for 5,000 cycles,
+                    for 24 cycles                    then one training each, no
+                                                     overflow, traffic, quiet
+                                                     counters (section 3.2)
 resets              rx_rst_nN on each port with      keep-state training and replay,  R8, S4
                     spoiled far-die train flits,     link-down completions, last flit
                     then on each idle port with      beat within 5 cycles, nothing
-                    rx_clkN stopped at the release,  sent while rx_clkN stands, an
-                    a write abandoned by reg_rst_n,  access in the first cycle after
-                    then core_rst_n with a register  each reset, state_lost training
-                    write waiting through it, all in after core_rst_n, outputs idle
+                    rx_clkN stopped at the release,  sent and no training while
+                    then with rx_clkN stopped before rx_clkN stands, then one
+                    rx_rst_nN is pulsed, a write     training and no overflow, an
+                    abandoned by reg_rst_n, then     access in the first cycle after
+                    core_rst_n with a register write each reset, state_lost training
+                    waiting through it, all in       after core_rst_n, outputs idle
                     mid-traffic; then test mode      in reset, test mode (section
                                                      3.2)
 beat_errors         a pattern burst on every port,   CRC_ERRORS exact and no training R9
@@ -429,6 +489,12 @@ registers           every register, counters, a      reset values, read and writ
                     its state in turn, then far die  filled to its 72 entries
                     3 again with a deeper queue that
                     it drains slowly
+retrain_handshake   RETRAIN of port 3 written twice, both ends up within 1,024
+                    0 to 240 cycles apart (0 to 60   cycles of the last request, two
+                    with far die 3 200 ppm fast),    trainings for each pair of
+                    then far die 3 retraining twice  writes, no overflow, each sweep
+                    0 to 240 cycles apart, in steps  reaching the other end's
+                    of 2, no lane skew               handshake (section 3.3)
 =================== ================================ ================================ ========
 
 Four runs also carry the scenarios listed below, which answer surviving
@@ -899,6 +965,11 @@ responses dropped by a cleared      not counted in STALE_RESPONSES, since they
 training                            never reach the stitch port's match
 train flit from an end known to be  never answered, since the gateway has had
 up                                  its other flits (section 4.2)
+pattern beats in a handshake        counted from the start of the handshake,
+                                    and idle cycles do not break a run, as for
+                                    the eight beats that restart an up end
+far die with its clock stopped      takes no beat from the gateway, as its PHY
+                                    is down
 rx_rst_nN released with rx_clkN     the link stays down, because the buffer is
 stopped                             not out of reset on both sides
 =================================== ===========================================
@@ -1030,12 +1101,14 @@ then acts as a multiplexer, which is more pessimistic about an unknown
 select than the RTL's statements, so the check can only err on the side of
 failing.
 
-Every register starts unknown. All resets are asserted for 100 ns, with every
-clock running and every input at a known idle value (receive valid 0,
-m_axis_tready 1, s_axis_tvalid 0). The run then lasts 3,000 core cycles, with
-one register read of address 0x000 in its middle. The outputs in the table
-below must be known on every falling edge of their clock, from the fourth
-core_clk cycle of reset (the third reg_clk cycle for csr_ack) to the end.
+Every register starts unknown. All resets fall at 0.1 ns, ahead of every
+first clock edge, so that asynchronous clears act even where no clock runs,
+and rise at 100 ns. Every input is held at a known idle value (receive valid
+0, m_axis_tready 1, s_axis_tvalid 0). The run then lasts 3,000 core cycles,
+with one register read of address 0x000 in its middle. The outputs in the
+table below must be known on every falling edge of their clock, from the
+fourth core_clk cycle of reset (the third reg_clk cycle for csr_ack) to the
+end.
 
 =================== ==========================================================
 Judged              Outputs
@@ -1047,8 +1120,14 @@ with valid          m_axis_tlast while m_axis_tvalid is 1
 with acknowledge    csr_rdata while csr_ack is 1
 =================== ==========================================================
 
+``make xcheck`` makes two runs. In the first every clock runs. The second is
+built with ``RX_STOPPED=2``, which holds rx_clk2 low from power-up until the
+register read. rdi2_tx_valid must then be a known 0 on every falling edge of
+core_clk from the fourth cycle of reset until the clock starts, and the
+outputs in the table are judged as in the first run throughout.
+
 ``make xcheck`` passed at 6dda338 over 3,152 core cycles, in 56 s with the
-Icarus build.
+Icarus build, before it had the second run.
 ``make xcheck-bad`` builds the harness with ``DROP_RESET``, which holds the
 m_axis_tvalid register unknown until its synchronized reset has ended, as if
 it had no reset. That run fails with all 3,152 samples of m_axis_tvalid
