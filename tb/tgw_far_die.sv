@@ -28,6 +28,7 @@ module tgw_far_die
   localparam int BUFFER_BEATS  = 8;
   localparam int HOLD_LEVEL    = 4;
   localparam int TRAIN_LIMIT   = 2048;
+  localparam int RESTART_RUN   = 128;   // pattern beats in a row that restart a handshake
   localparam int REPLAY_TIMER  = 256;
   localparam int REPLAY_LIMIT  = 8;
 
@@ -84,6 +85,9 @@ module tgw_far_die
   logic         rx_stage_valid [RX_STAGES];
   real          rx_stage_time  [RX_STAGES];
   int           pattern_run = 0;
+  int           handshake_run = 0;   // pattern beats in a row since this end's handshake began
+  longint       sampled_cycle = 0;
+  int           still_samples = 0;   // samples in a row without a far-die clock edge
   bit           framed = 1'b0;
   bit           beat_phase = 1'b0;
   logic [127:0] first_beat;
@@ -396,6 +400,7 @@ module tgw_far_die
         beat.first_pattern = pattern_sent == 0;
         tx_pending.push_back(beat);
         pattern_sent++;
+        pattern_beats_sent[PORT] = pattern_sent;
         if (pattern_sent >= pattern_length[PORT] && aligned && pattern_sent % 8 == 0) begin
           pattern_phase = 1'b0;
           if (silent_handshake[PORT]) begin
@@ -589,6 +594,7 @@ module tgw_far_die
   function automatic void start_training(bit by_pattern);
     trainings[PORT]++;
     training        = 1'b1;
+    handshake_run   = 0;
     link_is_up      = 1'b0;
     link_up[PORT]   = 1'b0;
     pattern_phase   = 1'b1;
@@ -1122,9 +1128,19 @@ module tgw_far_die
       beat_phase = 1'b0;
       if (training && is_marker_beat(beat)) aligned = 1'b1;
       if (link_is_up && pattern_run >= 8) start_training(1'b1);
+
+      // The far end has restarted its attempt from the pattern phase.
+      if (training && !pattern_phase && !silent) begin
+        handshake_run++;
+        if (handshake_run >= RESTART_RUN) begin
+          handshake_restarts[PORT]++;
+          start_training(1'b1);
+        end
+      end
       return;
     end
-    pattern_run = 0;
+    pattern_run   = 0;
+    handshake_run = 0;
     if (!framed) return;
     if (!beat_phase) begin
       first_beat      = beat;
@@ -1204,8 +1220,11 @@ module tgw_far_die
       channel_valid[i] = channel_valid[i-1];
       channel_time[i]  = channel_time[i-1];
     end
+    // A far die whose clock stands receives nothing, as its PHY is down.
+    still_samples = cycle == sampled_cycle ? still_samples + 1 : 0;
+    sampled_cycle = cycle;
     channel_data[0]  = rx_data;
-    channel_valid[0] = judging && rx_valid === 1'b1;
+    channel_valid[0] = judging && rx_valid === 1'b1 && still_samples < 2;
     channel_time[0]  = $realtime - period_ns / 2.0;
 
     if (!link_is_up || !far_end_up) begin
