@@ -184,11 +184,26 @@ package tgw_tb_pkg;
     return flit;
   endfunction
 
-  // A response that no entry waits for, so the gateway drops it. The tag is
-  // free because no non-posted request is outstanding when these are sent.
+  // A response that no entry waits for, so the gateway drops it. Its tag is
+  // none of the gateway's tags of requests still unanswered on that output.
   function automatic flit_t stale_response(int port);
-    flit_t flit;
-    flit = make_request(KIND_RESPONSE, port, 4'(port), 8'($urandom), take_serial(port));
+    flit_t      flit;
+    logic [7:0] tag;
+    bit         taken;
+    do begin
+      tag   = 8'($urandom);
+      taken = 1'b0;
+      for (int source = 0; source < 4; source++) begin
+        foreach (requests[source][serial]) begin
+          if (kind_of(requests[source][serial].flit) == KIND_NONPOSTED && requests[source][serial].delivered
+              && !requests[source][serial].answered && requests[source][serial].output_port == 3'(port)
+              && requests[source][serial].gateway_tag == tag) begin
+            taken = 1'b1;
+          end
+        end
+      end
+    end while (taken);
+    flit = make_request(KIND_RESPONSE, port, 4'(port), tag, take_serial(port));
     flit[STATUS_LSB +: 4] = STATUS_OK;
     return flit;
   endfunction
