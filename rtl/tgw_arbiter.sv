@@ -24,6 +24,7 @@ module tgw_arbiter
 
   // ---------------------------------------------------------------- reorder table
   input  logic            entry_free,
+  input  logic [4:0]      reset_hold,
   input  logic            retire_valid,
   input  logic [1:0]      retire_port,
   output logic            retire_grant,
@@ -188,7 +189,8 @@ module tgw_arbiter
   // Made for the next cycle by the common round robin order among the
   // non-posted heads of the last cycle, so the head pins see only a flop
   // here. A source granted in either of the last two cycles may show a
-  // head that has already gone, so it is left out.
+  // head that has already gone, so it is left out. The reset hold enters
+  // only here, because the grant path from the heads is the critical path.
   logic [3:0][5:0] head_q;
   logic [3:0]      response_q;
   logic [3:0]      settled_q;
@@ -212,7 +214,7 @@ module tgw_arbiter
     for (int s = 0; s < 4; s++) begin
       head_no_output[s]   = head_q[s][4] || (!head_q[s][2] && !link_up_q[head_q[s][1:0]]);
       non_posted_ready[s] = head_q[s][5] && !head_q[s][3] && !response_q[s] && settled_q[s] && source_open[s]
-                            && (head_no_output[s] || take_request_q[head_q[s][2:0]]);
+                            && (head_no_output[s] || (take_request_q[head_q[s][2:0]] && !reset_hold[head_q[s][2:0]]));
     end
     for (int s = 0; s < 4; s++) begin
       non_posted_first[s] = non_posted_ready[s];
@@ -395,6 +397,7 @@ module tgw_arbiter
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(non_posted_win));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) non_posted_grant |-> entry_free && !alloc_valid_q);
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0({non_posted_output_q, non_posted_source_q}));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (non_posted_output_q & reset_hold) == '0);
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(stitch_win));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) local_count_q <= 2'(LOCAL_FLITS));
 

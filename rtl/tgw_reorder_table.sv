@@ -52,7 +52,8 @@ module tgw_reorder_table
   output logic                  timeout_q,
   output logic                  discard_q,
   output logic [7:0]            occupied_q,
-  output logic [7:0]            quarantined_q
+  output logic [7:0]            quarantined_q,
+  output logic [4:0]            reset_hold_q
 );
 
   // ---------------------------------------------------------------- entries
@@ -68,6 +69,7 @@ module tgw_reorder_table
 
   entry_state_t              state_q       [ENTRIES];
   logic [ENTRIES-1:0]        quarantine_q;
+  logic [ENTRIES-1:0]        cleared_q;
   logic [ENTRIES-1:0]        header_valid_q;
   logic [1:0]                status_q      [ENTRIES];
   logic [3:0]                age_q         [ENTRIES];
@@ -152,7 +154,11 @@ module tgw_reorder_table
   // ---------------------------------------------------------------- timer
   // Entries are visited one a cycle, each once in every 256 cycles, so one
   // comparator serves the whole table and at most one entry times out a cycle.
+  // A quarantine and the hold after reset both end at the fifteenth tick.
+  localparam logic [3:0] BOUND_TICKS = 4'd15;
+
   logic [7:0]            timer_q;
+  logic                  tick;
   logic                  visit;
   logic [INDEX_BITS-1:0] visit_index;
   logic                  visit_wait;
@@ -161,6 +167,7 @@ module tgw_reorder_table
   logic                  timed_out;
 
   always_comb begin
+    tick        = timer_q == 8'hFF;
     visit       = timer_q[7:INDEX_BITS] == '0;
     visit_index = timer_q[INDEX_BITS-1:0];
     visit_wait  = visit && state_q[visit_index] == ENTRY_WAIT;
@@ -181,17 +188,19 @@ module tgw_reorder_table
   // After the head moves, the registered view of the head is one cycle old,
   // so nothing is offered in that cycle.
   logic                  head_ready;
-  logic                  head_up;
+  logic                  head_deliver;
   logic                  hole_q;
   logic                  advance;
   logic                  release_valid_q;
   logic [INDEX_BITS-1:0] release_index_q;
   logic [17:0]           head_info_q;
 
+  // A response is discarded while its requester's link is down, and also
+  // once that link has cleared its state since the grant.
   always_comb begin
-    head_ready = state_q[head_q] == ENTRY_DONE && header_valid_q[head_q];
-    head_up    = link_up_q[source_q[head_q]];
-    advance    = retire_grant || discard_q || hole_q;
+    head_ready   = state_q[head_q] == ENTRY_DONE && header_valid_q[head_q];
+    head_deliver = link_up_q[source_q[head_q]] && !cleared_q[head_q];
+    advance      = retire_grant || discard_q || hole_q;
   end
 
   always_ff @(posedge clk) begin
@@ -203,8 +212,8 @@ module tgw_reorder_table
       release_valid_q <= 1'b0;
     end else begin
       head_q          <= head_q + INDEX_BITS'(advance);
-      retire_valid_q  <= !advance && head_ready && head_up;
-      discard_q       <= !advance && head_ready && !head_up;
+      retire_valid_q  <= !advance && head_ready && head_deliver;
+      discard_q       <= !advance && head_ready && !head_deliver;
       hole_q          <= !advance && state_q[head_q] == ENTRY_HOLE;
       release_valid_q <= advance;
     end
@@ -217,13 +226,18 @@ module tgw_reorder_table
   end
 
   // ---------------------------------------------------------------- entry updates
+  // A quarantined entry's age counts its visits while its output's link is
+  // up and restarts whenever that link is down. The local link counts as up.
   logic [ENTRIES-1:0] link_down;
-  logic [ENTRIES-1:0] lost;
+  logic [ENTRIES-1:0] requester_lost;
+  logic [ENTRIES-1:0] bound_reached;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      link_down[e] = !out_port_q[e][2] && !link_up_q[out_port_q[e][1:0]];
-      lost[e]      = !out_port_q[e][2] && state_lost[out_port_q[e][1:0]];
+      link_down[e]      = !out_port_q[e][2] && !link_up_q[out_port_q[e][1:0]];
+      requester_lost[e] = state_lost[source_q[e]] && (state_q[e] == ENTRY_WAIT || state_q[e] == ENTRY_DONE);
+      bound_reached[e]  = quarantine_q[e] && visit && visit_index == INDEX_BITS'(e) && !link_down[e]
+                          && visit_age == BOUND_TICKS - 1'b1;
     end
   end
 
@@ -258,9 +272,7 @@ module tgw_reorder_table
           header_valid_q[e] <= 1'b1;
         end
 
-        // A cleared far die holds no late response, so its clear wins over a
-        // link-down completion in the same cycle.
-        if ((late_match && check_index == INDEX_BITS'(e)) || lost[e]) begin
+        if ((late_match && check_index == INDEX_BITS'(e)) || bound_reached[e]) begin
           quarantine_q[e] <= 1'b0;
         end
       end
@@ -279,10 +291,54 @@ module tgw_reorder_table
           status_q[e] <= STATUS_OK[1:0];
         end else if (timed_out && visit_index == INDEX_BITS'(e)) begin
           status_q[e] <= STATUS_TIMEOUT[1:0];
+          age_q[e]    <= '0;
         end else if (link_down[e]) begin
           status_q[e] <= STATUS_LINK_DOWN[1:0];
+          age_q[e]    <= '0;
         end else if (visit_wait && !expired && visit_index == INDEX_BITS'(e) && visit_age != 4'hF) begin
           age_q[e] <= visit_age + 1'b1;
+        end
+      end else if (quarantine_q[e]) begin
+        if (link_down[e]) begin
+          age_q[e] <= '0;
+        end else if (visit && visit_index == INDEX_BITS'(e)) begin
+          age_q[e] <= visit_age + 1'b1;
+        end
+      end
+
+      if (alloc_valid_q && tail_q == INDEX_BITS'(e)) begin
+        cleared_q[e] <= state_lost[alloc_source_q];
+      end else if (requester_lost[e]) begin
+        cleared_q[e] <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- hold after reset
+  // Tags restart at core_rst_n while far dies may still answer requests from
+  // before it, so no non-posted request goes to an output until its link has
+  // been up for BOUND_TICKS ticks in a row, or to the local controller until
+  // BOUND_TICKS ticks after the reset. Responses in between find no entry.
+  logic [4:0]      output_up;
+  logic [4:0][3:0] hold_ticks_q;
+
+  always_comb begin
+    output_up = {1'b1, link_up_q};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_ticks_q <= '0;
+      reset_hold_q <= '1;
+    end else begin
+      for (int o = 0; o < 5; o++) begin
+        if (!output_up[o]) begin
+          hold_ticks_q[o] <= '0;
+        end else if (tick && reset_hold_q[o]) begin
+          hold_ticks_q[o] <= hold_ticks_q[o] + 1'b1;
+          if (hold_ticks_q[o] == BOUND_TICKS - 1'b1) begin
+            reset_hold_q[o] <= 1'b0;
+          end
         end
       end
     end
@@ -432,5 +488,7 @@ module tgw_reorder_table
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) retire_grant |-> retire_valid_q);
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(retire_grant && (discard_q || hole_q)));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(quarantine_q[check_index] && write_match));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) alloc_valid_q && !alloc_done_q |-> !reset_hold_q[alloc_port_q]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) retire_grant |-> !cleared_q[head_q]);
 
 endmodule

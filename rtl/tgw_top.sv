@@ -359,6 +359,7 @@ module tgw_top
   // ---------------------------------------------------------------- arbiter
   logic [3:0]       link_up_q;
   logic             entry_free;
+  logic [4:0]       reset_hold;
   logic             retire_valid;
   logic [1:0]       retire_port;
   logic             retire_grant;
@@ -389,6 +390,7 @@ module tgw_top
     .local_credit     (local_credit),
     .link_up_q        (link_up_q),
     .entry_free       (entry_free),
+    .reset_hold       (reset_hold),
     .retire_valid     (retire_valid),
     .retire_port      (retire_port),
     .retire_grant     (retire_grant),
@@ -508,7 +510,8 @@ module tgw_top
     .timeout_q           (timeout_event),
     .discard_q           (discard_event),
     .occupied_q          (reorder_occupied),
-    .quarantined_q       (reorder_quarantined)
+    .quarantined_q       (reorder_quarantined),
+    .reset_hold_q        (reset_hold)
   );
 
   tgw_stitch_buffer #(

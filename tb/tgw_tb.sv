@@ -49,6 +49,8 @@ module tgw_tb;
   localparam int  FLUSH_ROUNDS       = 3;
   localparam int  HALF_COUNT         = 128;     // request count step into the other half of its range
   localparam int  TRAIN_START        = 12;      // core_rst_n release to the first pattern beat at the pins
+  localparam int  TICK_BOUND         = 4096;    // 15 timer ticks of link up end the reset hold or a quarantine, one more for the far end
+  localparam int  ANSWER_LIMIT       = 3000;    // latest answer of a responder, cycles after the request's arrival
 
   localparam logic [11:0] ID_ADDR             = 12'h000;
   localparam logic [11:0] CONTROL_ADDR        = 12'h004;
@@ -430,6 +432,9 @@ module tgw_tb;
       csr_read_value(port_register(RETRAINS_ADDR, port), value);
       retrains_before[port] = int'(value);
     end
+
+    // no non-posted grant before the hold after core_rst_n has ended
+    cycles(TICK_BOUND);
   endtask
 
   task automatic ring_traffic(int every, logic [3:0] nonposted_target [4]);
@@ -761,7 +766,7 @@ module tgw_tb;
     csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, "REORDER_STATUS after the late response");
 
     // Every index is used more than eight times before the old response comes.
-    send_held(0, 1, 4000, serial);
+    send_held(0, 1, ANSWER_LIMIT, serial);
     wait_answers(2000, "second held request");
     local_ready_rate = 50;
     for (int i = 0; i < 320; i++) begin
@@ -1959,6 +1964,9 @@ module tgw_tb;
     for (int i = 0; i < follow_up; i++) void'(inject(i % 4, KIND_NONPOSTED, PORT_DIE[(i + 1) % 4]));
     wait_answers(6000, $sformatf("%s: non-posted traffic after the cleared training", what));
     drain();
+
+    // The entries of the dropped responses stay quarantined until their bound.
+    cycles(TICK_BOUND);
     csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, $sformatf("%s: REORDER_STATUS at the end", what));
   endtask
 
