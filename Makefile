@@ -899,7 +899,8 @@ cases: $(CASES_DIR)/obj/Vtgw_tb
 # ============================================================================
 # The sign-off bench takes twelve runs at most, so later runs of the same
 # bench are made on the build of the cases, each within the bench's limit of
-# 40 seconds.
+# 40 seconds. The top's sign-off configuration lists them as extra bench
+# runs, which count for coverage and mutants.
 BENCH_RUNS := lost_response reset_response requester_cleared local_rate
 
 .PHONY: bench-runs

@@ -38,6 +38,16 @@ lib    = { slow = "build/tgw_port/tgw_port_slow.lib", typical = "build/tgw_port/
 report = "build/so_port/report.json"
 
 # ============================================================================
+# Further bench runs
+# ============================================================================
+# The bench takes twelve runs. These runs of the same bench count for
+# coverage and mutants, and make bench-runs runs them in CI.
+[[extra_bench]]
+top      = "tgw_tb"
+files    = ["tb/tgw_ref_pkg.sv", "tb/tgw_tb_pkg.sv", "tb/tgw_far_die.sv", "tb/tgw_local_ctrl.sv", "tb/tgw_tb.sv"]
+plusargs = ["+test=lost_response", "+test=reset_response", "+test=requester_cleared", "+test=local_rate"]
+
+# ============================================================================
 # Port budgets
 # ============================================================================
 # In functional mode the scan ports carry nothing that is sampled. The
