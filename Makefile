@@ -270,6 +270,11 @@ PORT_VIEWS := $(BUILD)/tgw_port/tgw_port.lef \
               $(BUILD)/tgw_port/tgw_port_typical.lib \
               $(BUILD)/tgw_port/tgw_port_fast.lib
 
+# The partition's ECO round: design and setup repair on the routed
+# extraction, then the ECO's detailed route. The global route's parasitics
+# left 29 pins over the 320 ps slew limit at SS after routing.
+port_ECO_ROUNDS ?= setup
+port_ECO_FILES := $(if $(strip $(port_ECO_ROUNDS)),flow/eco_hold.tcl flow/test_mode_chain.tcl flow/eco_route.tcl flow/tgw_port_eco.tcl)
 $(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
 # The top's ECO rounds (flow/eco_hold.tcl): a functional and a shift-mode
 # hold round, a design and setup repair round in functional mode, and the
