@@ -47,9 +47,11 @@ type
     flit : flit_t;
   end;
 
+  -- cleared: the requester's link cleared its state since the grant
   entry_state_t : record
     slot        : slot_t;
     quarantined : boolean;
+    cleared     : boolean;
     requester   : port_t;
     ticket      : owed_t;
   end;
@@ -64,6 +66,7 @@ type
     hold        : array[0..HOLD_DEPTH-1] of flit_t;
     pending     : array[entry_t] of age_t;
     owed        : owed_t;
+    crossed     : owed_t;
   end;
 
 var
@@ -133,6 +136,39 @@ begin
     end;
   end;
   return count;
+end;
+
+-- Some copy of entry i's request or response is still on its way. The
+-- quarantine bound is taken to outlast every such copy, because a responder
+-- answers within its limit or never (Ennadai-TGW die-to-die test gateway,
+-- section 7).
+function in_flight(i : entry_t) : boolean;
+begin
+  for p : port_t do
+    if !isundefined(port[p].pending[i]) then
+      return true;
+    end;
+    if !isundefined(port[p].response.kind) then
+      if port[p].response.entry = i then
+        return true;
+      end;
+    end;
+    for k : lane_t do
+      if !isundefined(port[p].lane[k].last) then
+        if port[p].lane[k].flit.kind = REQUEST & port[p].lane[k].flit.entry = i then
+          return true;
+        end;
+      end;
+    end;
+    for k : 0..HOLD_DEPTH-1 do
+      if k < port[p].held then
+        if port[p].hold[k].kind = REQUEST & port[p].hold[k].entry = i then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 procedure fail(i : entry_t);
@@ -237,11 +273,18 @@ begin
 end;
 
 -- A response reaches its requester, or is dropped because the requester's
--- link is down. Only the responses that arrive must keep their order.
+-- link is down or has cleared its state. Only the responses that arrive must
+-- keep their order. The first "crossed" responses owed to a requester were
+-- owed when its link last cleared its state, and none of them may arrive.
 procedure settle(p : port_t; f : flit_t; arrived : boolean);
 begin
   if arrived then
     assert f.ticket = 0 "response out of order at its requester";
+    assert f.ticket >= port[p].crossed
+      "response crosses a clearing of its requester's link state";
+  end;
+  if f.ticket < port[p].crossed then
+    port[p].crossed := port[p].crossed - 1;
   end;
   for i : entry_t do
     if entry[i].slot = WAIT | entry[i].slot = DONE then
@@ -292,8 +335,8 @@ end;
 -- Far side
 -- ----------------------------------------------------------------------------
 -- Training outlasts the crossbar pipeline, so a link comes up with its lanes
--- empty. A training that clears link state means that the far die was reset
--- and lost its pending requests.
+-- empty. A far die keeps its pending requests through a training unless it
+-- was reset, and the training clears link state in both cases.
 procedure link_up(o : port_t; cleared : boolean);
 var f : flit_t;
 begin
@@ -319,12 +362,14 @@ begin
   if cleared then
     cover "training clears a queued response"
       !isundefined(port[o].response.kind);
-    undefine port[o].pending;
+    cover "far die keeps a request through a cleared training"
+      exists i : entry_t do !isundefined(port[o].pending[i]) end;
     undefine port[o].response;
+    port[o].crossed := port[o].owed;
     for i : entry_t do
-      if entry[i].quarantined & !isundefined(entry[i].requester) then
-        if target(entry[i].requester) = o then
-          end_quarantine(i);
+      if entry[i].slot = WAIT | entry[i].slot = DONE then
+        if entry[i].requester = o then
+          entry[i].cleared := true;
         end;
       end;
     end;
@@ -391,10 +436,12 @@ begin
     port[p].output_busy := false;
     port[p].held := 0;
     port[p].owed := 0;
+    port[p].crossed := 0;
   end;
   for i : entry_t do
     entry[i].slot := FREE;
     entry[i].quarantined := false;
+    entry[i].cleared := false;
     undefine entry[i].requester;
     undefine entry[i].ticket;
   end;
@@ -454,6 +501,7 @@ var
   writer    : source_t;
   chosen    : source_t;
   retire_ok : boolean;
+  discard   : boolean;
   f         : flit_t;
   o         : port_t;
   r         : port_t;
@@ -473,6 +521,17 @@ begin
             answer(p, i);
           end;
         end;
+      end;
+    end;
+  end;
+
+  -- Quarantine bound, taken as soon as no copy is left and the output's
+  -- link is up
+  for i : entry_t do
+    if entry[i].quarantined & !in_flight(i) then
+      if port[target(entry[i].requester)].up then
+        cover "quarantine ends at its bound" active;
+        end_quarantine(i);
       end;
     end;
   end;
@@ -533,10 +592,13 @@ begin
     end;
   end;
 
+  -- A response for a down or cleared requester is discarded at once
   retire_ok := !source_busy[RETIRE] & span > 0 & entry[0].slot = DONE;
+  discard := false;
   if retire_ok then
     r := entry[0].requester;
-    if !port[r].up then
+    discard := !port[r].up | entry[0].cleared;
+    if discard then
       granted[RETIRE] := true;
     end;
   else
@@ -549,7 +611,7 @@ begin
       if chosen = target(out) then
         won[out] := chosen;
       end;
-      if retire_ok then
+      if retire_ok & !discard then
         cover "retire path and a request meet at an output"
           r = out & !isundefined(won[out]);
         if r = out & (isundefined(won[out]) | prefer[out] = RETIRE) then
@@ -581,6 +643,7 @@ begin
     if granted[chosen] then
       age_tags(tail);
       entry[tail].requester := chosen;
+      entry[tail].cleared := false;
       entry[tail].ticket := port[chosen].owed;
       port[chosen].owed := port[chosen].owed + 1;
       if port[target(chosen)].up then
@@ -630,11 +693,11 @@ begin
     if !entry[0].quarantined then
       undefine entry[0].requester;
     end;
-    if granted[RETIRE] then
-      if !port[r].up then
-        settle(r, f, false);
-      end;
+    if granted[RETIRE] & discard then
+      cover "response of a cleared requester discarded" entry[0].cleared;
+      settle(r, f, false);
     end;
+    entry[0].cleared := false;
     span := span - 1;
     rotate(1);
   end;
@@ -722,6 +785,16 @@ ruleset o : port_t do
   ==>
   begin
     input_taken := true;
+    link_up(o, true);
+  end;
+
+  rule "link up, far die reset"
+    active & !input_taken & !port[o].up & lanes_empty(o)
+    & exists i : entry_t do !isundefined(port[o].pending[i]) end
+  ==>
+  begin
+    input_taken := true;
+    undefine port[o].pending;
     link_up(o, true);
   end;
 
