@@ -141,7 +141,8 @@ runs by their make target.
        generation 0, and the old response completes it.
      - high
      - A timed-out or link-down entry is quarantined until its late response
-       arrives, its port trains with state cleared, or core reset
+       arrives or its bound ends. After core reset no non-posted request is
+       granted to a port until its link has been up for 15 timer ticks
        (section 6.4).
      - ``tgw_tb +test=late_response``, ``model/reorder.m: a late response
        never completes a newer request``

@@ -77,7 +77,9 @@ second. m_axis carries posted and non-posted requests whose route names the
 local controller (port code 4), with the tag of a non-posted request replaced
 by the gateway's {generation, index}. Bits 255:200 of a flit on m_axis are
 zero. s_axis carries the local controller's
-responses, which must return that tag unchanged and may come in any order.
+responses, which must return that tag unchanged, may come in any order, and
+must come within the responder limit of the specification (section 7) or not
+at all.
 s_axis_tready is 0 while core_rst_n is asserted and while the input stage holds
 a flit that the stitch buffer has not yet taken. m_axis_tvalid is 0 while
 core_rst_n is asserted. Once m_axis_tvalid is 1, it and m_axis_tdata stay
@@ -124,7 +126,9 @@ Offset  Name              Type Reset      Fields
 0x084   STALE_RESPONSES   RC   0          responses that matched no waiting entry
 0x088   TIMEOUTS          RC   0          entries completed by their timer
 0x08C   LINK_DOWN_DROPS   RC   0          posted requests and responses dropped
-                                          for a port whose link was down
+                                          for a port whose link was down, and
+                                          responses to requests granted before
+                                          their port's link cleared its state
 0x100   CRC_ERRORS[N]     RC   0          at 0x100 + 0x20 N: flits with a bad CRC
 0x104   REPLAYS[N]        RC   0          replays started by port N
 0x108   RETRAINS[N]       RC   0          trainings started by port N
@@ -158,16 +162,28 @@ Response racing its timer        If the response is granted to the stitch
                                  exactly one response leaves the gateway.
 Response after a link down       The entry has completed with status link down
                                  and is quarantined. The response is dropped,
-                                 counted and ends the quarantine. If the port
-                                 first trains with link state cleared, a
-                                 response still queued in its partition is
-                                 dropped there and not counted.
+                                 counted in STALE_RESPONSES and ends the
+                                 quarantine, also after a training that clears
+                                 link state. A response still queued in the
+                                 port's partition at such a training is dropped
+                                 there and not counted. A quarantine whose
+                                 response never comes ends at its bound
+                                 (specification, section 6.4).
 Request on its way to a port     The entry completes with status link down and
 whose link goes down             is quarantined. The request waits in the
                                  egress FIFO and is sent after a training that
                                  keeps link state, and its response then ends
                                  the quarantine. A training that clears link
-                                 state drops the request.
+                                 state drops the request, and the quarantine
+                                 ends at its bound.
+Response and a newer request     A response to a request granted before
+across a reset                   core_rst_n is dropped as stale, because no
+                                 non-posted request is granted to its port
+                                 until the hold after core_rst_n has ended and
+                                 its responder keeps its limit. A response to
+                                 a request granted before the requester's link
+                                 cleared its state is discarded and counted in
+                                 LINK_DOWN_DROPS.
 Route-table write with requests  Requests already in an ingress queue keep the
 queued                           route that they were written with. A request
                                  whose first beat reaches the RDI pins after
@@ -185,6 +201,9 @@ cycle                            for a later cycle.
 Non-posted request with the      It waits, holding its queue, until an entry is
 table full                       free. Responses and posted requests of other
                                  ports continue.
+Non-posted request during the    It waits, holding its queue, until the hold of
+hold after core_rst_n            its output ends (specification, section 6.4).
+                                 Posted requests behind it wait with it.
 ================================ =================================================
 
 5 Partition ports

@@ -23,13 +23,14 @@ The results of the last run are listed below.
 ========== ========== ============== ======== ======================================
 Model      States     Rules fired    Time     Properties
 ========== ========== ============== ======== ======================================
-link.m     5,171,420  42,288,430     173 s    5 assertions, 2 invariants, liveness
-reorder.m  7,801,342  36,959,279     184 s    6 assertions, 1 invariant
+link.m     5,171,420  42,288,430     142 s    5 assertions, 2 invariants, liveness
+reorder.m  16,404,656 80,038,968     368 s    7 assertions, 1 invariant
 ========== ========== ============== ======== ======================================
 
-Times are wall-clock on a shared machine and have varied from 150 s to 200 s
-for each model. The state counts do not vary, because the search is
-exhaustive. A full ``make`` takes 6 to 7 minutes.
+Times are wall-clock on a shared machine and have varied from 140 s to 200 s
+for link.m and from 365 s to 380 s for reorder.m. The state counts do not
+vary, because the search is exhaustive. A full ``make`` takes about 9
+minutes.
 
 Both models carry rules that the specification (Ennadai-TGW die-to-die test
 gateway, sections 4 and 6) does not contain, because the specification as
@@ -186,7 +187,8 @@ Where the specification is silent, the model takes the following choices.
 
 Two ports are both sources and outputs, and port p sends its non-posted
 requests to port 1 - p. The far die behind each output answers every request
-that it receives, in any order and at any later time. Rule ``clock`` is one
+that it receives, in any order and at any later time, unless it is reset and
+drops its pending requests. Rule ``clock`` is one
 core_clk cycle. The other rules are inputs that take effect between two edges,
 at most one in each cycle. The model holds the following parts of the
 specification (sections 6.1 to 6.4):
@@ -202,10 +204,12 @@ specification (sections 6.1 to 6.4):
   in-order retire and a 1-bit generation,
 * the index, generation and arrival-port check of a response,
 * timeouts of waiting entries at any time, link down and link up (with state
-  kept or cleared) of either port, and quarantine with the tail passing
-  quarantined indices,
+  kept or cleared, and with or without a reset of the far die) of either
+  port, and quarantine with the tail passing quarantined indices,
+* the end of a quarantine by its late response or by its bound,
 * the retire path as a crossbar source, and its discard while the
-  requester's link is down.
+  requester's link is down or once it has cleared its state since the
+  grant.
 
 Entry indices are renumbered at every step of the head, so the head is
 always entry 0. A tag keeps its age (the number of times its entry was taken
@@ -264,12 +268,17 @@ every owed response has an entry or a flit    every granted request is owed
                                               exactly one response until it
                                               reaches its requester or is
                                               dropped for a down link
+response crosses a clearing of its            no response that a requester
+requester's link state                        was owed when its link cleared
+                                              its state reaches it, counted
+                                              apart from the entries' marks
 drain adds work, table does not drain         see below
 ============================================= =================================
 
 Rule ``quiesce`` stops new requests, timeouts and link faults. From then on
 the far dies answer their pending requests, down links come up with link state
-kept, and each arbiter takes a fixed choice. The table must then drain
+kept, quarantines still end at their bound, and each arbiter takes a fixed
+choice. The table must then drain
 (no entry in the ring, no quarantine and no response owed) without
 DRAIN_LIMIT cycles in a row in which the outstanding work fails to shrink, and
 no cycle may add work. A leaked or permanently quarantined index fails this
@@ -291,7 +300,19 @@ The items below are not modeled.
   collision is hidden, but at most one flit is in flight to a port when its
   link goes down.
 * The response credit of the retire path, the stitch buffer's beat timing,
-  the timer ticks, the counters and core_rst_n.
+  the timer ticks, the counters and core_rst_n with the hold of non-posted
+  requests after it.
+* The value of the quarantine bound. A quarantine ends as soon as no copy of
+  its request or response is left in the model and its output's link is up,
+  which the responder limit of the specification (section 7) guarantees
+  at the bound. A responder that breaks the limit is not modeled.
+* A far die that drops a single request while its link stays up. Its entry
+  would time out and stay quarantined with no copy left, as after a reset
+  of the far die, which the model holds. A free rule for it nearly doubled
+  the state count of the run.
+* A request that waits in its ingress queue through a training that clears
+  its requester's link state and is granted after it. Its response is
+  delivered, and no property judges it.
 * Inputs that coincide in one cycle. Two requests or two responses still meet
   when the first one waits.
 
@@ -317,9 +338,14 @@ Where the specification is silent, the model takes the following choices.
   request is granted in that cycle.
 * A link comes up only after its crossbar lanes have drained, because a
   training lasts more than 64 cycles.
-* A training that clears the link state of port N means that the far die was
-  reset and lost its pending requests. A reset of the gateway alone, with far
-  dies still answering old requests, is not covered.
+* A training that clears the link state of port N follows either a reset of
+  its far die, which drops the far die's pending requests, or a disagreement
+  of the two ends about link state, after which the far die still answers
+  them. A reset of the gateway alone, with far dies still answering old
+  requests, is not covered.
+* A training that clears a requester's link state marks the entries that
+  were allocated before it. A request granted in the next cycle is taken as
+  granted after the training.
 
 4 Findings
 ==========
@@ -511,4 +537,12 @@ response out of order at its requester  retire of the second entry when the
 every owed response has an entry or a   discard of a response left uncounted
 flit
 drain adds work                         far die that answers twice
+response crosses a clearing of its      responses of a cleared requester
+requester's link state                  delivered (10,531 states)
 ======================================= =====================================
+
+The rules of the quarantine were checked the same way. With the end of the
+quarantines at a training that clears link state put back, while far dies
+keep their requests through it, the model fails "tag reused while its
+request is outstanding" (174,475 states). Without the bound it fails "table
+does not drain" (58,188 states).

@@ -135,7 +135,8 @@ core_rst_n    Resets every core_clk register of the top and the partitions:
               file, whose route table becomes invalid. Every RDI receive
               beat is dropped, s_axis_tready is 0 and m_axis_tvalid is 0.
               A register access waits and is performed once the reset ends.
-              Each link then trains with state_lost set (section 4.2).
+              Each link then trains with state_lost set (section 4.2), and
+              non-posted requests are held as section 6.4 gives.
 rx_rst_nN     Resets port N's deskew and both sides of its elastic buffer.
               Receive beats are dropped until both resets of the buffer have
               ended. Port N's link goes down, so every reorder entry waiting
@@ -408,9 +409,9 @@ grant already on its way still takes its flit, and the others leave one a
 cycle, each adding one to the advertised credit count like a pop. The count,
 which restarted at the queue's free entries (section 4.2), is back at 24 once
 they have left. They are not counted in STALE_RESPONSES. Responses written
-after the training are kept. The same training ends the quarantine of the
-entries that these responses answer (section 6.4), so a response kept past it
-could complete a newer request with the same index and generation.
+after the training are kept. The entries that the dropped responses answer
+completed when the link went down and stay quarantined until their bound
+(section 6.4).
 
 5.3 Egress and retry buffer
 ---------------------------
@@ -441,7 +442,8 @@ and for a non-posted request a free reorder entry. It grants one source for
 each output by round robin and decrements the counts, all in one cycle. A
 grant reserves its source and its output for both beats, so neither can be
 granted again in the next cycle. At most one non-posted request is granted in
-a cycle, chosen by round robin among the sources whose head is non-posted. The
+a cycle, chosen by round robin among the sources whose head is non-posted. An
+output held after core_rst_n (section 6.4) takes no part in that choice. The
 stitch write port is arbitrated in the same way among the four response heads
 and s_axis.
 
@@ -469,7 +471,8 @@ to each destination. Flits reach an output in the order of their grants.
 The reorder table has REORDER_ENTRIES entries (16, 32 or 64; 16 in this
 design, section 9) in a ring. Each
 entry holds the requesting port, the original tag, the source and destination
-die, the output port, a status, an age and a generation count. A granted
+die, the output port, a status, an age, a generation count and a flag that
+the requester's link has cleared its state since the grant. A granted
 non-posted request takes the entry at the tail. Its tag is replaced by
 {generation, index}, with the index in the low log2(REORDER_ENTRIES) bits, and
 the entry's generation advances at each allocation.
@@ -490,6 +493,16 @@ whatever status the responder gave, or zero for a completion that the gateway
 makes itself. Responses therefore leave in the order in which
 the gateway granted their requests, which keeps each port's own request order.
 
+A response is never delivered across a clearing of link state on the
+requester's link or on the output's link, or across core_rst_n. On the output
+side every entry waiting on a port completes with status link down when the
+port's link goes down. Its response, if the far die still sends it, is
+dropped at the check and counted in STALE_RESPONSES, and so is a response
+after core_rst_n that answers a request from before it. The output side
+relies on every responder keeping the limit of section 7. On the requester
+side the retire path discards the response and counts it in LINK_DOWN_DROPS.
+Section 6.4 gives the mechanisms.
+
 6.4 Timeouts, link down and late responses
 ------------------------------------------
 
@@ -500,18 +513,48 @@ every entry waiting on that port completes with status link down.
 
 An entry that was waiting for its response and completes by a timeout or by
 link down is quarantined. Its index is skipped at allocation until the late
-response arrives (and is dropped and counted), until the destination port trains with link state cleared, or until
-core_rst_n. That training also drops the responses still queued in the port's
-partition (section 5.2). A generation count alone would wrap after a few
-hundred cycles at full rate, so a late response could complete a newer request with the same
-index and generation. The quarantine rules this out. A quarantined index still
-occupies its place in the ring when the tail passes it, so quarantined entries
-reduce the number of outstanding requests.
+response arrives, which is dropped and counted in STALE_RESPONSES, or until
+the quarantine's bound. A generation count alone would wrap after a few
+hundred cycles at full rate, so a late response could complete a newer
+request with the same index and generation. The quarantine rules this out. A
+quarantined index still occupies its place in the ring when the tail passes
+it, so quarantined entries reduce the number of outstanding requests.
+
+The bound reuses the entry's age. The age restarts at 0 when the entry is
+quarantined, counts the entry's ticks while the output port's link is up (the
+local link always counts as up) and returns to 0 in every cycle in which that
+link is down. The fifteenth tick ends the quarantine, so a quarantine lasts
+at least 14 x 256 = 3,584 cycles of link up. A training of the output port
+does not end a quarantine, even one that clears link state, because the far
+die keeps its ingress queues through it (section 4.2) and may still answer.
+A response from a responder that keeps the limit of section 7 arrives within
+the bound (section 8.7). The bound is the only end of a quarantine whose
+response never comes.
+
+core_rst_n clears the table, so the first tags after it repeat tags that far
+dies may still hold. After core_rst_n no non-posted request is granted to
+port N until port N's link has been up for 15 ticks in a row, counted in the
+same way as the bound, and none to the local controller until 15 ticks after
+the reset. The ticks are those of the entries' timer, one every 256 cycles,
+so the hold ends 3,585 to 3,840 cycles after the link comes up. A response
+that arrives during the hold finds no entry waiting on its port and is
+dropped and counted in STALE_RESPONSES. A non-posted request whose route is
+invalid or whose output's link is down is not held, since it completes at
+its grant (section 6.1). Posted requests are not held either, but a posted
+request queued behind a held non-posted request waits with it.
 
 While a requesting port's link is down, the retire path discards the responses
-for that port and counts them in LINK_DOWN_DROPS. While an output port's link
-is down, the top ignores its credits and sends it nothing, so one dead link
-stalls neither the table nor the other ports.
+for that port and counts them in LINK_DOWN_DROPS. It also discards, and counts
+there, every response whose requesting port reports a training that cleared
+link state (``sts_state_lost``) in the cycle after the grant, in which the
+entry is allocated, or later. A far die that was reset no longer
+knows its earlier tags and could take such a response for a newer request
+that reused the tag. A non-posted request that waits in an ingress queue
+through that training and is granted after it is not marked, so its response
+is delivered to a far die that sent the request before its reset.
+
+While an output port's link is down, the top ignores its credits and sends it
+nothing, so one dead link stalls neither the table nor the other ports.
 
 6.5 Stitch buffer
 -----------------
@@ -546,6 +589,16 @@ The far side of every port must be an end die, whose test controller answers
 requests without sending requests of its own through the gateway in order to
 answer. A route through a neighbouring gateway would let each gateway's reorder
 entries wait on the other's.
+
+Every responder, the test controller behind a far die or the local
+controller, must answer a non-posted request within 3,000 core_clk cycles in
+which its link is up, or never. The time runs from the cycle in which the
+request's first beat is offered to the responder (at the far die's receive
+pins, or on m_axis with m_axis_tvalid) to the cycle in which the first beat
+of the answer is offered to the gateway (at the far die's transmit pins, or
+on s_axis with s_axis_tvalid). The local link counts as always up. A later
+answer can complete a newer request with the same tag once the quarantine's
+bound has ended (section 6.4).
 
 The route table is reset to invalid by core_rst_n and must be written before
 traffic starts.
@@ -735,6 +788,43 @@ tgw_port     158.544 x 123.120     19,520            53.7%
 tgw_top      678.240 x 226.800     153,824           partitions in a row,
                                                      ratio 2.99
 ============ ===================== ================= ======================
+
+8.7 Quarantine bound
+--------------------
+
+A quarantine starts no earlier than its request's grant, and the responder's
+limit of section 7 starts when the request reaches the far die's receive
+pins and ends when the answer leaves its transmit pins. The bound of 3,584
+cycles of link up (section 6.4) must therefore cover the limit of 3,000
+cycles and the gateway's own share of the round trip, counted in the table
+below for a far die with the worst waits that its link allows while it stays
+up.
+
+========================================================== ========
+Stage                                                      Cycles
+========================================================== ========
+grant to the first beat at the RDI pins                    8
+five flits ahead in the egress FIFO                        10
+PHY retiming and channel, both directions                  8
+receive path to the response queue (section 8.1)           12
+a full response queue, 10 cycles for each of its 24 flits  240
+stitch grant to the response check                         2
+one replay by the replay timer on either path              256
+**total**                                                  **536**
+========================================================== ========
+
+A response head waits at most five stitch turns of two cycles, one for each
+source of the stitch port. The 584 cycles left over the limit leave 48
+cycles of margin. A flit of the
+request or of its answer that is lost twice, so that it waits for the replay
+timer twice, can exceed the bound. A training on the way restarts the count,
+since the age returns to 0 while the link is down. The local controller's
+share is smaller, because its path has neither a link nor a replay.
+
+The hold after core_rst_n lasts at least 3,585 cycles from the link's coming
+up. A far die still holding a request from before the reset answers it
+within 3,000 cycles of link up, and the answer reaches the check within the
+536 cycles less the request's 18, so it arrives during the hold.
 
 9 Size and floorplan
 ====================
@@ -926,7 +1016,7 @@ dropped responses return their credits (section 5.2).
 
 The RTL is frozen at commit e6621cb. From then on a change to ``rtl/`` needs
 a reason from a report, a review or a failing test, named in its commit
-message. One change has been made since, at commit 63763ab:
+message. Two changes have been made since. The first, at commit 63763ab:
 
 * The deskew's ``age`` and ``lane_delay`` arrays became flat vectors with
   the same bits, because sign-off's rtl check named them differently in the
@@ -942,3 +1032,12 @@ rebuilt netlist, and its rtl and gatesim checks, which failed before, pass
 (runs: partition rebuilt by make). At that commit the bench reaches 99.5% of the RTL's lines and 99.1%
 of its branches, against 90% for each, and coverage runs in CI (``make
 coverage``).
+
+The second, at commit 0b36a0a, changes the logic of the reorder table and of
+the arbiter's non-posted choice in the top (sections 6.3 and 6.4), because of
+three failing cases: a response that never came held its entry until
+core_rst_n, so non-posted traffic stopped once every entry was quarantined; a
+response from before core_rst_n, or from before a training of its output
+that cleared link state, completed a newer request; and a far die that had
+been reset received the responses to its earlier requests. The partition is
+unchanged.

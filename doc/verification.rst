@@ -494,7 +494,8 @@ Plusarg                                      Scenario                           
                                              answers and 8 stale responses and then responses have left, fewer than 24 of the
                                              loses its link state                   queued responses reach the stitch port, then
                                                                                     320 non-posted requests complete with their
-                                                                                    own answers and REORDER_STATUS reads 0
+                                                                                    own answers and REORDER_STATUS reads 0 once
+                                                                                    the quarantine bound has passed
 ``+test=case_reorder_down_port_quarantine``  16 times, RETRAIN of port 1 with a     every request completes with link down, no
                                              256-beat far-die pattern and one       entry is quarantined after any training, and
                                              non-posted request for port 1 sent     32 later requests for port 1 complete
