@@ -1071,7 +1071,7 @@ dropped responses return their credits (section 5.2).
 
 The RTL is frozen at commit e6621cb. From then on a change to ``rtl/`` needs
 a reason from a report, a review or a failing test, named in its commit
-message. Two changes have been made since. The first, at commit 63763ab:
+message. The first change, at commit 63763ab, left the logic as it was:
 
 * The deskew's ``age`` and ``lane_delay`` arrays became flat vectors with
   the same bits, because sign-off's rtl check named them differently in the
@@ -1088,11 +1088,20 @@ rebuilt netlist, and its rtl and gatesim checks, which failed before, pass
 of its branches, against 90% for each, and coverage runs in CI (``make
 coverage``).
 
-The second, at commit 0b36a0a, changes the logic of the reorder table and of
-the arbiter's non-posted choice in the top (sections 6.3 and 6.4), because of
-three failing cases: a response that never came held its entry until
-core_rst_n, so non-posted traffic stopped once every entry was quarantined; a
-response from before core_rst_n, or from before a training of its output
-that cleared link state, completed a newer request; and a far die that had
-been reset received the responses to its earlier requests. The partition is
-unchanged.
+Four later changes mend logic, each with the tests that failed before it and
+pass after it, which the table below names.
+
+========= ================================================== =====================================
+Commit    Change                                             Failing tests
+========= ================================================== =====================================
+f51703c   m_axis buffer and local credit of three flits      local_rate
+          (sections 6.6 and 8.1)
+511b254   the elastic buffer's write-side registers that     resets (clock stopped before the
+          core_clk reads clear asynchronously (section 3.3)  reset), rx_clock_stopped, the
+                                                             four-state check's stopped-clock run
+8584b15   an end in its handshake restarts on 128 pattern    retrain_handshake
+          beats in a row (section 4.2)
+0b36a0a   reorder table: quarantine bound, no response       lost_response, reset_response,
+          across a clearing of link state or core_rst_n,     requester_cleared
+          hold after core_rst_n (sections 6.3 and 6.4)
+========= ================================================== =====================================
