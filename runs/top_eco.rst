@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Top: build H signed, hold ECO rounds on the routed database
-==========================================================
+===========================================================
 
 This record covers the top's flow from commit c160854, which takes build H
 of runs/top_register_tree.rst (section 11) as the main flow: no arbiter
