@@ -287,7 +287,12 @@ on swapped cells.
 At the top the stage goes on with ECO rounds: by default a functional and
 a shift-mode hold round, a setup round and the ECO's detailed route
 (top_ECO_ROUNDS="func shift setup"; another list, such as "func shift
-route setup", may be given, and an empty one leaves them out).
+route setup", may be given, and an empty one leaves them out). The
+partition runs one setup round and the ECO's detailed route
+(port_ECO_ROUNDS = setup, settings in flow/tgw_port_eco.tcl): routed, its
+first layout of build N had 29 pins over the 320 ps slew limit at SS that
+the global route's parasitics had passed, the worst at 0.390 ns on the 19
+gates of one deskew register, and the round buffered 20 nets.
 flow/eco_hold.tcl runs one round on the routed block's own extraction,
 between the global router's incremental start and end. The extraction is
 read before the SDC, and once more after it for its set_load: the port
