@@ -2463,6 +2463,31 @@ module tgw_tb;
   localparam int  RELEASE_ALLOWANCE = 600;    // grant, round trip and retire of the request after the bound
   localparam real LOCAL_RATE_MARGIN = 0.01;   // cycles per flit over 2.0
 
+  // Hold after core_rst_n of 15 ticks, the first 1 to 256 cycles after its start
+  localparam int  HOLD_SHORTEST     = (QUARANTINE_TICKS - 1) * TICK_CYCLES + 1;
+  localparam int  HOLD_LONGEST      = QUARANTINE_TICKS * TICK_CYCLES;
+  localparam int  LOCAL_PATH        = 4;      // grant to beat 0 on m_axis
+  localparam int  PORT_PATH         = 8;      // grant to beat 0 at the RDI pins
+  localparam int  FAR_TO_QUEUE      = 24;     // far-die send decision to the gateway's request queue
+
+  // The gateway's end of a link comes up when it has both received and sent
+  // a train flit with train_ack, so it is up no earlier than its acked train
+  // flit could have brought the far die up, and no later than the far die's
+  // first acked train flit reaches it. The first is the transmit register
+  // and channel of 2, a beat and the far die's buffer read and 9 receive
+  // stages (15), and one more because link_up is sampled on core_clk. The
+  // second is 9 transmit stages, a slot and 2 of channel, a beat, the
+  // gateway's receive path of 12 and its next train slot (27).
+  localparam int  UP_LEAD           = 16;
+  localparam int  UP_LAG            = 27;
+
+  // No cycles are counted from the hold's last tick to the grant. Two are
+  // allowed for registers on the way, and one because a single non-posted
+  // request is granted a cycle and both holds can end at the same tick. At
+  // the RDI pins a control flit already in its slot can add one slot.
+  localparam int  GRANT_SLACK       = 3;
+  localparam int  SLOT_SLACK        = 2;
+
   // A registered request that the model no longer holds has been delivered
   // and retired. Verilator creates an entry on a read of a missing key, so
   // the key is tested on its own first.
@@ -2479,6 +2504,73 @@ module tgw_tb;
       waited++;
     end
     if (waited >= HOLD_LIMIT) fail($sformatf("%s: request %0d.%0d was not delivered within %0d cycles", what, port, serial, HOLD_LIMIT));
+  endtask
+
+  // First beat of a watched request at its output, 4 being m_axis. The
+  // gateway replaces the tag, so the tag is left out of the match.
+  localparam logic [127:0] TAG_FIELD = 128'hFF << TAG_LSB;
+
+  flit_t watched_flit [5];
+  bit    watched [5] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+  real   first_beat_ns [5];
+  real   queued_ns [5];
+  bit    far_up_seen [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  real   far_up_ns [4];
+  real   up_at_beat_ns [4];
+
+  function automatic bit watched_beat(int out, logic valid, logic [127:0] beat);
+    return watched[out] && first_beat_ns[out] < 0.0 && valid === 1'b1
+           && ((beat ^ watched_flit[out][127:0]) & ~TAG_FIELD) == '0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (link_up[port] && !far_up_seen[port]) far_up_ns[port] = $realtime;
+      far_up_seen[port] = link_up[port];
+      if (watched_beat(port, rdi_valid[port], rdi_data[port])) begin
+        first_beat_ns[port] = $realtime;
+        up_at_beat_ns[port] = far_up_ns[port];
+      end
+    end
+    if (watched_beat(4, m_axis_tvalid, m_axis_tdata)) first_beat_ns[4] = $realtime;
+  end
+
+  task automatic send_watched(int port, int out, logic [3:0] die, output int serial);
+    serial             = inject(port, KIND_NONPOSTED, die);
+    watched_flit[out]  = injected[port][$];
+    first_beat_ns[out] = -1.0;
+    watched[out]       = 1'b1;
+    wait_registered(port, serial);
+    queued_ns[out] = real'(requests[port][serial].sent_ps) / 1000.0 + real'(FAR_TO_QUEUE) * period_ns;
+  endtask
+
+  // The hold's window from the reset's end at the top (the local
+  // controller) or from the far die's link up (a port), widened by the
+  // uncertainty of that start and moved by the path to the pins
+  task automatic check_hold_end(int out, real start_ns, int lead, int lag, int path, string what);
+    int  earliest;
+    int  latest;
+    int  first;
+    watched[out] = 1'b0;
+    earliest = HOLD_SHORTEST - lead + path;
+    latest   = HOLD_LONGEST + lag + path + GRANT_SLACK;
+    if (first_beat_ns[out] < 0.0) begin
+      fail($sformatf("%s: the request held after core_rst_n never reached the pins", what));
+      return;
+    end
+    if (start_ns < core_release_ns) begin
+      fail($sformatf("%s: no link up after core_rst_n ahead of the request", what));
+      return;
+    end
+    if (queued_ns[out] > start_ns + real'(HOLD_SHORTEST - lead) * period_ns) begin
+      fail($sformatf("%s: request queued %.0f cycles after the hold's start, too late to wait through it",
+                     what, (queued_ns[out] - start_ns) / period_ns));
+    end
+    first = int'((first_beat_ns[out] - start_ns) / period_ns);
+    $display("%s: first beat %0d cycles after the hold's start, window %0d to %0d", what, first, earliest, latest);
+    if (first < earliest || first > latest) begin
+      fail($sformatf("%s: first beat %0d cycles after the hold's start, expected %0d to %0d", what, first, earliest, latest));
+    end
   endtask
 
   // The local controller takes 16 non-posted requests and never answers, so
@@ -2570,10 +2662,12 @@ module tgw_tb;
   // Far die 1 holds the answer of a request granted before core_rst_n while
   // a newer request from far die 0, with the same tag, waits after the reset.
   // The old answer must be dropped and counted, and the new request
-  // completed by its own answer.
+  // completed by its own answer. That request and one from far die 2 to the
+  // local controller time the hold after core_rst_n.
   task automatic test_reset_response();
     int old_request;
     int new_request;
+    int local_request;
     configure(4'hF);
     answer_delay[1] = SLOW_ANSWER;
     next_tag[0]     = 8'h01;
@@ -2594,6 +2688,10 @@ module tgw_tb;
     cycles(30);
     core_rst_n = 1'b1;
     core_release_ns = $realtime;
+
+    // local controller as soon as its route is written
+    write_route(LOCAL_DIE, standard_route(LOCAL_DIE));
+    send_watched(2, 4, LOCAL_DIE, local_request);
     configure(4'hF);
     wait_links("reset_response: core_rst_n");
     for (int port = 0; port < 4; port++) trainings_before[port] = trainings[port];
@@ -2606,13 +2704,15 @@ module tgw_tb;
     end
 
     next_tag[0] = 8'h01;
-    new_request = inject(0, KIND_NONPOSTED, PORT_DIE[1]);
-    wait_registered(0, new_request);
+    send_watched(0, 1, PORT_DIE[1], new_request);
     wait_delivered(0, new_request, "reset_response");
     if (requests[0].exists(new_request)) begin
       $display("reset_response: request 0.%0d reached port 1 with tag %h", new_request, requests[0][new_request].gateway_tag);
     end
     wait_answers(SLOW_ANSWER + 500, "reset_response: request sent after core_rst_n");
+    check_hold_end(4, core_release_ns + real'(SYNC_STAGES) * period_ns, 0, 0, LOCAL_PATH,
+                   "reset_response: local controller");
+    check_hold_end(1, up_at_beat_ns[1], UP_LEAD, UP_LAG + SLOT_SLACK, PORT_PATH, "reset_response: port 1");
     counter_expect(STALE_ADDR, 1, 1, "STALE_RESPONSES");
     counter_expect(TIMEOUTS_ADDR, 0, 0, "TIMEOUTS");
     counter_expect(LINK_DOWN_ADDR, 0, 0, "LINK_DOWN_DROPS");
