@@ -547,6 +547,15 @@ local_rate        far die 2 streams posted requests to  spacing of beat 0 on m_a
 The margin of local_rate passes a single stall of up to 30 cycles in the
 window's 3,000 flits, but not a steady loss of one slot in 100 flits.
 
+reset_response also times the hold after core_rst_n (specification, section
+6.4) with the first beat of a request from far die 2 to the local controller,
+sent as soon as its route is written, which must reach m_axis 3,589 to 3,847
+cycles after the top's reset ends, and with that of far die 0's second
+request, which must reach far die 1's pins 3,577 to 3,880 cycles after far
+die 1's link comes up, each window being the hold plus the path to the pins
+and the bench's allowances for the grant, the transmit slot and the
+gateway's own link up.
+
 Four runs also carry the scenarios listed below, which answer surviving
 mutants (section 4.3).
 
