@@ -1,0 +1,69 @@
+=================================================
+Layout of the mended RTL (build N)
+=================================================
+
+1 Changes
+=========
+
+Build N lays out both levels again from the RTL after four logic changes
+(specification, section 12): the m_axis buffer and local credit of three
+flits (top), the elastic buffer's asynchronous write-side clears and the
+handshake restart on 128 pattern beats (partition), and the reorder table's
+quarantine bound, requester discard and hold after core_rst_n (top). Every
+stage ran from synthesis in an empty build folder, with the flow at commit
+2dc4f8c and 8 threads. The partition's RTL gained 10 flops with an
+asynchronous clear in each port, which stay out of the scan chains.
+
+2 Partition
+===========
+
+The first pass ran the flow as it stood (no ECO round). Its sign-off failed
+electrical on 29 pins over the 320 ps slew limit at SS, in both modes, and
+record, whose figures are those of the earlier RTL::
+
+  fail slew/func/SS: 29 pins over; worst _48048_/C 0.3901 ns (at most 0.32)
+
+The worst net is u_deskew.lane_delay[19]_reg/QN, an SDFHx1 that drives 19
+gates through 26.8 fF (16.6 fF of wire), read at 0.354 ns at the driver and
+0.390 ns at the far gates. The global route stage repairs slew at a 25%
+margin on its own parasitics and passed it. The partition now runs one ECO
+setup round on the routed extraction (port_ECO_ROUNDS = setup, commit
+2dc4f8c): it found 22 slew violations, inserted 29 buffers in 20 nets and
+resized 12 cells, and the ECO's detailed route took setup at SS from +4.4
+to +12.0 ps in the flow's reading.
+
+========================= ================ ================ ================
+Stage (flow's reading)    Setup SS (ps)    Hold FF (ps)     Note
+========================= ================ ================ ================
+7_cts                     +2.4             +11.6            3,092 hold bufs
+8_global_route            +3.3             +15.0            overflow 0
+9_detail_route            -0.2             +7.9             no violation
+9_eco (setup round)       +12.0            +8.1             29 slew buffers
+final                     +20.6            +6.3
+========================= ================ ================ ================
+
+Sign-off of the partition after the round (``signoff run
+signoff/tgw_port.toml --record``, both modes, SS, TT and FF): SIGNOFF PASS,
+28 groups pass (record not applicable in a recording run). The run before
+the round failed electrical as above and record, whose figures it then
+recorded; runs/signoff.csv holds this run.
+
+============================== ======================================
+Item                           Build N partition
+============================== ======================================
+setup, func, SS / TT / FF      +11.8 / +136.7 / +204.3 ps
+hold, func, SS / TT / FF       +24.2 / +19.5 / +8.1 ps
+slew at SS                     0 pins over, worst 0.270 ns
+clock-pin slew at TT           43.4 ps
+port skew, core_clk at SS      17.3 ps (limit 47.05)
+IR drop                        0.37% (VDD), 0.38% (VSS)
+power, workload at TT          33.7 mW
+synthesized cells              42,365 (release 41,115)
+cell area                      9,228.8 um2
+mutants                        29 of 30 and 20 of 20
+coverage (partition bench)     98.5% lines, 98.2% branches
+============================== ======================================
+
+The cells not covered by the partition's bench are the elastic buffer's
+new clear branches (tgw_elastic_buffer.sv, lines 100, 101 and 150), which
+the top's bench reaches.
