@@ -64,6 +64,10 @@ mutants                        29 of 30 and 20 of 20
 coverage (partition bench)     98.5% lines, 98.2% branches
 ============================== ======================================
 
-The cells not covered by the partition's bench are the elastic buffer's
-new clear branches (tgw_elastic_buffer.sv, lines 100, 101 and 150), which
-the top's bench reaches.
+Among the lines that the partition's bench leaves uncovered are the
+elastic buffer's synchronous reset branches beside the new asynchronous
+clears (tgw_elastic_buffer.sv, lines 99 to 101, 150 and 168). In functional
+mode the clear is low whenever the synchronous reset is, so the branches act
+only in test mode, where the clear is the rx_rst_n pin alone. The top's
+coverage run (``--only coverage`` on commit 395bc8f's bench) leaves the same
+branches: 99.2% of lines and 99.0% of branches.
