@@ -71,3 +71,49 @@ mode the clear is low whenever the synchronous reset is, so the branches act
 only in test mode, where the clear is the rx_rst_n pin alone. The top's
 coverage run (``--only coverage`` on commit 395bc8f's bench) leaves the same
 branches: 99.2% of lines and 99.0% of branches.
+
+3 Top
+=====
+
+The top ran from its tree stage on the partition's views after the round
+(its floorplan to placement gave the same databases as before, so their
+keys stood). The flow's own readings:
+
+========================= ================ ================ =================
+Stage (flow's reading)    Setup SS (ps)    Hold FF (ps)     Note
+========================= ================ ================ =================
+7_cts                     -97.0            +9.1             grant 3
+7_scan_hold               n/a              n/a              175 hold bufs
+8_global_route            -23.4            -13.9            overflow 0
+9_detail_route            -59.9            -15.6            no violation
+9_eco, flavour swaps      -21.1            -15.6
+9_eco, after the rounds   -59.7            +8.9             check failed
+========================= ================ ================ =================
+
+The global route stage read -23.4 ps after repair against build M's -141.4,
+with the pins and tree as scheduled (partition pins 298.5 to 300.8 ps at
+the tree stage, targets 289.6 to 299.2). The ECO's functional round put in
+55 hold buffers, the shift round 66, and the setup round found 119 slew
+violations and inserted 113 buffers in 102 nets. Its detailed route ended
+with no violation and 520,908 um of wire, and its check stopped the stage::
+
+  eco_route: functional setup at SS -21.1 ps before the rounds, -59.7 ps after
+  eco_route: the rounds cost 38.5 ps of setup at SS, more than 10 ps
+
+Read by hand on the failed database with its extraction, the worst path
+runs from u_port3/ing_rsp_head[8] through the arbiter to
+u_grant0.req_grant_q_reg, the request grant register above partition 0,
+and its last leg is one NOR2x2 driving a BUFx16f long-wire buffer and
+53.7 fF of wire to the D pin: 99.5 ps of wire delay and 302 ps of slew,
+under the 320 ps limit, so that neither design repair nor the setup
+round's repair took it up. The ECO's route takes the wires off every net
+and routes again from the guides, so nets that the rounds did not touch
+change too. The next paths are m_axis_tdata registers (-20.5 to -13.3 ps):
+m_axis_tready, with its 425 ps input budget, selects the five-slot read
+mux and the load of the m_axis register, a path that the three-flit buffer
+made longer.
+
+The failed database was taken on as the stage's result with ``make
+top-eco-keep`` and made final by make (build N). A second folder ran the
+same stages with top_ECO_ROUNDS="func shift setup route setup" on 4
+threads: its first route read -59.7 ps as well.
