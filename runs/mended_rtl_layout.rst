@@ -44,9 +44,9 @@ final                     +20.6            +6.3
 
 Sign-off of the partition after the round (``signoff run
 signoff/tgw_port.toml --record``, both modes, SS, TT and FF): SIGNOFF PASS,
-28 groups pass (record not applicable in a recording run). The run before
-the round failed electrical as above and record, whose figures it then
-recorded; runs/signoff.csv holds this run.
+28 groups pass (record not applicable in a recording run). A run of the
+same layout without --record had failed only record, whose figures were
+those of the earlier RTL; runs/signoff.csv holds the recording run.
 
 ============================== ======================================
 Item                           Build N partition

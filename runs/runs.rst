@@ -91,4 +91,14 @@ cfe764f    tgw_top      7_cts (M)      -44.9    n/a    +13.2   n/a       n/a   n
 5744630    tgw_top      9_eco (M)      -32.4    n/a    +2.9    0         0     n/a        top_output_stages.rst
 5744630    tgw_top      signoff M      -32.4    -45.2  +2.9    0         0     3,816 um2  top_output_stages.rst
 5744630    flat         final (M)      -38.2    n/a    +1.5    0         0     n/a        top_output_stages.rst
+27b0bfd    tgw_port     7_cts (N)      +2.4     n/a    +11.6   n/a       n/a   n/a        mended_rtl_layout.rst
+27b0bfd    tgw_port     8_global_route +3.3     n/a    +15.0   0         n/a   n/a        mended_rtl_layout.rst
+27b0bfd    tgw_port     9_detail_route -0.2     n/a    +7.9    0         0     n/a        mended_rtl_layout.rst
+27b0bfd    tgw_port     signoff N      +4.4     0      +7.9    0         0     9,226 um2  mended_rtl_layout.rst
+2dc4f8c    tgw_port     9_eco (N)      +12.0    n/a    +8.1    0         0     n/a        mended_rtl_layout.rst
+2dc4f8c    tgw_port     signoff N      +11.8    0      +8.1    0         0     9,229 um2  mended_rtl_layout.rst
+2dc4f8c    tgw_top      7_cts (N)      -97.0    n/a    +9.1    n/a       n/a   n/a        mended_rtl_layout.rst
+2dc4f8c    tgw_top      8_global_route -23.4    n/a    -13.9   0         n/a   n/a        mended_rtl_layout.rst
+2dc4f8c    tgw_top      9_eco (N)      -59.7    n/a    +8.9    0         0     n/a        mended_rtl_layout.rst
+2dc4f8c    flat         final (N)      -68.7    n/a    +8.2    0         0     n/a        mended_rtl_layout.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

@@ -14,118 +14,118 @@ buffer, and the register port. The target is ASAP7 at 941 ps (1.0625 GHz).
 
 ![Routed top, 678.2 x 226.8 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_route.png)
 
-The picture is the routed top of build M (the main flow at commit
-`5744630`; its ECO stage's routed database taken on by hand, see Status),
-drawn by `flow/picture.tcl` at the final stage: partitions in green,
-SRAMs in blue, flops in red, buffers in green dots.
-`doc/images/tgw_port_route.png` is the routed partition (commit `17832ce`).
+The picture is the routed top of build N (the mended RTL, flow at commit
+`2dc4f8c`; its ECO stage's routed database taken on with `make
+top-eco-keep`, see Status), drawn by `flow/picture.tcl` at the final
+stage: partitions in green, SRAMs in blue, flops in red, buffers in green
+dots. `doc/images/tgw_port_route.png` is the routed partition of build N.
 
 ## Status
 
-**Release 1.0 is commit `6a9cf4b`, and the design is not signed off.** A
-new clone of that commit with an empty build folder ran `make THREADS=8
-signoff SIGNOFF_FLAGS=--release`: both levels built from the committed
-files to GDS, `signoff run signoff/NAME.toml --release` at both levels,
-and the project's own checks of the routed levels
-(`doc/release_notes.rst`). tgw_port: SIGNOFF PASS (29 groups, both modes,
-SS, TT and FF; setup +2.0 ps at SS, hold +2.4 ps at FF). tgw_top: SIGNOFF
-FAIL on slack, clocks and electrical (setup -98.3 ps, hold -61.6 ps).
+**Release 1.0 is commit `6a9cf4b`, and the design is not signed off.**
+Its partition passed sign-off and its top failed (`doc/release_notes.rst`).
 
-**After the release, build M** (`runs/top_output_stages.rst`, section 9;
-builds L and L-ECO in sections 6 to 8). The trunk now has a buffer right
-above each partition's core_clk pin (the router had put a branch net that
-reached two clock pins on M2, 243 ps of slew at u_port1), clock leaves
-over 36 registers are split, the top's SDCs set the 320 ps transition
-limit on the whole design (the partitions' timing model has none on its
-pins), the ECO rounds read the extraction before the SDC (they had read a
--27.4 ps path at +11.9 ps), and a setup round follows the hold rounds.
-Build M was made from build L-ECO's stages up to scan stitching in its
-own build folder, and signed with `signoff run signoff/tgw_top.toml
---record` in its own checkout of commit `5744630`; the partition is the
-release's, unchanged.
-- **The main flow stops at the top's ECO stage**: its own check after the
-  ECO's detailed route finds the rounds cost 11.9 ps of setup at SS
-  (-20.5 to -32.4 ps, on the grant registers), over the 10 ps it allows.
-  Build M's routed database was taken on to the final stage by hand, so
-  `make signoff` from a clean checkout does not reach the top's sign-off.
-- **tgw_top, build M: SIGNOFF FAIL, not signed off**: 26 groups pass
-  (levels, drc, lvs, routing, ir at 1.24%, power at 179.7 mW among them);
-  every hold item passes at SS, TT
-  and FF in both modes; the clocks group passes every check (clock-pin
-  slew at TT 44.9 ps; the run's FAIL there is only the stale pending row,
-  removed since); electrical misses on 1 pin; setup -32.4 ps at SS on 2
-  endpoints. `runs/signoff.csv` holds this run's figures.
-- Build L-ECO (the previous flow): SIGNOFF OPEN, setup -23.3 ps at SS on
-  37 endpoints, clock-pin slew 71.8 ps on 24 pins, 12 slew pins.
-- Own checks on build M: the chain checks and shift through all 20 chains
-  pass; flat timing passes at FF and in shift mode and fails at SS on the
-  request and grant loop of partition 3; the physical check fails on the
-  top's hold buffers only.
-- CI: `.ci/run` (which calls `make ci`, six lanes) passed on the last
-  landing in 1,326 s. Of what it runs only the top's SDCs changed since;
-  `make early-top`'s sign-off run on them, run by hand on build M's
-  netlist, passed its four groups (sdc and exceptions among them). CI has
-  not run on this commit.
-- The RTL is frozen at commit `e6621cb`. The one change since, at
-  `63763ab`, is listed with its reason in the specification, section 12.
+**Build N** (`runs/mended_rtl_layout.rst`) lays out both levels from
+synthesis in an empty build folder after four logic changes to the frozen
+RTL, each with the tests that failed before it (specification, section
+12): the m_axis buffer and local credit of three flits, the elastic
+buffer's asynchronous write-side clears, the restart of a link end in its
+handshake on 128 pattern beats, and the reorder table's quarantine bound,
+requester discard and hold after core_rst_n. Flow inputs as at commit
+`2dc4f8c`, 8 threads.
+- **tgw_port: SIGNOFF PASS** (28 groups, both modes, SS, TT and FF;
+  setup +11.8 ps at SS, hold +8.1 ps at FF, IR drop 0.38%, 33.7 mW).
+  The partition now runs one ECO setup round: its first routed layout had
+  29 pins over the 320 ps slew limit at SS. `runs/signoff.csv` holds this
+  run's figures.
+- **The main flow stops at the top's ECO stage**: the stage's own check
+  finds that the rounds and their route cost 38.5 ps of setup at SS
+  (-21.1 to -59.7 ps), over the 10 ps it allows. The routed database was
+  taken on with `make top-eco-keep`, as build M's was by hand (commit
+  `5744630`), so `make signoff` from a clean checkout stops there too.
+  The worst path, port 3's response head to port 0's request grant
+  register, ends in one long-wire buffer with 53.7 fF and 99.5 ps of wire.
+  A second setup round and route (`top_ECO_ROUNDS="func shift setup route
+  setup"`, run in a second build folder on 4 threads) ended at -58.1 ps.
+- **tgw_top: sign-off of build N was still running at this commit.**
+  Groups finished: lock, size, structure, design, equiv, bench, crossings,
+  rtl, coverage, gatesim, grid, placement, mutants, macros, lvs, power,
+  drc, parasitics and corners pass; slack fails on setup at SS (-59.7 ps,
+  19 of 9,218 endpoints) and on output hold in shift mode at FF (-3.1 ps,
+  csr_ack, 4 endpoints); electrical fails on 18 pins at SS (worst 0.553 ns
+  at wire8546/A, the test_mode branch to u_port2).
+- Own checks on build N: the scan chain checks and shift through all 20
+  chains pass; flat timing passes at FF (worst +8.2 ps) and fails at SS on
+  heads to grant (-66.2 ps) and grant to pop (-68.7 ps), core_clk 492.6 to
+  635.1 ps with 142.5 ps of skew; rx_clk 252.9 to 287.8 ps, skew 34.0 ps;
+  the physical check passes the partition (hold buffers 2.76%, 53.6%
+  utilization) and fails the top on hold buffers (6,493 cells, 11.78%).
+- Tests: all 12 sign-off bench runs, the 6 counterexample cases, the 4 bench
+  runs past the sign-off limit (`make bench-runs`) and both four-state
+  runs pass on this commit; the top's coverage is 99.2% of lines and 99.0%
+  of branches.
+- CI has not run on this commit. Since the last landing CI gained `make
+  bench-runs` and a second four-state run, each run here by hand.
 
-Open (each sign-off miss is also in `signoff/pending`; figures of build
-M unless named):
-- **Setup at the top**: -32.4 ps at SS on 2 endpoints, the request grant
-  registers of ports 3 and 0. Each path runs from a partition's request
-  head to the arbiter's gates at x = 275 to 281 um and back to the grant
-  register above the partition, about 265 um each way for port 3; flat
-  timing misses the leg back into the partition (grant to pop) by about as
-  much, so no clock offset meets both. The one-cycle loop is in the design
-  plan; the flow has no fix for it.
-- **Electrical at the top**: wire8543/A at 0.410 ns at SS, a long-wire
-  buffer on the test_mode branch to u_port3 that the legaliser put north
-  of the partition; the chain script does not yet place a repeater at each
-  partition pin.
-- **Flat timing of the routed hierarchy**: heads to grant -38.2 ps and
-  grant to pop -34.8 ps at SS (the loop above); core_clk 544.0 to 685.0 ps,
-  skew 141.0 ps, against 595 and 100 ps. Configuration (-119.1 ps on
-  L-ECO) and FF pass.
-- **Hold buffers at the top**: 11.90%, above 8%; 2,693 of the tree and
-  shift stages' 5,830 sit at the RDI receive inputs, whose budget counts
-  from the ideal rx_clkN edge while the partitions' receive registers are
-  clocked about 330 ps later.
+Open (each sign-off miss is also in `signoff/pending`; figures of build N):
+- **Setup at the top**: -59.7 ps at SS. The request and grant loop between
+  the partitions' heads, the arbiter at the die's centre and the grant
+  registers above each partition spans about 265 um each way in one cycle,
+  and the ECO's full re-route moves these long nets by tens of
+  picoseconds. The m_axis_tdata registers follow at -20.5 ps, through the
+  five-slot read mux that m_axis_tready selects.
+- **Electrical at the top**: 18 pins at SS, the worst three on the
+  test_mode branches to partitions 2 and 3 (long-wire buffers legalised
+  north of the partitions, 0.45 to 0.55 ns); the chain script does not yet
+  place a repeater at each partition pin.
+- **Output hold in shift mode at FF**: csr_ack and three more outputs,
+  -3.1 ps.
+- **Flat timing of the routed hierarchy**: the grant loop at SS (above) and
+  core_clk insertion and skew over 595 and 100 ps.
+- **Hold buffers at the top**: 11.78%, above 8%; most sit at the RDI
+  receive inputs, whose budget counts from the ideal rx_clkN edge while the
+  partitions' receive registers are clocked later.
 - **The ECO stage's setup-loss check** stops the main flow (above).
 - Mixed traffic runs at 2.124 cycles a flit, since no path into a
   partition has speed-up (design review B2).
+- Weaknesses found while mending the RTL, stated in the specification: a
+  non-posted request that waits in an ingress queue through its
+  requester's clearing training is granted after it and answered (section
+  6.4); a flit of a request or answer that is lost twice can outlast the
+  quarantine bound (section 8.7); at a round trip under about 10 cycles the
+  handshake restart can take a second attempt, and the rule assumes a round
+  trip under 64 cycles (section 4.2); after core_rst_n every non-posted
+  request waits 3,585 to 3,840 cycles after its link comes up.
 
-Closed and standing: the partition at SIGNOFF PASS on its 54% outline
-(53.7% routed, hold buffers 2.84%); shift mode timing only what shift
-depends on, with exception S3a shown by `make d-only-check`; all six
-counterexample cases; mutants 30 of 30 at each level; the design review's
-findings with their cover; the exception list (`doc/exceptions.rst`), the
-integration notes (`doc/integration.rst`), the skew schedule
-(`doc/skew_schedule.rst`, PASS) and the hand-off views (`make handoff`).
+Closed and standing: the partition at SIGNOFF PASS; shift mode timing only
+what shift depends on, with exception S3a shown by `make d-only-check`;
+all six counterexample cases; the design review's findings with their
+cover; the exception list (`doc/exceptions.rst`), the integration notes
+(`doc/integration.rst`), and the skew-schedule and hand-off targets
+(`make skew-schedule`, `make handoff`, not run on build N).
 
 ## Targets
 
-Partition figures come from the release run (commit `6a9cf4b`,
-`doc/release_notes.rst`). Top and hierarchy figures come from build M
-(the main flow at commit `5744630`, its ECO stage's database taken on by
-hand; `runs/top_output_stages.rst`, section 9): its sign-off run
-(`runs/signoff.csv`) and the project's checks in its build folder.
+Figures come from build N (`runs/mended_rtl_layout.rst`): the partition's
+sign-off run (`runs/signoff.csv`), the top's sign-off run as far as it had
+come at this commit, and the project's checks in its build folder.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +2.0 ps; top -32.4 ps (2 endpoints; build L-ECO -23.3 ps on 37); flat hierarchy -38.2 ps | sign-off slack; `make flat-timing-final` |
-| Hold | 0 | partition +2.4 ps at FF; top passes at SS, TT and FF in both modes (+2.9 ps at FF) | sign-off slack |
-| core_clk insertion, skew | 595 ps, 100 ps | partition alone 293.2 ps mean at SS; hierarchy 544.0 to 685.0 ps, skew 141.0 ps | sign-off figures; `make flat-timing-final` |
-| rx_clk insertion, skew | 350 ps, 80 ps | 225.4 to 242.1 ps, skew 16.2 ps | `make flat-timing-final` |
-| Port registers near the clock mean | 47.05 ps | partition and top pass | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | partition 29.8 ps; top 44.9 ps | sign-off clocks |
-| Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed | `tgw_tb +test=workload`, `+test=mixed` |
-| Partition utilization | 54% | 53.7% routed | `make physical-check-final` |
-| Die area | partition 20,500 um2, top 161,000 um2 | partition 19,520 um2 (158.544 x 123.120 um); top 153,825 um2 (678.24 x 226.8 um) | sign-off figures |
-| SLVT share | at most 35% | partition 2.6%; top 7.5% | `make physical-check-final` |
-| Hold buffers | under 8% of cell area | partition 3,587 cells, 2.84%; top 6,229 cells, 11.90% | `make physical-check-final` |
-| Static IR drop | 1.5% at each level | partition 0.40%; top 1.24% | sign-off ir |
-| Power on the workload at TT | | partition 36.2 mW; top 179.7 mW with the four partitions | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS (`--release`); top FAIL (26 groups pass; slack and electrical open; clocks failed only on a stale pending row, removed since) | `signoff run` |
+| Setup at SS with 5% OCV | 941 ps | partition +11.8 ps; top -59.7 ps (19 endpoints); flat hierarchy -68.7 ps | sign-off slack; `make flat-timing-final` |
+| Hold | 0 | partition +8.1 ps at FF; top: output hold in shift mode at FF -3.1 ps (4 endpoints) | sign-off slack |
+| core_clk insertion, skew | 595 ps, 100 ps | partition alone 292.8 ps mean at SS; hierarchy 492.6 to 635.1 ps, skew 142.5 ps | sign-off clocks; `make flat-timing-final` |
+| rx_clk insertion, skew | 350 ps, 80 ps | 252.9 to 287.8 ps, skew 34.0 ps | `make flat-timing-final` |
+| Port registers near the clock mean | 47.05 ps | partition 17.3 ps at SS | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | partition 43.4 ps | sign-off clocks |
+| Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed, 2.0000 into the local controller | `tgw_tb +test=workload`, `+test=mixed`, `+test=local_rate` |
+| Partition utilization | 54% | 53.6% routed | `make physical-check-final` |
+| Die area | partition 20,500 um2, top 161,000 um2 | partition 19,573 um2; top 153,825 um2 (678.24 x 226.8 um) | sign-off figures |
+| SLVT share | at most 35% | partition 2.9%; top 7.2% | `make physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 3,497 cells, 2.76%; top 6,493 cells, 11.78% | `make physical-check-final` |
+| Static IR drop | 1.5% at each level | partition 0.38% | sign-off ir |
+| Power on the workload at TT | | partition 33.7 mW | sign-off power |
+| Sign-off | SIGNOFF PASS | partition PASS; top not finished at this commit (slack and electrical fail) | `signoff run` |
 
 ## Tools
 
