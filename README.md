@@ -101,8 +101,9 @@ Closed and standing: the partition at SIGNOFF PASS; shift mode timing only
 what shift depends on, with exception S3a shown by `make d-only-check`;
 all six counterexample cases; the design review's findings with their
 cover; the exception list (`doc/exceptions.rst`), the integration notes
-(`doc/integration.rst`), and the skew-schedule and hand-off targets
-(`make skew-schedule`, `make handoff`, not run on build N).
+(`doc/integration.rst`), the skew schedule (`doc/skew_schedule.rst`,
+written by `make skew-schedule` from build N, PASS) and the hand-off
+target (`make handoff`, not run on build N).
 
 ## Targets
 
