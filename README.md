@@ -103,7 +103,7 @@ all six counterexample cases; the design review's findings with their
 cover; the exception list (`doc/exceptions.rst`), the integration notes
 (`doc/integration.rst`), the skew schedule (`doc/skew_schedule.rst`,
 written by `make skew-schedule` from build N, PASS) and the hand-off
-target (`make handoff`, not run on build N).
+views (`make handoff` on build N: 18 files in `build/handoff/`).
 
 ## Targets
 
