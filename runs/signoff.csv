@@ -14,16 +14,16 @@ tgw_port,synth_cells,42365
 tgw_port,timed_endpoints,44291
 tgw_port,wire_length_um,458546
 tgw_top,bench_port_cycles_per_flit,2
-tgw_top,cell_area_um2,3815.45
-tgw_top,core_area_um2,149934
-tgw_top,die_area_um2,153825
-tgw_top,excepted_endpoints,7634
+tgw_top,cell_area_um2,4017.04
+tgw_top,core_area_um2,150318
+tgw_top,die_area_um2,154217
+tgw_top,excepted_endpoints,7992
 tgw_top,exceptions,18
-tgw_top,hold_slack_ns,0.002925
+tgw_top,hold_slack_ns,-0.003107
 tgw_top,max_delays_ns,10.941
 tgw_top,period_ns,0.941
-tgw_top,power_mw,179.659
-tgw_top,setup_slack_ns,-0.032352
-tgw_top,synth_cells,16342
-tgw_top,timed_endpoints,13758
-tgw_top,wire_length_um,508252
+tgw_top,power_mw,167.019
+tgw_top,setup_slack_ns,-0.059658
+tgw_top,synth_cells,17503
+tgw_top,timed_endpoints,14668
+tgw_top,wire_length_um,520908
