@@ -47,13 +47,18 @@ requester discard and hold after core_rst_n. Flow inputs as at commit
   register, ends in one long-wire buffer with 53.7 fF and 99.5 ps of wire.
   A second setup round and route (`top_ECO_ROUNDS="func shift setup route
   setup"`, run in a second build folder on 4 threads) ended at -58.1 ps.
-- **tgw_top: sign-off of build N was still running at this commit.**
-  Groups finished: lock, size, structure, design, equiv, bench, crossings,
-  rtl, coverage, gatesim, grid, placement, mutants, macros, lvs, power,
-  drc, parasitics and corners pass; slack fails on setup at SS (-59.7 ps,
-  19 of 9,218 endpoints) and on output hold in shift mode at FF (-3.1 ps,
-  csr_ack, 4 endpoints); electrical fails on 18 pins at SS (worst 0.553 ns
-  at wire8546/A, the test_mode branch to u_port2).
+- **tgw_top: SIGNOFF FAIL, not signed off** (`signoff run
+  signoff/tgw_top.toml --record`): 26 groups pass (levels, drc, lvs,
+  routing, equiv, gatesim, mutants, coverage, ir at 1.16%, power at 167.0
+  mW among them). Slack fails on setup at SS (-59.7 ps, 19 of 9,218
+  endpoints; TT +118.3 ps, FF +160.3 ps) and on output hold in shift mode
+  at FF (-3.1 ps, csr_ack and 3 more outputs); every other hold item
+  passes (+3.4 ps at SS, +8.9 ps at FF in functional mode). Electrical
+  fails on 18 pins at SS (worst 0.553 ns at wire8546/A, the test_mode
+  branch to u_port2). Clocks fails on clock-pin slew at TT (247.9 ps at
+  u_stitch.write_beat1_q_reg, a register that the tree builder hung on a
+  branch net) and on the port skew of one register (56.2 ps against
+  47.05). `runs/signoff.csv` holds this run's figures.
 - Own checks on build N: the scan chain checks and shift through all 20
   chains pass; flat timing passes at FF (worst +8.2 ps) and fails at SS on
   heads to grant (-66.2 ps) and grant to pop (-68.7 ps), core_clk 492.6 to
@@ -80,6 +85,9 @@ Open (each sign-off miss is also in `signoff/pending`; figures of build N):
   place a repeater at each partition pin.
 - **Output hold in shift mode at FF**: csr_ack and three more outputs,
   -3.1 ps.
+- **Clocks at the top**: a register on a branch net of the register tree
+  (247.9 ps of clock-pin slew at TT) and one port register 56.2 ps early
+  (u_registers.increment[15]_reg).
 - **Flat timing of the routed hierarchy**: the grant loop at SS (above) and
   core_clk insertion and skew over 595 and 100 ps.
 - **Hold buffers at the top**: 11.78%, above 8%; most sit at the RDI
@@ -108,25 +116,25 @@ views (`make handoff` on build N: 18 files in `build/handoff/`).
 ## Targets
 
 Figures come from build N (`runs/mended_rtl_layout.rst`): the partition's
-sign-off run (`runs/signoff.csv`), the top's sign-off run as far as it had
-come at this commit, and the project's checks in its build folder.
+sign-off run (`runs/signoff.csv`), the top's sign-off run (both with
+`--record`), and the project's checks in its build folder.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +11.8 ps; top -59.7 ps (19 endpoints); flat hierarchy -68.7 ps | sign-off slack; `make flat-timing-final` |
-| Hold | 0 | partition +8.1 ps at FF; top: output hold in shift mode at FF -3.1 ps (4 endpoints) | sign-off slack |
+| Setup at SS with 5% OCV | 941 ps | partition +11.8 ps; top -59.7 ps (19 endpoints; TT +118.3 ps); flat hierarchy -68.7 ps | sign-off slack; `make flat-timing-final` |
+| Hold | 0 | partition +8.1 ps at FF; top +8.9 ps at FF in functional mode, output hold in shift mode at FF -3.1 ps (4 endpoints) | sign-off slack |
 | core_clk insertion, skew | 595 ps, 100 ps | partition alone 292.8 ps mean at SS; hierarchy 492.6 to 635.1 ps, skew 142.5 ps | sign-off clocks; `make flat-timing-final` |
 | rx_clk insertion, skew | 350 ps, 80 ps | 252.9 to 287.8 ps, skew 34.0 ps | `make flat-timing-final` |
-| Port registers near the clock mean | 47.05 ps | partition 17.3 ps at SS | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | partition 43.4 ps | sign-off clocks |
+| Port registers near the clock mean | 47.05 ps | partition 17.3 ps at SS; top 56.2 ps on 1 of 408 registers | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | partition 43.4 ps; top 247.9 ps on 2 of 3,852 pins | sign-off clocks |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed, 2.0000 into the local controller | `tgw_tb +test=workload`, `+test=mixed`, `+test=local_rate` |
 | Partition utilization | 54% | 53.6% routed | `make physical-check-final` |
-| Die area | partition 20,500 um2, top 161,000 um2 | partition 19,573 um2; top 153,825 um2 (678.24 x 226.8 um) | sign-off figures |
+| Die area | partition 20,500 um2, top 161,000 um2 | partition 19,573 um2 (158.976 x 123.12 um); top 154,217 um2 (679.968 x 226.8 um) | sign-off figures |
 | SLVT share | at most 35% | partition 2.9%; top 7.2% | `make physical-check-final` |
 | Hold buffers | under 8% of cell area | partition 3,497 cells, 2.76%; top 6,493 cells, 11.78% | `make physical-check-final` |
-| Static IR drop | 1.5% at each level | partition 0.38% | sign-off ir |
-| Power on the workload at TT | | partition 33.7 mW | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS; top not finished at this commit (slack and electrical fail) | `signoff run` |
+| Static IR drop | 1.5% at each level | partition 0.38%; top 1.16% | sign-off ir |
+| Power on the workload at TT | | partition 33.7 mW; top 167.0 mW with the four partitions | sign-off power |
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (26 groups pass; slack, electrical and clocks fail) | `signoff run` |
 
 ## Tools
 
