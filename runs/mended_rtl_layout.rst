@@ -116,4 +116,57 @@ made longer.
 The failed database was taken on as the stage's result with ``make
 top-eco-keep`` and made final by make (build N). A second folder ran the
 same stages with top_ECO_ROUNDS="func shift setup route setup" on 4
-threads: its first route read -59.7 ps as well.
+threads: its first route read -59.7 ps as well, and the second setup round
+and its route ended at -58.1 ps, so that stage failed its check too.
+
+4 Sign-off of the top
+=====================
+
+``signoff run signoff/tgw_top.toml --record`` on build N's GDS, both modes,
+SS, TT and FF: SIGNOFF FAIL, 26 groups pass; clocks fails; slack and
+electrical are open on the pending list::
+
+  fail setup/func/SS: -0.059658 ns, u_port3/ing_rsp_head[8] to u_grant0.req_grant_q_reg/D; 19 of 9218 endpoints miss
+  fail output_hold/shift/FF: -0.003107 ns, csr_ack_reg/QN to csr_ack; 4 of 691 endpoints miss
+  fail slew/func/SS: 18 pins over; worst wire8546/A 0.5527 ns (at most 0.32)
+  fail port_skew/func/SS/core_clk: 0.056175 ns (at most 0.04705), u_registers.increment[15]_reg/CLK
+  fail slew/func/TT: 247.91 ps (at most 60), u_stitch.write_beat1_q_reg/CLK; 2 of 3852 pins over
+
+================================ ================ ================
+Item                             Build M          Build N
+================================ ================ ================
+setup, func, SS / TT / FF (ps)   -32.4 / +126.1 / -59.7 / +118.3 /
+                                 +161.7           +160.3
+hold, func, FF (ps)              +2.9             +8.9
+output hold, shift, FF (ps)      pass             -3.1
+slew pins over 0.32 ns at SS     1                18
+clock-pin slew at TT (ps)        44.9             247.9
+IR drop                          1.24%            1.16%
+power, workload at TT            179.7 mW         167.0 mW
+mutants (all, control)           30/30, 20/20     28/30, 18/20
+================================ ================ ================
+
+The slew pins are the test_mode chain's branches to partitions 2 and 3,
+whose long-wire buffers the legaliser put north of the partitions (as
+wire8543 on build M), and gates of the top's logic at 0.34 to 0.39 ns. The
+clock-pin slew is one register, u_stitch.write_beat1_q_reg, that the tree
+builder hung on a branch net of 71 leaf buffers; the flow's split of heavy
+nets kept it on one copy, a net that reaches a clock pin and so is routed
+as a leaf. The mutation run's four survivors (two of each draw) are listed
+in the verification plan with the tests written for them.
+
+5 Own checks
+============
+
+======================== ==========================================================
+Check                    Result on build N
+======================== ==========================================================
+flat timing, SS          heads to grant -66.2 ps, grant to pop -68.7 ps; core_clk
+                         492.6 to 635.1 ps, skew 142.5 ps (FAIL)
+flat timing, FF, shift   pass (worst +8.2 ps at FF)
+rx_clk insertion         252.9 to 287.8 ps, skew 34.0 ps
+physical, partition      pass: 53.6% utilization, SLVT 2.9%, hold buffers 2.76%
+physical, top            FAIL on hold buffers: 6,493 cells, 11.78%; SLVT 7.2%
+scan chains, shift       pass: 20 chains, 4,467 cycles, 0 mismatches
+skew schedule            PASS
+======================== ==========================================================
