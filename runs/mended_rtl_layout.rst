@@ -143,7 +143,6 @@ slew pins over 0.32 ns at SS     1                18
 clock-pin slew at TT (ps)        44.9             247.9
 IR drop                          1.24%            1.16%
 power, workload at TT            179.7 mW         167.0 mW
-mutants (all, control)           30/30, 20/20     28/30, 18/20
 ================================ ================ ================
 
 The slew pins are the test_mode chain's branches to partitions 2 and 3,
@@ -152,7 +151,8 @@ wire8543 on build M), and gates of the top's logic at 0.34 to 0.39 ns. The
 clock-pin slew is one register, u_stitch.write_beat1_q_reg, that the tree
 builder hung on a branch net of 71 leaf buffers; the flow's split of heavy
 nets kept it on one copy, a net that reaches a clock pin and so is routed
-as a leaf. The mutation run's four survivors (two of each draw) are listed
+as a leaf. The mutation run caught 28 of 30 mutants and 18 of 20 in the control
+draw (one more proved equivalent). Its four survivors are listed
 in the verification plan with the tests written for them.
 
 5 Own checks
