@@ -330,39 +330,37 @@ and setup fell to -223.9 ps at SS (runs: top ECO, section 7).
 7 Results
 =========
 
-The partition's figures below come from its sign-off run on the GDS of
-commit 9fbc037 (runs: partition route and ECO). The top's come from its
-tree and global route stages on the partition's early views (runs: top
-clock tree), and it is not yet routed.
+The figures below come from build N, both levels laid out from synthesis
+with the flow inputs of commit 2dc4f8c, and their sign-off runs (runs:
+layout of the mended RTL). The top's ECO stage failed its own setup-loss
+check, and its routed database was taken on with ``make top-eco-keep``.
 
 ================================ ======================== ========================
 Figure                           tgw_port                 tgw_top
 ================================ ======================== ========================
-die (um)                         147.744 x 114.480        629.856 x 211.680
-die area (um2)                   16,914                   133,328
-utilization                      62.2%                    not measured
-placed cells                     50,581                   not measured
-cell area (um2)                  9,214                    not measured
-setup, func, SS / TT / FF (ps)   -1.6 / +117.4 / +172.4   -179.7 at SS after
-                                                          global route
-hold, func, SS / TT / FF (ps)    +14.8 / +8.2 / +1.2      +13.6 at FF after
-                                                          global route
-setup, shift, SS (ps)            +5,526                   not run
-hold, shift, SS / TT / FF (ps)   +14.8 / +8.2 / +1.2      not run
-core_clk mean arrival SS / FF    299.6 / 178.2 ps         494.1 / 295.7 ps (own
-                                                          registers)
-rx_clk mean arrival SS / FF      166.5 / 99.5 ps          not measured
-clock skew (sign-off)            166.8 ps                 not run
-port skew (sign-off)             120.3 ps                 not run
-clock slew (sign-off)            48.4 ps                  not run
-retry SRAM offsets               -72.3, -67.2 ps          n/a
-hold buffers                     6,272, 4.96% of area     6,637 after the tree
-IR drop                          0.38%                    not run
-power, TT                        36.5 mW                  not run
-DRC, LVS, routing                pass                     not run
+die (um)                         158.976 x 123.120        679.968 x 226.800
+die area (um2)                   19,573                   154,217
+utilization                      53.6%                    55.2%
+placed cells                     49,946                   29,384
+cell area (um2)                  9,229                    4,017
+setup, func, SS / TT / FF (ps)   +11.8 / +135.7 / +180.0  -59.7 / +118.3 / +160.3
+hold, func, SS / TT / FF (ps)    +24.2 / +19.5 / +8.1     +3.4 / +13.1 / +8.9
+setup, shift, SS (ps)            +5,630                   +5,101
+hold, shift, SS / TT / FF (ps)   +29.9 / +19.5 / +8.1     +26.9 / +15.8 / -3.1
+core_clk mean arrival, SS        292.8 ps                 584.5 ps
+port skew (sign-off)             17.3 ps                  56.2 ps (1 register)
+clock-pin slew at TT             43.4 ps                  247.9 ps (2 pins)
+slew pins over 0.32 ns at SS     0                        18
+hold buffers                     3,497, 2.76% of area     6,493, 11.78% of area
+IR drop                          0.38%                    1.16%
+power, workload at TT            33.7 mW                  167.0 mW
+DRC, LVS, routing                pass                     pass
+sign-off                         PASS                     FAIL
 ================================ ======================== ========================
 
-The top's tree is open: its own registers reach 500 to 600 ps at SS, twice
-its 250 ps share, and the partitions' registers come near 580 to 740 ps,
-above the 595 ps that the specification allows for core_clk across the
-hierarchy.
+The top's setup miss is the one-cycle request and grant loop between the
+partitions' heads, the arbiter and the grant registers above each
+partition. Flat timing of the routed hierarchy misses both of its legs at
+SS by about the same (-66.2 and -68.7 ps), and puts core_clk at 492.6 to
+635.1 ps across the hierarchy, above the 595 ps that the specification
+allows.
