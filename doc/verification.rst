@@ -340,7 +340,11 @@ In test mode the reset pins act without their synchronizers. After core_rst_n
 ends, s_axis_tready must therefore rise exactly two cycles earlier than in
 functional mode, where the bench measures the same delay at the core_rst_n of
 the resets run. All four links must then train on scan_clk and carry the ring
-traffic.
+traffic. After a core_rst_n pulse given alone in test mode, with every
+rx_rst_nN high, every link must train again and no far die may see
+rate_hold, because far die and gateway share scan_clk and each elastic
+buffer's write side restarts at slot 0 (Ennadai-TGW die-to-die test gateway,
+section 3.3).
 
 3.3 Training restarts
 ---------------------
@@ -567,7 +571,8 @@ late_response   the scenario of reorder_cleared_late_response with 32
                 streams posted requests to port 1 and far die 1 loses its
                 link state 150 to 152 cycles later, with output 1 marked
                 flushed until 200 cycles after the training
-resets          the short core_rst_n pulses of section 3.2
+resets          the short core_rst_n pulses of section 3.2, and core_rst_n
+                alone in test mode with no rate_hold after it (section 3.2)
 beat_errors     a pattern burst with a gap on every port, eight times with
                 the gap moved along, and no training; then the flit that
                 opens checkpoint group 7 toward far die 0 lost four times

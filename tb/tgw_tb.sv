@@ -1142,6 +1142,40 @@ module tgw_tb;
     ring_traffic(4, targets);
     cycles(400);
     drain();
+    test_mode_core_reset(targets);
+  endtask
+
+  // core_rst_n alone in test mode, with scan_clk running and every rx_rst_nN
+  // high. Only the synchronous reset then clears the elastic buffers' write
+  // sides. Far end and gateway share scan_clk, so no buffer may fill past
+  // half and no gateway flit may carry rate_hold afterwards.
+  task automatic test_mode_core_reset(logic [3:0] targets [4]);
+    int seen_before [4];
+    gateway_reset();
+    expected_unroutable = 0;
+    for (int die = 0; die < 16; die++) route[die] = 4'd0;
+    for (int port = 0; port < 4; port++) expect_state_lost[port] = 1'b1;
+    for (int port = 0; port < 4; port++) trainings_before[port] = trainings[port];
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cycles(8);
+    core_rst_n = 1'b1;
+    core_release_ns = $realtime;
+    for (int port = 0; port < 4; port++) seen_before[port] = rate_holds_seen[port];
+
+    configure(4'hF);
+    for (int port = 0; port < 4; port++) wait_training(port, "core_rst_n in test mode");
+    csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS after core_rst_n in test mode");
+    ring_traffic(4, targets);
+    cycles(400);
+    drain();
+    for (int port = 0; port < 4; port++) begin
+      $display("resets: far die %0d saw rate_hold %0d times after core_rst_n in test mode",
+               port, rate_holds_seen[port] - seen_before[port]);
+      if (rate_holds_seen[port] != seen_before[port]) begin
+        fail($sformatf("test mode: port %0d sent rate_hold after core_rst_n with its receive clock running", port));
+      end
+    end
   endtask
 
   // ==========================================================================
