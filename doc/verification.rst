@@ -986,6 +986,37 @@ twelve runs took 31.3 s together in the sign-off bench check at c6083cb
 mutant answers of e540351 and d5a1c0b they took 29.5 s (so_bench4) and
 23.5 s (so_bench5).
 
+The four logic changes of specification section 12 move every draw again.
+The top's sign-off run of build N (bench of commit 395bc8f) caught 28 of 30
+mutants over all modules and 18 of 20 in control logic, with one more
+proved equivalent, and measured 1,289 of 1,299 lines (99.2%) and 472 of 477
+branches (99.0%). The lines and branches left are the elastic buffer's
+synchronous reset branches beside its asynchronous clears, which act only
+in test mode, and two in tgw_link_tx (the else of the keepalive count and
+a response-credit lead above CREDIT_LEAD). The survivors are listed below.
+
+======================================== ============== ================================================
+Mutant                                   Verdict        Reason
+======================================== ============== ================================================
+8: a constant bit of the write pointer's answered by    core_rst_n pulsed alone in test mode, with
+synchronous reset inverted, port 0       resets         every rx_rst_nN high, leaves two stale beats
+(tgw_elastic_buffer)                                    in port 0's buffer, which then runs above half
+                                                        and sends rate_hold (commit 7dee817). Seen to
+                                                        fail on the mutated netlist of the sign-off
+                                                        run; no sign-off mutant run was made after it
+11: filled_next[2] stuck at 0 in the     open           late_response caught it on earlier RTL. On this
+mark, port 1 (tgw_egress_fifo)                          RTL one of its flush rounds finds slots 1 and 2
+                                                        filled, yet the run passes; why is not worked
+                                                        out
+95: train_take inverted as the load      equivalent     as in the default draw at 8597a8b above. Run
+condition of train_state_lost, port 3                   in lockstep beside the unmutated top, the
+(tgw_link_rx)                                           mutant differs in train_state_lost in 21,109
+                                                        cycles and in none in which it is read
+100: lost reset of alloc_valid_q         equivalent     as in the default draw at 8597a8b above. Reset
+(tgw_arbiter)                                           four times at a grant, it differed only inside
+                                                        reset
+======================================== ============== ================================================
+
 5 Readings of the specification
 ===============================
 
