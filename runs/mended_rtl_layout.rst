@@ -152,8 +152,9 @@ clock-pin slew is one register, u_stitch.write_beat1_q_reg, that the tree
 builder hung on a branch net of 71 leaf buffers; the flow's split of heavy
 nets kept it on one copy, a net that reaches a clock pin and so is routed
 as a leaf. The mutation run caught 28 of 30 mutants and 18 of 20 in the control
-draw (one more proved equivalent). Its four survivors are listed
-in the verification plan with the tests written for them.
+draw (one more proved equivalent). Its four survivors are listed in the
+verification plan (section 4.3): one is answered by a new check in the
+resets run, two are equivalent and one is open.
 
 5 Own checks
 ============
