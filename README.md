@@ -72,7 +72,8 @@ requester discard and hold after core_rst_n. Flow inputs as at commit
 - CI: `.ci/run` in a fresh clone of commit `8819190` with an empty build
   folder passed 22 of 22 steps in 799 s (it now includes `make
   bench-runs` and a second four-state run). The commits after it change
-  only documents, run records and, where named, the bench.
+  documents, run records and the resets run of the bench (commit
+  `7dee817`), whose runs pass by hand.
 
 Open (each sign-off miss is also in `signoff/pending`; figures of build N):
 - **Setup at the top**: -59.7 ps at SS. The request and grant loop between
