@@ -69,11 +69,10 @@ requester discard and hold after core_rst_n. Flow inputs as at commit
   runs past the sign-off limit (`make bench-runs`) and both four-state
   runs pass on this commit; the top's coverage is 99.2% of lines and 99.0%
   of branches.
-- CI: `.ci/run` in a fresh clone of commit `8819190` with an empty build
-  folder passed 22 of 22 steps in 799 s (it now includes `make
-  bench-runs` and a second four-state run). The commits after it change
-  documents, run records and the resets run of the bench (commit
-  `7dee817`), whose runs pass by hand.
+- CI: `.ci/run` in a fresh clone of commit `d520b84` with an empty build
+  folder passed 22 of 22 steps in 627 s (it now includes `make
+  bench-runs` and a second four-state run). Later commits change only
+  documents.
 
 Open (each sign-off miss is also in `signoff/pending`; figures of build N):
 - **Setup at the top**: -59.7 ps at SS. The request and grant loop between
