@@ -154,7 +154,8 @@ nets kept it on one copy, a net that reaches a clock pin and so is routed
 as a leaf. The mutation run caught 28 of 30 mutants and 18 of 20 in the control
 draw (one more proved equivalent). Its four survivors are listed in the
 verification plan (section 4.3): one is answered by a new check in the
-resets run, two are equivalent and one is open.
+resets run (caught by ``make mutants`` on commit d520b84: 29 of 30 and 18
+of 20), two are equivalent and one is open.
 
 5 Own checks
 ============

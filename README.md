@@ -98,7 +98,8 @@ Open (each sign-off miss is also in `signoff/pending`; figures of build N):
 - **The ECO stage's setup-loss check** stops the main flow (above).
 - **A surviving mutant at the top** (the egress FIFO's mark of slot 2,
   port 1) has no test that catches it on this RTL; another survivor is
-  answered by a test-mode core reset in the resets run, and two are
+  caught by a test-mode core reset added to the resets run (`make
+  mutants` on commit `d520b84`: 29 of 30 and 18 of 20), and two are
   equivalent (verification plan, section 4.3).
 - Mixed traffic runs at 2.124 cycles a flit, since no path into a
   partition has speed-up (design review B2).
