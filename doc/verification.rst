@@ -994,7 +994,7 @@ branches (99.0%). The lines and branches left are the elastic buffer's
 synchronous reset branches beside its asynchronous clears, which act only
 in test mode, and two in tgw_link_tx (the else of the keepalive count and
 a response-credit lead above CREDIT_LEAD). The survivors are listed below. ``make mutants`` on commit d520b84, with
-the same draw (so_mutants_n2), caught 29 of 30 and 18 of 20, 28 of 30 by
+the same draw, caught 29 of 30 and 18 of 20, 28 of 30 by
 the twelve design runs alone without the bench runs past the sign-off
 limit.
 
@@ -1006,7 +1006,7 @@ synchronous reset inverted, port 0       resets         every rx_rst_nN high, le
 (tgw_elastic_buffer)                                    in port 0's buffer, which then runs above half
                                                         and sends rate_hold (commit 7dee817). Caught
                                                         in the mutant run of the same draw on commit
-                                                        d520b84 (so_mutants_n2)
+                                                        d520b84
 11: filled_next[2] stuck at 0 in the     open           late_response caught it on earlier RTL. On this
 mark, port 1 (tgw_egress_fifo)                          RTL one of its flush rounds finds slots 1 and 2
                                                         filled, yet the run passes; why is not worked
