@@ -215,7 +215,8 @@ in consecutive cycles, and a flit slot is two beats.
 
 A link trains after core_rst_n, after rx_rst_nN, when it is enabled in
 LINK_ENABLE, on a write to RETRAIN, after an elastic-buffer overflow, after
-eight replays in a row without progress (section 4.3), when it sees the far
+eight replays in a row without progress or a flit unacknowledged for eight
+epochs (section 4.3), when it sees the far
 end's training pattern while up or in its handshake, and when a training
 attempt does not finish within 2048 cycles. A write to RETRAIN during
 training restarts the attempt from the pattern phase (Ennadai-TGW interface,
@@ -342,6 +343,20 @@ unacknowledged, the transmitter replays them as after a NAK. Each replay start, 
 NAK, by timer or by a keeping exchange, counts one and is reported on
 ``sts_replay``. The count clears when the acknowledge advances or the link
 goes down, and the eighth replay in a row starts training instead.
+
+The count of replays in a row does not bound how long one flit waits,
+because every acknowledge of a flit ahead of it clears the count. The
+transmitter therefore also limits each flit's wait. While the link is up it
+cuts the time into epochs of 256 cycles and notes at each epoch's end how
+many flits are unacknowledged. A flit that is still unacknowledged at the
+eighth epoch end after the one that noted it starts training in the next
+cycle. A flit thus waits at most 9 x 256 = 2,304 cycles from its first send
+while the link stays up, whatever the cause of its replays, and no copy of it
+leaves the transmit pins later than 2,310 cycles after the first, counting
+the cycle that starts training and the replay path of 5 cycles. The gateway's
+quarantine bound and its hold after core_rst_n rest on this limit (section
+8.7). A flit that waits that long has been lost again and again, since a
+replay brings an unacknowledged flit within 256 cycles.
 
 The replay path is five cycles at most from a NAK decoded in core_clk to the
 first replayed beat at the RDI pins. Its timing is derived in section 8.3.
@@ -477,7 +492,8 @@ still reaches the far die, and its response ends the quarantine of its entry
 acknowledged by the far die, given up unacknowledged by a training that clears
 link state, or dropped from the FIFO after such a training. Each flit is
 counted once. ``sts_replay_wait`` is set from the cause of a NAK until the
-flit that it asks for is accepted or the link goes down.
+flit that it asks for is accepted or the link goes down. It is a status of
+the link, which the top does not read.
 
 The retry buffer stores each sent beat of a sequenced flit at address
 {seq[5:0], beat}. SRAM 0 holds bits 63:0 of each beat and SRAM 1 bits 127:64.
@@ -576,15 +592,17 @@ it, so quarantined entries reduce the number of outstanding requests.
 
 The bound reuses the entry's age, which restarts at 0 when the entry is
 quarantined. A tick counts towards the bound only once the request has left
-the gateway, and only while the output port's link is quiet, that is up with
-no NAK outstanding at its receiver (``sts_replay_wait``) in the 256 cycles up
-to the tick. The age returns to 0 in every cycle in which the link is down.
-The local link always counts as up and quiet. The 23rd counted tick ends
-the quarantine, so a quarantine lasts at least 22 x 256 = 5,632 quiet cycles
-after its request has left. An answer of which both beats are lost on the
-link, with no sequenced flit after it, causes no NAK, and the far die's replay
-timer resends it up to seven times before the link trains. The bound covers
-those seven replays as well as the responder's limit (section 8.7).
+the gateway, and only while the output port's link is up. The age returns to
+0 in every cycle in which the link is down. The local link always counts as
+up. The 23rd counted tick ends the quarantine, so a quarantine lasts at
+least 22 x 256 = 5,632 cycles of link up after its request has left. An
+answer that is lost on the link, whether the receiver sees the loss or not,
+is resent by the far die's replays, and no copy of it leaves the far die
+later than 2,310 cycles after the first, or the link trains (section 4.3).
+The bound covers that wait as well as the responder's limit (section 8.7).
+It does not wait on a NAK: a NAK that asks for a flit that the far die has
+not sent brings nothing until the far die sends a new flit, which can take
+for ever, and no answer is on the link in that time.
 
 The table tells from two counts that a request has left. It counts the flits
 granted to each output modulo 512, and an entry keeps that count, its own
@@ -607,11 +625,10 @@ response never comes.
 
 core_rst_n clears the table, so the first tags after it repeat tags that far
 dies may still hold. After core_rst_n no non-posted request is granted to
-port N until port N's link has been up for 23 quiet ticks, counted in the
-same way as the bound, and none to the local controller until 23 ticks after
-the reset. The ticks are those of the entries' timer, one every 256 cycles,
-so the hold ends 5,633 to 5,888 cycles after the link comes up, later by the
-ticks at which the link was not quiet. A response
+port N until port N's link has been up for 23 ticks, counted in the same
+way as the bound, and none to the local controller until 23 ticks after the
+reset. The ticks are those of the entries' timer, one every 256 cycles, so
+the hold ends 5,633 to 5,888 cycles after the link comes up. A response
 that arrives during the hold finds no entry waiting on its port and is
 dropped and counted in STALE_RESPONSES. A non-posted request whose route is
 invalid or whose output's link is down is not held, since it completes at
@@ -677,12 +694,10 @@ of the answer is offered to the gateway (at the far die's transmit pins, or
 on s_axis with s_axis_tvalid). The local link counts as always up. A later
 answer can complete a newer request with the same tag once the quarantine's
 bound has ended (section 6.4). The bound counts from the request's leaving
-the gateway and stops while the link back is not quiet, so the request's
-waits in the gateway and the replays of the answer that the gateway's
-receiver sees do not count against the responder. The bound also holds the
-seven replays that the far die's timer can make of an answer lost whole
-before its link trains (section 8.7), so the far die's link layer must
-follow section 4.3.
+the gateway, so the request's waits in the gateway do not count against the
+responder. It also holds the longest wait of the answer on the far die's
+link that section 4.3 allows before the link trains (section 8.7), so the
+far die's link layer must follow section 4.3.
 
 The route table is reset to invalid by core_rst_n and must be written before
 traffic starts.
@@ -885,55 +900,55 @@ tgw_top      678.240 x 226.800     153,824           partitions in a row,
 
 The bound counts from the request's leaving the gateway (section 6.4), which
 is no earlier than its offer to the responder, so the responder's limit of
-section 7 has started by then. The bound must cover the limit, the replays
-of the answer that the gateway's receiver cannot see, and the answer's way
-from the far die's transmit pins to the response check with the worst waits
-that the gateway's receive side allows while the link stays up and quiet.
+section 7 has started by then. The bound must cover the limit, the longest
+wait of the answer on the far die's link that section 4.3 allows while the
+link stays up, and the answer's way from the far die's transmit pins to the
+response check with the worst waits that the gateway's receive side allows.
 The table below counts them.
 
 ========================================================== ========
 Stage                                                      Cycles
 ========================================================== ========
-responder limit (section 7)                                3,000
-seven replays by the far die's timer, 256 cycles and the   1,827
-replay path of 5 each
+responder limit (section 7), to the answer's first send    3,000
+the answer's last copy at the far die's transmit pins:     2,310
+9 epochs of 256 cycles, the cycle that starts training
+and the replay path of 5 (section 4.3)
 PHY retiming and channel, far die to gateway               4
 receive path to the response queue (section 8.1)           12
 a full response queue, 10 cycles for each of its 24 flits  240
 stitch grant to the response check                         2
-**total**                                                  **5,085**
+**total**                                                  **5,568**
 ========================================================== ========
 
 A response head waits at most five stitch turns of two cycles, one for each
 source of the stitch port. Twenty-three counted ticks take at least
-22 x 256 = 5,632 quiet cycles after the first of them, which follows the
-leaving, so 547 cycles of margin are left. A training on the way restarts the
+22 x 256 = 5,632 cycles of link up after the first of them, which follows the
+leaving, so 64 cycles of margin are left. A training on the way restarts the
 count, since the age returns to 0 while the link is down.
 
-An answer that is lost on the link is replayed by the far die. The gateway's
-receiver sees the loss as a bad CRC, or as a later sequenced flit ahead of the
-expected number, and sends a NAK, so the link is not quiet from then until the
-expected flit arrives and for 256 cycles after. Ticks in that time do not
-count, and any number of replays of the answer only lengthens the bound. A
-flit of which both beats are lost keeps the framing, and its loss is seen
-only when a later sequenced flit arrives. If none follows, the far die's
-replay timer resends it 256 cycles after its last send, and the eighth
-replay in a row starts training (section 4.3), which returns the age to 0.
-At most seven such replays therefore fall inside the count, and the table
-holds them. The margin covers one restart of the far die's count of replays
-in a row by a late acknowledge of a flit sent before the answer, which
-arrives within an update interval of 256 cycles and the round trip. The
-bound does not cover a second such restart, which needs a further flit of
-the gateway's that carries that acknowledge to be lost whole. The
-local controller's way back is the s_axis input stage and a stitch turn, with
-no link.
+An answer that is lost on the link is replayed by the far die, after a NAK
+when the gateway's receiver sees the loss as a bad CRC or as a later
+sequenced flit ahead of the expected number, and by the far die's replay
+timer when both beats are lost and no sequenced flit follows. However the
+replays fall, and however often acknowledges of flits sent before the answer
+clear the far die's count of replays in a row, section 4.3 starts training
+once the answer has waited eight epochs past the end of the epoch of its
+first send, and the training returns the age to 0. The table's second row
+holds every copy of the answer that reaches the gateway while its link stays
+up, so the count needs no condition on the receiver's NAKs. A NAK that asks
+for a flit that the far die has not sent stays outstanding until the far
+die sends a new flit, which a far die with nothing to send, or with its
+request credits waiting in a queue that the hold after core_rst_n keeps,
+never does. A count that waited on it would never end. The local
+controller's way back is the s_axis input stage and a stitch turn, with no
+link.
 
-The hold after core_rst_n counts quiet ticks in the same way and lasts at
-least 5,633 cycles from the link's coming up. A far die still holding a
-request from before the reset answers it within 3,000 cycles of link up, its
-timer replays of an answer lost whole take at most 1,827 cycles more, and the
-answer reaches the check within the 258 cycles of the way back, so it
-arrives during the hold.
+The hold after core_rst_n counts ticks of link up in the same way and lasts
+at least 5,633 cycles from the link's coming up. A far die still holding a
+request from before the reset answers it within 3,000 cycles of link up, the
+last copy of its answer leaves within 2,310 cycles more, and the answer
+reaches the check within the 258 cycles of the way back, so it arrives during
+the hold.
 
 9 Size and floorplan
 ====================

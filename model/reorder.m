@@ -146,10 +146,11 @@ end;
 -- Some copy of entry i's request or response is still on the far side or
 -- on its way back. The quarantine bound counts from the request's leaving
 -- the gateway and is taken to outlast the far side, because a responder
--- answers within its limit or never, and an answer lost whole on its link
--- arrives within seven replays by the far die's timer (Ennadai-TGW
--- die-to-die test gateway, sections 6.4, 7 and 8.7). The bound of 23 ticks
--- covers both, 5,085 cycles against 5,632.
+-- answers within its limit or never, and the last copy of an answer, lost on
+-- its link however often, leaves the far die within 2,310 cycles of the first
+-- or the link trains (Ennadai-TGW die-to-die test gateway, sections 4.3, 6.4,
+-- 7 and 8.7). The bound of 23 ticks of link up covers both and the way back,
+-- 5,568 cycles against 5,632.
 function far_in_flight(i : entry_t) : boolean;
 begin
   for p : port_t do
