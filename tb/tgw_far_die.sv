@@ -31,6 +31,8 @@ module tgw_far_die
   localparam int RESTART_RUN   = 128;   // pattern beats in a row that restart a handshake
   localparam int REPLAY_TIMER  = 256;
   localparam int REPLAY_LIMIT  = 8;
+  localparam int EPOCH_CYCLES  = 256;
+  localparam int WAIT_EPOCHS   = 8;     // epoch ends that a noted flit may stay unacknowledged
 
   // A train flit from an up gateway answers one of ours, so it arrives
   // within a round trip of our last one. The limit is a few round trips.
@@ -145,6 +147,14 @@ module tgw_far_die
   bit           answer_pin_open = 1'b0;
   bit           answer_kept_due = 1'b0;
   logic [7:0]   answer_copy_seq;
+
+  // wait limit, in sequenced flits sent since the start, which never wrap
+  longint       sent_total = 0;
+  int           epoch_cycles = 0;
+  int           epoch_count = 0;
+  bit           epoch_noted [WAIT_EPOCHS];
+  longint       epoch_mark [WAIT_EPOCHS];     // flits sent by that epoch end
+  bit           wait_limit_due = 1'b0;
 
   // training
   bit           training = 1'b0;
@@ -385,6 +395,7 @@ module tgw_far_die
     retry[next_seq[5:0]]       = flit;
     completion_valid[next_seq] = 1'b0;
     next_seq++;
+    sent_total++;
     if (response) begin
       sent_rsp++;
     end else begin
@@ -666,6 +677,10 @@ module tgw_far_die
     replaying       = 1'b0;
     replay_count    = 0;
     replay_timer    = 0;
+    epoch_cycles    = 0;
+    epoch_count     = 0;
+    wait_limit_due  = 1'b0;
+    for (int i = 0; i < WAIT_EPOCHS; i++) epoch_noted[i] = 1'b0;
     copy_held[PORT] = 1'b0;
     stray_sent      = 1'b0;
     tx_pending.delete();
@@ -1258,6 +1273,7 @@ module tgw_far_die
     for (int i = 0; i < CHANNEL; i++) pin_stage[i] = '0;
     for (int i = 0; i < 3; i++) skew_history[i] = '0;
     for (int i = 0; i < 256; i++) completion_valid[i] = 1'b0;
+    for (int i = 0; i < WAIT_EPOCHS; i++) epoch_noted[i] = 1'b0;
     tx_data  = '0;
     tx_valid = 1'b0;
   end
@@ -1326,6 +1342,10 @@ module tgw_far_die
 
     // training control
     if (cycle == 1) start_training(1'b0);
+    if (wait_limit_due) begin
+      wait_trainings[PORT]++;
+      start_training(1'b0);
+    end
     if (lose_state[PORT]) begin
       lose_state[PORT] = 1'b0;
       own_state_lost   = 1'b1;
@@ -1373,6 +1393,23 @@ module tgw_far_die
     if (link_is_up && unacked() > 0) begin
       replay_timer++;
       if (replay_timer >= REPLAY_TIMER) start_replay(1'b1);
+    end
+
+    // Wait limit. Sequence numbers can wrap within eight epochs, so each
+    // epoch end keeps the count of flits sent by then. A flit noted eight
+    // epoch ends earlier still waits while fewer flits are done than that
+    // count, and the training then starts in the next cycle.
+    if (link_is_up) begin
+      epoch_cycles++;
+      if (epoch_cycles == EPOCH_CYCLES) begin
+        int slot;
+        epoch_cycles = 0;
+        slot         = epoch_count % WAIT_EPOCHS;
+        epoch_count++;
+        if (epoch_noted[slot] && sent_total - longint'(unacked()) < epoch_mark[slot]) wait_limit_due = 1'b1;
+        epoch_noted[slot] = unacked() > 0;
+        epoch_mark[slot]  = sent_total;
+      end
     end
 
     // transmit

@@ -513,8 +513,8 @@ module tgw_tb;
 
   function automatic void print_summary();
     for (int port = 0; port < 4; port++) begin
-      $display("port %0d: sent %0d received %0d, trainings %0d, NAKs sent %0d received %0d, replays %0d (timer %0d), gateway replays %0d, CRC errors seen %0d, rate_hold sent %0d seen %0d, buffer peak %0d, credit stalls %0d, acknowledge after %.1f cycles, request credit back after %.1f cycles",
-               port, flits_sent[port], flits_received[port], trainings[port], naks_sent[port], naks_received[port],
+      $display("port %0d: sent %0d received %0d, trainings %0d (wait limit %0d), NAKs sent %0d received %0d, replays %0d (timer %0d), gateway replays %0d, CRC errors seen %0d, rate_hold sent %0d seen %0d, buffer peak %0d, credit stalls %0d, acknowledge after %.1f cycles, request credit back after %.1f cycles",
+               port, flits_sent[port], flits_received[port], trainings[port], wait_trainings[port], naks_sent[port], naks_received[port],
                replays_started[port], timer_replays[port], gateway_replays[port], crc_errors_seen[port],
                rate_holds_sent[port], rate_holds_seen[port], buffer_max[port], credit_stalls[port], ack_latency_min[port],
                credit_return_sum[port] / real'(credit_returns[port] > 0 ? credit_returns[port] : 1));

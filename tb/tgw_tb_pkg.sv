@@ -93,6 +93,7 @@ package tgw_tb_pkg;
   // ==========================================================================
   bit         link_up            [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int         trainings          [4] = '{0, 0, 0, 0};
+  int         wait_trainings     [4] = '{0, 0, 0, 0};   // trainings started by a flit's wait limit
   int         state_clears       [4] = '{0, 0, 0, 0};
   int         naks_sent          [4] = '{0, 0, 0, 0};
   int         naks_received      [4] = '{0, 0, 0, 0};
