@@ -998,6 +998,7 @@ module tgw_far_die
         end
         lose_copies[PORT]--;
         copies_lost[PORT]++;
+        if (lose_copies_whole[PORT]) return;
         flit = flipped(flit);
       end else if (corrupt_updates[PORT] && kind_of(flit) == KIND_CONTROL && flit[CTL_TYPE_LSB +: 2] == CTL_UPDATE) begin
         updates_lost[PORT]++;

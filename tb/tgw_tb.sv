@@ -3188,6 +3188,14 @@ module tgw_tb;
   localparam int  PHASE_STEP        = 64;     // timer phase between the quarantine rounds
   localparam int  QUARANTINE_ROUNDS = 4;
   localparam int  TAG_RETURN        = REORDER_ENTRIES * (REORDER_ENTRIES - 1);   // allocations from an index's next tag back to its old one
+  localparam int  WAIT_EPOCHS       = 8;      // epoch ends that a noted flit may stay unacknowledged
+  localparam int  LIMIT_SLACK       = 8;      // noting, training start and RDI registers, either side
+  localparam int  AFTER_TRAINING_LOSSES = 6;  // exchange replay and five timer replays, one short of a training
+
+  // The intact copy of A's answer follows the last lost one by a timer
+  // replay of 256 cycles and reaches the response check about 30 cycles
+  // later. The read samples the status some 15 cycles after it starts.
+  localparam int  STATUS_READ_DELAY = 150;
 
   // link-up cycles of each far die, for the responder limit across a reset
   int far_up_cycles [4] = '{0, 0, 0, 0};
@@ -3464,28 +3472,39 @@ module tgw_tb;
     if (trainings[3] != trainings_before[3]) fail($sformatf("%s: port 3 retrained while its flits were lost", what));
   endtask
 
-  // Far die 3 loses the posted request ahead of A seven times and then A
-  // seven times, each run one replay short of a training, so A is
-  // acknowledged about 3,000 cycles after its timeout. A's answer, lost
-  // whole seven times, then comes back after the bound would have ended
-  // had it counted from the timeout, so A must still be quarantined.
+  // Far die 3 loses the posted request ahead of A seven times and then A.
+  // The posted request's acknowledge restarts the gateway's count of
+  // replays in a row, so port 3 must train on A's wait limit, eight to nine
+  // epochs after A's first send. Far die 3 then loses A whole six more
+  // times, each loss one timer replay, so A reaches it long after its
+  // timeout and after the training. A's answer, lost whole seven times,
+  // comes back after the bound would have ended had it counted from either,
+  // so A must still be quarantined.
   task automatic replayed_slow_request(string what);
     int          held;
     int          waited;
     int          answer_cycles;
+    int          limit_cycles;
     int          lost_before;
+    int          lost_at_training;
     int          naks_before;
+    int          trainings_start;
+    int          wait_start;
     logic [31:0] status;
     logic [31:0] stale_before;
     logic [31:0] timeouts_before;
+    logic [31:0] retrains_start;
     real         timeout_ns;
     real         arrival_ns;
 
     csr_read_value(STALE_ADDR, stale_before);
     csr_read_value(TIMEOUTS_ADDR, timeouts_before);
+    csr_read_value(port_register(RETRAINS_ADDR, 3), retrains_start);
     configure(4'd1);
     lost_before           = copies_lost[3];
     naks_before           = naks_received[3];
+    trainings_start       = trainings[3];
+    wait_start            = wait_trainings[3];
     lose_copies[3]        = LOST_COPIES;
     lose_next_copies[3]   = LOST_COPIES;
     lose_answer_copies[3] = WHOLE_LOSSES;
@@ -3494,33 +3513,68 @@ module tgw_tb;
     // posted request and A lost in turn
     void'(inject(0, KIND_POSTED, PORT_DIE[3]));
     send_held(0, 3, LATE_HOLD, held);
+    watched_flit[3]  = requests[0][held].flit;
+    first_beat_ns[3] = -1.0;
+    watched[3]       = 1'b1;
     wait_answers(DRAIN_LIMIT, $sformatf("%s: A behind the lost posted request", what));
     timeout_ns = $realtime;
+
+    // port 3 trains on A's wait limit
+    waited = 0;
+    while (trainings[3] == trainings_start && waited < DRAIN_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    lose_copies[3]       = AFTER_TRAINING_LOSSES;
+    lose_next_copies[3]  = 0;
+    lose_copies_whole[3] = 1'b1;
+    lost_at_training     = copies_lost[3];
+    watched[3]           = 1'b0;
+    if (trainings[3] == trainings_start || first_beat_ns[3] < 0.0) begin
+      fail($sformatf("%s: port 3 did not train while A was lost", what));
+      return;
+    end
+    limit_cycles = int'((pattern_seen_ns[3] - first_beat_ns[3]) / period_ns);
+    $display("%s: port 3 trained %0d cycles after A's first beat at its pins, flits lost %0d",
+             what, limit_cycles, lost_at_training - lost_before);
+    if (limit_cycles < WAIT_EPOCHS * TICK_CYCLES - LIMIT_SLACK || limit_cycles > (WAIT_EPOCHS + 1) * TICK_CYCLES + LIMIT_SLACK) begin
+      fail($sformatf("%s: port 3 trained %0d cycles after A's first beat, expected A's wait limit, %0d to %0d",
+                     what, limit_cycles, WAIT_EPOCHS * TICK_CYCLES - LIMIT_SLACK, (WAIT_EPOCHS + 1) * TICK_CYCLES + LIMIT_SLACK));
+    end
+    if (wait_trainings[3] != wait_start) fail($sformatf("%s: far die 3 started the training, not the gateway", what));
+    if (lost_at_training - lost_before <= LOST_COPIES) fail($sformatf("%s: A was not lost ahead of the training", what));
+
+    // A lost whole after the training
     waited = 0;
     while (hold_source[3] >= 0 && waited < DRAIN_LIMIT) begin
       cycles(1);
       waited++;
     end
+    lose_copies_whole[3] = 1'b0;
     if (hold_source[3] >= 0) begin
       fail($sformatf("%s: far die 3 never took A", what));
       return;
     end
     arrival_ns = last_accept_ns[3];
-    $display("%s: A reached far die 3 %0d cycles after its timeout, flits lost on the way %0d",
-             what, int'((arrival_ns - timeout_ns) / period_ns), copies_lost[3] - lost_before);
-    if (copies_lost[3] - lost_before != 2 * LOST_COPIES) begin
-      fail($sformatf("%s: far die 3 lost %0d copies, expected %0d", what, copies_lost[3] - lost_before, 2 * LOST_COPIES));
+    $display("%s: A reached far die 3 %0d cycles after its timeout and %0d after port 3 came up again, lost whole %0d times",
+             what, int'((arrival_ns - timeout_ns) / period_ns), int'((arrival_ns - far_up_ns[3]) / period_ns),
+             copies_lost[3] - lost_at_training);
+    if (copies_lost[3] - lost_at_training != AFTER_TRAINING_LOSSES) begin
+      fail($sformatf("%s: far die 3 lost %0d copies of A after the training, expected %0d",
+                     what, copies_lost[3] - lost_at_training, AFTER_TRAINING_LOSSES));
     end
 
-    // A still quarantined ahead of its answer's intact copy
+    // A still quarantined just ahead of its answer's intact copy
     waited = 0;
     while (lose_answer_copies[3] > 0 && waited < DRAIN_LIMIT) begin
       cycles(1);
       waited++;
     end
+    cycles(STATUS_READ_DELAY);
     csr_read_value(REORDER_STATUS_ADDR, status);
-    $display("%s: REORDER_STATUS %h after the last lost copy of A's answer, %0d cycles after A", what, status,
+    $display("%s: REORDER_STATUS %h before the intact copy of A's answer, %0d cycles after A", what, status,
              int'(($realtime - arrival_ns) / period_ns));
+    if (answer_kept_ns[3] >= arrival_ns) fail($sformatf("%s: bench read REORDER_STATUS after A's answer got through", what));
     if (status[15:8] != 8'd1) begin
       fail($sformatf("%s: REORDER_STATUS reads %h ahead of A's answer, expected A still quarantined", what, status));
     end
@@ -3548,8 +3602,13 @@ module tgw_tb;
     counter_expect(STALE_ADDR, int'(stale_before) + 1, int'(stale_before) + 1, $sformatf("%s: STALE_RESPONSES", what));
     counter_expect(TIMEOUTS_ADDR, int'(timeouts_before) + 1, int'(timeouts_before) + 1, $sformatf("%s: TIMEOUTS", what));
     counter_expect(LINK_DOWN_ADDR, 0, 0, $sformatf("%s: LINK_DOWN_DROPS", what));
+    counter_expect(port_register(RETRAINS_ADDR, 3), int'(retrains_start) + 1, int'(retrains_start) + 1,
+                   $sformatf("%s: RETRAINS[3]", what));
     csr_expect(REORDER_STATUS_ADDR, 32'h0000_0000, $sformatf("%s: REORDER_STATUS at the end", what));
-    if (trainings[3] != trainings_before[3]) fail($sformatf("%s: port 3 retrained while its flits were lost", what));
+    if (trainings[3] != trainings_start + 1) begin
+      fail($sformatf("%s: port 3 trained %0d times while its flits were lost, expected once", what, trainings[3] - trainings_start));
+    end
+    trainings_before[3] = trainings[3];
   endtask
 
   // The first grant after each core_rst_n takes tag 0x10, so the second
