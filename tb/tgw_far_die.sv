@@ -147,6 +147,7 @@ module tgw_far_die
   bit           answer_pin_open = 1'b0;
   bit           answer_kept_due = 1'b0;
   logic [7:0]   answer_copy_seq;
+  int           copies_left [256];     // copies of each sent flit still to lose
 
   // wait limit, in sequenced flits sent since the start, which never wrap
   longint       sent_total = 0;
@@ -378,6 +379,17 @@ module tgw_far_die
     return lost ? flit : flipped(flit);
   endfunction
 
+  function automatic flit_t sent_copy(flit_t flit, logic [7:0] seq, inout bit lost);
+    if (copies_left[seq] == 0) return flit;
+    copies_left[seq]--;
+    corrupted_sent[PORT]++;
+    if (lose_sent_whole[PORT]) begin
+      lost = 1'b1;
+      return flit;
+    end
+    return flipped(flit);
+  endfunction
+
   function automatic void send_new(flit_t content, bit response);
     flit_t      flit;
     logic [7:0] seq;
@@ -394,6 +406,7 @@ module tgw_far_die
     if (unacked() == 0) replay_timer = 0;
     retry[next_seq[5:0]]       = flit;
     completion_valid[next_seq] = 1'b0;
+    copies_left[next_seq]      = lose_sent_copies[PORT].size() > 0 ? lose_sent_copies[PORT].pop_front() : 0;
     next_seq++;
     sent_total++;
     if (response) begin
@@ -419,6 +432,10 @@ module tgw_far_die
       answer_kept_ns[PORT] = -1.0;
       corrupted        = 1'b1;
       flit             = answer_copy(flit, seq, lost, kept);
+    end
+    if (copies_left[seq] > 0) begin
+      corrupted = 1'b1;
+      flit      = sent_copy(flit, seq, lost);
     end
     push_flit(flit, 1'b1, !corrupted, 1'b0, seq, lost);
   endfunction
@@ -600,15 +617,18 @@ module tgw_far_die
     end
 
     if (replaying) begin
-      flit_t flit;
-      bit    lost;
-      bit    kept;
+      flit_t      flit;
+      logic [7:0] seq;
+      bit         lost;
+      bit         kept;
       flit = retry[replay_ptr[5:0]];
+      seq  = seq_of(flit);
       completion_valid[replay_ptr] = 1'b0;
       replay_ptr++;
       if (replay_ptr == next_seq) replaying = 1'b0;
-      flit = answer_copy(flit, seq_of(flit), lost, kept);
-      push_flit(flit, 1'b1, 1'b0, 1'b0, seq_of(flit), lost, kept);
+      flit = answer_copy(flit, seq, lost, kept);
+      flit = sent_copy(flit, seq, lost);
+      push_flit(flit, 1'b1, 1'b0, 1'b0, seq, lost, kept);
       flush_left = FLUSH_FLITS;
       return;
     end
@@ -757,6 +777,7 @@ module tgw_far_die
       advertised_rsp = 8'(restart_count(depth(), response_queue.size()));
       last_ack_sent  = 8'd255;
       credited_seq.delete();
+      for (int i = 0; i < 256; i++) copies_left[i] = 0;
       own_state_lost = 1'b0;
       state_cleared  = 1'b1;
       counts_open    = 1'b1;
@@ -1274,6 +1295,7 @@ module tgw_far_die
     for (int i = 0; i < CHANNEL; i++) pin_stage[i] = '0;
     for (int i = 0; i < 3; i++) skew_history[i] = '0;
     for (int i = 0; i < 256; i++) completion_valid[i] = 1'b0;
+    for (int i = 0; i < 256; i++) copies_left[i] = 0;
     for (int i = 0; i < WAIT_EPOCHS; i++) epoch_noted[i] = 1'b0;
     tx_data  = '0;
     tx_valid = 1'b0;

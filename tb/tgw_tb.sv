@@ -390,6 +390,16 @@ module tgw_tb;
     end
   endtask
 
+  // Routes of the case runs: dies 1 to 4 on ports 0 to 3, dies 0 and 5 on
+  // the local controller, every other die invalid
+  localparam logic [3:0] CASE_PORT_DIE [4]  = '{4'd1, 4'd2, 4'd3, 4'd4};
+  localparam logic [3:0] CASE_LOCAL_DIE [2] = '{4'd0, 4'd5};
+
+  task automatic write_case_routes();
+    for (int port = 0; port < 4; port++) write_route(CASE_PORT_DIE[port], {1'b1, 3'(port)});
+    foreach (CASE_LOCAL_DIE[i]) write_route(CASE_LOCAL_DIE[i], 4'b1100);
+  endtask
+
   // First gateway beat after the start-up reset
   task automatic time_first_pattern(int port);
     int waited;
@@ -403,6 +413,9 @@ module tgw_tb;
                      port, waited, TRAIN_START));
     end
   endtask
+
+  // Runs that start inside the hold after core_rst_n
+  localparam string HOLD_START_NAMES [1] = '{"nak_during_hold"};
 
   task automatic start_up();
     for (int port = 0; port < 4; port++) begin
@@ -437,7 +450,7 @@ module tgw_tb;
     end
 
     // no non-posted grant before the hold after core_rst_n has ended
-    cycles(TICK_BOUND);
+    if (!(test inside {HOLD_START_NAMES})) cycles(TICK_BOUND);
   endtask
 
   task automatic ring_traffic(int every, logic [3:0] nonposted_target [4]);
@@ -3217,7 +3230,7 @@ module tgw_tb;
     end
   endfunction
 
-  task automatic replayed_core_reset(string what);
+  task automatic replayed_core_reset(string what, bit case_routes = 1'b0);
     gateway_reset();
     for (int die = 0; die < 16; die++) route[die] = 4'd0;
     for (int port = 0; port < 4; port++) expect_state_lost[port] = 1'b1;
@@ -3226,7 +3239,11 @@ module tgw_tb;
     cycles(30);
     core_rst_n = 1'b1;
     core_release_ns = $realtime;
-    configure(4'hF);
+    if (case_routes) begin
+      write_case_routes();
+    end else begin
+      configure(4'hF);
+    end
     wait_links(what);
     for (int port = 0; port < 4; port++) trainings_before[port] = trainings[port];
   endtask
@@ -3626,6 +3643,345 @@ module tgw_tb;
   endtask
 
   // ==========================================================================
+  // NAKs that nothing answers, and an answer lost past the hold
+  // ==========================================================================
+  localparam string CASE_RUN_NAMES [3] = '{"nak_during_hold", "nak_during_quarantine", "answer_past_hold"};
+
+  localparam int  HOLD_REQUESTS     = 30;     // six more than far die 0's request credits
+  localparam int  NAK_LIMIT         = 600;    // bad update flit to the gateway's NAK at the far die
+  localparam int  CREDIT_SETTLE     = 100;    // far die 0's last request to its credit stall
+  localparam logic [7:0] CASE_TAG   = 8'h03;
+  localparam int  POSTED_LOSSES     = 7;      // first send and six timer replays
+  localparam int  ANSWER_LOSSES     = 13;     // first send and twelve replays, up to R2's grant without the wait limit
+  localparam int  POSTED_UP         = 2731;   // far die 1's link-up cycles from R1's arrival to the posted requests
+  localparam int  ANSWER_UP         = 2739;   // and to the answer's release, about 2,750 at its pins
+  localparam int  TRAINING_WATCH    = 3300;   // answer's release to the wait limit's training, past nine epochs
+
+  // A far die that starts training sends its pattern to a gateway end that
+  // is still up, which frames its first eight beats as flits with a bad CRC.
+  localparam int  PATTERN_FLITS     = 4;
+
+  // Far die 0 sends 30 requests for port 0 itself inside the hold after
+  // core_rst_n. Port 0's request queue takes 24 of them and far die 0 keeps
+  // six for want of credit. A bad update flit then draws a NAK that far
+  // die 0 can answer only with a new flit, which needs a credit that only a
+  // grant after the hold returns. The hold must end on ticks of link up.
+  task automatic test_nak_during_hold();
+    int serials [HOLD_REQUESTS];
+    int waited;
+    int naks_before;
+    int replays_before;
+    write_case_routes();
+    for (int i = 0; i < HOLD_REQUESTS; i++) serials[i] = inject(0, KIND_NONPOSTED, CASE_PORT_DIE[0]);
+    watched_flit[0]  = injected[0][0];
+    first_beat_ns[0] = -1.0;
+    watched[0]       = 1'b1;
+    wait_registered(0, serials[0]);
+    queued_ns[0] = real'(requests[0][serials[0]].sent_ps) / 1000.0 + real'(FAR_TO_QUEUE) * period_ns;
+
+    // 24 requests queued and acknowledged, six kept
+    wait_registered(0, serials[QUEUE_DEPTH - 1]);
+    waited = 0;
+    while (unacked_count[0] > 0 && waited < DRAIN_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(CREDIT_SETTLE);
+    $display("nak_during_hold: %0d requests queued at port 0 %0d cycles after core_rst_n, far die 0 keeps %0d",
+             QUEUE_DEPTH, int'(($realtime - core_release_ns) / period_ns), HOLD_REQUESTS - QUEUE_DEPTH);
+    if (unacked_count[0] != 0 || credit_left_req[0] != 0 || requests[0].exists(serials[QUEUE_DEPTH])) begin
+      fail($sformatf("nak_during_hold: far die 0 has %0d flits unacknowledged and %0d request credits, expected none of either",
+                     unacked_count[0], credit_left_req[0]));
+    end
+
+    // bad update flit, and a NAK that starts no replay
+    naks_before    = naks_received[0];
+    replays_before = replays_started[0];
+    bad_flits[0]   = 1;
+    waited = 0;
+    while (naks_received[0] == naks_before && waited < NAK_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    $display("nak_during_hold: NAK at far die 0 %0d cycles after core_rst_n", int'(($realtime - core_release_ns) / period_ns));
+    if (naks_received[0] == naks_before) fail("nak_during_hold: the gateway sent no NAK for the bad update flit");
+    if (replays_started[0] != replays_before) fail("nak_during_hold: far die 0 replayed on the NAK with nothing unacknowledged");
+    counter_expect(port_register(CRC_ERRORS_ADDR, 0), 1, 1, "nak_during_hold: CRC_ERRORS[0]");
+
+    // the hold ends and all 30 are answered
+    wait_answers(HOLD_LIMIT, "nak_during_hold: requests held after core_rst_n");
+    check_hold_end(0, up_at_beat_ns[0], UP_LEAD, UP_LAG + SLOT_SLACK, PORT_PATH, "nak_during_hold: port 0");
+    if (naks_received[0] != naks_before + 1) begin
+      fail($sformatf("nak_during_hold: far die 0 got %0d NAKs, expected 1", naks_received[0] - naks_before));
+    end
+    counter_expect(STALE_ADDR, 0, 0, "nak_during_hold: STALE_RESPONSES");
+    counter_expect(TIMEOUTS_ADDR, 0, 0, "nak_during_hold: TIMEOUTS");
+    counter_expect(LINK_DOWN_ADDR, 0, 0, "nak_during_hold: LINK_DOWN_DROPS");
+    counter_expect(UNROUTABLE_ADDR, 0, 0, "nak_during_hold: UNROUTABLE");
+    for (int port = 0; port < 4; port++) begin
+      if (trainings[port] != trainings_before[port]) fail($sformatf("nak_during_hold: port %0d retrained", port));
+    end
+  endtask
+
+  // Far die 0's controller never answers, so sixteen requests for port 0
+  // from far dies 1 to 3 time out and fill the table with quarantines.
+  // Far die 0 has nothing to send, so the NAK for its bad update flit stays
+  // outstanding for good. The quarantines must still end at their bound,
+  // neither earlier nor later, and let far die 1's requests through.
+  task automatic test_nak_during_quarantine();
+    int          serials [REORDER_ENTRIES];
+    int          senders [REORDER_ENTRIES];
+    int          posted;
+    int          waited;
+    int          naks_before;
+    int          replays_before;
+    int          sent_before;
+    logic [31:0] status;
+    real         read_start;
+    real         start;
+    real         last_empty_ns;
+    real         all_held_ns;
+    real         nak_ns;
+    real         earliest_end;
+    real         latest_end;
+    real         released_ns;
+    bit          answered;
+    bit          forwarded;
+    bit          early_reported;
+    bit          late_reported;
+    write_case_routes();
+    csr_write_value(CONTROL_ADDR, {24'd0, 4'd1, LOCAL_DIE});
+    die_id       = LOCAL_DIE;
+    answering[0] = 1'b0;
+
+    // sixteen requests timed out and quarantined
+    for (int i = 0; i < REORDER_ENTRIES; i++) begin
+      senders[i] = 1 + i % 3;
+      serials[i] = inject(senders[i], KIND_NONPOSTED, CASE_PORT_DIE[0]);
+    end
+    for (int i = 0; i < REORDER_ENTRIES; i++) begin
+      wait_registered(senders[i], serials[i]);
+      allow_status(senders[i], serials[i], STATUS_TIMEOUT_BIT, 1'b1);
+    end
+    start         = $realtime;
+    last_empty_ns = start;
+    do begin
+      read_start = $realtime;
+      csr_read_value(REORDER_STATUS_ADDR, status);
+      if (status[15:8] == 8'd0) last_empty_ns = read_start;
+    end while (status[15:8] != 8'(REORDER_ENTRIES) && $realtime < start + real'(2 * HOLD_LIMIT) * period_ns);
+    all_held_ns = $realtime;
+    wait_answers(1000, "nak_during_quarantine: timed-out requests");
+    counter_expect(TIMEOUTS_ADDR, REORDER_ENTRIES, REORDER_ENTRIES, "nak_during_quarantine: TIMEOUTS");
+    csr_expect(REORDER_STATUS_ADDR, {16'd0, 8'(REORDER_ENTRIES), 8'd0}, "nak_during_quarantine: REORDER_STATUS after the timeouts");
+
+    // bad update flit, and a NAK that starts no replay
+    naks_before    = naks_received[0];
+    replays_before = replays_started[0];
+    sent_before    = flits_sent[0];
+    bad_flits[0]   = 1;
+    waited = 0;
+    while (naks_received[0] == naks_before && waited < NAK_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    nak_ns = $realtime;
+    if (naks_received[0] == naks_before) fail("nak_during_quarantine: the gateway sent no NAK for the bad update flit");
+    if (replays_started[0] != replays_before) fail("nak_during_quarantine: far die 0 replayed on the NAK with nothing unacknowledged");
+    counter_expect(port_register(CRC_ERRORS_ADDR, 0), 1, 1, "nak_during_quarantine: CRC_ERRORS[0]");
+
+    // a non-posted request to port 2 and a posted one to port 3 behind it
+    answer_delay[2] = 0;
+    void'(inject(1, KIND_NONPOSTED, CASE_PORT_DIE[2]));
+    posted = inject(1, KIND_POSTED, CASE_PORT_DIE[3]);
+    earliest_end   = last_empty_ns + real'((QUARANTINE_TICKS - 1) * TICK_CYCLES - STATUS_SLACK) * period_ns;
+    latest_end     = all_held_ns + real'(QUARANTINE_TICKS * TICK_CYCLES + STATUS_SLACK) * period_ns;
+    released_ns    = -1.0;
+    early_reported = 1'b0;
+    late_reported  = 1'b0;
+    do begin
+      read_start = $realtime;
+      csr_read_value(REORDER_STATUS_ADDR, status);
+      if ($realtime < earliest_end && status[15:8] != 8'(REORDER_ENTRIES) && !early_reported) begin
+        fail($sformatf("nak_during_quarantine: REORDER_STATUS %h %.0f cycles after the first timeout could have started, quarantine ended early",
+                       status, ($realtime - last_empty_ns) / period_ns));
+        early_reported = 1'b1;
+      end
+      if (read_start > latest_end && status[15:8] != 8'd0 && !late_reported) begin
+        fail($sformatf("nak_during_quarantine: REORDER_STATUS %h %.0f cycles after every entry was quarantined, expected none quarantined",
+                       status, (read_start - all_held_ns) / period_ns));
+        late_reported = 1'b1;
+      end
+      if (status[15:8] == 8'd0 && released_ns < 0.0) released_ns = read_start;
+      answered  = answer_pending[1].size() == 0 && injected[1].size() == 0;
+      forwarded = injected[1].size() == 0 && request_delivered(1, posted);
+    end while (!(answered && forwarded && status[15:8] == 8'd0)
+               && $realtime < latest_end + real'(RELEASE_ALLOWANCE) * period_ns);
+    if (released_ns >= 0.0) begin
+      $display("nak_during_quarantine: no entry quarantined %.0f cycles after all were, %.0f after the NAK",
+               (released_ns - all_held_ns) / period_ns, (released_ns - nak_ns) / period_ns);
+    end
+    if (!answered) fail("nak_during_quarantine: far die 1's non-posted request got no response after the quarantine bound");
+    if (!forwarded) fail("nak_during_quarantine: far die 1's posted request was not forwarded after the quarantine bound");
+    if (flits_sent[0] != sent_before || naks_received[0] != naks_before + 1) begin
+      fail("nak_during_quarantine: far die 0 answered the NAK or got another one");
+    end
+
+    counter_expect(TIMEOUTS_ADDR, REORDER_ENTRIES, REORDER_ENTRIES, "nak_during_quarantine: TIMEOUTS");
+    counter_expect(STALE_ADDR, 0, 0, "nak_during_quarantine: STALE_RESPONSES");
+    counter_expect(LINK_DOWN_ADDR, 0, 0, "nak_during_quarantine: LINK_DOWN_DROPS");
+    counter_expect(UNROUTABLE_ADDR, 0, 0, "nak_during_quarantine: UNROUTABLE");
+    answering[0]    = 1'b1;
+    answer_delay[2] = 40;
+    if (answered && forwarded) drain();
+  endtask
+
+  // R1 from far die 0 reaches far die 1, which holds its answer through
+  // core_rst_n. R2 then waits for the hold with R1's tag. Far die 1 sends
+  // two posted requests to die 5 and the answer, all lost whole. The first
+  // posted request gets through at its eighth copy, and its acknowledge
+  // restarts far die 1's count of replays in a row, so only the wait limit
+  // bounds the answer's wait. Port 1 goes down for the training that the
+  // limit starts, so R2 completes at its grant with status link down, and
+  // the answer arrives in the restarted hold and must be dropped as stale.
+  //
+  // The copies still to be lost after the training arrive with a bad CRC.
+  // The gateway's NAK is then outstanding for some 800 cycles of the hold,
+  // which must still end 23 ticks after the link came up, as R3 shows.
+  task automatic test_answer_past_hold();
+    int          old_request;
+    int          new_request;
+    int          third_request;
+    int          posted [2];
+    int          waited;
+    int          up_at_arrival;
+    int          up_at_release;
+    int          answer_cycles;
+    int          naks_before;
+    int          replays_before;
+    int          trainings_start;
+    int          wait_start;
+    int          spoiled_before;
+    int          spoiled;
+    logic [7:0]  old_tag;
+    real         arrival_ns;
+    real         up_ns;
+    real         release_ns;
+    real         trained_ns;
+    real         third_at_pins_ns;
+
+    // R1 held by far die 1
+    write_case_routes();
+    hold_answers[1] = 1'b1;
+    next_tag[0]     = CASE_TAG;
+    old_request = inject(0, KIND_NONPOSTED, CASE_PORT_DIE[1]);
+    wait_registered(0, old_request);
+    wait_delivered(0, old_request, "answer_past_hold");
+    arrival_ns    = last_accept_ns[1];
+    up_at_arrival = far_up_cycles[1] - int'(($realtime - arrival_ns) / period_ns);
+    old_tag       = requests[0][old_request].gateway_tag;
+
+    // core_rst_n 200 cycles after R1's arrival
+    while ($realtime < arrival_ns + 200.0 * period_ns) cycles(1);
+    replayed_core_reset("answer_past_hold: core_rst_n", 1'b1);
+    up_ns = far_up_ns[1];
+    $display("answer_past_hold: R1 (gateway tag %h) reached far die 1 %0d link-up cycles before its link went down",
+             old_tag, far_up_cycles[1] - up_at_arrival - int'(($realtime - up_ns) / period_ns));
+    cycles(100);
+    if (!is_barred(0, old_request)) fail("answer_past_hold: bench does not bar R1's answer at port 0");
+
+    // R2 waits for the hold
+    next_tag[0] = CASE_TAG;
+    new_request = inject(0, KIND_NONPOSTED, CASE_PORT_DIE[1]);
+    wait_registered(0, new_request);
+
+    // two posted requests and R1's answer, all lost whole
+    lose_sent_copies[1].push_back(POSTED_LOSSES);
+    lose_sent_copies[1].push_back(ANSWER_LOSSES);
+    lose_sent_whole[1]    = 1'b1;
+    lose_answer_copies[1] = ANSWER_LOSSES;
+    lose_answer_whole[1]  = 1'b1;
+    naks_before     = naks_received[1];
+    replays_before  = timer_replays[1];
+    trainings_start = trainings[1];
+    wait_start      = wait_trainings[1];
+    while (far_up_cycles[1] - up_at_arrival < POSTED_UP) cycles(1);
+    posted[0] = inject(1, KIND_POSTED, CASE_LOCAL_DIE[1]);
+    posted[1] = inject(1, KIND_POSTED, CASE_LOCAL_DIE[1]);
+    while (far_up_cycles[1] - up_at_arrival < ANSWER_UP) cycles(1);
+    up_at_release   = far_up_cycles[1];
+    release_ns      = $realtime;
+    hold_answers[1] = 1'b0;
+
+    // far die 1 trains on the wait limit, and R2 completes with link down
+    waited = 0;
+    while (trainings[1] == trainings_start && waited < TRAINING_WATCH) begin
+      cycles(1);
+      waited++;
+    end
+    allow_status(0, new_request, STATUS_LINK_DOWN_BIT, 1'b1);
+    lose_sent_whole[1]   = 1'b0;
+    lose_answer_whole[1] = 1'b0;
+    spoiled_before       = corrupted_sent[1];
+    trained_ns           = $realtime;
+    $display("answer_past_hold: far die 1 trained %0d cycles after link up, after %0d timer replays and %0d NAKs",
+             int'((trained_ns - up_ns) / period_ns), timer_replays[1] - replays_before, naks_received[1] - naks_before);
+    if (trainings[1] == trainings_start) fail("answer_past_hold: far die 1 did not train while R1's answer was lost");
+    if (wait_trainings[1] != wait_start + 1) fail("answer_past_hold: far die 1's training was not started by its wait limit");
+    if (naks_received[1] != naks_before) fail("answer_past_hold: the gateway sent a NAK while the copies were lost whole");
+    if (!request_delivered(1, posted[0]) || request_delivered(1, posted[1])) begin
+      fail("answer_past_hold: the first posted request did not get through ahead of the training, or the second did");
+    end
+
+    waited = 0;
+    while (!link_up[1] && waited < LINK_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    if (!requests[0].exists(new_request) || !requests[0][new_request].answered || requests[0][new_request].delivered) begin
+      fail("answer_past_hold: R2 did not complete with link down while port 1 trained");
+    end
+
+    // R3 waits for the restarted hold, past the far die's second down mark
+    cycles(100);
+    next_tag[0] = CASE_TAG;
+    send_watched(0, 1, CASE_PORT_DIE[1], third_request);
+
+    // R1's answer intact inside the hold, then R3
+    third_at_pins_ns = -1.0;
+    waited = 0;
+    while ((answer_kept_ns[1] < release_ns || third_at_pins_ns < 0.0) && waited < 2 * HOLD_LIMIT) begin
+      cycles(1);
+      waited++;
+      if (third_at_pins_ns < 0.0 && request_delivered(0, third_request)) third_at_pins_ns = $realtime;
+    end
+    if (answer_kept_ns[1] < release_ns) begin
+      fail("answer_past_hold: R1's answer never reached the gateway intact");
+      return;
+    end
+    answer_cycles = up_at_release - up_at_arrival + int'((answer_copy_ns[1] - release_ns) / period_ns);
+    $display("answer_past_hold: R1's answer at far die 1's pins after %0d link-up cycles, intact %0d cycles after the training",
+             answer_cycles, int'((answer_kept_ns[1] - trained_ns) / period_ns));
+    if (answer_cycles > ANSWER_LIMIT) begin
+      fail($sformatf("answer_past_hold: bench sent R1's answer after %0d link-up cycles, beyond the responder limit", answer_cycles));
+    end
+    if (third_at_pins_ns >= 0.0 && third_at_pins_ns < answer_kept_ns[1]) fail("answer_past_hold: R3 reached far die 1 ahead of R1's answer");
+    if (naks_received[1] == naks_before) fail("answer_past_hold: the copies with a bad CRC drew no NAK");
+    check_hold_end(1, up_at_beat_ns[1], UP_LEAD, UP_LAG + SLOT_SLACK, PORT_PATH, "answer_past_hold: port 1 after the training");
+
+    // R3 completed by its own answer, R1's answer dropped
+    wait_answers(NEWER_LIMIT, "answer_past_hold: R3");
+    spoiled = corrupted_sent[1] - spoiled_before;
+    counter_expect(STALE_ADDR, 1, 1, "answer_past_hold: STALE_RESPONSES");
+    counter_expect(TIMEOUTS_ADDR, 0, 0, "answer_past_hold: TIMEOUTS");
+    counter_expect(LINK_DOWN_ADDR, 0, 0, "answer_past_hold: LINK_DOWN_DROPS");
+    counter_expect(port_register(CRC_ERRORS_ADDR, 1), spoiled, spoiled + PATTERN_FLITS, "answer_past_hold: CRC_ERRORS[1]");
+    if (trainings[1] != trainings_start + 1) begin
+      fail($sformatf("answer_past_hold: far die 1 trained %0d times, expected once", trainings[1] - trainings_start));
+    end
+  endtask
+
+  // ==========================================================================
   // Cleared training with a full egress FIFO
   // ==========================================================================
   localparam string EGRESS_RUN_NAMES [1] = '{"full_egress_flush"};
@@ -3763,7 +4119,7 @@ module tgw_tb;
     $display("test %s, core period %.3f ns", test, period_ns);
 
     start_up();
-    if (!(test inside {RUN_NAMES, REORDER_RUN_NAMES, TRAINING_RUN_NAMES, EGRESS_RUN_NAMES, REPLAYED_RUN_NAMES})) begin
+    if (!(test inside {RUN_NAMES, REORDER_RUN_NAMES, TRAINING_RUN_NAMES, EGRESS_RUN_NAMES, REPLAYED_RUN_NAMES, CASE_RUN_NAMES})) begin
       fail($sformatf("unknown test %s", test));
       next_tests.delete();
       finish_run();
@@ -3805,6 +4161,10 @@ module tgw_tb;
 
   initial begin wait (started); if (test == "full_egress_flush") begin test_full_egress_flush(); finish_run(); end end
   initial begin wait (started); if (test == "replayed_answer")   begin test_replayed_answer();   finish_run(); end end
+
+  initial begin wait (started); if (test == "nak_during_hold")       begin test_nak_during_hold();       finish_run(); end end
+  initial begin wait (started); if (test == "nak_during_quarantine") begin test_nak_during_quarantine(); finish_run(); end end
+  initial begin wait (started); if (test == "answer_past_hold")      begin test_answer_past_hold();      finish_run(); end end
 
   initial begin
     #(WATCHDOG_NS);

@@ -87,6 +87,8 @@ package tgw_tb_pkg;
   int         lose_count_half    [4] = '{-1, -1, -1, -1};   // lost flit only with its request count in this half (bit 7)
   int         lose_answer_copies [4] = '{0, 0, 0, 0};   // copies of the next answer sent, first send and replays, to corrupt
   bit         lose_answer_whole  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // those copies lose both beats on the channel instead
+  int         lose_sent_copies   [4][$];                // copies to lose of each next new sequenced flit, first send and replays
+  bit         lose_sent_whole    [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // those copies lose both beats on the channel, else their CRC
   bit         lose_copies_whole  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // gateway flits lost by lose_copies vanish whole, so no NAK follows
 
   // ==========================================================================
