@@ -250,7 +250,8 @@ sts_replay          out  1     north      one cycle: replay started
 sts_retrain         out  1     north      one cycle: training started
 sts_eb_overflow     out  1     north      one cycle: elastic-buffer overflow
 sts_replay_wait     out  1     north      a NAK was sent and the flit it asks for
-                                          has not arrived
+                                          has not arrived (the top reads it
+                                          nowhere)
 core_clk            in   1     north      core clock, already muxed
 core_rst_n          in   1     north      core reset, synchronized at the top,
                                           registered once in the partition

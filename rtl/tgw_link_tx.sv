@@ -25,6 +25,7 @@ module tgw_link_tx
   input  logic [7:0]   ack_seq,
   input  logic [7:0]   acked_seq,
   input  logic         ack_advance,
+  input  logic [7:0]   acked_flits,
   input  logic         replay_request,
   input  logic         nak_request,
   input  logic         rate_hold_seen,
@@ -95,7 +96,8 @@ module tgw_link_tx
   logic [7:0] replay_seq;
 
   assign replay_trigger = link_up && (replay_request || (replay_timer == 8'hFF && !ack_advance));
-  assign replay_stall   = replay_trigger && replay_count == 3'd7 && !ack_advance;
+  logic       age_over;
+  assign replay_stall   = (replay_trigger && replay_count == 3'd7 && !ack_advance) || age_over;
   assign replay_start   = replay_trigger && !replay_stall;
   assign replay_event   = replay_start;
   assign replay_seq     = replay_start ? acked_seq + 8'd1 : replay_ptr;
@@ -281,6 +283,39 @@ module tgw_link_tx
       replay_timer <= 8'd0;
     end else begin
       replay_timer <= replay_timer + 8'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------- flit age
+  // The link up time is cut into epochs of 256 cycles. At each epoch's end
+  // the transmitter notes how many flits are unacknowledged: aged_left[k]
+  // counts those noted k+1 epoch ends ago that are still unacknowledged before
+  // this cycle's acknowledge, which took acked_flits more. A flit that is
+  // still unacknowledged at the eighth epoch end after the one that noted it
+  // starts training, so no flit waits more than 9 x 256 = 2,304 cycles from
+  // its first send while the link stays up, whatever its replays and the
+  // acknowledges of the flits ahead of it do (section 4.3). The training
+  // starts in the cycle after that epoch end.
+  logic [7:0]      epoch_timer;
+  logic [7:0][6:0] aged_left;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !link_up) begin
+      epoch_timer <= 8'd0;
+      aged_left   <= '0;
+      age_over    <= 1'b0;
+    end else begin
+      epoch_timer <= epoch_timer + 8'd1;
+      age_over    <= epoch_timer == 8'hFF && 8'(aged_left[7]) > acked_flits;
+      for (int k = 0; k < 8; k++) begin
+        if (epoch_timer == 8'hFF && k == 0) begin
+          aged_left[k] <= 7'(unacked_count);
+        end else if (epoch_timer == 8'hFF) begin
+          aged_left[k] <= 8'(aged_left[k-1]) <= acked_flits ? 7'd0 : aged_left[k-1] - 7'(acked_flits);
+        end else begin
+          aged_left[k] <= 8'(aged_left[k]) <= acked_flits ? 7'd0 : aged_left[k] - 7'(acked_flits);
+        end
+      end
     end
   end
 

@@ -285,6 +285,7 @@ module tgw_port
     .ack_seq        (ack_seq),
     .acked_seq      (acked_seq),
     .ack_advance    (ack_advance),
+    .acked_flits    (acked_flits),
     .replay_request (replay_request),
     .nak_request    (nak_request),
     .rate_hold_seen (rate_hold_seen),

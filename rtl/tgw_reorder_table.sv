@@ -47,7 +47,6 @@ module tgw_reorder_table
   // ---------------------------------------------------------------- ports and registers
   input  logic [3:0]            link_up_q,
   input  logic [3:0]            state_lost,
-  input  logic [3:0]            replay_wait,
   input  logic [4:0][4:0]       out_grant_q,
   input  logic [3:0][8:0]       egr_done,
   input  logic                  local_done,
@@ -158,18 +157,17 @@ module tgw_reorder_table
     write_index      = check_index;
   end
 
-  // ---------------------------------------------------------------- departure and quiet links
+  // ---------------------------------------------------------------- departure
   // An entry records how many flits its output had been sent when its
   // request was granted. The request has left the gateway once the output
   // reports as many flits done: acknowledged by the far die or dropped by a
   // training, or taken on m_axis. Nine bits hold both the flits on their
   // way and those done since the entry's last visit.
-  // The partitions' counts and replay flags are registered here, since
-  // they cross the die from the partitions' pins.
+  // The partitions' counts are registered here, since they cross the die
+  // from the partitions' pins.
   logic [4:0][8:0] sent_q;
   logic [8:0]      local_done_q;
   logic [3:0][8:0] egr_done_q;
-  logic [3:0]      replay_wait_q;
   logic [7:0][8:0] sent_count;
   logic [7:0][8:0] done_count;
 
@@ -178,14 +176,12 @@ module tgw_reorder_table
       sent_q        <= '0;
       local_done_q  <= '0;
       egr_done_q    <= '0;
-      replay_wait_q <= '0;
     end else begin
       for (int o = 0; o < 5; o++) begin
         sent_q[o] <= sent_q[o] + 9'(|out_grant_q[o]);
       end
       local_done_q  <= local_done_q + 9'(local_done);
       egr_done_q    <= egr_done;
-      replay_wait_q <= replay_wait;
     end
   end
 
@@ -197,39 +193,13 @@ module tgw_reorder_table
     end
   end
 
-  // A link is quiet once 256 cycles have passed without its receiver
-  // waiting for a replay, so a response lost on the way back stops the
-  // count of its entry's bound until the replay has arrived.
-  logic [3:0][7:0] quiet_q;
-  logic [4:0]      quiet;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quiet_q <= '1;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (replay_wait_q[p]) begin
-          quiet_q[p] <= '0;
-        end else if (quiet_q[p] != '1) begin
-          quiet_q[p] <= quiet_q[p] + 1'b1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      quiet[p] = quiet_q[p] == '1 && !replay_wait_q[p];
-    end
-    quiet[4] = 1'b1;
-  end
-
   // ---------------------------------------------------------------- timer
   // Entries are visited one a cycle, each once in every 256 cycles, so one
   // comparator serves the whole table and at most one entry times out a cycle.
-  // A quarantine and the hold after reset both end at the 23rd tick, so that
-  // they outlast the responder limit and seven replays by the far die's
-  // timer of an answer lost whole, which the receiver cannot see.
+  // A quarantine and the hold after reset both end at the 23rd tick of link
+  // up, so that they outlast the responder limit and the longest wait of an
+  // answer on its link, which the far die's transmitter bounds by training
+  // (Ennadai-TGW die-to-die test gateway, sections 4.3 and 8.7).
   localparam logic [4:0] BOUND_TICKS = 5'd23;
 
   logic [7:0]            timer_q;
@@ -254,7 +224,7 @@ module tgw_reorder_table
     visit_port     = out_port_q[visit_index];
     visit_lead     = done_count[visit_port] - position_q[visit_index];
     visit_departed = departed_q[visit_index] || !visit_lead[8];
-    visit_counts   = visit_departed && (visit_port[2] || quiet[visit_port[1:0]]);
+    visit_counts   = visit_departed;
     expired        = visit_wait && timeout != '0 && visit_age >= 5'(timeout);
     timed_out      = expired && !(write_match && check_index == visit_index);
   end
@@ -310,8 +280,8 @@ module tgw_reorder_table
 
   // ---------------------------------------------------------------- entry updates
   // A quarantined entry's age counts its visits once its request has left
-  // the gateway, while its output's link is up and quiet, and restarts
-  // whenever that link is down. The local link counts as up and quiet.
+  // the gateway, while its output's link is up, and restarts whenever that
+  // link is down. The local link counts as up.
   logic [ENTRIES-1:0] link_down;
   logic [ENTRIES-1:0] requester_lost;
   logic [ENTRIES-1:0] bound_reached;
@@ -408,7 +378,7 @@ module tgw_reorder_table
   // ---------------------------------------------------------------- hold after reset
   // Tags restart at core_rst_n while far dies may still answer requests from
   // before it, so no non-posted request goes to an output until its link has
-  // been up for BOUND_TICKS quiet ticks in a row, or to the local controller
+  // been up for BOUND_TICKS ticks in a row, or to the local controller
   // until BOUND_TICKS ticks after the reset. Responses in between find no
   // entry.
   logic [4:0]      output_up;
@@ -426,7 +396,7 @@ module tgw_reorder_table
       for (int o = 0; o < 5; o++) begin
         if (!output_up[o]) begin
           hold_ticks_q[o] <= '0;
-        end else if (tick && reset_hold_q[o] && quiet[o]) begin
+        end else if (tick && reset_hold_q[o]) begin
           hold_ticks_q[o] <= hold_ticks_q[o] + 1'b1;
           if (hold_ticks_q[o] == BOUND_TICKS - 1'b1) begin
             reset_hold_q[o] <= 1'b0;

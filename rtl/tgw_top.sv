@@ -520,7 +520,6 @@ module tgw_top
     .retire_data_last_q  (retire_data_last),
     .link_up_q           (link_up_q),
     .state_lost          (sts_state_lost),
-    .replay_wait         (sts_replay_wait),
     .out_grant_q         (out_grant),
     .egr_done            (egr_done),
     .local_done          (local_credit),
