@@ -1159,7 +1159,7 @@ rebuilt netlist, and its rtl and gatesim checks, which failed before, pass
 of its branches, against 90% for each, and coverage runs in CI (``make
 coverage``).
 
-Seven later changes mend logic, each with the tests that failed before it and
+Eight later changes mend logic, each with the tests that failed before it and
 pass after it, which the table below names.
 
 ========= ================================================== =====================================
@@ -1185,6 +1185,11 @@ acdc743   a quarantine's bound and the hold after            replayed_answer
           core_rst_n count 23 quiet ticks, which hold
           seven timer replays of an answer lost whole
           (sections 6.4, 7 and 8.7)
+44bd989   a link end trains on a flit unacknowledged for     nak_during_hold,
+          eight epochs, and the quarantine's bound and the   nak_during_quarantine,
+          hold after core_rst_n count ticks of link up       answer_past_hold,
+          without waiting on sts_replay_wait (sections 4.3,  replayed_answer
+          6.4, 7 and 8.7)
 ========= ================================================== =====================================
 
 Commit 253eed2 changes no logic. It takes m_axis_tready off the select of the

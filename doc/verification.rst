@@ -53,7 +53,8 @@ far side: the training pattern and the train-flit handshake with state_lost and
 the next expected sequence number, CRC-16, sequence numbers, the cumulative
 acknowledge with its window of 64, NAKs in update flits, go-back-N replay from
 its retry copy, the replay timer of 256 cycles, the eight-replay retrain, the
-training timeout of 2048 cycles, cumulative credits with their window of 24,
+retrain on a flit unacknowledged for eight epochs (counted apart from its
+other trainings), the training timeout of 2048 cycles, cumulative credits with their window of 24,
 a receive queue of 24 flits for each class, rate_hold and the transmit order
 of section 4.6. Its train flits carry 24 less the occupancy of each queue,
 and it takes neither the acknowledge nor the credit counts of a train flit
@@ -207,6 +208,11 @@ early marker                      eight beats of zeros ahead of the pattern
 pattern burst with a gap          the pattern burst above with one idle
                                   cycle ahead of it or between two of its
                                   beats
+lost far-die flits                a set number of copies of each of the far
+                                  die's next sequenced flits lost, whole or
+                                  with a bad CRC
+whole gateway losses              the lost gateway flit above removed whole,
+                                  so that the far die sends no NAK
 ================================= ============================================
 
 3 Checks
@@ -519,83 +525,105 @@ retrain_handshake   RETRAIN of port 3 written twice, both ends up within 1,024
                     of 2, no lane skew               handshake (section 3.3)
 =================== ================================ ================================ ========
 
-Eight runs check the reorder table's handling of responses that never come,
+Eleven runs check the reorder table's handling of responses that never come,
 that come from before a cleared link state or that come late within the
-responder limit, the rate of the local link, and the egress FIFO's drops
-at a training that clears link state. They are listed below. The sign-off
-bench takes twelve runs at most, so ``make bench-runs`` makes these eight
-on the build of the counterexample cases and prints the number passed and
+responder limit, the hold after core_rst_n and the quarantine bound under a
+NAK that nothing answers, the rate of the local link, and the egress FIFO's
+drops at a training that clears link state. They are listed below. The
+sign-off bench takes twelve runs at most, so ``make bench-runs`` makes these
+eleven on the build of the counterexample cases and prints the number passed and
 failed. Each read of REORDER_STATUS is timed from its start to its end, so
 the quarantine bounds of lost_response hold whatever the entries' tick
 phases, with 8 cycles for the register stages.
 
-================= ===================================== ===========================================
-Run               Drives                                Checks
-================= ===================================== ===========================================
-lost_response     timeout of 1 tick, 16 non-posted      each request completes with status timeout,
-                  requests to the local controller,     TIMEOUTS 16, REORDER_STATUS 0x1000, still
-                  which takes them and never answers,   0x1000 until 5,632 cycles after the first
-                  then a non-posted request from port 0 entry could have timed out and no entry
-                  to port 2 and a posted request from   quarantined 5,888 cycles after the last,
-                  port 0 to port 3                      then the non-posted request answered and the
-                                                        posted request forwarded within 600 cycles
-reset_response    far die 1 answers after 3,000         the old answer never reaches port 0 and is
-                  cycles, a non-posted request from far counted in STALE_RESPONSES (1), the new
-                  die 0 with tag 1 to port 1, then      request completes with status ok and its own
-                  core_rst_n for 30 cycles 200 cycles   answer, no timeout or link-down drop
-                  later, then a second request from far
-                  die 0 with the same tag to port 1
-requester_cleared far die 2 answers after 3,000         the old answer never reaches port 0 and is
-                  cycles, a non-posted request from far counted in LINK_DOWN_DROPS (1), the new
-                  die 0 with tag 0 to port 2, then far  request answered, no stale response or
-                  die 0 loses its link state 300 cycles timeout
-                  later and sends a request with the
-                  same tag to port 3
-local_rate        far die 2 streams posted requests to  spacing of beat 0 on m_axis, of far die 2's
-                  the local controller and far die 0 to flits at its pins and of port 0's stream
-                  port 2, both at full rate, with       into the gateway and out of port 2, each at
-                  m_axis_tready held at 1               most 2.01 cycles a flit over 6,000 cycles,
-                                                        quiet counters
-cleared_request   far dies 1 and 3 fill the table with  R1's response discarded and counted in
-                  requests to far die 2, which answers  LINK_DOWN_DROPS, far die 0 gets one response
-                  after 2,000 cycles; far die 0's R1    with tag 0x00, R2's, port 0's order kept;
-                  (tag 0x00) waits in its ingress queue posted requests queued with them delivered;
-                  through far die 0's loss of state,    in the sweep, every response of a request
-                  then R2 with tag 0x00; a mixed queue  that arrived before the clearing discarded
-                  of posted and non-posted requests;
-                  97 rounds moving R1's grant one cycle
-                  at a time across the clearing
-offered_bound     TIMEOUT 1 and m_axis_tready held at   A still quarantined 6,648 cycles after its
-                  0: posted P, then non-posted A behind timeout (REORDER_STATUS 0x100); A's answer,
-                  it, then streams to the local         offered at most 3,000 cycles after A,
-                  controller, which holds A's answer    dropped as stale and every request answered
-                  until A's tag is reused; a far-die    with its own payload; in the far-die parts
-                  part on far die 1 and again on far    STALE_RESPONSES 2, then 3, CRC_ERRORS 7 on
-                  die 3, A's flit and its answer each   the port, no retrain
-                  lost 7 times
-replayed_answer   far die 1 holds R1 (tag 1) from far   R1's answer never reaches port 0, R2 is
-                  die 0 through core_rst_n, then        still held when it arrives and completes
-                  answers it 2,970 link-up cycles after with its own answer; in each round the
-                  R1 arrived, and R2 with tag 1 follows answer to A never reaches port 0 and the
-                  (once with 7 copies of the answer     request that takes A's tag again is
-                  lost whole, once with 5); then four   completed by its own answer; in the
-                  rounds at TIMEOUT 1 in which far die  last round A still quarantined
-                  3 answers A 2,989 cycles after it     (REORDER_STATUS 0x100) after the last
-                  arrived, lost whole 7 times, while    lost copy of its answer, about 4,570
-                  traffic brings A's tag round again;   cycles after A, and the answer dropped
-                  a last round in which far die 3 loses (STALE_RESPONSES and TIMEOUTS one
-                  the flit ahead of A 7 times and then  higher)
-                  A 7 times, so A arrives about 2,760
-                  cycles after its timeout
-full_egress_flush far die 0 sends 70 posted requests to no request of the batch reaches far die 1
-                  far die 1, which has 48 more queue    after the cleared training, and
-                  entries and loses every copy of the   LINK_DOWN_DROPS stays 0, so the six were
-                  first, so port 1 stops at 64          in the FIFO and not in port 0's queue.
-                  unacknowledged flits with the last    Then 24 requests delivered, RETRAINS[1]
-                  six in its egress FIFO, then far die  two higher
-                  1 loses its link state. Two rounds,
-                  whose drops start at slots 4 and 2
-================= ===================================== ===========================================
+===================== ===================================== ===========================================
+Run                   Drives                                Checks
+===================== ===================================== ===========================================
+lost_response         timeout of 1 tick, 16 non-posted      each request completes with status timeout,
+                      requests to the local controller,     TIMEOUTS 16, REORDER_STATUS 0x1000, still
+                      which takes them and never answers,   0x1000 until 5,632 cycles after the first
+                      then a non-posted request from port 0 entry could have timed out and no entry
+                      to port 2 and a posted request from   quarantined 5,888 cycles after the last,
+                      port 0 to port 3                      then the non-posted request answered and the
+                                                            posted request forwarded within 600 cycles
+reset_response        far die 1 answers after 3,000         the old answer never reaches port 0 and is
+                      cycles, a non-posted request from far counted in STALE_RESPONSES (1), the new
+                      die 0 with tag 1 to port 1, then      request completes with status ok and its own
+                      core_rst_n for 30 cycles 200 cycles   answer, no timeout or link-down drop
+                      later, then a second request from far
+                      die 0 with the same tag to port 1
+requester_cleared     far die 2 answers after 3,000         the old answer never reaches port 0 and is
+                      cycles, a non-posted request from far counted in LINK_DOWN_DROPS (1), the new
+                      die 0 with tag 0 to port 2, then far  request answered, no stale response or
+                      die 0 loses its link state 300 cycles timeout
+                      later and sends a request with the
+                      same tag to port 3
+local_rate            far die 2 streams posted requests to  spacing of beat 0 on m_axis, of far die 2's
+                      the local controller and far die 0 to flits at its pins and of port 0's stream
+                      port 2, both at full rate, with       into the gateway and out of port 2, each at
+                      m_axis_tready held at 1               most 2.01 cycles a flit over 6,000 cycles,
+                                                            quiet counters
+cleared_request       far dies 1 and 3 fill the table with  R1's response discarded and counted in
+                      requests to far die 2, which answers  LINK_DOWN_DROPS, far die 0 gets one response
+                      after 2,000 cycles; far die 0's R1    with tag 0x00, R2's, port 0's order kept;
+                      (tag 0x00) waits in its ingress queue posted requests queued with them delivered;
+                      through far die 0's loss of state,    in the sweep, every response of a request
+                      then R2 with tag 0x00; a mixed queue  that arrived before the clearing discarded
+                      of posted and non-posted requests;
+                      97 rounds moving R1's grant one cycle
+                      at a time across the clearing
+offered_bound         TIMEOUT 1 and m_axis_tready held at   A still quarantined 6,648 cycles after its
+                      0: posted P, then non-posted A behind timeout (REORDER_STATUS 0x100); A's answer,
+                      it, then streams to the local         offered at most 3,000 cycles after A,
+                      controller, which holds A's answer    dropped as stale and every request answered
+                      until A's tag is reused; a far-die    with its own payload; in the far-die parts
+                      part on far die 1 and again on far    STALE_RESPONSES 2, then 3, CRC_ERRORS 7 on
+                      die 3, A's flit and its answer each   the port, no retrain
+                      lost 7 times
+replayed_answer       far die 1 holds R1 (tag 1) from far   R1's answer never reaches port 0, R2 is
+                      die 0 through core_rst_n, then        still held when it arrives and completes
+                      answers it 2,970 link-up cycles after with its own answer; in each round the
+                      R1 arrived, and R2 with tag 1 follows answer to A never reaches port 0 and the
+                      (once with 7 copies of the answer     request that takes A's tag again is
+                      lost whole, once with 5); then four   completed by its own answer; in the
+                      rounds at TIMEOUT 1 in which far die  last round port 3 trains once, on A's
+                      3 answers A 2,989 cycles after it     wait limit, 2,040 to 2,312 cycles after
+                      arrived, lost whole 7 times, while    A's first beat (RETRAINS[3] one higher),
+                      traffic brings A's tag round again;   A still quarantined (REORDER_STATUS
+                      a last round in which far die 3 loses 0x100) 150 cycles after the last lost
+                      the flit ahead of A 7 times and then  copy of its answer, and the answer
+                      A 7 times, then A whole 6 more times  dropped (STALE_RESPONSES and TIMEOUTS
+                      after port 3's training               one higher)
+full_egress_flush     far die 0 sends 70 posted requests to no request of the batch reaches far die 1
+                      far die 1, which has 48 more queue    after the cleared training, and
+                      entries and loses every copy of the   LINK_DOWN_DROPS stays 0, so the six were
+                      first, so port 1 stops at 64          in the FIFO and not in port 0's queue.
+                      unacknowledged flits with the last    Then 24 requests delivered, RETRAINS[1]
+                      six in its egress FIFO, then far die  two higher
+                      1 loses its link state. Two rounds,
+                      whose drops start at slots 4 and 2
+nak_during_hold       inside the hold after core_rst_n far  the NAK starts no replay, port 0's hold
+                      die 0 sends 30 non-posted requests    ends 23 ticks after its link came up, all
+                      for port 0's own die, 24 queued and   30 answered, one NAK, CRC_ERRORS[0] 1,
+                      six kept for want of credit, then a   no stale, timeout, link-down or
+                      bad update flit draws a NAK for a     unroutable count, no retrain
+                      flit that far die 0 cannot send
+nak_during_quarantine TIMEOUT 1 and far die 0 never         the quarantines last at least the bound and
+                      answering: 16 requests for port 0     end within it of the last timeout although
+                      time out (REORDER_STATUS 0x1000),     the NAK stays outstanding, then the
+                      then a bad update flit from far die   request answered and the posted request
+                      0, which has nothing to send, and a   forwarded; TIMEOUTS 16, no stale,
+                      non-posted request to port 2 and a    link-down or unroutable count
+                      posted one to port 3 from far die 1
+answer_past_hold      far die 1 holds R1 (tag 0x03) through far die 1 trains once, on its wait limit,
+                      core_rst_n; two posted requests and   with no NAK from the gateway; R2 completes
+                      R1's answer, 2,750 link-up cycles     with status link down; R1's answer, after
+                      after R1, lost whole, the first       the training, is dropped (STALE_RESPONSES
+                      posted request through at the         1); R3 reaches port 1 within the hold
+                      seventh replay; R2 with tag 0x03      that restarted with the link, 5,625 to
+                      waits for the hold, R3 after the      5,928 cycles after it came up
+                      training
+===================== ===================================== ===========================================
 
 The margin of local_rate passes a single stall of up to 30 cycles in the
 window's 3,000 flits, but not a steady loss of one slot in 100 flits.
