@@ -51,6 +51,7 @@ module tgw_tb;
   localparam int  TRAIN_START        = 12;      // core_rst_n release to the first pattern beat at the pins
   localparam int  TICK_BOUND         = 6144;    // 23 timer ticks of link up end the reset hold or a quarantine, one more for the far end
   localparam int  ANSWER_LIMIT       = 3000;    // latest answer of a responder, cycles after the request's arrival
+  localparam int  OVERFLOW_BURSTS    = 6;       // fast-pattern bursts tried for an odd overflow count
 
   localparam logic [11:0] ID_ADDR             = 12'h000;
   localparam logic [11:0] CONTROL_ADDR        = 12'h004;
@@ -1192,8 +1193,54 @@ module tgw_tb;
   endtask
 
   // ==========================================================================
-  // beat_errors: lost and added valid beats, and an elastic-buffer overflow
+  // beat_errors: lost and added valid beats, and elastic-buffer overflows
   // ==========================================================================
+  // Far die 1 trains at twice the core frequency, so its pattern overflows
+  // the gateway's elastic buffer.
+  task automatic fast_pattern_overflow(int fast_cycles);
+    rx_period[1] = period_ns / 2.0;
+    retrain[1]   = 1'b1;
+    cycles(fast_cycles);
+    rx_period[1] = period_ns;
+    wait_training(1, "elastic-buffer overflow");
+    cycles(400);
+  endtask
+
+  // Since the start-up reset EB_OVERFLOWS has counted every change of the
+  // buffer's overflow toggle that core_clk saw, so an odd count leaves the
+  // toggle at 1. Bursts of other lengths follow until the count is odd.
+  // rx_rst_n1 must then clear the toggle with the core side, and the port
+  // trains once with no overflow.
+  task automatic overflow_then_rx_reset();
+    logic [31:0] overflows;
+    logic [31:0] retrains_then;
+    int          bursts;
+
+    csr_read_value(port_register(EB_OVERFLOWS_ADDR, 1), overflows);
+    bursts = 1;
+    while (!overflows[0] && bursts < OVERFLOW_BURSTS) begin
+      fast_pattern_overflow(200 + 17 * bursts);
+      bursts++;
+      csr_read_value(port_register(EB_OVERFLOWS_ADDR, 1), overflows);
+    end
+    $display("beat_errors: %0d elastic-buffer overflows on port 1 after %0d bursts", overflows, bursts);
+    if (!overflows[0]) fail($sformatf("beat_errors: %0d bursts left an even overflow count %0d on port 1", bursts, overflows));
+
+    // rx_rst_n1 with the link idle
+    csr_read_value(port_register(RETRAINS_ADDR, 1), retrains_then);
+    @(negedge rx_clk[1]);
+    rx_rst_n[1] = 1'b0;
+    repeat (6) @(negedge rx_clk[1]);
+    rx_rst_n[1] = 1'b1;
+    wait_one_training(1, "rx_rst_n1 after an odd overflow count");
+    cycles(200);
+
+    counter_expect(port_register(EB_OVERFLOWS_ADDR, 1), int'(overflows), int'(overflows), "EB_OVERFLOWS[1] after rx_rst_n1");
+    counter_expect(port_register(RETRAINS_ADDR, 1), int'(retrains_then) + 1, int'(retrains_then) + 1,
+                   "RETRAINS[1] after rx_rst_n1");
+    csr_expect(LINK_STATUS_ADDR, 32'hF, "LINK_STATUS after rx_rst_n1");
+  endtask
+
   task automatic test_beat_errors();
     logic [3:0] targets [4] = '{LOCAL_DIE, LOCAL_DIE, LOCAL_DIE, LOCAL_DIE};
     configure(4'hF);
@@ -1403,14 +1450,7 @@ module tgw_tb;
     wait_training(0, "beat added from the gateway");
     cycles(400);
 
-    // Far die 1 trains at twice the core frequency, so its pattern overflows
-    // the gateway's elastic buffer.
-    rx_period[1] = period_ns / 2.0;
-    retrain[1]   = 1'b1;
-    cycles(200);
-    rx_period[1] = period_ns;
-    wait_training(1, "elastic-buffer overflow");
-    cycles(400);
+    fast_pattern_overflow(200);
 
     drain();
     for (int port = 0; port < 4; port++) begin
@@ -1423,6 +1463,8 @@ module tgw_tb;
     counter_expect(port_register(EB_OVERFLOWS_ADDR, 0), 0, 0, "EB_OVERFLOWS[0]");
     counter_expect(UNROUTABLE_ADDR, 0, 0, "UNROUTABLE");
     counter_expect(TIMEOUTS_ADDR, 0, 0, "TIMEOUTS");
+
+    overflow_then_rx_reset();
   endtask
 
   // ==========================================================================
