@@ -254,13 +254,17 @@ proc scan_clock_buffers {net load_count_name} {
 # ============================================================================
 # Inputs without hold buffers on their own nets
 # ============================================================================
-# Each input in eco_hold_free_inputs keeps its port net and the nets of the
-# buffers right behind it free of hold buffers in the hold rounds, so that
-# hold repair delays only the branches that need it. The nets are set
-# dont_touch for the repair and released after it.
+# Each input in eco_hold_free_inputs keeps the nets of its fan-out cone free
+# of hold buffers in the hold rounds, up to the nets that drive a register,
+# clock gate or partition pin, so that hold repair delays only the branches
+# that need it. On build R the rounds put buffers after the first gates of
+# m_axis_tready's and s_axis_tvalid's cones, shared by setup-critical
+# branches, and the route took setup at SS from +2.6 to -73.4 ps. The nets
+# are set dont_touch for the repair and released after it.
 proc hold_free_nets {} {
-  global block eco_hold_free_inputs
+  global block eco_hold_free_inputs hold_branch_nets
   set nets {}
+  set hold_branch_nets {}
   if {![info exists eco_hold_free_inputs]} {
     return $nets
   }
@@ -270,19 +274,37 @@ proc hold_free_nets {} {
       error "eco_hold_free_inputs: no port $name"
     }
     set todo [list [$port getNet]]
+    set seen [dict create]
     while {[llength $todo]} {
       set net [lindex $todo 0]
       set todo [lrange $todo 1 end]
-      lappend nets $net
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set next {}
+      set endpoint 0
       foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-          set out [[$inst findITerm Y] getNet]
-          if {$out ne "NULL"} {
-            lappend todo $out
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+          set endpoint 1
+          continue
+        }
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
           }
         }
       }
+      if {$endpoint} {
+        lappend hold_branch_nets $net
+        continue
+      }
+      lappend nets $net
+      lappend todo {*}$next
     }
   }
   foreach net $nets {
@@ -328,6 +350,31 @@ if {$mode eq "setup"} {
   set untouched [hold_free_nets]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent $eco_hold_buffer_percent
+
+  # What the free nets leave to the last nets before the cones' registers may
+  # need more delay there than the setup margin allows, so a second pass
+  # repairs those nets alone, every other net dont_touch, down to
+  # eco_hold_branch_setup_margin. On build R u_local.stored_q[2]_reg kept
+  # -12.5 ps of hold at FF behind m_axis_tready with +51 ps of setup at SS.
+  if {[llength $hold_branch_nets] && [info exists eco_hold_branch_setup_margin]} {
+    set branch [dict create]
+    foreach net $hold_branch_nets {
+      dict set branch [$net getName] 1
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {![dict exists $branch [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    puts "eco_hold: second pass on [llength $hold_branch_nets] nets before the cones' registers"
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_branch_setup_margin \
+      -max_buffer_percent $eco_hold_buffer_percent
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
   foreach net $untouched {
     $net setDoNotTouch 0
   }

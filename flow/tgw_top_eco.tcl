@@ -14,9 +14,12 @@ set eco_hold_margin         10
 # done count. On build Q the hold rounds put three buffers on its input
 # nets ahead of every branch (one in the first round, two in the last),
 # judged with the new nets at their pin loads, and once routed they took
-# u_reorder.done_count[44]_reg to -34.5 ps at SS. Its own nets now take no
-# hold buffer (hold_free_nets in flow/eco_hold.tcl).
-set eco_hold_free_inputs    {m_axis_tready}
+# u_reorder.done_count[44]_reg to -34.5 ps at SS. On build R buffers after
+# the first gates of its cone and of s_axis_tvalid's took setup to -73.4 ps
+# once routed. The nets of both cones up to the last ones before a register
+# now take no hold buffer (hold_free_nets in flow/eco_hold.tcl).
+set eco_hold_free_inputs    {m_axis_tready s_axis_tvalid}
+set eco_hold_branch_setup_margin 2
 set eco_hold_buffer_percent 5
 # Free sites kept on each side of a new cell when it is legalised.
 set eco_padding             2
