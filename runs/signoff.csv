@@ -1,18 +1,18 @@
 name,figure,value
 tgw_port,bench_port_cycles_per_flit,2
-tgw_port,cell_area_um2,9309.88
-tgw_port,core_area_um2,18707.2
-tgw_port,die_area_um2,19916.5
-tgw_port,excepted_endpoints,14931
+tgw_port,cell_area_um2,9315.63
+tgw_port,core_area_um2,18811.7
+tgw_port,die_area_um2,20024.8
+tgw_port,excepted_endpoints,14996
 tgw_port,exceptions,13
-tgw_port,hold_slack_ns,0.009465
+tgw_port,hold_slack_ns,0.009394
 tgw_port,max_delays_ns,10.941
 tgw_port,period_ns,0.941
-tgw_port,power_mw,32.8029
-tgw_port,setup_slack_ns,0.017744
-tgw_port,synth_cells,42447
-tgw_port,timed_endpoints,44382
-tgw_port,wire_length_um,454622
+tgw_port,power_mw,33.0569
+tgw_port,setup_slack_ns,0.021698
+tgw_port,synth_cells,42865
+tgw_port,timed_endpoints,44577
+tgw_port,wire_length_um,454171
 tgw_top,bench_port_cycles_per_flit,2
 tgw_top,cell_area_um2,4226.46
 tgw_top,core_area_um2,150318

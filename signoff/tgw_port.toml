@@ -125,3 +125,20 @@ scheme = "other"
 from   = ["rx_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so rx_rst_n reaches the flops that it resets and the elastic buffer's asynchronous clears directly, and the resets stay static while scan shifts"
+
+# ============================================================================
+# Further bench runs
+# ============================================================================
+# The partition is tested through the top's bench (dut.u_port0 to u_port3).
+# The top's further runs count for the partition's coverage and mutants too,
+# among them the wait limit of section 4.3 (replayed_answer, answer_past_hold).
+[[extra_bench]]
+top      = "tgw_tb"
+files    = ["rtl/tgw_clock_mux.sv", "rtl/tgw_gated_register.sv", "rtl/tgw_grant_order.sv",
+            "rtl/tgw_grant_stage.sv", "rtl/tgw_arbiter.sv", "rtl/tgw_crossbar.sv", "rtl/tgw_reorder_table.sv",
+            "rtl/tgw_stitch_buffer.sv", "rtl/tgw_local_link.sv", "rtl/tgw_csr_bridge.sv",
+            "rtl/tgw_registers.sv", "rtl/tgw_top.sv", "tb/tgw_ref_pkg.sv", "tb/tgw_tb_pkg.sv",
+            "tb/tgw_far_die.sv", "tb/tgw_local_ctrl.sv", "tb/tgw_tb.sv"]
+plusargs = ["+test=lost_response", "+test=reset_response", "+test=requester_cleared", "+test=local_rate",
+            "+test=cleared_request", "+test=offered_bound", "+test=full_egress_flush", "+test=replayed_answer",
+            "+test=nak_during_hold", "+test=nak_during_quarantine", "+test=answer_past_hold"]
