@@ -1226,12 +1226,20 @@ module tgw_tb;
     $display("beat_errors: %0d elastic-buffer overflows on port 1 after %0d bursts", overflows, bursts);
     if (!overflows[0]) fail($sformatf("beat_errors: %0d bursts left an even overflow count %0d on port 1", bursts, overflows));
 
-    // rx_rst_n1 with the link idle
+    // rx_rst_n1 with the link idle and rx_clk1 stopped, so that only the
+    // asynchronous clear can return the write side's toggle to 0 before the
+    // core side samples it
     csr_read_value(port_register(RETRAINS_ADDR, 1), retrains_then);
     @(negedge rx_clk[1]);
+    rx_clock_held[1] = 1'b1;
+    cycles(8);
     rx_rst_n[1] = 1'b0;
-    repeat (6) @(negedge rx_clk[1]);
+    cycles(10);
     rx_rst_n[1] = 1'b1;
+    expect_silent(4'b0010, 1000, "beat_errors: rx_rst_n1 after an odd overflow count");
+    counter_expect(port_register(EB_OVERFLOWS_ADDR, 1), int'(overflows), int'(overflows),
+                   "EB_OVERFLOWS[1] after rx_rst_n1 with rx_clk1 stopped");
+    rx_clock_held[1] = 1'b0;
     wait_one_training(1, "rx_rst_n1 after an odd overflow count");
     cycles(200);
 
