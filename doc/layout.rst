@@ -334,12 +334,18 @@ scan_clk's way to the receive clock muxes BUFx12f: scan_clk reaches them
 as data, and on build P the BUFx2 and BUFx3 repeaters that placement left
 there clocked partition 3's receive side 238 ps after its core side in
 shift mode at FF, so flat timing read -17.9 ps on the removal into its
-receive reset synchronizer (+6.5 ps on build Q). In the hold rounds
-m_axis_tready's port net and the net of its input buffer are set
-dont_touch (``eco_hold_free_inputs``): the input has 425 ps outside for
-setup, and on build Q the hold rounds had put three buffers on those nets
-ahead of every branch, which took its path to the local done count to
--34.5 ps at SS once routed. Only the cells that a round adds or resizes are
+receive reset synchronizer (+6.5 ps on build Q). In the hold rounds the
+nets of m_axis_tready's and s_axis_tvalid's fan-out cones are set
+dont_touch up to the last nets before a register, clock gate or partition
+pin (``eco_hold_free_inputs``). Both inputs have 425 ps outside for setup
+and feed setup-critical and hold-critical registers through shared gates.
+With only m_axis_tready's port and input buffer nets free, build R's
+rounds put buffers after the first gates of both cones, and the route took
+setup at SS from +2.6 to -73.4 ps (s_axis_full_reg and the local link's
+clock gate and done count). A second pass then repairs the last nets
+before the cones' registers alone, every other net dont_touch, with a
+setup margin of 2 ps, since u_local.stored_q[2]_reg needed more delay on
+its own net than the first pass's 20 ps margin allowed. Only the cells that a round adds or resizes are
 legalised, with two free sites on each side; every other cell is locked.
 At the top, flow/eco_route.tcl takes the wires off only the nets of the
 cells that the rounds added or resized and routes those (top_ECO_ROUTE =
@@ -366,36 +372,40 @@ and setup fell to -223.9 ps at SS (runs: top ECO, section 7).
 7 Results
 =========
 
-The figures below come from build Q, the top laid out from synthesis on
-build P's partition, and both levels' sign-off runs (runs: layout of the
-replay bound).
+The figures below come from build R, both levels laid out from synthesis
+after the link wait limit, and both levels' sign-off runs (runs: layout of
+the link wait limit).
 
 ================================ ======================== ========================
 Figure                           tgw_port                 tgw_top
 ================================ ======================== ========================
-die (um)                         158.976 x 125.280        679.968 x 226.800
-die area (um2)                   19,917                   154,217
-utilization                      53.1%                    56.3%
-placed cells                     50,426                   30,883
-cell area (um2)                  9,310                    4,226
-setup, func, SS / TT / FF (ps)   +17.7 / +127.6 / +186.7  +10.9 / +136.6 / +168.2
-hold, func, SS / TT / FF (ps)    +26.1 / +19.1 / +9.5     +25.8 / +19.7 / +10.3
-setup, shift, SS (ps)            +5,596                   +5,110
-hold, shift, SS / TT / FF (ps)   +26.1 / +19.1 / +9.5     +16.2 / +19.0 / +10.3
-core_clk mean arrival, SS        297.7 ps                 573.2 ps
-port skew (sign-off)             passes                   passes
-clock-pin slew at TT             52.6 ps                  36.5 ps
+die (um)                         159.840 x 125.280        683.424 x 228.960
+die area (um2)                   20,025                   156,477
+utilization                      52.8%                    n/a
+placed cells                     50,205                   30,870
+cell area (um2)                  9,316                    4,210
+setup, func, SS / TT / FF (ps)   +21.7 / +144.3 / +206.1  -14.8 / +149.9 / +218.2
+hold, func, SS / TT / FF (ps)    +28.0 / +19.4 / +9.4     +12.4 / +16.3 / +9.0
+setup, shift, SS (ps)            +5,604                   +5,080
+hold, shift, SS / TT / FF (ps)   +28.0 / +19.4 / +9.4     +17.0 / +16.3 / +10.4
+core_clk mean arrival, SS        289.0 ps                 569.1 ps
+port skew (sign-off)             passes                   48.4 ps at SS, over
+                                                          47.05 ps
+clock-pin slew at TT             passes                   38.6 ps
 slew pins over 0.32 ns at SS     0                        1
-hold buffers                     3,676, 2.88% of area     6,458, 11.14% of area
+hold buffers                     3,063, 2.40% of area     6,580, 11.39% of area
 IR drop                          0.38%                    1.08%
-power, workload at TT            32.8 mW                  163.0 mW
+power, workload at TT            33.1 mW                  164.0 mW
 DRC, LVS, routing                pass                     pass
-sign-off                         PASS                     OPEN (electrical, 1 pin)
+sign-off                         PASS                     FAIL (clocks; slack and
+                                                          electrical open)
 ================================ ======================== ========================
 
-The top's one open item is the end of scan_clk's branch to the receive
-clock muxes, which runs down the channel between partitions 1 and 2, where
-no row can take a repeater. Flat timing of the routed hierarchy misses at
-SS on the core reset synchronizer's path into partition 3's reset register
-(-27.2 ps), and spreads core_clk over 136.6 ps across the hierarchy (522.4
-to 659.0 ps), above the 100 ps of skew that the specification allows.
+The top misses setup at SS by 14.8 ps on the local link's stored beat
+registers behind m_axis_tready, port skew by 1.3 ps at SS on
+u_arbiter.take_request_q[4]_reg, and slew at SS on one output buffer by
+1.7 ps. Flat timing of the routed hierarchy misses at SS on core_clk
+overall (-0.9 ps), spreads core_clk over 132.2 ps across the hierarchy
+(530.8 to 663.0 ps), above the 100 ps of skew that the specification
+allows, and misses hold at FF in both modes (-10.6 ps functional, -33.6 ps
+shift).

@@ -665,7 +665,11 @@ beat_errors     a pattern burst with a gap on every port, eight times with
                 opens checkpoint group 7 toward far die 0 lost four times
                 while its request count is in the upper half and far die 0
                 offers 360 requests, with the leads required to reach
-                exactly 231 credits and 191 acknowledges
+                exactly 231 credits and 191 acknowledges; at the end, port
+                1's elastic buffer overflowed until EB_OVERFLOWS[1] is odd
+                and rx_rst_n1 pulsed, with one training, RETRAINS[1] one
+                higher and EB_OVERFLOWS[1] unchanged, which catches the
+                overflow toggle kept through the reset
 registers       split marker bytes on lane 14 or 15, which carry the CRC in
                 beat 1 and zeros in beat 0 of a train flit, one attempt per
                 port and LINK_STATUS 0xF afterwards, then an early marker on
@@ -1113,6 +1117,25 @@ already ended the quarantine (commit b2ccc98). ``make mutants`` in CI on that
 commit, with the same draw, caught 30 of 30 over all modules and 18 of 20 in
 control logic. The round catches the mutant only while port 3's done count
 lies below 256, which holds in that run.
+
+The wait limit of commit 44bd989 moves both draws. ``make mutants`` on that
+commit caught 30 of 30 at the top over all modules and 18 of 20 in control
+logic, with mutants 95 and 100 surviving as before and one more proved
+equivalent; a mutant of tgw_link_tx's epoch clear was caught by np_bound.
+The partition's sign-off run of build R passed its mutants group with two
+survivors: bit 5 of the epoch counter stuck at 1, which shortens the epochs
+and which none of the twelve runs sees, and the elastic buffer's overflow
+toggle kept through its resets. The partition's configuration now lists the
+top's further runs as extra bench runs, and ``signoff run --only mutants``
+with them caught the first (by offered_bound), 29 of 30 over all modules and
+20 of 20 in control logic. beat_errors now overflows port 1's buffer to an
+odd count before an rx_rst_n1 pulse (commit 31aaeae). The mutants group on
+that commit left the toggle surviving again, since the mutant drops only the
+asynchronous clear and the synchronous reset cleared the toggle while
+rx_clk1 ran. The step now stops rx_clk1 before the pulse (commit d586abb)
+and fails on a build without the asynchronous clear (``EB_OVERFLOWS[1]
+after rx_rst_n1 with rx_clk1 stopped reads 630, expected 629 to 629``); the
+partition's mutants group has not been run on that commit.
 
 ======================================== ================= ================================================
 Mutant                                   Verdict           Reason

@@ -128,4 +128,15 @@ b8196d6    tgw_top      9_eco (Q, 1)   -65.7    n/a    +10.5   0         0     n
 82d3351    tgw_port     signoff Q      +17.7    0      +9.5    0         0     9,310 um2  replay_bound_layout.rst
 3e1669b    tgw_top      signoff Q      +10.9    0      +10.3   0         0     4,226 um2  replay_bound_layout.rst
 3e1669b    flat         final (Q)      -27.2    n/a    +6.5    0         0     n/a        replay_bound_layout.rst
+44bd989    tgw_port     7_cts (R)      -0.9     n/a    +12.6   n/a       n/a   n/a        age_limit_layout.rst
+44bd989    tgw_port     8_global_route +3.7     n/a    +15.0   0         n/a   n/a        age_limit_layout.rst
+44bd989    tgw_port     9_eco (R)      +20.7    n/a    +3.8    0         0     n/a        age_limit_layout.rst
+44bd989    tgw_port     signoff R      +21.7    0      +9.4    0         0     9,316 um2  age_limit_layout.rst
+44bd989    tgw_top      7_cts (R)      +0.6     n/a    +12.0   n/a       n/a   n/a        age_limit_layout.rst
+44bd989    tgw_top      8_global_route -9.2     n/a    -38.6   0         n/a   n/a        age_limit_layout.rst
+44bd989    tgw_top      9_eco (R, 1)   -73.4    n/a    +4.4    0         0     n/a        age_limit_layout.rst
+44bd989    tgw_top      9_eco (R, 2)   -5.5     n/a    -12.5   0         0     n/a        age_limit_layout.rst
+f88ee1b    tgw_top      9_eco (R)      -14.8    n/a    +9.1    0         0     n/a        age_limit_layout.rst
+f7b8e7e    tgw_top      signoff R      -14.8    -31.2  +9.0    0         0     4,210 um2  age_limit_layout.rst
+f7b8e7e    flat         final (R)      -0.9     n/a    -33.6   0         0     n/a        age_limit_layout.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================
