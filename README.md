@@ -12,82 +12,101 @@ holds the route table, a five-port 128-bit crossbar with a one-cycle
 credit-checked arbiter, the reorder table with its two-SRAM response stitch
 buffer, and the register port. The target is ASAP7 at 941 ps (1.0625 GHz).
 
-![Routed top, 679.968 x 226.8 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_route.png)
+![Routed top, 683.424 x 228.96 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_route.png)
 
-The picture is the routed top of build Q (see Status), drawn by
+The picture is the routed top of build R (see Status), drawn by
 `flow/picture.tcl` at the final stage: partitions in green, SRAMs in blue,
 flops in red, buffers in green dots. `doc/images/tgw_port_route.png` is the
-routed partition, whose layout build Q takes from build P.
+routed partition of build R.
 
 ## Status
 
 **Release 1.0 is commit `6a9cf4b`, and the design is not signed off.**
 Its partition passed sign-off and its top failed (`doc/release_notes.rst`).
 
-**Build Q** (`runs/replay_bound_layout.rst`) lays out the top from
-synthesis after the reorder table's quarantine bound and hold after
-core_rst_n grew from 15 to 23 quiet ticks (commit `acdc743`), on build P's
-partition, whose flow inputs did not change. Three flow changes aim at
-build P's flat timing: top synthesis keeps the grant registers above the
-partitions apart from the arbiter's registers of the same next state
-(`8305677`), the ECO's setup round upsizes the buffers on scan_clk's way
-to the receive clock muxes (`a2ca447`), and the ECO's hold rounds leave
-m_axis_tready's own nets free of hold buffers (`3e1669b`). Flow inputs
-as at commit `3e1669b`, 8 threads. The partition's ECO stage, whose key the
-shared ECO scripts had changed, was held back with `make -o` during the
-run and afterwards run again: it gave a database identical byte for byte,
-and `make` now has nothing to redo at either level.
+**Build R** (`runs/age_limit_layout.rst`) lays out both levels from
+synthesis after the link wait limit (commit `44bd989`): each link end
+trains on a flit still unacknowledged eight epochs of 256 cycles after the
+epoch of its first send (specification, section 4.3), and the reorder
+table's quarantine bound and hold after core_rst_n count 23 ticks of link
+up without waiting on the receiver's NAK flag (sections 6.4 and 8.7). Flow
+inputs as at commit `f88ee1b`, whose ECO hold rounds keep m_axis_tready's
+and s_axis_tvalid's fan-out cones free of hold buffers; the top's ECO
+database was taken on with `make top-eco-keep` after its setup check
+stopped it (17.3 ps lost at SS, 10 ps allowed). 8 threads throughout.
 - **tgw_port: SIGNOFF PASS** (28 groups, both modes, SS, TT and FF;
-  setup +17.7 ps at SS, hold +9.5 ps at FF, IR drop 0.38%, 32.8 mW).
+  setup +21.7 ps at SS, hold +9.4 ps at FF, 33.1 mW).
 - **tgw_top: not signed off.** `signoff run signoff/tgw_top.toml
-  --record` on build Q's GDS ended with SIGNOFF OPEN: 28 groups pass and
-  electrical is open on the pending list. Setup passes at +10.9 ps at SS
-  and hold at +10.3 ps at FF in both modes; clocks pass every item.
-  Electrical has 1 pin over at each corner (place7258/A, 0.397 ns at SS).
+  --record` on build R's GDS ended with SIGNOFF FAIL: 26 groups pass,
+  clocks fails on port skew (u_arbiter.take_request_q[4]_reg 48.4 ps from
+  the core_clk mean at SS, limit 47.05 ps; 4 of 417 port registers over
+  at SS, 23 at FF), and slack and electrical are open on the pending list:
+  setup -14.8 ps at SS on 5 endpoints (m_axis_tready to the local link's
+  stored beat registers) and 1 slew pin at SS (output8705/A, 0.322 ns).
+  Hold passes at +9.0 ps at FF in both modes; IR drop 1.08%, 164.0 mW.
   `runs/signoff.csv` holds both runs' figures.
-- Own checks on build Q: the scan chain checks and shift through all 20
-  chains pass (4,475 cycles); flat timing fails in functional mode at SS
-  on the core reset synchronizer's path into partition 3's reset register
-  (-27.2 ps; grant to pop +256.0 ps, heads to grant +7.1 ps) and on
-  core_clk at 522.4 to 659.0 ps (skew 136.6 ps), and passes hold at FF in
-  both modes (+9.1 ps functional, +6.5 ps shift); rx_clk 233.3 to 247.4
-  ps, skew 13.4 ps; the physical check passes the partition (hold buffers
-  2.88%, 53.1% utilization) and fails the top on hold buffers (6,458
-  cells, 11.14%). `make skew-schedule` passes and `make handoff` wrote 18
-  files.
-- Tests: the 12 sign-off bench runs, the 6 counterexample cases, the 8
+- Own checks on build R: flat timing fails in functional mode at SS on
+  core_clk overall (-0.9 ps, u_crossbar.select3_q[4]_reg to the crossbar's
+  output 0 clock gate; heads to grant +13.2 ps, grant to pop +240.8 ps) and
+  on core_clk at 530.8 to 663.0 ps (skew 132.2 ps), and fails hold at FF in
+  both modes: functional -10.6 ps (m_axis_tready to
+  u_local.stored_q[2]_reg) and shift -33.6 ps (the removal into partition
+  3's receive reset synchronizer); rx_clk 230.4 to 247.1 ps, skew 16.3 ps;
+  the physical check passes the partition (hold buffers 2.40%, 52.8%
+  utilization) and fails the top on hold buffers (6,580 cells, 11.39%).
+  The scan chain checks and shift through all 20 chains pass (4,496
+  cycles), `make skew-schedule` passes, and `make handoff` wrote 18 files
+  (manifest of commit `f7b8e7e` with uncommitted documents).
+- Tests: the 12 sign-off bench runs, the 6 counterexample cases and the 11
   bench runs past the sign-off limit (`make bench-runs`, with the new
-  replayed_answer) and both four-state runs pass. The top's sign-off run
-  caught 29 of 30 mutants over all modules and 18 of 20 in control logic;
-  its survivors were mutant 4 (u_port3.egr_done[7] stuck at 1) and the
-  two equivalent ones, 95 and 100. replayed_answer's last round (commit
-  `b2ccc98`) now catches mutant 4, and `make mutants` in CI on that commit
-  caught 30 of 30 and 18 of 20 with the same draw (verification plan,
-  section 4.3).
-- CI: `.ci/run` in a fresh clone of commit `b2ccc98` with an empty build
-  folder passed 22 of 22 steps in 698 s; later commits change documents
-  only. The top's sign-off ran on the bench of commit `3e1669b`, before
-  the new round of commit `b2ccc98`.
+  nak_during_hold, nak_during_quarantine and answer_past_hold) pass.
+  nak_during_hold, nak_during_quarantine, answer_past_hold and
+  replayed_answer fail on the RTL before `44bd989` (section 12 of the
+  specification). `make mutants` on `44bd989` caught 30 of 30 over all
+  modules and 18 of 20 in control logic (95 and 100 as before).
+  The top's sign-off run caught 30 of 30 over all modules and 18 of 20 in
+  control logic. The partition's mutants group, with the top's further
+  runs now in its configuration, caught 29 of 30 and 20 of 20; its
+  survivor, the elastic buffer's overflow toggle without its asynchronous
+  clear, is caught by beat_errors' step of commit `d586abb` on a build made
+  by hand, and the group has not been run again on that commit.
+- CI: `.ci/run` in a fresh clone of commit `3db9b86` with an empty build
+  folder passed 22 of 22 steps in 787 s, the 11 bench runs and the mutants
+  group among them; later commits change documents only.
 
-`make top-eco-keep`, which takes a failed ECO database on, stays in the
-Makefile for builds M and N (commits `5744630` and `2dc4f8c`); builds O, P
-and Q did not need it.
+Against build M, the layout before the reorder repairs: setup at the top
+-14.8 ps (M -32.4 ps), electrical 1 pin (M 1 pin), flat
+timing at SS -0.9 ps (M -38.2 ps), core_clk skew in the hierarchy 132.2 ps
+(M 141.0 ps) and top hold buffers 11.39% (M 11.90%) meet or pass M's
+figures. Flat hold at FF does not: it fails in both modes (-10.6 ps
+functional, -33.6 ps shift), where build M passed. Nor do the top's
+clocks: port skew fails at every corner, where build M passed every
+clock item. The last layout that
+meets every one of build M's figures is build Q, of commit `acdc743`'s RTL
+(`runs/replay_bound_layout.rst`); nak_during_hold, nak_during_quarantine,
+answer_past_hold and replayed_answer fail on that RTL.
 
-Against build M, as the layout before the reorder repairs: setup at the
-top +10.9 ps (M -32.4 ps on 2 endpoints), the m_axis registers and their
-clock gates pass at sign-off, hold passes, electrical 1 pin (M 1 pin),
-clocks pass, and flat timing at SS -27.2 ps (M -38.2 ps) with hold passing
-at FF in both modes.
+`make top-eco-keep`, which takes a failed ECO database on, serves build R
+and stays in the Makefile for builds M and N (commits `5744630` and
+`2dc4f8c`).
 
-Open (each sign-off miss is also in `signoff/pending`; figures of build Q):
-- **Electrical at the top**: 1 pin at every corner, place7258/A at 0.397
-  ns, the end of scan_clk's branch to the receive clock muxes, which a
-  long-wire buffer above the partitions drives down the channel between
-  partitions 1 and 2; the channel has no rows for a repeater.
-- **Flat timing of the routed hierarchy**: the core reset synchronizer
-  to partition 3's reset register at SS (-27.2 ps), and core_clk at 522.4
-  to 659.0 ps (136.6 ps of skew over 100 ps, the latest above 595 ps).
-- **Hold buffers at the top**: 11.14%, above 8%; most sit at the RDI
+Open (each sign-off miss is also in `signoff/pending`; figures of build R):
+- **Clocks at the top**: port skew, u_arbiter.take_request_q[4]_reg at
+  48.4 ps from the core_clk mean at SS (limit 47.05 ps), 23 port
+  registers over at FF; every item passed on build Q.
+- **Setup at the top**: -14.8 ps at SS on 5 endpoints, m_axis_tready to
+  u_local.stored_q[1]_reg, after the ECO's second hold pass put buffers
+  before the local link's stored beat registers.
+- **Electrical at the top**: 1 pin at SS, output8705/A at 0.322 ns; TT
+  and FF pass.
+- **Flat timing of the routed hierarchy**: core_clk overall at SS (-0.9
+  ps), core_clk at 530.8 to 663.0 ps (132.2 ps of skew over 100 ps, the
+  latest above 595 ps), hold at FF in functional mode (-10.6 ps,
+  m_axis_tready to u_local.stored_q[2]_reg, whose clock arrives late
+  against the input budget's reference) and in shift mode (-33.6 ps, the
+  removal into partition 3's receive reset synchronizer, scan_clk's branch
+  to u_rx_clk_mux3 late against partition 3's core_clk pin).
+- **Hold buffers at the top**: 11.39%, above 8%; most sit at the RDI
   receive inputs, whose budget counts from the ideal rx_clkN edge while the
   partitions' receive registers are clocked later.
 - In a random start (Verilator's +verilator+rand+reset+2 with
@@ -99,45 +118,43 @@ Open (each sign-off miss is also in `signoff/pending`; figures of build Q):
   partition has speed-up (design review B2).
 - Stated in the specification: at a round trip under about 10 cycles the
   handshake restart can take a second attempt, and the rule assumes a
-  round trip under 64 cycles (section 4.2); the quarantine's bound and the
-  hold after core_rst_n cover seven timer replays of an answer lost whole
-  and one late acknowledge that restarts the far die's count of replays,
-  but not a second restart, which needs another of the gateway's flits
-  carrying that acknowledge to be lost whole (section 8.7).
+  round trip under 64 cycles (section 4.2).
+- answer_past_hold's new request reaches port 1 5,914 cycles after the
+  restarted hold's start against a window that ends at 5,928, a margin of
+  14 cycles in a run that repeats exactly.
 
-Closed and standing: the partition at SIGNOFF PASS; the top's setup, hold
-and clocks at every corner in both modes; shift mode timing only
-what shift depends on, with exception S3a shown by `make d-only-check`;
-all six counterexample cases; the top's mutants apart from the two
-equivalent ones (verification plan, section 4.3); the design review's
-findings with their cover; the exception list
-(`doc/exceptions.rst`), the integration notes (`doc/integration.rst`), the
-skew schedule (`doc/skew_schedule.rst`, written by `make skew-schedule`
-from build Q, PASS) and the hand-off views (`make handoff` on build Q: 18
-files in `build/handoff/`).
+Closed and standing: the partition at SIGNOFF PASS; the top's hold at
+every corner in both modes; shift mode timing only what shift depends on,
+with exception S3a shown by `make d-only-check`; all six counterexample
+cases; the top's mutants apart from the two equivalent ones (verification
+plan, section 4.3); the design review's findings with their cover; the
+exception list (`doc/exceptions.rst`), the integration notes
+(`doc/integration.rst`), the skew schedule (`doc/skew_schedule.rst`,
+written by `make skew-schedule` from build R, PASS) and the hand-off views
+(`make handoff` on build R: 18 files in `build/handoff/`).
 
 ## Targets
 
-Figures come from build Q (`runs/replay_bound_layout.rst`): the
+Figures come from build R (`runs/age_limit_layout.rst`): the
 partition's sign-off run (`runs/signoff.csv`), the top's sign-off run (both
 with `--record`), and the project's checks in its build folder.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +17.7 ps; top +10.9 ps; flat hierarchy -27.2 ps | sign-off slack; `make flat-timing-final` |
-| Hold | 0 | partition +9.5 ps at FF; top +10.3 ps at FF, every item in both modes; flat +9.1 ps (func, FF) and +6.5 ps (shift, FF) | sign-off slack; `make flat-timing-final` |
-| core_clk insertion, skew | 595 ps, 100 ps | partition alone 297.7 ps mean at SS; top registers 573.2 ps mean; hierarchy 522.4 to 659.0 ps (mean 595.1 ps), skew 136.6 ps | sign-off clocks; `make flat-timing-final` |
-| rx_clk insertion, skew | 350 ps, 80 ps | 233.3 to 247.4 ps, skew 13.4 ps | `make flat-timing-final` |
-| Port registers near the clock mean | 47.05 ps | both levels pass | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | partition 52.6 ps; top 36.5 ps | sign-off clocks |
+| Setup at SS with 5% OCV | 941 ps | partition +21.7 ps; top -14.8 ps; flat hierarchy -0.9 ps | sign-off slack; `make flat-timing-final` |
+| Hold | 0 | partition +9.4 ps at FF; top +9.0 ps at FF, every item in both modes; flat -10.6 ps (func, FF) and -33.6 ps (shift, FF) | sign-off slack; `make flat-timing-final` |
+| core_clk insertion, skew | 595 ps, 100 ps | partition alone 289.0 ps mean at SS; top registers 569.1 ps mean; hierarchy 530.8 to 663.0 ps (mean 559.5 ps), skew 132.2 ps | sign-off clocks; `make flat-timing-final` |
+| rx_clk insertion, skew | 350 ps, 80 ps | 230.4 to 247.1 ps, skew 16.3 ps | `make flat-timing-final` |
+| Port registers near the clock mean | 47.05 ps | partition passes (15.4 ps); top 48.4 ps at SS, 57.8 ps at FF | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | partition 31.3 ps; top 38.6 ps | sign-off clocks |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed, 2.0000 into the local controller | `tgw_tb +test=workload`, `+test=mixed`, `+test=local_rate` |
-| Partition utilization | 54% | 53.1% routed | `make physical-check-final` |
-| Die area | partition 20,500 um2, top 161,000 um2 | partition 19,917 um2 (158.976 x 125.28 um); top 154,217 um2 (679.968 x 226.8 um) | sign-off figures |
-| SLVT share | at most 35% | partition 2.6%; top 7.2% | `make physical-check-final` |
-| Hold buffers | under 8% of cell area | partition 3,676 cells, 2.88%; top 6,458 cells, 11.14% | `make physical-check-final` |
+| Partition utilization | 54% | 52.8% routed | `make physical-check-final` |
+| Die area | partition 20,500 um2, top 161,000 um2 | partition 20,025 um2 (159.84 x 125.28 um); top 156,477 um2 (683.424 x 228.96 um) | sign-off figures |
+| SLVT share | at most 35% | partition 2.8%; top 7.1% | `make physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 3,063 cells, 2.40%; top 6,580 cells, 11.39% | `make physical-check-final` |
 | Static IR drop | 1.5% at each level | partition 0.38%; top 1.08% | sign-off ir |
-| Power on the workload at TT | | partition 32.8 mW; top 163.0 mW with the four partitions | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS; top OPEN (28 groups pass; electrical open, 1 pin) | `signoff run` |
+| Power on the workload at TT | | partition 33.1 mW; top 164.0 mW with the four partitions | sign-off power |
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (26 groups pass; clocks fail; slack and electrical open) | `signoff run` |
 
 ## Tools
 
