@@ -1134,8 +1134,9 @@ that commit left the toggle surviving again, since the mutant drops only the
 asynchronous clear and the synchronous reset cleared the toggle while
 rx_clk1 ran. The step now stops rx_clk1 before the pulse (commit d586abb)
 and fails on a build without the asynchronous clear (``EB_OVERFLOWS[1]
-after rx_rst_n1 with rx_clk1 stopped reads 630, expected 629 to 629``); the
-partition's mutants group has not been run on that commit.
+after rx_rst_n1 with rx_clk1 stopped reads 630, expected 629 to 629``). The
+partition's mutants group on that commit caught 30 of 30 over all modules
+(the toggle by beat_errors) and 20 of 20 in control logic.
 
 ======================================== ================= ================================================
 Mutant                                   Verdict           Reason

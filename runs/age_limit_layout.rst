@@ -227,8 +227,8 @@ nothing to redo there.
   the current RTL. The ECO variant that frees only shared cone nets, and a
   scan_clk branch balanced against partition 3's core_clk pin, are the
   next steps.
-- The partition's mutants group was run with the top's further runs on
-  f7b8e7e (29 of 30, 20 of 20, survivor the overflow toggle's lost
-  asynchronous clear). beat_errors' step with rx_clk1 stopped (d586abb)
-  fails on a build without that clear, but the mutants group has not been
-  run again on it.
+- The partition's sign-off record predates its configuration's further
+  runs and beat_errors' new step. Its mutants group alone was run again:
+  on f7b8e7e 29 of 30 and 20 of 20 (survivor the overflow toggle's lost
+  asynchronous clear), on d586abb 30 of 30 and 20 of 20, the toggle caught
+  by beat_errors.

@@ -66,10 +66,10 @@ stopped it (17.3 ps lost at SS, 10 ps allowed). 8 threads throughout.
   modules and 18 of 20 in control logic (95 and 100 as before).
   The top's sign-off run caught 30 of 30 over all modules and 18 of 20 in
   control logic. The partition's mutants group, with the top's further
-  runs now in its configuration, caught 29 of 30 and 20 of 20; its
-  survivor, the elastic buffer's overflow toggle without its asynchronous
-  clear, is caught by beat_errors' step of commit `d586abb` on a build made
-  by hand, and the group has not been run again on that commit.
+  runs now in its configuration, caught 29 of 30 and 20 of 20 on commit
+  `f7b8e7e`; its survivor, the elastic buffer's overflow toggle without
+  its asynchronous clear, is caught by beat_errors' step of commit
+  `d586abb`, on which the group caught 30 of 30 and 20 of 20.
 - CI: `.ci/run` in a fresh clone of commit `3db9b86` with an empty build
   folder passed 22 of 22 steps in 787 s, the 11 bench runs and the mutants
   group among them; later commits change documents only.
