@@ -4,7 +4,10 @@
 
 SHELL   := /bin/bash
 BUILD   ?= build
-THREADS ?= 4
+# Placement, routing and repair give the same result again only at the same
+# thread count. Every build in the run records used 8, so make's default is
+# 8; CI's lanes give their own counts.
+THREADS ?= 8
 
 YOSYS    := yosys
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
@@ -163,8 +166,9 @@ $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/9_detail_route.key | $$($(1)_DIR)/
 # and route a detailed route of the rounds before it. A route follows the
 # last round when the list does not end with one. A route that stops on a
 # pin without access (DRT-1231) runs again with that pin's net unrouted, up
-# to four attempts in all. Only the last route fails
-# the stage on the setup that the rounds cost. The list is part of the key.
+# to four attempts in all. The last route writes 9_eco.setup.rpt, the
+# setup that the rounds cost, which make eco-setup-check judges. The list
+# is part of the key.
 $$($(1)_DIR)/9_eco.key: private TOOL_VERSIONS += $$(if $$(strip $$($(1)_ECO_ROUNDS)),ECO rounds: $$($(1)_ECO_ROUNDS)$$(if $$(filter incremental,$$($(1)_ECO_ROUTE)), and an incremental route))
 $$($(1)_DIR)/9_eco.key: flow/eco.tcl flow/eco_apply.tcl flow/clock.tcl $$(COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC) $$($(1)_ECO_FILES) $(4) $$($(1)_DIR)/9_detail_route.odb FORCE
 	$$(write_key)
@@ -177,7 +181,7 @@ $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.key
 	  || { tail -20 $$(@D)/9_eco_apply.log; exit 1; }
 	@if [ -n "$$($(1)_ECO_FILES)" ]; then \
 	  mv $$@ $$(@D)/9_eco_swap.odb; \
-	  rm -f $$(@D)/eco_setup_before.txt $$(@D)/eco_dirty_nets.txt $$(@D)/9_eco_*.access_pins.txt; \
+	  rm -f $$(@D)/eco_setup_before.txt $$(@D)/eco_dirty_nets.txt $$(@D)/9_eco_*.access_pins.txt $$(@D)/9_eco.setup.rpt; \
 	  rounds="$$($(1)_ECO_ROUNDS)"; \
 	  case "$$$$rounds" in *route) ;; *) rounds="$$$$rounds route";; esac; \
 	  last=$$$$(echo $$$$rounds | wc -w); n=0; in=9_eco_swap; out=; \
@@ -310,19 +314,36 @@ top_ECO_ROUTE  ?= incremental
 top_ECO_FILES := $(if $(strip $(top_ECO_ROUNDS)),flow/eco_hold.tcl flow/eco_extract.tcl flow/test_mode_chain.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl)
 $(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS),$(BUILD)/tgw_port/final.gds,$(BUILD)/tgw_port/tgw_port.lef))
 
-# The ECO stage's last route fails the stage where the rounds cost more
-# setup at SS than eco_setup_loss, and keeps its routed database as
-# NAME.failed.odb. top-eco-keep takes the newest of those on as the stage's
-# result, so that the final stage, sign-off and the project's checks can
-# judge it; the stage's log keeps the failed check. Builds M and N were
-# taken on in this way.
-.PHONY: top-eco-keep
-top-eco-keep:
-	@failed=$$(ls -t $(BUILD)/tgw_top/9_eco_*.failed.odb 2>/dev/null | head -1); \
-	test -n "$$failed" || { echo "top-eco-keep: no failed ECO database in $(BUILD)/tgw_top"; exit 1; }; \
-	test $$failed -nt $(BUILD)/tgw_top/9_eco.key || { echo "top-eco-keep: $$failed is older than the stage's key"; exit 1; }; \
-	cp -p $$failed $(BUILD)/tgw_top/9_eco.odb; \
-	echo "top-eco-keep: $$failed taken on as 9_eco.odb"
+# ECO setup check: the ECO rounds of each level may cost no more setup at SS
+# in functional mode than the level's eco_setup_loss (flow/tgw_port_eco.tcl,
+# flow/tgw_top_eco.tcl), read on the routed extraction before the rounds and
+# after their last route. The ECO stage writes the figures to
+# 9_eco.setup.rpt and keeps its database whatever they are, so that the
+# final stage, sign-off and the project's checks read it; this check fails
+# where the loss is over the limit. eco-setup-check-bad shows it fail on a
+# report whose loss is over the limit, on one whose verdict disagrees with
+# its figures, and on one with a line missing.
+ECO_SETUP_REPORTS := $(BUILD)/tgw_port/9_eco.setup.rpt $(BUILD)/tgw_top/9_eco.setup.rpt
+ECO_SETUP_BAD     := $(BUILD)/eco_setup_bad
+
+.PHONY: eco-setup-check eco-setup-check-bad
+eco-setup-check: $(BUILD)/tgw_port/9_eco.odb $(BUILD)/tgw_top/9_eco.odb
+	@python3 scripts/check_eco_setup.py $(ECO_SETUP_REPORTS)
+
+eco-setup-check-bad:
+	@rm -rf $(ECO_SETUP_BAD) && mkdir -p $(ECO_SETUP_BAD)
+	@printf 'before_ps 2.6\nafter_ps -14.8\nloss_ps 17.4\nlimit_ps 10\nresult FAIL\n' > $(ECO_SETUP_BAD)/over.rpt
+	@printf 'before_ps 2.6\nafter_ps -14.8\nloss_ps 17.4\nlimit_ps 10\nresult PASS\n' > $(ECO_SETUP_BAD)/verdict.rpt
+	@printf 'before_ps 2.6\nloss_ps 1.0\nlimit_ps 10\nresult PASS\n' > $(ECO_SETUP_BAD)/short.rpt
+	@printf 'before_ps 2.6\nafter_ps 1.6\nloss_ps 1.0\nlimit_ps 10\nresult PASS\n' > $(ECO_SETUP_BAD)/good.rpt
+	@python3 scripts/check_eco_setup.py $(ECO_SETUP_BAD)/good.rpt > $(ECO_SETUP_BAD)/good.log 2>&1 \
+	  || { cat $(ECO_SETUP_BAD)/good.log; echo "eco-setup-check-bad: the check failed a report within the limit"; exit 1; }
+	@for bad in over verdict short; do \
+	  if python3 scripts/check_eco_setup.py $(ECO_SETUP_BAD)/$$bad.rpt > $(ECO_SETUP_BAD)/$$bad.log 2>&1; then \
+	    cat $(ECO_SETUP_BAD)/$$bad.log; echo "eco-setup-check-bad: the check passed $$bad.rpt"; exit 1; \
+	  fi; \
+	  echo "eco-setup-check-bad: $$bad.rpt fails as it should: $$(head -1 $(ECO_SETUP_BAD)/$$bad.log)"; \
+	done
 
 # The top's clock schedule (flow/clock_schedule.tcl) is an input of its tree
 # stage only.
@@ -839,7 +860,7 @@ signoff: port-final port-views
 	tail -1 $(BUILD)/so_port.log; \
 	echo "signoff: tgw_top sign-off run in the background (build/so_top.log)"; \
 	signoff run signoff/tgw_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/so_top > $(BUILD)/so_top.log 2>&1 & top=$$!; \
-	for check in flat-timing-final physical-check-final scan-check-final scan-shift-final scan-shift-top-final; do \
+	for check in eco-setup-check flat-timing-final physical-check-final scan-check-final scan-shift-final scan-shift-top-final; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	wait $$top || status=1; \
@@ -864,7 +885,7 @@ CI_mutants      := mutants
 CI_mutants_ARGS  = SIGNOFF_CORES=6
 CI_flow         := ci-flow floorplan-check
 CI_flow_ARGS     = THREADS=4 SIGNOFF_CORES=2
-CI_checks       := early-port floorplan-check-bad physical-check-bad density-map density-map-bad \
+CI_checks       := early-port floorplan-check-bad physical-check-bad density-map density-map-bad eco-setup-check-bad \
                    d-only-check-early d-only-check-bad-early
 CI_checks_ARGS   = THREADS=2 SIGNOFF_CORES=2
 CI_checks_AFTER := flow

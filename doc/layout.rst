@@ -358,10 +358,12 @@ N the full route moved the top's grant loop and took setup at SS from
 ended at -11.2 ps (runs: layout of the second reorder repair, section 3).
 The route writes the routed database, and only then extracts it and reads
 setup at SS. A route may stand between
-rounds; the last one fails the stage where the rounds cost more than 10 ps
-of setup at SS against the routed extraction before them. On build M
-that check stopped the stage: the rounds took setup at SS from -20.5 to
--32.4 ps on the request grant registers of ports 3 and 0. The routed
+rounds. The last one writes the setup at SS that the rounds cost against
+the routed extraction before them to ``9_eco.setup.rpt``, and keeps its
+database; ``make eco-setup-check`` fails where the loss is over 10 ps,
+and ``make signoff`` runs it among the project's checks. On build M the
+rounds took setup at SS from -20.5 to -32.4 ps on the request grant
+registers of ports 3 and 0. The routed
 database is written ahead of the extraction because extraction drops the
 router's patches: written after it, builds I and K failed sign-off's
 routing check in the dense centre (runs: top ECO, section 11). An earlier

@@ -161,10 +161,13 @@ report_scene_slacks
 
 # Setup at SS in functional mode against the routed extraction before the
 # rounds (written by the first functional or setup round of
-# flow/eco_hold.tcl): the last route of the rounds (ECO_SETUP_CHECK = 1)
-# fails where the rounds' cells and the new route cost more than
-# eco_setup_loss. A route between rounds (ECO_SETUP_CHECK = 0) only reports,
-# since a later setup round may win the setup back.
+# flow/eco_hold.tcl). The last route of the rounds (ECO_SETUP_CHECK = 1)
+# writes both figures and eco_setup_loss to 9_eco.setup.rpt, which
+# scripts/check_eco_setup.py judges (make eco-setup-check): the rounds'
+# cells and the new route may cost no more than eco_setup_loss. The stage
+# keeps its database either way, so that the final stage, sign-off and the
+# project's checks judge it too. A route between rounds (ECO_SETUP_CHECK = 0)
+# only reports, since a later setup round may win the setup back.
 source flow/$::env(DESIGN)_eco.tcl
 set before_file $out_dir/eco_setup_before.txt
 if {![file exists $before_file]} {
@@ -180,10 +183,22 @@ set setup_after [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e1
 puts [format "eco_route: functional setup at SS %.1f ps before the rounds, %.1f ps after" $setup_before $setup_after]
 if {!$::env(ECO_SETUP_CHECK)} {
   puts "eco_route: a route between rounds; setup is judged after the last route"
-} elseif {$setup_after < $setup_before - $eco_setup_loss} {
-  file rename -force $out_dir/$eco_out.routed.odb $out_dir/$eco_out.failed.odb
-  error [format "eco_route: the rounds cost %.1f ps of setup at SS, more than %s ps" \
-    [expr {$setup_before - $setup_after}] $eco_setup_loss]
+} else {
+  set loss [expr {$setup_before - $setup_after}]
+  set verdict [expr {$loss > $eco_setup_loss ? "FAIL" : "PASS"}]
+  set handle [open $out_dir/9_eco.setup.rpt.tmp w]
+  puts $handle "# ECO setup check of $::env(DESIGN), written by flow/eco_route.tcl after the"
+  puts $handle "# last route of the ECO rounds: functional setup at SS on the routed"
+  puts $handle "# extraction before and after the rounds, in ps"
+  puts $handle [format "before_ps %.1f" $setup_before]
+  puts $handle [format "after_ps %.1f" $setup_after]
+  puts $handle [format "loss_ps %.1f" $loss]
+  puts $handle "limit_ps $eco_setup_loss"
+  puts $handle "result $verdict"
+  close $handle
+  file rename -force $out_dir/9_eco.setup.rpt.tmp $out_dir/9_eco.setup.rpt
+  puts [format "eco_route: the rounds cost %.1f ps of setup at SS, limit %s ps: %s (9_eco.setup.rpt)" \
+    $loss $eco_setup_loss $verdict]
 }
 
 file rename -force $out_dir/$eco_out.routed.odb $out_dir/$eco_out.odb

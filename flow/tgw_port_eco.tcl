@@ -21,4 +21,6 @@ set eco_setup_margin        20
 set eco_slew_margin         25
 set eco_cap_margin          10
 set eco_setup_repair_margin 20
+# Setup at SS in functional mode that the rounds may cost, on the routed
+# extraction before and after them (make eco-setup-check).
 set eco_setup_loss          10

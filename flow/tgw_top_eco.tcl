@@ -29,8 +29,8 @@ set eco_padding             2
 # that are no longer made, and setup at SS fell from -96.9 to -223.9 ps
 # (runs: top ECO, section 4).
 set eco_setup_margin        20
-# The ECO's detailed route fails where the rounds cost more setup at SS than
-# this, in functional mode, on the routed extraction before and after them.
+# Setup at SS in functional mode that the rounds may cost, on the routed
+# extraction before and after them (make eco-setup-check).
 set eco_setup_loss          10
 
 # ---------------------------------------------------------------- setup
