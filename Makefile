@@ -960,7 +960,8 @@ cases: $(CASES_DIR)/obj/Vtgw_tb
 # 40 seconds. The top's sign-off configuration lists them as extra bench
 # runs, which count for coverage and mutants.
 BENCH_RUNS := lost_response reset_response requester_cleared local_rate cleared_request offered_bound \
-              full_egress_flush replayed_answer nak_during_hold nak_during_quarantine answer_past_hold
+              full_egress_flush replayed_answer nak_during_hold nak_during_quarantine answer_past_hold \
+              quarantine_outputs
 
 .PHONY: bench-runs
 bench-runs: $(CASES_DIR)/obj/Vtgw_tb

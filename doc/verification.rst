@@ -525,14 +525,14 @@ retrain_handshake   RETRAIN of port 3 written twice, both ends up within 1,024
                     of 2, no lane skew               handshake (section 3.3)
 =================== ================================ ================================ ========
 
-Eleven runs check the reorder table's handling of responses that never come,
+Twelve runs check the reorder table's handling of responses that never come,
 that come from before a cleared link state or that come late within the
 responder limit, the hold after core_rst_n and the quarantine bound under a
-NAK that nothing answers, the rate of the local link, and the egress FIFO's
-drops at a training that clears link state. They are listed below. The
-sign-off bench takes twelve runs at most, so ``make bench-runs`` makes these
-eleven on the build of the counterexample cases and prints the number passed and
-failed. Each read of REORDER_STATUS is timed from its start to its end, so
+NAK that nothing answers, the quarantine bound on each far-die output, the
+rate of the local link, and the egress FIFO's drops at a training that
+clears link state. They are listed below. The sign-off bench takes twelve
+runs at most, so ``make bench-runs`` makes these twelve on the build of the
+counterexample cases and prints the number passed and failed. Each read of REORDER_STATUS is timed from its start to its end, so
 the quarantine bounds of lost_response hold whatever the entries' tick
 phases, with 8 cycles for the register stages.
 
@@ -623,7 +623,27 @@ answer_past_hold      far die 1 holds R1 (tag 0x03) through far die 1 trains onc
                       seventh replay; R2 with tag 0x03      that restarted with the link, 5,625 to
                       waits for the hold, R3 after the      5,928 cycles after it came up
                       training
+quarantine_outputs    TIMEOUT 1 and nothing for the local   for each port, the 16 quarantines last at
+                      controller; for ports 0 to 3 in turn, least the bound and end within it of the
+                      posted requests until 24 more flits   last timeout (REORDER_STATUS 0x1000, then
+                      have gone to the port than to any     0), TIMEOUTS 16 higher; at the end the
+                      other, then its far die never         local controller took no request, TIMEOUTS
+                      answering and 16 non-posted requests  64, no stale, link-down or unroutable
+                      for it from the other three far dies  count, no retrain
+                      time out
 ===================== ===================================== ===========================================
+
+The table judges that a quarantined entry's request has left by the done
+count of the entry's own output (specification, section 6.4). In
+quarantine_outputs each port's entries are granted when that port has had
+more flits than any other output, and the local controller has had none,
+so an entry that read another output's count, or the local one, would not
+see its request leave and would stay quarantined past the bound. The other
+quarantine runs send their timed-out requests to port 0
+(nak_during_quarantine) or to the local controller (lost_response), and
+replayed_answer's entry on port 3 ends its quarantine in the same way with
+either count: all three pass with port 3's entries reading the local
+controller's count, which quarantine_outputs fails on port 3.
 
 The margin of local_rate passes a single stall of up to 30 cycles in the
 window's 3,000 flits, but not a steady loss of one slot in 100 flits.

@@ -47,7 +47,8 @@ top      = "tgw_tb"
 files    = ["tb/tgw_ref_pkg.sv", "tb/tgw_tb_pkg.sv", "tb/tgw_far_die.sv", "tb/tgw_local_ctrl.sv", "tb/tgw_tb.sv"]
 plusargs = ["+test=lost_response", "+test=reset_response", "+test=requester_cleared", "+test=local_rate",
             "+test=cleared_request", "+test=offered_bound", "+test=full_egress_flush", "+test=replayed_answer",
-            "+test=nak_during_hold", "+test=nak_during_quarantine", "+test=answer_past_hold"]
+            "+test=nak_during_hold", "+test=nak_during_quarantine", "+test=answer_past_hold",
+            "+test=quarantine_outputs"]
 
 # ============================================================================
 # Port budgets

@@ -3886,6 +3886,138 @@ module tgw_tb;
     if (answered && forwarded) drain();
   endtask
 
+  // ==========================================================================
+  // Quarantines on each output
+  // ==========================================================================
+  localparam string QUARANTINE_RUN_NAMES [1] = '{"quarantine_outputs"};
+
+  // Each far-die output in turn: its far die's controller never answers, so
+  // sixteen non-posted requests for that output from the other three far
+  // dies time out and fill the table with quarantines, which must end at
+  // their bound, neither earlier nor later. The table tells that a request
+  // has left from its own output's done count (specification, section 6.4).
+  // Posted requests first raise the output's flit count QUARANTINE_LEAD
+  // above every other output's, and the local controller takes nothing in
+  // the run, so an entry that read another output's count or the local one
+  // would find its request still inside the gateway and stay quarantined
+  // past the bound.
+  localparam int QUARANTINE_LEAD = 24;    // flits of the tested output above any other's, over the 6 timeouts a requester gets
+
+  task automatic quarantine_round(int out);
+    int          serials [REORDER_ENTRIES];
+    int          senders [REORDER_ENTRIES];
+    int          most;
+    int          raise;
+    int          posted;
+    int          waited;
+    logic [31:0] status;
+    logic [31:0] timeouts_before;
+    real         read_start;
+    real         start;
+    real         last_empty_ns;
+    real         all_held_ns;
+    real         earliest_end;
+    real         latest_end;
+    real         released_ns;
+    bit          early_reported;
+    bit          late_reported;
+    string       what;
+    what = $sformatf("quarantine_outputs: port %0d", out);
+    csr_read_value(TIMEOUTS_ADDR, timeouts_before);
+
+    // the output's flit count QUARANTINE_LEAD above every other output's
+    most = 0;
+    for (int port = 0; port < 4; port++) begin
+      if (port != out && flits_received[port] > most) most = flits_received[port];
+    end
+    raise  = most + QUARANTINE_LEAD - flits_received[out];
+    posted = -1;
+    for (int i = 0; i < raise; i++) posted = inject((out + 1 + i % 3) % 4, KIND_POSTED, CASE_PORT_DIE[out]);
+    if (posted >= 0) wait_delivered((out + 1 + (raise - 1) % 3) % 4, posted, $sformatf("%s: raising the flit count", what));
+    waited = 0;
+    while (flits_received[out] < most + QUARANTINE_LEAD && waited < DRAIN_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(100);
+    for (int port = 0; port < 4; port++) begin
+      if (port != out && flits_received[out] < flits_received[port] + QUARANTINE_LEAD) begin
+        fail($sformatf("%s: %0d flits sent to it against %0d to port %0d, expected %0d more", what,
+                       flits_received[out], flits_received[port], port, QUARANTINE_LEAD));
+      end
+    end
+
+    // sixteen requests timed out and quarantined
+    answering[out] = 1'b0;
+    for (int i = 0; i < REORDER_ENTRIES; i++) begin
+      senders[i] = (out + 1 + i % 3) % 4;
+      serials[i] = inject(senders[i], KIND_NONPOSTED, CASE_PORT_DIE[out]);
+    end
+    for (int i = 0; i < REORDER_ENTRIES; i++) begin
+      wait_registered(senders[i], serials[i]);
+      allow_status(senders[i], serials[i], STATUS_TIMEOUT_BIT, 1'b1);
+    end
+    start         = $realtime;
+    last_empty_ns = start;
+    do begin
+      read_start = $realtime;
+      csr_read_value(REORDER_STATUS_ADDR, status);
+      if (status[15:8] == 8'd0) last_empty_ns = read_start;
+    end while (status[15:8] != 8'(REORDER_ENTRIES) && $realtime < start + real'(2 * HOLD_LIMIT) * period_ns);
+    all_held_ns = $realtime;
+    if (status[15:8] != 8'(REORDER_ENTRIES)) begin
+      fail($sformatf("%s: REORDER_STATUS reads %h, expected all %0d entries quarantined", what, status, REORDER_ENTRIES));
+      answering[out] = 1'b1;
+      return;
+    end
+    wait_answers(1000, $sformatf("%s: timed-out requests", what));
+    counter_expect(TIMEOUTS_ADDR, int'(timeouts_before) + REORDER_ENTRIES, int'(timeouts_before) + REORDER_ENTRIES,
+                   $sformatf("%s: TIMEOUTS", what));
+
+    // the quarantines end at their bound
+    earliest_end   = last_empty_ns + real'((QUARANTINE_TICKS - 1) * TICK_CYCLES - STATUS_SLACK) * period_ns;
+    latest_end     = all_held_ns + real'(QUARANTINE_TICKS * TICK_CYCLES + STATUS_SLACK) * period_ns;
+    released_ns    = -1.0;
+    early_reported = 1'b0;
+    late_reported  = 1'b0;
+    do begin
+      read_start = $realtime;
+      csr_read_value(REORDER_STATUS_ADDR, status);
+      if ($realtime < earliest_end && status[15:8] != 8'(REORDER_ENTRIES) && !early_reported) begin
+        fail($sformatf("%s: REORDER_STATUS %h %.0f cycles after the first timeout could have started, quarantine ended early",
+                       what, status, ($realtime - last_empty_ns) / period_ns));
+        early_reported = 1'b1;
+      end
+      if (read_start > latest_end && status[15:8] != 8'd0 && !late_reported) begin
+        fail($sformatf("%s: REORDER_STATUS %h %.0f cycles after every entry was quarantined, expected none quarantined",
+                       what, status, (read_start - all_held_ns) / period_ns));
+        late_reported = 1'b1;
+      end
+      if (status[15:8] == 8'd0 && released_ns < 0.0) released_ns = read_start;
+    end while (status[15:8] != 8'd0 && $realtime < latest_end + real'(RELEASE_ALLOWANCE) * period_ns);
+    if (released_ns >= 0.0) begin
+      $display("%s: %0d flits sent to it, no entry quarantined %.0f cycles after all were", what,
+               flits_received[out], (released_ns - all_held_ns) / period_ns);
+    end
+    answering[out] = 1'b1;
+  endtask
+
+  task automatic test_quarantine_outputs();
+    write_case_routes();
+    csr_write_value(CONTROL_ADDR, {24'd0, 4'd1, LOCAL_DIE});
+    die_id = LOCAL_DIE;
+    for (int out = 0; out < 4; out++) quarantine_round(out);
+    if (local_requests != 0) fail($sformatf("quarantine_outputs: the local controller took %0d requests, expected none", local_requests));
+    counter_expect(TIMEOUTS_ADDR, 4 * REORDER_ENTRIES, 4 * REORDER_ENTRIES, "quarantine_outputs: TIMEOUTS");
+    counter_expect(STALE_ADDR, 0, 0, "quarantine_outputs: STALE_RESPONSES");
+    counter_expect(LINK_DOWN_ADDR, 0, 0, "quarantine_outputs: LINK_DOWN_DROPS");
+    counter_expect(UNROUTABLE_ADDR, 0, 0, "quarantine_outputs: UNROUTABLE");
+    for (int port = 0; port < 4; port++) begin
+      if (trainings[port] != trainings_before[port]) fail($sformatf("quarantine_outputs: port %0d retrained", port));
+    end
+    drain();
+  endtask
+
   // R1 from far die 0 reaches far die 1, which holds its answer through
   // core_rst_n. R2 then waits for the hold with R1's tag. Far die 1 sends
   // two posted requests to die 5 and the answer, all lost whole. The first
@@ -4169,7 +4301,8 @@ module tgw_tb;
     $display("test %s, core period %.3f ns", test, period_ns);
 
     start_up();
-    if (!(test inside {RUN_NAMES, REORDER_RUN_NAMES, TRAINING_RUN_NAMES, EGRESS_RUN_NAMES, REPLAYED_RUN_NAMES, CASE_RUN_NAMES})) begin
+    if (!(test inside {RUN_NAMES, REORDER_RUN_NAMES, TRAINING_RUN_NAMES, EGRESS_RUN_NAMES, REPLAYED_RUN_NAMES, CASE_RUN_NAMES,
+                       QUARANTINE_RUN_NAMES})) begin
       fail($sformatf("unknown test %s", test));
       next_tests.delete();
       finish_run();
@@ -4215,6 +4348,7 @@ module tgw_tb;
   initial begin wait (started); if (test == "nak_during_hold")       begin test_nak_during_hold();       finish_run(); end end
   initial begin wait (started); if (test == "nak_during_quarantine") begin test_nak_during_quarantine(); finish_run(); end end
   initial begin wait (started); if (test == "answer_past_hold")      begin test_answer_past_hold();      finish_run(); end end
+  initial begin wait (started); if (test == "quarantine_outputs")    begin test_quarantine_outputs();    finish_run(); end end
 
   initial begin
     #(WATCHDOG_NS);
