@@ -24,6 +24,17 @@ routed partition of build R.
 **Release 1.0 is commit `6a9cf4b`, and the design is not signed off.**
 Its partition passed sign-off and its top failed (`doc/release_notes.rst`).
 
+**Build S** (`runs/clean_signoff.rst`) is `make signoff
+SIGNOFF_FLAGS=--record` at commit `f937779` from an empty build folder,
+the partition's stages made first by `make port-final port-views`: build
+R's RTL and flow, with the ECO setup check now a check of its own (`make
+eco-setup-check`) and make's default of 8 threads. Both ECO stages ran
+through to the final GDS, and every flow reading, the partition's sign-off
+figures (SIGNOFF PASS) and every own check equal build R's below:
+`eco-setup-check` fails the top (17.3 ps lost, 10 ps allowed),
+`flat-timing-final` and `physical-check-final` fail as on build R, and the
+scan checks and shift pass.
+
 **Build R** (`runs/age_limit_layout.rst`) lays out both levels from
 synthesis after the link wait limit (commit `44bd989`): each link end
 trains on a flit still unacknowledged eight epochs of 256 cycles after the
@@ -32,8 +43,8 @@ table's quarantine bound and hold after core_rst_n count 23 ticks of link
 up without waiting on the receiver's NAK flag (sections 6.4 and 8.7). Flow
 inputs as at commit `f88ee1b`, whose ECO hold rounds keep m_axis_tready's
 and s_axis_tvalid's fan-out cones free of hold buffers; the top's ECO
-database was taken on with `make top-eco-keep` after its setup check
-stopped it (17.3 ps lost at SS, 10 ps allowed). 8 threads throughout.
+rounds cost 17.3 ps of setup at SS, over the 10 ps that `make
+eco-setup-check` allows. 8 threads throughout.
 - **tgw_port: SIGNOFF PASS** (28 groups, both modes, SS, TT and FF;
   setup +21.7 ps at SS, hold +9.4 ps at FF, 33.1 mW).
 - **tgw_top: not signed off.** `signoff run signoff/tgw_top.toml
@@ -57,9 +68,13 @@ stopped it (17.3 ps lost at SS, 10 ps allowed). 8 threads throughout.
   The scan chain checks and shift through all 20 chains pass (4,496
   cycles), `make skew-schedule` passes, and `make handoff` wrote 18 files
   (manifest of commit `f7b8e7e` with uncommitted documents).
-- Tests: the 12 sign-off bench runs, the 6 counterexample cases and the 11
-  bench runs past the sign-off limit (`make bench-runs`, with the new
-  nak_during_hold, nak_during_quarantine and answer_past_hold) pass.
+- Tests: the 12 sign-off bench runs, the 6 counterexample cases and the 12
+  bench runs past the sign-off limit (`make bench-runs`, with
+  nak_during_hold, nak_during_quarantine, answer_past_hold and
+  quarantine_outputs) pass. quarantine_outputs fails where port 3's
+  quarantined entries read the local controller's done count in place
+  of port 3's, which every other run passes (verification plan, section
+  4).
   nak_during_hold, nak_during_quarantine, answer_past_hold and
   replayed_answer fail on the RTL before `44bd989` (section 12 of the
   specification). `make mutants` on `44bd989` caught 30 of 30 over all
@@ -69,10 +84,12 @@ stopped it (17.3 ps lost at SS, 10 ps allowed). 8 threads throughout.
   runs now in its configuration, caught 29 of 30 and 20 of 20 on commit
   `f7b8e7e`; its survivor, the elastic buffer's overflow toggle without
   its asynchronous clear, is caught by beat_errors' step of commit
-  `d586abb`, on which the group caught 30 of 30 and 20 of 20.
-- CI: `.ci/run` in a fresh clone of commit `3db9b86` with an empty build
-  folder passed 22 of 22 steps in 787 s, the 11 bench runs and the mutants
-  group among them; later commits change documents only.
+  `d586abb`, on which the group caught 30 of 30 and 20 of 20, and again
+  on `f937779` in build S's sign-off run.
+- CI: `.ci/run` in a fresh clone of commit `f937779` with an empty build
+  folder passed 23 of 23 steps in 1,355 s (beside the partition's layout),
+  the 12 bench runs, the mutants group and `make eco-setup-check-bad`
+  among them; later commits change documents only.
 
 Against build M, the layout before the reorder repairs: setup at the top
 -14.8 ps (M -32.4 ps), electrical 1 pin (M 1 pin), flat
@@ -86,11 +103,11 @@ meets every one of build M's figures is build Q, of commit `acdc743`'s RTL
 (`runs/replay_bound_layout.rst`); nak_during_hold, nak_during_quarantine,
 answer_past_hold and replayed_answer fail on that RTL.
 
-`make top-eco-keep`, which takes a failed ECO database on, serves build R
-and stays in the Makefile for builds M and N (commits `5744630` and
-`2dc4f8c`).
-
 Open (each sign-off miss is also in `signoff/pending`; figures of build R):
+- **ECO setup check at the top**: the top's ECO rounds take setup at SS
+  from +2.6 ps to -14.8 ps, a loss of 17.3 ps against the 10 ps allowed;
+  `make eco-setup-check` fails (builds R and S). The partition's rounds
+  gain 7.3 ps.
 - **Clocks at the top**: port skew, u_arbiter.take_request_q[4]_reg at
   48.4 ps from the core_clk mean at SS (limit 47.05 ps), 23 port
   registers over at FF; every item passed on build Q.
@@ -171,8 +188,8 @@ copied into the repository.
 bench, mutants and coverage at the top, the counterexample cases and the
 bench runs past the sign-off bench's twelve, the partition through global
 placement with its stage checks, `signoff run
---early` on both levels, the floorplan, density-map and scan chain checks
-and the shift-exception check with their failing cases, the shift test and the four-state reset check, and
+--early` on both levels, the floorplan, density-map and scan chain checks,
+the shift-exception check and the ECO setup check with their failing cases, the shift test and the four-state reset check, and
 ends with a line that counts passed and failed steps.
 
 Other targets:
@@ -183,12 +200,19 @@ Other targets:
   database are `top_ECO_ROUNDS="func shift setup func"` by default,
   routed incrementally (`top_ECO_ROUTE`); another list, such as `"func
   shift route setup"`, may be given, and an empty one leaves them out
-- `make THREADS=8 signoff`: both levels from a clean checkout to GDS,
-  `signoff run` on each (the partition's beside the top's build, logs in
-  `build/so_port.log` and `build/so_top.log`), and the project's own checks
-  of the routed levels (`flat-timing-final`, `physical-check-final`,
-  `scan-check-final`, `scan-shift-final`, `scan-shift-top-final`);
-  `SIGNOFF_FLAGS=--release` makes both runs release runs
+- `make signoff`: both levels from a clean checkout to GDS at 8 threads
+  (make's default, the count of every recorded build), `signoff run` on
+  each (the partition's beside the top's build, logs in `build/so_port.log`
+  and `build/so_top.log`), and the project's own checks of the routed
+  levels (`eco-setup-check`, `flat-timing-final`, `physical-check-final`,
+  `scan-check-final`, `scan-shift-final`, `scan-shift-top-final`); every
+  run and check is made even when another fails, and the target fails if
+  any does; `SIGNOFF_FLAGS=--release` makes both runs release runs and
+  `SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`
+- `make eco-setup-check`: the setup at SS that each level's ECO rounds
+  cost, from the stage's `9_eco.setup.rpt`, against the level's 10 ps;
+  the ECO stage keeps its database whatever the figure, so that sign-off
+  judges it too; `make eco-setup-check-bad` shows the check failing
 - `make flat-timing`: both levels' placed databases timed together in both
   modes at both corners; `make flat-clock-bad` shows the clock items failing
   on a hierarchy without trees
