@@ -106,3 +106,21 @@ scan-shift-final                 cycles, 0 mismatches
 scan-shift-top-final             pass: 20 chains at the top, 4,496 cycles,
                                  0 mismatches
 ================================ =============================================
+
+5 Sign-off
+==========
+
+The top's run (both modes, SS, TT and FF, bench of commit f937779) ended
+with SIGNOFF FAIL, as on build R: 26 groups pass, clocks fails, and slack
+and electrical are open on the pending list::
+
+  fail setup/func/SS: -0.014835 ns (at least 0), m_axis_tready to u_local.stored_q[1]_reg/D; 5 of 9775 endpoints miss
+  fail port_skew/func/SS/core_clk: 0.048391 ns (at most 0.04705), u_arbiter.take_request_q[4]_reg/CLK at 0.6175, mean 0.5691; 4 of 417 port registers over
+  fail slew/func/SS: 1 pins over; worst output8705/A 0.3217 ns (at most 0.32)
+
+Hold passes at +9.0 ps at FF, and the figures that the run wrote to
+``runs/signoff.csv`` (setup -14.835 ps, 163.97 mW, 4,209.7 um2 of cells)
+equal build R's. Its mutants group caught 30 of 30 over all modules and
+18 of 20 in control logic. ``make signoff`` took 238 minutes from the
+partition's views and exited with status 2, on the top's sign-off run and
+on eco-setup-check, flat-timing-final and physical-check-final.

@@ -141,5 +141,6 @@ f7b8e7e    tgw_top      signoff R      -14.8    -31.2  +9.0    0         0     4
 f7b8e7e    flat         final (R)      -0.9     n/a    -33.6   0         0     n/a        age_limit_layout.rst
 f937779    tgw_port     signoff S      +21.7    0      +9.4    0         0     9,316 um2  clean_signoff.rst
 f937779    tgw_top      9_eco (S)      -14.8    n/a    +9.1    0         0     n/a        clean_signoff.rst
+f937779    tgw_top      signoff S      -14.8    -31.2  +9.0    0         0     4,210 um2  clean_signoff.rst
 f937779    flat         final (S)      -0.9     n/a    -33.6   0         0     n/a        clean_signoff.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

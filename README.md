@@ -30,10 +30,13 @@ the partition's stages made first by `make port-final port-views`: build
 R's RTL and flow, with the ECO setup check now a check of its own (`make
 eco-setup-check`) and make's default of 8 threads. Both ECO stages ran
 through to the final GDS, and every flow reading, the partition's sign-off
-figures (SIGNOFF PASS) and every own check equal build R's below:
-`eco-setup-check` fails the top (17.3 ps lost, 10 ps allowed),
-`flat-timing-final` and `physical-check-final` fail as on build R, and the
-scan checks and shift pass.
+figures (SIGNOFF PASS), the top's sign-off figures (SIGNOFF FAIL, 26
+groups pass, clocks fail, slack and electrical open) and every own check
+equal build R's below: `eco-setup-check` fails the top (17.3 ps lost, 10
+ps allowed), `flat-timing-final` and `physical-check-final` fail as on
+build R, and the scan checks and shift pass. The target exited with
+status 2 after 238 minutes, on the top's sign-off run and those three
+checks.
 
 **Build R** (`runs/age_limit_layout.rst`) lays out both levels from
 synthesis after the link wait limit (commit `44bd989`): each link end
