@@ -297,21 +297,24 @@ port_ECO_ROUNDS ?= setup func
 port_ECO_ROUTE  ?= full
 port_ECO_FILES := $(if $(strip $(port_ECO_ROUNDS)),flow/eco_hold.tcl flow/test_mode_chain.tcl flow/eco_route.tcl flow/tgw_port_eco.tcl)
 $(eval $(call level,port,tgw_port,designs/tgw_port.json,,,))
-# The top's ECO rounds (flow/eco_hold.tcl): a functional and a shift-mode
-# hold round, a design and setup repair round in functional mode, and a
-# last functional hold round for what the setup round costs, then the ECO's
-# detailed route. The route is incremental: it keeps the wires of every net
-# that no round touched (flow/eco_route.tcl). On build N the full route
-# moved the grant loop's nets and took setup at SS from -21.1 to -59.7 ps;
-# on a copy of build N's routed database the incremental route ended at
-# -10.9 ps, with hold at SS -2.3 ps on u_port1/scan_in[3], and with the
-# last hold round at -11.2 ps setup and +13.2 ps hold (runs: layout of the
-# second reorder repair). Another list may be given, as in make top-final
-# top_ECO_ROUNDS="func shift route setup"; an empty one leaves the rounds
-# out.
-top_ECO_ROUNDS ?= func shift setup func
+# The top's ECO rounds (flow/eco_hold.tcl): a clock round (flow/eco_clock.tcl:
+# port registers moved to leaves near the core_clk mean, and scan_clk's feed
+# to the receive clock muxes rebuilt) and a detailed route of it, so that
+# the rounds after it judge the new clock wires as routed; a functional and a
+# shift-mode hold round (flow/eco_branch.tcl: the local link's inputs with an
+# earlier early budget and their cones repaired on their branches; the shift
+# round pads the scan_clk feed); a design and setup repair round in
+# functional mode, and a last functional hold round for what the setup round
+# costs, then the ECO's detailed route. The routes are incremental: they keep
+# the wires of every net that no round touched (flow/eco_route.tcl). On build
+# N the full route moved the grant loop's nets and took setup at SS from
+# -21.1 to -59.7 ps; on a copy of build N's routed database the incremental
+# route ended at -10.9 ps (runs: layout of the second reorder repair).
+# Another list may be given, as in make top-final top_ECO_ROUNDS="func shift
+# route setup"; an empty one leaves the rounds out.
+top_ECO_ROUNDS ?= clock route func shift setup func
 top_ECO_ROUTE  ?= incremental
-top_ECO_FILES := $(if $(strip $(top_ECO_ROUNDS)),flow/eco_hold.tcl flow/eco_extract.tcl flow/test_mode_chain.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl)
+top_ECO_FILES := $(if $(strip $(top_ECO_ROUNDS)),flow/eco_hold.tcl flow/eco_clock.tcl flow/eco_branch.tcl flow/clock_schedule.tcl flow/eco_extract.tcl flow/test_mode_chain.tcl flow/eco_route.tcl flow/tgw_top_eco.tcl)
 $(eval $(call level,top,tgw_top,design.json,$(PORT_VIEWS),$(BUILD)/tgw_port/final.gds,$(BUILD)/tgw_port/tgw_port.lef))
 
 # ECO setup check: the ECO rounds of each level may cost no more setup at SS

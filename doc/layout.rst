@@ -300,11 +300,12 @@ eco_apply.tcl makes them by odb on the routed database in a session of its
 own, since ending the router's incremental mode took the wires off the nets
 on swapped cells.
 
-At the top the stage goes on with ECO rounds: by default a functional and
-a shift-mode hold round, a setup round, a second functional hold round and
-the ECO's detailed route (top_ECO_ROUNDS="func shift setup func"; another
-list, such as "func shift route setup", may be given, and an empty one
-leaves them out). The
+At the top the stage goes on with ECO rounds: by default a clock round and
+a detailed route of it, a functional and a shift-mode hold round, a setup
+round, a second functional hold round and the ECO's detailed route
+(top_ECO_ROUNDS="clock route func shift setup func"; another list, such as
+"func shift route setup", may be given, and an empty one leaves them out).
+The
 partition runs one setup round and the ECO's detailed route
 (port_ECO_ROUNDS = setup, settings in flow/tgw_port_eco.tcl): routed, its
 first layout of build N had 29 pins over the 320 ps slew limit at SS that
@@ -329,23 +330,60 @@ partitions' test_mode pins onto a repeater chain down the west strip and
 along the south strip, where the database does not have that chain yet
 (the main flow builds it at placement, section 4.1). A setup round repairs slew and capacitance with the
 global route stage's margins and then setup with a margin of 20 ps, and
-keeps the hold buffers. The setup round also gives every buffer on
-scan_clk's way to the receive clock muxes BUFx12f: scan_clk reaches them
-as data, and on build P the BUFx2 and BUFx3 repeaters that placement left
-there clocked partition 3's receive side 238 ps after its core side in
-shift mode at FF, so flat timing read -17.9 ps on the removal into its
-receive reset synchronizer (+6.5 ps on build Q). In the hold rounds the
-nets of m_axis_tready's and s_axis_tvalid's fan-out cones are set
-dont_touch up to the last nets before a register, clock gate or partition
-pin (``eco_hold_free_inputs``). Both inputs have 425 ps outside for setup
-and feed setup-critical and hold-critical registers through shared gates.
-With only m_axis_tready's port and input buffer nets free, build R's
-rounds put buffers after the first gates of both cones, and the route took
-setup at SS from +2.6 to -73.4 ps (s_axis_full_reg and the local link's
-clock gate and done count). A second pass then repairs the last nets
-before the cones' registers alone, every other net dont_touch, with a
-setup margin of 2 ps, since u_local.stored_q[2]_reg needed more delay on
-its own net than the first pass's 20 ps margin allowed. Only the cells that a round adds or resizes are
+keeps the hold buffers.
+
+The top's own rounds and hooks are in flow/eco_clock.tcl and
+flow/eco_branch.tcl, which its settings name (``eco_scripts``):
+
+- The clock round moves each port register further than 34 ps from the
+  core_clk mean at SS or at FF to a leaf within 40 um whose registers lie
+  within 28 ps of the mean at both corners, the one nearest the register's
+  own arrival, under the same clock gate. Sign-off holds port registers
+  within 47.05 ps of the mean at every corner; on build S the register
+  tree's centre hung on leaves 50 um from their branch buffer and came 37 to
+  45 ps after the mean at SS and 47 to 55 ps after it at FF, and 23 port
+  registers were over at FF.
+- The clock round also rebuilds scan_clk's feed to the receive clock muxes:
+  a chain of BUFx12f for each mux from the port's first buffer, along the
+  rows to the top of the channel between the partitions nearest the mux,
+  down the channel, which has no rows, and along the south strip, a buffer
+  at least every 70 um over rows, its nets of type CLOCK so that the global
+  route puts them on M4 and above. Placement and design repair had buffered
+  that data net for slew alone, on M2 and M3: on build S partition 3's
+  rx_clk pin got scan_clk 169 ps after its core_clk pin at FF in shift mode,
+  and flat timing read -33.6 ps of removal from its port_rst_n register
+  into the receive side's reset synchronizer. The shift round then puts
+  BUFx4 delay buffers in front of each mux until the partition's rx_clk pin
+  gets scan_clk 60 ps after its core_clk pin at FF: the partitions are
+  signed off with both pins at one arrival, so their paths from the receive
+  side to the core side keep what their sign-off gave them, and the removal
+  into the receive reset synchronizer, -33.6 ps at 169 ps, has about 135 ps
+  less the lead.
+- The functional hold rounds repair the local link's inputs with their
+  early budget 13 ps earlier than the SDC's, so that with the hold margin of
+  10 ps they stand 3.4 ps above zero in flat timing. The SDC's budgets count from the
+  mean arrival of the top's own registers, as sign-off reads the top, and
+  flat timing counts them from the mean over both levels, which the
+  partitions hold earlier at FF: on build S hold at FF from m_axis_tready to
+  u_local.stored_q[2]_reg read +9.0 ps in the top's sign-off and -10.6 ps
+  flat, and s_axis_tdata[18] to s_axis_beat1[18]_reg +11.0 and -8.6 ps.
+  Each ps more costs hold buffers: 325 of the 575 endpoints behind these
+  inputs stood below 22 ps of hold at FF in build S's sign-off.
+- m_axis_tready and s_axis_tvalid have 425 ps outside for setup and feed
+  setup-critical and hold-critical registers through shared gates. In the
+  hold rounds every net of their fan-out cones is dont_touch
+  (``eco_hold_free_inputs``), and their endpoints are repaired on the cones'
+  branches instead (hold_on_branches): for each endpoint below the hold
+  margin at FF, a BUFx2 goes in front of the input pin on its worst hold
+  path whose worst setup path at SS has the most slack, if that covers the
+  buffer (37 ps at SS with its routed wires) and 5 ps besides. On build R
+  the hold repair put buffers after the first gates of both cones, and the
+  route took setup at SS from +2.6 to -73.4 ps; on build S, with the cones'
+  inner nets kept free, it put five on the net into
+  u_local.stored_q[1]_reg, judged at their pin loads, and once routed they
+  took setup at SS to -14.8 ps.
+
+Only the cells that a round adds or resizes are
 legalised, with two free sites on each side; every other cell is locked.
 At the top, flow/eco_route.tcl takes the wires off only the nets of the
 cells that the rounds added or resized and routes those (top_ECO_ROUTE =

@@ -3,7 +3,8 @@
 #                routed top
 # ============================================================================
 # One ECO round on the routed database, for one mode (MODE = func or shift
-# for hold repair, setup for design and setup repair in functional mode):
+# for hold repair, setup for design and setup repair in functional mode, or
+# a round of the level's own):
 # extraction, the edits between global_route -start_incremental and
 # -end_incremental, and legalisation of the new cells with every other cell
 # locked. The round reads ECO_IN.odb and writes ECO_OUT.placed.odb; the
@@ -18,6 +19,21 @@
 source flow/load.tcl
 source flow/clock.tcl
 source flow/$::env(DESIGN)_eco.tcl
+
+# A level's settings may name scripts of its own (eco_scripts). They may
+# define a round of their own (eco_round_MODE, which reads functional mode
+# and repairs nothing else), and procedures that every round calls where
+# they exist, with the mode: eco_constraints once the constraints and the
+# routed extraction are read, eco_edits ahead of the repair, and
+# eco_before_hold and eco_after_hold around the hold repair. A net that
+# they reconnect without adding or resizing a cell goes into eco_marked_nets
+# for the ECO's route.
+set eco_marked_nets {}
+if {[info exists eco_scripts]} {
+  foreach script $eco_scripts {
+    source $script
+  }
+}
 
 set mode      $::env(MODE)
 set eco_in    $::env(ECO_IN)
@@ -138,21 +154,24 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 } elseif {$mode eq "shift"} {
   read_checked_sdc $sdc_shift
-} elseif {$mode eq "setup"} {
+} elseif {$mode eq "setup" || [info procs eco_round_$mode] ne ""} {
   # Functional mode as sign-off reads it, scan enable held low.
   read_checked_sdc $sdc_func
 } else {
-  error "eco_hold: MODE must be func, shift or setup, not $mode"
+  error "eco_hold: MODE must be func, shift, setup or a round of the level's own, not $mode"
 }
 
 read_routed_spef $eco_out.before
 puts "\nrouted, $mode mode, before the round:"
 report_round_slacks
+if {[info procs eco_constraints] ne ""} {
+  eco_constraints $mode
+}
 
-# The first functional or setup round keeps setup at SS before it, for the
+# The first round that reads functional mode keeps setup at SS before it, for the
 # check after the ECO's detailed route (flow/eco_route.tcl); the Makefile
 # removes the file before the first round.
-if {$mode in {func setup} && ![file exists $out_dir/eco_setup_before.txt]} {
+if {$mode ne "shift" && ![file exists $out_dir/eco_setup_before.txt]} {
   set handle [open $out_dir/eco_setup_before.txt w]
   puts $handle [format "%.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
   close $handle
@@ -185,139 +204,14 @@ if {$mode eq "func" && [info exists test_mode_port]} {
 }
 
 # ============================================================================
-# scan_clk to the receive clock muxes
-# ============================================================================
-# scan_clk reaches the receive clock muxes in the south strip as data, since
-# the functional SDC stops it, so design repair buffers it for slew alone.
-# On build P its branch to u_rx_clk_mux3 took 432 ps at FF through BUFx2 and
-# BUFx3 repeaters, where partition 3's core_clk pin got scan_clk after 194
-# ps, and flat timing in shift mode read hold at FF -17.9 ps from the
-# partition's port_rst_n register to the receive side's reset synchronizer.
-# Every weaker buffer on the way to the listed loads takes scan_clock_cell.
-proc scan_clock_upsize {} {
-  global block db scan_clock_port scan_clock_loads scan_clock_cell scan_clock_weak
-  set master [$db findMaster $scan_clock_cell]
-  if {$master eq "NULL"} {
-    error "scan_clock_upsize: no cell $scan_clock_cell"
-  }
-  set net [[$block findBTerm $scan_clock_port] getNet]
-  set loads 0
-  set resized 0
-  foreach inst [scan_clock_buffers $net loads] {
-    foreach pattern $scan_clock_weak {
-      if {[string match $pattern [[$inst getMaster] getName]]} {
-        $inst swapMaster $master
-        incr resized
-        break
-      }
-    }
-  }
-  if {$loads == 0} {
-    error "scan_clock_upsize: no load of $scan_clock_port matches $scan_clock_loads"
-  }
-  puts "scan_clock_upsize: $loads mux pins, $resized buffers on the way now $scan_clock_cell"
-}
-
-# Buffers between net and the listed loads, found by walking through
-# buffers; load_count counts the loads reached.
-proc scan_clock_buffers {net load_count_name} {
-  global scan_clock_loads
-  upvar $load_count_name load_count
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    foreach pattern $scan_clock_loads {
-      if {[string match $pattern $pin]} {
-        incr load_count
-      }
-    }
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set below 0
-    set out [[$inst findITerm Y] getNet]
-    if {$out ne "NULL"} {
-      set inner [scan_clock_buffers $out below]
-      if {$below > 0} {
-        lappend found $inst {*}$inner
-        incr load_count $below
-      }
-    }
-  }
-  return $found
-}
-
-# ============================================================================
-# Inputs without hold buffers on their own nets
-# ============================================================================
-# Each input in eco_hold_free_inputs keeps the nets of its fan-out cone free
-# of hold buffers in the hold rounds, up to the nets that drive a register,
-# clock gate or partition pin, so that hold repair delays only the branches
-# that need it. On build R the rounds put buffers after the first gates of
-# m_axis_tready's and s_axis_tvalid's cones, shared by setup-critical
-# branches, and the route took setup at SS from +2.6 to -73.4 ps. The nets
-# are set dont_touch for the repair and released after it.
-proc hold_free_nets {} {
-  global block eco_hold_free_inputs hold_branch_nets
-  set nets {}
-  set hold_branch_nets {}
-  if {![info exists eco_hold_free_inputs]} {
-    return $nets
-  }
-  foreach name $eco_hold_free_inputs {
-    set port [$block findBTerm $name]
-    if {$port eq "NULL"} {
-      error "eco_hold_free_inputs: no port $name"
-    }
-    set todo [list [$port getNet]]
-    set seen [dict create]
-    while {[llength $todo]} {
-      set net [lindex $todo 0]
-      set todo [lrange $todo 1 end]
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      set next {}
-      set endpoint 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [$master isSequential]} {
-          set endpoint 1
-          continue
-        }
-        foreach out [[$iterm getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend next [$out getNet]
-          }
-        }
-      }
-      if {$endpoint} {
-        lappend hold_branch_nets $net
-        continue
-      }
-      lappend nets $net
-      lappend todo {*}$next
-    }
-  }
-  foreach net $nets {
-    $net setDoNotTouch 1
-  }
-  puts "hold_free_nets: [llength $nets] nets of $eco_hold_free_inputs kept free of hold buffers"
-  return $nets
-}
-
-# ============================================================================
 # Hold repair, or design and setup repair
 # ============================================================================
-if {$mode eq "setup"} {
+if {[info procs eco_edits] ne ""} {
+  eco_edits $mode
+}
+if {[info procs eco_round_$mode] ne ""} {
+  eco_round_$mode
+} elseif {$mode eq "setup"} {
   # Long nets that the global route's parasitics passed and the routed
   # extraction does not (on build J the grant register above partition 3
   # took its D pin through 51 fF at 0.356 ns of slew from one wire buffer,
@@ -343,40 +237,14 @@ if {$mode eq "setup"} {
     set_case_analysis $value [get_ports $name]
   }
   repair_timing -setup -setup_margin $eco_setup_repair_margin -repair_tns 100 -skip_buffer_removal
-  if {[info exists scan_clock_loads]} {
-    scan_clock_upsize
-  }
 } else {
-  set untouched [hold_free_nets]
+  if {[info procs eco_before_hold] ne ""} {
+    eco_before_hold $mode
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent $eco_hold_buffer_percent
-
-  # What the free nets leave to the last nets before the cones' registers may
-  # need more delay there than the setup margin allows, so a second pass
-  # repairs those nets alone, every other net dont_touch, down to
-  # eco_hold_branch_setup_margin. On build R u_local.stored_q[2]_reg kept
-  # -12.5 ps of hold at FF behind m_axis_tready with +51 ps of setup at SS.
-  if {[llength $hold_branch_nets] && [info exists eco_hold_branch_setup_margin]} {
-    set branch [dict create]
-    foreach net $hold_branch_nets {
-      dict set branch [$net getName] 1
-    }
-    set held {}
-    foreach net [$block getNets] {
-      if {![dict exists $branch [$net getName]] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held $net
-      }
-    }
-    puts "eco_hold: second pass on [llength $hold_branch_nets] nets before the cones' registers"
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_branch_setup_margin \
-      -max_buffer_percent $eco_hold_buffer_percent
-    foreach net $held {
-      $net setDoNotTouch 0
-    }
-  }
-  foreach net $untouched {
-    $net setDoNotTouch 0
+  if {[info procs eco_after_hold] ne ""} {
+    eco_after_hold $mode
   }
 }
 
@@ -449,8 +317,15 @@ foreach name [concat $added $resized_names] {
     }
   }
 }
+set marked 0
+foreach name [lsort -unique $eco_marked_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $dirty $name
+    incr marked
+  }
+}
 close $dirty
-puts "eco_hold: $dirty_count pins of added or resized cells mark their nets for the route"
+puts "eco_hold: $dirty_count pins of added or resized cells and $marked reconnected nets mark their nets for the route"
 
 
 # Detailed routing runs in a session of its own (flow/eco_route.tcl): run

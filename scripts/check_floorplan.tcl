@@ -319,7 +319,8 @@ judge [expr {$intruders == 0}] "keep-outs: $intruders cells inside halos and cha
 # Threshold voltage and hold buffers
 # ============================================================================
 # Shares of the standard-cell area, fill and taps left out. Hold buffers are
-# the cells that the flow's hold repair names hold*.
+# the cells that the flow's hold repair names holdN and the top's ECO rounds
+# hold_branch_N (flow/eco_branch.tcl).
 set max_slvt_share 0.35
 set max_hold_share 0.08
 set logic_area 0.0
@@ -336,7 +337,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     set slvt_area [expr {$slvt_area + $area}]
   }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^hold([0-9]+|_branch_[0-9_]+)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_cells
   }
