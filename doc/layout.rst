@@ -336,12 +336,21 @@ The top's own rounds and hooks are in flow/eco_clock.tcl and
 flow/eco_branch.tcl, which its settings name (``eco_scripts``):
 
 - The clock round moves each port register further than 34 ps from the
-  core_clk mean at SS or at FF to a leaf within 40 um whose registers lie
-  within 28 ps of the mean at both corners, the one nearest the register's
-  own arrival, under the same clock gate. Sign-off holds port registers
-  within 47.05 ps of the mean at every corner; on build S the register
-  tree's centre hung on leaves 50 um from their branch buffer and came 37 to
-  45 ps after the mean at SS and 47 to 55 ps after it at FF, and 23 port
+  core_clk mean at SS or at FF to the leaf under the same clock gate whose
+  registers lie within 28 ps of the mean at both corners, the one nearest
+  the register's own arrival within 60 um. A register more than 15 um from
+  that leaf goes instead, with the others near it, onto a leaf buffer of
+  its own at their centre, fed from the latest tree net within 30 um that
+  arrives at least 80 ps ahead of the mean at SS, through BUFx4 delay
+  buffers beside it until the group's arrival at SS reaches 15 ps before the
+  mean; the first functional round reads the group on its routed wires and
+  adds delay buffers up to that mark. Every new wire but the leaf's own is
+  short, so the round reads the chain nearly as routed: a copy of a leaf
+  buffer fed from its branch buffer 60 um away came 25 to 35 ps later once
+  routed than the round read it. Sign-off holds port registers within
+  47.05 ps of the mean at every corner; on build S the register tree's
+  centre hung on leaves 50 um from their branch buffer and came 37 to 45 ps
+  after the mean at SS and 47 to 55 ps after it at FF, and 23 port
   registers were over at FF.
 - The clock round also rebuilds scan_clk's feed to the receive clock muxes:
   a chain of BUFx12f for each mux from the port's first buffer, along the
