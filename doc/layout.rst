@@ -421,9 +421,10 @@ and setup fell to -223.9 ps at SS (runs: top ECO, section 7).
 7 Results
 =========
 
-The figures below come from build R, both levels laid out from synthesis
-after the link wait limit, and both levels' sign-off runs (runs: layout of
-the link wait limit).
+The figures below come from build T: the partition of build S, laid out
+from synthesis after the link wait limit, and the top of build S with the
+ECO stage of section 6 run again on its routed database, and both levels'
+sign-off runs (runs: clock round and branch hold repair on the routed top).
 
 ================================ ======================== ========================
 Figure                           tgw_port                 tgw_top
@@ -431,30 +432,28 @@ Figure                           tgw_port                 tgw_top
 die (um)                         159.840 x 125.280        683.424 x 228.960
 die area (um2)                   20,025                   156,477
 utilization                      52.8%                    n/a
-placed cells                     50,205                   30,870
-cell area (um2)                  9,316                    4,210
-setup, func, SS / TT / FF (ps)   +21.7 / +144.3 / +206.1  -14.8 / +149.9 / +218.2
-hold, func, SS / TT / FF (ps)    +28.0 / +19.4 / +9.4     +12.4 / +16.3 / +9.0
-setup, shift, SS (ps)            +5,604                   +5,080
-hold, shift, SS / TT / FF (ps)   +28.0 / +19.4 / +9.4     +17.0 / +16.3 / +10.4
+placed cells                     50,205                   31,027
+cell area (um2)                  9,316                    4,226
+setup, func, SS / TT / FF (ps)   +21.7 / +144.3 / +206.1  +4.0 / +145.9 / +193.3
+hold, func, SS / TT / FF (ps)    +28.0 / +19.4 / +9.4     +16.0 / +13.6 / +10.3
+setup, shift, SS (ps)            +5,604                   +5,079
+hold, shift, SS / TT / FF (ps)   +28.0 / +19.4 / +9.4     +16.0 / +13.6 / +10.3
 core_clk mean arrival, SS        289.0 ps                 569.1 ps
-port skew (sign-off)             passes                   48.4 ps at SS, over
-                                                          47.05 ps
-clock-pin slew at TT             passes                   38.6 ps
+port skew (sign-off)             passes                   passes at SS, TT and FF
+clock-pin slew at TT             passes                   38.9 ps
 slew pins over 0.32 ns at SS     0                        1
-hold buffers                     3,063, 2.40% of area     6,580, 11.39% of area
+hold buffers                     3,063, 2.40% of area     6,682, 11.53% of area
 IR drop                          0.38%                    1.08%
-power, workload at TT            33.1 mW                  164.0 mW
+power, workload at TT            33.1 mW                  164.1 mW
 DRC, LVS, routing                pass                     pass
-sign-off                         PASS                     FAIL (clocks; slack and
-                                                          electrical open)
+sign-off                         PASS                     FAIL (slack: a pending
+                                                          row with nothing under
+                                                          it; electrical open)
 ================================ ======================== ========================
 
-The top misses setup at SS by 14.8 ps on the local link's stored beat
-registers behind m_axis_tready, port skew by 1.3 ps at SS on
-u_arbiter.take_request_q[4]_reg, and slew at SS on one output buffer by
-1.7 ps. Flat timing of the routed hierarchy misses at SS on core_clk
-overall (-0.9 ps), spreads core_clk over 132.2 ps across the hierarchy
-(530.8 to 663.0 ps), above the 100 ps of skew that the specification
-allows, and misses hold at FF in both modes (-10.6 ps functional, -33.6 ps
-shift).
+The top meets setup and hold at every corner in both modes and holds every
+port register within 47.05 ps of the core_clk mean, and misses slew at SS
+on one output buffer by 1.7 ps. Flat timing of the routed hierarchy passes
+every path group in both modes at both corners and spreads core_clk over
+124.9 ps across the hierarchy at SS (530.9 to 655.8 ps), above the 100 ps
+of skew that the specification allows.

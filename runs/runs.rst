@@ -143,4 +143,8 @@ f937779    tgw_port     signoff S      +21.7    0      +9.4    0         0     9
 f937779    tgw_top      9_eco (S)      -14.8    n/a    +9.1    0         0     n/a        clean_signoff.rst
 f937779    tgw_top      signoff S      -14.8    -31.2  +9.0    0         0     4,210 um2  clean_signoff.rst
 f937779    flat         final (S)      -0.9     n/a    -33.6   0         0     n/a        clean_signoff.rst
+a69a675    tgw_top      9_eco (T)      +4.0     n/a    +10.3   0         0     n/a        clock_eco_layout.rst
+a69a675    tgw_port     signoff T      +21.7    0      +9.4    0         0     9,316 um2  clock_eco_layout.rst
+a69a675    tgw_top      signoff T      +4.0     0      +10.3   0         0     4,226 um2  clock_eco_layout.rst
+a69a675    flat         final (T)      +4.0     n/a    +2.5    0         0     n/a        clock_eco_layout.rst
 ========== ============ ============== ======== ====== ======= ========= ===== ========== ===============================

@@ -14,16 +14,16 @@ tgw_port,synth_cells,42865
 tgw_port,timed_endpoints,44577
 tgw_port,wire_length_um,454171
 tgw_top,bench_port_cycles_per_flit,2
-tgw_top,cell_area_um2,4209.73
+tgw_top,cell_area_um2,4225.98
 tgw_top,core_area_um2,152554
 tgw_top,die_area_um2,156477
 tgw_top,excepted_endpoints,8473
 tgw_top,exceptions,18
-tgw_top,hold_slack_ns,0.009004
+tgw_top,hold_slack_ns,0.010346
 tgw_top,max_delays_ns,10.941
 tgw_top,period_ns,0.941
-tgw_top,power_mw,163.973
-tgw_top,setup_slack_ns,-0.014835
+tgw_top,power_mw,164.051
+tgw_top,setup_slack_ns,0.004021
 tgw_top,synth_cells,18965
 tgw_top,timed_endpoints,15507
-tgw_top,wire_length_um,535473
+tgw_top,wire_length_um,536507

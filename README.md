@@ -14,63 +14,59 @@ buffer, and the register port. The target is ASAP7 at 941 ps (1.0625 GHz).
 
 ![Routed top, 683.424 x 228.96 um: the four partitions in a row on the south edge, the stitch SRAMs at the north centre](doc/images/tgw_top_route.png)
 
-The picture is the routed top of build R (see Status), drawn by
+The picture is the routed top of build T (see Status), drawn by
 `flow/picture.tcl` at the final stage: partitions in green, SRAMs in blue,
 flops in red, buffers in green dots. `doc/images/tgw_port_route.png` is the
-routed partition of build R.
+routed partition of build R, whose layout builds S and T keep.
 
 ## Status
 
 **Release 1.0 is commit `6a9cf4b`, and the design is not signed off.**
 Its partition passed sign-off and its top failed (`doc/release_notes.rst`).
 
-**Build S** (`runs/clean_signoff.rst`) is `make signoff
-SIGNOFF_FLAGS=--record` at commit `f937779` from an empty build folder,
-the partition's stages made first by `make port-final port-views`: build
-R's RTL and flow, with the ECO setup check now a check of its own (`make
-eco-setup-check`) and make's default of 8 threads. Both ECO stages ran
-through to the final GDS, and every flow reading, the partition's sign-off
-figures (SIGNOFF PASS), the top's sign-off figures (SIGNOFF FAIL, 26
-groups pass, clocks fail, slack and electrical open) and every own check
-equal build R's below: `eco-setup-check` fails the top (17.3 ps lost, 10
-ps allowed), `flat-timing-final` and `physical-check-final` fail as on
-build R, and the scan checks and shift pass. The target exited with
-status 2 after 238 minutes, on the top's sign-off run and those three
-checks.
-
-**Build R** (`runs/age_limit_layout.rst`) lays out both levels from
-synthesis after the link wait limit (commit `44bd989`): each link end
-trains on a flit still unacknowledged eight epochs of 256 cycles after the
-epoch of its first send (specification, section 4.3), and the reorder
-table's quarantine bound and hold after core_rst_n count 23 ticks of link
-up without waiting on the receiver's NAK flag (sections 6.4 and 8.7). Flow
-inputs as at commit `f88ee1b`, whose ECO hold rounds keep m_axis_tready's
-and s_axis_tvalid's fan-out cones free of hold buffers; the top's ECO
-rounds cost 17.3 ps of setup at SS, over the 10 ps that `make
-eco-setup-check` allows. 8 threads throughout.
+**Build T** (`runs/clock_eco_layout.rst`) is build S's layout with the
+top's ECO stage of commit `a69a675` run again on build S's routed
+database, 8 threads throughout: `make port-views` (the partition's ECO
+stage ran again on the changed round script and wrote byte-identical
+databases, views and GDS, so the partition is build S's), `make
+top-final`, both sign-off runs with `--record`, and the project's checks
+of `make signoff`. RTL, constraints and every stage up to the top's
+detailed route are those of commit `f937779` (build S). The top's ECO
+rounds are now a clock round and its route, then the hold and setup
+rounds (doc/layout.rst, section 6): port registers far from the core_clk
+mean move to leaves near it or onto padded leaves of their own; scan_clk
+reaches each receive clock mux through a chain of its own on M4 and up,
+padded so that the partition's rx_clk pin follows its core_clk pin by 60
+ps at FF in shift mode; and the local link's inputs are repaired for hold
+with their early budget 13 ps earlier, their cones on their branches.
 - **tgw_port: SIGNOFF PASS** (28 groups, both modes, SS, TT and FF;
-  setup +21.7 ps at SS, hold +9.4 ps at FF, 33.1 mW).
-- **tgw_top: not signed off.** `signoff run signoff/tgw_top.toml
-  --record` on build R's GDS ended with SIGNOFF FAIL: 26 groups pass,
-  clocks fails on port skew (u_arbiter.take_request_q[4]_reg 48.4 ps from
-  the core_clk mean at SS, limit 47.05 ps; 4 of 417 port registers over
-  at SS, 23 at FF), and slack and electrical are open on the pending list:
-  setup -14.8 ps at SS on 5 endpoints (m_axis_tready to the local link's
-  stored beat registers) and 1 slew pin at SS (output8705/A, 0.322 ns).
-  Hold passes at +9.0 ps at FF in both modes; IR drop 1.08%, 164.0 mW.
-  `runs/signoff.csv` holds both runs' figures.
-- Own checks on build R: flat timing fails in functional mode at SS on
-  core_clk overall (-0.9 ps, u_crossbar.select3_q[4]_reg to the crossbar's
-  output 0 clock gate; heads to grant +13.2 ps, grant to pop +240.8 ps) and
-  on core_clk at 530.8 to 663.0 ps (skew 132.2 ps), and fails hold at FF in
-  both modes: functional -10.6 ps (m_axis_tready to
-  u_local.stored_q[2]_reg) and shift -33.6 ps (the removal into partition
-  3's receive reset synchronizer); rx_clk 230.4 to 247.1 ps, skew 16.3 ps;
-  the physical check passes the partition (hold buffers 2.40%, 52.8%
-  utilization) and fails the top on hold buffers (6,580 cells, 11.39%).
-  The scan chain checks and shift through all 20 chains pass (4,496
-  cycles), `make skew-schedule` passes, and `make handoff` wrote 18 files
-  (manifest of commit `f7b8e7e` with uncommitted documents).
+  setup +21.7 ps at SS, hold +9.4 ps at FF, 33.1 mW), as on builds R
+  and S.
+- **tgw_top: not signed off.** `signoff
+  run signoff/tgw_top.toml --record` on build T's GDS passed clocks (13 of
+  13 items: every port register within 47.05 ps of the core_clk mean at
+  SS, TT and FF) and every other group but two: slack failed only on
+  `signoff/pending`'s row for setup, under which nothing failed any more
+  (setup +4.0 ps at SS, u_crossbar.select3_q[4]_reg to the crossbar's
+  output 0 clock gate; hold +10.3 ps at FF in both modes), and
+  electrical is open on the pending list (1 slew pin at SS,
+  output8705/A at 0.3217 ns, scan_out[12]'s output buffer). The row is
+  now gone from `signoff/pending`; IR drop 1.08%,
+  164.1 mW. `runs/signoff.csv` holds both runs' figures.
+- Own checks on build T: flat timing of the routed hierarchy passes every
+  path group in both modes at both corners (functional: core_clk overall
+  +4.0 ps at SS, heads to grant +12.9 ps, hold +2.5 ps at FF from
+  m_axis_tready to u_local.read_slot_q[0]_reg; shift: hold +83.4 ps at FF,
+  the removal into partition 0's receive reset synchronizer) and fails one
+  clock item, core_clk at SS spread over 530.9 to 655.8 ps (skew 124.9 ps,
+  limit 100 ps; 87.4 ps at FF passes); rx_clk 230.4 to 247.1 ps, skew
+  16.3 ps. `make eco-setup-check` passes both levels (the top's rounds
+  took setup at SS from +2.6 to +4.0 ps). The physical check passes the
+  partition (hold buffers 2.40%, 52.8% utilization) and fails the top on
+  hold buffers (6,682 cells, 11.53%, limit 8%). The scan chain checks and
+  shift through all 20 chains pass (4,496 cycles), `make skew-schedule`
+  passes, and `make handoff` wrote 18 files (manifest of commit `8e9b79b`
+  with uncommitted documents).
 - Tests: the 12 sign-off bench runs, the 6 counterexample cases and the 12
   bench runs past the sign-off limit (`make bench-runs`, with
   nak_during_hold, nak_during_quarantine, answer_past_hold and
@@ -82,8 +78,8 @@ eco-setup-check` allows. 8 threads throughout.
   replayed_answer fail on the RTL before `44bd989` (section 12 of the
   specification). `make mutants` on `44bd989` caught 30 of 30 over all
   modules and 18 of 20 in control logic (95 and 100 as before).
-  The top's sign-off run caught 30 of 30 over all modules and 18 of 20 in
-  control logic. The partition's mutants group, with the top's further
+  Build T's top sign-off run caught 30 of 30 over all modules and 18 of
+  20 in control logic. The partition's mutants group, with the top's further
   runs now in its configuration, caught 29 of 30 and 20 of 20 on commit
   `f7b8e7e`; its survivor, the elastic buffer's overflow toggle without
   its asynchronous clear, is caught by beat_errors' step of commit
@@ -92,41 +88,33 @@ eco-setup-check` allows. 8 threads throughout.
 - CI: `.ci/run` in a fresh clone of commit `f937779` with an empty build
   folder passed 23 of 23 steps in 1,355 s (beside the partition's layout),
   the 12 bench runs, the mutants group and `make eco-setup-check-bad`
-  among them; later commits change documents only.
+  among them. The later commits change the top's ECO scripts, the
+  Makefile's ECO round list and the physical check's count of hold
+  buffers (`make physical-check-bad` still fails as it must); `.ci/run`
+  was not run on them here.
 
-Against build M, the layout before the reorder repairs: setup at the top
--14.8 ps (M -32.4 ps), electrical 1 pin (M 1 pin), flat
-timing at SS -0.9 ps (M -38.2 ps), core_clk skew in the hierarchy 132.2 ps
-(M 141.0 ps) and top hold buffers 11.39% (M 11.90%) meet or pass M's
-figures. Flat hold at FF does not: it fails in both modes (-10.6 ps
-functional, -33.6 ps shift), where build M passed. Nor do the top's
-clocks: port skew fails at every corner, where build M passed every
-clock item. The last layout that
-meets every one of build M's figures is build Q, of commit `acdc743`'s RTL
-(`runs/replay_bound_layout.rst`); nak_during_hold, nak_during_quarantine,
-answer_past_hold and replayed_answer fail on that RTL.
+Against build M, the layout before the reorder repairs, build T meets every
+listed figure: setup at the top +4.0 ps (M -32.4 ps), electrical 1 pin
+(M 1 pin), every clock item of the top's sign-off passing as on M, flat timing at SS +4.0 ps (M -38.2 ps), flat
+hold at FF passing in functional (+2.5 ps) and shift mode (+83.4 ps) as on
+M, core_clk skew in the hierarchy 124.9 ps (M 141.0 ps) and top hold
+buffers 11.53% (M 11.90%). Build S, the same RTL and the ECO rounds of
+commit `f185e73` (a second hold pass on the nets into the local link's
+registers, and larger buffers on scan_clk's old way to the receive clock
+muxes, both in flow/eco_hold.tcl at that commit), missed port skew (48.4
+ps at SS) and flat hold at FF in both modes (-10.6 and -33.6 ps).
 
-Open (each sign-off miss is also in `signoff/pending`; figures of build R):
-- **ECO setup check at the top**: the top's ECO rounds take setup at SS
-  from +2.6 ps to -14.8 ps, a loss of 17.3 ps against the 10 ps allowed;
-  `make eco-setup-check` fails (builds R and S). The partition's rounds
-  gain 7.3 ps.
-- **Clocks at the top**: port skew, u_arbiter.take_request_q[4]_reg at
-  48.4 ps from the core_clk mean at SS (limit 47.05 ps), 23 port
-  registers over at FF; every item passed on build Q.
-- **Setup at the top**: -14.8 ps at SS on 5 endpoints, m_axis_tready to
-  u_local.stored_q[1]_reg, after the ECO's second hold pass put buffers
-  before the local link's stored beat registers.
-- **Electrical at the top**: 1 pin at SS, output8705/A at 0.322 ns; TT
-  and FF pass.
-- **Flat timing of the routed hierarchy**: core_clk overall at SS (-0.9
-  ps), core_clk at 530.8 to 663.0 ps (132.2 ps of skew over 100 ps, the
-  latest above 595 ps), hold at FF in functional mode (-10.6 ps,
-  m_axis_tready to u_local.stored_q[2]_reg, whose clock arrives late
-  against the input budget's reference) and in shift mode (-33.6 ps, the
-  removal into partition 3's receive reset synchronizer, scan_clk's branch
-  to u_rx_clk_mux3 late against partition 3's core_clk pin).
-- **Hold buffers at the top**: 11.39%, above 8%; most sit at the RDI
+Open (each sign-off miss is also in `signoff/pending`; figures of build T):
+- **The top's sign-off verdict**: build T's run ended SIGNOFF FAIL on the
+  setup row of `signoff/pending` with nothing under it; the row is
+  removed, and no full sign-off run has read the list without it.
+- **Electrical at the top**: 1 pin at SS, output8705/A at 0.3217 ns
+  (scan_out[12]'s output buffer on the south edge, driven from 135 um
+  north across the partitions' row-free band); TT and FF pass.
+- **Flat timing of the routed hierarchy**: core_clk at SS spreads over
+  530.9 to 655.8 ps, 124.9 ps of skew over 100 ps, the latest above 595
+  ps; every path group passes.
+- **Hold buffers at the top**: 11.53%, above 8%; most sit at the RDI
   receive inputs, whose budget counts from the ideal rx_clkN edge while the
   partitions' receive registers are clocked later.
 - In a random start (Verilator's +verilator+rand+reset+2 with
@@ -143,38 +131,38 @@ Open (each sign-off miss is also in `signoff/pending`; figures of build R):
   restarted hold's start against a window that ends at 5,928, a margin of
   14 cycles in a run that repeats exactly.
 
-Closed and standing: the partition at SIGNOFF PASS; the top's hold at
-every corner in both modes; shift mode timing only what shift depends on,
-with exception S3a shown by `make d-only-check`; all six counterexample
-cases; the top's mutants apart from the two equivalent ones (verification
-plan, section 4.3); the design review's findings with their cover; the
-exception list (`doc/exceptions.rst`), the integration notes
-(`doc/integration.rst`), the skew schedule (`doc/skew_schedule.rst`,
-written by `make skew-schedule` from build R, PASS) and the hand-off views
-(`make handoff` on build R: 18 files in `build/handoff/`).
+Closed and standing: the partition at SIGNOFF PASS; the top's setup and
+hold at every corner in both modes and its clocks (build T); shift mode
+timing only what shift depends on, with exception S3a shown by `make
+d-only-check`; all six counterexample cases; the top's mutants apart from
+the two equivalent ones (verification plan, section 4.3); the design
+review's findings with their cover; the exception list
+(`doc/exceptions.rst`), the integration notes (`doc/integration.rst`), the
+skew schedule (`doc/skew_schedule.rst`, written by `make skew-schedule` from build T, PASS) and the hand-off views
+(`make handoff` on build T: 18 files in `build/handoff/`).
 
 ## Targets
 
-Figures come from build R (`runs/age_limit_layout.rst`): the
+Figures come from build T (`runs/clock_eco_layout.rst`): the
 partition's sign-off run (`runs/signoff.csv`), the top's sign-off run (both
 with `--record`), and the project's checks in its build folder.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV | 941 ps | partition +21.7 ps; top -14.8 ps; flat hierarchy -0.9 ps | sign-off slack; `make flat-timing-final` |
-| Hold | 0 | partition +9.4 ps at FF; top +9.0 ps at FF, every item in both modes; flat -10.6 ps (func, FF) and -33.6 ps (shift, FF) | sign-off slack; `make flat-timing-final` |
-| core_clk insertion, skew | 595 ps, 100 ps | partition alone 289.0 ps mean at SS; top registers 569.1 ps mean; hierarchy 530.8 to 663.0 ps (mean 559.5 ps), skew 132.2 ps | sign-off clocks; `make flat-timing-final` |
+| Setup at SS with 5% OCV | 941 ps | partition +21.7 ps; top +4.0 ps; flat hierarchy +4.0 ps | sign-off slack; `make flat-timing-final` |
+| Hold | 0 | partition +9.4 ps at FF; top +10.3 ps at FF, every item in both modes; flat +2.5 ps (func, FF) and +83.4 ps (shift, FF) | sign-off slack; `make flat-timing-final` |
+| core_clk insertion, skew | 595 ps, 100 ps | partition alone 289.0 ps mean at SS; top registers 569.1 ps mean; hierarchy 530.9 to 655.8 ps (mean 559.7 ps), skew 124.9 ps at SS, 87.4 ps at FF | sign-off clocks; `make flat-timing-final` |
 | rx_clk insertion, skew | 350 ps, 80 ps | 230.4 to 247.1 ps, skew 16.3 ps | `make flat-timing-final` |
-| Port registers near the clock mean | 47.05 ps | partition passes (15.4 ps); top 48.4 ps at SS, 57.8 ps at FF | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | partition 31.3 ps; top 38.6 ps | sign-off clocks |
+| Port registers near the clock mean | 47.05 ps | partition passes; top passes at SS, TT and FF | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | partition 31.3 ps; top 38.9 ps | sign-off clocks |
 | Port throughput | 2.0 cycles a flit | 2.0000 (posted ring), 2.124 mixed, 2.0000 into the local controller | `tgw_tb +test=workload`, `+test=mixed`, `+test=local_rate` |
 | Partition utilization | 54% | 52.8% routed | `make physical-check-final` |
 | Die area | partition 20,500 um2, top 161,000 um2 | partition 20,025 um2 (159.84 x 125.28 um); top 156,477 um2 (683.424 x 228.96 um) | sign-off figures |
-| SLVT share | at most 35% | partition 2.8%; top 7.1% | `make physical-check-final` |
-| Hold buffers | under 8% of cell area | partition 3,063 cells, 2.40%; top 6,580 cells, 11.39% | `make physical-check-final` |
+| SLVT share | at most 35% | partition 2.8%; top 7.0% | `make physical-check-final` |
+| Hold buffers | under 8% of cell area | partition 3,063 cells, 2.40%; top 6,682 cells, 11.53% | `make physical-check-final` |
 | Static IR drop | 1.5% at each level | partition 0.38%; top 1.08% | sign-off ir |
-| Power on the workload at TT | | partition 33.1 mW; top 164.0 mW with the four partitions | sign-off power |
-| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (26 groups pass; clocks fail; slack and electrical open) | `signoff run` |
+| Power on the workload at TT | | partition 33.1 mW; top 164.1 mW with the four partitions | sign-off power |
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack fails only on a pending row with nothing under it; electrical open) | `signoff run` |
 
 ## Tools
 
@@ -200,9 +188,11 @@ Other targets:
   placement, restarting from the first stage whose inputs changed in
   content; `port-cts`, `port-route`, `port-final`, `port-views` and the
   same for the top continue to GDS; the top's ECO rounds on the routed
-  database are `top_ECO_ROUNDS="func shift setup func"` by default,
-  routed incrementally (`top_ECO_ROUTE`); another list, such as `"func
-  shift route setup"`, may be given, and an empty one leaves them out
+  database are `top_ECO_ROUNDS="clock route func shift setup func"` by
+  default (a clock round for port registers and scan_clk's feed to the
+  receive clock muxes, its route, hold, setup and hold rounds), routed
+  incrementally (`top_ECO_ROUTE`); another list, such as `"func shift
+  route setup"`, may be given, and an empty one leaves them out
 - `make signoff`: both levels from a clean checkout to GDS at 8 threads
   (make's default, the count of every recorded build), `signoff run` on
   each (the partition's beside the top's build, logs in `build/so_port.log`
