@@ -188,7 +188,11 @@ ECO stage, the top's with 8 beside the checks of section 5.
   modules and 18 of 20 in control logic.
 
 The setup row is removed from ``signoff/pending``, and the electrical,
-hold buffer and flat timing rows now give build T's figures.
+hold buffer and flat timing rows now give build T's figures. ``signoff
+run signoff/tgw_top.toml --only slack`` on the same GDS, with the pending
+list so changed, passed the slack group, 42 of 42 items (SIGNOFF PARTIAL:
+a run of one group signs nothing off). No full run has read the changed
+list.
 
 7 Against build M
 =================

@@ -51,7 +51,9 @@ with their early budget 13 ps earlier, their cones on their branches.
   output 0 clock gate; hold +10.3 ps at FF in both modes), and
   electrical is open on the pending list (1 slew pin at SS,
   output8705/A at 0.3217 ns, scan_out[12]'s output buffer). The row is
-  now gone from `signoff/pending`; IR drop 1.08%,
+  now gone from `signoff/pending`, and `signoff run --only slack` on the
+  same GDS with the list as committed passed the slack group (42 of 42
+  items; a partial run, which signs nothing off); IR drop 1.08%,
   164.1 mW. `runs/signoff.csv` holds both runs' figures.
 - Own checks on build T: flat timing of the routed hierarchy passes every
   path group in both modes at both corners (functional: core_clk overall
@@ -107,7 +109,8 @@ ps at SS) and flat hold at FF in both modes (-10.6 and -33.6 ps).
 Open (each sign-off miss is also in `signoff/pending`; figures of build T):
 - **The top's sign-off verdict**: build T's run ended SIGNOFF FAIL on the
   setup row of `signoff/pending` with nothing under it; the row is
-  removed, and no full sign-off run has read the list without it.
+  removed, and only a run of the slack group alone (PASS) has read the
+  list without it, not a full sign-off run.
 - **Electrical at the top**: 1 pin at SS, output8705/A at 0.3217 ns
   (scan_out[12]'s output buffer on the south edge, driven from 135 um
   north across the partitions' row-free band); TT and FF pass.
