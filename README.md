@@ -87,13 +87,10 @@ with their early budget 13 ps earlier, their cones on their branches.
   its asynchronous clear, is caught by beat_errors' step of commit
   `d586abb`, on which the group caught 30 of 30 and 20 of 20, and again
   on `f937779` in build S's sign-off run.
-- CI: `.ci/run` in a fresh clone of commit `f937779` with an empty build
-  folder passed 23 of 23 steps in 1,355 s (beside the partition's layout),
-  the 12 bench runs, the mutants group and `make eco-setup-check-bad`
-  among them. The later commits change the top's ECO scripts, the
-  Makefile's ECO round list and the physical check's count of hold
-  buffers (`make physical-check-bad` still fails as it must); `.ci/run`
-  was not run on them here.
+- CI: `.ci/run` in a fresh clone of commit `b59fad4` with an empty build
+  folder and an empty HOME passed 23 of 23 steps in 1,664 s, the 12 bench
+  runs, the mutants group, `make physical-check-bad` and `make
+  eco-setup-check-bad` among them; later commits change documents only.
 
 Against build M, the layout before the reorder repairs, build T meets every
 listed figure: setup at the top +4.0 ps (M -32.4 ps), electrical 1 pin
